@@ -1,0 +1,257 @@
+Specification
+=============
+
+The block ``qdb`` holds a top level on the always-on supply VDD and eight copies of the hardened tile
+``qdb_tile`` (``u_tile0`` to ``u_tile7``) on the switched supply VDD_SE. The top accepts quads, tracks region
+visits in a scoreboard, picks a tile for each quad, merges the tiles' completion records and releases visits
+to the ROP. Each tile costs its quads, picks one of its four cores, queues and dispatches the quads, and returns
+completion records. Ports, formats, registers, ordering and isolation as seen from outside are given in the
+Interface document; this document gives the design behind them.
+
+Sizes
+-----
+
+=================  =========  =====================================================================
+Parameter          Value      Meaning
+=================  =========  =====================================================================
+QDEPTH             12         entries of each core's credit queue (10 to 16), set in ``qdb_pkg``
+Slots              128        region visits held by the scoreboard
+Tile input FIFO    4          entries, one top credit each
+Cost FIFO          16         entries a core, costs of the quads in the core's input buffer
+Completion FIFO    16         entries a core, region IDs
+Outstanding        16         quads a core, dispatched and not yet passed to the top
+Merge skid         2          records a tile, held in the top
+=================  =========  =====================================================================
+
+QDEPTH is chosen from the first synthesis so that a tile comes nearest 22,000 cells (Run records).
+
+Pipeline and latency
+--------------------
+
+A quad accepted at edge 0 with no contention moves as follows.
+
+====  ======  ==================================================================================
+Edge  Level   Register loaded
+====  ======  ==================================================================================
+0     qdb     input register (``rast_valid`` and ``rast_ready`` both 1)
+1     qdb     region ID, slot, cost; SRAM I samples the read address if the region changes
+2     qdb     admit: join, open or rejoin a visit (SRAM I data used here)
+3     qdb     engine pick; spine launch register drives ``tq_valid[t]``, ``tq_data``
+4     tile    input FIFO (its head is visible in the next cycle)
+5     tile    cost stage: covered-pixel count and table lookup
+6     tile    core pick and backlog update; queue write (the head is visible in the next cycle)
+7     tile    dispatch register: ``d_valid[k]``, through the clamp to ``disp_valid[c]``
+====  ======  ==================================================================================
+
+The latency is 7 cycles. The requirement is 8; the spare cycle is kept for a relay register on the spine if
+placement needs one.
+
+Top: input stage
+----------------
+
+The input stage is a two-entry skid buffer whose first entry is the input register. ``rast_ready`` is a
+register: it is 1 at an edge only if both entries can hold a quad after that edge, the power control is in
+ACTIVE, and ``iso_req`` is 0. It is 0 in reset. An accepted quad with rate 7 increments ``ERR_RATE``.
+
+Stage 1 computes the region ID {y[11:4], x[11:4]} = {ry, rx}, the slot and the cost from the top's COST table.
+
+Top: region scoreboard
+----------------------
+
+Slot. slot = {rx[6:4] ^ ry[2:0], rx[3:0] ^ ry[6:3]}, 7 bits. Any row or any column of 128 regions, and any 16 by
+8 window of regions aligned to 16 in x, maps to distinct slots.
+
+State in flip-flops, per slot:
+
+===========  ======  ==================================================================================
+Name         Bits    Meaning
+===========  ======  ==================================================================================
+state        2       FREE, OPEN, CLOSED, RELEASING
+fresh        1       no completion counted since the visit opened
+ret_low      11      low 11 bits of the retire count
+===========  ======  ==================================================================================
+
+Order FIFO: 128 entries of 7-bit slot numbers in flip-flops. A slot is pushed when a visit opens in it, and
+popped when its visit is released. A rejoin does not push, so the visit keeps its place.
+
+Open visit registers: valid, slot, region, issue count (16 bits), sealed (closes after this cycle's quad).
+
+Memories, both ``fakeregfile_128x64`` (1R1W, one clock), behind the wrapper ``qdb_sram``:
+
+===============  ============  =============================================================
+Instance         Word          Fields
+===============  ============  =============================================================
+u_sram_issue     SRAM I        [15:0] region ID, [31:16] issue count, [32] sealed
+u_sram_retire    SRAM R        [15:0] region ID, [31:16] retire count
+===============  ============  =============================================================
+
+Unused bits are written 0. A read returns the word as it was before a write to the same address at the same
+edge; the logic bypasses that case itself.
+
+Admit. In the cycle with quad q (region r, slot s) at the admit stage and the engine pick able to take it:
+
+1. If the open visit is valid, not sealed, and of region r, q joins it: issue count + 1.
+2. Otherwise the open visit, if any, closes this cycle: SRAM I[open slot] = {region, count, sealed}, state
+   CLOSED. Then for q:
+
+   - state[s] FREE: q opens a visit in s. state OPEN, fresh 1, ret_low 0, s pushed on the order FIFO, open
+     registers {s, r, 1}.
+   - state[s] CLOSED, SRAM I[s] holds region r, not sealed, count below 65,535, and the walker is not marking
+     s for release in this cycle: q rejoins. state OPEN, open registers {s, r, count + 1}.
+   - otherwise q waits. While q waits it opens a visit as soon as state[s] is FREE, and does nothing else.
+
+3. If q has ``last`` = 1, or the count reaches 65,535, the visit is sealed and closes in the next cycle.
+4. In a cycle in which the admit stage holds no quad, the open visit closes.
+
+SRAM I is read at edge 1 for the quad entering the admit stage when the admit stage held no quad, or held a quad
+of another region, or held a quad with ``last`` = 1. Otherwise q joins the open visit and needs no read, and
+the release walker may use the read port. A quad that waits never needs the read data again, because a slot
+that holds another visit becomes FREE before q can use it.
+
+Port use for visits of two quads (A1 A2 B1 B2 C1 C2, slots free, one accepted each cycle from edge 0):
+
+=======  ==============  ===================  ==================  ============================
+Edge     Input register  SRAM I read          SRAM I write        Admit stage (decided here)
+=======  ==============  ===================  ==================  ============================
+1        A2              admit, slot A        --                  --
+2        B1              walker               --                  A1 opens A
+3        B2              admit, slot B        --                  A2 joins A
+4        C1              walker               A closes, count 2   B1 opens B
+5        C2              admit, slot C        --                  B2 joins B
+6        D1              walker               B closes, count 2   C1 opens C
+=======  ==============  ===================  ==================  ============================
+
+Each pair of cycles has one admit read, one free read for the walker and one write, so the input takes one quad a
+cycle. Visits of one quad use every read cycle; the input then slows until the walker has released enough visits,
+because a waiting quad issues no read.
+
+Top: completion merge
+---------------------
+
+The top keeps a two-entry skid buffer of records for each tile; ``tc_ready`` is a register. Each cycle the merge
+takes the head record of one tile, chosen round-robin among tiles with a record, together with every other
+tile's head record of the same region, and adds their counts (up to 32).
+
+The merge reads SRAM R at the record's slot at the edge at which it takes the record, and in the next cycle
+writes {region, count} back. If the previous record had the same slot, it uses that record's new word instead
+of the read. If the slot is FREE, or if the slot is not fresh and SRAM R holds another region, the record's
+count is added to ``ERR_REGION`` and nothing is written. If the slot is fresh, the old word is taken as a count
+of 0 and the record's region is written. Each write also sets ret_low of the slot to the low 11 bits of the new
+count and clears fresh.
+
+Eleven bits are enough because fewer than 2,048 quads are in flight: at most 32 x (QDEPTH + 1 + 16) in the cores'
+paths, 8 x 5 in the tiles' input stages and fewer than 16 in the top.
+
+Top: release walker
+-------------------
+
+The walker follows the order FIFO from its head. For each slot it reads SRAM I in a cycle in which the admit
+stage does not use the read port, once the slot's state is CLOSED. It releases the visit when the state is
+still CLOSED, the admit stage does not rejoin it in that cycle, and ret_low equals the low 11 bits of the issue
+count. Releasing sets the state to RELEASING and loads the retire register (``ret_valid``, ``ret_data``). When
+the retire transfer happens, the state becomes FREE and the slot is popped.
+
+If the state leaves CLOSED before the release (a rejoin), the walker drops the word it read and reads again
+after the visit closes. The walker fetches ahead, so it can release one visit a cycle while ``ret_ready`` is 1
+and the read port has free cycles.
+
+Top: engine picker and spine
+----------------------------
+
+For each tile the top keeps B[t] (the last ``t_backlog``, registered), S[t], a four-entry FIFO of the costs of
+the quads sent to the tile whose credit has not returned, and an input credit count (0 to 4). In the cycle of a
+pick, P[t] = B[t] + S[t]; the least P[t] among tiles with a credit wins, ties by a rotating pointer. At the same
+edge S[t] gains the quad's cost, the credit count falls by one, and the spine launch register drives
+``tq_valid[t]`` with ``tq_data``. When ``tq_credit`` of tile t is 1 in a cycle, S[t] loses its oldest cost and the
+credit count rises at the edge that ends the cycle, the same edge at which B[t] takes the ``t_backlog`` that
+includes the quad. The pick, the compare of eight sums and the update of S close in one cycle.
+
+Top: registers, configuration bus and replay
+--------------------------------------------
+
+The AXI registers are clocked by ``axi_clk``. COST and CREDIT words are written byte by byte as ``axi_wstrb``
+selects. Each written COST or CREDIT byte is also sent to the tiles on the configuration bus (``cfg_we``,
+``cfg_addr``, ``cfg_wdata``), one byte a ``core_clk`` cycle, before the write response. The bus is idle while
+the tiles are isolated; AXI writes wait during power-back. In the power-back sequence the top sends COST entries
+0 to 27 and credit limits 0 to 31, one a cycle.
+
+Top: power control and clocks
+-----------------------------
+
+==========  =========  ===================================================================================
+State       iso_active Action
+==========  =========  ===================================================================================
+ACTIVE      0          normal operation; ``iso_req`` = 1 moves to DRAIN
+DRAIN       0          input stopped; when pipeline, scoreboard and merge are empty and all tiles are idle,
+                       move to ISOLATED
+ISOLATED    1          clamps on, tile reset on, tile clock stopped; ``iso_req`` = 0 moves to WAKE
+WAKE        1          tile clock on, tile reset on for 16 cycles, then REPLAY
+REPLAY      1          tile reset off; 60 configuration writes; tile credits 4, B = S = 0; then ACTIVE
+==========  =========  ===================================================================================
+
+Reset puts the power control in ISOLATED with ``iso_req`` = 1.
+
+``core_clk`` and ``scan_clk`` meet in a clock mux of kit cells, selected by ``scan_mode``. Its output clocks
+the top's registers, both SRAMs, the axi_clk gate and the tiles' clock gate.
+
+``axi_clk`` is the output of a kit clock gate (ICG) enabled by the inverse of a toggle register that is 0 in
+reset, so the gate passes every edge during reset and every other edge after it. Its test pin is ``scan_en``.
+``clk_axi_out`` is driven from the gate's output.
+
+The tiles' clock gate is a kit ICG, enabled by the power control, test pin ``scan_en``.
+
+Clamps: an AND2 or OR2 kit cell on every tile output, in the wrapper ``qdb_clamp``, enabled by
+``iso_active & ~scan_mode``.
+
+Tile
+----
+
+Input FIFO. Four entries, written from ``tq_valid`` and ``tq_data`` (the tile's input registers). The head moves
+to the cost stage when the cost stage is empty or moves on in the same cycle. ``tq_credit`` is 1 in the cycle
+after the edge at which the head left.
+
+Cost stage. Counts covered pixels, looks up the tile's COST copy (rate 7 as rate 6), and holds {quad, cost}.
+
+Core pick. In the cycle with a quad in the cost stage, among the cores whose queue holds fewer than QDEPTH
+entries, the core with the least backlog wins; ties by a rotating pointer, which moves past the winner. At the
+edge the quad enters that core's queue with its cost and the backlog gains the cost. If no queue has room, the
+cost stage holds.
+
+Credit queue. QDEPTH entries of 70 bits {cost, quad} a core. Entries are written through per-entry clock gates.
+
+Dispatch register. Each cycle, for each core, if its queue is not empty, held < limit and outstanding < 16, the
+head leaves the queue into the dispatch register (``d_valid[k]`` = 1 in the next cycle), held and outstanding
+rise by one, and the head's cost enters the core's cost FIFO.
+
+Credit. ``d_credit`` is registered. In the next cycle, if held > 0, held falls by one, the cost FIFO's head is
+popped and the backlog loses that cost.
+
+Completion. ``c_valid`` and ``c_data`` are registered and then written to the core's completion FIFO.
+A record is built when the record register is empty or is taken in the same cycle: one core is chosen
+round-robin among those with a completion, and every other core whose head has the same region joins; their
+heads are popped, and the record holds {region, count, cores}. When the top takes the record, each of its cores'
+outstanding count falls by one.
+
+Reports. ``t_backlog`` is registered: the sum of the four backlogs and the cost in the cost stage. ``t_idle`` is
+registered: input FIFO, cost stage, queues, dispatch registers, completion registers and FIFOs and the record
+empty, and no quad outstanding.
+
+Configuration. The tile keeps COST entries 0 to 27 and its four credit limits, written from the configuration
+bus through clock gates. Reset values are those of the Interface.
+
+Scan. Every flip-flop is scanned; the chains are stitched inside the tile from ``scan_in`` to ``scan_out``
+after synthesis, with ``scan_out`` tied to 0 in the RTL.
+
+Backlog widths: a core's backlog is at most 63 x (QDEPTH + 1 + 16) = 1,827 at QDEPTH 12, 11 bits; 12 bits
+hold every QDEPTH up to 16. ``t_backlog`` and B, S, P are 16 bits.
+
+Reset values
+------------
+
+Every register has a reset value: 0, except ``iso_req``, ``iso_active`` and the power control state (isolated),
+COST entries (p), credit limits (4), and the top's tile credits (4). The tiles are reset by the power control.
+
+Review
+------
+
+The findings against the plan, and the test or run that covers each, are in the Design review table.
