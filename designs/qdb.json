@@ -5,6 +5,7 @@
     "rtl/qdb_clock_gate.sv",
     "rtl/qdb_fifo.sv",
     "rtl/qdb_cost.sv",
+    "rtl/qdb_tile_head_fifo.sv",
     "rtl/qdb_tile_input.sv",
     "rtl/qdb_tile_pick.sv",
     "rtl/qdb_core_lane.sv",

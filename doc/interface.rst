@@ -161,7 +161,7 @@ at the same edge, so a quad is counted once. ``BACKLOG[t]`` reads P[t].
 Core pick. Each tile sends each quad to the core with the least backlog among its four cores whose queue has
 room. Ties go to the first such core at or after a rotating pointer, which moves to the core after the one
 picked. A core's backlog is the sum of the costs of the quads picked for it and not yet credited by it; a
-quad's cost is taken once, when it is picked, by the tile's table at that time.
+quad's cost is taken once, when it enters the tile's cost stage, by the tile's table at that time.
 
 Latency. A quad accepted at edge 0 with no contention (every queue on its path empty, credits available) is
 dispatched with ``disp_valid`` high in the cycle after edge 7. The limit is 8.

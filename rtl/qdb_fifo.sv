@@ -39,7 +39,8 @@ module qdb_fifo #(
 
   // entries, each behind its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     qdb_clock_gate u_gate (
       .clk        (clk),
@@ -48,9 +49,12 @@ module qdb_fifo #(
       .gated_clk  (entry_clk)
     );
 
+    // one register per entry: an array written on many clocks is left unmapped by synthesis
     always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
+      value <= push_data;
     end
+
+    assign entry[i] = value;
   end
 
   assign head = entry[read_ptr];

@@ -206,6 +206,8 @@ Clamps: an AND2 or OR2 kit cell on every tile output, in the wrapper ``qdb_clamp
 Tile
 ----
 
+The input, cost and completion FIFOs keep their head in a register, written through when the FIFO is empty.
+
 Input FIFO. Four entries, written from ``tq_valid`` and ``tq_data`` (the tile's input registers). The head moves
 to the cost stage when the cost stage is empty or moves on in the same cycle. ``tq_credit`` is 1 in the cycle
 after the edge at which the head left.
