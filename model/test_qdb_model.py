@@ -1,0 +1,353 @@
+import itertools
+
+import pytest
+
+from qdb_model import (MAX_ISSUE, NUM_CORES, QDEPTH, Core, Dispatcher, EnginePicker, Scoreboard, cost_index, cost_of,
+                       cost_words, covered_pixels, make_quad, make_region, quad_last, quad_prim, quad_rate, quad_x, quad_y,
+                       region_of, region_quads, reset_cost_table, rotating_pick, run_visits, slot_of)
+
+
+def quad_in(region, index=0, last=False, rate=0, coverage=0xFFFF):
+    ry = region >> 8
+    rx = region & 0xFF
+    return make_quad(rx * 16 + index % 16, ry * 16 + (index // 16) % 16, rate, last, coverage)
+
+
+A = make_region(0, 1)
+B = make_region(0, 2)
+C = make_region(0, 3)
+
+
+# formats
+
+def test_quad_fields():
+    quad = make_quad(0xABC, 0x123, 5, True, 0x0F00, 0x54321)
+    assert quad_x(quad) == 0xABC
+    assert quad_y(quad) == 0x123
+    assert quad_rate(quad) == 5
+    assert quad_last(quad)
+    assert quad_prim(quad) == 0x54321
+    assert (quad >> 28) & 0xFFFF == 0x0F00
+
+
+def test_region_id_is_y_then_x():
+    assert region_of(make_quad(0x345, 0x678)) == 0x6734
+    assert region_of(make_quad(15, 15)) == 0
+    assert region_of(make_quad(16, 0)) == 1
+
+
+# slot mapping
+
+def test_row_and_column_of_128_regions_use_distinct_slots():
+    for ry in (0, 1, 7, 8, 200):
+        assert len({slot_of(make_region(ry, rx)) for rx in range(128)}) == 128
+    for rx in (0, 5, 16, 130):
+        assert len({slot_of(make_region(ry, rx)) for ry in range(128)}) == 128
+
+
+def test_aligned_16_by_8_window_uses_distinct_slots():
+    for x0, y0 in itertools.product(range(0, 256, 16), range(0, 250, 3)):
+        window = {slot_of(make_region(y0 + dy, x0 + dx)) for dx in range(16) for dy in range(8)}
+        assert len(window) == 128
+
+
+def test_neighbours_of_the_review_case_are_apart():
+    assert slot_of(make_region(0, 2)) != slot_of(make_region(1, 0))
+
+
+def test_collision_pairs_used_by_the_bench():
+    for ry, rx in itertools.product(range(0, 256, 17), range(0, 256, 13)):
+        region = make_region(ry, rx)
+        assert slot_of(make_region(ry ^ 0x80, rx)) == slot_of(region)
+        assert slot_of(make_region(ry ^ 0x08, rx ^ 0x01)) == slot_of(region)
+
+
+# cost rule
+
+def test_covered_pixels_counts_nibbles_and_zero_is_one():
+    assert covered_pixels(make_quad(0, 0, coverage=0x0000)) == 1
+    assert covered_pixels(make_quad(0, 0, coverage=0x0001)) == 1
+    assert covered_pixels(make_quad(0, 0, coverage=0x0810)) == 2
+    assert covered_pixels(make_quad(0, 0, coverage=0x8421)) == 4
+    assert covered_pixels(make_quad(0, 0, coverage=0xF0F0)) == 2
+
+
+def test_reset_table_costs_the_pixel_count():
+    table = reset_cost_table()
+    for rate in range(8):
+        for coverage, pixels in ((0x0000, 1), (0x0001, 1), (0x0011, 2), (0x0111, 3), (0xFFFF, 4)):
+            assert cost_of(table, make_quad(0, 0, rate, coverage=coverage)) == pixels
+    assert cost_words(table) == [0x04030201] * 7
+
+
+def test_rate_seven_uses_the_row_of_rate_six():
+    table = [[8 * rate + pixels for pixels in range(4)] for rate in range(7)]
+    assert cost_of(table, make_quad(0, 0, 7, coverage=0x0011)) == 49
+    assert cost_index(make_quad(0, 0, 7, coverage=0x0011)) == 25
+    assert cost_index(make_quad(0, 0, 3, coverage=0xFFFF)) == 15
+
+
+# picks
+
+def test_rotating_pick_takes_the_least():
+    assert rotating_pick([5, 3, 7, 3], [True] * 4, 0) == (1, 2)
+
+
+def test_rotating_pick_breaks_ties_at_or_after_the_pointer():
+    assert rotating_pick([3, 3, 3, 3], [True] * 4, 2) == (2, 3)
+    assert rotating_pick([3, 1, 3, 1], [True] * 4, 2) == (3, 0)
+    assert rotating_pick([3, 1, 3, 1], [True] * 4, 0) == (1, 2)
+
+
+def test_rotating_pick_skips_the_ineligible():
+    assert rotating_pick([0, 9, 9, 9], [False, True, True, True], 0) == (1, 2)
+    assert rotating_pick([0, 0], [False, False], 1) == (None, 1)
+
+
+def test_engine_pick_counts_cost_not_yet_reported():
+    engine = EnginePicker()
+    full = make_quad(0, 0)
+    assert engine.pick(full) == 0
+    assert engine.pick(full) == 1
+    engine.reported = [0, 0, 0, 0, 0, 0, 0, 0]
+    assert [engine.pick(full) for _ in range(6)] == [2, 3, 4, 5, 6, 7]
+    assert engine.pick(make_quad(0, 0, coverage=1)) == 0
+    assert engine.predicted(0) == 5
+
+
+def test_engine_pick_needs_an_input_credit():
+    engine = EnginePicker()
+    engine.reported = [0] + [100] * 7
+    picks = [engine.pick(make_quad(0, 0, coverage=1)) for _ in range(5)]
+    assert picks == [0, 0, 0, 0, 1]
+
+
+def test_settled_picks_spread_equal_quads_over_all_cores():
+    dispatcher = Dispatcher()
+    cores = [dispatcher.send(make_quad(0, 0)) for _ in range(NUM_CORES)]
+    assert sorted(cores) == list(range(NUM_CORES))
+    assert cores[:9] == [0, 4, 8, 12, 16, 20, 24, 28, 1]
+
+
+def test_settled_picks_follow_backlog():
+    dispatcher = Dispatcher()
+    heavy = dispatcher.send(make_quad(0, 0))
+    light = [dispatcher.send(make_quad(0, 0, coverage=1)) for _ in range(7)]
+    assert heavy == 0 and light == [4, 8, 12, 16, 20, 24, 28]
+    assert dispatcher.send(make_quad(0, 0, coverage=1)) == 5
+    dispatcher.credit(0)
+    assert dispatcher.send(make_quad(0, 0, coverage=1)) == 1
+
+
+# cores: credits, outstanding and backlog
+
+def test_dispatch_stops_at_the_credit_limit():
+    core = Core(limit=2)
+    core.queue.extend([(make_quad(0, 0), 4)] * 3)
+    core.dispatch()
+    core.dispatch()
+    assert not core.can_dispatch()
+    core.credit()
+    assert core.can_dispatch()
+
+
+def test_dispatch_stops_at_16_outstanding():
+    core = Core(limit=31)
+    core.queue.extend([(make_quad(0, 0), 1)] * 20)
+    sent = 0
+    while core.can_dispatch():
+        core.dispatch()
+        core.credit()
+        sent += 1
+    assert sent == 16 and core.held == 0
+    core.forward_completion()
+    assert core.can_dispatch()
+
+
+def test_credit_at_zero_held_is_ignored():
+    core = Core(limit=1)
+    core.credit()
+    assert core.held == 0 and core.backlog == 0
+    core.queue.extend([(make_quad(0, 0), 1)] * 2)
+    core.dispatch()
+    assert not core.can_dispatch()
+
+
+def test_backlog_returns_to_zero_after_a_cost_write():
+    dispatcher = Dispatcher(limits=[QDEPTH] * NUM_CORES)
+    quads = [make_quad(0, 0) for _ in range(12)]
+    for quad in quads[:6]:
+        dispatcher.send(quad)
+    for tile in dispatcher.tiles:
+        tile.table[0][3] = 2
+    dispatcher.engine.table[0][3] = 2
+    cores = [dispatcher.send(quad) for quad in quads[6:]]
+    assert sum(tile.backlog() for tile in dispatcher.tiles) == 6 * 4 + 6 * 2
+    for core in range(NUM_CORES):
+        while dispatcher.tiles[core // 4].cores[core % 4].held:
+            dispatcher.credit(core)
+    assert cores and all(tile.backlog() == 0 for tile in dispatcher.tiles)
+
+
+# region visits
+
+def test_quads_of_one_region_join_and_another_region_closes():
+    board = Scoreboard()
+    assert board.admit(quad_in(A, 0)) == "open"
+    assert board.admit(quad_in(A, 1)) == "join"
+    assert board.admit(quad_in(B, 0)) == "open"
+    assert board.slots[slot_of(A)].state == "closed"
+    assert board.slots[slot_of(A)].issue == 2
+
+
+def test_order_a_b_a_c_retires_a_b_c():
+    events = [("quad", quad_in(A)), ("quad", quad_in(B)), ("quad", quad_in(A, 1)), ("quad", quad_in(C)), ("idle",),
+              ("complete", A), ("complete", B), ("complete", A), ("complete", C), ("release",)]
+    retires, waits = run_visits(events)
+    assert retires == [A, B, C] and waits == 0
+
+
+def test_order_a_b_a_c_after_a_release_retires_a_b_a_c():
+    events = [("quad", quad_in(A)), ("quad", quad_in(B)), ("idle",), ("complete", A), ("release",),
+              ("quad", quad_in(A, 1)), ("quad", quad_in(C)), ("complete", B), ("complete", A), ("complete", C)]
+    retires, _ = run_visits(events)
+    assert retires == [A, B, A, C]
+
+
+def test_b_completing_first_still_retires_a_then_b():
+    events = [("quad", quad_in(A)), ("quad", quad_in(B)), ("idle",), ("complete", B), ("release",)]
+    board = Scoreboard()
+    for event in events[:3]:
+        board.admit(event[1]) if event[0] == "quad" else board.idle()
+    board.complete(B)
+    assert board.release_all() == []
+    board.complete(A)
+    assert board.release_all() == [A, B]
+
+
+def test_paused_input_closes_the_visit_and_it_retires():
+    board = Scoreboard()
+    board.admit(quad_in(A, 0))
+    board.admit(quad_in(A, 1))
+    board.complete(A, 2)
+    assert board.release_all() == []
+    board.idle()
+    assert board.release_all() == [A]
+
+
+def test_closed_visit_is_rejoined_after_a_pause():
+    board = Scoreboard()
+    board.admit(quad_in(A, 0))
+    board.idle()
+    assert board.admit(quad_in(A, 1)) == "rejoin"
+    board.idle()
+    board.complete(A)
+    assert board.release_all() == []
+    board.complete(A)
+    assert board.release_all() == [A]
+
+
+def test_releasing_visit_is_not_joined():
+    board = Scoreboard()
+    board.admit(quad_in(A, 0))
+    board.idle()
+    board.complete(A)
+    assert board.start_release() == A
+    assert board.admit(quad_in(A, 1)) == "wait"
+    assert board.finish_release() == A
+    assert board.admit(quad_in(A, 1)) == "open"
+    board.idle()
+    board.complete(A)
+    assert board.release_all() == [A]
+
+
+def test_last_seals_the_visit():
+    board = Scoreboard()
+    assert board.admit(quad_in(A, 0, last=True)) == "open"
+    assert board.admit(quad_in(A, 1)) == "wait"
+    board.complete(A)
+    assert board.release_all() == [A]
+    assert board.admit(quad_in(A, 1)) == "open"
+
+
+def test_visit_is_sealed_at_65535_quads():
+    board = Scoreboard()
+    for index in range(MAX_ISSUE):
+        assert board.admit(quad_in(A, index)) in ("open", "join")
+    assert board.slots[slot_of(A)].sealed
+    assert board.admit(quad_in(A, 0)) == "wait"
+
+
+def test_region_of_a_busy_slot_waits():
+    other = make_region(0x80, 1)
+    assert slot_of(other) == slot_of(A)
+    board = Scoreboard()
+    board.admit(quad_in(A))
+    assert board.admit(quad_in(other)) == "wait"
+    board.complete(A)
+    board.idle()
+    assert board.release_all() == [A]
+    assert board.admit(quad_in(other)) == "open"
+
+
+def test_completion_of_an_unknown_region_is_an_error():
+    board = Scoreboard()
+    assert not board.complete(A)
+    board.admit(quad_in(A, 0))
+    board.admit(quad_in(A, 1))
+    board.idle()
+    assert board.complete(A)
+    assert not board.complete(make_region(0x80, 1))
+    assert board.err_region == 2
+    assert board.release_all() == []
+    board.complete(A)
+    assert board.release_all() == [A]
+
+
+def test_first_completion_is_not_compared_with_the_region():
+    board = Scoreboard()
+    board.admit(quad_in(A, 0))
+    board.idle()
+    assert board.complete(make_region(0x80, 1))
+    assert not board.complete(A)
+    assert board.release_all() == [A]
+
+
+def walk(regions, rate, lag):
+    # visits complete `lag` visits after they were sent; returns the quads that waited
+    board = Scoreboard()
+    sent = []
+    waits = 0
+    for region in regions:
+        for quad in region_quads(region >> 8, region & 0xFF, rate):
+            while board.admit(quad) == "wait":
+                waits += 1
+                board.complete(sent.pop(0))
+                board.release_all()
+        board.idle()
+        sent.extend([region] * len(region_quads(0, 0, rate)))
+        while len(sent) > lag * len(region_quads(0, 0, rate)):
+            board.complete(sent.pop(0))
+        board.release_all()
+    return waits
+
+
+def test_4x4_row_walk_keeps_distinct_slots():
+    rows = [make_region(ry, rx) for ry in (0, 1) for rx in range(128)]
+    assert walk(rows, 6, 25) == 0
+
+
+def test_4x4_row_walk_across_rows_3_and_4_collides():
+    rows = [make_region(ry, rx) for ry in (3, 4) for rx in range(128)]
+    assert walk(rows, 6, 25) > 0
+
+
+def test_fine_raster_walk_never_waits():
+    regions = [make_region(ry, rx) for ry in range(2) for rx in range(16)]
+    assert walk(regions, 0, 4) == 0
+
+
+@pytest.mark.parametrize("rate, count", [(0, 256), (1, 128), (2, 128), (3, 64), (4, 32), (5, 32), (6, 16)])
+def test_quads_a_region_by_rate(rate, count):
+    assert len(region_quads(2, 3, rate)) == count
+    assert {region_of(quad) for quad in region_quads(2, 3, rate)} == {make_region(2, 3)}

@@ -1,0 +1,2066 @@
+module qdb_tb;
+
+  localparam int CORES = 32;
+  localparam int TILES = 8;
+  localparam int QUADS = 65536;
+  localparam int RING = 32;
+  localparam int EXEC = 48;
+  localparam int NONE = 255;
+  localparam real SKEW_NS = 0.010;
+
+  // registers
+  localparam logic [7:0] ADDR_COST = 8'h00;
+  localparam logic [7:0] ADDR_COST7 = 8'h1C;
+  localparam logic [7:0] ADDR_CREDIT = 8'h20;
+  localparam logic [7:0] ADDR_CTRL = 8'h40;
+  localparam logic [7:0] ADDR_STATUS = 8'h44;
+  localparam logic [7:0] ADDR_ERR_REGION = 8'h48;
+  localparam logic [7:0] ADDR_ERR_RATE = 8'h4C;
+  localparam logic [7:0] ADDR_BACKLOG = 8'h60;
+
+  typedef struct packed {
+    logic        check_retired;
+    logic [15:0] pause;
+    logic [7:0]  expect_core;
+    logic [15:0] cmpl_delay;
+    logic [15:0] credit_delay;
+    logic [63:0] quad;
+  } feed_entry;
+
+  // ports
+  logic core_clk;
+  logic rst_n;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [69:0] scan_in;
+  wire  [69:0] scan_out;
+  logic rast_valid;
+  wire  rast_ready;
+  logic [63:0] rast_data;
+  wire  ret_valid;
+  logic ret_ready;
+  wire  [15:0] ret_data;
+  wire  [31:0] disp_valid;
+  wire  [2047:0] disp_data;
+  logic [31:0] disp_credit;
+  logic [31:0] cmpl_valid;
+  logic [511:0] cmpl_data;
+  logic axi_awvalid;
+  wire  axi_awready;
+  logic [7:0] axi_awaddr;
+  logic axi_wvalid;
+  wire  axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  wire  axi_bvalid;
+  logic axi_bready;
+  wire  [1:0] axi_bresp;
+  logic axi_arvalid;
+  wire  axi_arready;
+  logic [7:0] axi_araddr;
+  wire  axi_rvalid;
+  logic axi_rready;
+  wire  [31:0] axi_rdata;
+  wire  [1:0] axi_rresp;
+  wire  clk_axi_out;
+
+  qdb dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .rast_valid (rast_valid),
+    .rast_ready (rast_ready),
+    .rast_data  (rast_data),
+    .ret_valid  (ret_valid),
+    .ret_ready  (ret_ready),
+    .ret_data   (ret_data),
+    .disp_valid (disp_valid),
+    .disp_data  (disp_data),
+    .disp_credit(disp_credit),
+    .cmpl_valid (cmpl_valid),
+    .cmpl_data  (cmpl_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr (axi_awaddr),
+    .axi_wvalid (axi_wvalid),
+    .axi_wready (axi_wready),
+    .axi_wdata  (axi_wdata),
+    .axi_wstrb  (axi_wstrb),
+    .axi_bvalid (axi_bvalid),
+    .axi_bready (axi_bready),
+    .axi_bresp  (axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr (axi_araddr),
+    .axi_rvalid (axi_rvalid),
+    .axi_rready (axi_rready),
+    .axi_rdata  (axi_rdata),
+    .axi_rresp  (axi_rresp),
+    .clk_axi_out(clk_axi_out),
+    .scan_clk   (scan_clk),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run control
+  bit trace;
+  string test_name;
+  int seed;
+  real period_ns;
+  int cycle;
+  int max_cycles;
+  int last_progress;
+  bit finished;
+
+  // random numbers, xorshift
+  logic [31:0] random_state;
+
+  function automatic int random_below(input int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return (limit <= 1) ? 0 : int'(random_state % limit);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // quad format
+  function automatic logic [63:0] make_quad(input int x, input int y, input int rate, input bit last, input logic [15:0] coverage);
+    logic [63:0] quad;
+    quad = '0;
+    quad[11:0] = x[11:0];
+    quad[23:12] = y[11:0];
+    quad[26:24] = rate[2:0];
+    quad[27] = last;
+    quad[43:28] = coverage;
+    return quad;
+  endfunction
+
+  function automatic logic [15:0] region_of(input logic [63:0] quad);
+    return {quad[23:16], quad[11:4]};
+  endfunction
+
+  function automatic logic [6:0] slot_of(input logic [15:0] region);
+    return {region[6:4] ^ region[10:8], region[3:0] ^ region[14:11]};
+  endfunction
+
+  function automatic logic [15:0] make_region(input int ry, input int rx);
+    return {ry[7:0], rx[7:0]};
+  endfunction
+
+  // quad at a position inside a region, stepping by the rate's size
+  function automatic logic [63:0] region_quad(input logic [15:0] region, input int index, input int rate, input bit last,
+                                              input logic [15:0] coverage);
+    int width;
+    int height;
+    int across;
+    int down;
+    case (rate)
+      1: begin width = 1; height = 2; end
+      2: begin width = 2; height = 1; end
+      3: begin width = 2; height = 2; end
+      4: begin width = 2; height = 4; end
+      5: begin width = 4; height = 2; end
+      6, 7: begin width = 4; height = 4; end
+      default: begin width = 1; height = 1; end
+    endcase
+    across = 16 / width;
+    down = 16 / height;
+    return make_quad(int'(region[7:0]) * 16 + (index % across) * width,
+                     int'(region[15:8]) * 16 + ((index / across) % down) * height, rate, last, coverage);
+  endfunction
+
+  // cost rule
+  int cost_table [28];
+
+  function automatic int covered_pixels(input logic [63:0] quad);
+    int count;
+    count = 0;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      if (quad[28 + 4 * pixel +: 4] != 4'h0) begin
+        count++;
+      end
+    end
+    return (count == 0) ? 1 : count;
+  endfunction
+
+  function automatic int cost_of(input logic [63:0] quad);
+    int rate;
+    rate = (quad[26:24] == 3'd7) ? 6 : int'(quad[26:24]);
+    return cost_table[rate * 4 + covered_pixels(quad) - 1];
+  endfunction
+
+  function automatic logic [15:0] random_coverage();
+    logic [15:0] coverage;
+    coverage = '0;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      if (chance(60)) begin
+        coverage[4 * pixel +: 4] = 4'(random_range(1, 15));
+      end
+    end
+    return coverage;
+  endfunction
+
+  // failures
+  function automatic void fail(input string message);
+    if (!finished) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+      $display("BENCH FAIL %s", test_name);
+      finished = 1;
+      $finish;
+    end
+  endfunction
+
+  // per-quad record, indexed by the sequence number carried in the prim field
+  logic [63:0] quad_data [QUADS];
+  bit quad_accepted [QUADS];
+  bit quad_void [QUADS];
+  bit quad_completed [QUADS];
+  bit quad_covered [QUADS];
+  bit quad_credited [QUADS];
+  bit quad_settled [QUADS];
+  int quad_core [QUADS];
+  int quad_accept_cycle [QUADS];
+  int quad_dispatch_cycle [QUADS];
+  int quad_credit_delay [QUADS];
+  int quad_cmpl_delay [QUADS];
+  int quad_expect [QUADS];
+  int quad_cost [QUADS];
+  bit quad_corrupt [QUADS];
+  logic [15:0] quad_corrupt_region [QUADS];
+  int offered;
+  int accepted;
+  int accepted_top;
+  int oldest;
+  int retires;
+  int rate_seven;
+  int err_region_count;
+
+  // cores: input buffer ring of uncredited quads, then the completion set
+  int ring_seq [CORES][RING];
+  int ring_due [CORES][RING];
+  int ring_head [CORES];
+  int ring_count [CORES];
+  int exec_seq [CORES][EXEC];
+  int exec_due [CORES][EXEC];
+  int exec_count [CORES];
+  int exec_pick [CORES];
+  int held [CORES];
+  int outstanding [CORES];
+  int core_backlog [CORES];
+  int last_seq [CORES];
+  int dispatched [CORES];
+  longint dispatched_cost [CORES];
+  int credit_limit [CORES];
+  int credit_check [CORES];
+  int core_allow [CORES];
+  bit spurious_credit [CORES];
+  int burst_period;
+  int burst_on;
+  int completions;
+  int credits;
+
+  // picks seen since the last reset, for the settled pick rule
+  int last_pick_seq;
+  int last_pick_tile;
+  int tile_pick_seq [TILES];
+  int tile_pick_core [TILES];
+
+  // rasterizer, retire port, measurement
+  feed_entry feed [$];
+  int feed_wait;
+  bit feed_paused;
+  int pause_end;
+  int rast_percent;
+  bit rast_hold;
+  bit rast_taken;
+  int rop_percent;
+  bit rop_hold;
+  bit ready_forbidden;
+  bit isolated_seen;
+  bit in_reset;
+  bit first_reset_edge;
+  bit ret_pending;
+  logic [15:0] ret_pending_data;
+  logic [15:0] retire_log [$];
+  int retire_count_log [$];
+  int measure_from;
+  int measure_to;
+  int measure_offered;
+  int measure_accepted;
+  int latency_max;
+  int settled_sent;
+
+  // axi snapshot, taken just before each core_clk edge
+  logic snap_rst_n;
+  logic snap_awready;
+  logic snap_wready;
+  logic snap_bvalid;
+  logic [1:0] snap_bresp;
+  logic snap_arready;
+  logic snap_rvalid;
+  logic [31:0] snap_rdata;
+  logic [1:0] snap_rresp;
+  int axi_edges_after_reset;
+
+  // events seen at each edge
+
+  function automatic void void_in_flight();
+    for (int seq = oldest; seq < accepted_top; seq++) begin
+      if (quad_accepted[seq] && !quad_covered[seq]) begin
+        quad_void[seq] = 1;
+      end
+    end
+    oldest = accepted_top;
+    last_pick_seq = -1;
+    last_pick_tile = TILES - 1;
+  endfunction
+
+  function automatic void on_accept(input logic [63:0] quad);
+    int seq;
+    seq = int'(quad[63:44]);
+    if (quad_accepted[seq]) begin
+      fail($sformatf("quad %0d accepted twice", seq));
+    end
+    quad_accepted[seq] = 1;
+    quad_accept_cycle[seq] = cycle;
+    if (trace) $display("%0d accept %0d region %h last %0d", cycle, seq, region_of(quad), quad[27]);
+    accepted++;
+    accepted_top = seq + 1;
+    if (quad[26:24] == 3'd7) begin
+      rate_seven++;
+    end
+    last_progress = cycle;
+  endfunction
+
+  function automatic void on_dispatch(input int core, input logic [63:0] quad);
+    int seq;
+    int slot;
+    int latency;
+    seq = int'(quad[63:44]);
+    if (ring_count[core] == RING) begin
+      fail($sformatf("core %0d input buffer overrun", core));
+      return;
+    end
+    if (!quad_void[seq] || !first_reset_edge) begin
+      if (quad_void[seq]) begin
+        fail($sformatf("core %0d got quad %0d, accepted before the reset", core, seq));
+      end
+      if (!quad_accepted[seq]) begin
+        fail($sformatf("core %0d got quad %0d, never accepted", core, seq));
+      end
+      if (quad_core[seq] >= 0) begin
+        fail($sformatf("quad %0d dispatched again, to core %0d after core %0d", seq, core, quad_core[seq]));
+      end
+      if (quad != quad_data[seq]) begin
+        fail($sformatf("quad %0d reached core %0d as %h, accepted as %h", seq, core, quad, quad_data[seq]));
+      end
+      if (seq <= last_seq[core]) begin
+        fail($sformatf("core %0d got quad %0d after quad %0d", core, seq, last_seq[core]));
+      end
+      if (held[core] >= credit_check[core]) begin
+        fail($sformatf("core %0d got a quad with %0d held at credit limit %0d", core, held[core], credit_check[core]));
+      end
+      if (outstanding[core] >= 16) begin
+        fail($sformatf("core %0d got a quad with %0d outstanding", core, outstanding[core]));
+      end
+      if (quad_expect[seq] != NONE && quad_expect[seq] != core) begin
+        fail($sformatf("quad %0d went to core %0d; the pick rule gives core %0d", seq, core, quad_expect[seq]));
+      end
+      latency = cycle - 1 - quad_accept_cycle[seq];
+      if (quad_settled[seq]) begin
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency > 8) begin
+          fail($sformatf("quad %0d dispatched %0d edges after acceptance, uncontended", seq, latency));
+        end
+      end
+      if (trace) $display("%0d dispatch %0d core %0d", cycle, seq, core);
+      last_seq[core] = seq;
+      quad_core[seq] = core;
+      quad_dispatch_cycle[seq] = cycle;
+      dispatched[core]++;
+      dispatched_cost[core] += quad_cost[seq];
+      if (seq > last_pick_seq) begin
+        last_pick_seq = seq;
+        last_pick_tile = core / 4;
+      end
+      if (seq > tile_pick_seq[core / 4]) begin
+        tile_pick_seq[core / 4] = seq;
+        tile_pick_core[core / 4] = core % 4;
+      end
+    end
+    slot = (ring_head[core] + ring_count[core]) % RING;
+    ring_seq[core][slot] = seq;
+    ring_due[core][slot] = cycle + quad_credit_delay[seq];
+    ring_count[core]++;
+    held[core]++;
+    outstanding[core]++;
+    core_backlog[core] += quad_cost[seq];
+    last_progress = cycle;
+  endfunction
+
+  function automatic void on_credit(input int core);
+    int seq;
+    int due;
+    if (ring_count[core] == 0) begin
+      return;
+    end
+    seq = ring_seq[core][ring_head[core]];
+    ring_head[core] = (ring_head[core] + 1) % RING;
+    ring_count[core]--;
+    held[core]--;
+    core_backlog[core] -= quad_cost[seq];
+    quad_credited[seq] = 1;
+    if (trace) $display("%0d credit %0d core %0d", cycle, seq, core);
+    credits++;
+    due = quad_dispatch_cycle[seq] + quad_cmpl_delay[seq];
+    if (due < cycle) begin
+      due = cycle;
+    end
+    if (exec_count[core] == EXEC) begin
+      fail($sformatf("core %0d model holds too many quads", core));
+      return;
+    end
+    exec_seq[core][exec_count[core]] = seq;
+    exec_due[core][exec_count[core]] = due;
+    exec_count[core]++;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void on_completion(input int core);
+    int index;
+    index = exec_pick[core];
+    quad_completed[exec_seq[core][index]] = !quad_corrupt[exec_seq[core][index]];
+    if (trace) $display("%0d complete %0d core %0d", cycle, exec_seq[core][index], core);
+    exec_count[core]--;
+    exec_seq[core][index] = exec_seq[core][exec_count[core]];
+    exec_due[core][index] = exec_due[core][exec_count[core]];
+    outstanding[core]--;
+    completions++;
+    last_progress = cycle;
+  endfunction
+
+  // a retire covers the visit of the oldest uncovered quad, which holds every uncovered quad of its region dispatched so far
+  function automatic void on_retire(input logic [15:0] region);
+    int count;
+    while (oldest < accepted_top && (!quad_accepted[oldest] || quad_covered[oldest] || quad_void[oldest])) begin
+      oldest++;
+    end
+    if (oldest >= accepted_top) begin
+      fail($sformatf("retire of region %h with no visit open", region));
+      return;
+    end
+    if (region_of(quad_data[oldest]) != region) begin
+      fail($sformatf("retire of region %h; the oldest open visit is of region %h (quad %0d)", region,
+                         region_of(quad_data[oldest]), oldest));
+      return;
+    end
+    if (quad_core[oldest] < 0) begin
+      fail($sformatf("retire of region %h before quad %0d was dispatched", region, oldest));
+      return;
+    end
+    count = 0;
+    for (int seq = oldest; seq < accepted_top; seq++) begin
+      if (quad_accepted[seq] && !quad_covered[seq] && !quad_void[seq] && quad_core[seq] >= 0 &&
+          region_of(quad_data[seq]) == region) begin
+        if (!quad_completed[seq]) begin
+          fail($sformatf("retire of region %h while quad %0d on core %0d has not completed", region, seq, quad_core[seq]));
+          return;
+        end
+        quad_covered[seq] = 1;
+        count++;
+      end
+    end
+    if (trace) $display("%0d retire region %h covers %0d quads", cycle, region, count);
+    retires++;
+    retire_log.push_back(region);
+    retire_count_log.push_back(count);
+    last_progress = cycle;
+  endfunction
+
+  function automatic bit all_retired();
+    while (oldest < accepted_top && (!quad_accepted[oldest] || quad_covered[oldest] || quad_void[oldest])) begin
+      oldest++;
+    end
+    return oldest >= accepted_top;
+  endfunction
+
+  function automatic string oldest_state();
+    if (all_retired()) begin
+      return "every accepted quad retired";
+    end
+    return $sformatf("oldest unretired quad %0d of %0d: region %h, core %0d, dispatched at %0d, completed %0d",
+                     oldest, accepted_top, region_of(quad_data[oldest]), quad_core[oldest], quad_dispatch_cycle[oldest],
+                     quad_completed[oldest]);
+  endfunction
+
+  function automatic bit cores_empty();
+    for (int core = 0; core < CORES; core++) begin
+      if (ring_count[core] != 0 || exec_count[core] != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void sample();
+    cycle++;
+    snap_rst_n = rst_n;
+    snap_awready = axi_awready;
+    snap_wready = axi_wready;
+    snap_bvalid = axi_bvalid;
+    snap_bresp = axi_bresp;
+    snap_arready = axi_arready;
+    snap_rvalid = axi_rvalid;
+    snap_rdata = axi_rdata;
+    snap_rresp = axi_rresp;
+
+    // reset
+    first_reset_edge = 0;
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        first_reset_edge = 1;
+        void_in_flight();
+      end
+      ready_forbidden = 1;
+      isolated_seen = 0;
+    end else begin
+      in_reset = 0;
+    end
+    if (!rst_n && !first_reset_edge) begin
+      if (rast_ready !== 1'b0) fail("rast_ready is not 0 in reset");
+      if (ret_valid !== 1'b0) fail("ret_valid is not 0 in reset");
+      if (disp_valid !== '0) fail("disp_valid is not 0 in reset");
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) fail("an AXI ready is not 0 in reset");
+    end
+
+    // cores run through a reset
+    for (int core = 0; core < CORES; core++) begin
+      if (disp_valid[core] === 1'b1) begin
+        on_dispatch(core, disp_data[64 * core +: 64]);
+      end else if (disp_valid[core] !== 1'b0 && rst_n && !ready_forbidden) begin
+        fail($sformatf("disp_valid[%0d] is unknown", core));
+      end
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (disp_credit[core]) begin
+        on_credit(core);
+      end
+      if (cmpl_valid[core]) begin
+        on_completion(core);
+      end
+    end
+
+    // retire port
+    if (rst_n && !first_reset_edge) begin
+      if (ret_pending && (ret_valid !== 1'b1 || ret_data !== ret_pending_data)) begin
+        fail("ret_valid or ret_data changed before ret_ready");
+      end
+      if (ret_valid === 1'b1 && ret_ready) begin
+        on_retire(ret_data);
+      end
+      ret_pending = (ret_valid === 1'b1) && !ret_ready;
+      ret_pending_data = ret_data;
+      if (ret_valid !== 1'b0 && ret_valid !== 1'b1) fail("ret_valid is unknown");
+      if (rast_ready !== 1'b0 && rast_ready !== 1'b1) fail("rast_ready is unknown");
+    end else begin
+      ret_pending = 0;
+    end
+
+    // rasterizer port
+    rast_taken = 0;
+    if (rst_n && rast_valid) begin
+      if (accepted >= measure_from && accepted < measure_to) begin
+        measure_offered++;
+        if (rast_ready === 1'b1) begin
+          measure_accepted++;
+        end
+      end
+      if (rast_ready === 1'b1) begin
+        on_accept(rast_data);
+        rast_taken = 1;
+      end
+    end
+    if (rst_n && ready_forbidden && rast_ready === 1'b1) begin
+      fail("rast_ready is 1 while the block is isolated");
+    end
+
+    // isolated block
+    if (rst_n && isolated_seen) begin
+      if (disp_valid !== '0) fail("disp_valid while isolated");
+      if (ret_valid !== 1'b0) fail("ret_valid while isolated");
+    end
+
+    // watchdogs
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles; %s", max_cycles, oldest_state()));
+    end
+    if (cycle - last_progress > 6000 && (feed.size() != 0 || !cores_empty() || !all_retired())) begin
+      fail({"watchdog: no quad accepted, dispatched, credited, completed or retired for 6000 cycles; ", oldest_state()});
+    end
+  endfunction
+
+  // drivers, just after the falling edge
+
+  function automatic void drive_cores();
+    for (int core = 0; core < CORES; core++) begin
+      int head;
+      int best;
+      disp_credit[core] = 1'b0;
+      cmpl_valid[core] = 1'b0;
+      head = ring_head[core];
+      if (ring_count[core] > 0 && core_allow[core] != 0 && ring_due[core][head] <= cycle) begin
+        disp_credit[core] = 1'b1;
+        if (core_allow[core] > 0) begin
+          core_allow[core]--;
+        end
+      end else if (ring_count[core] == 0 && spurious_credit[core]) begin
+        disp_credit[core] = 1'b1;
+        spurious_credit[core] = 0;
+      end
+      if (burst_period == 0 || (cycle % burst_period) < burst_on) begin
+        best = -1;
+        for (int index = 0; index < exec_count[core]; index++) begin
+          if (exec_due[core][index] <= cycle && (best < 0 || exec_due[core][index] < exec_due[core][best])) begin
+            best = index;
+          end
+        end
+        if (best >= 0) begin
+          int seq;
+          seq = exec_seq[core][best];
+          cmpl_valid[core] = 1'b1;
+          cmpl_data[16 * core +: 16] = quad_corrupt[seq] ? quad_corrupt_region[seq] : region_of(quad_data[seq]);
+          exec_pick[core] = best;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_rasterizer();
+    feed_entry entry;
+    int seq;
+    if (rast_taken) begin
+      rast_valid = 1'b0;
+    end
+    if (rast_valid) begin
+      return;
+    end
+    if (feed_wait > 0) begin
+      feed_wait--;
+      return;
+    end
+    if (feed.size() == 0 || rast_hold || !chance(rast_percent)) begin
+      return;
+    end
+    entry = feed[0];
+    if (entry.pause != 0 && !feed_paused) begin
+      if (trace) $display("%0d pause %0d", cycle, entry.pause);
+      feed_wait = int'(entry.pause);
+      feed_paused = 1;
+      pause_end = cycle + int'(entry.pause);
+      return;
+    end
+
+    // a pause that checks: every quad before it retires within 1500 cycles of its end
+    if (entry.check_retired && (!all_retired() || !cores_empty())) begin
+      if (cycle > pause_end + 1500) begin
+        fail({"input paused, but the quads before the pause have not all retired; ", oldest_state()});
+      end
+      return;
+    end
+    void'(feed.pop_front());
+    feed_paused = 0;
+    seq = offered;
+    offered++;
+    if (offered >= QUADS) begin
+      fail("run offers too many quads");
+    end
+    quad_data[seq] = {seq[19:0], entry.quad[43:0]};
+    quad_credit_delay[seq] = int'(entry.credit_delay);
+    quad_cmpl_delay[seq] = int'(entry.cmpl_delay);
+    quad_expect[seq] = int'(entry.expect_core);
+    quad_settled[seq] = entry.expect_core != 8'(NONE);
+    quad_cost[seq] = cost_of(entry.quad);
+    rast_data = quad_data[seq];
+    rast_valid = 1'b1;
+  endfunction
+
+  function automatic void drive();
+    drive_cores();
+    if (rop_hold) begin
+      ret_ready = 1'b0;
+    end else begin
+      ret_ready = chance(rop_percent);
+    end
+    drive_rasterizer();
+  endfunction
+
+  // clocks: monitors sample just before the rising edge, drivers act on the falling edge
+  initial begin
+    finished = 0;
+    cycle = 0;
+    last_progress = 0;
+    max_cycles = 20000;
+    period_ns = 1.176;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    trace = $test$plusargs("trace");
+    random_state = 32'h9E3779B9 ^ seed;
+    void'(random_below(2));
+    for (int seq = 0; seq < QUADS; seq++) begin
+      quad_data[seq] = '0;
+      quad_accepted[seq] = 0;
+      quad_void[seq] = 0;
+      quad_completed[seq] = 0;
+      quad_covered[seq] = 0;
+      quad_credited[seq] = 0;
+      quad_settled[seq] = 0;
+      quad_core[seq] = -1;
+      quad_accept_cycle[seq] = 0;
+      quad_dispatch_cycle[seq] = 0;
+      quad_credit_delay[seq] = 0;
+      quad_cmpl_delay[seq] = 0;
+      quad_expect[seq] = NONE;
+      quad_cost[seq] = 0;
+      quad_corrupt[seq] = 0;
+      quad_corrupt_region[seq] = '0;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      for (int index = 0; index < RING; index++) begin
+        ring_seq[core][index] = 0;
+        ring_due[core][index] = 0;
+      end
+      for (int index = 0; index < EXEC; index++) begin
+        exec_seq[core][index] = 0;
+        exec_due[core][index] = 0;
+      end
+      ring_head[core] = 0;
+      ring_count[core] = 0;
+      exec_count[core] = 0;
+      exec_pick[core] = 0;
+      held[core] = 0;
+      outstanding[core] = 0;
+      core_backlog[core] = 0;
+      last_seq[core] = -1;
+      dispatched[core] = 0;
+      dispatched_cost[core] = 0;
+      credit_limit[core] = 4;
+      credit_check[core] = 4;
+      core_allow[core] = -1;
+      spurious_credit[core] = 0;
+    end
+    for (int index = 0; index < 28; index++) begin
+      cost_table[index] = index % 4 + 1;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_pick_seq[tile] = -1;
+      tile_pick_core[tile] = 3;
+    end
+    last_pick_seq = -1;
+    last_pick_tile = TILES - 1;
+    burst_period = 0;
+    burst_on = 0;
+    completions = 0;
+    credits = 0;
+    offered = 0;
+    accepted = 0;
+    accepted_top = 0;
+    oldest = 0;
+    retires = 0;
+    rate_seven = 0;
+    err_region_count = 0;
+    feed_wait = 0;
+    feed_paused = 0;
+    pause_end = 0;
+    rast_percent = 100;
+    rast_hold = 0;
+    rast_taken = 0;
+    rop_percent = 100;
+    rop_hold = 0;
+    ready_forbidden = 1;
+    isolated_seen = 0;
+    in_reset = 0;
+    first_reset_edge = 0;
+    ret_pending = 0;
+    ret_pending_data = '0;
+    measure_from = QUADS;
+    measure_to = QUADS;
+    measure_offered = 0;
+    measure_accepted = 0;
+    latency_max = 0;
+    settled_sent = 0;
+    axi_edges_after_reset = 0;
+    snap_rst_n = 0;
+
+    // inputs
+    rst_n = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rast_valid = 1'b0;
+    rast_data = '0;
+    ret_ready = 1'b1;
+    disp_credit = '0;
+    cmpl_valid = '0;
+    cmpl_data = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+
+    core_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0 - SKEW_NS);
+      sample();
+      #(SKEW_NS);
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      drive();
+    end
+  end
+
+  // AXI readies stay 0 until the second axi_clk edge after reset
+  always @(posedge clk_axi_out) begin
+    if (snap_rst_n !== 1'b1) begin
+      axi_edges_after_reset = 0;
+    end else begin
+      axi_edges_after_reset++;
+      if (axi_edges_after_reset <= 2 && (snap_awready === 1'b1 || snap_wready === 1'b1 || snap_arready === 1'b1)) begin
+        fail($sformatf("AXI ready at axi_clk edge %0d after reset", axi_edges_after_reset));
+      end
+    end
+  end
+
+  // AXI4-Lite master on clk_axi_out; it drops a transfer that a reset cuts, and starts at the falling edge it is called at
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    bit address_done;
+    bit data_done;
+    bit axi_aborted;
+    axi_aborted = 0;
+    if (core_clk) @(negedge core_clk);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    address_done = 0;
+    data_done = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge clk_axi_out);
+      if (!snap_rst_n) begin
+        axi_aborted = 1;
+        break;
+      end
+      if (snap_awready === 1'b1) address_done = 1;
+      if (snap_wready === 1'b1) data_done = 1;
+      @(negedge core_clk);
+      if (address_done) axi_awvalid = 1'b0;
+      if (data_done) axi_wvalid = 1'b0;
+    end
+    if (!axi_aborted) begin
+      axi_bready = 1'b1;
+      do begin
+        @(posedge clk_axi_out);
+        if (!snap_rst_n) begin
+          axi_aborted = 1;
+        end
+      end while (snap_bvalid !== 1'b1 && !axi_aborted);
+      if (!axi_aborted && snap_bresp !== 2'b00) begin
+        fail($sformatf("write of %h: bresp %b", address, snap_bresp));
+      end
+    end
+    @(negedge core_clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+    bit axi_aborted;
+    axi_aborted = 0;
+    data = '0;
+    if (core_clk) @(negedge core_clk);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    do begin
+      @(posedge clk_axi_out);
+      if (!snap_rst_n) begin
+        axi_aborted = 1;
+      end
+    end while (snap_arready !== 1'b1 && !axi_aborted);
+    @(negedge core_clk);
+    axi_arvalid = 1'b0;
+    if (!axi_aborted) begin
+      axi_rready = 1'b1;
+      do begin
+        @(posedge clk_axi_out);
+        if (!snap_rst_n) begin
+          axi_aborted = 1;
+        end
+      end while (snap_rvalid !== 1'b1 && !axi_aborted);
+      data = snap_rdata;
+      if (!axi_aborted && snap_rresp !== 2'b00) begin
+        fail($sformatf("read of %h: rresp %b", address, snap_rresp));
+      end
+      if (!axi_aborted && $isunknown(snap_rdata)) begin
+        fail($sformatf("read of %h: unknown data %h", address, snap_rdata));
+      end
+      @(negedge core_clk);
+      axi_rready = 1'b0;
+    end
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: read %h at %h, expected %h", what, data, address, expected));
+    end
+  endtask
+
+  // block control
+
+  task automatic apply_reset(input int edges);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge core_clk);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    for (int index = 0; index < 28; index++) begin
+      cost_table[index] = index % 4 + 1;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      credit_limit[core] = 4;
+      credit_check[core] = 4;
+    end
+    rate_seven = 0;
+    err_region_count = 0;
+  endtask
+
+  task automatic power_back();
+    logic [31:0] status;
+    int polls;
+    axi_write(ADDR_CTRL, 32'h0, 4'hF);
+    ready_forbidden = 0;
+    isolated_seen = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_pick_seq[tile] = -1;
+      tile_pick_core[tile] = 3;
+    end
+    polls = 0;
+    do begin
+      axi_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > 100) begin
+        fail("iso_active stays 1 after power-back");
+      end
+    end while (status[0] !== 1'b0);
+  endtask
+
+  task automatic enter_isolation();
+    logic [31:0] status;
+    int polls;
+    axi_write(ADDR_CTRL, 32'h1, 4'hF);
+    ready_forbidden = 1;
+    polls = 0;
+    do begin
+      axi_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > 2000) begin
+        fail("iso_active never rises after iso_req");
+      end
+      if (status[0] === 1'b1 && (!all_retired() || !cores_empty())) begin
+        fail("iso_active rose while quads were still in flight");
+      end
+    end while (status[0] !== 1'b1);
+    if (status[1] !== 1'b1) begin
+      fail("STATUS.idle is 0 once isolated");
+    end
+    isolated_seen = 1;
+  endtask
+
+  task automatic start_block();
+    rast_hold = 1;
+    apply_reset(6);
+    wait_cycles(4);
+    expect_read(ADDR_STATUS, 32'h3, "STATUS out of reset");
+    power_back();
+    rast_hold = 0;
+  endtask
+
+  task automatic write_cost_word(input int rate, input logic [31:0] word, input logic [3:0] strobe);
+    axi_write(ADDR_COST + 8'(4 * rate), word, strobe);
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      if (strobe[pixel]) begin
+        cost_table[4 * rate + pixel] = int'(word[8 * pixel +: 6]);
+      end
+    end
+  endtask
+
+  task automatic write_random_costs(input int low, input int high);
+    for (int rate = 0; rate < 7; rate++) begin
+      logic [31:0] word;
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        word[8 * pixel +: 8] = 8'(random_range(low, high));
+      end
+      write_cost_word(rate, word, 4'hF);
+    end
+  endtask
+
+  task automatic write_credit_word(input int word, input logic [31:0] value, input logic [3:0] strobe);
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      int core;
+      core = 4 * word + byte_index;
+      if (strobe[byte_index] && int'(value[8 * byte_index +: 5]) > credit_check[core]) begin
+        credit_check[core] = int'(value[8 * byte_index +: 5]);
+      end
+    end
+    axi_write(ADDR_CREDIT + 8'(4 * word), value, strobe);
+    wait_cycles(4);
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      int core;
+      core = 4 * word + byte_index;
+      if (strobe[byte_index]) begin
+        credit_limit[core] = int'(value[8 * byte_index +: 5]);
+        credit_check[core] = credit_limit[core];
+      end
+    end
+  endtask
+
+  task automatic write_random_credits(input int low, input int high);
+    for (int word = 0; word < 8; word++) begin
+      logic [31:0] value;
+      for (int byte_index = 0; byte_index < 4; byte_index++) begin
+        value[8 * byte_index +: 8] = 8'(random_range(low, high));
+      end
+      write_credit_word(word, value, 4'hF);
+    end
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while (feed.size() != 0 || rast_valid || !all_retired() || !cores_empty()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not drained after %0d cycles, %0d quads still to offer; %s", limit, feed.size(), oldest_state()));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int waited;
+    waited = 0;
+    while (rast_valid || !all_retired() || !cores_empty()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not quiet after %0d cycles; %s", limit, oldest_state()));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] idle_status();
+    return {28'h0, rate_seven != 0, err_region_count != 0, 2'b10};
+  endfunction
+
+  task automatic check_idle_registers();
+    wait_cycles(40);
+    expect_read(ADDR_STATUS, idle_status(), "STATUS when idle");
+    for (int tile = 0; tile < TILES; tile++) begin
+      expect_read(ADDR_BACKLOG + 8'(4 * tile), 32'h0, $sformatf("BACKLOG%0d when idle", tile));
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (held[core] != 0 || outstanding[core] != 0) begin
+        fail($sformatf("core %0d ends with %0d held, %0d outstanding", core, held[core], outstanding[core]));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_drained(20000);
+    check_idle_registers();
+    for (int seq = 0; seq < accepted_top; seq++) begin
+      if (quad_accepted[seq] && !quad_void[seq] && (!quad_covered[seq] || quad_core[seq] < 0)) begin
+        fail($sformatf("quad %0d never retired", seq));
+      end
+    end
+    $display("accepted %0d quads, %0d retires, %0d completions, %0d cycles", accepted, retires, completions, cycle);
+    finished = 1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // dispatched cost per core against the mean, for full-rate runs of uniform cores
+  task automatic check_share(input int low_percent, input int high_percent);
+    longint total;
+    total = 0;
+    for (int core = 0; core < CORES; core++) begin
+      total += dispatched_cost[core];
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (dispatched_cost[core] * 100 * CORES < total * low_percent || dispatched_cost[core] * 100 * CORES > total * high_percent) begin
+        fail($sformatf("core %0d got cost %0d of %0d; the picks keep every core within %0d to %0d%% of the mean",
+                       core, dispatched_cost[core], total, low_percent, high_percent));
+      end
+    end
+  endtask
+
+  function automatic real accept_rate();
+    return (measure_offered == 0) ? 0.0 : 100.0 * real'(measure_accepted) / real'(measure_offered);
+  endfunction
+
+  // feed
+
+  function automatic void push(input logic [63:0] quad, input int credit_delay, input int cmpl_delay);
+    feed_entry entry;
+    entry.check_retired = 0;
+    entry.pause = '0;
+    entry.expect_core = 8'(NONE);
+    entry.credit_delay = 16'(credit_delay);
+    entry.cmpl_delay = 16'(cmpl_delay < credit_delay ? credit_delay : cmpl_delay);
+    entry.quad = quad;
+    feed.push_back(entry);
+  endfunction
+
+  int pending_pause;
+  bit pending_check;
+
+  // a pause is attached to the next quad pushed
+  function automatic void push_next(input logic [63:0] quad, input int credit_delay, input int cmpl_delay);
+    push(quad, credit_delay, cmpl_delay);
+    if (pending_pause != 0) begin
+      feed[feed.size() - 1].pause = 16'(pending_pause);
+      feed[feed.size() - 1].check_retired = pending_check;
+      pending_pause = 0;
+      pending_check = 0;
+    end
+  endfunction
+
+  // settled pick rule: with every earlier quad at its core and no credit in the last cycles, P[t] is the sum of the
+  // costs held by the tile's cores, and both pointers stand after the last picks
+  int predict_backlog [CORES];
+  int predict_tile_pointer;
+  int predict_core_pointer [TILES];
+
+  function automatic void predict_begin();
+    for (int core = 0; core < CORES; core++) begin
+      predict_backlog[core] = core_backlog[core];
+    end
+    predict_tile_pointer = (last_pick_tile + 1) % TILES;
+    for (int tile = 0; tile < TILES; tile++) begin
+      predict_core_pointer[tile] = (tile_pick_core[tile] + 1) % 4;
+    end
+  endfunction
+
+  function automatic int predict_core(input int cost);
+    int best_tile;
+    int best_core;
+    int tile_value;
+    int best_value;
+    best_tile = -1;
+    best_value = 0;
+    for (int step = 0; step < TILES; step++) begin
+      int tile;
+      tile = (predict_tile_pointer + step) % TILES;
+      tile_value = 0;
+      for (int local_core = 0; local_core < 4; local_core++) begin
+        tile_value += predict_backlog[4 * tile + local_core];
+      end
+      if (best_tile < 0 || tile_value < best_value) begin
+        best_tile = tile;
+        best_value = tile_value;
+      end
+    end
+    predict_tile_pointer = (best_tile + 1) % TILES;
+    best_core = -1;
+    for (int step = 0; step < 4; step++) begin
+      int local_core;
+      local_core = (predict_core_pointer[best_tile] + step) % 4;
+      if (best_core < 0 || predict_backlog[4 * best_tile + local_core] < predict_backlog[4 * best_tile + best_core]) begin
+        best_core = local_core;
+      end
+    end
+    predict_core_pointer[best_tile] = (best_core + 1) % 4;
+    predict_backlog[4 * best_tile + best_core] += cost;
+    return 4 * best_tile + best_core;
+  endfunction
+
+  // sends quads back to back from a settled block, each with its predicted core
+  task automatic send_settled(input logic [63:0] quads [$], input int credit_delays [$], input int cmpl_delays [$]);
+    int target;
+    predict_begin();
+    for (int index = 0; index < quads.size(); index++) begin
+      target = predict_core(cost_of(quads[index]));
+      push(quads[index], credit_delays[index], cmpl_delays[index]);
+      feed[feed.size() - 1].expect_core = 8'(target);
+    end
+    settled_sent += quads.size();
+    while (feed.size() != 0 || rast_valid) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int quads;
+    quads = 0;
+    max_cycles = 9000;
+    start_block();
+    for (int rx = 0; rx < 20; rx++) begin
+      for (int index = 0; index < 256; index++) begin
+        push(region_quad(make_region(2, rx), index, 0, 0, 16'hFFFF), 8, 96);
+        quads++;
+      end
+    end
+    measure_from = 1024;
+    measure_to = quads - 256;
+    wait_drained(20000);
+    $display("FIGURE accept_rate_pct %0.2f", accept_rate());
+    check_share(80, 120);
+    finish_run();
+  endtask
+
+  task automatic run_latency();
+    logic [63:0] quads [$];
+    int credit_delays [$];
+    int cmpl_delays [$];
+    logic [15:0] region;
+    int target;
+    max_cycles = 20000;
+    start_block();
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = 0;
+    end
+    for (int step = 0; step < 360; step++) begin
+      if (step == 180) begin
+        for (int core = 0; core < CORES; core++) begin
+          core_allow[core] = -1;
+        end
+        wait_drained(4000);
+        write_random_costs(1, 63);
+        for (int core = 0; core < CORES; core++) begin
+          core_allow[core] = 0;
+        end
+      end
+
+      // a region whose slot is free or holds the same region
+      region = pick_free_region();
+      quads.delete();
+      credit_delays.delete();
+      cmpl_delays.delete();
+      quads.push_back(region_quad(region, random_below(256), random_below(8), 0, random_coverage()));
+      credit_delays.push_back(1);
+      cmpl_delays.push_back(random_range(1, 3));
+
+      // room at the predicted core, so the quad meets no contention
+      predict_begin();
+      target = predict_core(cost_of(quads[0]));
+      if (held[target] >= credit_limit[target]) begin
+        core_allow[target] = 1;
+      end
+      if (chance(40)) begin
+        int core;
+        core = random_below(CORES);
+        if (held[core] > 0) begin
+          core_allow[core] = random_range(1, held[core]);
+        end
+      end
+
+      // visits retire in open order, so the core that holds the oldest one is let go
+      if (accepted_top - oldest > 40 && !all_retired() && quad_core[oldest] >= 0) begin
+        core_allow[quad_core[oldest]] = held[quad_core[oldest]];
+      end
+      wait_cycles(16);
+      send_settled(quads, credit_delays, cmpl_delays);
+      wait_cycles(12);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+    end
+    wait_drained(4000);
+    $display("FIGURE dispatch_latency_cycles %0d", latency_max);
+    finish_run();
+  endtask
+
+  // a random region whose slot holds no unretired quad
+  function automatic logic [15:0] pick_free_region();
+    logic [15:0] region;
+    bit busy [128];
+    for (int slot = 0; slot < 128; slot++) begin
+      busy[slot] = 0;
+    end
+    for (int seq = oldest; seq < accepted_top; seq++) begin
+      if (quad_accepted[seq] && !quad_covered[seq] && !quad_void[seq]) begin
+        busy[slot_of(region_of(quad_data[seq]))] = 1;
+      end
+    end
+    region = make_region(random_below(256), random_below(256));
+    for (int step = 0; step < 256 && busy[slot_of(region)]; step++) begin
+      region = make_region(int'(region[15:8]), int'(region[7:0]) + 1);
+    end
+    if (busy[slot_of(region)]) begin
+      fail({"every visit slot holds an unretired visit; ", oldest_state()});
+    end
+    return region;
+  endfunction
+
+  task automatic run_rate_mix();
+    int quads;
+    int length;
+    quads = 0;
+    max_cycles = 9000;
+    start_block();
+    for (int rx = 0; quads < 4000; rx++) begin
+      length = random_range(24, 96);
+      for (int index = 0; index < length; index++) begin
+        push(region_quad(make_region(5, rx), index, random_below(8), 0, random_coverage()), 6, 64);
+        quads++;
+      end
+    end
+    measure_from = 512;
+    measure_to = quads - 256;
+    wait_drained(20000);
+    $display("accept rate %0.2f%% over %0d cycles with rast_valid", accept_rate(), measure_offered);
+    if (measure_accepted != measure_offered) begin
+      fail($sformatf("rate mix accepted %0d quads in %0d cycles offered", measure_accepted, measure_offered));
+    end
+    check_share(70, 130);
+    wait_cycles(40);
+    expect_read(ADDR_ERR_RATE, 32'(rate_seven > 65535 ? 65535 : rate_seven), "ERR_RATE");
+    expect_read(ADDR_STATUS, 32'hA, "STATUS with ERR_RATE");
+    axi_write(ADDR_ERR_RATE, 32'h1234, 4'h1);
+    rate_seven = 0;
+    expect_read(ADDR_ERR_RATE, 32'h0, "ERR_RATE after a write");
+    finish_run();
+  endtask
+
+  task automatic run_region_rows();
+    int quads;
+    quads = 0;
+    max_cycles = 9000;
+    start_block();
+    for (int ry = 0; ry < 2; ry++) begin
+      for (int rx = 0; rx < 128; rx++) begin
+        for (int index = 0; index < 16; index++) begin
+          push(region_quad(make_region(ry, rx), index, 6, 0, 16'hFFFF), 6, random_range(380, 420));
+          quads++;
+        end
+      end
+    end
+    measure_from = 256;
+    measure_to = quads - 16;
+    wait_drained(20000);
+    $display("accept rate %0.2f%% over %0d cycles with rast_valid", accept_rate(), measure_offered);
+    if (measure_accepted != measure_offered) begin
+      fail($sformatf("region rows accepted %0d quads in %0d cycles offered", measure_accepted, measure_offered));
+    end
+    check_share(70, 130);
+    finish_run();
+  endtask
+
+  // a pool of regions with slot partners: ry ^ 8 with rx ^ 1, and ry ^ 128
+  function automatic logic [15:0] pool_region(input int index);
+    logic [15:0] base;
+    base = make_region(3 + index / 3, 2 * (index / 3));
+    case (index % 3)
+      1: return make_region(int'(base[15:8]) ^ 8, int'(base[7:0]) ^ 1);
+      2: return make_region(int'(base[15:8]) ^ 128, int'(base[7:0]));
+      default: return base;
+    endcase
+  endfunction
+
+  task automatic push_visit(input logic [15:0] region, input int length, input bit last, input int rate_choice,
+                            input int credit_low, input int credit_high, input int cmpl_low, input int cmpl_high);
+    int rate;
+    int credit_delay;
+    for (int index = 0; index < length; index++) begin
+      rate = (rate_choice < 0) ? random_below(8) : rate_choice;
+      credit_delay = random_range(credit_low, credit_high);
+      push_next(region_quad(region, random_below(256), rate, last && index == length - 1, random_coverage()),
+                credit_delay, credit_delay + random_range(cmpl_low, cmpl_high));
+    end
+  endtask
+
+  task automatic run_region_stress();
+    logic [15:0] region;
+    int base;
+    int member;
+    max_cycles = 16000;
+    rop_percent = 85;
+    start_block();
+    for (int segment = 0; segment < 110; segment++) begin
+      base = random_below(4);
+      member = random_below(3);
+      region = pool_region(3 * base + member);
+      case (random_below(6))
+        0: begin
+          // slot partners back to back
+          push_visit(region, random_range(2, 16), 0, -1, 1, 12, 4, 120);
+          push_visit(pool_region(3 * base + (member + random_range(1, 2)) % 3), random_range(2, 16), 0, -1, 1, 12, 4, 120);
+        end
+        1: begin
+          // sealed by last, then the same region again
+          push_visit(region, random_range(2, 16), 1, -1, 1, 12, 4, 120);
+          push_visit(region, random_range(2, 16), 0, -1, 1, 12, 4, 120);
+        end
+        2: begin
+          // paused mid-visit; the part before the pause retires during it
+          push_visit(region, random_range(2, 8), 0, -1, 1, 12, 4, 120);
+          pending_pause = 40;
+          pending_check = 1;
+          push_visit(region, random_range(2, 8), 0, -1, 1, 12, 4, 120);
+        end
+        3: begin
+          // revisit: A B A
+          push_visit(region, random_range(2, 16), 0, -1, 1, 12, 4, 120);
+          push_visit(pool_region(random_below(12)), random_range(2, 16), 0, -1, 1, 12, 4, 120);
+          push_visit(region, random_range(2, 16), 0, -1, 1, 12, 4, 120);
+        end
+        4: begin
+          // short pause that may or may not outlast the visit
+          push_visit(region, random_range(2, 16), 0, -1, 1, 12, 4, 120);
+          pending_pause = random_range(1, 60);
+          pending_check = 0;
+        end
+        default: begin
+          push_visit(region, random_range(2, 16), 0, -1, 1, 12, 4, 120);
+        end
+      endcase
+    end
+    wait_drained(20000);
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    int first_batch_end;
+    logic [15:0] region;
+    max_cycles = 16000;
+    start_block();
+
+    // a releasing visit is not joined: ret_ready low while quads of its region arrive
+    region = make_region(9, 9);
+    rop_hold = 1;
+    push_visit(region, 8, 0, 0, 1, 4, 4, 20);
+    wait_drained_input();
+    first_batch_end = accepted_top;
+    wait_for_retire_valid(400);
+    push_visit(region, 8, 0, 0, 1, 4, 4, 20);
+    push_visit(make_region(9, 10), 8, 0, 0, 1, 4, 4, 20);
+    wait_cycles(150);
+    for (int seq = first_batch_end; seq < accepted_top; seq++) begin
+      if (quad_core[seq] >= 0) begin
+        fail($sformatf("quad %0d of the releasing region was dispatched before its retire", seq));
+      end
+    end
+    rop_hold = 0;
+    wait_drained(4000);
+    if (retire_log.size() < 3 || retire_log[0] != region || retire_log[1] != region) begin
+      fail("the region's second visit did not retire on its own");
+    end
+
+    // credit starvation: cores hold their credits
+    for (int index = 0; index < 900; index++) begin
+      push(region_quad(make_region(10, index / 64), index % 64, 0, 0, random_coverage()), 300, 320);
+    end
+    wait_drained(8000);
+
+    // completion bursts at credit limit 16, every visit a region of its own
+    for (int word = 0; word < 8; word++) begin
+      write_credit_word(word, 32'h10101010, 4'hF);
+    end
+    burst_period = 400;
+    burst_on = 60;
+    for (int visit = 0; visit < 400; visit++) begin
+      for (int index = 0; index < 4; index++) begin
+        push(region_quad(make_region(12 + visit / 128, visit % 128), index, 0, 0, 16'hFFFF), 1, 2);
+      end
+    end
+    wait_drained(12000);
+    burst_period = 0;
+    finish_run();
+  endtask
+
+  task automatic wait_drained_input();
+    while (feed.size() != 0 || rast_valid) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_offer_taken();
+    while (rast_valid) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_for_retire_valid(input int limit);
+    int waited;
+    waited = 0;
+    while (ret_valid !== 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("no retire offered");
+      end
+    end
+  endtask
+
+  task automatic run_axi();
+    int dispatched_before;
+    int retires_before;
+    logic [31:0] data;
+    logic [31:0] words [16];
+    logic [15:0] region;
+    max_cycles = 16000;
+    rast_hold = 1;
+    apply_reset(6);
+    wait_cycles(2);
+
+    // reset values
+    for (int rate = 0; rate < 7; rate++) begin
+      expect_read(ADDR_COST + 8'(4 * rate), 32'h04030201, "COST reset value");
+    end
+    expect_read(ADDR_COST7, 32'h0, "COST7");
+    for (int word = 0; word < 8; word++) begin
+      expect_read(ADDR_CREDIT + 8'(4 * word), 32'h04040404, "CREDIT reset value");
+    end
+    expect_read(ADDR_CTRL, 32'h1, "CTRL reset value");
+    expect_read(ADDR_STATUS, 32'h3, "STATUS reset value");
+    expect_read(ADDR_ERR_REGION, 32'h0, "ERR_REGION reset value");
+    expect_read(ADDR_ERR_RATE, 32'h0, "ERR_RATE reset value");
+    for (int tile = 0; tile < TILES; tile++) begin
+      expect_read(ADDR_BACKLOG + 8'(4 * tile), 32'h0, "BACKLOG reset value");
+    end
+    expect_read(8'h50, 32'h0, "unmapped 0x50");
+    expect_read(8'h5C, 32'h0, "unmapped 0x5C");
+    expect_read(8'h80, 32'h0, "unmapped 0x80");
+    expect_read(8'hFC, 32'h0, "unmapped 0xFC");
+    expect_read(8'h43, 32'h1, "CTRL with address bits 1:0 set");
+
+    // writes, byte strobes, read-only and unmapped words
+    for (int rate = 0; rate < 7; rate++) begin
+      words[rate] = random_below(32'h7FFFFFFF) ^ (random_below(2) << 31);
+      write_cost_word(rate, words[rate], 4'hF);
+      expect_read(ADDR_COST + 8'(4 * rate), words[rate] & 32'h3F3F3F3F, "COST written");
+    end
+    write_cost_word(2, 32'hFFFFFFFF, 4'b0101);
+    expect_read(ADDR_COST + 8'd8, (words[2] & 32'h3F003F00) | 32'h003F003F, "COST with byte strobes");
+    axi_write(ADDR_COST7, 32'h3F3F3F3F, 4'hF);
+    expect_read(ADDR_COST7, 32'h0, "COST7 after a write");
+    for (int word = 0; word < 8; word++) begin
+      words[word] = random_below(32'h7FFFFFFF) ^ (random_below(2) << 31);
+      axi_write(ADDR_CREDIT + 8'(4 * word), words[word], 4'hF);
+      expect_read(ADDR_CREDIT + 8'(4 * word), words[word] & 32'h1F1F1F1F, "CREDIT written");
+    end
+    axi_write(ADDR_CREDIT + 8'd4, 32'h0A0B0C0D, 4'b1010);
+    expect_read(ADDR_CREDIT + 8'd4, (words[1] & 32'h001F001F) | 32'h0A000C00, "CREDIT with byte strobes");
+    axi_write(ADDR_STATUS, 32'h0, 4'hF);
+    expect_read(ADDR_STATUS, 32'h3, "STATUS after a write");
+    axi_write(ADDR_BACKLOG, 32'hFFFF, 4'hF);
+    expect_read(ADDR_BACKLOG, 32'h0, "BACKLOG0 after a write");
+    axi_write(8'h50, 32'hFFFFFFFF, 4'hF);
+    expect_read(8'h50, 32'h0, "unmapped 0x50 after a write");
+    axi_write(ADDR_CTRL, 32'h1, 4'hE);
+    expect_read(ADDR_CTRL, 32'h1, "CTRL after a write without its byte");
+
+    // limits and table for traffic
+    write_random_costs(1, 63);
+    for (int word = 0; word < 8; word++) begin
+      logic [31:0] value;
+      for (int byte_index = 0; byte_index < 4; byte_index++) begin
+        value[8 * byte_index +: 8] = 8'(random_range(1, 6));
+      end
+      write_credit_word(word, value, 4'hF);
+    end
+    power_back();
+    rast_hold = 0;
+
+    // COST and CREDIT under traffic, held checked against the limit in force
+    for (int index = 0; index < 1500; index++) begin
+      push(region_quad(make_region(20 + index / 256, index / 64 % 4), index % 64, random_below(8), 0, random_coverage()),
+           random_range(20, 60), random_range(70, 140));
+    end
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(200);
+      write_random_costs(1, 63);
+      for (int word = 0; word < 8; word++) begin
+        logic [31:0] value;
+        for (int byte_index = 0; byte_index < 4; byte_index++) begin
+          value[8 * byte_index +: 8] = 8'(random_range(1, 8));
+        end
+        write_credit_word(word, value, 4'hF);
+      end
+    end
+    wait_drained(8000);
+    check_idle_registers();
+
+    // BACKLOG with quads held in the cores
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = 0;
+    end
+    for (int index = 0; index < 60; index++) begin
+      push(region_quad(make_region(30, 1), index, random_below(8), 0, random_coverage()), 1, 4);
+    end
+    wait_drained_input();
+    wait_cycles(40);
+    check_backlog_registers();
+    dispatched_before = dispatched[6];
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+    end
+    wait_drained(4000);
+
+    // a credit pulse with nothing held is ignored
+    write_credit_word(1, 32'h04040104, 4'hF);
+    spurious_credit[6] = 1;
+    wait_cycles(20);
+    for (int index = 0; index < 200; index++) begin
+      push(region_quad(make_region(31, 2), index % 256, 0, 0, 16'hFFFF), 30, 40);
+    end
+    wait_drained(4000);
+    if (dispatched[6] == dispatched_before) begin
+      fail("core 6 got no quad after a credit pulse with nothing held");
+    end
+    check_idle_registers();
+
+    // a core returns the wrong region for a quad: the completion is counted in ERR_REGION, and the visit cannot retire
+    // until a reset
+    region = make_region(40, 3);
+    retires_before = retires;
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = 0;
+    end
+    push(region_quad(region, 0, 0, 0, 16'hFFFF), 1, 2);
+    push(region_quad(region, 1, 0, 0, 16'hFFFF), 1, 2);
+    push(region_quad(make_region(40, 4), 0, 0, 0, 16'hFFFF), 1, 2);
+    wait_drained_input();
+    wait_cycles(30);
+    for (int seq = accepted_top - 3; seq < accepted_top; seq++) begin
+      if (quad_core[seq] < 0) begin
+        fail("three quads sent at no contention were not dispatched");
+      end
+    end
+    core_allow[quad_core[accepted_top - 3]] = 1;
+    wait_cycles(40);
+    quad_corrupt[accepted_top - 2] = 1;
+    quad_corrupt_region[accepted_top - 2] = make_region(40 ^ 128, 3);
+    core_allow[quad_core[accepted_top - 2]] = 1;
+    wait_cycles(40);
+    expect_read(ADDR_ERR_REGION, 32'h1, "ERR_REGION after a completion of another region of the slot");
+    quad_corrupt[accepted_top - 1] = 1;
+    quad_corrupt_region[accepted_top - 1] = make_region(42, 7);
+    core_allow[quad_core[accepted_top - 1]] = 1;
+    wait_cycles(40);
+    expect_read(ADDR_ERR_REGION, 32'h2, "ERR_REGION after a completion of a free slot");
+    axi_read(ADDR_STATUS, data);
+    if (data[2] !== 1'b1) begin
+      fail("STATUS bit 2 is 0 with ERR_REGION non-zero");
+    end
+    axi_write(ADDR_ERR_REGION, 32'h0, 4'h1);
+    expect_read(ADDR_ERR_REGION, 32'h0, "ERR_REGION after a write");
+    axi_read(ADDR_STATUS, data);
+    if (data[2] !== 1'b0) begin
+      fail("STATUS bit 2 is 1 after ERR_REGION was cleared");
+    end
+    if (retires != retires_before) begin
+      fail("a visit with a wrong completion retired");
+    end
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+    end
+    wait_cycles(20);
+    rast_hold = 1;
+    apply_reset(4);
+    while (!cores_empty()) begin
+      @(negedge core_clk);
+    end
+    power_back();
+    rast_hold = 0;
+    for (int index = 0; index < 300; index++) begin
+      push(region_quad(make_region(41, index / 100), index % 100, 0, 0, 16'hFFFF), 4, 40);
+    end
+    finish_run();
+  endtask
+
+  // with no credit returning: the BACKLOGs add up to the cost of every accepted, uncredited quad, and each covers its
+  // cores' held cost (quads still queued in a tile are not seen from outside)
+  task automatic check_backlog_registers();
+    logic [31:0] data;
+    longint total;
+    longint expected;
+    int tile_backlog;
+    expected = 0;
+    total = 0;
+    for (int seq = 0; seq < accepted_top; seq++) begin
+      if (quad_accepted[seq] && !quad_void[seq] && !quad_credited[seq]) begin
+        expected += quad_cost[seq];
+      end
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      axi_read(ADDR_BACKLOG + 8'(4 * tile), data);
+      tile_backlog = 0;
+      for (int local_core = 0; local_core < 4; local_core++) begin
+        tile_backlog += core_backlog[4 * tile + local_core];
+      end
+      if (int'(data) < tile_backlog) begin
+        fail($sformatf("BACKLOG%0d reads %0d; its cores hold cost %0d", tile, data, tile_backlog));
+      end
+      total += data;
+    end
+    if (total != expected) begin
+      fail($sformatf("BACKLOG0-7 add up to %0d; the accepted, uncredited quads cost %0d", total, expected));
+    end
+  endtask
+
+  task automatic run_isolation();
+    logic [31:0] status;
+    max_cycles = 20000;
+    rop_percent = 70;
+
+    // out of reset isolated, with the rasterizer offering
+    rast_hold = 0;
+    for (int index = 0; index < 2000; index++) begin
+      push(region_quad(make_region(50 + index / 512, index / 128 % 4), index % 128, random_below(8), 0, random_coverage()),
+           random_range(10, 30), random_range(40, 90));
+    end
+    apply_reset(6);
+    wait_cycles(100);
+    if (accepted != 0) begin
+      fail("a quad was accepted before power-back");
+    end
+    expect_read(ADDR_STATUS, 32'h3, "STATUS out of reset");
+    write_random_costs(1, 63);
+    write_random_credits(1, 6);
+    power_back();
+
+    // iso_req mid-visit: input stops, the visit closes, retires go on, iso_active rises once all is idle
+    while (accepted < 500) begin
+      @(negedge core_clk);
+    end
+    enter_isolation();
+    wait_cycles(100);
+
+    // power-back with the table and limits written while isolated
+    write_random_costs(1, 63);
+    write_random_credits(2, 5);
+    power_back();
+    while (accepted < 900) begin
+      @(negedge core_clk);
+    end
+
+    // BACKLOG by the replayed table
+    rast_hold = 1;
+    wait_offer_taken();
+    wait_quiet(4000);
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = 0;
+    end
+    rast_hold = 0;
+    while (accepted < 960) begin
+      @(negedge core_clk);
+    end
+    rast_hold = 1;
+    wait_offer_taken();
+    wait_cycles(40);
+    check_backlog_registers();
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+    end
+    rast_hold = 0;
+
+    // iso_req cleared during entry: power-back follows once iso_active has risen
+    while (accepted < 1300) begin
+      @(negedge core_clk);
+    end
+    axi_write(ADDR_CTRL, 32'h1, 4'hF);
+    axi_write(ADDR_CTRL, 32'h0, 4'hF);
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_pick_seq[tile] = -1;
+      tile_pick_core[tile] = 3;
+    end
+    for (int polls = 0; polls < 100; polls++) begin
+      axi_read(ADDR_STATUS, status);
+      if (status[0] === 1'b1 && (!all_retired() || !cores_empty())) begin
+        fail("iso_active rose while quads were still in flight");
+      end
+    end
+    while (accepted < 1700) begin
+      @(negedge core_clk);
+      if (cycle > max_cycles - 4000) begin
+        fail("traffic did not resume after iso_req was cleared during entry");
+      end
+    end
+
+    // iso_req set during power-back: the block isolates again once power-back has ended
+    rast_hold = 1;
+    wait_offer_taken();
+    wait_quiet(6000);
+    enter_isolation();
+    isolated_seen = 0;
+    ready_forbidden = 0;
+    axi_write(ADDR_CTRL, 32'h0, 4'hF);
+    axi_write(ADDR_CTRL, 32'h1, 4'hF);
+    wait_cycles(120);
+    expect_read(ADDR_STATUS, 32'h3 | idle_status(), "STATUS after iso_req was set during power-back");
+    power_back();
+    rast_hold = 0;
+    finish_run();
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] data;
+    max_cycles = 20000;
+    rop_percent = 80;
+
+    // rast_valid held through reset
+    rast_hold = 0;
+    push(region_quad(make_region(70, 0), 0, 0, 0, 16'hFFFF), 4, 20);
+    @(negedge core_clk);
+    apply_reset(6);
+
+    // an access in the first cycle after reset
+    fork
+      axi_read(ADDR_STATUS, data);
+      axi_write(ADDR_CREDIT, 32'h04040404, 4'hF);
+    join
+    if (data !== 32'h3) begin
+      fail($sformatf("STATUS read in the first cycle after reset gives %h", data));
+    end
+    wait_cycles(20);
+    if (accepted != 0) begin
+      fail("the quad offered through reset was accepted while isolated");
+    end
+    power_back();
+
+    // reset in mid-traffic, cutting an AXI write, with the cores running through it
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 800; index++) begin
+        push(region_quad(make_region(71 + index / 200, index / 50 % 4), index % 50, random_below(8), 0, random_coverage()),
+             random_range(2, 20), random_range(30, 160));
+      end
+      wait_cycles(300 + random_below(200) + round);
+      fork
+        axi_write(ADDR_COST, 32'h3F3F3F3F, 4'hF);
+        begin
+          wait_cycles(1 + round);
+          apply_reset(4);
+        end
+      join
+
+      // an access in the first cycle after reset, then software waits for the old completions and credits
+      axi_read(ADDR_STATUS, data);
+      if (data !== 32'h3) begin
+        fail($sformatf("STATUS after a reset in mid-traffic gives %h", data));
+      end
+      while (!cores_empty()) begin
+        @(negedge core_clk);
+      end
+      wait_cycles(10);
+      expect_read(ADDR_COST, 32'h04030201, "COST0 after reset");
+      power_back();
+      wait_cycles(600);
+    end
+    finish_run();
+  endtask
+
+  task automatic run_order();
+    logic [63:0] quads [$];
+    int credit_delays [$];
+    int cmpl_delays [$];
+    logic [15:0] region_a;
+    logic [15:0] region_b;
+    logic [15:0] region_c;
+    max_cycles = 12000;
+    start_block();
+    region_a = make_region(80, 1);
+    region_b = make_region(80, 2);
+    region_c = make_region(80, 3);
+
+    // visits A then B of one quad each, B completes first
+    quads = '{region_quad(region_a, 0, 0, 0, 16'hFFFF), region_quad(region_b, 0, 0, 0, 16'hFFFF)};
+    credit_delays = '{2, 2};
+    cmpl_delays = '{150, 10};
+    send_settled(quads, credit_delays, cmpl_delays);
+    if (quad_expect[accepted_top - 2] == quad_expect[accepted_top - 1]) begin
+      fail("visits A and B were meant for different cores");
+    end
+    wait_drained(2000);
+    expect_retires('{region_a, region_b}, '{1, 1}, "A then B, B completing first");
+
+    // A B A C in different slots
+    wait_cycles(20);
+    quads = '{region_quad(region_a, 1, 0, 0, 16'hFFFF), region_quad(region_b, 1, 0, 0, 16'hFFFF),
+              region_quad(region_a, 2, 0, 0, 16'h00F0), region_quad(region_c, 1, 0, 0, 16'h0001)};
+    credit_delays = '{2, 2, 2, 2};
+    cmpl_delays = '{120, 40, 80, 10};
+    send_settled(quads, credit_delays, cmpl_delays);
+    wait_drained(2000);
+    expect_retires('{region_a, region_b, region_c}, '{2, 1, 1}, "A B A C");
+
+    // A released before A comes again: A B A
+    wait_cycles(20);
+    quads = '{region_quad(region_a, 3, 0, 0, 16'hFFFF), region_quad(region_b, 3, 0, 0, 16'hFFFF)};
+    credit_delays = '{2, 2};
+    cmpl_delays = '{10, 300};
+    send_settled(quads, credit_delays, cmpl_delays);
+    wait_cycles(100);
+    quads = '{region_quad(region_a, 4, 0, 0, 16'hFFFF)};
+    credit_delays = '{2};
+    cmpl_delays = '{10};
+    send_settled(quads, credit_delays, cmpl_delays);
+    wait_drained(2000);
+    expect_retires('{region_a, region_b, region_a}, '{1, 1, 1}, "A released, then B, then A again");
+
+    // last seals A: the next quad of A waits for the retire
+    wait_cycles(20);
+    quads = '{region_quad(region_a, 5, 0, 1, 16'hFFFF), region_quad(region_a, 6, 0, 0, 16'hFFFF)};
+    push(quads[0], 2, 60);
+    push(quads[1], 2, 10);
+    wait_drained(2000);
+    expect_retires('{region_a, region_a}, '{1, 1}, "A sealed by last, then A");
+    if (quad_dispatch_cycle[accepted_top - 1] < quad_dispatch_cycle[accepted_top - 2] + 60) begin
+      fail("a quad joined a visit sealed by last");
+    end
+
+    // two regions of one slot: the second waits for the first
+    wait_cycles(20);
+    push(region_quad(region_a, 7, 0, 0, 16'hFFFF), 2, 80);
+    push(region_quad(make_region(80 ^ 128, 1), 0, 0, 0, 16'hFFFF), 2, 10);
+    wait_drained(2000);
+    expect_retires('{region_a, make_region(80 ^ 128, 1)}, '{1, 1}, "two regions of one slot");
+
+    // a pause closes the visit, which retires during it
+    wait_cycles(20);
+    for (int index = 0; index < 3; index++) begin
+      push(region_quad(region_c, 8 + index, 0, 0, 16'hFFFF), 2, 30);
+    end
+    pending_pause = 40;
+    pending_check = 1;
+    push_next(region_quad(region_c, 12, 0, 0, 16'hFFFF), 2, 30);
+    wait_drained(2000);
+    expect_retires('{region_c, region_c}, '{3, 1}, "pause closes the visit");
+
+    // single quads at a low rate, with the cores holding them, each to its predicted core
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = 0;
+    end
+    for (int step = 0; step < 40; step++) begin
+      wait_cycles(16);
+      quads = '{region_quad(make_region(81 + step % 4, step), 0, random_below(7), 0, random_coverage())};
+      credit_delays = '{1};
+      cmpl_delays = '{random_range(1, 40)};
+      send_settled(quads, credit_delays, cmpl_delays);
+    end
+    wait_cycles(16);
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+    end
+    finish_run();
+  endtask
+
+  int retires_checked;
+
+  task automatic expect_retires(input logic [15:0] regions [$], input int counts [$], input string what);
+    if (retire_log.size() != retires_checked + regions.size()) begin
+      fail($sformatf("%s: %0d retires, expected %0d", what, retire_log.size() - retires_checked, regions.size()));
+    end
+    for (int index = 0; index < regions.size(); index++) begin
+      if (retire_log[retires_checked + index] != regions[index] || retire_count_log[retires_checked + index] != counts[index]) begin
+        fail($sformatf("%s: retire %0d is region %h with %0d quads, expected region %h with %0d", what, index,
+                       retire_log[retires_checked + index], retire_count_log[retires_checked + index], regions[index],
+                       counts[index]));
+      end
+    end
+    retires_checked = retire_log.size();
+  endtask
+
+  task automatic run_random();
+    logic [15:0] region;
+    int length;
+    int rate;
+    int credit_low;
+    int credit_high;
+    int cmpl_high;
+    max_cycles = 16000;
+    rop_percent = random_range(50, 100);
+    rast_hold = 1;
+    apply_reset(4 + random_below(4));
+    wait_cycles(2);
+    write_random_costs(0, 63);
+    write_random_credits(1, 16);
+    power_back();
+    rast_hold = 0;
+    credit_low = random_range(1, 10);
+    credit_high = credit_low + random_range(0, 30);
+    cmpl_high = random_range(20, 300);
+    for (int segment = 0; segment < 260; segment++) begin
+      region = (random_below(3) == 0) ? pool_region(random_below(12)) : make_region(random_below(256), random_below(256));
+      length = chance(20) ? 1 : random_range(2, 40);
+      rate = chance(50) ? -1 : random_below(8);
+      push_visit(region, length, chance(15), rate, credit_low, credit_high, 0, cmpl_high);
+      if (chance(15)) begin
+        pending_pause = random_range(1, 80);
+        pending_check = 0;
+      end
+    end
+    wait_cycles(1500);
+    write_random_costs(0, 63);
+    write_random_credits(1, 16);
+    rast_percent = random_range(40, 100);
+    finish_run();
+  endtask
+
+  // run selection
+  initial begin
+    retires_checked = 0;
+    pending_pause = 0;
+    pending_check = 0;
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    #(0.1);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "rate_mix": run_rate_mix();
+      "region_rows": run_region_rows();
+      "region_stress": run_region_stress();
+      "backpressure": run_backpressure();
+      "axi": run_axi();
+      "isolation": run_isolation();
+      "reset": run_reset();
+      "order": run_order();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
