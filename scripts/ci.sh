@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# the landing test: each step must pass; a step that cannot run fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+step model make model-test
+step signoff-tile signoff run signoff/qdb_tile.toml --only lock,design,bench,mutants --out "$LOGS/signoff-tile"
+step signoff-top signoff run signoff/qdb.toml --only lock,design,bench,mutants --out "$LOGS/signoff-top"
+step tile-place make qdb_tile-place
+step tile-early make qdb_tile-early
+step top-synth make qdb-synth
+step top-early make qdb-early
+step floorplan-targets make floorplan-check
+
+if ((failed > 0)); then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+exit $((failed > 0))
