@@ -1,7 +1,7 @@
 package qdb_pkg;
 
   // sizing
-  localparam int QDEPTH = 12;
+  localparam int QDEPTH = 15;
   localparam int NUM_TILES = 8;
   localparam int TILE_CORES = 4;
   localparam int NUM_CORES = NUM_TILES * TILE_CORES;

@@ -17,3 +17,55 @@ sdc = ["flow/qdb_tile/qdb_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/qdb_tile/qdb_tile.sdc"]
+
+# port budgets of the tile: the top's budgets plus the top's path to each tile pin (Tile floorplan, Port budgets)
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.57]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "d_credit*"
+input_ns = [0.02, 0.69]
+
+[[timing.port]]
+name = "d_*"
+output_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = "tq_*"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "tc_ready"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "tile_id*"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [0.0, 4.0]

@@ -14,7 +14,7 @@ Sizes
 =================  =========  =====================================================================
 Parameter          Value      Meaning
 =================  =========  =====================================================================
-QDEPTH             12         entries of each core's credit queue (10 to 16), set in ``qdb_pkg``
+QDEPTH             15         entries of each core's credit queue (10 to 16), set in ``qdb_pkg``
 Slots              128        region visits held by the scoreboard
 Tile input FIFO    4          entries, one top credit each
 Cost FIFO          16         entries a core, costs of the quads in the core's input buffer
@@ -23,7 +23,9 @@ Outstanding        16         quads a core, dispatched and not yet passed to the
 Merge skid         2          records a tile, held in the top
 =================  =========  =====================================================================
 
-QDEPTH is chosen from the first synthesis so that a tile comes nearest 22,000 cells (Run records).
+QDEPTH is chosen from the first synthesis so that a tile comes nearest 22,000 cells. The flow's synthesis
+(run qdb_tile-synth1) gave 20,418 cells at 12, 21,101 at 13, 21,177 at 14, 22,809 at 15 and 24,062 at 16, so
+QDEPTH is 15.
 
 Pipeline and latency
 --------------------
@@ -244,7 +246,7 @@ bus through clock gates. Reset values are those of the Interface.
 Scan. Every flip-flop is scanned; the chains are stitched inside the tile from ``scan_in`` to ``scan_out``
 after synthesis, with ``scan_out`` tied to 0 in the RTL.
 
-Backlog widths: a core's backlog is at most 63 x (QDEPTH + 1 + 16) = 1,827 at QDEPTH 12, 11 bits; 12 bits
+Backlog widths: a core's backlog is at most 63 x (QDEPTH + 1 + 16) = 2,016 at QDEPTH 15, 11 bits; 12 bits
 hold every QDEPTH up to 16. ``t_backlog`` and B, S, P are 16 bits.
 
 Reset values

@@ -1,0 +1,177 @@
+Tile floorplan
+==============
+
+The hardened tile ``qdb_tile`` is placed eight times in a row along the south edge of the block, with every
+signal pin on its north edge facing the top band. This document gives the tile's outline, pin order, port
+registers, power grid, clocking, scan chains and port budgets, with the figures they are derived from. The
+flow that builds it is ``flow/qdb_tile/`` on the frame ``flow/flow.mk``; the run records are in ``runs/``.
+
+Outline
+-------
+
+The block is a strip of about 610 um, holding eight tiles, seven channels of 8 um and a margin of 5 um at
+each end. That leaves (610 - 56 - 10) / 8 = 68.0 um a tile, so the tile is 68.04 um wide (1,260 sites of
+0.054 um). Its height follows from the synthesised cell area at the starting utilisation of 58%, with each
+flip-flop counted at the area of its scan twin (SDFH), since the swap to scan flip-flops follows at the
+floorplan. The core is rounded up to whole rows of 0.27 um and has a margin of 1.08 um (4 rows) on each side.
+
+===========================  ==============================
+Figure                       Value at QDEPTH 12
+===========================  ==============================
+Synthesised cells            20,418 (5,935 flip-flops)
+Cell area with scan twins    3,457.7 um2
+Core                         65.88 x 90.72 um, 336 rows
+Die                          68.04 x 92.88 um
+Utilisation after placement  57.7% (3,448.1 um2)
+Utilisation after the tree    62.8% (3,751.0 um2)
+===========================  ==============================
+
+The script ``flow/qdb_tile/outline.tcl`` computes the outline at each run, so it follows QDEPTH and the RTL.
+
+Pin order
+---------
+
+All 473 signal pins are on the north edge, west to east in the order below. Cores 0 to 3 run west to east
+as they do at the top's north edge, and each core's dispatch and completion pins stay together, bits in
+ascending order, so that the dispatch buses run straight north through the band. The shared pins sit between
+cores 1 and 2, under the top's spine: configuration and the spine input first, the clock near the middle of
+the edge, then reset and scan, then reports and completion records.
+
+=====  ============  ==========================================================================
+Group  x (um)        Pins, west to east
+=====  ============  ==========================================================================
+k = 0  1.0 to 12.5   ``d_valid[0]``, ``d_data[0]`` to ``d_data[63]``, ``d_credit[0]``,
+                     ``c_valid[0]``, ``c_data[0]`` to ``c_data[15]``
+k = 1  12.6 to 24.1  as core 0, for local core 1
+spine  24.2 to 43.8  ``tile_id[0:2]``, ``cfg_we``, ``cfg_addr[0:5]``, ``cfg_wdata[0:7]``,
+                     ``tq_valid``, ``tq_data[0:63]``, ``core_clk`` (x = 35.8), ``rst_n``,
+                     ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``, ``tq_credit``,
+                     ``t_backlog[0:15]``, ``t_idle``, ``tc_valid``, ``tc_ready``,
+                     ``tc_region[0:15]``, ``tc_count[0:2]``
+k = 2  44.0 to 55.4  as core 0, for local core 2
+k = 3  55.6 to 67.0  as core 0, for local core 3
+=====  ============  ==========================================================================
+
+The pins are 0.140 um apart, alternately on M5 (0.024 x 0.192 um) and M3 (0.018 x 0.192 um), each on a
+track of its layer. A pin that would fall within 0.1 um of an M5 power strap goes to M3 instead. The script
+``flow/qdb_tile/pins.tcl`` finds the ports by query and stops if its order does not name every port once.
+
+Port registers
+--------------
+
+Every flip-flop that drives an output through buffers or inverters, and every one whose D input a port reaches
+through those or through its reset gate, is a port register: 639 at QDEPTH 12 (dispatch, report, record and
+credit registers, completion and configuration input registers, and the four entries of the input FIFO).
+``rst_n`` reaches more than eight registers and has none. Without a fence the placer put the dispatch
+registers 11.9 um below the edge on average (36.0 um at most), and ``t_idle`` 69 um. The port registers are
+therefore fenced in an exclusive region along the north edge of the core, sized for their area at 60%
+density: 22 rows (5.94 um). After placement every port register lies within 6.9 um of the north edge.
+
+Power grid
+----------
+
+==========  ========  ==========  ==========  ===========  ===============================
+Layer       Width     Spacing     Pitch       Offset       Use
+==========  ========  ==========  ==========  ===========  ===============================
+M1, M2      0.018 um  --          0.54 um     row edges    rails, VDD and VSS alternate
+M5          0.12 um   0.072 um    5.4 um      0.30 um      straps, VDD then VSS
+M6          0.288 um  0.096 um    5.4 um      0.513 um     straps and the supply pins
+==========  ========  ==========  ==========  ===========  ===============================
+
+The M6 straps are the tile's ``VDD`` and ``VSS`` pins; the top reaches them through M7, and its ``VDD_SE``
+straps join the tiles' ``VDD``. Every cell and tap is joined to the grid by ``global_connect``. The grid uses
+5.8% of the M5 tracks and 12.4% of the M6 tracks. Global routing after placement needs 7.9% of M5 and under
+0.1% of M6, so the straps take no capacity that signals need.
+
+The tile's share of the static drop is 0.6% of the supply at the peak workload. At the plan's estimate of
+15 mW over the core (3.6 uA/um2 at 0.7 V), the drop from the M6 straps to a cell is about 1.3 mV (0.19%):
+0.20 mV along the M1 and M2 rails between M5 straps, 0.21 mV in the M2 to M5 via stack (3, 2 and 2 cuts),
+0.27 mV along an M5 strap between M6 straps, and 0.62 mV in the two-cut V5 array at each crossing. The figure
+is an estimate by hand; sign-off measures the drop from the routed layout.
+
+Clocking
+--------
+
+``core_clk`` enters at x = 35.8 um on the north edge, 1.8 um east of the middle, and is the root of the
+tile's tree. The RTL's 217 clock gates (ICGx1, test enable ``scan_en``) are kept as instantiated. The tree is
+built of LVT buffers (BUFx4, BUFx8, BUFx12) with clock wires estimated at M5's resistance (19 ohm/um against
+the platform's 51), since it is routed on M4 to M6; every stage and report reads the same estimate. After
+the tree the SDC is read again, so that port delays count from the register nearest the mean clock
+arrival, and setup and hold are repaired at SS and FF with a hold margin of 10 ps, which covers the 4 to
+6 ps by which flat timing across the levels reads hold inside a tile worse.
+
+============================  ==============  ==============
+Clock figure (run cts5)       SS              FF
+============================  ==============  ==============
+Insertion at the flip-flops   183.4-282.7 ps  105.5-160.1 ps
+Skew at the flip-flops        99.3 ps         54.6 ps
+============================  ==============  ==============
+
+The clock gates are clocked ahead of their flip-flops (in the worst setup path of cts5, the gate at 129.1 ps
+against the reference register at 261.3 ps, at SS), so a gate enable has up to 130 ps less time than a
+flip-flop beside it. The plan allows 350 ps of insertion at SS from the block's ``core_clk`` to
+any register in a tile; the tile alone takes up to 283 ps of it, which is open (Run records, cts4).
+
+Scan
+----
+
+Each DFFHQN is rebuilt as the SDFH of the same drive and threshold flavour at the floorplan, keeping its name
+and nets, with SE on ``scan_en``. After global placement the scan flip-flops are grouped by clock net, each
+clock gate's flip-flops together and the ungated ones in eight bins along x, because a chain that steps from
+one gated branch to another meets the clock skew between them in its hold check. The clusters are cut, west
+to east, into eight groups of equal size, and each group is ordered south down its west half and north up its
+east half. The chains are then cut from that order in equal lengths (741 or 742 at QDEPTH 12): chain k runs
+from ``scan_in[k]`` through a buffer to its first flip-flop and from its last through a buffer to
+``scan_out[k]``. SDFH has only QN, so every flip-flop inverts the shifted bit: a chain of odd length inverts
+from ``scan_in[k]`` to ``scan_out[k]``. The build writes ``scan_chains.txt`` beside the placed database, with
+each chain's length, whether it inverts, and its flip-flops in shift order.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the tile's registers (``at_mean_arrival``). A tile pin sees
+the top's budget at the block's pin plus the top's path between the two. Dispatch and completion ports cross
+the band straight north, through a clamp for outputs: the top's path is given 100 ps (clamp 25 ps, two
+buffers 40 ps, 35 um of wire 10 ps, and 25 ps of margin). The spine, report, record, configuration, reset and
+scan-enable ports connect to the top's logic at the band's centre, up to 270 um from the tiles at the ends:
+register clock-to-output or setup 60 ps, 270 um of buffered wire 150 ps, clamp 25 ps, and the engine picker's
+update of S[t] on ``tq_credit`` about 200 ps. The top keeps 600 ps for these, and the tile has
+1,176 - 35 - 600 = 541 ps.
+
+================================================================  ======  ===========  ===========
+Ports                                                             Mode    Max (ps)     Min (ps)
+================================================================  ======  ===========  ===========
+``d_valid``, ``d_data`` (out)                                     both    590 + 100    0
+``d_credit`` (in)                                                 both    590 + 100    20
+``c_valid``, ``c_data`` (in)                                      both    470 + 100    20
+``tq_valid``, ``tq_data``, ``tc_ready``, ``cfg_*``, ``tile_id``,  both    600          20
+``rst_n``, ``scan_en`` (in)
+``tq_credit``, ``t_backlog``, ``t_idle``, ``tc_*`` (out)          both    600          0
+``scan_in`` (in), ``scan_out`` (out)                              func    600          20, 0
+``scan_in`` (in), ``scan_out`` (out)                              shift   4,000        20, 0
+================================================================  ======  ===========  ===========
+
+The minimum input delay is the top's fastest clock-to-output; outputs are held to 0 ps. Every input is driven
+by a BUFx4_ASAP7_75t_L, the clock included, and every output carries 5 fF: a clamp input (0.6 fF) and about
+10 um of wire (1.7 fF), rounded up. In ``shift`` the clock is ``scan_clk`` (10,000 ps) on the ``core_clk``
+port and ``scan_en`` is held at 1; in ``func`` it is held at 0. The flow leaves ``scan_en`` free, so that the
+shift paths are timed, and repaired for hold, at the functional clock.
+
+Views for the top
+-----------------
+
+``make qdb_tile-views`` writes the tile's abstract from the database after the clock tree, each view in an
+openroad session of its own with one corner loaded, from the SDC without driving cells:
+
+=========================================  ===============================================
+File                                       Content
+=========================================  ===============================================
+build/qdb_tile/views/qdb_tile.lef          outline, pins, M6 supply pins, obstructions
+build/qdb_tile/views/qdb_tile_slow.lib     SS, 0.63 V, 100 C
+build/qdb_tile/views/qdb_tile_typical.lib  TT, 0.70 V, 25 C
+build/qdb_tile/views/qdb_tile_fast.lib     FF, 0.77 V, 0 C
+=========================================  ===============================================
+
+The Liberty views carry the tile's clock insertion (clock to ``d_data[0]`` 344 ps at SS, 202 ps at FF at the
+least load) on placement parasitics, so their arcs are estimates until they are written from the routed
+tile.

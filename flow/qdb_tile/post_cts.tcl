@@ -1,0 +1,11 @@
+# port delays move to the register nearest the mean clock arrival once the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilisation_pct,cells
+synth1,2026-12-24,uncommitted,synth,,,,,,3025.1,,20418
+place1,2026-12-24,uncommitted,place,83.7,0,12.5,0,,3448.2,57.7,20066
+place2,2026-12-24,uncommitted,place,94.1,0,12.6,0,,3448.6,57.7,20075
+place3,2026-12-24,uncommitted,place,65.0,0,12.7,0,,3448.1,57.7,20062
+cts1,2026-12-24,uncommitted,cts (hold repair stopped),,,,,,,,
+place4,2026-12-24,uncommitted,place,64.3,0,13.0,0,,3448.1,57.7,20062
+cts3,2026-12-24,uncommitted,cts,-9.4,-9.4,-9.1,0,,4014.3,67.2,22139
+cts4,2026-12-24,uncommitted,cts,2.0,0,10.0,0,,3751.0,62.8,22016
+place5,2026-12-24,uncommitted,place,65.7,0,12.9,0,,3448.1,57.7,20062
+cts5,2026-12-24,uncommitted,cts,3.3,0,10.0,0,,3751.0,62.8,22003
