@@ -9,6 +9,8 @@ PYTHON ?= python3
 all: signoff
 
 -include flow/flow.mk
+-include scripts/checks.mk
+-include scripts/sims.mk
 
 # reference model
 model-test:

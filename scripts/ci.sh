@@ -32,6 +32,7 @@ step tile-early make qdb_tile-early
 step top-synth make qdb-synth
 step top-early make qdb-early
 step floorplan-targets make floorplan-check
+step check-selftest make check-selftest
 
 if ((failed > 0)); then
   echo "ci: failed steps: ${failures[*]}"
