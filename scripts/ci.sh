@@ -31,6 +31,8 @@ step tile-place make qdb_tile-place
 step tile-early make qdb_tile-early
 step top-synth make qdb-synth
 step top-early make qdb-early
+step upf make upf-check
+step scan-chains make scan-check
 step floorplan-targets make floorplan-check
 step check-selftest make check-selftest
 

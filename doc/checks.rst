@@ -1,0 +1,218 @@
+Structural checks
+=================
+
+Sign-off judges timing, layout and function, but not the power intent, the scan chains or the floorplan
+targets. Three OpenROAD Tcl scripts hold the UPF, the netlists, the placed databases and the flow settings to
+those targets. Each reads a database in its own ``openroad -exit -no_init`` session with two threads, prints
+its counts, and ends with ``PASS`` or ``FAIL`` and the number of misses. A check that cannot run (a missing
+database, a UPF line that does not read, a setting that is not found) fails.
+
+==========================  ================================  ===============================================
+Target                      Script                            Inputs
+==========================  ================================  ===============================================
+``make upf-check``          ``scripts/check_upf.tcl``         ``upf/qdb.upf``, the top's newest database
+``make scan-check``         ``scripts/check_scan.tcl``        each level's newest placed database
+``make floorplan-check``    ``scripts/check_floorplan.tcl``   each level's placed database, its floorplan
+                                                              database and its flow settings
+``make check-selftest``     ``scripts/checks.mk``             the bad inputs in ``tests/cases/checks/``
+==========================  ================================  ===============================================
+
+The databases are those of the flow, under ``build/LEVEL/results/asap7/LEVEL/base/``. The newest by time of
+``3_place``, ``4_cts``, ``5_route`` and ``6_final`` is taken as the placed database. The tile must have one.
+The top is checked once it has one, and ``floorplan-check`` holds it to its floorplan database until then.
+A level without a database is reported as not checked. ``CHECK_LEVEL=qdb`` asks for the top alone, which
+then fails without a database. ``CHECK_DB``, ``CHECK_UPF``, ``CHECK_CONFIG`` and ``CHECK_DOC`` replace an
+input.
+
+UPF
+---
+
+``upf/qdb.upf`` is written in UPF 2.1. It declares the supply ports and nets ``VDD``, ``VDD_SE`` and ``VSS``,
+and the supply sets ``SS_VDD`` and ``SS_VDD_SE``. ``VDD_SE`` is switched by the package regulator, so it has
+no switch cell on the die. Its supply set has an ``OFF`` state (simstate ``CORRUPT``), while ``SS_VDD`` has
+only ``ON``.
+
+==============  ===========  ===========================================================
+Domain          Supply set   Elements
+==============  ===========  ===========================================================
+PD_VDD          SS_VDD       the scope: the top's logic, both SRAMs and the clamps
+PD_VDD_SE       SS_VDD_SE    ``u_tile0`` to ``u_tile7``
+==============  ===========  ===========================================================
+
+Isolation is done by the clamps in the RTL, so both strategies name their cells with ``-instance``. Both are
+placed at the parent, controlled by the net ``clamp`` (``iso_active & ~scan_mode``, active high), and
+supplied by ``SS_VDD``.
+
+=================  =====  ==========================================  ====================
+Strategy           Clamp  Ports                                        Cell
+=================  =====  ==========================================  ====================
+ISO_VDD_SE_LOW     0      every tile output except ``t_idle``          AND2x2_ASAP7_75t_L
+ISO_VDD_SE_HIGH    1      ``t_idle`` of each tile                      OR2x2_ASAP7_75t_L
+=================  =====  ==========================================  ====================
+
+OpenROAD's ``read_upf`` sources the file and defines only a subset of UPF. Read alone, the file stops at
+its first line (``invalid command name "upf_version"``). With the supply commands defined, it stops at
+``set_isolation -exclude_elements`` (STA-0562). The check therefore defines the supply commands
+(``upf_version``, ``create_supply_port``, ``create_supply_net``, ``connect_supply_net``,
+``create_supply_set``, ``associate_supply_set``, ``add_power_state``) to record what they declare. It passes
+the options of ``set_isolation`` that OpenROAD knows to OpenROAD, and records ``-elements``,
+``-exclude_elements``, ``-isolation_supply_set`` and ``-instance``. Domains, strategies and interface cells
+are then read back from the database, as OpenROAD stored them.
+
+The check holds the UPF and the netlist to each other:
+
+- The tile domain holds exactly the ``qdb_tile`` instances, eight of them, and the top domain holds the scope.
+  Neither domain has a power switch.
+- The top domain is on ``VDD`` and ``VSS``, and the tile domain is on ``VDD_SE`` and ``VSS``. Only
+  ``VDD_SE`` has an off state.
+- Each strategy is at the parent, applies to outputs, has a high-active isolation signal that is a net of
+  the netlist, and is supplied by the top domain's supply set.
+- Exactly one strategy covers each tile output, and the UPF names exactly one clamp for it, under that
+  strategy. Every clamp that the UPF names is on an output that exists in the netlist.
+- Each tile output drives exactly one pin, the clamp that the UPF names, and no port.
+- The clamp is an AND2 for clamp 0 and an OR2 for clamp 1, and is one of the strategy's interface cells.
+- The clamp's other input reaches the isolation signal through buffers and exactly the inverters of the RTL
+  (one for an AND2, none for an OR2).
+- No clamp is inside a tile or placed over one, and no clamp serves two outputs.
+- Once the netlist has supply nets, every supply pin is on its domain's supply: ``VDD_SE`` for the tiles'
+  ``VDD``, ``VDD`` for every other instance, and ``VSS`` for every ground pin.
+
+Run on the top's floorplan database (run of the top's floorplan, before placement):
+
+.. code-block:: text
+
+   check_upf: domains PD_VDD on VDD (26782 instances), PD_VDD_SE on VDD_SE (8 instances)
+   check_upf: tile outputs 2448, clamps AND2 2440, OR2 8
+   check_upf: supply pins checked on 3 supply nets, 0 off their domain's supply
+   check_upf: PASS
+
+On the synthesised netlist, which has no supply nets, the same counts are printed and the supply pins are
+not checked, which the check notes.
+
+Scan chains
+-----------
+
+The check traces each chain of one level, from ``scan_in[k]``, through buffers and inverters, from SI to QN of
+each SDFH, to ``scan_out[k]``.
+
+=====  ======  ===============================================================================
+Level  Chains  Path
+=====  ======  ===============================================================================
+tile   8       ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7
+top    6       ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 5, entering no tile
+top    64      ``scan_in[6+8t+k]`` to ``u_tile<t>/scan_in[k]``, and ``u_tile<t>/scan_out[k]``
+               through its clamp to ``scan_out[6+8t+k]``, with no flip-flop in the top
+=====  ======  ===============================================================================
+
+It fails when a chain is cut, branches, ends on another port, or enters a tile. It also fails when a
+flip-flop is on two chains or on none, when a flip-flop (DFF, ASYNC_DFF) is not a scan flip-flop, when
+chain lengths differ by more than 1, or when an SE pin is not driven by ``scan_en`` through buffers and an
+even number of inverters. The tile's chains lie in VDD_SE alone. The top's own chains stay out of the tiles,
+and each tile's chains pass through the top on buffers and a clamp alone, so no chain crosses between VDD
+and VDD_SE.
+
+Run on the tile's placed database at QDEPTH 15:
+
+.. code-block:: text
+
+   check_scan: chain 0 scan_in[0] to scan_out[0]: 847 flip-flops, inverting 1
+   ...
+   check_scan: chain 7 scan_in[7] to scan_out[7]: 846 flip-flops, inverting 0
+   check_scan: scan flip-flops 6775, on chains 6775, chains 8 of 8
+   check_scan: PASS
+   check_scan: qdb not checked: no placed database in build/qdb/results/asap7/qdb/base
+
+Floorplan targets
+-----------------
+
+============================  =====  ==================================================================
+Target                        Level  Held
+============================  =====  ==================================================================
+Utilisation 58%               tile   ``TILE_UTILISATION`` is 0.58, and the cells of the floorplan
+                                     database (synthesised, with their scan flip-flops, without taps)
+                                     cover 57% to 59% of the core
+Pins                          tile   every signal pin on the north edge, on M3 or M5
+Layers M1 to M6               tile   ``MAX_ROUTING_LAYER`` is M6; no pin and no wire above M6
+Outline about 5:1             top    die width over height from 4.5 to 5.5
+Tiles in a row                top    eight tiles with one y and one height, channels above 0 and at
+                                     most 10 um
+SRAM orientation              top    both SRAMs in the one orientation that the Top floorplan document
+                                     states for them
+Pin edges                     top    ``rast_``, ``ret_``, ``disp_``, ``cmpl_`` north; ``axi_``,
+                                     ``scan_``, ``clk_axi_out``, ``core_clk``, ``rst_n`` west; any other
+                                     signal pin fails
+Layers M1 to M7               top    ``MAX_ROUTING_LAYER`` is M7; no signal pin or wire above M7
+Keep-outs                     top    no row, and once placed no cell, within ``MACRO_ROWS_HALO_X`` by
+                                     ``MACRO_ROWS_HALO_Y`` of a tile or an SRAM; before placement the
+                                     taps are held to it
+============================  =====  ==================================================================
+
+Settings are read from the level's ``config.mk`` and ``floorplan.mk``, the last assignment winning.
+
+Run on the tile's placed database and the top's floorplan database:
+
+.. code-block:: text
+
+   check_floorplan: utilisation at the floorplan 58.00% (22816 cells, 3899.9 um2 over a core of 6723.7 um2), target 58% +-1
+   check_floorplan: signal pins 473, on the north edge on M3 or M5 473
+   check_floorplan: MAX_ROUTING_LAYER M6
+   check_floorplan: PASS
+   check_floorplan: outline ratio 4.75, target 4.5 to 5.5
+   check_floorplan: 8 tiles in one row, channels 7.992 to 7.992 um
+   check_floorplan: MISS no doc/floorplan_top.rst, so no SRAM orientation to hold the SRAMs to
+   check_floorplan: pins north 2740, west 244
+   check_floorplan: MAX_ROUTING_LAYER M7
+   check_floorplan: keep-outs of 1.0 x 1.0 um clear around 10 of 10 macros
+   check_floorplan: FAIL 1 misses
+
+The top fails until its floorplan document states the SRAM orientation. Both SRAMs are placed R90.
+
+Bad inputs
+----------
+
+``make check-selftest`` runs each check on a bad input and passes only when the check fails with the
+message that names the damage. The damaged databases are copies in ``build/checks/selftest/``.
+
+======  ==========================================  ============================================================
+Check   Bad input                                   Expected message
+======  ==========================================  ============================================================
+UPF     ``upf_output_left_out.sed``: the UPF        ``u_tile0/tc_valid: no clamp named in the UPF``
+        without ``tc_valid`` among the clamped
+        outputs
+Scan    ``cut_chain.tcl``: the tile's placed        ``chain 3: cut after scan_in[3]``
+        database with SI of chain 3's first
+        flip-flop disconnected
+Pins    ``pin_south.tcl``: the tile's placed        ``pin d_valid[0]: on the south edge``
+        database with ``d_valid[0]`` moved to the
+        south edge
+Layers  ``tile_config_m7.mk``: a tile               ``MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk``
+        configuration with MAX_ROUTING_LAYER M7
+======  ==========================================  ============================================================
+
+Run:
+
+.. code-block:: text
+
+   check-selftest: upf: failed as expected: u_tile0/tc_valid: no clamp named in the UPF
+   check-selftest: scan: failed as expected: chain 3: cut after scan_in[3]
+   check-selftest: pins: failed as expected: pin d_valid[0]: on the south edge
+   check-selftest: layers: failed as expected: MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk
+   check-selftest: every check failed on its bad input
+
+The UPF check also failed on a scratch copy of the top's floorplan database with an extra buffer on
+``u_tile2/t_idle`` and one AND2 clamp's enable moved from the inverter to ``clamp``:
+
+.. code-block:: text
+
+   check_upf: MISS u_tile2/t_idle: drives 2 pins and 0 ports, expected one clamp
+   check_upf: MISS u_tile3/tc_valid: clamp enable does not reach clamp through 1 inverter(s) and buffers
+
+Not checked
+-----------
+
+- The top's own chains have not been traced on the top's flow. The top has no placed database yet, because
+  its global placement stops before the scan stitch. The path was run on a scratch copy of the failed global
+  placement, stitched with the flow's own script: 6 chains of 742 and 743 flip-flops, 64 of 64 tile chains
+  through the top, PASS.
+- Signal wires above the top routing layer are held only where the database has them, that is after routing.
+- The isolation behaviour itself is shown by the four-state simulation, not here.

@@ -1,0 +1,61 @@
+# structural checks: UPF against the netlist, scan chains, floorplan targets
+CHECK_OPENROAD ?= openroad -exit -no_init -no_splash -threads 2
+CHECK_DIR := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+
+# the tile must be placed; the top is checked once it has a database, and must have one when CHECK_LEVEL=qdb
+check_levels = $(if $(CHECK_LEVEL),$(CHECK_LEVEL):0,qdb_tile:0 qdb:1)
+
+.PHONY: upf-check scan-check floorplan-check check-selftest
+
+upf-check:
+	$(CHECK_OPENROAD) scripts/check_upf.tcl
+
+scan-check:
+	@set -e; for entry in $(check_levels); do \
+	  CHECK_LEVEL=$${entry%:*} CHECK_OPTIONAL=$${entry#*:} $(CHECK_OPENROAD) scripts/check_scan.tcl; \
+	done
+
+floorplan-check:
+	@set -e; for entry in $(check_levels); do \
+	  CHECK_LEVEL=$${entry%:*} CHECK_OPTIONAL=$${entry#*:} $(CHECK_OPENROAD) scripts/check_floorplan.tcl; \
+	done
+
+# each check must fail on its bad input, with the message that names the damage
+check_tile_placed = $(firstword $(shell ls -t $(addprefix $(call flow_results,qdb_tile)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb) 2>/dev/null))
+CHECK_SELFTEST := $(CHECK_DIR)/selftest
+
+# $(1) case, $(2) expected message, $(3) command
+define check_expect
+	@if $(3) >$(CHECK_SELFTEST)/$(1).log 2>&1; then \
+	  echo "check-selftest: $(1): the check passed on its bad input"; exit 1; \
+	elif ! grep -qF -- '$(2)' $(CHECK_SELFTEST)/$(1).log; then \
+	  echo "check-selftest: $(1): the check failed without \"$(2)\":"; tail -n 5 $(CHECK_SELFTEST)/$(1).log; exit 1; \
+	fi
+	@echo "check-selftest: $(1): failed as expected: $(2)"
+endef
+
+.PHONY: check-selftest-upf check-selftest-scan check-selftest-pins check-selftest-layers
+check-selftest: check-selftest-upf check-selftest-scan check-selftest-pins check-selftest-layers
+	@echo "check-selftest: every check failed on its bad input"
+
+check-selftest-upf:
+	@mkdir -p $(CHECK_SELFTEST)
+	sed -f $(CHECK_CASES)/upf_output_left_out.sed upf/qdb.upf >$(CHECK_SELFTEST)/output_left_out.upf
+	$(call check_expect,upf,u_tile0/tc_valid: no clamp named in the UPF,CHECK_UPF=$(CHECK_SELFTEST)/output_left_out.upf $(CHECK_OPENROAD) scripts/check_upf.tcl)
+
+check-selftest-scan:
+	@mkdir -p $(CHECK_SELFTEST)
+	@test -n "$(check_tile_placed)" || { echo "check-selftest: no placed tile database"; exit 1; }
+	DAMAGE_IN=$(check_tile_placed) DAMAGE_OUT=$(CHECK_SELFTEST)/chain_cut.odb $(CHECK_OPENROAD) $(CHECK_CASES)/cut_chain.tcl
+	$(call check_expect,scan,chain 3: cut after scan_in[3],CHECK_LEVEL=qdb_tile CHECK_DB=$(CHECK_SELFTEST)/chain_cut.odb $(CHECK_OPENROAD) scripts/check_scan.tcl)
+
+check-selftest-pins:
+	@mkdir -p $(CHECK_SELFTEST)
+	@test -n "$(check_tile_placed)" || { echo "check-selftest: no placed tile database"; exit 1; }
+	DAMAGE_IN=$(check_tile_placed) DAMAGE_OUT=$(CHECK_SELFTEST)/pin_south.odb $(CHECK_OPENROAD) $(CHECK_CASES)/pin_south.tcl
+	$(call check_expect,pins,pin d_valid[0]: on the south edge,CHECK_LEVEL=qdb_tile CHECK_DB=$(CHECK_SELFTEST)/pin_south.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+check-selftest-layers:
+	@mkdir -p $(CHECK_SELFTEST)
+	$(call check_expect,layers,MAX_ROUTING_LAYER M7 in $(CHECK_CASES)/tile_config_m7.mk,CHECK_LEVEL=qdb_tile CHECK_CONFIG=$(CHECK_CASES)/tile_config_m7.mk $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
