@@ -79,11 +79,9 @@ module qdb import qdb_pkg::*; (
   logic                              rejoin_valid;
   logic [SLOT_BITS-1:0]              rejoin_slot;
   logic                              rejoin_hold;
-  logic [SLOT_BITS-1:0]              fetch_slot;
   logic                              fetch_closed;
-  logic [SLOT_BITS-1:0]              release_slot;
-  logic                              release_closed;
-  logic [10:0]                       release_count;
+  logic [SLOT_BITS-1:0]              capture_slot;
+  logic [10:0]                       capture_retired;
   logic                              mark_valid;
   logic [SLOT_BITS-1:0]              mark_slot;
   logic                              free_valid;
@@ -245,11 +243,9 @@ module qdb import qdb_pkg::*; (
     .rejoin_valid       (rejoin_valid),
     .rejoin_slot        (rejoin_slot),
     .rejoin_hold        (rejoin_hold),
-    .fetch_slot         (fetch_slot),
     .fetch_closed       (fetch_closed),
-    .release_slot       (release_slot),
-    .release_closed     (release_closed),
-    .release_count      (release_count),
+    .capture_slot       (capture_slot),
+    .capture_retired    (capture_retired),
     .mark_valid         (mark_valid),
     .mark_slot          (mark_slot),
     .free_valid         (free_valid),
@@ -272,34 +268,35 @@ module qdb import qdb_pkg::*; (
 
   // release walker
   qdb_walker u_walker (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ret_valid      (ret_valid),
-    .ret_ready      (ret_ready),
-    .ret_data       (ret_data),
-    .order_head     (order_head),
-    .order_empty    (order_empty),
-    .order_pop      (order_pop),
-    .read_request   (walker_read_request),
-    .read_slot      (walker_read_slot),
-    .read_grant     (walker_read_grant),
-    .issue_count    (issue_word[26:16]),
-    .issue_region   (issue_word[15:0]),
-    .fetch_slot     (fetch_slot),
-    .fetch_closed   (fetch_closed),
-    .release_slot   (release_slot),
-    .release_closed (release_closed),
-    .release_count  (release_count),
-    .rejoin_valid   (rejoin_valid),
-    .rejoin_slot    (rejoin_slot),
-    .rejoin_hold    (rejoin_hold),
-    .mark_valid     (mark_valid),
-    .mark_slot      (mark_slot),
-    .free_valid     (free_valid),
-    .free_slot      (free_slot),
-    .releasing_valid(releasing_valid),
-    .releasing_slot (releasing_slot),
-    .empty          (walker_empty)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ret_valid         (ret_valid),
+    .ret_ready         (ret_ready),
+    .ret_data          (ret_data),
+    .order_head        (order_head),
+    .order_empty       (order_empty),
+    .order_pop         (order_pop),
+    .read_request      (walker_read_request),
+    .read_slot         (walker_read_slot),
+    .read_grant        (walker_read_grant),
+    .issue_count       (issue_word[26:16]),
+    .issue_region      (issue_word[15:0]),
+    .fetch_closed      (fetch_closed),
+    .capture_slot      (capture_slot),
+    .capture_retired   (capture_retired),
+    .retire_write_valid(retire_write_valid),
+    .retire_write_slot (merge_slot),
+    .retire_write_count(retire_write_word[26:16]),
+    .rejoin_valid      (rejoin_valid),
+    .rejoin_slot       (rejoin_slot),
+    .rejoin_hold       (rejoin_hold),
+    .mark_valid        (mark_valid),
+    .mark_slot         (mark_slot),
+    .free_valid        (free_valid),
+    .free_slot         (free_slot),
+    .releasing_valid   (releasing_valid),
+    .releasing_slot    (releasing_slot),
+    .empty             (walker_empty)
   );
 
   // completion merge

@@ -50,15 +50,16 @@ module qdb_input import qdb_pkg::*; (
       head_quad <= '0;
     end else if (take) begin
       head_quad <= spare_valid ? spare_quad : rast_data;
-    end else if (accept && !head_valid) begin
+    end else if (!head_valid) begin
       head_quad <= rast_data;
     end
   end
 
+  // a free entry takes every offer; only a transfer marks it valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_quad <= '0;
-    end else if (accept && (count_next == 2'd2)) begin
+    end else if (rast_ready && !spare_valid) begin
       spare_quad <= rast_data;
     end
   end

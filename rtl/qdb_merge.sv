@@ -27,11 +27,12 @@ module qdb_merge import qdb_pkg::*; (
   logic [NUM_TILES-1:0]   pointer;
   logic [NUM_TILES-1:0]   lead;
   logic [REGION_BITS-1:0] lead_region;
-  logic [5:0]             sum;
+  logic [NUM_TILES-1:0]   same [NUM_TILES];
+  logic [2:0]             taken_count [NUM_TILES];
+  logic [5:0]             stage_count;
   logic                   any;
   logic                   stage_valid;
   logic [REGION_BITS-1:0] stage_region;
-  logic [5:0]             stage_count;
   logic                   stage_bypass;
   logic [REGION_BITS-1:0] last_region;
   logic [15:0]            last_count;
@@ -105,13 +106,20 @@ module qdb_merge import qdb_pkg::*; (
     end
   end
 
+  // heads of one region, compared in parallel with the lead choice
   always_comb begin
-    sum = '0;
-    for (int t = 0; t < NUM_TILES; t++) begin
-      take[t] = head_valid[t] && (head_record[t][REGION_BITS-1:0] == lead_region);
-      if (take[t]) begin
-        sum = sum + 6'(head_record[t][RECORD_BITS-1:REGION_BITS]);
+    for (int i = 0; i < NUM_TILES; i++) begin
+      same[i][i] = 1'b1;
+      for (int j = i + 1; j < NUM_TILES; j++) begin
+        same[i][j] = (head_record[i][REGION_BITS-1:0] == head_record[j][REGION_BITS-1:0]);
+        same[j][i] = same[i][j];
       end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      take[t] = head_valid[t] && (|(lead & same[t]));
     end
   end
 
@@ -133,19 +141,31 @@ module qdb_merge import qdb_pkg::*; (
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_region <= '0;
-      stage_count <= '0;
       merge_slot <= '0;
       stage_bypass <= 1'b0;
     end else begin
       stage_valid <= any;
       if (any) begin
         stage_region <= lead_region;
-        stage_count <= sum;
         merge_slot <= read_slot;
         stage_bypass <= write_valid && (merge_slot == read_slot);
       end
     end
   end
+
+  // counts of the taken heads, added in the next cycle beside the sram read
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken_count[t] <= '0;
+      end else if (any) begin
+        taken_count[t] <= take[t] ? head_record[t][RECORD_BITS-1:REGION_BITS] : 3'd0;
+      end
+    end
+  end
+
+  assign stage_count = ((6'(taken_count[0]) + 6'(taken_count[1])) + (6'(taken_count[2]) + 6'(taken_count[3])))
+                     + ((6'(taken_count[4]) + 6'(taken_count[5])) + (6'(taken_count[6]) + 6'(taken_count[7])));
 
   // count update, with the previous record's word when it wrote the same slot
   assign old_region = stage_bypass ? last_region : read_word[15:0];

@@ -115,6 +115,8 @@ module qdb_picker import qdb_pkg::*; (
     logic [SENT_BITS-1:0]    sent_keep;
     logic [SENT_BITS-1:0]    sent_win;
     logic [BACKLOG_BITS-1:0] reported;
+    logic [BACKLOG_BITS-1:0] predicted_keep;
+    logic [BACKLOG_BITS-1:0] predicted_win;
 
     assign credit = tq_credit[t] && !sent_empty[t];
 
@@ -136,22 +138,22 @@ module qdb_picker import qdb_pkg::*; (
 
     assign eligible[t] = !sent_full;
 
-    // both outcomes of the pick are ready before it, so the loop ends in a select
+    // both outcomes of the pick are ready before it, and an and-or select ends the loop; a plain mux lets
+    // synthesis share the adders and move them behind the pick
     assign reported = t_backlog[t*BACKLOG_BITS +: BACKLOG_BITS];
     assign sent_less = sent - SENT_BITS'(oldest);
     assign sent_keep = credit ? sent_less : sent;
     assign sent_win = sent_keep + SENT_BITS'(stage_cost);
+    assign predicted_keep = reported + BACKLOG_BITS'(sent_keep);
+    assign predicted_win = predicted_keep + BACKLOG_BITS'(stage_cost);
 
     always_ff @(posedge clk) begin
       if (!credits_rst_n) begin
         sent <= '0;
         predicted[t] <= '0;
-      end else if (win[t]) begin
-        sent <= sent_win;
-        predicted[t] <= reported + BACKLOG_BITS'(sent_win);
       end else begin
-        sent <= sent_keep;
-        predicted[t] <= reported + BACKLOG_BITS'(sent_keep);
+        sent <= ({SENT_BITS{win[t]}} & sent_win) | ({SENT_BITS{!win[t]}} & sent_keep);
+        predicted[t] <= ({BACKLOG_BITS{win[t]}} & predicted_win) | ({BACKLOG_BITS{!win[t]}} & predicted_keep);
       end
     end
 

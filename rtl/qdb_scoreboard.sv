@@ -17,11 +17,9 @@ module qdb_scoreboard import qdb_pkg::*; (
   output logic                   rejoin_valid,
   output logic [SLOT_BITS-1:0]   rejoin_slot,
   output logic                   rejoin_hold,
-  input  logic [SLOT_BITS-1:0]   fetch_slot,
   output logic                   fetch_closed,
-  input  logic [SLOT_BITS-1:0]   release_slot,
-  output logic                   release_closed,
-  output logic [10:0]            release_count,
+  input  logic [SLOT_BITS-1:0]   capture_slot,
+  output logic [10:0]            capture_retired,
   input  logic                   mark_valid,
   input  logic [SLOT_BITS-1:0]   mark_slot,
   input  logic                   free_valid,
@@ -239,9 +237,10 @@ module qdb_scoreboard import qdb_pkg::*; (
   );
 
   // reads for the walker and the merge; a visit waiting in the walker is open or closed
-  assign fetch_closed = !(open_valid && (open_slot == fetch_slot));
-  assign release_closed = !(open_valid && (open_slot == release_slot));
-  assign release_count = fresh[release_slot] ? 11'd0 : retire_low[release_slot];
+  assign fetch_closed = !(open_valid && (open_slot == walker_read_slot));
+  assign capture_retired = (retire_write_valid && (merge_slot == capture_slot)) ? retire_write_word[26:16]
+                         : fresh[capture_slot] ? 11'd0
+                         : retire_low[capture_slot];
   assign merge_free = !allocated[merge_slot];
   assign merge_fresh = fresh[merge_slot];
 

@@ -12,11 +12,12 @@ module qdb_walker import qdb_pkg::*; (
   input  logic                   read_grant,
   input  logic [10:0]            issue_count,
   input  logic [REGION_BITS-1:0] issue_region,
-  output logic [SLOT_BITS-1:0]   fetch_slot,
   input  logic                   fetch_closed,
-  output logic [SLOT_BITS-1:0]   release_slot,
-  input  logic                   release_closed,
-  input  logic [10:0]            release_count,
+  output logic [SLOT_BITS-1:0]   capture_slot,
+  input  logic [10:0]            capture_retired,
+  input  logic                   retire_write_valid,
+  input  logic [SLOT_BITS-1:0]   retire_write_slot,
+  input  logic [10:0]            retire_write_count,
   input  logic                   rejoin_valid,
   input  logic [SLOT_BITS-1:0]   rejoin_slot,
   input  logic                   rejoin_hold,
@@ -29,36 +30,40 @@ module qdb_walker import qdb_pkg::*; (
   output logic                   empty
 );
 
-  // three visits ahead of the retire register, so a read issued for the youngest is back before it is oldest
-  localparam int AHEAD = 3;
+  // a ring of five visits ahead of the retire register: a visit taken from the order fifo one cycle after
+  // an entry frees still has its read and its count check done before it is the oldest
+  localparam int AHEAD = 5;
+  localparam int INDEX_BITS = 3;
 
   logic [AHEAD-1:0]       entry_valid;
   logic [SLOT_BITS-1:0]   entry_slot [AHEAD];
   logic [AHEAD-1:0]       entry_fetched;
   logic [AHEAD-1:0]       entry_pending;
+  logic [AHEAD-1:0]       entry_complete;
+  logic [AHEAD-1:0]       entry_checking;
+  logic [10:0]            retired;
   logic [10:0]            entry_count [AHEAD];
   logic [REGION_BITS-1:0] entry_region [AHEAD];
+  logic [INDEX_BITS-1:0]  oldest;
+  logic [INDEX_BITS-1:0]  fill;
   logic [SLOT_BITS-1:0]   retire_slot;
   logic                   transfer;
   logic                   release_now;
   logic                   flush;
   logic [AHEAD-1:0]       fetch_select;
   logic                   fetch_any;
-  logic [1:0]             kept;
 
   assign transfer = ret_valid && ret_ready;
 
-  // release of the oldest visit
-  assign release_slot = entry_slot[0];
-  assign release_now = entry_valid[0]
-                    && entry_fetched[0]
-                    && release_closed
-                    && (release_count == entry_count[0])
-                    && !(rejoin_hold && (rejoin_slot == entry_slot[0]))
+  // release of the oldest visit; completeness is kept per entry, so this needs no slot lookup
+  assign release_now = entry_valid[oldest]
+                    && entry_fetched[oldest]
+                    && entry_complete[oldest]
+                    && !(rejoin_hold && (rejoin_slot == entry_slot[oldest]))
                     && (!ret_valid || ret_ready);
 
   assign mark_valid = release_now;
-  assign mark_slot = entry_slot[0];
+  assign mark_slot = entry_slot[oldest];
   assign free_valid = transfer;
   assign free_slot = retire_slot;
   assign releasing_valid = ret_valid;
@@ -71,8 +76,8 @@ module qdb_walker import qdb_pkg::*; (
       retire_slot <= '0;
     end else if (release_now) begin
       ret_valid <= 1'b1;
-      ret_data <= entry_region[0];
-      retire_slot <= entry_slot[0];
+      ret_data <= entry_region[oldest];
+      retire_slot <= entry_slot[oldest];
     end else if (transfer) begin
       ret_valid <= 1'b0;
     end
@@ -88,75 +93,57 @@ module qdb_walker import qdb_pkg::*; (
     end
   end
 
-  // fetch in order: the first entry with no word and no read in flight
+  // fetch in order from the oldest: the first entry with no word and no read in flight
   always_comb begin
     fetch_select = '0;
     fetch_any = 1'b0;
-    for (int i = 0; i < AHEAD; i++) begin
-      if (!fetch_any && entry_valid[i] && !entry_fetched[i] && !entry_pending[i]) begin
-        fetch_select[i] = 1'b1;
+    read_slot = entry_slot[oldest];
+    for (int step = 0; step < AHEAD; step++) begin
+      logic [INDEX_BITS-1:0] index;
+      index = (int'(oldest) + step < AHEAD) ? oldest + INDEX_BITS'(step) : oldest + INDEX_BITS'(step - AHEAD);
+      if (!fetch_any && entry_valid[index] && !entry_fetched[index] && !entry_pending[index]) begin
+        fetch_select[index] = 1'b1;
         fetch_any = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    fetch_slot = entry_slot[0];
-    for (int i = 1; i < AHEAD; i++) begin
-      if (fetch_select[i]) begin
-        fetch_slot = entry_slot[i];
+        read_slot = entry_slot[index];
       end
     end
   end
 
   assign read_request = fetch_any && fetch_closed;
-  assign read_slot = fetch_slot;
 
-  // entries move down by one on a release, and the order fifo refills the first free entry
-  assign kept = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]) - 2'(release_now);
-  assign order_pop = !order_empty && (kept < 2'(AHEAD));
+  // the retire count of the slot read is looked up while its word is on the way, and compared a cycle later;
+  // the slot is taken each cycle, since it is used only after a granted read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_slot <= '0;
+      retired <= '0;
+    end else begin
+      capture_slot <= read_slot;
+      retired <= capture_retired;
+    end
+  end
+
+  // the order fifo refills the entry after the youngest
+  assign order_pop = !order_empty && !entry_valid[fill];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest <= '0;
+      fill <= '0;
+    end else begin
+      if (release_now) begin
+        oldest <= (oldest == INDEX_BITS'(AHEAD - 1)) ? '0 : oldest + 1'b1;
+      end
+      if (order_pop) begin
+        fill <= (fill == INDEX_BITS'(AHEAD - 1)) ? '0 : fill + 1'b1;
+      end
+    end
+  end
 
   for (genvar i = 0; i < AHEAD; i++) begin : g_entry
-    logic                   next_valid;
-    logic [SLOT_BITS-1:0]   next_slot;
-    logic                   next_fetched;
-    logic                   next_pending;
-    logic                   next_select;
-    logic [10:0]            next_count;
-    logic [REGION_BITS-1:0] next_region;
-    logic                   source_valid;
-    logic [SLOT_BITS-1:0]   source_slot;
-    logic                   source_fetched;
-    logic                   source_pending;
-    logic                   source_select;
-    logic [10:0]            source_count;
-    logic [REGION_BITS-1:0] source_region;
+    logic written;
 
-    if (i + 1 < AHEAD) begin : g_next
-      assign next_valid = entry_valid[i + 1];
-      assign next_slot = entry_slot[i + 1];
-      assign next_fetched = entry_fetched[i + 1];
-      assign next_pending = entry_pending[i + 1];
-      assign next_select = fetch_select[i + 1];
-      assign next_count = entry_count[i + 1];
-      assign next_region = entry_region[i + 1];
-    end else begin : g_none
-      assign next_valid = 1'b0;
-      assign next_slot = '0;
-      assign next_fetched = 1'b0;
-      assign next_pending = 1'b0;
-      assign next_select = 1'b0;
-      assign next_count = '0;
-      assign next_region = '0;
-    end
-
-    assign source_valid = release_now ? next_valid : entry_valid[i];
-    assign source_slot = release_now ? next_slot : entry_slot[i];
-    assign source_fetched = release_now ? next_fetched : entry_fetched[i];
-    assign source_pending = release_now ? next_pending : entry_pending[i];
-    assign source_select = release_now ? next_select : fetch_select[i];
-    assign source_count = release_now ? next_count : entry_count[i];
-    assign source_region = release_now ? next_region : entry_region[i];
+    assign written = retire_write_valid && (retire_write_slot == entry_slot[i]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -164,24 +151,37 @@ module qdb_walker import qdb_pkg::*; (
         entry_slot[i] <= '0;
         entry_fetched[i] <= 1'b0;
         entry_pending[i] <= 1'b0;
+        entry_complete[i] <= 1'b0;
+        entry_checking[i] <= 1'b0;
         entry_count[i] <= '0;
         entry_region[i] <= '0;
-      end else if (source_valid) begin
+      end else if (order_pop && (fill == INDEX_BITS'(i))) begin
         entry_valid[i] <= 1'b1;
-        entry_slot[i] <= source_slot;
-        entry_fetched[i] <= !flush && (source_fetched || source_pending);
-        entry_pending[i] <= !flush && read_grant && source_select;
-        entry_count[i] <= source_pending ? issue_count : source_count;
-        entry_region[i] <= source_pending ? issue_region : source_region;
-      end else begin
-        entry_valid[i] <= order_pop && (kept == 2'(i));
         entry_slot[i] <= order_head;
         entry_fetched[i] <= 1'b0;
         entry_pending[i] <= 1'b0;
+        entry_complete[i] <= 1'b0;
+        entry_checking[i] <= 1'b0;
+      end else begin
+        if (release_now && (oldest == INDEX_BITS'(i))) begin
+          entry_valid[i] <= 1'b0;
+        end
+        entry_fetched[i] <= !flush && (entry_fetched[i] || entry_pending[i]);
+        entry_pending[i] <= !flush && read_grant && fetch_select[i];
+        entry_checking[i] <= entry_pending[i];
+        if (entry_pending[i]) begin
+          entry_count[i] <= issue_count;
+          entry_region[i] <= issue_region;
+          entry_complete[i] <= 1'b0;
+        end else if (written) begin
+          entry_complete[i] <= (retire_write_count == entry_count[i]);
+        end else if (entry_checking[i]) begin
+          entry_complete[i] <= (retired == entry_count[i]);
+        end
       end
     end
   end
 
-  assign empty = !entry_valid[0] && !ret_valid;
+  assign empty = !(|entry_valid) && !ret_valid;
 
 endmodule
