@@ -68,13 +68,13 @@ State in flip-flops, per slot:
 ===========  ======  ==================================================================================
 Name         Bits    Meaning
 ===========  ======  ==================================================================================
-state        2       FREE, OPEN, CLOSED, RELEASING
+allocated    1       the slot holds a visit (set when a visit opens, cleared when it is released)
 fresh        1       no completion counted since the visit opened
 ret_low      11      low 11 bits of the retire count
 ===========  ======  ==================================================================================
 
-Order FIFO: 128 entries of 7-bit slot numbers in flip-flops. A slot is pushed when a visit opens in it, and
-popped when its visit is released. A rejoin does not push, so the visit keeps its place.
+An allocated slot is OPEN when it is the open visit's slot, RELEASING when it is the slot of the retire
+register, and CLOSED otherwise; a slot that is not allocated is FREE.
 
 Open visit registers: valid, slot, region, issue count (16 bits), sealed (closes after this cycle's quad).
 
@@ -98,17 +98,22 @@ Admit. In the cycle with quad q (region r, slot s) at the admit stage and the en
 
    - state[s] FREE: q opens a visit in s. state OPEN, fresh 1, ret_low 0, s pushed on the order FIFO, open
      registers {s, r, 1}.
-   - state[s] CLOSED, SRAM I[s] holds region r, not sealed, count below 65,535, and the walker is not marking
-     s for release in this cycle: q rejoins. state OPEN, open registers {s, r, count + 1}.
+   - state[s] CLOSED and SRAM I[s] holds region r, not sealed: q rejoins. state OPEN, open registers
+     {s, r, count + 1}. The walker does not release a visit in a cycle in which the admit stage may rejoin it.
    - otherwise q waits. While q waits it opens a visit as soon as state[s] is FREE, and does nothing else.
 
-3. If q has ``last`` = 1, or the count reaches 65,535, the visit is sealed and closes in the next cycle.
+3. If q has ``last`` = 1, or the count reaches 65,535, the visit is sealed: the next quad does not join it,
+   so it closes at the next decision or at the next cycle in which the admit stage is empty.
 4. In a cycle in which the admit stage holds no quad, the open visit closes.
 
-SRAM I is read at edge 1 for the quad entering the admit stage when the admit stage held no quad, or held a quad
-of another region, or held a quad with ``last`` = 1. Otherwise q joins the open visit and needs no read, and
-the release walker may use the read port. A quad that waits never needs the read data again, because a slot
-that holds another visit becomes FREE before q can use it.
+Admit decisions are taken only in cycles in which the engine pick can take the quad. A stall for tile credits
+therefore neither closes the open visit nor lets a quad wait on its slot.
+
+SRAM I is read at edge 1 for the quad entering the admit stage when its slot is allocated and the admit stage
+held no quad, or held a quad of another region, or held a quad with ``last`` = 1. Otherwise q joins the open
+visit or finds its slot free, needs no read, and the release walker may use the read port. While a stalled quad
+holds a read word, the walker does not read. A quad that waits never needs the read data again, because a
+slot that holds another visit becomes FREE before q can use it.
 
 Port use for visits of two quads (A1 A2 B1 B2 C1 C2, slots free, one accepted each cycle from edge 0):
 
@@ -124,8 +129,8 @@ Edge     Input register  SRAM I read          SRAM I write        Admit stage (d
 =======  ==============  ===================  ==================  ============================
 
 Each pair of cycles has one admit read, one free read for the walker and one write, so the input takes one quad a
-cycle. Visits of one quad use every read cycle; the input then slows until the walker has released enough visits,
-because a waiting quad issues no read.
+cycle. A quad whose slot is free issues no read, so visits of one quad in free slots also leave the walker its
+read cycles.
 
 Top: completion merge
 ---------------------
@@ -147,14 +152,16 @@ paths, 8 x 5 in the tiles' input stages and fewer than 16 in the top.
 Top: release walker
 -------------------
 
-The walker follows the order FIFO from its head. For each slot it reads SRAM I in a cycle in which the admit
-stage does not use the read port, once the slot's state is CLOSED. It releases the visit when the state is
-still CLOSED, the admit stage does not rejoin it in that cycle, and ret_low equals the low 11 bits of the issue
-count. Releasing sets the state to RELEASING and loads the retire register (``ret_valid``, ``ret_data``). When
-the retire transfer happens, the state becomes FREE and the slot is popped.
+The walker follows the order FIFO from its head. It keeps a ring of five visits taken from the order FIFO,
+oldest first. For each it reads SRAM I in a cycle in which the admit stage does not use the read port, once the
+slot is CLOSED, and takes the slot's ret_low once; from then on it follows the merge's SRAM R writes to that
+slot. It releases the oldest visit when the slot is still CLOSED, the admit stage does not hold a quad with a
+read word that may rejoin it in that cycle, and the retire count equals the low 11 bits of the issue count.
+Releasing loads the retire register (``ret_valid``, ``ret_data``), which makes the slot RELEASING. When the
+retire transfer happens, the slot is freed and popped.
 
-If the state leaves CLOSED before the release (a rejoin), the walker drops the word it read and reads again
-after the visit closes. The walker fetches ahead, so it can release one visit a cycle while ``ret_ready`` is 1
+If a visit in the ring is rejoined before its release, the walker drops its read word and reads again after the
+visit closes. With five visits fetched ahead, the walker can release one visit a cycle while ``ret_ready`` is 1
 and the read port has free cycles.
 
 Top: engine picker and spine
@@ -196,8 +203,9 @@ Reset puts the power control in ISOLATED with ``iso_req`` = 1.
 ``core_clk`` and ``scan_clk`` meet in a clock mux of kit cells, selected by ``scan_mode``. Its output clocks
 the top's registers, both SRAMs, the axi_clk gate and the tiles' clock gate.
 
-``axi_clk`` is the output of a kit clock gate (ICG) enabled by the inverse of a toggle register that is 0 in
-reset, so the gate passes every edge during reset and every other edge after it. Its test pin is ``scan_en``.
+``axi_clk`` is the output of a kit clock gate (ICG) enabled by ``~toggle | ~rst_n``, where the toggle register
+is 0 in reset, so the gate passes every edge while ``rst_n`` is low and every other edge after it. Its test pin
+is ``scan_en``.
 ``clk_axi_out`` is driven from the gate's output.
 
 The tiles' clock gate is a kit ICG, enabled by the power control, test pin ``scan_en``.
@@ -252,8 +260,10 @@ hold every QDEPTH up to 16. ``t_backlog`` and B, S, P are 16 bits.
 Reset values
 ------------
 
-Every register has a reset value: 0, except ``iso_req``, ``iso_active`` and the power control state (isolated),
-COST entries (p), credit limits (4), and the top's tile credits (4). The tiles are reset by the power control.
+Every control register has a reset value: 0, except ``iso_req``, ``iso_active`` and the power control state
+(isolated), COST entries (p), credit limits (4), and the top's tile credits (4). Storage entries (FIFO and queue
+entries, the SRAMs) have none and are never read before they are written. The tiles are reset by the power
+control.
 
 Review
 ------
