@@ -136,3 +136,13 @@ run record.
        release and opens a new visit.
      - bench ``region_stress``
      - open
+   * - P-3
+     - The slot mapping keeps a row of 128 regions distinct but not two consecutive rows: walking rows at 4x4
+       rate, region (4,0) shares a slot with (3,112), 16 visits (256 cycles) back, below a 400-cycle core round
+       trip, so the input waits at each such row change. No mapping of 7 bits keeps every row-major walk of
+       every width distinct.
+     - medium
+     - None yet; the collision is recorded by the model test of rows 3 and 4 at 4x4. The bench's ``region_rows``
+       run walks rows 0 and 1, where the nearest reuse is 112 visits back.
+     - model test ``test_4x4_row_walk_across_rows_3_and_4_collides``
+     - open

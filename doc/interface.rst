@@ -126,6 +126,9 @@ fewer than 16 quads of core c are outstanding (dispatched and their completion n
 A credit pulse while ``held[c]`` = 0 is ignored. A core must return the credit for a quad no later than the
 completion of that quad.
 
+``disp_data`` of core c holds the last quad dispatched to core c between dispatches, and is 0 after the tile
+reset and while the tiles are isolated.
+
 A credit-limit write takes effect at once. A limit below ``held[c]`` stops dispatch to core c until enough
 credits have returned. A limit of 0 disables core c for dispatch; the tile pick still sends it quads while its
 queue has room, so software must not set 0 for a core under traffic unless the whole tile is drained.
@@ -148,6 +151,9 @@ Ordering
 - Every completion is counted. A completion is counted in ``ERR_REGION``, and otherwise ignored, when its
   visit slot holds no visit, or when its region differs from that of the first completion counted for the
   visit in that slot. The first completion of a visit is not compared with the visit's region.
+- A core that breaks the completion rule leaves the block in an undefined state until ``rst_n``: a completion
+  of a wrong region leaves the visit it should have counted for unreleased, and a completion beyond the quads
+  dispatched to the core corrupts the tile's outstanding count.
 
 Picks
 -----
@@ -208,7 +214,8 @@ OR2 (clamp to 1, ``t_idle`` only) cell, enabled while ``STATUS.iso_active`` = 1 
 
 Entry, when software sets ``CTRL.iso_req``:
 
-1. ``rast_ready`` falls; no quad is accepted from the next edge.
+1. ``rast_ready`` is 0 from the first ``core_clk`` edge after the ``axi_clk`` edge at which CTRL is written, so
+   no quad is accepted after the write response.
 2. The open visit closes once the admit stage is empty.
 3. The block waits until its pipeline, its scoreboard and its completion merge are empty and every tile
    reports idle. Retires continue; the ROP must take them.
@@ -218,7 +225,9 @@ Power-back, when software clears ``CTRL.iso_req`` after VDD_SE is stable:
 
 1. The tile clock runs, with the tile reset held for 16 cycles.
 2. The top sends its whole COST table and every credit limit to the tiles, one entry a cycle.
-3. The top resets its tile credits, B[t] and S[t].
+3. The top resets its tile credits, B[t] and S[t]. The top's tile-pick pointer keeps its value; each tile's
+   core-pick pointer restarts at local core 0 with the tile reset. After ``rst_n`` the tile-pick pointer is at
+   tile 0.
 4. ``iso_active`` falls: clamps off, ``rast_ready`` rises.
 
 Setting ``iso_req`` again during power-back takes effect once power-back has ended. Clearing it during entry

@@ -242,7 +242,6 @@ module qdb_tb;
   int oldest;
   int retires;
   int rate_seven;
-  int err_region_count;
 
   // cores: input buffer ring of uncredited quads, then the completion set
   int ring_seq [CORES][RING];
@@ -286,6 +285,7 @@ module qdb_tb;
   bit rop_hold;
   bit ready_forbidden;
   bit isolated_seen;
+  bit started;
   bit in_reset;
   bit first_reset_edge;
   bit ret_pending;
@@ -310,6 +310,7 @@ module qdb_tb;
   logic [31:0] snap_rdata;
   logic [1:0] snap_rresp;
   int axi_edges_after_reset;
+  int last_axi_edge;
 
   // events seen at each edge
 
@@ -346,6 +347,10 @@ module qdb_tb;
     int slot;
     int latency;
     seq = int'(quad[63:44]);
+    if (seq >= QUADS || $isunknown(quad)) begin
+      fail($sformatf("core %0d got an unknown quad %h", core, quad));
+      return;
+    end
     if (ring_count[core] == RING) begin
       fail($sformatf("core %0d input buffer overrun", core));
       return;
@@ -525,8 +530,13 @@ module qdb_tb;
     snap_rdata = axi_rdata;
     snap_rresp = axi_rresp;
 
-    // reset
+    // reset; nothing is judged before the first reset edge, since the outputs hold their start values until then
     first_reset_edge = 0;
+    if (!started) begin
+      started = !rst_n;
+      in_reset = !rst_n;
+      return;
+    end
     if (!rst_n) begin
       if (!in_reset) begin
         in_reset = 1;
@@ -782,7 +792,6 @@ module qdb_tb;
     oldest = 0;
     retires = 0;
     rate_seven = 0;
-    err_region_count = 0;
     feed_wait = 0;
     feed_paused = 0;
     pause_end = 0;
@@ -793,6 +802,7 @@ module qdb_tb;
     rop_hold = 0;
     ready_forbidden = 1;
     isolated_seen = 0;
+    started = 0;
     in_reset = 0;
     first_reset_edge = 0;
     ret_pending = 0;
@@ -804,6 +814,7 @@ module qdb_tb;
     latency_max = 0;
     settled_sent = 0;
     axi_edges_after_reset = 0;
+    last_axi_edge = 0;
     snap_rst_n = 0;
 
     // inputs
@@ -840,7 +851,7 @@ module qdb_tb;
     end
   end
 
-  // AXI readies stay 0 until the second axi_clk edge after reset
+  // AXI readies stay 0 until the second axi_clk edge after reset, and axi_clk rises at every other core_clk edge
   always @(posedge clk_axi_out) begin
     if (snap_rst_n !== 1'b1) begin
       axi_edges_after_reset = 0;
@@ -849,7 +860,11 @@ module qdb_tb;
       if (axi_edges_after_reset <= 2 && (snap_awready === 1'b1 || snap_wready === 1'b1 || snap_arready === 1'b1)) begin
         fail($sformatf("AXI ready at axi_clk edge %0d after reset", axi_edges_after_reset));
       end
+      if (axi_edges_after_reset >= 2 && cycle - last_axi_edge != 2) begin
+        fail($sformatf("axi_clk rose %0d core_clk edges after its last edge", cycle - last_axi_edge));
+      end
     end
+    last_axi_edge = cycle;
   end
 
   // AXI4-Lite master on clk_axi_out; it drops a transfer that a reset cuts, and starts at the falling edge it is called at
@@ -960,7 +975,6 @@ module qdb_tb;
       credit_check[core] = 4;
     end
     rate_seven = 0;
-    err_region_count = 0;
   endtask
 
   task automatic power_back();
@@ -984,9 +998,13 @@ module qdb_tb;
   endtask
 
   task automatic enter_isolation();
+    axi_write(ADDR_CTRL, 32'h1, 4'hF);
+    wait_isolated();
+  endtask
+
+  task automatic wait_isolated();
     logic [31:0] status;
     int polls;
-    axi_write(ADDR_CTRL, 32'h1, 4'hF);
     ready_forbidden = 1;
     polls = 0;
     do begin
@@ -1088,7 +1106,7 @@ module qdb_tb;
   endtask
 
   function automatic logic [31:0] idle_status();
-    return {28'h0, rate_seven != 0, err_region_count != 0, 2'b10};
+    return {28'h0, rate_seven != 0, 3'b010};
   endfunction
 
   task automatic check_idle_registers();
@@ -1112,13 +1130,16 @@ module qdb_tb;
         fail($sformatf("quad %0d never retired", seq));
       end
     end
-    $display("accepted %0d quads, %0d retires, %0d completions, %0d cycles", accepted, retires, completions, cycle);
+    $display("accepted %0d quads, %0d dispatched to a predicted core, %0d credits, %0d completions, %0d retires, %0d cycles",
+             accepted, settled_sent, credits, completions, retires, cycle);
     finished = 1;
     $display("BENCH PASS");
     $finish;
   endtask
 
-  // dispatched cost per core against the mean, for full-rate runs of uniform cores
+  // picks: exact where the timing is settled (latency and order runs, send_settled); elsewhere the looser rule below, that
+  // at full rate with uniform cores every core's dispatched cost stays within a band around the mean (workload, rate_mix,
+  // region_rows)
   task automatic check_share(input int low_percent, input int high_percent);
     longint total;
     total = 0;
@@ -1534,7 +1555,7 @@ module qdb_tb;
   endtask
 
   task automatic run_axi();
-    int dispatched_before;
+    int dispatched_before [CORES];
     int retires_before;
     logic [31:0] data;
     logic [31:0] words [16];
@@ -1584,8 +1605,14 @@ module qdb_tb;
     expect_read(ADDR_CREDIT + 8'd4, (words[1] & 32'h001F001F) | 32'h0A000C00, "CREDIT with byte strobes");
     axi_write(ADDR_STATUS, 32'h0, 4'hF);
     expect_read(ADDR_STATUS, 32'h3, "STATUS after a write");
-    axi_write(ADDR_BACKLOG, 32'hFFFF, 4'hF);
-    expect_read(ADDR_BACKLOG, 32'h0, "BACKLOG0 after a write");
+    for (int tile = 0; tile < TILES; tile++) begin
+      axi_write(ADDR_BACKLOG + 8'(4 * tile), 32'hFFFF, 4'hF);
+      expect_read(ADDR_BACKLOG + 8'(4 * tile), 32'h0, "BACKLOG after a write");
+    end
+    axi_write(ADDR_ERR_REGION, 32'hFFFF, 4'hF);
+    expect_read(ADDR_ERR_REGION, 32'h0, "ERR_REGION after a write");
+    axi_write(ADDR_ERR_RATE, 32'hFFFF, 4'hF);
+    expect_read(ADDR_ERR_RATE, 32'h0, "ERR_RATE after a write");
     axi_write(8'h50, 32'hFFFFFFFF, 4'hF);
     expect_read(8'h50, 32'h0, "unmapped 0x50 after a write");
     axi_write(ADDR_CTRL, 32'h1, 4'hE);
@@ -1632,22 +1659,28 @@ module qdb_tb;
     wait_drained_input();
     wait_cycles(40);
     check_backlog_registers();
-    dispatched_before = dispatched[6];
     for (int core = 0; core < CORES; core++) begin
       core_allow[core] = -1;
     end
     wait_drained(4000);
 
-    // a credit pulse with nothing held is ignored
-    write_credit_word(1, 32'h04040104, 4'hF);
-    spurious_credit[6] = 1;
+    // a credit pulse with nothing held is ignored: every core then holds at most its limit of 2, and still gets quads
+    for (int word = 0; word < 8; word++) begin
+      write_credit_word(word, 32'h02020202, 4'hF);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      spurious_credit[core] = 1;
+      dispatched_before[core] = dispatched[core];
+    end
     wait_cycles(20);
-    for (int index = 0; index < 200; index++) begin
-      push(region_quad(make_region(31, 2), index % 256, 0, 0, 16'hFFFF), 30, 40);
+    for (int index = 0; index < 400; index++) begin
+      push(region_quad(make_region(31, 2 + index / 256), index % 256, 0, 0, 16'hFFFF), 30, 40);
     end
     wait_drained(4000);
-    if (dispatched[6] == dispatched_before) begin
-      fail("core 6 got no quad after a credit pulse with nothing held");
+    for (int core = 0; core < CORES; core++) begin
+      if (dispatched[core] == dispatched_before[core]) begin
+        fail($sformatf("core %0d got no quad after a credit pulse with nothing held", core));
+      end
     end
     check_idle_registers();
 
@@ -1817,6 +1850,24 @@ module qdb_tb;
       if (cycle > max_cycles - 4000) begin
         fail("traffic did not resume after iso_req was cleared during entry");
       end
+    end
+
+    // iso_req written as a quad arrives: the quad is dispatched and retired before iso_active rises
+    rast_hold = 1;
+    wait_offer_taken();
+    wait_quiet(6000);
+    rast_hold = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        axi_write(ADDR_CTRL, 32'h1, 4'hF);
+        begin
+          wait_cycles(offset);
+          push(region_quad(make_region(61, offset), 0, 0, 0, 16'hFFFF), 2, 20);
+        end
+      join
+      wait_isolated();
+      power_back();
+      wait_quiet(2000);
     end
 
     // iso_req set during power-back: the block isolates again once power-back has ended
