@@ -1,0 +1,145 @@
+Top floorplan
+=============
+
+The block ``qdb`` is a strip with the eight hardened tiles ``u_tile0`` to ``u_tile7`` in a row along its south
+edge and a band of standard cells above them. The band holds the top's logic: the input stage, scoreboard,
+both SRAMs, engine picker, completion merge, release walker, AXI registers, power control and the clamps on
+every tile output. Every wide interface leaves on the north edge; AXI, clocks, reset and test pins leave on
+the west edge. The flow is ``flow/qdb/`` on the frame ``flow/flow.mk``; the run records are in ``runs/``.
+
+Outline
+-------
+
+The outline follows from the tile's abstract, which the floorplan script reads at each run. Tile origins step
+on 0.432 um, a common multiple of the site width (0.054 um) and of the M3, M4 and M5 track pitches, so every
+tile's pins sit on the same tracks.
+
+=========================  ===========================================================================
+Figure                     Value and derivation
+=========================  ===========================================================================
+Tile                       68.04 x 92.88 um (abstract)
+Tile pitch                 76.032 um: 68.04 + 8.0 rounded to 0.432 um
+Channel                    7.992 um (limit 10 um)
+West and east margins      5.184 um (12 x 0.432 um)
+South margin               5.4 um (20 rows)
+Band                       30.24 um above the tiles, 112 rows
+Die                        610.632 x 128.52 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 92.88 + 30.24;
+                           4.75 to 1
+Core                       5.184 to 605.448 um by 5.4 to 127.44 um (1.08 um north margin)
+Rows used                  99.36 to 127.44 um, 104 rows of 600.264 um: 16,855 um2
+=========================  ===========================================================================
+
+The tile row, from the core's south edge to 1.0 um above the tiles, carries a hard placement blockage. Its
+rows are kept, because the detailed placer indexes rows from the core's south edge, but their taps and end
+caps are removed after tap insertion (``flow/qdb/taps.tcl``): no cell sits there and its rails are not built.
+
+Macros
+------
+
+``flow/qdb/macros.tcl`` finds the macros by master and name and places them FIRM before the macro placer,
+which then finds nothing to move.
+
+==============================  ==========  ======================================  ===================
+Instance                        Master      Place (lower left)                      Orientation
+==============================  ==========  ======================================  ===================
+``u_tile``\ *t*, t = 0 to 7     qdb_tile    x = 5.184 + 76.032 t, y = 5.4           R0
+``u_scoreboard.u_sram_issue``   fakeregfile west half of the band's centre, top       R90, pins south
+``u_scoreboard.u_sram_retire``  fakeregfile east half of the band's centre, top       R90, pins south
+==============================  ==========  ======================================  ===================
+
+The register files are 8.36 x 33.6 um with every signal pin on their west edge on M4. Turned by R90 they are
+33.6 um wide and 8.36 um tall, side by side with 2 um between them, centred on the die's middle and against the
+core's north edge, so their pins face south, into the band, where the scoreboard, merge and walker sit. Each is
+then moved by less than one track so that its pins' centres lie on M5 tracks (for access from below) and on
+M4 tracks. Unturned they would need a band of at least 36 um.
+
+Clamps
+------
+
+Each tile's 306 clamps (one AND2 or OR2 a tile output: ``g_clamp[t]``) are found by connectivity, as the
+AND2 and OR2 cells that a tile output drives, and fenced (EXCLUSIVE) right above their tile, over the tile's
+width and from the first row above the halo up. The fence is sized for 30% utilisation of its rows: 306 x
+0.087 um2 = 26.8 um2 in 68.04 um rows of 0.27 um gives 5 rows. The clamp inputs are the only VDD nets driven
+from VDD_SE, so they stay a few um long; the dispatch buses then run straight north from the clamps.
+
+The fences are made after global placement (``flow/qdb/clamps.tcl``), because global placement with fences
+beside the tile row's blockage diverges (GPL-0304: the fence regions count the blockage as their own fixed
+area). Timing-driven global placement already puts each clamp between its tile pin and its north pin, and
+the detailed placer moves it into its fence.
+
+The clamps and the clock gates are not marked dont_touch: the resizer cannot buffer a net one of whose loads
+is marked (RSZ-3006 on ``g_clamp[0].u_d_data.g_and.pass``), and every clamp enable and ``scan_en`` has such
+loads. The clock gates are dont_use (``ICG*``), so they keep their size. The two cells of the clock mux are
+marked.
+
+Pins
+----
+
+The north edge carries 2,740 pins on M5 (0.024 x 0.24 um), each on its own track, in the order of
+``flow/qdb/pin_order.txt``: cores 0 to 15, the rasterizer and retire ports, cores 16 to 31. The file is
+written by ``flow/qdb/make_pin_order.tcl`` and is frozen at RTL freeze. Each core's 83 pins (``disp_valid``,
+``disp_data``, ``disp_credit``, ``cmpl_valid``, ``cmpl_data``, bits ascending) span exactly the x range of
+that core's pins on its tile's north edge, taken from the tile's abstract, so every dispatch and completion
+bus runs straight north through its clamps. The 84 ``rast_`` and ``ret_`` pins are three M5 tracks apart
+(0.144 um), centred on the channel between tiles 3 and 4, and push the facing ends of cores 15 and 16 aside by
+up to 1.9 um.
+
+The west edge carries 245 pins on M4 (0.24 x 0.024 um), north to south: the AXI ports in channel order
+(``aw``, ``w``, ``b``, ``ar``, ``r``), ``clk_axi_out``, ``core_clk``, ``scan_clk``, ``rst_n``,
+``scan_mode``, ``scan_en`` beside the band, then ``scan_in[k]`` and ``scan_out[k]`` in pairs, k = 0 to 69,
+beside tile 0. ``flow/qdb/pins.tcl`` stops if a port is left without a place.
+
+Power grid
+----------
+
+The top and its SRAMs are on VDD, the tiles on VDD_SE, and VSS is shared. The tiles' VDD pins join net
+VDD_SE. The tile row is its own voltage domain (region ``tile_row``), so the band's grid stops at its edge.
+
+=====  ============================  =======================================  ============================
+Layer  Band (VDD, VSS)               Tile row (VDD_SE, VSS)                   Connection
+=====  ============================  =======================================  ============================
+M1/M2  rails, 0.018 um               none                                     M1-M2, M2-M5
+M5     0.12 um, pitch 5.4 um         tile's own                               M5-M6
+M6     0.288 um, pitch 5.4 um        tile's pins                              M6-M7, cut pitch 0.078 um
+M7     0.544 um, pitch 10.8 um       0.544 um, pitch 5.4 um                   M7-M8
+M8     1.6 um, pitch 10.8 um         1.6 um, pitch 10.8 um                    M8-M9, cut pitch 0.114 um
+M9     1.6 um, pitch 25 um, pins     1.6 um, pitch 25 um, pins                bumps
+=====  ============================  =======================================  ============================
+
+In each 25 um of M9 the band has VSS at the pitch's start and VDD 2 um east of it; the tile row has VSS at the
+same place and VDD_SE 4 um east of it, so no VDD strap meets a VDD_SE strap end to end. The two grids leave
+1 um between them; ``flow/qdb/pdn_join.tcl`` bridges each pair of VSS straps across it, so VSS is one net in
+metal. The SRAMs' M4 supply pins, north-south once turned, join the band's M6 straps through a macro grid.
+
+Signals use M2 to M7. M8 and M9 carry power only.
+
+Clocking
+--------
+
+``core_clk`` and ``scan_clk`` meet in the clock mux (``u_clocks.u_clock_mux``) at the west edge; its output
+clocks the top's registers, both SRAMs, the axi clock gate and the tiles' clock gate. ``axi_clk`` is the
+output of ``u_clocks.u_axi_clock_gate``, and leaves on ``clk_axi_out``. The clock tree is not built yet.
+
+Constraints
+-----------
+
+``flow/qdb/qdb.sdc`` serves both modes, by ``SIGNOFF_MODE`` (func when unset, as in the flow).
+
+====================  =====================================================================================
+Mode                  Clocks, cases and port delays
+====================  =====================================================================================
+func                  ``core_clk`` 1,176 ps on port ``core_clk``; ``axi_clk`` generated on the axi clock
+                      gate's output, edges 1, 2, 5 of ``core_clk``; ``axi_clk_fwd`` on ``clk_axi_out``;
+                      ``scan_mode`` = 0, ``scan_en`` = 0. ``rast_``, ``ret_`` 530 ps, ``disp_`` 590 ps,
+                      ``cmpl_`` 470 ps, at the mean arrival of ``core_clk``; AXI 940 ps against
+                      ``axi_clk_fwd``; reset and test ports 353 ps (30%)
+shift                 ``scan_clk`` 10,000 ps on port ``scan_clk``; ``axi_clk_fwd`` on ``clk_axi_out``;
+                      ``scan_mode`` = 1, ``scan_en`` = 1; every port 3,000 ps (30%) at the mean arrival of
+                      ``scan_clk``
+both                  uncertainty 35 ps setup, 10 ps hold; inputs driven by BUFx4_ASAP7_75t_L, outputs
+                      loaded with 5 fF; derates 0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the
+                      register files (typical view only)
+====================  =====================================================================================
+
+``axi_clk`` takes ``core_clk``'s port as its source: with the gate's own clock pin as the source, OpenSTA did
+not return from the first timing update. The SDC sets no false path and no multicycle path.

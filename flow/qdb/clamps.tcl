@@ -1,0 +1,57 @@
+source $::env(QDB_GEOMETRY)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set geometry [qdb_geometry]
+set tile_width [dict get $geometry width]
+set tile_height [dict get $geometry height]
+set tile_pitch [dict get $geometry pitch]
+set tile_x0 [dict get $geometry x0]
+set tile_y0 [dict get $geometry y0]
+set row_height 0.27
+
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qdb_tile" && [regexp {tile\D*(\d+)} [$inst getName] -> index]} {
+    dict set tiles $index $inst
+  }
+}
+
+# each tile's clamps in a fence right above the tile, sized for 30% of its rows. The fences are made after
+# global placement, which diverges with fences beside the tile row's blockage (GPL-0304), and bind the
+# detailed placer, which moves each clamp the short way from where timing-driven placement put it.
+# the fences start on the first row above the tile row's blockage
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set blocked [expr {max($blocked, [qdb_um [[$blockage getBBox] yMax]])}]
+}
+set fence_low [expr {$tile_y0 + ceil(($blocked - $tile_y0) / $row_height - 1e-6) * $row_height}]
+foreach index [lsort -integer [dict keys $tiles]] {
+  set tile [dict get $tiles $index]
+  set clamps {}
+  set area 0
+  foreach iterm [$tile getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[regexp {^(AND2|OR2)x} [[$inst getMaster] getName]] && [$inst getName] ni $clamps} {
+        lappend clamps [$inst getName]
+        set area [expr {$area + [qdb_um [[$inst getMaster] getWidth]] * $row_height}]
+      }
+    }
+  }
+  set x [expr {$tile_x0 + $index * $tile_pitch}]
+  set rows [expr {max(4, int(ceil($area / (0.30 * $tile_width * $row_height))))}]
+  set fence_high [expr {$fence_low + $rows * $row_height}]
+  set region [odb::dbRegion_create $block clamps_tile$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($fence_low * $dbu)}] \
+    [expr {round(($x + $tile_width) * $dbu)}] [expr {round($fence_high * $dbu)}]
+  set group [odb::dbGroup_create $region clamps_tile$index]
+  foreach name $clamps {
+    $group addInst [$block findInst $name]
+  }
+  utl::info FLW 959 "tile $index: [llength $clamps] clamps in $rows rows above the tile"
+}

@@ -1,0 +1,79 @@
+# supplies: the top and its SRAMs on VDD, the tiles on their own supply VDD_SE, one ground
+set block [ord::get_db_block]
+set vdd_se [$block findNet VDD_SE]
+if {$vdd_se eq "NULL"} {
+  set vdd_se [odb::dbNet_create $block VDD_SE]
+}
+$vdd_se setSpecial
+$vdd_se setSigType POWER
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# the tile row, from the core's south edge to the top of the tiles' halo, is VDD_SE's domain
+source $::env(QDB_GEOMETRY)
+set geometry [qdb_geometry]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tile_row_top [expr {round(([dict get $geometry y0] + [dict get $geometry height] + $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
+set tile_row [$block findRegion tile_row]
+if {$tile_row eq "NULL"} {
+  set tile_row [odb::dbRegion_create $block tile_row]
+  odb::dbBox_create $tile_row [$core xMin] [$core yMin] [$core xMax] $tile_row_top
+}
+set_voltage_domain -name TILES -region tile_row -power VDD_SE -ground VSS
+
+# clamps and clock cells are kept as instantiated, which global_connect skips: release them while it runs
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
+# the tiles' VDD pins join VDD_SE
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qdb_tile"} {
+    set supply [$inst findITerm VDD]
+    $supply disconnect
+    $supply connect $vdd_se
+  }
+}
+
+# band: rails on M1 and M2, straps on M5 to M9
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with GROUND
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# tile row: straps on M7 to M9; its M9 ground straps line up with the band's, and its VDD_SE straps lie
+# where the band has none
+define_pdn_grid -name tile_row -voltage_domains TILES -pins M9 -starts_with GROUND
+add_pdn_stripe -grid tile_row -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid tile_row -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid tile_row -layer M9 -width 1.6 -spacing 2.4 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid tile_row -layers {M7 M8}
+add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# tiles: their M6 supply pins join the tile row's M7 straps
+define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo {4.0 1.0 4.0 1.0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMs: their M4 supply pins run north-south once turned, so they join the M6 straps above
+define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M6}
