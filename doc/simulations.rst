@@ -1,0 +1,226 @@
+Netlist simulations and flat timing
+===================================
+
+Sign-off runs the testbench on the RTL and on each level's netlist, but four checks on the netlists of both levels
+together belong to the project: the isolation proof, the scan shift through every chain, the reset X check and
+timing across the hierarchy. The three simulations are four-state, in Icarus Verilog 13, on gate netlists with the
+kit's cell models. Flat timing runs in OpenSTA.
+
+===============  =========================  ====================================================  ==============================
+Target           Bench or script            Netlists                                              Passes on
+===============  =========================  ====================================================  ==============================
+``iso-sim``      tb/iso/                    top and tile, final by default                        ``ISO PASS``
+``scan-sim``     tb/scan/                   top and tile after scan stitching, final by default   ``SCAN PASS``
+``xprop-sim``    tb/xprop/                  cell models; synthesised pair; final pair             ``CELLS PASS``, ``XPROP PASS``
+``flat-timing``  scripts/flat_timing.tcl    top and tile, final by default, with SPEF             no ``VIOLATED`` or ``NO PATH``
+===============  =========================  ====================================================  ==============================
+
+Each target runs from the project's root, for example ``make iso-sim``, and writes under ``build/sims/``. The
+netlists default to each level's ``6_final.v``. Any netlist of the level may be given instead:
+
+::
+
+   make sim-netlists SIM_TOP_ODB=build/qdb/results/asap7/qdb/base/3_4_place_resized.odb \
+                     SIM_TILE_ODB=build/qdb_tile/results/asap7/qdb_tile/base/3_place.odb
+   make iso-sim SIM_TOP_NETLIST=build/sims/netlists/qdb.v SIM_TILE_NETLIST=build/sims/netlists/qdb_tile.v
+
+``sim-netlists`` writes each database's netlist with OpenROAD's ``write_verilog``. Other variables:
+``SIM_TOP_SYNTH_NETLIST``, ``SIM_TILE_SYNTH_NETLIST`` (the synthesised pair for ``xprop-sim``), ``SIM_TOP_CHAINS``,
+``SIM_TILE_CHAINS`` (the stitch records, ``scan_chains.txt`` of each level), ``SIM_TOP_SPEF``, ``SIM_TILE_SPEF``
+(folders holding ``SS.spef``, ``TT.spef``, ``FF.spef``) and ``SIM_SEED``.
+
+Cell models
+-----------
+
+The kit ships Verilog models of its RVT cells only (suffix ``_R``). ``scripts/sim_cells.tcl`` writes
+``build/sims/cells.v`` from them at run time, with each cell renamed for the LVT (``_L``) and SLVT (``_SL``)
+flavours of the same function. It makes three changes to the copies:
+
+- each UDP primitive is kept once (every kit file repeats the ones it uses);
+- flip-flop outputs get a 20 ps delay, so that a register behind a deeper zero-delay clock branch (a clock gate,
+  a tree buffer) samples the old value of a register on a shallower one;
+- edge-sensitive ``ifnone`` paths, which Icarus refuses, are removed. No path carries a delay in these runs.
+
+Physical cells (tap, fill, decap) keep empty models under all three names. The register file is
+``tb/models/fakeregfile_128x64.v``. The tile in the top's netlist takes its module from the tile's netlist.
+
+``tb/xprop/qdb_cells_tb.sv`` checks the four-state behaviour that the benches rely on, first in ``xprop-sim``: a
+flip-flop starts unknown and gives X for X on D; SDFH shifts SI with SE at 1 and gives X for X on SE unless D and
+SI agree; the ICG passes no edge at ENA 0, every edge at ENA 1 or SE 1, and gives X while the clock is high at
+ENA X; an AND2 clamp at 0 and an OR2 clamp at 1 block an unknown input.
+
+Isolation proof
+---------------
+
+``tb/iso/qdb_iso_tb.sv`` runs the sequence of the Interface, section Isolation, on the top's netlist with the
+tile's netlist in all eight instances:
+
+1. ``rst_n`` low for 6 edges; STATUS reads 0x3 (isolated and idle).
+2. CTRL.iso_req cleared over AXI; traffic of 400 quads (visits of 1 to 16 quads over 24 by 12 regions, a third
+   closed by ``last``), cores returning credits 1 to 12 cycles and completions 0 to 30 cycles after dispatch,
+   ``ret_ready`` at 75%; the run drains.
+3. CTRL.iso_req set; STATUS polled until ``iso_active`` = 1.
+4. Every output pin of ``u_tile0`` to ``u_tile7`` forced to X for 400 cycles. Inside the window ``rst_n`` is
+   pulsed low for 6 edges, a quad is offered that must not be accepted, and STATUS and BACKLOG0 to 7 are read.
+5. Forces released; CTRL.iso_req cleared (tile reset 16 cycles, replay); 400 more quads; the run drains.
+
+Checks: from the forcing on, no top output and no top flip-flop (every flip-flop of module ``qdb``, listed from the
+netlist by ``scripts/sim_registers.tcl``) goes from known to X; STATUS is 0x3 and every BACKLOG is 0 while
+forced; no quad is accepted while isolated; control outputs are never X after the first reset. Throughout the
+run every quad is dispatched exactly once, unchanged, in acceptance order at each core, and every retire is of
+the oldest open visit, whose quads have all completed. A data flip-flop that was never written before the window
+(and a top ``scan_out`` port behind one) may stay X; the run prints how many there are.
+
+The forces act on the tile's port nets, and reach the top's nets through the port connection. A tile's internal
+state is not made unknown: the power-back's tile reset is checked by the traffic after it, not from an X state
+(``xprop-sim`` covers that).
+
+Scan shift
+----------
+
+``tb/scan/qdb_scan_tb.sv`` holds ``scan_mode`` = 1, ``scan_en`` = 1 and ``core_clk`` at 0, and clocks
+``scan_clk`` at 10 ns. All 70 chains shift at once: ``scan_in[0]`` to ``scan_in[5]`` are the top's chains,
+``scan_in[6 + 8t + k]`` chain k of tile t, each through its clamp to ``scan_out``. Lengths and inversions come
+from the stitch records of both levels. Each chain gets its own pattern: random for its first 64 bits, sparse
+ones after them (fewer nets toggle). A chain passes when ``scan_out`` is X for its first L - 1 shifts (every
+flip-flop starts unknown) and from shift L on equals the bit shifted in L - 1 shifts earlier, inverted where the
+record says so (SDFH has only QN, so a chain of odd length inverts). The run also fails when a level's netlist
+holds more or fewer flip-flops than its records list.
+
+Reset X check
+-------------
+
+``tb/xprop/qdb_xprop_tb.sv`` starts with every flip-flop, latch and memory word unknown and the clock running,
+holds ``rst_n`` low for exactly 4 rising edges (the Interface's minimum), and checks at every edge for 200 cycles
+that ``rast_ready``, ``ret_valid``, ``disp_valid``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_arready``, ``axi_rvalid`` and ``clk_axi_out`` (at both clock levels) are known. It then clears
+CTRL.iso_req, so the tiles are reset by the power-back sequence, and checks the same outputs for 200 more
+cycles after the clamps open. It runs on the synthesised pair and on the final pair.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in ``sta``, one session for each view, mode and corner (SS, TT, FF; ``func`` and
+``shift``):
+
+- flat: the top's netlist linked with the tile's netlist in all eight instances, the top's SPEF and the tile's
+  SPEF once for each instance (``read_spef -path u_tileN``), the top's SDC;
+- tile: the tile's netlist, SPEF and SDC alone;
+- top: the top's netlist with the tile's Liberty view of the corner, the top's SPEF and SDC.
+
+Each session prints ``FLAT VIEW MODE CORNER setup S hold H`` (worst slacks in ps), and the flat view the worst
+setup and hold slack of paths into and out of the tiles. ``build/sims/timing/summary.txt`` gathers the lines;
+the flat figures are read against the tile and top figures of the same mode and corner. Until the SPEF of both
+levels exists, the script times the netlists as placed: ideal clocks, no wire delay, which its output states.
+
+Runs
+----
+
+The final netlists do not exist yet. The runs below used the synthesised netlists and netlists written by
+``make sim-netlists`` from the placed databases: the top's ``3_4_place_resized.odb`` (chains stitched, repaired,
+not legalised) and the tile's ``3_place.odb``, with the stitch records of the same runs. No SPEF existed, so
+flat timing ran without parasitics and with ideal clocks.
+
+==========================================  ============================  =============================================
+Run                                         Netlists                      Result
+==========================================  ============================  =============================================
+``xprop-sim`` cell models                   generated models              ``CELLS PASS``, 16 checks
+``xprop-sim``                               synthesised pair              ``XPROP PASS``, 489 edges checked
+``xprop-sim``                               placed pair                   ``XPROP PASS``, 489 edges checked
+``iso-sim``                                 synthesised pair              ``ISO PASS``
+``iso-sim``                                 placed top, placed tile       ``ISO PASS``
+``scan-sim``                                placed top, placed tile       ``SCAN PASS``, 70 of 70 chains, 911 shifts
+``scan-sim``                                synthesised top, placed tile  ``SCAN FAIL``: 6 top chains not stitched
+``flat-timing``                             placed pair                   see the table below
+==========================================  ============================  =============================================
+
+The isolation run on the placed pair printed:
+
+::
+
+   cycle 756: iso_active 1, STATUS 00000003
+   cycle 756: 1 of 2210 top output bits and 553 of 4455 top registers not yet written
+   cycle 756: tile outputs forced unknown
+   cycle 862: rst_n pulsed while forced
+   cycle 1217: 400 cycles forced; no top output or register gone unknown (1 and 532 never written)
+   cycle 1307: iso_active 0, STATUS 00000000
+   801 quads accepted, 801 dispatched once each, 101 retires in visit order, 1793 cycles
+   ISO PASS
+
+The output bit that was never written is ``scan_out[3]``, the end of a top chain on a data flip-flop without
+reset. The scan run gave lengths 743, 743, 743, 742, 742, 742 for the top's chains (the first three inverting)
+and 847 (seven chains, inverting) and 846 for each tile's, every one first known after exactly its length, with
+4,455 and 6,775 flip-flops on the levels' chains. Run times on one core: ``iso-sim`` 4 minutes, ``scan-sim``
+5 minutes, ``xprop-sim`` 1 minute for each pair.
+
+Failing runs on bad inputs
+--------------------------
+
+Each check was run once on a copy of a netlist with one fault put in by ``sed``, from the range of lines that
+starts at the instance's name and ends at its first ``;``:
+
+::
+
+   sed '/INSTANCE /,/;/ s/\.PIN([^)]*)/.PIN(VALUE)/' build/sims/netlists/qdb.v >build/sims/bad/COPY.v
+   make iso-sim SIM_TOP_NETLIST=build/sims/bad/COPY.v SIM_TILE_NETLIST=build/sims/netlists/qdb_tile.v
+
+=================  ================================================  ====================================================
+Check              Fault                                             Result
+=================  ================================================  ====================================================
+``iso-sim``        clamp ``g_clamp[5].u_d_data`` bit 70: B tied 1    ``ERROR cycle 757: top output disp_data[1350] has
+                                                                     gone unknown``, ``ISO FAIL``, one cycle after the
+                                                                     forces
+``iso-sim``        clamp ``g_clamp[5].u_d_valid`` bit 1: B tied 1    ``ERROR cycle 10: a control output is unknown``
+                                                                     (``disp_valid[21]``, from the unreset tile before
+                                                                     the first power-back), ``ISO FAIL``
+``iso-sim``        clamp ``g_clamp[5].u_t_backlog`` bit 3: B tied 1  ``ISO PASS``: not detected, see below
+``scan-sim``       SI of flop 400 of tile chain 3 tied 0            ``ERROR tile 0 chain 3 (scan_in[9])``: known after
+                                                                     449 shifts, length 847, the same in tiles 1 to 7;
+                                                                     62 of 70 chains pass, ``SCAN FAIL``
+``xprop-sim``      ``u_walker.releasing_valid``: D left open         ``ERROR cycle 8: unknown after reset: ret_valid``,
+                                                                     ``XPROP FAIL``
+``flat-timing``    the top's synthesised netlist, before repair      ``FLAT flat func SS setup -7394.1``: one INVx1
+                                                                     drives the enable of all 2,440 AND2 clamps
+=================  ================================================  ====================================================
+
+The flop in the scan row is ``u_cmpl.g_fifo[0].u_fifo.u_behind.g_entry[5].value[7]``. The clamp on
+``t_backlog`` is not needed for the top's own state while isolated: the picker holds its B and S
+registers in reset while the tiles are off, so an unknown ``t_backlog`` reaches no register. The proof cannot
+show that clamp missing. Every clamp's presence is held by the UPF check of Structural checks, section UPF,
+which requires exactly one clamp on every tile output pin.
+
+Flat timing on the placed pair
+------------------------------
+
+Worst slack in ps, without parasitics and with ideal clocks, from ``build/sims/timing/summary.txt``. The flat
+view and the top with the tile's Liberty agree at every mode and corner; the worst paths are in the top.
+
+=====  ======  ===========  ==========  ===========  ==========  ===============  ==============
+Mode   Corner  Flat setup   Flat hold   Tile setup   Tile hold   Into tiles s/h   Out of tiles s/h
+=====  ======  ===========  ==========  ===========  ==========  ===============  ==============
+func   SS      -198.0       4.4         204.1        24.4        463.2 / 22.6     637.3 / 268.0
+func   TT      134.4        -1.0        299.1        19.0        483.4 / 11.5     776.8 / 185.0
+func   FF      239.4        -14.6       361.0        12.2        503.6 / 6.7      863.5 / 136.2
+shift  SS      6309.2       4.4         5866.2       24.4        6826.6 / 22.6    6741.5 / 98.9
+shift  TT      6488.4       -1.0        5896.1       19.0        6869.4 / 11.5    6810.5 / 67.8
+shift  FF      6593.4       -14.6       5913.3       12.2        6892.2 / 6.7     6848.6 / 48.8
+=====  ======  ===========  ==========  ===========  ==========  ===============  ==============
+
+``flat-timing`` fails on these netlists. The setup miss at SS is in the top (``u_merge.head_valid[2]`` to
+``u_merge.error_count[5]``); the hold miss at FF is the register file's 50 ps hold on ``wdata_in`` from
+``u_scoreboard.open_sealed``. The top's database was not legalised nor hold-repaired, so these figures are the
+top's work in progress, not a result. Every path across a tile boundary meets with margin.
+
+In shift mode OpenSTA passes no edge through an ASAP7 ICG whose SE is held at 1, so with the SDC's case analysis
+on ``scan_en`` every register behind a clock gate, and the tiles whole, were unclocked and no path crossed a tile.
+The script therefore leaves ``scan_en`` free in shift, with its own paths false (it is static in that mode); D
+paths are then timed at 10 ns as well as the SI paths. The crossing lines print ``NO PATH``, which fails the
+target, if the tiles are unclocked again.
+
+Not covered
+-----------
+
+- The isolation proof forces the tile outputs only; the tiles' internal state is not made unknown while forced.
+- The simulations have no delays: they prove logic and X behaviour, not timing.
+- The final netlists and SPEF do not exist yet, so ``make iso-sim``, ``scan-sim``, ``xprop-sim`` and
+  ``flat-timing`` with their defaults have not been run.
