@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 case, its severity, the fix now in the Specification or the Interface (or the reason for none), and the test or
 run that covers it. Rows DR-1 to DR-11 come from the first review of the plan, rows R2-1 to R2-4 from a second
 one, and rows P-n from the project's own work. The state column says what has been run; it is updated with each
-run record.
+run record. "bench passes" means that every run of the testbench passed on the RTL at that commit
+(``signoff --only design,bench``), the named runs among them.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ run record.
      - high
      - Slot taken from region bits so that neighbours differ; superseded by R2-3.
      - bench ``region_rows``, ``workload``
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-2
      - Every quad read SRAM I, and the walker and merge also needed both SRAMs, so at full rate no region is
        released or each release costs an input cycle.
@@ -31,44 +32,44 @@ run record.
      - SRAM I read only on a change of region; SRAM R read bypassed for the same slot; walker uses free read
        cycles; per-slot state in flip-flops. Port-use table in the Specification.
      - bench ``workload``, ``region_stress`` (short visits)
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-3
      - The 16-outstanding limit was checked at the pick, so 22 quads could be outstanding against a 16-entry
        completion FIFO, and a completion is lost.
      - high
      - Outstanding counted from dispatch until the record is taken by the top; the dispatch register holds at 16.
      - bench ``backpressure`` (limit 16, slow merge), tile assertion on FIFO overflow
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-4
      - A draw that ends mid-visit, or ``iso_req`` set mid-visit, leaves the visit open for good.
      - high
      - A visit also closes when the admit stage is empty.
      - bench ``region_stress`` (pause mid-visit), ``isolation``
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-5
      - A quad joins visit A while A's retire waits on ``ret_ready``; A is retired with a quad still in a core.
      - high
      - Slot state RELEASING from the walker's decision until the retire transfer; a quad of A then waits.
      - bench ``backpressure``
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-6
      - A reset while VDD_SE is off opens the clamps on dead tiles.
      - high
      - ``iso_req`` and ``iso_active`` reset to 1.
      - bench ``reset``, ``isolation``; four-state isolation simulation
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-7
      - ``rast_ready`` high during reset loses a quad.
      - medium
      - ``rast_ready`` and the AXI readies come from registers that are 0 in reset.
      - bench ``reset``
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-8
      - A COST write under traffic leaves the backlog wrong for good.
      - medium
      - Each queue entry carries the cost taken at the pick.
      - bench ``axi`` (BACKLOG back to 0)
-     - open
+     - bench passes (commit dfc6bcc)
    * - DR-9
      - The AXI master cannot know the phase of the internal axi_clk.
      - medium
@@ -95,7 +96,7 @@ run record.
      - Low 11 bits of each slot's retire count kept in flip-flops, cleared at open, set by the merge; the walker
        compares them at any time.
      - bench ``order``
-     - open
+     - bench passes (commit dfc6bcc)
    * - R2-2
      - Regions A, B, A, C: the order link written into B at its close is lost when A rejoins, so C is never
        released.
@@ -103,7 +104,7 @@ run record.
      - Order links replaced by a 128-entry FIFO of slot numbers, pushed at open, popped at release; a rejoin does
        not push.
      - bench ``order``
-     - open
+     - bench passes (commit dfc6bcc)
    * - R2-3
      - A row of 4x4-rate regions reuses a slot every 16 regions (256 cycles), below a 400-cycle core round
        trip: about 60% accept rate.
@@ -111,7 +112,7 @@ run record.
      - slot = {rx[6:4] ^ ry[2:0], rx[3:0] ^ ry[6:3]}: any row or column of 128 regions, and any x-aligned 16 by 8
        window, in distinct slots.
      - bench ``region_rows`` (4x4, 400-cycle cores)
-     - open
+     - bench passes (commit dfc6bcc)
    * - R2-4
      - After ``rst_n`` in mid-traffic, an old completion from a core that kept its quad releases a new visit of
        the same region early.
@@ -119,7 +120,7 @@ run record.
      - The block has no record of quads from before the reset. The Interface requires software to keep
        ``iso_req`` set until every core has been reset or has returned every old completion and credit.
      - bench ``reset`` (cores run through the reset)
-     - open
+     - bench passes (commit dfc6bcc)
    * - P-1
      - Initialising SRAM R when a visit opens takes the write port from the merge once a visit; with visits of
        two quads and records of one quad the merge then falls behind and the input stalls.
@@ -127,7 +128,7 @@ run record.
      - No write at open: a per-slot fresh bit makes the merge take the old word as a count of 0. The first
        completion of a visit is not checked against the visit's region (Interface, Ordering).
      - bench ``axi`` (ERR_REGION), ``workload``
-     - open
+     - bench passes (commit dfc6bcc)
    * - P-2
      - With the plan's join rule, ``last`` has no effect, because the next quad of the same region rejoins the
        visit it closed.
@@ -135,7 +136,7 @@ run record.
      - A visit closed by ``last`` (or at 65,535 quads) is sealed: a later quad of its region waits for its
        release and opens a new visit.
      - bench ``region_stress``
-     - open
+     - bench passes (commit dfc6bcc)
    * - P-3
      - The slot mapping keeps a row of 128 regions distinct but not two consecutive rows: walking rows at 4x4
        rate, region (4,0) shares a slot with (3,112), 16 visits (256 cycles) back, below a 400-cycle core round
