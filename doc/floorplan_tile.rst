@@ -15,16 +15,16 @@ each end. That leaves (610 - 56 - 10) / 8 = 68.0 um a tile, so the tile is 68.04
 flip-flop counted at the area of its scan twin (SDFH), since the swap to scan flip-flops follows at the
 floorplan. The core is rounded up to whole rows of 0.27 um and has a margin of 1.08 um (4 rows) on each side.
 
-===========================  ==============================
-Figure                       Value at QDEPTH 12
-===========================  ==============================
-Synthesised cells            20,418 (5,935 flip-flops)
-Cell area with scan twins    3,457.7 um2
-Core                         65.88 x 90.72 um, 336 rows
-Die                          68.04 x 92.88 um
-Utilisation after placement  57.7% (3,448.1 um2)
-Utilisation after the tree    62.8% (3,751.0 um2)
-===========================  ==============================
+==============================  ==============================
+Figure                          Value at QDEPTH 15
+==============================  ==============================
+Synthesised cells               22,809 (6,775 flip-flops)
+Cell area with scan twins       3,899.6 um2
+Core                            65.88 x 102.06 um, 378 rows
+Die                             68.04 x 104.22 um
+Utilisation, placed (place6)    57.9% (3,890.1 um2)
+Utilisation, routed (final10)   60.2% (4,049.8 um2)
+==============================  ==============================
 
 The script ``flow/qdb_tile/outline.tcl`` computes the outline at each run, so it follows QDEPTH and the RTL.
 
@@ -60,7 +60,7 @@ Port registers
 --------------
 
 Every flip-flop that drives an output through buffers or inverters, and every one whose D input a port reaches
-through those or through its reset gate, is a port register: 639 at QDEPTH 12 (dispatch, report, record and
+through those or through its reset gate, is a port register: 639 at QDEPTH 15 (dispatch, report, record and
 credit registers, completion and configuration input registers, and the four entries of the input FIFO).
 ``rst_n`` reaches more than eight registers and has none. Without a fence the placer put the dispatch
 registers 11.9 um below the edge on average (36.0 um at most), and ``t_idle`` 69 um. The port registers are
@@ -92,35 +92,53 @@ is an estimate by hand; sign-off measures the drop from the routed layout.
 Clocking
 --------
 
-``core_clk`` enters at x = 35.8 um on the north edge, 1.8 um east of the middle, and is the root of the
-tile's tree. The RTL's 217 clock gates (ICGx1, test enable ``scan_en``) are kept as instantiated. The tree is
-built of LVT buffers (BUFx4, BUFx8, BUFx12) with clock wires estimated at M5's resistance (19 ohm/um against
-the platform's 51), since it is routed on M4 to M6; every stage and report reads the same estimate. After
-the tree the SDC is read again, so that port delays count from the register nearest the mean clock
-arrival, and setup and hold are repaired at SS and FF with a hold margin of 10 ps, which covers the 4 to
-6 ps by which flat timing across the levels reads hold inside a tile worse.
+``core_clk`` enters at x = 35.8 um on the north edge, 1.8 um east of the middle. Every flip-flop is three
+cells below the pin: a BUFx24 root, one of 16 BUFx24 region buffers, and a clock gate or a leaf buffer.
 
-============================  ==============  ==============
-Clock figure (run cts5)       SS              FF
-============================  ==============  ==============
-Insertion at the flip-flops   183.4-282.7 ps  105.5-160.1 ps
-Skew at the flip-flops        99.3 ps         54.6 ps
-============================  ==============  ==============
+The clock gates are the leaves. Once global placement has placed the flip-flops,
+``flow/qdb_tile/clock_leaves.tcl`` makes each of the RTL's 229 gates (test enable ``scan_en``) an ICGx5,
+which drives its flip-flops directly. A gate with more than 20 flip-flops (the queue entries, dispatch
+registers, input FIFO and cost stage, 64 to 70 each) is cloned on the same enable and test enable, one copy
+for each group of at most 20 flip-flops, cut at the median across the longer side. The 397 ungated
+flip-flops are driven by BUFx4 leaf buffers in groups of at most 20. Before the tree builder runs,
+``flow/qdb_tile/clock_tree.tcl`` cuts the leaves the same way into 16 groups of about 29, each under a
+region buffer at its middle, and puts the root at the middle of the region buffers, so that the wire from the
+pin carries only the root's input and the trunk's load is not driven through 50 um of wire from the north
+edge. The tree builder then finds no net left to build.
 
-The clock gates are clocked ahead of their flip-flops (in the worst setup path of cts5, the gate at 129.1 ps
-against the reference register at 261.3 ps, at SS), so a gate enable has up to 130 ps less time than a
-flip-flop beside it. The plan allows 350 ps of insertion at SS from the block's ``core_clk`` to
-any register in a tile; the tile alone takes up to 283 ps of it, which is open (Run records, cts4).
+Clock wires are estimated at M5's resistance (19 ohm/um against the platform's 51), since the tree is routed
+on M4 to M6; every stage and report reads the same estimate. After the tree the SDC is read again, so that
+port delays count from the register nearest the mean clock arrival, and setup and hold are repaired at SS
+and FF with a hold margin of 10 ps. Repair and the scan link buffers leave 3.2 ps of hold at FF after routing
+(sign-off, run final10), less than the 4 to 6 ps by which flat timing across the levels reads hold
+inside a tile worse.
+
+==============================  ==============  ==============
+Clock figure (run final10)      SS              FF
+==============================  ==============  ==============
+Insertion at the flip-flops     148.8-229.9 ps  92.6-153.6 ps
+Skew at the flip-flops          81.1 ps         61.0 ps
+Port registers from the mean    23.0 ps         19.7 ps
+==============================  ==============  ==============
+
+These are read on the extracted parasitics of the routed tile; the port register figure is sign-off's
+(limit 58.8 ps).
+
+The tree builder's own tree on the same placement took 229.8 to 301.4 ps at SS: it puts two buffer levels
+under every gate, since an ICGx1 cannot drive 16 flip-flops, and two or three above it (Run records, cts6).
+The plan allows 350 ps of insertion at SS from the block's ``core_clk`` to any register in a tile.
 
 Scan
 ----
 
 Each DFFHQN is rebuilt as the SDFH of the same drive and threshold flavour at the floorplan, keeping its name
-and nets, with SE on ``scan_en``. After global placement the scan flip-flops are grouped by clock net, each
-clock gate's flip-flops together and the ungated ones in eight bins along x, because a chain that steps from
-one gated branch to another meets the clock skew between them in its hold check. The clusters are cut, west
+and nets, with SE on ``scan_en``. After global placement, once the clock tree's leaves are made (see Clocking),
+the scan flip-flops are grouped by clock net, so each leaf's flip-flops stay together, because a chain that
+steps from one leaf to another meets the clock skew between them in its hold check. Each link between two
+leaves (467 at QDEPTH 15) goes through a BUFx2: hold repair had padded those links to its 10 ps margin, and
+detailed routing then took up to 13 ps of it. The clusters are cut, west
 to east, into eight groups of equal size, and each group is ordered south down its west half and north up its
-east half. The chains are then cut from that order in equal lengths (741 or 742 at QDEPTH 12): chain k runs
+east half. The chains are then cut from that order in equal lengths (846 or 847 at QDEPTH 15): chain k runs
 from ``scan_in[k]`` through a buffer to its first flip-flop and from its last through a buffer to
 ``scan_out[k]``. SDFH has only QN, so every flip-flop inverts the shifted bit: a chain of odd length inverts
 from ``scan_in[k]`` to ``scan_out[k]``. The build writes ``scan_chains.txt`` beside the placed database, with
@@ -160,8 +178,9 @@ shift paths are timed, and repaired for hold, at the functional clock.
 Views for the top
 -----------------
 
-``make qdb_tile-views`` writes the tile's abstract from the database after the clock tree, each view in an
-openroad session of its own with one corner loaded, from the SDC without driving cells:
+``make qdb_tile-views`` writes the tile's abstract from the routed database (``6_final.odb``) and its extracted
+parasitics (``6_final.spef``), each view in an openroad session of its own with one corner loaded, from the
+SDC without driving cells:
 
 =========================================  ===============================================
 File                                       Content
@@ -172,6 +191,5 @@ build/qdb_tile/views/qdb_tile_typical.lib  TT, 0.70 V, 25 C
 build/qdb_tile/views/qdb_tile_fast.lib     FF, 0.77 V, 0 C
 =========================================  ===============================================
 
-The Liberty views carry the tile's clock insertion (clock to ``d_data[0]`` 344 ps at SS, 202 ps at FF at the
-least load) on placement parasitics, so their arcs are estimates until they are written from the routed
-tile.
+The Liberty views carry the tile's clock insertion: clock to ``d_data[0]`` takes 281 ps at SS, 211 ps at TT and 173 ps
+at FF at the least load (run final10).

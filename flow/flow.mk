@@ -18,7 +18,7 @@ STAGE ?= place
 # stage whose database the views and the early sign-off read
 EARLY_STAGE_qdb_tile ?= place
 EARLY_STAGE_qdb ?= synth
-VIEWS_STAGE_qdb_tile ?= cts
+VIEWS_STAGE_qdb_tile ?= final
 EARLY_OUT_qdb_tile ?= $(BUILD)/signoff-tile-early
 EARLY_OUT_qdb ?= $(BUILD)/signoff-top-early
 

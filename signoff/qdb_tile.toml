@@ -6,6 +6,20 @@ synth = "build/qdb_tile/results/asap7/qdb_tile/base/1_2_yosys.v"
 odb = "build/qdb_tile/results/asap7/qdb_tile/base/6_final.odb"
 gds = "build/qdb_tile/results/asap7/qdb_tile/base/6_final.gds"
 
+# the flow swaps every flip-flop for its scan twin at the floorplan and stitches the chains after global
+# placement (Tile floorplan, Scan); the RTL ties scan_out to 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis; scan_en is 0 in function"
+
+# cfg_wdata is the top's byte-wide configuration bus; a tile keeps 6-bit costs and 5-bit credit limits
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]"]
+reason = "the configuration bus is a byte wide; the tile's costs take its low 6 bits and its credit limits the low 5 (Interface, Ports of qdb_tile)"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]

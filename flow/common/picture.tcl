@@ -13,6 +13,8 @@ proc picture_draw {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
 
   # port registers in colour, each group against its pins: dispatch registers of cores 0 to 3,

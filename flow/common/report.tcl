@@ -1,6 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
-estimate_parasitics -placement
+
+# extracted parasitics once the layout has them, read for each corner (read once, the fast corner was 6 ps off)
+set parasitics $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+if {[file exists $parasitics]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $parasitics
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 puts "\n== slack"
 foreach corner $::env(CORNERS) {
@@ -52,6 +61,8 @@ puts [format "cells %d, cell area %.1f um2, core %.1f um2, utilisation %.1f%%" $
 puts [format "flavours LVT %d SLVT %d RVT %d, SLVT %.1f%%" [dict get $flavours L] [dict get $flavours SL] \
   [dict get $flavours R] [expr {100.0 * [dict get $flavours SL] / $cells}]]
 
-puts "\n== congestion, global route of the placed cells"
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose
+if {[string index $::env(REPORT_STAGE) 0] < 5} {
+  puts "\n== congestion, global route of the placed cells"
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -verbose
+}

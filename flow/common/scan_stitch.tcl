@@ -63,7 +63,7 @@ proc port_net {name} {
   return $net
 }
 
-proc port_buffer {name input output location} {
+proc chain_buffer {name input output location} {
   set inst [odb::dbInst_create [ord::get_db_block] $::scan_buffer $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -143,6 +143,7 @@ foreach centre $centres {
 
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set start 0
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$total / $chains + ($chain < $total % $chains)}]
   set links [lrange $order $start [expr {$start + $length - 1}]]
@@ -151,20 +152,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # scan_in[k] through a buffer to the first flop
   set first [lindex $links 0]
   set net [odb::dbNet_create $block "scan_chain${chain}_in"]
-  port_buffer "scan_chain${chain}_in_buffer" [port_net "scan_in\[$chain\]"] $net [lrange $first 1 2]
+  chain_buffer "scan_chain${chain}_in_buffer" [port_net "scan_in\[$chain\]"] $net [lrange $first 1 2]
   [[lindex $first 0] findITerm SI] connect $net
 
-  # each QN feeds the next SI
+  # each QN feeds the next SI. A link between two clock nets meets the skew between their branches in its
+  # hold check, so it goes through a buffer; hold repair after the tree had padded these links to its margin,
+  # and detailed routing then took up to 13 ps of it (run final8).
   set previous [lindex $first 0]
   foreach flop [lrange $links 1 end] {
     set inst [lindex $flop 0]
-    [$inst findITerm SI] connect [output_net $previous "scan_chain${chain}_[$previous getName]"]
+    set net [output_net $previous "scan_chain${chain}_[$previous getName]"]
+    if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+      set linked [odb::dbNet_create $block "scan_chain${chain}_link$crossings"]
+      chain_buffer "scan_chain${chain}_link${crossings}_buffer" $net $linked [lrange $flop 1 2]
+      set net $linked
+      incr crossings
+    }
+    [$inst findITerm SI] connect $net
     set previous $inst
   }
 
   # the last QN through a buffer to scan_out[k]
   set last [lindex $links end]
-  port_buffer "scan_chain${chain}_out_buffer" [output_net $previous "scan_chain${chain}_out"] \
+  chain_buffer "scan_chain${chain}_out_buffer" [output_net $previous "scan_chain${chain}_out"] \
     [port_net "scan_out\[$chain\]"] [lrange $last 1 2]
 
   puts $record "chain $chain length $length inverting [expr {$length % 2}]"
@@ -173,4 +183,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 close $record
-utl::info FLW 913 "$total scan flip-flops in $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}]"
+utl::info FLW 913 "$total scan flip-flops in $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}], $crossings links between clock nets buffered"

@@ -23,6 +23,10 @@ fi
 if [[ -f $settings ]]; then
   files+=("$settings")
   while read -r name; do
+    # config.mk includes every stage's settings, which synthesis does not read
+    if [[ $stage == synth && $name =~ /(floorplan|place|cts|route|final)\.mk$ ]]; then
+      continue
+    fi
     if [[ -f $name ]]; then
       files+=("$name")
     fi

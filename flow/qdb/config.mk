@@ -23,6 +23,10 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
+# the stock adder map builds the picker's sums as ripple chains of FAx1 and HAxp5 (900 ps at SS in run place1)
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
 # timing at both corners, with each macro's own view; the register file has a typical view only
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/qdb_tile_slow.lib

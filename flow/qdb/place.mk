@@ -5,7 +5,9 @@ export QDB_SCAN_STITCH = $(COMMON_DIR)/scan_stitch.tcl
 export QDB_CLAMP_FENCES = $(LEVEL_DIR)/clamps.tcl
 export TILE_SCAN_CHAINS = 6
 
-export PLACE_DENSITY = 0.55
+# the band is a quarter full; at 0.55 the centre's cells packed between x = 225 and 375 um and global routing
+# overflowed there by 34,110 (run place1), so they are spread nearer the band's own density
+export PLACE_DENSITY = 0.30
 
 # three quarters of the core are tiles: with the stock step of 1.05 the placer diverges (GPL-0307) before the
 # cells have left the tile row, with 1.02 it converges

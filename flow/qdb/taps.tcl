@@ -6,7 +6,7 @@ set limit [expr {round(([dict get $geometry y0] + [dict get $geometry height] + 
   * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set removed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [[$inst getBBox] yMax] <= $limit} {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [[$inst getBBox] yMin] < $limit} {
     odb::dbInst_destroy $inst
     incr removed
   }

@@ -1,0 +1,47 @@
+# the leaves of the clock tree, made once global placement has placed the flip-flops, so that the scan chains
+# can follow them: every clock gate becomes an ICGx5 and drives its flip-flops directly, and a gate with more
+# than TILE_CLOCK_LEAF flip-flops is cloned on the same enable and test enable, one copy for each group.
+# The ungated flip-flops get leaf buffers in groups of the same size. An ICGx1 cannot drive 16 flip-flops
+# (73 ps and 136 ps of transition into 11.5 fF at SS), so the tree builder had put two buffer levels under it.
+source $::env(TILE_CLOCK_PROCS)
+set block [ord::get_db_block]
+set leaf_limit $::env(TILE_CLOCK_LEAF)
+set gate_master [[ord::get_db] findMaster $::env(TILE_CLOCK_GATE)]
+set root_net [[$block findBTerm core_clk] getNet]
+
+set gates {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups [split_groups [load_pins $gated 1] $leaf_limit]
+  $gate swapMaster $gate_master
+  place_at $gate [group_centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [clock_net "[$gated getName]_clone$index"]
+    [$clone findITerm GCLK] connect $net
+    move_pins $group $net
+    place_at $clone [group_centre $group]
+    incr clones
+  }
+}
+
+set index 0
+foreach group [split_groups [load_pins $root_net 1] $leaf_limit] {
+  set buffer [drive_group $group $::env(TILE_CLOCK_LEAF_BUFFER) leaf_$index]
+  [$buffer findITerm A] connect $root_net
+  incr index
+}
+utl::info FLW 930 "clock leaves: [llength $gates] gates, $clones clones, $index leaf buffers"

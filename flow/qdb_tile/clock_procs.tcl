@@ -1,0 +1,72 @@
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# groups of at most $limit items {object x y}, each cut at the median across its longer side
+proc split_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items { lindex $item 1 }]]
+  set ys [lsort -integer [lmap item $items { lindex $item 2 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_at {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+# input pins on a net, as {iterm x y}; flip-flop clock pins only, if asked
+proc load_pins {net {flops_only 0}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$flops_only && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend pins [list $iterm {*}[centre [$iterm getInst]]]
+  }
+  return $pins
+}
+
+proc move_pins {group net} {
+  foreach item $group {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# a buffer at the middle of a group of pins, which it drives
+proc drive_group {group master name} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] clkbuf_$name]
+  set net [clock_net clknet_$name]
+  [$buffer findITerm Y] connect $net
+  move_pins $group $net
+  place_at $buffer [group_centre $group]
+  return $buffer
+}

@@ -1,0 +1,28 @@
+# the trunk over the leaves (flow/qdb_tile/clock_leaves.tcl), built ahead of the tree builder: levels of
+# buffers, each over groups of at most LIMIT loads, and a root at the middle of the top level, so every
+# flip-flop is three cells below the pin. The root sits there and not under the pin: from the north edge it
+# drove the trunk's 87 fF through 50 um of wire, and the region buffers' inputs arrived up to 55 ps late.
+source $::env(TILE_CLOCK_PROCS)
+set block [ord::get_db_block]
+set root_net [[$block findBTerm core_clk] getNet]
+
+set items [load_pins $root_net]
+set leaves [llength $items]
+set level 0
+set counts {}
+foreach {limit master} $::env(TILE_CLOCK_TRUNK) {
+  set buffers {}
+  set index 0
+  foreach group [split_groups $items $limit] {
+    set buffer [drive_group $group $master trunk_${level}_$index]
+    lappend buffers [list [$buffer findITerm A] {*}[centre $buffer]]
+    incr index
+  }
+  set items $buffers
+  lappend counts $index
+  incr level
+}
+
+set root [drive_group $items $::env(TILE_CLOCK_ROOT_BUFFER) root]
+[$root findITerm A] connect $root_net
+utl::info FLW 931 "clock trunk: root, levels of [join [lreverse $counts] {, }] buffers over $leaves leaves"

@@ -1,0 +1,2 @@
+source $::env(TILE_CLOCK_LEAVES)
+source $::env(TILE_SCAN_STITCH)
