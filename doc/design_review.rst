@@ -81,7 +81,7 @@ run record. "bench passes" means that every run of the testbench passed on the R
      - medium
      - Tile 0.6% and top 1.8% at 1 times; a project check holds the sum to 2.4%.
      - ir of both levels and the project's sum
-     - open
+     - tile 0.40% at 1 x (signoff run of qdb_tile); top not measured
    * - DR-11
      - An unbalanced clock path to the far tiles eats the 590 ps dispatch output budget.
      - medium

@@ -17,21 +17,27 @@ tile's pins sit on the same tracks.
 =========================  ===========================================================================
 Figure                     Value and derivation
 =========================  ===========================================================================
-Tile                       68.04 x 92.88 um (abstract)
+Tile                       68.04 x 104.22 um (abstract of the placed tile)
 Tile pitch                 76.032 um: 68.04 + 8.0 rounded to 0.432 um
 Channel                    7.992 um (limit 10 um)
 West and east margins      5.184 um (12 x 0.432 um)
 South margin               5.4 um (20 rows)
 Band                       30.24 um above the tiles, 112 rows
-Die                        610.632 x 128.52 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 92.88 + 30.24;
-                           4.75 to 1
-Core                       5.184 to 605.448 um by 5.4 to 127.44 um (1.08 um north margin)
-Rows used                  99.36 to 127.44 um, 104 rows of 600.264 um: 16,855 um2
+Die                        610.632 x 139.86 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 104.22 + 30.24;
+                           4.37 to 1
+Core                       5.184 to 605.448 um by 5.4 to 138.78 um (1.08 um north margin)
+Rows used                  110.7 to 138.78 um, 104 rows of 600.264 um, 16,665 um2 free of macros
 =========================  ===========================================================================
 
-The tile row, from the core's south edge to 1.0 um above the tiles, carries a hard placement blockage. Its
-rows are kept, because the detailed placer indexes rows from the core's south edge, but their taps and end
-caps are removed after tap insertion (``flow/qdb/taps.tcl``): no cell sits there and its rails are not built.
+The tile row, from the core's south edge to 1.0 um above the tiles (110.62 um), carries a hard placement
+blockage. Its
+rows are kept, because the detailed placer indexes rows from the core's south edge (with them removed it
+stopped in a range check), but their taps and end caps are removed after tap insertion (``flow/qdb/taps.tcl``):
+no cell sits there and its rails are not built. The early sign-off counts those rows as untapped (21%, limit 2%);
+this is open.
+
+Global placement runs with ``MAX_PLACE_STEP_COEF`` 1.02, since with the stock 1.05 it diverged (GPL-0307), and
+``PLACE_DENSITY`` 0.30, near the band's own utilisation (27%).
 
 Macros
 ------
@@ -47,7 +53,7 @@ Instance                        Master      Place (lower left)                  
 ``u_scoreboard.u_sram_retire``  fakeregfile east half of the band's centre, top       R90, pins south
 ==============================  ==========  ======================================  ===================
 
-The register files are 8.36 x 33.6 um with every signal pin on their west edge on M4. Turned by R90 they are
+In place2 they lie at x = 270.696 and 306.312 um, y = 130.416 um. The register files are 8.36 x 33.6 um with every signal pin on their west edge on M4. Turned by R90 they are
 33.6 um wide and 8.36 um tall, side by side with 2 um between them, centred on the die's middle and against the
 core's north edge, so their pins face south, into the band, where the scoreboard, merge and walker sit. Each is
 then moved by less than one track so that its pins' centres lie on M5 tracks (for access from below) and on
@@ -70,7 +76,9 @@ the detailed placer moves it into its fence.
 The clamps and the clock gates are not marked dont_touch: the resizer cannot buffer a net one of whose loads
 is marked (RSZ-3006 on ``g_clamp[0].u_d_data.g_and.pass``), and every clamp enable and ``scan_en`` has such
 loads. The clock gates are dont_use (``ICG*``), so they keep their size. The two cells of the clock mux are
-marked.
+marked. The 2,448 nets from tile outputs to their clamps are dont_touch from the macro step on, so no buffer
+is put on a net that floats while VDD_SE is off; the floorplan's timing repair runs before, since its pin swaps
+reconnect the clamps (ODB-0373).
 
 Pins
 ----
@@ -81,13 +89,13 @@ written by ``flow/qdb/make_pin_order.tcl`` and is frozen at RTL freeze. Each cor
 ``disp_data``, ``disp_credit``, ``cmpl_valid``, ``cmpl_data``, bits ascending) span exactly the x range of
 that core's pins on its tile's north edge, taken from the tile's abstract, so every dispatch and completion
 bus runs straight north through its clamps. The 84 ``rast_`` and ``ret_`` pins are three M5 tracks apart
-(0.144 um), centred on the channel between tiles 3 and 4, and push the facing ends of cores 15 and 16 aside by
-up to 1.9 um.
+(0.144 um), centred on the channel between tiles 3 and 4, and push the facing ends of cores 15 and 16 aside.
 
 The west edge carries 245 pins on M4 (0.24 x 0.024 um), north to south: the AXI ports in channel order
 (``aw``, ``w``, ``b``, ``ar``, ``r``), ``clk_axi_out``, ``core_clk``, ``scan_clk``, ``rst_n``,
-``scan_mode``, ``scan_en`` beside the band, then ``scan_in[k]`` and ``scan_out[k]`` in pairs, k = 0 to 69,
-beside tile 0. ``flow/qdb/pins.tcl`` stops if a port is left without a place.
+``scan_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs, k = 0 to 69, all beside the band
+(110.62 to 139.36 um): a repair buffer on a net from beside the tile row would have no row within reach of the
+detailed placer. ``flow/qdb/pins.tcl`` stops if a port is left without a place.
 
 Power grid
 ----------
@@ -143,3 +151,25 @@ both                  uncertainty 35 ps setup, 10 ps hold; inputs driven by BUFx
 
 ``axi_clk`` takes ``core_clk``'s port as its source: with the gate's own clock pin as the source, OpenSTA did
 not return from the first timing update. The SDC sets no false path and no multicycle path.
+
+Budgets
+-------
+
+Each port budget leaves the time below from the mean clock arrival at the registers to the port, or from the
+port to the capturing register's setup, at SS with 35 ps of uncertainty.
+
+=============================  ==================================  ========================================
+Ports                          Budget inside the block             Path
+=============================  ==================================  ========================================
+``disp_valid``, ``disp_data``  1,176 - 590 - 35 = 551 ps           tile dispatch register (tile's Liberty),
+                                                                   clamp, output buffer
+``rast_``, ``ret_``            1,176 - 530 - 35 = 611 ps           input or retire register at the centre
+``cmpl_``                      1,176 - 470 - 35 = 671 ps           port to the tile's completion register
+``disp_credit``                1,176 - 590 - 35 = 551 ps           port to the tile's credit register
+AXI                            2,352 - 940 - 35 = 1,377 ps         AXI register, from ``clk_axi_out``
+reset, scan ports in func      1,176 - 353 - 35 = 788 ps           reset and scan paths
+=============================  ==================================  ========================================
+
+In place2 (Run records) ``disp_data`` misses its 551 ps by 381.5 ps and ``scan_out`` its 788 ps by
+1,844.7 ps, both through the clamp enable from ``u_power.iso_active``, which one register drives to all 2,448
+clamps across 600 um. The clock insertion limit of 350 ps at SS is for the clock tree, which is not built yet.

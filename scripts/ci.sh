@@ -29,8 +29,8 @@ step signoff-tile signoff run signoff/qdb_tile.toml --only lock,design,bench,mut
 step signoff-top signoff run signoff/qdb.toml --only lock,design,bench,mutants --out "$LOGS/signoff-top"
 step tile-place make qdb_tile-place
 step tile-early make qdb_tile-early
-step top-synth make qdb-synth
-step top-early make qdb-early
+step top-synth make qdb-synth VIEWS_STAGE_qdb_tile=place
+step top-early make qdb-early VIEWS_STAGE_qdb_tile=place
 step upf make upf-check
 step scan-chains make scan-check
 step floorplan-targets make floorplan-check

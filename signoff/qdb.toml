@@ -12,7 +12,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "qdb_tile"
-lef = "build/qdb_tile/results/asap7/qdb_tile/base/qdb_tile.lef"
+lef = "build/qdb_tile/views/qdb_tile.lef"
 gds = "build/qdb_tile/results/asap7/qdb_tile/base/6_final.gds"
 lib = { slow = "build/qdb_tile/views/qdb_tile_slow.lib", typical = "build/qdb_tile/views/qdb_tile_typical.lib", fast = "build/qdb_tile/views/qdb_tile_fast.lib" }
 

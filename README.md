@@ -6,40 +6,59 @@ to the ROP in order. It is one partition in ASAP7 at 850 MHz: a top level `qdb` 
 and eight copies of the hardened tile `qdb_tile` on the switched rail VDD_SE, built from SystemVerilog to GDS
 with OpenROAD-flow-scripts and the project's own hook scripts.
 
-![placed tile](runs/img/qdb_tile-place.png)
+![routed tile](runs/img/qdb_tile-final.png)
 
-The design is **not signed off**. No level has passed a whole `signoff` run yet.
+The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (with
+`--record`, figures in `runs/signoff.csv`); the top `qdb` is placed only, with setup open, so the block as a
+whole is open.
 
 ## Targets and results
 
-Figures are from commit `f463505` or earlier, by the runs named; see `runs/` for the records.
+Tile figures are from the flow at commit `9b1068b` (run final10) and its whole sign-off run; bench figures from
+commit `dfc6bcc`. Run records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Accept rate, peak workload | 100% | 100.0% | `signoff --only bench`, run test=workload |
 | Latency, accept to dispatch | at most 8 cycles | 7 cycles | `signoff --only bench`, run test=latency |
-| Bench runs | 12 at most, under 40 s | 12 pass, 19.8 s | `signoff --only design,bench` (qdb) |
-| Tile cells (QDEPTH 15) | about 22,000 | 22,809 | qdb_tile-synth1 (depth sweep) |
-| Top cells | about 18,000 | not yet measured by the flow | |
-| Tile setup slack, placed, SS | -59 ps or better | +65.7 ps (QDEPTH 12) | qdb_tile-place5 |
-| Tile utilisation, start | 58% | 57.7% after placement (QDEPTH 12) | qdb_tile-place5 |
-| SLVT share | at most 28% | tile 2.4% (placed, QDEPTH 12) | qdb_tile-place5 |
-| Top setup slack, placed, SS | -59 ps or better | not yet run | |
-| Clock insertion through a tile, SS | at most 350 ps | tile alone 183-283 ps | qdb_tile-cts4 |
-| Static IR drop | 3% at 1.25 x peak power | not yet run | |
-| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 x 741-742 (QDEPTH 12) | qdb_tile-place5 |
+| Bench runs | 12 at most, under 40 s | 12 pass, 16.6 s | `signoff --only design,bench` (qdb) |
+| Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | `signoff --only coverage,mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 16; qdb_tile 28 and 17 | `signoff --only coverage,mutants` |
+| Tile cells (QDEPTH 15) | about 22,000 | 22,809 synthesised, 23,558 placed | qdb_tile-synth1, final10 |
+| Top cells | about 18,000 | 27,450 synthesised (tiles and SRAMs as macros) | qdb synth2 |
+| Tile setup slack at SS | met | +18.8 ps | whole sign-off run of qdb_tile (SIGNOFF PASS) |
+| Tile hold slack at FF | met | +3.2 ps | whole sign-off run of qdb_tile |
+| Top setup slack, placed, SS | -59 ps or better | -1,844.7 ps | qdb place (ideal clocks) |
+| Tile utilisation | 58% at the start | 58.0% at the floorplan, 60.2% routed | floorplan-check, final10 |
+| SLVT share | at most 28% | tile 2.6% | final10 |
+| Clock insertion through a tile, SS | at most 350 ps | tile alone 149-230 ps (mean 188 ps); top not built | final10 |
+| Static IR drop, tile | 0.6% share of 2.4% at 1 x | 0.40% | whole sign-off run of qdb_tile |
+| Tile power, peak workload | (estimate 15 mW) | 1.80 mW | whole sign-off run of qdb_tile |
+| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 of 846-847; top 6 of 742-743 | scan-check, scan-sim |
+| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on placed netlists | `make iso-sim`, runs/sims-iso.log |
 
 ## Closed and open
 
 Closed:
-- Interface, Specification and Design review table (doc/, spec/).
-- RTL of both levels at full size; reference model (42 pytest cases); testbench with 12 runs, all passing.
-- Tile flow through the clock tree; first synthesis; QDEPTH set to 15.
+- Interface, Specification, Design review table and integration notes (doc/, spec/).
+- RTL of both levels at full size; QDEPTH 15 from the first synthesis.
+- Reference model (42 pytest cases); testbench of 12 runs, all passing at both levels, with coverage and mutants.
+- Tile: synthesis, floorplan, scan, clock tree, routing and GDS; views for the top; SIGNOFF PASS in a whole
+  sign-off run of both modes at SS, TT and FF, DRC and LVS included (`signoff run signoff/qdb_tile.toml
+  --record` on final10).
+- UPF, and the project's checks of UPF against the netlist, scan chains and floorplan targets, each seen to fail
+  on a bad input.
+- Four-state isolation proof, scan shift and reset X check on placed netlists; flat timing script.
 
-Open:
-- Tile and top placement at QDEPTH 15; top placement and its timing.
-- Coverage and mutants at both levels (running).
-- Routing, GDS, sign-off of both levels, flat timing, UPF, isolation proof, IR.
+Open (signoff/pending holds each with its figure):
+- Top: placed setup slack -1,844.7 ps at SS, from the clamp-enable net to the clamps of `u_tile7` and on to
+  `scan_out[67]` over 600 um wires that repair leaves unbuffered, because the clamp nets are dont_touch.
+  No clock tree, routing or GDS of the top yet.
+- Top: `signoff --early` on the placed database fails `tapped_rows` (21.44% of rows without taps, the rows
+  under the tiles); it passes on the synthesised netlist, which is what CI runs.
+- Flat timing, isolation proof and scan shift on final netlists; the VDD_SE drop sum; insertion through a tile.
+- Review row P-3: consecutive rows of regions can share a slot 16 visits back.
+- The RTL is not frozen yet.
 
 ## Tools
 
@@ -50,20 +69,23 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 w
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test, which `.ci/run` calls: model test, sign-off bench and mutants at both levels, tile flow through placement, early sign-off at both levels, floorplan target check |
-| `make qdb_tile-place`, `make qdb-place` | the flow of one level up to a stage (synth, floorplan, place, cts, route, final) |
+| `make test` | the landing test, which `.ci/run` calls: model test, sign-off lock, design, bench and mutants at both levels, tile flow through placement, early sign-off at both levels, UPF, scan and floorplan checks and their self-test |
+| `make qdb_tile-final`, `make qdb-place` | the flow of one level up to a stage (synth, floorplan, place, cts, route, final) |
+| `make qdb_tile-views` | the tile's LEF and Liberty for the top, one corner per session |
 | `make qdb_tile-early`, `make qdb-early` | `signoff run --early` on the level's placed database or netlist |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make iso-sim`, `scan-sim`, `xprop-sim`, `flat-timing` | the project's netlist simulations and flat timing |
+| `make upf-check`, `scan-check`, `floorplan-check`, `check-selftest` | the project's structural checks |
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `qdb_pkg.sv` holds QDEPTH |
-| `tb/` | the testbench and the SRAM model |
+| `tb/` | the testbench, the SRAM model and the netlist simulations |
 | `model/` | the reference model and its tests |
-| `spec/`, `doc/` | Specification, Interface, Design review, floorplans |
+| `spec/`, `doc/` | Specification, Interface, Design review, floorplans, checks, simulations, integration notes |
 | `flow/` | constraints and ORFS hooks per level, shared flow frame |
-| `signoff/` | sign-off configurations and the locked limits |
-| `runs/` | run table, run records, layout pictures |
+| `upf/` | power intent |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `runs/` | run tables, run records, layout pictures |
 | `designs/` | design files of both levels |
