@@ -72,7 +72,10 @@ The check holds the UPF and the netlist to each other:
 - Each tile output drives exactly one pin, the clamp that the UPF names, and no port.
 - The clamp is an AND2 for clamp 0 and an OR2 for clamp 1, and is one of the strategy's interface cells.
 - The clamp's other input reaches the isolation signal through buffers and exactly the inverters of the RTL
-  (one for an AND2, none for an OR2).
+  (one for an AND2, none for an OR2). Where synthesis has folded the signal's own gate into the enable logic
+  (run qdb synth2: an OR2 of ``iso_active``'s inverted output and ``scan_mode``), the check accepts a gate
+  whose input cone reads exactly the signal's sources, the ``scan_mode`` port and the ``u_power.iso_active``
+  register; the polarity is then left to the isolation simulation.
 - No clamp is inside a tile or placed over one, and no clamp serves two outputs.
 - Once the netlist has supply nets, every supply pin is on its domain's supply: ``VDD_SE`` for the tiles'
   ``VDD``, ``VDD`` for every other instance, and ``VSS`` for every ground pin.

@@ -300,6 +300,44 @@ proc driver {net} {
   return ""
 }
 
+# the isolation signal is iso_active && !scan_mode in the RTL (qdb.sv)
+set ::signal_sources [list port:scan_mode register:u_power.iso_active]
+
+# the ports and register outputs that a gate's input cone reads, sorted
+proc cone_sources {inst} {
+  set found {}
+  set seen {}
+  set work [list $inst]
+  while {[llength $work] && [llength $seen] < 256} {
+    set work [lassign $work cell]
+    if {[dict exists $seen [$cell getName]]} {
+      continue
+    }
+    dict set seen [$cell getName] 1
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set net [$input getNet]
+      foreach bterm [$net getBTerms] {
+        lappend found port:[$bterm getName]
+      }
+      set source [driver $net]
+      if {$source eq ""} {
+        continue
+      }
+      set from [$source getInst]
+      if {[[$from getMaster] isSequential]} {
+        regsub {\$_.*$} [plain [$from getName]] "" name
+        lappend found register:$name
+      } else {
+        lappend work $from
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # from a clamp's enable pin back through buffers and inverters to the isolation signal
 proc enable_path {iterm signal} {
   set inverters 0
@@ -319,6 +357,11 @@ proc enable_path {iterm signal} {
     if {[is_inverter $inst]} {
       incr inverters
     } elseif {![is_buffer $inst]} {
+      # synthesis may fold the signal's own gate into the clamp's enable logic; the signal is then
+      # reached when that cone reads only the signal's sources (its polarity is left to the iso-sim)
+      if {[cone_sources $inst] eq $::signal_sources} {
+        return [list $signal folded]
+      }
       return [list "" $inverters]
     }
     set net "NULL"
@@ -405,7 +448,7 @@ foreach name $tiles {
     }
     lassign [enable_path $enable [dict get $signal_of $strategy]] reached inverters
     set wanted [expr {$kind eq "AND2" ? 1 : 0}]
-    if {$reached eq "" || $inverters != $wanted} {
+    if {$reached eq "" || ($inverters ne "folded" && $inverters != $wanted)} {
       miss "$key: clamp enable does not reach [dict get $signal_of $strategy] through $wanted inverter(s) and buffers"
     }
 

@@ -56,6 +56,8 @@ Open (signoff/pending holds each with its figure):
   No clock tree, routing or GDS of the top yet.
 - Top: `signoff --early` on the placed database fails `tapped_rows` (21.44% of rows without taps, the rows
   under the tiles); it passes on the synthesised netlist, which is what CI runs.
+- Top: on the placed database, 12,610 supply pins of cells added by placement and repair are on no supply net
+  (`make upf-check`); the flow needs a global_connect after repair.
 - Flat timing, isolation proof and scan shift on final netlists; the VDD_SE drop sum; insertion through a tile.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
 - The RTL is not frozen yet.
