@@ -53,7 +53,9 @@ module qdb import qdb_pkg::*; (
   logic                              replay;
   logic                              replay_done;
   logic                              idle;
-  logic                              clamp;
+  logic                              iso_next;
+  logic [NUM_TILES-1:0]              iso_tile;
+  logic [NUM_TILES-1:0]              clamp;
   logic [COST_ENTRIES*COST_BITS-1:0] cost_table;
   logic                              cfg_we;
   logic [5:0]                        cfg_addr;
@@ -154,6 +156,7 @@ module qdb import qdb_pkg::*; (
     .idle             (idle),
     .replay_done      (replay_done),
     .iso_active       (iso_active),
+    .iso_next         (iso_next),
     .accepting        (accepting),
     .tiles_on         (tiles_on),
     .powerback        (powerback),
@@ -338,14 +341,22 @@ module qdb import qdb_pkg::*; (
     .empty     (picker_empty)
   );
 
-  // isolation clamps on every tile output
-  assign clamp = iso_active && !scan_mode;
-
+  // isolation clamps on every tile output. Each tile's clamps have their own copy of iso_active, a kit flop
+  // that synthesis does not merge with the others, placed beside them: one enable net of 306 loads a tile
+  // in place of one of 2,448 across the die. The copy loads iso_next at the same edge as iso_active.
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_clamp
+    DFFHQNx1_ASAP7_75t_L u_iso_hold (
+      .CLK(clk),
+      .D  (!iso_next),
+      .QN (iso_tile[t])
+    );
+
+    assign clamp[t] = iso_tile[t] && !scan_mode;
+
     qdb_clamp #(
       .WIDTH(1)
     ) u_tq_credit (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_tq_credit[t]),
       .data_out(tq_credit[t])
     );
@@ -353,7 +364,7 @@ module qdb import qdb_pkg::*; (
     qdb_clamp #(
       .WIDTH(BACKLOG_BITS)
     ) u_t_backlog (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_backlog[t*BACKLOG_BITS +: BACKLOG_BITS]),
       .data_out(t_backlog[t*BACKLOG_BITS +: BACKLOG_BITS])
     );
@@ -362,7 +373,7 @@ module qdb import qdb_pkg::*; (
       .WIDTH(1),
       .VALUE(1'b1)
     ) u_t_idle (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_idle[t]),
       .data_out(t_idle[t])
     );
@@ -370,7 +381,7 @@ module qdb import qdb_pkg::*; (
     qdb_clamp #(
       .WIDTH(1)
     ) u_tc_valid (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_tc_valid[t]),
       .data_out(tc_valid[t])
     );
@@ -378,7 +389,7 @@ module qdb import qdb_pkg::*; (
     qdb_clamp #(
       .WIDTH(REGION_BITS)
     ) u_tc_region (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_tc_region[t*REGION_BITS +: REGION_BITS]),
       .data_out(tc_region[t*REGION_BITS +: REGION_BITS])
     );
@@ -386,7 +397,7 @@ module qdb import qdb_pkg::*; (
     qdb_clamp #(
       .WIDTH(3)
     ) u_tc_count (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_tc_count[t*3 +: 3]),
       .data_out(tc_count[t*3 +: 3])
     );
@@ -394,7 +405,7 @@ module qdb import qdb_pkg::*; (
     qdb_clamp #(
       .WIDTH(TILE_CORES)
     ) u_d_valid (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_d_valid[t*TILE_CORES +: TILE_CORES]),
       .data_out(disp_valid[t*TILE_CORES +: TILE_CORES])
     );
@@ -402,7 +413,7 @@ module qdb import qdb_pkg::*; (
     qdb_clamp #(
       .WIDTH(TILE_CORES*QUAD_BITS)
     ) u_d_data (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_d_data[t*TILE_CORES*QUAD_BITS +: TILE_CORES*QUAD_BITS]),
       .data_out(disp_data[t*TILE_CORES*QUAD_BITS +: TILE_CORES*QUAD_BITS])
     );
@@ -410,7 +421,7 @@ module qdb import qdb_pkg::*; (
     qdb_clamp #(
       .WIDTH(TILE_CHAINS)
     ) u_scan_out (
-      .clamp   (clamp),
+      .clamp   (clamp[t]),
       .data_in (tile_scan_out[t*TILE_CHAINS +: TILE_CHAINS]),
       .data_out(scan_out[TOP_CHAINS + t*TILE_CHAINS +: TILE_CHAINS])
     );

@@ -5,6 +5,7 @@ module qdb_power (
   input  logic idle,
   input  logic replay_done,
   output logic iso_active,
+  output logic iso_next,
   output logic accepting,
   output logic tiles_on,
   output logic powerback,
@@ -73,6 +74,18 @@ module qdb_power (
           end
         end
       endcase
+    end
+  end
+
+  // the next value of iso_active, for the per-tile copies of it beside each tile's clamps (qdb.sv)
+  always_comb begin
+    iso_next = iso_active;
+    if (!rst_n) begin
+      iso_next = 1'b1;
+    end else if (state == DRAIN && idle) begin
+      iso_next = 1'b1;
+    end else if (state == REPLAY && replay_done) begin
+      iso_next = 1'b0;
     end
   end
 

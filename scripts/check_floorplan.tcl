@@ -313,7 +313,7 @@ if {$level eq "qdb_tile"} {
     }
   }
 
-  # pin sides: wide interfaces north; AXI, clocks, reset and scan west
+  # pin sides: wide interfaces and the clock inputs north; AXI, the forwarded clock, reset and test west
   set north 0
   set west 0
   foreach bterm [$block getBTerms] {
@@ -321,10 +321,10 @@ if {$level eq "qdb_tile"} {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[regexp {^(rast_|ret_|disp_|cmpl_)} $name]} {
+    if {[regexp {^(rast_|ret_|disp_|cmpl_)} $name] || $name in {core_clk scan_clk}} {
       set side north
       incr north
-    } elseif {[regexp {^(axi_|scan_)} $name] || $name in {clk_axi_out core_clk rst_n}} {
+    } elseif {[regexp {^(axi_|scan_)} $name] || $name in {clk_axi_out rst_n}} {
       set side west
       incr west
     } else {

@@ -225,7 +225,40 @@ foreach {domain power} [list $top_domain VDD $tile_domain VDD_SE] {
   }
 }
 
-# strategies: at the parent, on the clamp net, high active, supplied from VDD
+# a net by its name as the UPF writes it: bus bits and escaped names match without their escapes
+set ::net_by_name [dict create]
+foreach net [$block getNets] {
+  dict set ::net_by_name [plain [$net getName]] $net
+}
+proc find_net {name} {
+  set key [plain $name]
+  if {[dict exists $::net_by_name $key]} {
+    return [dict get $::net_by_name $key]
+  }
+  foreach alias [signal_aliases $name] {
+    if {[dict exists $::net_by_name $alias]} {
+      return [dict get $::net_by_name $alias]
+    }
+  }
+  return "NULL"
+}
+
+# synthesis keeps one name for the isolation signal clamp[t], often its name in one of the tile's clamp
+# modules, g_clamp[t].u_PORT.clamp
+proc signal_aliases {name} {
+  if {![regexp {^clamp\[(\d+)\]$} [plain $name] -> tile]} {
+    return {}
+  }
+  set aliases {}
+  dict for {key net} $::net_by_name {
+    if {[string match "g_clamp\\\[$tile\\\].u_*.clamp" $key]} {
+      lappend aliases $key
+    }
+  }
+  return $aliases
+}
+
+# strategies: at the parent, on a clamp net, high active, supplied from VDD
 set strategy_of [dict create]
 set clamp_of [dict create]
 set value_of [dict create]
@@ -236,7 +269,7 @@ foreach strategy [$tile_domain getIsolations] {
   if {[$strategy getLocation] ne "parent"} {
     miss "strategy $name at [$strategy getLocation], expected parent"
   }
-  if {[$strategy getIsolationSense] ne "high" || [$block findNet $signal] eq "NULL"} {
+  if {[$strategy getIsolationSense] ne "high" || [find_net $signal] eq "NULL"} {
     miss "strategy $name: isolation signal $signal ([$strategy getIsolationSense]) is not a high-active net of the netlist"
   }
   if {[$strategy getAppliesTo] ne "outputs"} {
@@ -300,8 +333,14 @@ proc driver {net} {
   return ""
 }
 
-# the isolation signal is iso_active && !scan_mode in the RTL (qdb.sv)
-set ::signal_sources [list port:scan_mode register:u_power.iso_active]
+# the isolation signal of tile t is clamp[t] = iso_tile[t] && !scan_mode in the RTL (qdb.sv), iso_tile[t] being
+# the output of that tile's copy of iso_active, g_clamp[t].u_iso_hold
+proc signal_sources {signal} {
+  if {![regexp {^clamp\[(\d+)\]$} [plain $signal] -> tile]} {
+    return {}
+  }
+  return [lsort [list port:scan_mode "register:g_clamp\[$tile\].u_iso_hold"]]
+}
 
 # the ports and register outputs that a gate's input cone reads, sorted
 proc cone_sources {inst} {
@@ -346,7 +385,7 @@ proc enable_path {iterm signal} {
     if {$net eq "NULL"} {
       return [list "" $inverters]
     }
-    if {[$net getName] eq $signal} {
+    if {[plain [$net getName]] eq [plain $signal] || [plain [$net getName]] in [signal_aliases $signal]} {
       return [list $signal $inverters]
     }
     set source [driver $net]
@@ -359,7 +398,7 @@ proc enable_path {iterm signal} {
     } elseif {![is_buffer $inst]} {
       # synthesis may fold the signal's own gate into the clamp's enable logic; the signal is then
       # reached when that cone reads only the signal's sources (its polarity is left to the iso-sim)
-      if {[cone_sources $inst] eq $::signal_sources} {
+      if {[cone_sources $inst] eq [signal_sources $signal]} {
         return [list $signal folded]
       }
       return [list "" $inverters]

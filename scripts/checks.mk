@@ -42,7 +42,7 @@ check-selftest: check-selftest-upf check-selftest-scan check-selftest-pins check
 check-selftest-upf:
 	@mkdir -p $(CHECK_SELFTEST)
 	sed -f $(CHECK_CASES)/upf_output_left_out.sed upf/qdb.upf >$(CHECK_SELFTEST)/output_left_out.upf
-	$(call check_expect,upf,u_tile0/tc_valid: no clamp named in the UPF,CHECK_UPF=$(CHECK_SELFTEST)/output_left_out.upf $(CHECK_OPENROAD) scripts/check_upf.tcl)
+	$(call check_expect,upf,u_tile0/tc_valid: covered by 0 isolation strategies,CHECK_UPF=$(CHECK_SELFTEST)/output_left_out.upf $(CHECK_OPENROAD) scripts/check_upf.tcl)
 
 check-selftest-scan:
 	@mkdir -p $(CHECK_SELFTEST)

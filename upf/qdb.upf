@@ -36,12 +36,15 @@ associate_supply_set SS_VDD -handle PD_VDD.primary
 create_power_domain PD_VDD_SE -elements $tiles
 associate_supply_set SS_VDD_SE -handle PD_VDD_SE.primary
 
-# isolation by the clamps already in the RTL: t_idle clamps to 1, every other output to 0
-set idle_ports {}
-set low_cells {}
-set high_cells {}
+# isolation by the clamps already in the RTL: t_idle clamps to 1, every other output to 0. Each tile's clamps
+# have their own isolation signal clamp[t] = iso_tile[t] && !scan_mode, from that tile's copy of iso_active
+# (g_clamp[t].u_iso_hold), so each tile has a strategy for each clamp value
 foreach tile $tiles {
   set t [string range $tile 6 end]
+  set low_ports {}
+  set high_ports {}
+  set low_cells {}
+  set high_cells {}
   foreach {port width} $tile_outputs {
     for {set bit 0} {$bit < $width} {incr bit} {
       if {$width == 1} {
@@ -50,21 +53,20 @@ foreach tile $tiles {
         set pin "$tile/$port\[$bit\]"
       }
       if {$port eq "t_idle"} {
-        lappend idle_ports $pin
+        lappend high_ports $pin
         lappend high_cells [list "g_clamp\[$t\]/u_$port/g_or/g_bit\[$bit\]/u_cell" $pin]
       } else {
+        lappend low_ports $pin
         lappend low_cells [list "g_clamp\[$t\]/u_$port/g_and/g_bit\[$bit\]/u_cell" $pin]
       }
     }
   }
+  set_isolation ISO_TILE${t}_LOW -domain PD_VDD_SE -applies_to outputs -elements $low_ports \
+    -clamp_value 0 -isolation_signal "clamp\[$t\]" -isolation_sense high -location parent \
+    -isolation_supply_set SS_VDD -instance $low_cells
+  set_isolation ISO_TILE${t}_HIGH -domain PD_VDD_SE -applies_to outputs -elements $high_ports \
+    -clamp_value 1 -isolation_signal "clamp\[$t\]" -isolation_sense high -location parent \
+    -isolation_supply_set SS_VDD -instance $high_cells
+  use_interface_cell CLAMP_TILE${t}_LOW -domain PD_VDD_SE -strategy ISO_TILE${t}_LOW -lib_cells AND2x2_ASAP7_75t_L
+  use_interface_cell CLAMP_TILE${t}_HIGH -domain PD_VDD_SE -strategy ISO_TILE${t}_HIGH -lib_cells OR2x2_ASAP7_75t_L
 }
-
-set_isolation ISO_VDD_SE_LOW -domain PD_VDD_SE -applies_to outputs -exclude_elements $idle_ports \
-  -clamp_value 0 -isolation_signal clamp -isolation_sense high -location parent \
-  -isolation_supply_set SS_VDD -instance $low_cells
-set_isolation ISO_VDD_SE_HIGH -domain PD_VDD_SE -applies_to outputs -elements $idle_ports \
-  -clamp_value 1 -isolation_signal clamp -isolation_sense high -location parent \
-  -isolation_supply_set SS_VDD -instance $high_cells
-
-use_interface_cell CLAMP_LOW -domain PD_VDD_SE -strategy ISO_VDD_SE_LOW -lib_cells AND2x2_ASAP7_75t_L
-use_interface_cell CLAMP_HIGH -domain PD_VDD_SE -strategy ISO_VDD_SE_HIGH -lib_cells OR2x2_ASAP7_75t_L

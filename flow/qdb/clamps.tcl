@@ -18,14 +18,10 @@ foreach inst [$block getInsts] {
 }
 
 # each tile's clamps in a fence right above the tile, sized for 30% of its rows. The fences are made after
-# global placement, which diverges with fences beside the tile row's blockage (GPL-0304), and bind the
-# detailed placer, which moves each clamp the short way from where timing-driven placement put it.
-# the fences start on the first row above the tile row's blockage
-set blocked 0
-foreach blockage [$block getBlockages] {
-  set blocked [expr {max($blocked, [qdb_um [[$blockage getBBox] yMax]])}]
-}
-set fence_low [expr {$tile_y0 + ceil(($blocked - $tile_y0) / $row_height - 1e-6) * $row_height}]
+# global placement and bind the detailed placer, which moves each clamp the short way from where
+# timing-driven placement put it.
+# the fences start on the core's first row, right above the tiles
+set fence_low [qdb_um [[$block getCoreArea] yMin]]
 foreach index [lsort -integer [dict keys $tiles]] {
   set tile [dict get $tiles $index]
   set clamps {}
@@ -40,6 +36,12 @@ foreach index [lsort -integer [dict keys $tiles]] {
         lappend clamps [$inst getName]
         set area [expr {$area + [qdb_um [[$inst getMaster] getWidth]] * $row_height}]
       }
+    }
+  }
+  # and the tile's copy of iso_active, which drives them
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq "g_clamp\[$index\].u_iso_hold"} {
+      lappend clamps [$inst getName]
     }
   }
   set x [expr {$tile_x0 + $index * $tile_pitch}]

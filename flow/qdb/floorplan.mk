@@ -4,7 +4,6 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/keepout.tcl
-export POST_TAPCELL_TCL = $(LEVEL_DIR)/taps.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pdn_join.tcl
 export QDB_GEOMETRY = $(LEVEL_DIR)/geometry.tcl

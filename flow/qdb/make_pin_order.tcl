@@ -21,12 +21,16 @@ for {set core 0} {$core < 16} {incr core} {
   core_group $out $core
 }
 
-# rasterizer and retire ports between cores 15 and 16
+# rasterizer and retire ports and the clocks between cores 15 and 16
 puts $out "centre rast_valid"
 puts $out "centre rast_ready"
 for {set bit 0} {$bit < 64} {incr bit} {
   puts $out "centre rast_data\[$bit\]"
 }
+# the clock inputs at the middle of the edge, so that the clock mux and the tiles' clock gate sit at the
+# band's centre, at most 300 um from every tile's clock pin
+puts $out "centre core_clk"
+puts $out "centre scan_clk"
 puts $out "centre ret_valid"
 puts $out "centre ret_ready"
 for {set bit 0} {$bit < 16} {incr bit} {

@@ -10,7 +10,7 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the tile row, from the core's south edge to the top of the tiles' halo, is VDD_SE's domain
+# the tile row, below the core, from the tiles' south edge to the top of their halo, is VDD_SE's domain
 source $::env(QDB_GEOMETRY)
 set geometry [qdb_geometry]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -19,7 +19,8 @@ set tile_row_top [expr {round(([dict get $geometry y0] + [dict get $geometry hei
 set tile_row [$block findRegion tile_row]
 if {$tile_row eq "NULL"} {
   set tile_row [odb::dbRegion_create $block tile_row]
-  odb::dbBox_create $tile_row [$core xMin] [$core yMin] [$core xMax] $tile_row_top
+  set tile_row_bottom [expr {round([dict get $geometry y0] * $dbu)}]
+  odb::dbBox_create $tile_row [$core xMin] $tile_row_bottom [$core xMax] $tile_row_top
 }
 set_voltage_domain -name TILES -region tile_row -power VDD_SE -ground VSS
 

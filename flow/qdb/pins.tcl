@@ -74,7 +74,7 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-# rast_ and ret_ straddle the channel between tiles 3 and 4, three M5 tracks a pin, and push cores 15 and 16
+# rast_, ret_ and the clock inputs straddle the channel between tiles 3 and 4, three M5 tracks a pin, and push cores 15 and 16
 # aside where they meet
 set centre_pitch 0.144
 set channel_middle [expr {$tile_x0 + 3 * $tile_pitch + $tile_width + ($tile_pitch - $tile_width) / 2}]
@@ -106,7 +106,7 @@ foreach group $order {
   }
 }
 
-# west edge, north to south: AXI, clocks, reset, test controls and scan chains
+# west edge, north to south: AXI, the forwarded clock, reset, test controls and scan chains
 proc qdb_bus {block base} {
   set found {}
   foreach bterm [$block getBTerms] {
@@ -130,7 +130,7 @@ proc qdb_bus {block base} {
 set west_pins {}
 foreach base {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb axi_bvalid axi_bready axi_bresp
   axi_arvalid axi_arready axi_araddr axi_rvalid axi_rready axi_rdata axi_rresp
-  clk_axi_out core_clk scan_clk rst_n scan_mode scan_en} {
+  clk_axi_out rst_n scan_mode scan_en} {
   lappend west_pins {*}[qdb_bus $block $base]
 }
 foreach in [qdb_bus $block scan_in] out [qdb_bus $block scan_out] {
