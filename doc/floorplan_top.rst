@@ -4,8 +4,8 @@ Top floorplan
 The block ``qdb`` is a strip with the eight hardened tiles ``u_tile0`` to ``u_tile7`` in a row along its south
 edge and a band of standard cells above them. The band holds the top's logic: the input stage, scoreboard,
 both SRAMs, engine picker, completion merge, release walker, AXI registers, power control and the clamps on
-every tile output. Every wide interface leaves on the north edge; AXI, clocks, reset and test pins leave on
-the west edge. The flow is ``flow/qdb/`` on the frame ``flow/flow.mk``; the run records are in ``runs/``.
+every tile output. Every wide interface and both clock inputs leave on the north edge; AXI, the forwarded clock,
+reset and test pins leave on the west edge. The flow is ``flow/qdb/`` on the frame ``flow/flow.mk``; the run records are in ``runs/``.
 
 Outline
 -------
@@ -25,19 +25,16 @@ South margin               5.4 um (20 rows)
 Band                       30.24 um above the tiles, 112 rows
 Die                        610.632 x 139.86 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 104.22 + 30.24;
                            4.37 to 1
-Core                       5.184 to 605.448 um by 5.4 to 138.78 um (1.08 um north margin)
-Rows used                  110.7 to 138.78 um, 104 rows of 600.264 um, 16,665 um2 free of macros
+Core                       5.184 to 605.448 um by 110.7 to 138.78 um: the band (1.08 um north margin)
+Rows                       110.7 to 138.78 um, 104 rows of 600.264 um, 16,665 um2 free of macros
 =========================  ===========================================================================
 
-The tile row, from the core's south edge to 1.0 um above the tiles (110.62 um), carries a hard placement
-blockage. Its
-rows are kept, because the detailed placer indexes rows from the core's south edge (with them removed it
-stopped in a range check), but their taps and end caps are removed after tap insertion (``flow/qdb/taps.tcl``):
-no cell sits there and its rails are not built. The early sign-off counts those rows as untapped (21%, limit 2%);
-this is open.
+The floorplan starts with a core from 5.4 um up, since ``initialize_floorplan`` refuses macros larger than the
+core (IFP-0002). Once the tiles are placed, ``flow/qdb/keepout.tcl`` removes the rows under them and sets the
+core to the band, so the tile row has no rows, taps or rails, and the detailed placer's row index starts at
+the band. With the rows removed and the core left at 5.4 um, the detailed placer stopped in a range check.
 
-Global placement runs with ``MAX_PLACE_STEP_COEF`` 1.02, since with the stock 1.05 it diverged (GPL-0307), and
-``PLACE_DENSITY`` 0.30, near the band's own utilisation (27%).
+Global placement runs with ``PLACE_DENSITY`` 0.35, above the band's own utilisation (27%).
 
 Macros
 ------
@@ -63,14 +60,14 @@ Clamps
 ------
 
 Each tile's 306 clamps (one AND2 or OR2 a tile output: ``g_clamp[t]``) are found by connectivity, as the
-AND2 and OR2 cells that a tile output drives, and fenced (EXCLUSIVE) right above their tile, over the tile's
+AND2 and OR2 cells that a tile output drives, and fenced (EXCLUSIVE) with the tile's isolation flip-flop
+``g_clamp[t].u_iso_hold`` right above their tile, over the tile's
 width and from the first row above the halo up. The fence is sized for 30% utilisation of its rows: 306 x
 0.087 um2 = 26.8 um2 in 68.04 um rows of 0.27 um gives 5 rows. The clamp inputs are the only VDD nets driven
 from VDD_SE, so they stay a few um long; the dispatch buses then run straight north from the clamps.
 
 The fences are made after global placement (``flow/qdb/clamps.tcl``), because global placement with fences
-beside the tile row's blockage diverges (GPL-0304: the fence regions count the blockage as their own fixed
-area). Timing-driven global placement already puts each clamp between its tile pin and its north pin, and
+beside a blockage diverged (GPL-0304: the fence regions counted the blockage as their own fixed area). Timing-driven global placement already puts each clamp between its tile pin and its north pin, and
 the detailed placer moves it into its fence.
 
 The clamps and the clock gates are not marked dont_touch: the resizer cannot buffer a net one of whose loads
@@ -83,16 +80,16 @@ reconnect the clamps (ODB-0373).
 Pins
 ----
 
-The north edge carries 2,740 pins on M5 (0.024 x 0.24 um), each on its own track, in the order of
-``flow/qdb/pin_order.txt``: cores 0 to 15, the rasterizer and retire ports, cores 16 to 31. The file is
+The north edge carries 2,742 pins on M5 (0.024 x 0.24 um), each on its own track, in the order of
+``flow/qdb/pin_order.txt``: cores 0 to 15, the rasterizer port, ``core_clk``, ``scan_clk``, the retire port, cores 16 to 31. The file is
 written by ``flow/qdb/make_pin_order.tcl`` and is frozen at RTL freeze. Each core's 83 pins (``disp_valid``,
 ``disp_data``, ``disp_credit``, ``cmpl_valid``, ``cmpl_data``, bits ascending) span exactly the x range of
 that core's pins on its tile's north edge, taken from the tile's abstract, so every dispatch and completion
-bus runs straight north through its clamps. The 84 ``rast_`` and ``ret_`` pins are three M5 tracks apart
+bus runs straight north through its clamps. The 86 ``rast_``, clock and ``ret_`` pins are three M5 tracks apart
 (0.144 um), centred on the channel between tiles 3 and 4, and push the facing ends of cores 15 and 16 aside.
 
-The west edge carries 245 pins on M4 (0.24 x 0.024 um), north to south: the AXI ports in channel order
-(``aw``, ``w``, ``b``, ``ar``, ``r``), ``clk_axi_out``, ``core_clk``, ``scan_clk``, ``rst_n``,
+The west edge carries 243 pins on M4 (0.24 x 0.024 um), north to south: the AXI ports in channel order
+(``aw``, ``w``, ``b``, ``ar``, ``r``), ``clk_axi_out``, ``rst_n``,
 ``scan_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs, k = 0 to 69, all beside the band
 (110.62 to 139.36 um): a repair buffer on a net from beside the tile row would have no row within reach of the
 detailed placer. ``flow/qdb/pins.tcl`` stops if a port is left without a place.
@@ -124,7 +121,10 @@ Signals use M2 to M7. M8 and M9 carry power only.
 Clocking
 --------
 
-``core_clk`` and ``scan_clk`` meet in the clock mux (``u_clocks.u_clock_mux``) at the west edge; its output
+``core_clk`` and ``scan_clk`` enter at the middle of the north edge and meet in the clock mux
+(``u_clocks.u_clock_mux``), which timing-driven placement puts below them. Each tile's clock pin is then at
+most about 300 um of wire from the mux, against 600 um from the west edge, since the insertion to a tile's
+registers has a 350 ps budget of which the tile itself takes up to 230 ps. The mux output
 clocks the top's registers, both SRAMs, the axi clock gate and the tiles' clock gate. ``axi_clk`` is the
 output of ``u_clocks.u_axi_clock_gate``, and leaves on ``clk_axi_out``. The clock tree is not built yet.
 

@@ -210,8 +210,10 @@ is ``scan_en``.
 
 The tiles' clock gate is a kit ICG, enabled by the power control, test pin ``scan_en``.
 
-Clamps: an AND2 or OR2 kit cell on every tile output, in the wrapper ``qdb_clamp``, enabled by
-``iso_active & ~scan_mode``.
+Clamps: an AND2 or OR2 kit cell on every tile output, in the wrapper ``qdb_clamp``. Tile t's clamps are enabled
+by ``clamp[t] = iso_tile[t] & ~scan_mode``, where ``iso_tile[t]`` is the output of ``g_clamp[t].u_iso_hold``, a
+kit flip-flop that loads the next value of ``iso_active`` at the same edge as ``iso_active``. The eight copies
+are kit cells so that synthesis keeps them apart, and each is placed beside its tile's clamps.
 
 Tile
 ----

@@ -1,8 +1,8 @@
 source $::env(QDB_GEOMETRY)
 
-# the core shrinks to the band once the tiles are placed: the rows under the tiles go, so the tile row gets no
-# taps, and the detailed placer's row index starts at the band (it stops in a range check on a core that keeps
-# the tile row without its rows). The floorplan itself needs a core that holds the tiles (IFP-0002).
+# the tile row has no rows, so it gets no taps or rails, and a hard blockage keeps the global placer out of
+# it. The core keeps the tile row until global placement is done, since the floorplan (IFP-0002) and the global
+# placer (GPL-0119) refuse macros taller than the core; flow/qdb/band_core.tcl then shrinks it to the band.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set geometry [qdb_geometry]
@@ -17,8 +17,8 @@ foreach row [$block getRows] {
   }
 }
 set core [$block getCoreArea]
-$block setCoreArea [odb::new_Rect [$core xMin] $band_y0 [$core xMax] [$core yMax]]
-utl::info FLW 961 "core from [format %.2f [qdb_um $band_y0]] um, $removed rows under the tiles removed, [llength [$block getRows]] left"
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_y0
+utl::info FLW 961 "$removed rows under the tiles removed, [llength [$block getRows]] left, blockage up to [format %.2f [qdb_um $band_y0]] um"
 
 # a tile output reaches its clamp unbuffered: a buffer there would be on VDD with a floating input while VDD_SE
 # is off. Marked after the floorplan's timing repair, whose pin swaps would reconnect the clamps (ODB-0373).

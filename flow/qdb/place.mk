@@ -3,12 +3,16 @@
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export QDB_SCAN_STITCH = $(LEVEL_DIR)/scan_stitch.tcl
 export QDB_CLAMP_FENCES = $(LEVEL_DIR)/clamps.tcl
+export QDB_BAND_CORE = $(LEVEL_DIR)/band_core.tcl
 export TILE_SCAN_CHAINS = 6
 
-# the band, which is the core, is 27% full after synthesis; at 0.55 the centre's cells packed between x = 225
+# the band is 27% full after synthesis; at 0.55 the centre's cells packed between x = 225
 # and 375 um and global routing overflowed there by 34,110 (run place1), so they are spread nearer that density
 export PLACE_DENSITY = 0.35
 
+# three quarters of the core are tiles during global placement: with the stock step of 1.05 the placer
+# diverges (GPL-0307) before the cells have left the tile row, with 1.02 it converges
+export MAX_PLACE_STEP_COEF = 1.02
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
