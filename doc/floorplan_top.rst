@@ -170,6 +170,6 @@ AXI                            2,352 - 940 - 35 = 1,377 ps         AXI register,
 reset, scan ports in func      1,176 - 353 - 35 = 788 ps           reset and scan paths
 =============================  ==================================  ========================================
 
-In place2 (Run records) ``disp_data`` misses its 551 ps by 381.5 ps and ``scan_out`` its 788 ps by
-1,844.7 ps, both through the clamp enable from ``u_power.iso_active``, which one register drives to all 2,448
-clamps across 600 um. The clock insertion limit of 350 ps at SS is for the clock tree, which is not built yet.
+In place3 (Run records) ``scan_out`` of tile 7 misses its 788 ps by 1,408.1 ps before repair, and by 229.2 ps
+after a trial repair: the tiles' scan ports sit at the west edge, up to 540 um from their clamps.
+The clock insertion limit of 350 ps at SS is for the clock tree, which is not built yet.

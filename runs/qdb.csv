@@ -3,3 +3,4 @@ synth1,2026-12-24,uncommitted,synth,,,,,,,,25020
 place1,2026-12-24,uncommitted,place,-2067.2,-379201.8,-6.8,34110,,4137.2,24.8,29295
 synth2,2026-12-24,uncommitted,synth,,,,,,,,27450
 place2,2026-12-24,uncommitted,place,-1844.7,-340866.8,-2.5,28880,,4508.0,27.1,31852
+place3,2026-12-24,6130fae,place,-1408.1,-378247.6,-8.6,0,,4149.0,24.6,30491
