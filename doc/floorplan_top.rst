@@ -4,8 +4,8 @@ Top floorplan
 The block ``qdb`` is a strip with the eight hardened tiles ``u_tile0`` to ``u_tile7`` in a row along its south
 edge and a band of standard cells above them. The band holds the top's logic: the input stage, scoreboard,
 both SRAMs, engine picker, completion merge, release walker, AXI registers, power control and the clamps on
-every tile output. Every wide interface and both clock inputs leave on the north edge; AXI, the forwarded clock,
-reset and test pins leave on the west edge. The flow is ``flow/qdb/`` on the frame ``flow/flow.mk``; the run records are in ``runs/``.
+every tile output. Every wide interface, both clock inputs and the tiles' scan ports leave on the north edge; AXI, the
+forwarded clock, reset and the top's test pins leave on the west edge. The flow is ``flow/qdb/`` on the frame ``flow/flow.mk``; the run records are in ``runs/``.
 
 Outline
 -------
@@ -80,19 +80,26 @@ reconnect the clamps (ODB-0373).
 Pins
 ----
 
-The north edge carries 2,742 pins on M5 (0.024 x 0.24 um), each on its own track, in the order of
-``flow/qdb/pin_order.txt``: cores 0 to 15, the rasterizer port, ``core_clk``, ``scan_clk``, the retire port, cores 16 to 31. The file is
-written by ``flow/qdb/make_pin_order.tcl`` and is frozen at RTL freeze. Each core's 83 pins (``disp_valid``,
-``disp_data``, ``disp_credit``, ``cmpl_valid``, ``cmpl_data``, bits ascending) span exactly the x range of
-that core's pins on its tile's north edge, taken from the tile's abstract, so every dispatch and completion
-bus runs straight north through its clamps. The 86 ``rast_``, clock and ``ret_`` pins are three M5 tracks apart
-(0.144 um), centred on the channel between tiles 3 and 4, and push the facing ends of cores 15 and 16 aside.
+The north edge carries 2,870 pins on M5 (0.024 x 0.24 um), each on its own track, in the order of
+``flow/qdb/pin_order.txt``: tile 0's scan ports, cores 0 to 3, tile 1's scan ports, and so on to core 15,
+the rasterizer port, ``core_clk``, ``scan_clk``, the retire port, then cores 16 to 31, each tile's scan ports
+after its four cores. The file is written by ``flow/qdb/make_pin_order.tcl`` and is frozen at RTL freeze.
+Each core's 83 pins (``disp_valid``, ``disp_data``, ``disp_credit``, ``cmpl_valid``, ``cmpl_data``, bits
+ascending) span exactly the x range of that core's pins on its tile's north edge, taken from the tile's
+abstract, so every dispatch and completion bus runs straight north through its clamps. The 86 ``rast_``, clock
+and ``ret_`` pins are three M5 tracks apart (0.144 um), centred on the channel between tiles 3 and 4, and push
+the facing ends of cores 15 and 16 aside.
 
-The west edge carries 243 pins on M4 (0.24 x 0.024 um), north to south: the AXI ports in channel order
-(``aw``, ``w``, ``b``, ``ar``, ``r``), ``clk_axi_out``, ``rst_n``,
-``scan_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs, k = 0 to 69, all beside the band
-(110.62 to 139.36 um): a repair buffer on a net from beside the tile row would have no row within reach of the
-detailed placer. ``flow/qdb/pins.tcl`` stops if a port is left without a place.
+Tile t's 16 scan ports (``scan_in[6+8t+k]`` and ``scan_out[6+8t+k]``, k = 0 to 7) sit in the channel west of
+the tile for t = 0 to 3 and east of it for t = 4 to 7, the outer margins included, so a tile's ``scan_out``
+runs from its clamp up the band's height only. From the west edge (place3) those of tile 7 ran 540 um and
+missed their 788 ps in func by 229 ps after repair.
+
+The west edge carries 114 pins on M4 (0.24 x 0.024 um), north to south: the AXI ports in channel order
+(``aw``, ``w``, ``b``, ``ar``, ``r``), ``clk_axi_out``, ``rst_n``, ``scan_mode``, ``scan_en``, then the
+top's own chains, ``scan_in[k]`` and ``scan_out[k]`` in pairs, k = 0 to 5, all beside the band (110.62 to
+139.36 um): a repair buffer on a net from beside the tile row would have no row within reach of the detailed
+placer. ``flow/qdb/pins.tcl`` stops if a port is left without a place.
 
 Power grid
 ----------

@@ -313,7 +313,8 @@ if {$level eq "qdb_tile"} {
     }
   }
 
-  # pin sides: wide interfaces and the clock inputs north; AXI, the forwarded clock, reset and test west
+  # pin sides: wide interfaces, the clock inputs and the tiles' scan ports north; AXI, the forwarded clock,
+  # reset, test controls and the top's own chains west
   set north 0
   set west 0
   foreach bterm [$block getBTerms] {
@@ -321,7 +322,8 @@ if {$level eq "qdb_tile"} {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[regexp {^(rast_|ret_|disp_|cmpl_)} $name] || $name in {core_clk scan_clk}} {
+    if {[regexp {^(rast_|ret_|disp_|cmpl_)} $name] || $name in {core_clk scan_clk} ||
+        ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit >= 6)} {
       set side north
       incr north
     } elseif {[regexp {^(axi_|scan_)} $name] || $name in {clk_axi_out rst_n}} {

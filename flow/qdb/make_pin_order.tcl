@@ -17,7 +17,20 @@ proc core_group {out core} {
   }
 }
 
+# each tile's scan ports in the channel beside it, away from the centre: a tile's scan_out crosses no more
+# than its clamp and the band's height, where from the west edge it ran up to 540 um (run place3)
+proc scan_group {out tile} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bit [expr {6 + 8 * $tile + $chain}]
+    puts $out "scan$tile scan_in\[$bit\]"
+    puts $out "scan$tile scan_out\[$bit\]"
+  }
+}
+
 for {set core 0} {$core < 16} {incr core} {
+  if {$core % 4 == 0} {
+    scan_group $out [expr {$core / 4}]
+  }
   core_group $out $core
 }
 
@@ -39,5 +52,8 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 for {set core 16} {$core < 32} {incr core} {
   core_group $out $core
+  if {$core % 4 == 3} {
+    scan_group $out [expr {$core / 4}]
+  }
 }
 close $out

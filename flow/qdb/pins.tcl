@@ -88,6 +88,16 @@ foreach group $order {
   if {$group eq "centre"} {
     set low $centre_low
     set high $centre_high
+  } elseif {[regexp {^scan(\d)$} $group -> tile]} {
+    # tiles 0 to 3 west of the tile, 4 to 7 east of it, between the edge of the tile and the next one's
+    set origin [expr {$tile_x0 + $tile * $tile_pitch}]
+    if {$tile < 4} {
+      set low [expr {$tile == 0 ? 0.5 : $origin - $tile_pitch + $tile_width + 0.5}]
+      set high [expr {$origin - 0.5}]
+    } else {
+      set low [expr {$origin + $tile_width + 0.5}]
+      set high [expr {$tile == 7 ? $die_width - 0.5 : $origin + $tile_pitch - 0.5}]
+    }
   } else {
     set core [string range $group 4 end]
     set origin [expr {$tile_x0 + ($core / 4) * $tile_pitch}]
@@ -133,8 +143,11 @@ foreach base {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata
   clk_axi_out rst_n scan_mode scan_en} {
   lappend west_pins {*}[qdb_bus $block $base]
 }
+# the top's own chains; the tiles' chains are north, beside their tiles
 foreach in [qdb_bus $block scan_in] out [qdb_bus $block scan_out] {
-  lappend west_pins $in $out
+  if {[regexp {\[(\d+)\]$} $in -> bit] && $bit < $::env(TILE_SCAN_CHAINS)} {
+    lappend west_pins $in $out
+  }
 }
 
 # all beside the band, since a buffer beside the tile row would have no row within reach
