@@ -38,10 +38,18 @@ foreach index [lsort -integer [dict keys $tiles]] {
       }
     }
   }
-  # and the tile's copy of iso_active, which drives them
+  # and the tile's copy of iso_active with the gate that makes the clamp enable from it: left free, that gate
+  # went towards scan_mode's pin at the west edge, and tile 7's enable took 680 ps (run place4)
   foreach inst [$block getInsts] {
-    if {[string map {\\ ""} [$inst getName]] eq "g_clamp\[$index\].u_iso_hold"} {
-      lappend clamps [$inst getName]
+    if {[string map {\\ ""} [$inst getName]] ne "g_clamp\[$index\].u_iso_hold"} {
+      continue
+    }
+    lappend clamps [$inst getName]
+    foreach load [[[$inst findITerm QN] getNet] getITerms] {
+      set gate [$load getInst]
+      if {[$load isInputSignal] && ![[$gate getMaster] isSequential] && [$gate getName] ni $clamps} {
+        lappend clamps [$gate getName]
+      }
     }
   }
   set x [expr {$tile_x0 + $index * $tile_pitch}]

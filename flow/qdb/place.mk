@@ -19,3 +19,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # a pin swap on a clamp moves the tile output to the enable pin, and the tile output nets are dont_touch
 # (ODB-0373 stopped the repair in run place2)
 export SKIP_PIN_SWAP = 1
+
+# supplies of the cells added by placement and repair
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/supplies.tcl

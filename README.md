@@ -15,7 +15,7 @@ whole is open.
 ## Targets and results
 
 Tile figures are from the flow at commit `9b1068b` (run final10) and its whole sign-off run; top figures from
-commit `6130fae` (run place3); bench figures from commit `dfc6bcc`, and `signoff --only design,bench` passes
+commits `6130fae` (run place3) and `da987e0` (run place4); bench figures from commit `dfc6bcc`, and `signoff --only design,bench` passes
 again at commit `1c4f712`. Run records are in `runs/`.
 
 | Target | Limit | Result | Run |
@@ -26,11 +26,12 @@ again at commit `1c4f712`. Run records are in `runs/`.
 | Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | `signoff --only coverage,mutants` |
 | Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 16; qdb_tile 28 and 17 | `signoff --only coverage,mutants` |
 | Tile cells (QDEPTH 15) | about 22,000 | 22,809 synthesised, 23,558 placed | qdb_tile-synth1, final10 |
-| Top cells | about 18,000 | 27,478 synthesised, 30,491 placed (tiles and SRAMs as macros) | qdb place3 |
+| Top cells | about 18,000 | 27,478 synthesised, 30,400 placed (tiles and SRAMs as macros) | qdb place4 |
 | Tile setup slack at SS | met | +18.8 ps | whole sign-off run of qdb_tile (SIGNOFF PASS) |
 | Tile hold slack at FF | met | +3.2 ps | whole sign-off run of qdb_tile |
-| Top setup slack, placed, SS | -59 ps or better | -1,408.1 ps; -229.2 ps after a trial repair | qdb place3 (ideal clocks) |
-| Top global-route overflow, placed | 0 | 0 | qdb place3 |
+| Top setup slack, placed, SS | -59 ps or better | -1,146.8 ps; -186.4 ps after a trial repair | qdb place4 (ideal clocks) |
+| Top global-route overflow, placed | 0 | 0 | qdb place3, place4 |
+| Outline ratio | about 5:1 | 4.37:1 (610.632 x 139.86 um) | floorplan-check on place4 |
 | Tile utilisation | 58% at the start | 58.0% at the floorplan, 60.2% routed | floorplan-check, final10 |
 | SLVT share | at most 28% | tile 2.6%; top 5.8% placed | final10, place3 |
 | Clock insertion through a tile, SS | at most 350 ps | tile alone 149-230 ps (mean 188 ps); top not built | final10 |
@@ -53,12 +54,13 @@ Closed:
 - Four-state isolation proof, scan shift and reset X check on placed netlists; flat timing script.
 
 Open (signoff/pending holds each with its figure):
-- Top: placed setup slack -1,408.1 ps at SS before repair and -229.2 ps after a trial repair (run place3):
-  `scan_out` of tiles 4 to 7 runs 300 to 540 um to the west edge within 788 ps, and the per-tile isolation
-  flops take `iso_next` from the centre. No clock tree, routing or GDS of the top yet.
-- Top: on the placed database, 9,442 supply pins of cells added by placement are on no supply net
-  (`make upf-check`); the flow connects them only in its final report.
-- Top: `signoff --early` on the placed database passes (place3); CI runs it on the synthesised netlist.
+- Top: placed setup slack at SS -1,146.8 ps before repair and -186.4 ps after a trial repair (run place4),
+  from the per-tile isolation flops: tile 7's copy reaches its clamps, and through its clamp of `t_idle`,
+  `idle` and `iso_next` comes back to itself across 540 um in one cycle (place5: -324.7 ps). The fix is in
+  the RTL (runs/qdb-place4.rst). No clock tree, routing or GDS of the top yet.
+- Top: outline ratio 4.37:1 against about 5:1; the tile is 104.22 um tall.
+- Top: `signoff --early` and `make upf-check` pass on the placed database (place3, place5); CI runs the early
+  sign-off on the synthesised netlist.
 - Flat timing, isolation proof and scan shift on final netlists; the VDD_SE drop sum; insertion through a tile.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
 - The RTL is not frozen yet.
