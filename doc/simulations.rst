@@ -132,6 +132,9 @@ Run                                         Netlists                      Result
 ``scan-sim``                                placed top, placed tile       ``SCAN PASS``, 70 of 70 chains, 911 shifts
 ``scan-sim``                                synthesised top, placed tile  ``SCAN FAIL``: 6 top chains not stitched
 ``flat-timing``                             placed pair                   see the table below
+``iso-sim``, commit ``6d020d6``             place5 top, final10 tile      ``ISO PASS`` (runs/sims-iso.log)
+``scan-sim``, commit ``6d020d6``            place5 top, final10 tile      ``SCAN PASS``, 70 of 70 chains, 911 shifts,
+                                                                          top 4,592 flip-flops (runs/sims-scan.log)
 ==========================================  ============================  =============================================
 
 The isolation run on the placed pair printed:

@@ -37,8 +37,8 @@ again at commit `1c4f712`. Run records are in `runs/`.
 | Clock insertion through a tile, SS | at most 350 ps | tile alone 149-230 ps (mean 188 ps); top not built | final10 |
 | Static IR drop, tile | 0.6% share of 2.4% at 1 x | 0.40% | whole sign-off run of qdb_tile |
 | Tile power, peak workload | (estimate 15 mW) | 1.80 mW | whole sign-off run of qdb_tile |
-| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 of 846-847; top 6 of 742-743 | scan-check, scan-sim |
-| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on placed netlists | `make iso-sim`, runs/sims-iso.log |
+| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 of 846-847; top 6 of 765-766 (place5) | scan-check, scan-sim at `6d020d6` |
+| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS, placed top (place5) with the routed tile | `make iso-sim` at `6d020d6`, runs/sims-iso.log |
 
 ## Closed and open
 
