@@ -53,6 +53,7 @@ module qdb import qdb_pkg::*; (
   logic                              replay;
   logic                              replay_done;
   logic                              idle;
+  logic                              idle_now;
   logic                              iso_next;
   logic [NUM_TILES-1:0]              iso_tile;
   logic [NUM_TILES-1:0]              clamp;
@@ -142,12 +143,22 @@ module qdb import qdb_pkg::*; (
   assign clk_axi_out = axi_clk;
 
   // power control
-  assign idle = input_empty
-             && scoreboard_idle
-             && walker_empty
-             && picker_empty
-             && merge_empty
-             && (&t_idle);
+  // idle is one registered snapshot of every unit and every clamped tile report: the drain condition is
+  // seen one cycle late, and the path from each tile's isolation flop through its clamped t_idle ends here
+  // instead of running on through iso_next back to the isolation flops in the same cycle. In DRAIN no quad
+  // is accepted after the snapshot; a quad taken in the snapshot's own cycle (rast_ready is registered, so the
+  // last one can be taken as DRAIN begins) keeps the snapshot busy.
+  assign idle_now = input_empty
+                 && !(rast_valid && rast_ready)
+                 && scoreboard_idle
+                 && walker_empty
+                 && picker_empty
+                 && merge_empty
+                 && (&t_idle);
+
+  always_ff @(posedge clk) begin
+    idle <= idle_now;
+  end
 
   qdb_power u_power (
     .clk              (clk),

@@ -192,7 +192,7 @@ State       iso_active Action
 ==========  =========  ===================================================================================
 ACTIVE      0          normal operation; ``iso_req`` = 1 moves to DRAIN
 DRAIN       0          input stopped; when pipeline, scoreboard and merge are empty and all tiles are idle,
-                       move to ISOLATED
+                       move to ISOLATED; ``idle`` is registered, so this is seen one cycle late
 ISOLATED    1          clamps on, tile reset on, tile clock stopped; ``iso_req`` = 0 moves to WAKE
 WAKE        1          tile clock on, tile reset on for 16 cycles, then REPLAY
 REPLAY      1          tile reset off; 60 configuration writes; tile credits 4, B = S = 0; then ACTIVE

@@ -20,5 +20,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # (ODB-0373 stopped the repair in run place2)
 export SKIP_PIN_SWAP = 1
 
-# supplies of the cells added by placement and repair
-export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/supplies.tcl
+# setup repair after detailed placement, then the supplies of the cells added by placement and repair
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/post_detail_place.tcl
+export QDB_SUPPLIES = $(LEVEL_DIR)/supplies.tcl
+export TNS_END_PERCENT = 100
