@@ -38,3 +38,4 @@ export MAX_ROUTING_LAYER = M7
 
 include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/cts.mk

@@ -1,0 +1,12 @@
+# clock wires are estimated at M5's resistance, since the tree is routed on M4 to M6, and built of BUFx12;
+# the SRAMs leave the tree builder's macro tree and join the register tree after it
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE = 30
+
+# repair after the SDC is read again with the tree in place
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export QDB_SDC = $(LEVEL_DIR)/qdb.sdc
+export HOLD_SLACK_MARGIN = 10
