@@ -1,5 +1,8 @@
-# clock wires are estimated at M5's resistance, since the tree is routed on M4 to M6, and built of BUFx12;
-# the SRAMs leave the tree builder's macro tree and join the register tree after it
+# clock wires are estimated at M5's resistance, since the tree is routed on M4 to M6, from the tree on; M8
+# and M9 get a resistance, which the final report's drop analysis needs (PSM-0021)
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
+
+# a tree of BUFx12; the SRAMs leave the tree builder's macro tree and join the register tree after it
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 40

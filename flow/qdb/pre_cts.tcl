@@ -1,5 +1,3 @@
-set_wire_rc -clock -layer M5
-
 # the tree builder puts SRAMs and tile clock pins on one macro tree; the SRAMs' clock pins are taken off
 # the clock net here and hung on the nearest register leaf after the tree (post_cts.tcl)
 global qdb_sram_clock_pins qdb_sram_clock_flops
