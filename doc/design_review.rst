@@ -147,3 +147,14 @@ run record. "bench passes" means that every run of the testbench passed on the R
        run walks rows 0 and 1, where the nearest reuse is 112 visits back.
      - model test ``test_4x4_row_walk_across_rows_3_and_4_collides``
      - open
+   * - P-4
+     - Each tile's isolation flop drives its clamps, the clamped ``t_idle`` feeds ``idle``, and ``idle`` feeds the
+       next value of the isolation flops: one cycle over 540 um for ``u_tile7`` (placed setup slack -324.7 ps after a
+       trial repair, run place5). Registering ``idle`` alone lets a quad taken in the snapshot's cycle through:
+       ``rast_ready`` is registered, so one quad can be taken as DRAIN begins, and the block isolated with it
+       in the input stage (bench ``isolation``: "iso_active rose while quads were still in flight").
+     - high
+     - ``idle`` is a register loaded each cycle with every unit's empty flag, the clamped tile reports and no
+       ``rast_`` handshake in that cycle; DRAIN ends one cycle later (Specification, power control).
+     - bench ``isolation``
+     - bench passes (commit of this row)

@@ -59,3 +59,11 @@ check-selftest-pins:
 check-selftest-layers:
 	@mkdir -p $(CHECK_SELFTEST)
 	$(call check_expect,layers,MAX_ROUTING_LAYER M7 in $(CHECK_CASES)/tile_config_m7.mk,CHECK_LEVEL=qdb_tile CHECK_CONFIG=$(CHECK_CASES)/tile_config_m7.mk $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+# bump feed points of the top's drop analysis, written into signoff/qdb.toml between its markers
+.PHONY: power-sources
+power-sources: $(call flow_stamps,qdb)/floorplan.done
+	@mkdir -p $(CHECK_DIR)
+	SOURCES_DB=$(call flow_results,qdb)/2_floorplan.odb SOURCES_OUT=$(CHECK_DIR)/power_sources.toml \
+	  $(CHECK_OPENROAD) scripts/power_sources.tcl
+	$(PYTHON) scripts/splice.py signoff/qdb.toml $(CHECK_DIR)/power_sources.toml
