@@ -31,12 +31,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       [$iterm getNet] setDoNotTouch 1
       incr held
-      # the clamps too: a clone or a pin swap of one would connect to the held net (ODB-0373 in run place6)
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] ne $inst} {
-          [$load getInst] setDoNotTouch 1
-        }
-      }
     }
   }
 }

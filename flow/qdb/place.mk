@@ -4,6 +4,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export QDB_SCAN_STITCH = $(LEVEL_DIR)/scan_stitch.tcl
 export QDB_CLAMP_FENCES = $(LEVEL_DIR)/clamps.tcl
 export QDB_BAND_CORE = $(LEVEL_DIR)/band_core.tcl
+export QDB_CLAMP_ENABLES = $(LEVEL_DIR)/clamp_enables.tcl
 export TILE_SCAN_CHAINS = 6
 
 # the band is 27% full after synthesis; at 0.55 the centre's cells packed between x = 225
