@@ -261,6 +261,7 @@ module qdb_tb;
   int credit_limit [CORES];
   int credit_check [CORES];
   int core_allow [CORES];
+  int cmpl_allow [CORES];
   bit spurious_credit [CORES];
   int burst_period;
   int burst_on;
@@ -298,6 +299,7 @@ module qdb_tb;
   int measure_accepted;
   int latency_max;
   int settled_sent;
+  bit contended;
 
   // axi snapshot, taken just before each core_clk edge
   logic snap_rst_n;
@@ -311,6 +313,164 @@ module qdb_tb;
   logic [1:0] snap_rresp;
   int axi_edges_after_reset;
   int last_axi_edge;
+
+  // disp_data of each core as last seen
+  logic [63:0] held_data [CORES];
+
+  // completion path, cycle by cycle: completion registers, completion fifos with their head in a register,
+  // the tile's record register, the top's two-entry record skid with a registered tc_ready, and the
+  // round-robin merge; it gives the edge at which each core's outstanding count falls
+  localparam int PATH_FIFO = 17;
+  bit path_on;
+  bit path_check;
+  int path_core;
+  int path_queued;
+  int path_last_outstanding;
+  bit path_last_free;
+  bit path_arrived [CORES];
+  logic [15:0] path_arrived_region [CORES];
+  logic [15:0] path_fifo [CORES][PATH_FIFO];
+  int path_fifo_count [CORES];
+  bit path_record_valid [TILES];
+  logic [15:0] path_record_region [TILES];
+  logic [3:0] path_record_cores [TILES];
+  int path_core_pointer [TILES];
+  logic [15:0] path_skid [TILES][2];
+  int path_skid_count [TILES];
+  bit path_ready [TILES];
+  int path_merge_pointer;
+  int path_outstanding [CORES];
+
+  function automatic void path_start(input int core);
+    for (int index = 0; index < CORES; index++) begin
+      path_arrived[index] = 0;
+      path_fifo_count[index] = 0;
+      path_outstanding[index] = outstanding[index];
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      path_record_valid[tile] = 0;
+      path_core_pointer[tile] = 0;
+      path_skid_count[tile] = 0;
+      path_ready[tile] = 1;
+    end
+    path_merge_pointer = 0;
+    path_core = core;
+    path_queued = 0;
+    path_last_outstanding = 0;
+    path_last_free = 0;
+    path_check = 0;
+    path_on = 1;
+  endfunction
+
+  function automatic void path_step();
+    bit build [TILES];
+    bit accept [TILES];
+    bit take [TILES];
+    int chosen [TILES];
+    logic [3:0] joined [TILES];
+    int lead;
+
+    // a dispatch seen now left at the last edge, as the count of the last cycle allowed
+    if (disp_valid[path_core] === 1'b1) begin
+      if (path_last_outstanding >= 16) begin
+        fail($sformatf("core %0d dispatched with %0d outstanding", path_core, path_last_outstanding));
+      end
+      path_queued--;
+    end else if (path_check && path_last_free) begin
+      fail($sformatf("core %0d holds a quad with %0d outstanding; the count of the last cycle lets it dispatch",
+                     path_core, path_last_outstanding));
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (disp_valid[core] === 1'b1) begin
+        path_outstanding[core]++;
+      end
+    end
+    path_last_outstanding = path_outstanding[path_core];
+    path_last_free = path_outstanding[path_core] < 16 && path_queued > 0 && held[path_core] + 2 <= credit_limit[path_core];
+
+    // tiles: a record is built when the record register is empty or taken in this cycle
+    for (int tile = 0; tile < TILES; tile++) begin
+      chosen[tile] = -1;
+      joined[tile] = '0;
+      for (int step = 0; step < 4; step++) begin
+        int local_core;
+        local_core = (path_core_pointer[tile] + step) % 4;
+        if (chosen[tile] < 0 && path_fifo_count[4 * tile + local_core] > 0) begin
+          chosen[tile] = local_core;
+        end
+      end
+      if (chosen[tile] >= 0) begin
+        for (int local_core = 0; local_core < 4; local_core++) begin
+          if (path_fifo_count[4 * tile + local_core] > 0 &&
+              path_fifo[4 * tile + local_core][0] == path_fifo[4 * tile + chosen[tile]][0]) begin
+            joined[tile][local_core] = 1'b1;
+          end
+        end
+      end
+      accept[tile] = path_record_valid[tile] && path_ready[tile];
+      build[tile] = chosen[tile] >= 0 && (!path_record_valid[tile] || path_ready[tile]);
+    end
+
+    // merge: the first tile with a record at or after the pointer, and every head of its region
+    lead = -1;
+    for (int step = 0; step < TILES; step++) begin
+      int tile;
+      tile = (path_merge_pointer + step) % TILES;
+      if (lead < 0 && path_skid_count[tile] > 0) begin
+        lead = tile;
+      end
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      take[tile] = lead >= 0 && path_skid_count[tile] > 0 && path_skid[tile][0] == path_skid[lead][0];
+    end
+    if (lead >= 0) begin
+      path_merge_pointer = (lead + 1) % TILES;
+    end
+
+    // the edge
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (take[tile]) begin
+        path_skid[tile][0] = path_skid[tile][1];
+        path_skid_count[tile]--;
+      end
+      if (accept[tile]) begin
+        for (int local_core = 0; local_core < 4; local_core++) begin
+          if (path_record_cores[tile][local_core]) begin
+            path_outstanding[4 * tile + local_core]--;
+          end
+        end
+        path_skid[tile][path_skid_count[tile]] = path_record_region[tile];
+        path_skid_count[tile]++;
+      end
+      path_ready[tile] = path_skid_count[tile] <= 1;
+      if (build[tile]) begin
+        path_record_valid[tile] = 1;
+        path_record_region[tile] = path_fifo[4 * tile + chosen[tile]][0];
+        path_record_cores[tile] = joined[tile];
+        path_core_pointer[tile] = (chosen[tile] + 1) % 4;
+        for (int local_core = 0; local_core < 4; local_core++) begin
+          if (joined[tile][local_core]) begin
+            int core;
+            core = 4 * tile + local_core;
+            for (int index = 1; index < path_fifo_count[core]; index++) begin
+              path_fifo[core][index - 1] = path_fifo[core][index];
+            end
+            path_fifo_count[core]--;
+          end
+        end
+      end else if (accept[tile]) begin
+        path_record_valid[tile] = 0;
+      end
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (path_arrived[core]) begin
+        path_fifo[core][path_fifo_count[core]] = path_arrived_region[core];
+        path_fifo_count[core]++;
+      end
+      path_arrived[core] = cmpl_valid[core];
+      path_arrived_region[core] = cmpl_data[16 * core +: 16];
+    end
+  endfunction
 
   // events seen at each edge
 
@@ -563,6 +723,20 @@ module qdb_tb;
         fail($sformatf("disp_valid[%0d] is unknown", core));
       end
     end
+
+    if (path_on && rst_n) begin
+      path_step();
+    end
+
+    // between dispatches disp_data holds the last quad, or is 0 after a tile reset or while isolated
+    for (int core = 0; core < CORES; core++) begin
+      if (!first_reset_edge && disp_valid[core] !== 1'b1 && disp_data[64 * core +: 64] !== held_data[core] &&
+          disp_data[64 * core +: 64] !== 64'h0) begin
+        fail($sformatf("disp_data[%0d] changed from %h to %h without disp_valid", core, held_data[core],
+                       disp_data[64 * core +: 64]));
+      end
+      held_data[core] = disp_data[64 * core +: 64];
+    end
     for (int core = 0; core < CORES; core++) begin
       if (disp_credit[core]) begin
         on_credit(core);
@@ -646,8 +820,11 @@ module qdb_tb;
             best = index;
           end
         end
-        if (best >= 0) begin
+        if (best >= 0 && cmpl_allow[core] != 0) begin
           int seq;
+          if (cmpl_allow[core] > 0) begin
+            cmpl_allow[core]--;
+          end
           seq = exec_seq[core][best];
           cmpl_valid[core] = 1'b1;
           cmpl_data[16 * core +: 16] = quad_corrupt[seq] ? quad_corrupt_region[seq] : region_of(quad_data[seq]);
@@ -700,7 +877,7 @@ module qdb_tb;
     quad_credit_delay[seq] = int'(entry.credit_delay);
     quad_cmpl_delay[seq] = int'(entry.cmpl_delay);
     quad_expect[seq] = int'(entry.expect_core);
-    quad_settled[seq] = entry.expect_core != 8'(NONE);
+    quad_settled[seq] = entry.expect_core != 8'(NONE) && !contended;
     quad_cost[seq] = cost_of(entry.quad);
     rast_data = quad_data[seq];
     rast_valid = 1'b1;
@@ -771,7 +948,9 @@ module qdb_tb;
       credit_limit[core] = 4;
       credit_check[core] = 4;
       core_allow[core] = -1;
+      cmpl_allow[core] = -1;
       spurious_credit[core] = 0;
+      held_data[core] = '0;
     end
     for (int index = 0; index < 28; index++) begin
       cost_table[index] = index % 4 + 1;
@@ -813,6 +992,9 @@ module qdb_tb;
     measure_accepted = 0;
     latency_max = 0;
     settled_sent = 0;
+    contended = 0;
+    path_on = 0;
+    path_check = 0;
     axi_edges_after_reset = 0;
     last_axi_edge = 0;
     snap_rst_n = 0;
@@ -2034,7 +2216,97 @@ module qdb_tb;
     for (int core = 0; core < CORES; core++) begin
       core_allow[core] = -1;
     end
+    run_record_hold();
     finish_run();
+  endtask
+
+  // a core at 16 outstanding dispatches in the cycle after the edge at which the top takes a record of its
+  // completions; the records of core 0 meet a merge kept busy by tiles 1 to 7, so the top's record skid for
+  // tile 0 is often full when a completion reaches the tile's completion fifo
+  task automatic run_record_hold();
+    logic [63:0] quads [$];
+    int credit_delays [$];
+    int cmpl_delays [$];
+    int gaps [$];
+    wait_drained(4000);
+    wait_cycles(20);
+
+    // limits of 16; cost 63 for rate 0 with four pixels, 1 for rate 1 with four pixels
+    for (int word = 0; word < 8; word++) begin
+      write_credit_word(word, 32'h10101010, 4'hF);
+    end
+    write_cost_word(0, 32'h3F030201, 4'hF);
+    write_cost_word(1, 32'h01030201, 4'hF);
+
+    // two quads held in every core, each a visit of its own
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = 0;
+      cmpl_allow[core] = 0;
+    end
+    quads.delete();
+    credit_delays.delete();
+    cmpl_delays.delete();
+    for (int index = 0; index < 2 * CORES; index++) begin
+      quads.push_back(region_quad(make_region(90, index), 0, 0, 0, 16'hFFFF));
+      credit_delays.push_back(1);
+      cmpl_delays.push_back(2);
+    end
+    send_settled(quads, credit_delays, cmpl_delays);
+    wait_cycles(30);
+    for (int core = 0; core < CORES; core++) begin
+      if (held[core] != 2) begin
+        fail($sformatf("core %0d holds %0d quads, expected 2", core, held[core]));
+      end
+    end
+
+    // core 0 returns its two, so it alone has a low backlog
+    path_start(0);
+    core_allow[0] = -1;
+    cmpl_allow[0] = -1;
+    wait_cycles(40);
+    cmpl_allow[0] = 0;
+
+    // 28 quads of cost 1 to core 0: 16 are dispatched and credited, 12 wait for completions
+    quads.delete();
+    credit_delays.delete();
+    cmpl_delays.delete();
+    for (int index = 0; index < 28; index++) begin
+      quads.push_back(region_quad(make_region(90, 2 * CORES), index, 1, 0, 16'hFFFF));
+      credit_delays.push_back(1);
+      cmpl_delays.push_back(2);
+    end
+    contended = 1;
+    send_settled(quads, credit_delays, cmpl_delays);
+    contended = 0;
+    wait_cycles(40);
+    if (path_outstanding[0] != 16 || outstanding[0] != 16) begin
+      fail($sformatf("core 0 has %0d outstanding before its completions, expected 16", outstanding[0]));
+    end
+    path_queued = 12;
+
+    // tiles 1 to 7 return their 56 quads at once and fill the merge, while core 0 completes at a varying pace
+    for (int core = 4; core < CORES; core++) begin
+      core_allow[core] = -1;
+      cmpl_allow[core] = -1;
+    end
+    path_check = 1;
+    gaps = '{4, 0, 5, 7, 6, 8, 3, 9, 7, 5, 6, 4};
+    for (int index = 0; index < gaps.size(); index++) begin
+      wait_cycles(gaps[index]);
+      cmpl_allow[0] = 1;
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    if (path_queued != 0) begin
+      fail($sformatf("core 0 still holds %0d of the quads that waited for completions", path_queued));
+    end
+    path_check = 0;
+    path_on = 0;
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+      cmpl_allow[core] = -1;
+    end
+    wait_drained(4000);
   endtask
 
   int retires_checked;

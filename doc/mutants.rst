@@ -1,0 +1,51 @@
+Surviving mutants
+=================
+
+Sign-off's mutant check draws 30 mutants a level and 20 more in control logic, and runs the testbench on each.
+The check passes at both levels. The mutants below survive it. For each, the RTL was read to find what it
+changes at a port, a register or a report that the Interface defines. None was found, so no test can catch it
+there. This is a reading of the RTL, not a proof.
+
+Figures are from ``signoff run signoff/qdb.toml --only design,bench,coverage,mutants`` and its ``qdb_tile``
+counterpart on the testbench of this commit: ``qdb`` 28 of 30 and 16 of 20, ``qdb_tile`` 29 of 30 (one more
+reported as equivalent) and 18 of 20.
+
+Two earlier tile survivors are caught since the testbench checks ``disp_data`` between dispatches (mutant 22,
+dispatch register gate stuck on) and models the completion path cycle by cycle, so that a record built one cycle
+late delays a core held at 16 outstanding (mutant 106, run ``order``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why nothing defined changes
+   * - qdb 22
+     - ``u_sram_retire`` read enable stuck at 1
+     - The retire word is used only with ``stage_valid``, which follows a cycle with a read at the same
+       address, so the extra reads return the data the original read.
+   * - qdb 29
+     - reset value of tile 7's COST entry 14 is 19, not 3
+     - The tile leaves reset only in WAKE, and REPLAY writes every COST entry before ``iso_active`` falls and
+       before any quad is accepted. COST read-back reads the top's copy.
+   * - qdb 103
+     - tile 3's input stage gate loses ``!rst_n``
+     - The stage registers keep old data over a reset, but every reader uses them only with ``stage_valid``,
+       which resets to 0 and rises at an edge that loads them.
+   * - qdb 106
+     - walker ``entry_valid`` stuck at 1 in the read-slot choice
+     - The walker may read a stale slot. The admit stage's word is not disturbed, and the flags of an invalid
+       entry are cleared at its refill before release can use them.
+   * - qdb 107, qdb_tile 6
+     - tile completion ``idle`` term stuck at 1
+     - Every completion held in the tile is still counted as outstanding, so ``t_idle`` is 0 through the lane
+       term. It differs only when a core returns a completion that it was never sent, which the Interface does
+       not allow.
+   * - qdb 108
+     - merge ``taken_count`` loses its reset
+     - Every ``taken_count`` is written at the edge before ``stage_valid`` rises, and read only with it.
+   * - qdb_tile 93, 96
+     - completion FIFO head gate enabled without a push
+     - The extra loads happen only when the FIFO ends the cycle empty. The head of an empty FIFO is never
+       read, and the next push loads it in both designs.
