@@ -2,8 +2,13 @@
 # and M9 get a resistance, which the final report's drop analysis needs (PSM-0021)
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 
-# a tree of BUFx12; the SRAMs leave the tree builder's macro tree and join the register tree after it
-export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+# the mux drives the tiles' gate, with a trunk of its own, and a root buffer over the registers' tree of BUFx12
+# (flow/qdb/clock_tree.tcl); the SRAMs join the register tree after it
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
+export QDB_CLOCK_PROCS = $(LEVEL_DIR)/../qdb_tile/clock_procs.tcl
+export TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export TILE_CLOCK_BRANCH_BUFFER = BUFx24_ASAP7_75t_L
+export TILE_CLOCK_TRUNK = 4 BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_CLUSTER_SIZE = 30

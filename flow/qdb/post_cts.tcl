@@ -30,7 +30,19 @@ repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# global_connect skips dont_touch cells, such as the clamp enable buffers: they are released for it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 source $::env(QDB_SUPPLIES)
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,103 @@
+# top clock: the mux at the pins drives two branches. The tiles' clock gate sits beside the mux and drives a
+# trunk of its own to the eight tile clock pins; a root buffer beside it drives every other load, for which
+# the tree builder is given that root's net and the larger gated nets. Left to the tree builder, the tiles'
+# gate stood at x = 92 um and was balanced against the registers: it took 307 ps at SS, the tile pins 503 to
+# 615 ps, and delay chains put the registers at 847 ps on average (run place7, first tree).
+source $::env(QDB_CLOCK_PROCS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc qdb_find {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "clock_tree: no instance $name"
+}
+
+# SRAM clock pins wait off the tree; they are hung on the nearest register leaf after it (post_cts.tcl)
+global qdb_sram_clock_pins qdb_sram_clock_flops
+set qdb_sram_clock_pins {}
+set qdb_sram_clock_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach name {wclk rclk} {
+    set iterm [$inst findITerm $name]
+    if {[llength $qdb_sram_clock_flops] == 0} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          lappend qdb_sram_clock_flops [[$load getInst] getName]
+        }
+      }
+    }
+    lappend qdb_sram_clock_pins [list [$inst getName] $name]
+    $iterm disconnect
+  }
+}
+utl::info FLW 941 "SRAM clock pins off the tree: [llength $qdb_sram_clock_pins], registers on their net: [llength $qdb_sram_clock_flops]"
+
+# the mux, and the tiles' gate beside it
+set mux [qdb_find u_clocks.u_clock_mux.u_mux]
+set clk_net [[$mux findITerm Y] getNet]
+lassign [$mux getLocation] mux_x mux_y
+set tile_gate [qdb_find u_clocks.u_tile_clock_gate.u_icg]
+$tile_gate setLocation [expr {$mux_x + round(2.0 * $dbu)}] $mux_y
+set tile_clk [[$tile_gate findITerm GCLK] getNet]
+
+# every other load of the mux under one root buffer
+set top_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_BUFFER)] clkbuf_top_root]
+set top_net [clock_net clk_top]
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_gate} {
+    $iterm disconnect
+    $iterm connect $top_net
+  }
+}
+[$top_root findITerm A] connect $clk_net
+[$top_root findITerm Y] connect $top_net
+place_at $top_root [list [expr {$mux_x - round(2.0 * $dbu)}] $mux_y]
+
+# tile trunk: a buffer over each half of the tile pins, and a root under the gate (a level over pairs of
+# pins was 13 to 42 ps slower at SS, run place7);
+# all on the band's first row, right above the tile pins
+set items [load_pins $tile_clk]
+set pin_count [llength $items]
+set row_y [[$block getCoreArea] yMin]
+set counts {}
+set level 0
+foreach {limit master} $::env(TILE_CLOCK_TRUNK) {
+  set buffers {}
+  set index 0
+  foreach group [split_groups $items $limit] {
+    set buffer [drive_group $group $master tiles_${level}_$index]
+    place_at $buffer [list [lindex [group_centre $group] 0] $row_y]
+    lappend buffers [list [$buffer findITerm A] {*}[centre $buffer]]
+    incr index
+  }
+  set items $buffers
+  lappend counts $index
+  incr level
+}
+set tile_root [drive_group $items $::env(TILE_CLOCK_BRANCH_BUFFER) tiles_root]
+place_at $tile_root [list $mux_x $row_y]
+[$tile_root findITerm A] connect $tile_clk
+
+# the tree builder: the root's net and every gated net of more than 16 registers under it
+set tree_nets [list [$top_net getName]]
+foreach iterm [$top_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL" && [llength [$gated getITerms]] > 17} {
+    lappend tree_nets [$gated getName]
+  }
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -buf_list $::env(CTS_BUF_LIST)]
+utl::info FLW 943 "clock: tile trunk of a root and levels of [join [lreverse $counts] {, }] buffers over $pin_count tile pins; tree builder on [join $tree_nets {, }]"
