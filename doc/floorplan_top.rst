@@ -22,11 +22,11 @@ Tile pitch                 76.032 um: 68.04 + 8.0 rounded to 0.432 um
 Channel                    7.992 um (limit 10 um)
 West and east margins      5.184 um (12 x 0.432 um)
 South margin               5.4 um (20 rows)
-Band                       30.24 um above the tiles, 112 rows
-Die                        610.632 x 139.86 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 104.22 + 30.24;
-                           4.37 to 1
-Core                       5.184 to 605.448 um by 110.7 to 138.78 um: the band (1.08 um north margin)
-Rows                       110.7 to 138.78 um, 104 rows of 600.264 um, 16,665 um2 free of macros
+Band                       36.45 um above the tiles, 135 rows: the upright SRAMs (33.6 um) and halo
+Die                        610.632 x 146.07 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 104.22 + 36.45;
+                           4.18 to 1
+Core                       5.184 to 605.448 um by 110.7 to 144.99 um: the band (1.08 um north margin)
+Rows                       110.7 to 144.99 um, 127 rows of 600.264 um
 =========================  ===========================================================================
 
 The floorplan starts with a core from 5.4 um up, since ``initialize_floorplan`` refuses macros larger than the
@@ -46,15 +46,16 @@ which then finds nothing to move.
 Instance                        Master      Place (lower left)                      Orientation
 ==============================  ==========  ======================================  ===================
 ``u_tile``\ *t*, t = 0 to 7     qdb_tile    x = 5.184 + 76.032 t, y = 5.4           R0
-``u_scoreboard.u_sram_issue``   fakeregfile west half of the band's centre, top       R90, pins south
-``u_scoreboard.u_sram_retire``  fakeregfile east half of the band's centre, top       R90, pins south
+``u_scoreboard.u_sram_issue``   fakeregfile west half of the band's centre, top       R0, pins west
+``u_scoreboard.u_sram_retire``  fakeregfile east half of the band's centre, top       MY, pins east
 ==============================  ==========  ======================================  ===================
 
-In place2 they lie at x = 270.696 and 306.312 um, y = 130.416 um. The register files are 8.36 x 33.6 um with every signal pin on their west edge on M4. Turned by R90 they are
-33.6 um wide and 8.36 um tall, side by side with 2 um between them, centred on the die's middle and against the
-core's north edge, so their pins face south, into the band, where the scoreboard, merge and walker sit. Each is
-then moved by less than one track so that its pins' centres lie on M5 tracks (for access from below) and on
-M4 tracks. Unturned they would need a band of at least 36 um.
+The register files are 8.36 x 33.6 um with every signal pin on their west edge on M4. They stand upright, side
+by side with 2 um between them, centred on the die's middle and against the core's north edge; SRAM R is
+mirrored, so each faces outwards into the band, where the scoreboard, merge and walker sit. Each is moved by
+less than one track so that its pins' centres lie on M4 tracks. Turned by R90 to fit a band of 30.24 um, every
+pin lay on one M4 track along the south edge, and the router found no access point for them (DRT-0073 in the
+route stage of place7, with every turned orientation); upright they need the taller band.
 
 Clamps
 ------
@@ -121,7 +122,7 @@ M9     1.6 um, pitch 25 um, pins     1.6 um, pitch 25 um, pins                bu
 In each 25 um of M9 the band has VSS at the pitch's start and VDD 2 um east of it; the tile row has VSS at the
 same place and VDD_SE 4 um east of it, so no VDD strap meets a VDD_SE strap end to end. The two grids leave
 1 um between them; ``flow/qdb/pdn_join.tcl`` bridges each pair of VSS straps across it, so VSS is one net in
-metal. The SRAMs' M4 supply pins, north-south once turned, join the band's M6 straps through a macro grid.
+metal. The SRAMs' M4 supply pins run east-west; a macro grid of M5 straps every 2.7 um joins them to the band's M6 straps.
 
 Signals use M2 to M7. M8 and M9 carry power only.
 

@@ -6,3 +6,5 @@ place2,2026-12-24,uncommitted,place,-1844.7,-340866.8,-2.5,28880,,4508.0,27.1,31
 place3,2026-12-24,6130fae,place,-1408.1,-378247.6,-8.6,0,,4149.0,24.6,30491
 place4,2026-12-24,da987e0,place,-1146.8,-355695.6,-4.9,0,,4118.7,24.4,30400
 place5,2026-12-24,6d020d6,place,-1534.0,-448111.7,-5.0,,,4118.7,24.4,30400
+place6,2026-12-24,uncommitted,place,-310.4,,,,,,,
+place7,2026-12-24,53ec2b5,place,-28.9,-28.9,-8.5,,,4130.0,24.5,30431

@@ -31,8 +31,10 @@ foreach index [lsort -integer [dict keys $tiles]] {
   $inst setPlacementStatus FIRM
 }
 
-# SRAMs side by side at the north of the band's centre, turned so that their pins face south, where the
-# scoreboard, merge and walker sit; SRAM I to the west, SRAM R to the east
+# SRAMs side by side at the north of the band's centre, upright, with their pins facing outwards: SRAM I to
+# the west (R0, pins west), SRAM R to the east (MY, pins east). Turned by R90 to fit a lower band, their
+# pins all lay on one M4 track along the south edge, where the router found no access point (DRT-0073 in the
+# route stage of place7; every turned orientation failed the same way, R0 and MY passed).
 set srams {}
 foreach role {issue retire} {
   set found {}
@@ -47,19 +49,19 @@ foreach role {issue retire} {
   lappend srams [lindex $found 0]
 }
 set sram_master [[lindex $srams 0] getMaster]
-set sram_width [qdb_um [$sram_master getHeight]]
-set sram_height [qdb_um [$sram_master getWidth]]
+set sram_width [qdb_um [$sram_master getWidth]]
+set sram_height [qdb_um [$sram_master getHeight]]
 set sram_gap 2.0
 set middle [expr {$die_width / 2}]
 set sram_y [expr {$core_top - $sram_height}]
 set x [expr {$middle - $sram_width - $sram_gap / 2}]
 set m4_pitch 0.048
 set m5_pitch 0.048
-foreach inst $srams {
-  $inst setOrient R90
+foreach inst $srams orient {R0 MY} {
+  $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
 
-  # shift so that the pins' centres sit on the M5 tracks below them and on M4 tracks
+  # shift so that the pins' centres sit on M4 tracks, and on M5 tracks
   set pin [[$inst findITerm {raddr_in[0]}] getBBox]
   set pin_x [qdb_um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
   set pin_y [qdb_um [expr {([$pin yMin] + [$pin yMax]) / 2}]]

@@ -75,6 +75,8 @@ add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo {4.0 1.0 4.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: their M4 supply pins run north-south once turned, so they join the M6 straps above
+# SRAMs: their M4 supply pins run east-west, so M5 straps over each SRAM join them to the M6 straps
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
