@@ -56,9 +56,24 @@ foreach iterm [$clk_net getITerms] {
     $iterm connect $top_net
   }
 }
-[$top_root findITerm A] connect $clk_net
 [$top_root findITerm Y] connect $top_net
 place_at $top_root [list [expr {$mux_x - round(2.0 * $dbu)}] $mux_y]
+
+# the registers' branch waits for the tile pins' trunk and the tiles' own tree, so that the tile registers
+# and the top's land together: the port budgets of both levels count from the same mean arrival. Without
+# it the top's registers came about 100 ps before the tiles' (place7, tree b), and the hold repair of every
+# port-to-tile path took 6,500 buffers (place8).
+lassign $::env(TOP_CLOCK_DELAY) delay_count delay_master
+set from $clk_net
+for {set index 0} {$index < $delay_count} {incr index} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] clkbuf_top_delay_$index]
+  set net [clock_net clknet_top_delay_$index]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $net
+  place_at $buffer [list [expr {$mux_x - round((4.0 + $index) * $dbu)}] $mux_y]
+  set from $net
+}
+[$top_root findITerm A] connect $from
 
 # tile trunk: a buffer over each half of the tile pins, and a root under the gate (a level over pairs of
 # pins was 13 to 42 ps slower at SS, run place7);

@@ -7,6 +7,7 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export QDB_CLOCK_PROCS = $(LEVEL_DIR)/../qdb_tile/clock_procs.tcl
 export TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export TOP_CLOCK_DELAY = 5 BUFx12_ASAP7_75t_L
 export TILE_CLOCK_BRANCH_BUFFER = BUFx24_ASAP7_75t_L
 export TILE_CLOCK_TRUNK = 4 BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
@@ -18,3 +19,6 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export QDB_SDC = $(LEVEL_DIR)/qdb.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# the route stage's settings
+include $(LEVEL_DIR)/route.mk

@@ -1,0 +1,3 @@
+# global routing ends with a few hundred overflowed edges (484 of 5.1 million in place8, at most 2 a gcell,
+# on M2, M4 and M6 beside the SRAMs); the detailed router is left to clear them
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
