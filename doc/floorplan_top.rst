@@ -22,11 +22,12 @@ Tile pitch                 76.032 um: 68.04 + 8.0 rounded to 0.432 um
 Channel                    7.992 um (limit 10 um)
 West and east margins      5.184 um (12 x 0.432 um)
 South margin               5.4 um (20 rows)
-Band                       36.45 um above the tiles, 135 rows: the upright SRAMs (33.6 um) and halo
-Die                        610.632 x 146.07 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 104.22 + 36.45;
-                           4.18 to 1
-Core                       5.184 to 605.448 um by 110.7 to 144.99 um: the band (1.08 um north margin)
-Rows                       110.7 to 144.99 um, 127 rows of 600.264 um
+Band                       44.55 um above the tiles, 165 rows: the upright SRAMs (33.6 um) and a routing
+                           channel of 8.79 um under them
+Die                        610.632 x 154.17 um: 2 x 5.184 + 7 x 76.032 + 68.04 by 5.4 + 104.22 + 44.55;
+                           3.96 to 1
+Core                       5.184 to 605.448 um by 110.7 to 153.09 um: the band (1.08 um north margin)
+Rows                       110.7 to 153.09 um, 157 rows of 600.264 um
 =========================  ===========================================================================
 
 The floorplan starts with a core from 5.4 um up, since ``initialize_floorplan`` refuses macros larger than the
@@ -55,7 +56,10 @@ by side with 2 um between them, centred on the die's middle and against the core
 mirrored, so each faces outwards into the band, where the scoreboard, merge and walker sit. Each is moved by
 less than one track so that its pins' centres lie on M4 tracks. Turned by R90 to fit a band of 30.24 um, every
 pin lay on one M4 track along the south edge, and the router found no access point for them (DRT-0073 in the
-route stage of place7, with every turned orientation); upright they need the taller band.
+route stage of place7, with every turned orientation); upright they need the taller band. They stand against
+the core's north edge with 8.79 um of band under them: with no room under them (band of 36.45 um, place8) the
+nets between the band's halves found only M6 over the SRAMs, and global routing overflowed on 1,040 edges,
+most of them beside the SRAMs and, around them, over tile 3.
 
 Clamps
 ------

@@ -3,7 +3,7 @@ set ::qdb_edge_margin 5.184
 set ::qdb_south_margin 5.4
 set ::qdb_north_margin 1.08
 set ::qdb_channel 8.0
-set ::qdb_band 36.45
+set ::qdb_band 44.55
 
 # tile origins step on 0.432 um, a common multiple of the site width and the M3, M4 and M5 track pitches
 set ::qdb_tile_step 0.432
