@@ -138,7 +138,26 @@ Clocking
 most about 300 um of wire from the mux, against 600 um from the west edge, since the insertion to a tile's
 registers has a 350 ps budget of which the tile itself takes up to 230 ps. The mux output
 clocks the top's registers, both SRAMs, the axi clock gate and the tiles' clock gate. ``axi_clk`` is the
-output of ``u_clocks.u_axi_clock_gate``, and leaves on ``clk_axi_out``. The clock tree is not built yet.
+output of ``u_clocks.u_axi_clock_gate``, and leaves on ``clk_axi_out``.
+
+The tree is built by ``flow/qdb/clock_tree.tcl`` before the tree builder runs. The mux drives two loads:
+
+- The tiles' clock gate, moved beside the mux. Its output drives a BUFx24 root on the band's first row, which
+  drives one BUFx24 over each half of the tile row; each of those drives four tile clock pins.
+- A chain of five BUFx12 and a BUFx24 root over every other clock load. The tree builder gets that root's
+  net and the AXI gate's output net (79 registers), with BUFx12, clusters of at most 30 sinks and 40 um.
+  Gated nets of 17 registers or fewer (the scoreboard's slot and entry gates) get no tree.
+
+The chain holds the top's registers back by about 100 ps at SS, so that they land with the tiles' registers,
+which come after the tile pins by the tile's own tree (135 to 208 ps in its slow view). Port budgets at both
+levels count from the mean arrival, so the two must agree. The SRAMs' clock pins are taken off the clock before
+the tree builder, which would otherwise put them on its macro tree with the tile pins, and are joined to the
+leaf net of the nearest register on the same clock afterwards (``flow/qdb/post_cts.tcl``). Clock wires are
+estimated at M5's resistance (``flow/qdb/parasitics.tcl``).
+
+Run records ``qdb-cts7`` and ``qdb-route9`` give the arrivals. The clock pins sit at the middle of a 610 um
+strip, so the far tile pins are 300 um of wire away, and the tile's own tree takes about 190 ps. Insertion
+through a tile is then about 500 ps at SS, against the plan's 350 ps, and is listed as open.
 
 Constraints
 -----------
@@ -182,6 +201,6 @@ AXI                            2,352 - 940 - 35 = 1,377 ps         AXI register,
 reset, scan ports in func      1,176 - 353 - 35 = 788 ps           reset and scan paths
 =============================  ==================================  ========================================
 
-In place3 (Run records) ``scan_out`` of tile 7 misses its 788 ps by 1,408.1 ps before repair, and by 229.2 ps
-after a trial repair: the tiles' scan ports sit at the west edge, up to 540 um from their clamps.
-The clock insertion limit of 350 ps at SS is for the clock tree, which is not built yet.
+In place3 (Run records) ``scan_out`` of tile 7 missed its 788 ps by 1,408.1 ps before repair, and by 229.2 ps
+after a trial repair, while the tiles' scan ports sat at the west edge, up to 540 um from their clamps. They now
+sit in the channel beside each tile.
