@@ -67,3 +67,17 @@ power-sources: $(call flow_stamps,qdb)/floorplan.done
 	SOURCES_DB=$(call flow_results,qdb)/2_floorplan.odb SOURCES_OUT=$(CHECK_DIR)/power_sources.toml \
 	  $(CHECK_OPENROAD) scripts/power_sources.tcl
 	$(PYTHON) scripts/splice.py signoff/qdb.toml $(CHECK_DIR)/power_sources.toml
+
+# VDD_SE drop across the levels, from the two sign-off runs: make ir-sum TILE_SIGNOFF=... TOP_SIGNOFF=...
+TILE_SIGNOFF ?= $(BUILD)/signoff/qdb_tile
+TOP_SIGNOFF ?= $(BUILD)/signoff/qdb
+IR_SUM_LIMIT_PCT := 2.4
+
+.PHONY: ir-sum check-selftest-ir
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/ir/VDD_SE.voltage.csv $(IR_SUM_LIMIT_PCT)
+
+check-selftest: check-selftest-ir
+check-selftest-ir:
+	@mkdir -p $(CHECK_SELFTEST)
+	$(call check_expect,ir,IR SUM FAIL,$(PYTHON) scripts/ir_sum.py $(CHECK_CASES)/ir_sum_tile_report.json $(CHECK_CASES)/ir_sum_top_over.csv $(IR_SUM_LIMIT_PCT))
