@@ -1,3 +1,7 @@
 # global routing ends with a few hundred overflowed edges (484 of 5.1 million in place8, at most 2 a gcell,
 # on M2, M4 and M6 beside the SRAMs); the detailed router is left to clear them
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# the stock reports' reg-to-reg report_checks -from never returned at the top (45 minutes in the route stage
+# of place9): scan_mode selects the clock ahead of the registers that the port budgets refer to
+export SKIP_REPORT_METRICS = 1
