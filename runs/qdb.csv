@@ -8,3 +8,5 @@ place4,2026-12-24,da987e0,place,-1146.8,-355695.6,-4.9,0,,4118.7,24.4,30400
 place5,2026-12-24,6d020d6,place,-1534.0,-448111.7,-5.0,,,4118.7,24.4,30400
 place6,2026-12-24,uncommitted,place,-310.4,,,,,,,
 place7,2026-12-24,53ec2b5,place,-28.9,-28.9,-8.5,,,4130.0,24.5,30431
+place8,2026-12-24,1ddaa46,place,-50.0,,,1040,,,,
+place9,2026-12-24,c2c8062,place,2.9,0.0,-12.5,0,,4127.4,16.6,30375

@@ -9,32 +9,33 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 ![routed tile](runs/img/qdb_tile-final.png)
 
 The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (with
-`--record`, figures in `runs/signoff.csv`); the top `qdb` is placed only, with setup open, so the block as a
-whole is open.
+`--record`, figures in `runs/signoff.csv`); the top `qdb` is placed with setup met and has its clock tree, and
+its route stage is the open step, so the block as a whole is open.
 
 ## Targets and results
 
 Tile figures are from the flow at commit `9b1068b` (run final10) and its whole sign-off run; top figures from
-commits `6130fae` (run place3) and `da987e0` (run place4); bench figures from commit `dfc6bcc`, and `signoff --only design,bench` passes
-again at commit `1c4f712`. Run records are in `runs/`.
+commit `c2c8062` (run place9) unless the table says otherwise; bench figures from `signoff --only
+design,bench,coverage,mutants` at commit `3903a49`. Run records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Accept rate, peak workload | 100% | 100.0% | `signoff --only bench`, run test=workload |
 | Latency, accept to dispatch | at most 8 cycles | 7 cycles | `signoff --only bench`, run test=latency |
-| Bench runs | 12 at most, under 40 s | 12 pass, 16.6 s | `signoff --only design,bench` (qdb) |
+| Bench runs | 12 at most, under 40 s | 12 pass at each level; 18.6 s (qdb), 20.7 s (qdb_tile) | `signoff --only design,bench` |
 | Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | `signoff --only coverage,mutants` |
-| Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 16; qdb_tile 28 and 17 | `signoff --only coverage,mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 16; qdb_tile 29 and 18 (survivors in doc/mutants.rst) | `signoff --only coverage,mutants` |
 | Tile cells (QDEPTH 15) | about 22,000 | 22,809 synthesised, 23,558 placed | qdb_tile-synth1, final10 |
-| Top cells | about 18,000 | 27,478 synthesised, 30,400 placed (tiles and SRAMs as macros) | qdb place4 |
+| Top cells | about 18,000 | 30,375 placed (tiles and SRAMs as macros) | qdb place9 |
 | Tile setup slack at SS | met | +18.8 ps | whole sign-off run of qdb_tile (SIGNOFF PASS) |
 | Tile hold slack at FF | met | +3.2 ps | whole sign-off run of qdb_tile |
-| Top setup slack, placed, SS | -59 ps or better | -1,146.8 ps; -186.4 ps after a trial repair | qdb place4 (ideal clocks) |
-| Top global-route overflow, placed | 0 | 0 | qdb place3, place4 |
-| Outline ratio | about 5:1 | 4.37:1 (610.632 x 139.86 um) | floorplan-check on place4 |
+| Top setup slack, placed, SS | -59 ps or better | +2.9 ps (after the place stage's repair) | qdb place9 (ideal clocks) |
+| Top setup slack after the clock tree, SS | met | +0.6 ps | qdb place9, tree stage |
+| Top global-route overflow | 0 | 0 | qdb place9, route stage |
+| Outline ratio | about 5:1 | 3.96:1 (610.632 x 154.17 um) | floorplan of place9 |
 | Tile utilisation | 58% at the start | 58.0% at the floorplan, 60.2% routed | floorplan-check, final10 |
-| SLVT share | at most 28% | tile 2.6%; top 5.8% placed | final10, place3 |
-| Clock insertion through a tile, SS | at most 350 ps | tile alone 149-230 ps (mean 188 ps); top not built | final10 |
+| SLVT share | at most 28% | tile 2.6%; top 6.4% placed | final10, place9 |
+| Clock insertion through a tile, SS | at most 350 ps | tile pins 289-348.5 ps plus the tile's own 135-208 ps; top registers 509.8 ps mean | qdb place9, tree stage (runs/qdb-place9.rst) |
 | Static IR drop, tile | 0.6% share of 2.4% at 1 x | 0.40% | whole sign-off run of qdb_tile |
 | Tile power, peak workload | (estimate 15 mW) | 1.80 mW | whole sign-off run of qdb_tile |
 | Scan chains | 8 a tile, 6 in the top, balanced | tile 8 of 846-847; top 6 of 765-766 (place5) | scan-check, scan-sim at `6d020d6` |
@@ -49,20 +50,24 @@ Closed:
 - Tile: synthesis, floorplan, scan, clock tree, routing and GDS; views for the top; SIGNOFF PASS in a whole
   sign-off run of both modes at SS, TT and FF, DRC and LVS included (`signoff run signoff/qdb_tile.toml
   --record` on final10).
-- UPF, and the project's checks of UPF against the netlist, scan chains and floorplan targets, each seen to fail
-  on a bad input.
+- Top: placed setup slack at SS +2.9 ps with the flow's own repair (place9), against -59 ps; the loop through
+  each tile's isolation flop is cut in the RTL (`idle` registered, review row P-4), and each tile's clamp
+  enable has a buffer tree in its clamp fence.
+- Top clock tree by script (Top floorplan document, Clocking), global route with no overflow.
+- UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
+  sum, each seen to fail on a bad input.
 - Four-state isolation proof, scan shift and reset X check on placed netlists; flat timing script.
 
 Open (signoff/pending holds each with its figure):
-- Top: placed setup slack at SS -1,146.8 ps before repair and -186.4 ps after a trial repair (run place4),
-  from the per-tile isolation flops: tile 7's copy reaches its clamps, and through its clamp of `t_idle`,
-  `idle` and `iso_next` comes back to itself across 540 um in one cycle (place5: -324.7 ps). The fix is in
-  the RTL (runs/qdb-place4.rst). No clock tree, routing or GDS of the top yet.
-- Top: outline ratio 4.37:1 against about 5:1; the tile is 104.22 um tall.
-- Top: `signoff --early` and `make upf-check` pass on the placed database (place3, place5); CI runs the early
-  sign-off on the synthesised netlist.
-- Flat timing, isolation proof and scan shift on final netlists; the VDD_SE drop sum; insertion through a tile.
+- Top: detailed routing, GDS and the whole sign-off run. The route stage of place9 is the step in progress.
+- Top: insertion through a tile is about 500 ps at SS against 350 ps: the clock pins are at the middle of a
+  610 um strip, so the far tile pins are 300 um of wire away, and the tile's own tree is about 190 ps.
+- Top: outline ratio 3.96:1 against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band
+  of 44.55 um; turned by R90 they fit a band of 30.24 um, but the router found no access to their pins.
+- Flat timing, isolation proof and scan shift on final netlists; the VDD_SE drop sum (`make ir-sum`) needs the
+  top's sign-off run.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
+- Nine mutants survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
 - The RTL is not frozen yet.
 
 ## Tools
