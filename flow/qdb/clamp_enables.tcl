@@ -80,7 +80,7 @@ foreach region_group [$block getGroups] {
     if {[llength $members] == 0} {
       continue
     }
-    set net [odb::dbNet_create $block clamp_enable_${index}_$group]
+    set net [odb::dbNet_create $block clamp_enable_net_${index}_$group]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] clamp_enable_${index}_$group]
     [$buffer findITerm Y] connect $net
     set group_x 0
@@ -126,7 +126,7 @@ foreach region_group [$block getGroups] {
 
   # the root buffer at the groups' middle, between the gate and the group buffers
   set groups [expr {min($enable_groups, int(ceil([llength $sorted] / double($size))))}]
-  set group_net [odb::dbNet_create $block clamp_enable_root_$index]
+  set group_net [odb::dbNet_create $block clamp_enable_net_root_$index]
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -144,5 +144,5 @@ foreach region_group [$block getGroups] {
   foreach buffer [list $root {*}$held_buffers] {
     $buffer setDoNotTouch 1
   }
-  utl::info FLW 962 "tile $index: [llength $enable_pins] clamp enables under [$gate getName], $groups group buffers, $removed buffers removed, [llength $old_buffers] kept"
+  utl::info FLW 963 "tile $index: [llength $enable_pins] clamp enables under [$gate getName], $groups group buffers, $removed buffers removed, [llength $old_buffers] kept"
 }

@@ -5,3 +5,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # the stock reports' reg-to-reg report_checks -from never returned at the top (45 minutes in the route stage
 # of place9): scan_mode selects the clock ahead of the registers that the port budgets refer to
 export SKIP_REPORT_METRICS = 1
+
+# the final stage's settings
+include $(LEVEL_DIR)/final.mk
