@@ -38,8 +38,8 @@ design,bench,coverage,mutants` at commit `3903a49`. Run records are in `runs/`.
 | Clock insertion through a tile, SS | at most 350 ps | tile pins 289-348.5 ps plus the tile's own 135-208 ps; top registers 509.8 ps mean | qdb place9, tree stage (runs/qdb-place9.rst) |
 | Static IR drop, tile | 0.6% share of 2.4% at 1 x | 0.40% | whole sign-off run of qdb_tile |
 | Tile power, peak workload | (estimate 15 mW) | 1.80 mW | whole sign-off run of qdb_tile |
-| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 of 846-847; top 6 of 765-766 (place5) | scan-check, scan-sim at `6d020d6` |
-| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS, placed top (place5) with the routed tile | `make iso-sim` at `6d020d6`, runs/sims-iso.log |
+| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 of 846-847; top 6 (place5: 765-766); shift of 70 of 70 chains passes (place9) | scan-check at `6d020d6`; scan-sim at `e21c792`, runs/sims-scan.log |
+| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS, top after its clock tree (place9) with the routed tile | `make iso-sim` at `e21c792`, runs/sims-iso.log |
 
 ## Closed and open
 
@@ -56,7 +56,8 @@ Closed:
 - Top clock tree by script (Top floorplan document, Clocking), global route with no overflow.
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
-- Four-state isolation proof, scan shift and reset X check on placed netlists; flat timing script.
+- Four-state isolation proof and scan shift on the top's netlist after its clock tree (place9) with the routed
+  tile; reset X check on placed netlists; flat timing script.
 
 Open (signoff/pending holds each with its figure):
 - Top: detailed routing, GDS and the whole sign-off run. The route stage of place9 is the step in progress.
