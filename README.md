@@ -53,6 +53,8 @@ Closed:
 - Top: placed setup slack at SS +2.9 ps with the flow's own repair (place9), against -59 ps; the loop through
   each tile's isolation flop is cut in the RTL (`idle` registered, review row P-4), and each tile's clamp
   enable has a buffer tree in its clamp fence.
+- Top: `signoff run --early` passes on the placed database of place9 (lock, placement, exceptions,
+  constrained, sdc).
 - Top clock tree by script (Top floorplan document, Clocking), global route with no overflow.
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
