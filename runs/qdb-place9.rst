@@ -66,3 +66,24 @@ Not met or not checked
   and -97.8 ps at FF on ``u_regs.axi_rdata[*]`` (from ``rst_n``), -81.0 ps at FF on a scan input.
 - Insertion through a tile: about 350 ps to the tile pins plus the tile's own tree, against 350 ps.
 - Outline 610.632 x 154.17 um, 3.96 to 1, against about 5 to 1.
+
+Route stage
+-----------
+
+The second route stage of place9 (commit ``c2c8062``) ran global route with no overflow, the flow's repair,
+antenna repair and detailed routing:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 9802.    (0th iteration)
+  [INFO DRT-0199]   Number of violations = 559.
+  [INFO DRT-0199]   Number of violations = 22.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 406456 um (M2 94,995, M3 172,100, M4 83,508, M5 24,104, M6 31,495, M7 251 um)
+  Total number of vias = 375745.
+  [INFO DRT-0267] cpu time = 03:10:13, elapsed time = 00:27:20, peak = 16546.25 (MB)
+
+The global-route stage took about 35 minutes, most of it in hold repair of ``u_regs.axi_rdata[*]`` at
+-310.4 ps, which the flow's two-corner session reports and a one-corner session does not (see above), and
+about 9 minutes in antenna repair, although ASAP7 has no antenna rules.

@@ -10,7 +10,8 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 
 The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (with
 `--record`, figures in `runs/signoff.csv`); the top `qdb` is placed with setup met and has its clock tree, and
-its route stage is the open step, so the block as a whole is open.
+it is routed with no router violation (run place9), and its final stage and whole sign-off run are the open
+steps, so the block as a whole is open.
 
 ## Targets and results
 
@@ -32,6 +33,7 @@ design,bench,coverage,mutants` at commit `3903a49`. Run records are in `runs/`.
 | Top setup slack, placed, SS | -59 ps or better | +2.9 ps (after the place stage's repair) | qdb place9 (ideal clocks) |
 | Top setup slack after the clock tree, SS | met | +0.6 ps | qdb place9, tree stage |
 | Top global-route overflow | 0 | 0 | qdb place9, route stage |
+| Top detailed routing | no violation | 0 violations, 406,456 um of wire | qdb place9, route stage |
 | Outline ratio | about 5:1 | 3.96:1 (610.632 x 154.17 um) | floorplan of place9 |
 | Tile utilisation | 58% at the start | 58.0% at the floorplan, 60.2% routed | floorplan-check, final10 |
 | SLVT share | at most 28% | tile 2.6%; top 6.4% placed | final10, place9 |
@@ -55,14 +57,15 @@ Closed:
   enable has a buffer tree in its clamp fence.
 - Top: `signoff run --early` passes on the placed database of place9 (lock, placement, exceptions,
   constrained, sdc).
-- Top clock tree by script (Top floorplan document, Clocking), global route with no overflow.
+- Top clock tree by script (Top floorplan document, Clocking); global route with no overflow and detailed
+  routing with no violation (place9).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
 - Four-state isolation proof and scan shift on the top's netlist after its clock tree (place9) with the routed
   tile; reset X check on placed netlists; flat timing script.
 
 Open (signoff/pending holds each with its figure):
-- Top: detailed routing, GDS and the whole sign-off run. The route stage of place9 is the step in progress.
+- Top: GDS and the whole sign-off run. The final stage of place9 is the step in progress.
 - Top: insertion through a tile is about 500 ps at SS against 350 ps: the clock pins are at the middle of a
   610 um strip, so the far tile pins are 300 um of wire away, and the tile's own tree is about 190 ps.
 - Top: outline ratio 3.96:1 against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band
