@@ -40,6 +40,9 @@ if not tile_voltages:
 
 supply = max(voltages)
 top_pct = 100.0 * (supply - min(tile_voltages)) / supply
+# no drop at all means no current reached the tile pins: the figure decides nothing
+if top_pct == 0.0:
+    fail(f"no drop at any u_tile terminal of {top_voltages}: the tiles drew no current in the top's analysis")
 total = tile_pct + top_pct
 print(f"tile {tile_pct:.3f}%, top to the tile pins {top_pct:.3f}% of {supply:.4f} V, sum {total:.3f}% (limit {limit}%)")
 if total > limit:

@@ -10,8 +10,8 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 
 The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (with
 `--record`, figures in `runs/signoff.csv`); the top `qdb` is placed with setup met and has its clock tree, and
-it is routed with no router violation (run place9), and its final stage and whole sign-off run are the open
-steps, so the block as a whole is open.
+it is routed and has its GDS (run place9); its whole sign-off run fails on gatesim, slack (hold), clocks,
+electrical and ir, so the block as a whole is open.
 
 ## Targets and results
 
@@ -34,6 +34,11 @@ design,bench,coverage,mutants` at commit `3903a49`. Run records are in `runs/`.
 | Top setup slack after the clock tree, SS | met | +0.6 ps | qdb place9, tree stage |
 | Top global-route overflow | 0 | 0 | qdb place9, route stage |
 | Top detailed routing | no violation | 0 violations, 406,456 um of wire | qdb place9, route stage |
+| Top setup slack, routed, SS | met | +15.2 ps | sign-off run of qdb on place9 (runs/qdb-signoff9.rst) |
+| Top hold slack, routed | met | -145.0 ps at SS on 5 endpoints (`rst_n` to `u_regs.axi_rdata[*]`) | sign-off run of qdb on place9 |
+| Top DRC, LVS, routing check | clean | PASS, PASS (deck on 199 of 992 windows), PASS | sign-off runs of qdb on place9 |
+| Top static IR drop | 2.4% at 1 x | VDD 2.12%, VSS 2.54% | sign-off run of qdb on place9 |
+| Top power, peak workload | (none) | 21.07 mW | sign-off run of qdb on place9 |
 | Outline ratio | about 5:1 | 3.96:1 (610.632 x 154.17 um) | floorplan of place9 |
 | Tile utilisation | 58% at the start | 58.0% at the floorplan, 60.2% routed | floorplan-check, final10 |
 | SLVT share | at most 28% | tile 2.6%; top 6.4% placed | final10, place9 |
@@ -51,21 +56,26 @@ Closed:
 - Reference model (42 pytest cases); testbench of 12 runs, all passing at both levels, with coverage and mutants.
 - Tile: synthesis, floorplan, scan, clock tree, routing and GDS; views for the top; SIGNOFF PASS in a whole
   sign-off run of both modes at SS, TT and FF, DRC and LVS included (`signoff run signoff/qdb_tile.toml
-  --record` on final10).
+  --record` on final10), and again at commit `820dad9` with the current testbench (record check passes).
 - Top: placed setup slack at SS +2.9 ps with the flow's own repair (place9), against -59 ps; the loop through
   each tile's isolation flop is cut in the RTL (`idle` registered, review row P-4), and each tile's clamp
   enable has a buffer tree in its clamp fence.
 - Top: `signoff run --early` passes on the placed database of place9 (lock, placement, exceptions,
   constrained, sdc).
-- Top clock tree by script (Top floorplan document, Clocking); global route with no overflow and detailed
-  routing with no violation (place9).
+- Top clock tree by script (Top floorplan document, Clocking); global route with no overflow, detailed
+  routing with no violation, GDS with the tile merged (place9). In its sign-off run lock, design, bench,
+  coverage, mutants, size, equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs,
+  corners, parasitics, sdc, constrained, exceptions and goals pass.
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
 - Four-state isolation proof and scan shift on the top's netlist after its clock tree (place9) with the routed
   tile; reset X check on placed netlists; flat timing script.
 
 Open (signoff/pending holds each with its figure):
-- Top: GDS and the whole sign-off run. The final stage of place9 is the step in progress.
+- Top sign-off (runs/qdb-signoff9.rst): gatesim (a tile lane assertion reads random state before the top's
+  reset reaches the tile), hold -145.0 ps on five AXI read-data paths, clock slew and port skew at the
+  registers behind small clock gates (no tree), slew on `scan_en` (held by case analysis in the flow, so never
+  buffered), VSS drop 2.54% at SRAM R.
 - Top: insertion through a tile is about 500 ps at SS against 350 ps: the clock pins are at the middle of a
   610 um strip, so the far tile pins are 300 um of wire away, and the tile's own tree is about 190 ps.
 - Top: outline ratio 3.96:1 against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band
