@@ -6,6 +6,7 @@ layout merged) and the tile views of final10. Three runs, each with its own ``--
 
 - every check but drc, at commit ``820dad9`` (``build/signoff/qdb``);
 - drc alone (``build/signoff/qdb-drc``);
+- power, ir and levels again, after a whole run of ``qdb_tile`` (``build/signoff/qdb-ir``);
 - structure, equiv and rtl again, with the scan insertion and the AXI constant outputs and unread inputs
   listed in ``signoff/qdb.toml`` (``build/signoff/qdb-fix``).
 
@@ -32,8 +33,8 @@ macros       PASS
 grid         PASS
 routing      PASS     0 router violations, 406,460 um of wire
 antenna      N/A      ASAP7 has no antenna rules
-power        PASS     21.07 mW
-ir           FAIL     VSS 2.54% (limit 2.4%), 17.8 mV at SRAM R; VDD and VDD_SE within the limit
+power        PASS     21.07 mW with no tile power; 35.45 mW in the rerun, each tile at 1.798 mW
+ir           FAIL     VSS 2.54% (limit 2.4%), 17.8 mV at SRAM R; VDD 2.12%; VDD_SE 0.13% in the rerun
 drc          PASS     3 of 3 items; the deck ran on 199 of the die's 992 windows
 lvs          PASS
 corners      PASS
@@ -45,7 +46,7 @@ electrical   FAIL     slew on ``scan_en``: 4,981 pins, 249.7 ns at SE pins
 sdc          PASS
 constrained  PASS
 exceptions   PASS
-levels       FAIL     the tile's GDS was not judged by a whole run of its own on this GDS
+levels       PASS     in the rerun, after the tile's whole run (SIGNOFF PASS at ``820dad9``); FAIL in the first
 goals        PASS
 ===========  =======  ===========================================================================================
 
@@ -64,4 +65,6 @@ Causes
 - electrical: ``flow/qdb/qdb.sdc`` sets ``scan_en`` by case analysis in the flow as well as at sign-off, so no
   repair ever buffers its 4,952 loads. The tile's SDC sets it only at sign-off, and passes.
 - ir: the ground drop peaks at SRAM R, whose M4 supply pins reach the grid through the macro grid's M5 straps.
-- levels: a whole run of ``qdb_tile`` on its final GDS was started after this run.
+- levels and the tile power: the first run came before a whole run of ``qdb_tile`` in ``build/signoff/qdb_tile``,
+  so it found no run that had judged the tile's GDS and gave the tiles no power. The rerun of power, ir and
+  levels (``build/signoff/qdb-ir``) followed the tile's run.

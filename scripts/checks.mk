@@ -72,12 +72,14 @@ power-sources: $(call flow_stamps,qdb)/floorplan.done
 TILE_SIGNOFF ?= $(BUILD)/signoff/qdb_tile
 TOP_SIGNOFF ?= $(BUILD)/signoff/qdb
 IR_SUM_LIMIT_PCT := 2.4
+# the typical corner's supply, at which sign-off's drop analysis runs
+IR_SUM_SUPPLY_V := 0.7
 
 .PHONY: ir-sum check-selftest-ir
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/ir/VDD_SE.voltage.csv $(IR_SUM_LIMIT_PCT)
+	$(PYTHON) scripts/ir_sum.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/ir/VDD_SE.voltage.csv $(IR_SUM_LIMIT_PCT) $(IR_SUM_SUPPLY_V)
 
 check-selftest: check-selftest-ir
 check-selftest-ir:
 	@mkdir -p $(CHECK_SELFTEST)
-	$(call check_expect,ir,IR SUM FAIL,$(PYTHON) scripts/ir_sum.py $(CHECK_CASES)/ir_sum_tile_report.json $(CHECK_CASES)/ir_sum_top_over.csv $(IR_SUM_LIMIT_PCT))
+	$(call check_expect,ir,IR SUM FAIL,$(PYTHON) scripts/ir_sum.py $(CHECK_CASES)/ir_sum_tile_report.json $(CHECK_CASES)/ir_sum_top_over.csv $(IR_SUM_LIMIT_PCT) $(IR_SUM_SUPPLY_V))

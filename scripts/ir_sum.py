@@ -1,8 +1,8 @@
 """Static drop on VDD_SE across the levels: the tile's own drop plus the top's drop to the tile supply pins.
 
-usage: ir_sum.py TILE_REPORT_JSON TOP_VDD_SE_VOLTAGE_CSV LIMIT_PCT
-The tile's figure is ir_drop_pct of its sign-off report; the top's is the largest drop below the net's highest
-voltage at any u_tile* terminal of its VDD_SE voltage file. Prints both, the sum and PASS or FAIL.
+usage: ir_sum.py TILE_REPORT_JSON TOP_VDD_SE_VOLTAGE_CSV LIMIT_PCT SUPPLY_V
+The tile's figure is ir_drop_pct of its sign-off report; the top's is the largest drop below the supply at any
+u_tile* terminal of the top's VDD_SE voltage file. Prints both, the sum and PASS or FAIL.
 """
 import csv
 import json
@@ -15,9 +15,10 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 4:
-    fail("usage: ir_sum.py TILE_REPORT_JSON TOP_VDD_SE_VOLTAGE_CSV LIMIT_PCT")
-tile_report, top_voltages, limit = sys.argv[1], sys.argv[2], float(sys.argv[3])
+if len(sys.argv) != 5:
+    fail("usage: ir_sum.py TILE_REPORT_JSON TOP_VDD_SE_VOLTAGE_CSV LIMIT_PCT SUPPLY_V")
+tile_report, top_voltages = sys.argv[1], sys.argv[2]
+limit, supply = float(sys.argv[3]), float(sys.argv[4])
 
 try:
     tile_pct = float(json.load(open(tile_report))["figures"]["ir_drop_pct"])
@@ -38,7 +39,6 @@ except (OSError, ValueError, KeyError, TypeError) as error:
 if not tile_voltages:
     fail(f"no u_tile terminal in {top_voltages}")
 
-supply = max(voltages)
 top_pct = 100.0 * (supply - min(tile_voltages)) / supply
 # no drop at all means no current reached the tile pins: the figure decides nothing
 if top_pct == 0.0:

@@ -37,8 +37,9 @@ design,bench,coverage,mutants` at commit `3903a49`. Run records are in `runs/`.
 | Top setup slack, routed, SS | met | +15.2 ps | sign-off run of qdb on place9 (runs/qdb-signoff9.rst) |
 | Top hold slack, routed | met | -145.0 ps at SS on 5 endpoints (`rst_n` to `u_regs.axi_rdata[*]`) | sign-off run of qdb on place9 |
 | Top DRC, LVS, routing check | clean | PASS, PASS (deck on 199 of 992 windows), PASS | sign-off runs of qdb on place9 |
-| Top static IR drop | 2.4% at 1 x | VDD 2.12%, VSS 2.54% | sign-off run of qdb on place9 |
-| Top power, peak workload | (none) | 21.07 mW | sign-off run of qdb on place9 |
+| Top static IR drop | 2.4% at 1 x | VDD 2.12%, VSS 2.54%, VDD_SE 0.13% | sign-off run of qdb on place9 (power, ir, levels) |
+| VDD_SE drop, tile plus top | 2.4% at 1 x | 0.40% + 0.13% = 0.53% | `make ir-sum`, runs/ir-sum.log |
+| Top power, peak workload | (none) | 35.45 mW, the eight tiles at 1.798 mW each included | sign-off run of qdb on place9 (power, ir, levels) |
 | Outline ratio | about 5:1 | 3.96:1 (610.632 x 154.17 um) | floorplan of place9 |
 | Tile utilisation | 58% at the start | 58.0% at the floorplan, 60.2% routed | floorplan-check, final10 |
 | SLVT share | at most 28% | tile 2.6%; top 6.4% placed | final10, place9 |
@@ -65,7 +66,8 @@ Closed:
 - Top clock tree by script (Top floorplan document, Clocking); global route with no overflow, detailed
   routing with no violation, GDS with the tile merged (place9). In its sign-off run lock, design, bench,
   coverage, mutants, size, equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs,
-  corners, parasitics, sdc, constrained, exceptions and goals pass.
+  corners, parasitics, sdc, constrained, exceptions, levels and goals pass.
+- VDD_SE drop across the levels: 0.53% against 2.4% (`make ir-sum`).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
 - Four-state isolation proof and scan shift on the top's netlist after its clock tree (place9) with the routed
@@ -80,8 +82,7 @@ Open (signoff/pending holds each with its figure):
   610 um strip, so the far tile pins are 300 um of wire away, and the tile's own tree is about 190 ps.
 - Top: outline ratio 3.96:1 against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band
   of 44.55 um; turned by R90 they fit a band of 30.24 um, but the router found no access to their pins.
-- Flat timing, isolation proof and scan shift on final netlists; the VDD_SE drop sum (`make ir-sum`) needs the
-  top's sign-off run.
+- Flat timing, isolation proof and scan shift on final netlists.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
 - Nine mutants survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
 - The RTL is not frozen yet.
