@@ -25,7 +25,7 @@ gatesim      FAIL     0 of 24: the tile lane's assertion ``outstanding_in_range`
                       all-ones start, before the top's reset reaches ``tile_rst_n``
 size         PASS     27,560 synthesised cells
 equiv        PASS     (second run; the first failed on the scan chains, before ``[[inserted]]`` was listed)
-rtl          FAIL     first run: scan chains and the SRAM R address inputs differ; second run: see below
+rtl          PASS     (second run, 1,680 s; the first failed on the scan chains and SRAM R's address inputs)
 structure    PASS     (second run; 8 constant AXI outputs and 12 unread AXI inputs listed with reasons)
 crossings    PASS
 placement    PASS

@@ -65,7 +65,7 @@ Closed:
   constrained, sdc).
 - Top clock tree by script (Top floorplan document, Clocking); global route with no overflow, detailed
   routing with no violation, GDS with the tile merged (place9). In its sign-off run lock, design, bench,
-  coverage, mutants, size, equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs,
+  coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, drc, lvs,
   corners, parasitics, sdc, constrained, exceptions, levels and goals pass.
 - VDD_SE drop across the levels: 0.53% against 2.4% (`make ir-sum`).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
@@ -82,7 +82,8 @@ Open (signoff/pending holds each with its figure):
   610 um strip, so the far tile pins are 300 um of wire away, and the tile's own tree is about 190 ps.
 - Top: outline ratio 3.96:1 against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band
   of 44.55 um; turned by R90 they fit a band of 30.24 um, but the router found no access to their pins.
-- Flat timing, isolation proof and scan shift on final netlists.
+- Flat timing on the final netlists: only func at SS ran to its figures (setup -19.7 ps, hold -124.7 ps; the
+  script's crossing reports took over 18 minutes a view); isolation proof and scan shift on final netlists.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
 - Nine mutants survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
 - The RTL is not frozen yet.
