@@ -112,11 +112,21 @@ module qdb_core_lane import qdb_pkg::*; (
 
   assign idle = queue_empty && !d_valid && cost_empty && outstanding == '0;
 
+  // the invariants hold from the first reset on: before it, rst_n may come from a register of the top
+  // that has no value yet (gate-level runs from a random start); assertions only, no logic reads it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
-  no_pick_when_full: assert property (@(posedge core_clk) disable iff (!rst_n) !(pick && queue_full));
-  no_held_overflow: assert property (@(posedge core_clk) disable iff (!rst_n) !(dispatch && cost_full));
-  outstanding_in_range: assert property (@(posedge core_clk) disable iff (!rst_n) outstanding <= OUTSTANDING_BITS'(MAX_OUTSTANDING));
-  no_return_unless_outstanding: assert property (@(posedge core_clk) disable iff (!rst_n) !(returned && outstanding == '0));
-  no_backlog_underflow: assert property (@(posedge core_clk) disable iff (!rst_n) backlog >= CORE_BACKLOG_BITS'(credited_cost));
+  no_pick_when_full: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(pick && queue_full));
+  no_held_overflow: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(dispatch && cost_full));
+  outstanding_in_range: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) outstanding <= OUTSTANDING_BITS'(MAX_OUTSTANDING));
+  no_return_unless_outstanding: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(returned && outstanding == '0));
+  no_backlog_underflow: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) backlog >= CORE_BACKLOG_BITS'(credited_cost));
 
 endmodule

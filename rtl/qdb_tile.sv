@@ -147,7 +147,17 @@ module qdb_tile import qdb_pkg::*; (
     end
   end
 
-  backlog_is_sum: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // the invariants hold from the first reset on: before it, rst_n may come from a register of the top
+  // that has no value yet (gate-level runs from a random start); assertions only, no logic reads it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  backlog_is_sum: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     t_backlog == BACKLOG_BITS'(backlog[0 +: CORE_BACKLOG_BITS])
                + BACKLOG_BITS'(backlog[CORE_BACKLOG_BITS +: CORE_BACKLOG_BITS])
                + BACKLOG_BITS'(backlog[2*CORE_BACKLOG_BITS +: CORE_BACKLOG_BITS])

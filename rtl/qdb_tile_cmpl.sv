@@ -138,7 +138,17 @@ module qdb_tile_cmpl import qdb_pkg::*; (
 
   assign idle = !(|arrived) && !found && !tc_valid;
 
+  // the invariants hold from the first reset on: before it, rst_n may come from a register of the top
+  // that has no value yet (gate-level runs from a random start); assertions only, no logic reads it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // outstanding at 16 keeps every fifo from overflowing
-  no_push_when_full: assert property (@(posedge core_clk) disable iff (!rst_n) !(|(arrived & full)));
+  no_push_when_full: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(|(arrived & full)));
 
 endmodule

@@ -66,7 +66,17 @@ module qdb_tile_head_fifo #(
     end
   end
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && full && !pop));
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  // the invariants hold from the first reset on: before it, rst_n may come from a register of the top
+  // that has no value yet (gate-level runs from a random start); assertions only, no logic reads it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && full && !pop));
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty));
 
 endmodule

@@ -79,7 +79,17 @@ module qdb_tile_input import qdb_pkg::*; (
 
   assign idle = fifo_empty && !stage_valid;
 
+  // the invariants hold from the first reset on: before it, rst_n may come from a register of the top
+  // that has no value yet (gate-level runs from a random start); assertions only, no logic reads it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top sends a quad only with one of the four credits
-  no_push_when_full: assert property (@(posedge core_clk) disable iff (!rst_n) !(tq_valid && fifo_full));
+  no_push_when_full: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(tq_valid && fifo_full));
 
 endmodule

@@ -61,6 +61,16 @@ module qdb_tile_pick import qdb_pkg::*; (
     end
   end
 
-  one_winner: assert property (@(posedge core_clk) disable iff (!rst_n) (win & (win - 1'b1)) == '0 && advance == (|win));
+  // the invariants hold from the first reset on: before it, rst_n may come from a register of the top
+  // that has no value yet (gate-level runs from a random start); assertions only, no logic reads it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_winner: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) (win & (win - 1'b1)) == '0 && advance == (|win));
 
 endmodule

@@ -82,26 +82,48 @@ puts "FLAT $view $mode $corner setup $setup hold $hold $verdict"
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
-# paths that cross a tile boundary, worst into and out of the tiles
+# paths that cross a tile boundary, worst into and out of the tiles: the slack at the top's leaf pins on
+# each boundary net (its driver for a tile input, its loads for a tile output), which is the worst slack of
+# any path through that net; find_timing_paths -through every boundary pin took over 18 minutes a view
 if {$view eq "flat"} {
-  set tile_inputs {}
-  set tile_outputs {}
+  array set worst {}
   foreach tile $tiles {
     foreach pin [get_pins $tile/*] {
-      if {[get_property $pin direction] eq "input"} {
-        lappend tile_inputs $pin
-      } else {
-        lappend tile_outputs $pin
+      if {[get_name $pin] eq "core_clk"} {
+        continue
+      }
+      set side [expr {[get_property $pin direction] eq "input" ? "into" : "out_of"}]
+      set wanted [expr {$side eq "into" ? "output" : "input"}]
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach leaf [get_pins -quiet -of_objects $net] {
+          if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $wanted} {
+            continue
+          }
+          foreach {check property} {setup slack_max hold slack_min} {
+            set slack [get_property $leaf $property]
+            if {![string is double -strict $slack]} {
+              continue
+            }
+            set key $side,$check
+            if {![info exists worst($key)] || $slack < [lindex $worst($key) 0]} {
+              set worst($key) [list $slack [get_full_name $leaf]]
+            }
+          }
+        }
       }
     }
   }
-  foreach {name pins} [list into $tile_inputs out_of $tile_outputs] {
-    foreach {side delay} {setup max hold min} {
-      set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
-      set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
-      set verdict [expr {$slack eq "none" ? "NO PATH" : ($slack < 0 ? "VIOLATED" : "met")}]
-      puts "FLAT crossing $name tiles $mode $corner $side $slack $verdict"
-      report_checks -path_delay $delay -through $pins -digits 1
+  foreach name {into out_of} {
+    foreach {check delay} {setup max hold min} {
+      if {[info exists worst($name,$check)]} {
+        lassign $worst($name,$check) slack leaf
+        set slack [format %.1f $slack]
+        set verdict [expr {$slack < 0 ? "VIOLATED" : "met"}]
+        puts "FLAT crossing $name tiles $mode $corner $check $slack $verdict at $leaf"
+        report_checks -path_delay $delay -through [get_pins $leaf] -format full_clock_expanded -digits 1
+      } else {
+        puts "FLAT crossing $name tiles $mode $corner $check none NO PATH"
+      }
     }
   }
 }

@@ -86,19 +86,25 @@ SIM_TILE_SPEF ?= $(BUILD)/signoff/qdb_tile/parasitics
 SIM_CORNERS ?= SS TT FF
 SIM_TIMING_MODES ?= func shift
 
+FLAT_JOBS ?= 4
+
+# one view of flat timing: $(SIMS)/timing/VIEW-MODE-CORNER.log
+$(SIMS)/timing/%.log: FORCE
+	@mkdir -p $(@D)
+	IFS=- read view mode corner <<<"$*"; \
+	FLAT_VIEW=$$view FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	FLAT_TOP_NETLIST=$(SIM_TOP_NETLIST) FLAT_TILE_NETLIST=$(SIM_TILE_NETLIST) \
+	FLAT_TOP_SPEF=$(SIM_TOP_SPEF) FLAT_TILE_SPEF=$(SIM_TILE_SPEF) FLAT_TILE_LIB_DIR=$(BUILD)/qdb_tile/views \
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl >$@ 2>&1 || { tail -20 $@; exit 1; }
+
+FLAT_LOGS := $(foreach corner,$(SIM_CORNERS),$(foreach mode,$(SIM_TIMING_MODES),$(foreach view,flat tile top,$(SIMS)/timing/$(view)-$(mode)-$(corner).log)))
+
+# every view, FLAT_JOBS sessions at once; the summary keeps the views' order
 flat-timing:
-	@mkdir -p $(SIMS)/timing
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_LOGS)
 	echo "top $(SIM_TOP_NETLIST), tile $(SIM_TILE_NETLIST)" >$(SIMS)/timing/summary.txt
-	for corner in $(SIM_CORNERS); do \
-	  for mode in $(SIM_TIMING_MODES); do \
-	    for view in flat tile top; do \
-	      log=$(SIMS)/timing/$$view-$$mode-$$corner.log; \
-	      FLAT_VIEW=$$view FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	      FLAT_TOP_NETLIST=$(SIM_TOP_NETLIST) FLAT_TILE_NETLIST=$(SIM_TILE_NETLIST) \
-	      FLAT_TOP_SPEF=$(SIM_TOP_SPEF) FLAT_TILE_SPEF=$(SIM_TILE_SPEF) FLAT_TILE_LIB_DIR=$(BUILD)/qdb_tile/views \
-	      sta -no_init -no_splash -exit scripts/flat_timing.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	      grep -h '^parasitics\|^FLAT ' $$log | tee -a $(SIMS)/timing/summary.txt; \
-	    done; \
-	  done; \
+	for log in $(FLAT_LOGS); do \
+	  grep -q '^FLAT ' $$log || { echo "no verdict in $$log"; exit 1; }; \
+	  grep -h '^parasitics\|^FLAT ' $$log | tee -a $(SIMS)/timing/summary.txt; \
 	done
 	! grep -q '^FLAT .*\(VIOLATED\|NO PATH\)' $(SIMS)/timing/summary.txt

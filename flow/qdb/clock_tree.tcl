@@ -112,6 +112,26 @@ foreach iterm [$top_net getITerms] {
     lappend tree_nets [$gated getName]
   }
 }
+# the gates of the smaller nets drive their registers with no tree: a stronger gate at their middle. As
+# ICGx1 where the placer left them, 1,553 clock pins saw up to 178 ps of slew at TT (place9)
+set gate_master [[ord::get_db] findMaster $::env(TOP_SMALL_GATE)]
+set small_gates 0
+foreach iterm [$top_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [lsearch -exact $tree_nets [$gated getName]] >= 0} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  lassign [group_centre [load_pins $gated]] centre_x centre_y
+  place_at $inst [list [expr {$centre_x - [$gate_master getWidth] / 2}] [expr {$centre_y - [$gate_master getHeight] / 2}]]
+  incr small_gates
+}
+utl::info FLW 944 "clock: $small_gates gates of nets without a tree set to [$gate_master getName] at their registers' middle"
+
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -buf_list $::env(CTS_BUF_LIST)]

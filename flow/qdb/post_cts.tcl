@@ -20,6 +20,58 @@ foreach entry $qdb_sram_clock_pins {
   utl::info FLW 942 "$inst_name/$pin_name on [$best_net getName], [expr {$best_distance / 1000.0}] um from its register"
 }
 
+# a gate whose net got a tree of its own sits on a register leaf, so its registers come that tree's depth
+# after the others (the AXI gate's 79 registers at 565 ps against a mean of 454 ps at SS, place9, which
+# missed hold from rst_n by 145 ps): such a gate moves up the register tree by one level less than its own
+# tree's depth, one level being left for the gate that the other gated registers pass too
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set depth 0
+  set net [[$inst findITerm GCLK] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    incr depth
+    set net $next
+  }
+  if {$depth < 2} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set source [$clock_pin getNet]
+  set path [list [$source getName]]
+  for {set level 1} {$level < $depth} {incr level} {
+    set driver [driver_of $source]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+    lappend path [$source getName]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $source
+  utl::info FLW 945 "[$inst getName]: own tree of $depth levels, clock moved up [expr {[llength $path] - 1}] levels: [join $path { <- }]"
+}
+
 # port delays move to the mean clock arrival once the tree is built
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)

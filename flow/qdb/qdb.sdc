@@ -30,8 +30,11 @@ if {$mode eq "func"} {
 
   # the mux selects core_clk and scan flops capture, so scan_clk reaches no register
   set_case_analysis 0 [get_ports scan_mode]
-  # scan flops take D in func
-  set_case_analysis 0 [get_ports scan_en]
+  # scan flops take D in func; the flow leaves scan_en free, so that its loads are buffered and the
+  # scan paths get hold repair (run place9 held it here: 4,981 SE pins at 249.7 ns of slew)
+  if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 
   # axi_clk: the gate passes every other core_clk edge, so its first period spans edges 1, 3 and 5
   create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]

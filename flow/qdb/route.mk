@@ -6,5 +6,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # of place9): scan_mode selects the clock ahead of the registers that the port budgets refer to
 export SKIP_REPORT_METRICS = 1
 
+# the kit's LEF gives no antenna rule, so its repair only costs time (about 9 minutes in the route stage
+# of place9, with nothing repaired)
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # the final stage's settings
 include $(LEVEL_DIR)/final.mk
