@@ -649,4 +649,7 @@ module qdb import qdb_pkg::*; (
     .c_data   (cmpl_data[7*TILE_CORES*REGION_BITS +: TILE_CORES*REGION_BITS])
   );
 
+  // scan_en rises only in test mode, so the flow's constraints treat it as a static input in function
+  scan_en_static: assert property (@(posedge core_clk) disable iff (!rst_n) !scan_mode |-> !scan_en);
+
 endmodule
