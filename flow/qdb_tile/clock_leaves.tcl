@@ -6,6 +6,7 @@
 source $::env(TILE_CLOCK_PROCS)
 set block [ord::get_db_block]
 set leaf_limit $::env(TILE_CLOCK_LEAF)
+set leaf_span [expr {round($::env(TILE_CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
 set gate_master [[ord::get_db] findMaster $::env(TILE_CLOCK_GATE)]
 set root_net [[$block findBTerm core_clk] getNet]
 
@@ -20,7 +21,7 @@ foreach iterm [$root_net getITerms] {
 set clones 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
-  set groups [split_groups [load_pins $gated 1] $leaf_limit]
+  set groups [split_groups [load_pins $gated 1] $leaf_limit $leaf_span]
   $gate swapMaster $gate_master
   place_at $gate [group_centre [lindex $groups 0]]
   set index 0
@@ -39,7 +40,7 @@ foreach gate $gates {
 }
 
 set index 0
-foreach group [split_groups [load_pins $root_net 1] $leaf_limit] {
+foreach group [split_groups [load_pins $root_net 1] $leaf_limit $leaf_span] {
   set buffer [drive_group $group $::env(TILE_CLOCK_LEAF_BUFFER) leaf_$index]
   [$buffer findITerm A] connect $root_net
   incr index

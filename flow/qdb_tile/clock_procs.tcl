@@ -3,18 +3,24 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# groups of at most $limit items {object x y}, each cut at the median across its longer side
-proc split_groups {items limit} {
-  if {[llength $items] <= $limit} {
+# groups of at most $limit items {object x y}, each cut at the median across its longer side; with a span
+# (x plus y extent, in database units), a group wider than that is cut as well
+proc split_groups {items limit {span 0}} {
+  if {[llength $items] < 2} {
     return [list $items]
   }
   set xs [lsort -integer [lmap item $items { lindex $item 1 }]]
   set ys [lsort -integer [lmap item $items { lindex $item 2 }]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= $limit && ($span == 0 || $width + $height <= $span)} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
 proc group_centre {group} {

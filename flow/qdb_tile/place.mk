@@ -10,8 +10,11 @@ export TILE_CLOCK_LEAVES = $(LEVEL_DIR)/clock_leaves.tcl
 export TILE_SCAN_STITCH = $(COMMON_DIR)/scan_stitch.tcl
 export TILE_SCAN_CHAINS = 8
 
-# a leaf is a clock gate copy or a leaf buffer with at most 20 flip-flops (15 fF at SS)
+# a leaf is a clock gate copy or a leaf buffer with at most 20 flip-flops (15 fF at SS) within 32 um (x plus
+# y extent): lane 3's queue entries spread their 17 flip-flops over 40 to 43 um, and five of them saw 61.3 ps
+# of clock slew at TT against 60 ps (tile sign-off at 852a793)
 export TILE_CLOCK_LEAF = 20
+export TILE_CLOCK_LEAF_SPAN = 32
 export TILE_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export TILE_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 
