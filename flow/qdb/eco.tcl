@@ -1,36 +1,49 @@
-# hold repair on the routed top at one corner. Sign-off times each corner in a session of its own; with two
-# corners loaded the AXI clock's latency mixes them, and the route stage's repair saw -310 ps on paths that
-# one corner shows at -162 ps (place9), repairing what was not there and leaving what was
+# hold repair at one corner, on the placed top after its tree (ECO_STAGE placed) or on the routed top
+# (ECO_STAGE routed). Sign-off times each corner in a session of its own; with two corners loaded the AXI
+# clock's latency mixes them, and the flow's repair saw -310 ps on paths that one corner shows at -162 ps
+# (place9), repairing what was not there and leaving what was
 set corner $::env(ECO_CORNER)
+set routed [expr {$::env(ECO_STAGE) eq "routed"}]
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
-# the flow's constraints with the tree built, and parasitics extracted from the routing
+# the flow's constraints with the tree built; parasitics extracted from the routing, or estimated
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # the extractor takes cut resistances from the technology, which has none: the platform's values (kilo-ohms)
-set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $platform_rc] "\n"] {
-  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilo_ohms]} {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilo_ohms * 1000.0}]
+proc update_parasitics {} {
+  global routed
+  if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  } else {
+    estimate_parasitics -placement
   }
 }
-close $platform_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set_dont_use $::env(DONT_USE_CELLS)
+
+if {$routed} {
+  set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $platform_rc] "\n"] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilo_ohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilo_ohms * 1000.0}]
+    }
+  }
+  close $platform_rc
+  define_process_corner -ext_model_index 0 X
+}
+update_parasitics
 
 set margin $::env(ECO_HOLD_MARGIN)
 set before [sta::format_time [sta::worst_slack_cmd min] 1]
-utl::info FLW 971 "eco $corner: worst hold slack $before ps, margin $margin ps"
+utl::info FLW 971 "hold $::env(ECO_STAGE) $corner: worst hold slack $before ps, margin $margin ps"
 if {$before >= $margin} {
-  utl::info FLW 972 "eco $corner: nothing to repair"
+  utl::info FLW 972 "hold $::env(ECO_STAGE) $corner: nothing to repair"
   write_db $::env(ECO_OUT)
   exit
 }
@@ -50,8 +63,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
-global_route -start_incremental
+if {$routed} {
+  remove_fillers
+  global_route -start_incremental
+}
 repair_timing -hold -hold_margin $margin -skip_pin_swap -verbose
 
 # only the new buffers move into place
@@ -62,27 +77,28 @@ detailed_placement
 foreach inst $old_insts {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([info exists pins_before($name)] && $pins_before($name) eq [net_pins $net])} {
-    continue
+if {$routed} {
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([info exists pins_before($name)] && $pins_before($name) eq [net_pins $net])} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
+  utl::info FLW 973 "hold routed $corner: $changed nets rerouted"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
 }
-utl::info FLW 973 "eco $corner: $changed nets rerouted"
-global_route -end_incremental -allow_congestion
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
-
-filler_placement $::env(FILL_CELLS)
 source $::env(QDB_SUPPLIES)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-utl::info FLW 974 "eco $corner: worst hold slack $before ps before, [sta::format_time [sta::worst_slack_cmd min] 1] ps after"
+update_parasitics
+utl::info FLW 974 "hold $::env(ECO_STAGE) $corner: worst hold slack $before ps before, [sta::format_time [sta::worst_slack_cmd min] 1] ps after"
 write_db $::env(ECO_OUT)

@@ -78,8 +78,9 @@ read_sdc $::env(QDB_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# setup only: hold is repaired one corner a session once the tree stage has ended (flow/qdb/eco.tcl)
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,9 @@
 # on M2, M4 and M6 beside the SRAMs); the detailed router is left to clear them
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# setup repair only at global route (flow/qdb/pre_global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+
 # the stock reports' reg-to-reg report_checks -from never returned at the top (45 minutes in the route stage
 # of place9): scan_mode selects the clock ahead of the registers that the port budgets refer to
 export SKIP_REPORT_METRICS = 1
