@@ -126,7 +126,10 @@ M9     1.6 um, pitch 25 um, pins     1.6 um, pitch 25 um, pins                bu
 In each 25 um of M9 the band has VSS at the pitch's start and VDD 2 um east of it; the tile row has VSS at the
 same place and VDD_SE 4 um east of it, so no VDD strap meets a VDD_SE strap end to end. The two grids leave
 1 um between them; ``flow/qdb/pdn_join.tcl`` bridges each pair of VSS straps across it, so VSS is one net in
-metal. The SRAMs' M4 supply pins run east-west; a macro grid of M5 straps every 2.7 um joins them to the band's M6 straps.
+metal. The SRAMs' M4 supply pins run east-west. A macro grid over each SRAM joins them upwards: M5 straps
+every 2.7 um, M6 straps every 1.08 um and M7 straps every 2.7 um, which meet the band's M8 straps. Each SRAM
+draws about 4 mA in 8.4 x 33.6 um; with M5 straps alone, which met the band's M6 every 5.4 um and M7 every
+10.8 um, VSS dropped 2.54% at SRAM R (place9).
 
 Signals use M2 to M7. M8 and M9 carry power only.
 
@@ -146,7 +149,15 @@ The tree is built by ``flow/qdb/clock_tree.tcl`` before the tree builder runs. T
   drives one BUFx24 over each half of the tile row; each of those drives four tile clock pins.
 - A chain of five BUFx12 and a BUFx24 root over every other clock load. The tree builder gets that root's
   net and the AXI gate's output net (79 registers), with BUFx12, clusters of at most 30 sinks and 40 um.
-  Gated nets of 17 registers or fewer (the scoreboard's slot and entry gates) get no tree.
+  Gated nets of 17 registers or fewer (the scoreboard's slot and entry gates, 348 of them) get no tree: each
+  gate becomes an ICGx4 at the middle of its registers. As ICGx1 where the placer left them, 1,553 clock pins
+  had up to 178 ps of slew at TT against 60 ps (place9).
+
+The AXI gate sits on a register leaf, and its own tree adds three levels, so its registers came about 110 ps
+after the others (565 ps against a mean of 454 ps at SS, place9), and ``rst_n`` to ``u_regs.axi_rdata[*]``
+missed hold by 145 ps. After the tree builder, ``flow/qdb/post_cts.tcl`` moves the gate's clock pin up the
+register tree by one level less than its own tree's depth (two levels), one level being left for the gate
+that the other gated registers pass as well.
 
 The chain holds the top's registers back by about 100 ps at SS, so that they land with the tiles' registers,
 which come after the tile pins by the tile's own tree (135 to 208 ps in its slow view). Port budgets at both
@@ -169,7 +180,8 @@ Mode                  Clocks, cases and port delays
 ====================  =====================================================================================
 func                  ``core_clk`` 1,176 ps on port ``core_clk``; ``axi_clk`` generated on the axi clock
                       gate's output, edges 1, 2, 5 of ``core_clk``; ``axi_clk_fwd`` on ``clk_axi_out``;
-                      ``scan_mode`` = 0, ``scan_en`` = 0. ``rast_``, ``ret_`` 530 ps, ``disp_`` 590 ps,
+                      ``scan_mode`` = 0, ``scan_en`` = 0 (in the flow, a false path from ``scan_en``).
+                      ``rast_``, ``ret_`` 530 ps, ``disp_`` 590 ps,
                       ``cmpl_`` 470 ps, at the mean arrival of ``core_clk``; AXI 940 ps against
                       ``axi_clk_fwd``; reset and test ports 353 ps (30%)
 shift                 ``scan_clk`` 10,000 ps on port ``scan_clk``; ``axi_clk_fwd`` on ``clk_axi_out``;
@@ -181,7 +193,14 @@ both                  uncertainty 35 ps setup, 10 ps hold; inputs driven by BUFx
 ====================  =====================================================================================
 
 ``axi_clk`` takes ``core_clk``'s port as its source: with the gate's own clock pin as the source, OpenSTA did
-not return from the first timing update. The SDC sets no false path and no multicycle path.
+not return from the first timing update.
+
+In the flow (``SIGNOFF_MODE`` unset) ``scan_en`` is not held by case analysis, so that the repair buffers its
+4,952 SE loads and times the scan paths for hold; held, it was never buffered (249.7 ns of slew at the SE pins,
+place9). Its own paths are false there instead: ``scan_en`` is 0 whenever ``scan_mode`` is, which the assertion
+``scan_en_static`` in ``qdb.sv`` states and the testbench checks in every run. Timed, they led the repair of
+run 11 (setup -104.6 ps at the tiles' clock gate, hold -217.1 ps at ``u_regs.read_word[2]``'s SE pin). Sign-off
+holds ``scan_en`` in both modes and reads no false path and no multicycle path.
 
 Budgets
 -------
@@ -204,3 +223,25 @@ reset, scan ports in func      1,176 - 353 - 35 = 788 ps           reset and sca
 In place3 (Run records) ``scan_out`` of tile 7 missed its 788 ps by 1,408.1 ps before repair, and by 229.2 ps
 after a trial repair, while the tiles' scan ports sat at the west edge, up to 540 um from their clamps. They now
 sit in the channel beside each tile.
+
+Hold repair
+-----------
+
+The tree and global-route stages repair setup only. With both corners loaded, the AXI clock's latency mixes
+them: the route stage's hold repair saw -310 ps on ``u_regs.axi_rdata[*]`` where one corner shows -162 ps
+(place9), ran for 1,460 s and did not converge. ``flow/qdb/eco.tcl`` repairs hold one corner a session, slow
+and then fast, as sign-off times them, at two points:
+
+- after the tree, on the placed top (``make qdb-hold-placed``, margin 10 ps, placement parasitics), from
+  ``4_1_cts.odb`` to ``4_cts.odb``;
+- after routing (``make qdb-hold-routed``, margin 15 ps, parasitics extracted with the platform's cut
+  resistances), from ``5_3_fillcell.odb`` to ``5_route.odb``. A session whose worst hold slack meets the
+  margin writes the database unchanged. Otherwise it removes the fillers, repairs hold, places the new buffers
+  with every other cell locked, removes the wires of each net whose pins changed and routes again (global route
+  incrementally; the detailed router takes the whole design, about 30 minutes at 8 threads).
+
+Each step reads its stage's own database, so a rerun starts from the same one. The session's figures are not
+sign-off's: on place9's routed database its own extraction gave -103.5 ps on ``rst_n`` to
+``u_regs.axi_rdata[11]``, sign-off's parasitics in the same session -119.8 ps, and sign-off -145.0 ps, since
+the port delays count from the register nearest the mean arrival, which moves with the parasitics. A margin
+of 15 ps does not cover that on port paths.

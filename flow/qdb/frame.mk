@@ -8,8 +8,8 @@ PICTURE_GROUPS_qdb := 0 g_clamp* 1 u_input.* 2 u_scoreboard.* 3 u_picker.* 4 u_m
 # hold repair one corner a session (flow/qdb/eco.tcl), slow and then fast: after the tree, on the placed top,
 # and after routing. Each reads its stage's own database and writes the next stage's input, so that a rerun
 # starts from the same database.
-QDB_HOLD_MARGIN_placed ?= 15
-QDB_HOLD_MARGIN_routed ?= 30
+QDB_HOLD_MARGIN_placed ?= 10
+QDB_HOLD_MARGIN_routed ?= 15
 QDB_RESULTS := $(BUILD)/qdb/results/asap7/qdb/base
 QDB_STAMPS := $(BUILD)/qdb/stamps
 PREREQUISITES_qdb_route := $(QDB_STAMPS)/hold_placed.done
