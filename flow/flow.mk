@@ -58,7 +58,7 @@ $(call flow_stamps,$(1))/$(2).sha: $(if $(3),$(call flow_stamps,$(1))/$(3).sha) 
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1) $(2): inputs changed"; fi
 
 $(call flow_stamps,$(1))/$(2).done: $(call flow_stamps,$(1))/$(2).sha $(if $(3),$(call flow_stamps,$(1))/$(3).done) $(PREREQUISITES_$(1)_$(2))
-	bash flow/common/stage.sh $(call flow_lock,$(1)) $$@ $$< '$(if $(3),$(call flow_stamps,$(1))/$(3).done)' -- \
+	bash flow/common/stage.sh $(call flow_lock,$(1)) $$@ $$< '$(if $(3),$(call flow_stamps,$(1))/$(3).done) $(PREREQUISITES_$(1)_$(2))' -- \
 	  $$(call orfs,$(1)) $(ORFS_TARGETS_$(2))
 
 .PHONY: $(1)-$(2)
