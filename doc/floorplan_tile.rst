@@ -98,9 +98,12 @@ cells below the pin: a BUFx24 root, one of 16 BUFx24 region buffers, and a clock
 The clock gates are the leaves. Once global placement has placed the flip-flops,
 ``flow/qdb_tile/clock_leaves.tcl`` makes each of the RTL's 229 gates (test enable ``scan_en``) an ICGx5,
 which drives its flip-flops directly. A gate with more than 20 flip-flops (the queue entries, dispatch
-registers, input FIFO and cost stage, 64 to 70 each) is cloned on the same enable and test enable, one copy
-for each group of at most 20 flip-flops, cut at the median across the longer side. The 397 ungated
-flip-flops are driven by BUFx4 leaf buffers in groups of at most 20. Before the tree builder runs,
+registers, input FIFO and cost stage, 64 to 70 each), or whose flip-flops span more than 32 um (x plus y
+extent), is cloned on the same enable and test enable, one copy for each group, cut at the median across the
+longer side. The 397 ungated flip-flops are driven by BUFx4 leaf buffers in groups of the same kind. Without
+the span limit, lane 3's queue entries spread 17 flip-flops over 40 to 43 um, and five of them saw 61.3 ps
+of clock slew at TT against 60 ps (sign-off at ``852a793``); with it, run final12 has 254 clones and 38 leaf
+buffers. Before the tree builder runs,
 ``flow/qdb_tile/clock_tree.tcl`` cuts the leaves the same way into 16 groups of about 29, each under a
 region buffer at its middle, and puts the root at the middle of the region buffers, so that the wire from the
 pin carries only the root's input and the trunk's load is not driven through 50 um of wire from the north

@@ -237,8 +237,9 @@ and then fast, as sign-off times them, at two points:
 - after routing (``make qdb-hold-routed``, margin 15 ps, parasitics extracted with the platform's cut
   resistances), from ``5_3_fillcell.odb`` to ``5_route.odb``. A session whose worst hold slack meets the
   margin writes the database unchanged. Otherwise it removes the fillers, repairs hold, places the new buffers
-  with every other cell locked, removes the wires of each net whose pins changed and routes again (global route
-  incrementally; the detailed router takes the whole design, about 30 minutes at 8 threads).
+  with every other cell locked, routes the changed nets globally, removes every signal wire and routes the
+  design again in detail (about 30 minutes at 8 threads). Given the other nets' old wires, the detailed router
+  left 685 nets open and crashed (test on place9).
 
 Each step reads its stage's own database, so a rerun starts from the same one. The session's figures are not
 sign-off's: on place9's routed database its own extraction gave -103.5 ps on ``rst_n`` to

@@ -92,8 +92,16 @@ if {$routed} {
     }
     incr changed
   }
-  utl::info FLW 973 "hold routed $corner: $changed nets rerouted"
+  utl::info FLW 973 "hold routed $corner: $changed nets changed"
   global_route -end_incremental -allow_congestion
+
+  # the detailed router takes the whole design again from the guides: given the old wires of the other nets,
+  # it left 685 nets open and crashed (place9, test of this step)
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
   filler_placement $::env(FILL_CELLS)
 }
