@@ -1,15 +1,15 @@
 name,figure,value
 qdb_tile,bench_accept_rate_pct,100
 qdb_tile,bench_dispatch_latency_cycles,7
-qdb_tile,cell_area_um2,4049.78
-qdb_tile,core_area_um2,6723.71
-qdb_tile,die_area_um2,7091.13
+qdb_tile,cell_area_um2,4087.15
+qdb_tile,core_area_um2,6741.5
+qdb_tile,die_area_um2,7109.5
 qdb_tile,excepted_endpoints,0
 qdb_tile,exceptions,1
-qdb_tile,hold_slack_ns,0.003209
+qdb_tile,hold_slack_ns,0.002999
 qdb_tile,period_ns,1.176
-qdb_tile,power_mw,1.7976
-qdb_tile,setup_slack_ns,0.018847
-qdb_tile,synth_cells,22809
-qdb_tile,timed_endpoints,28584
-qdb_tile,wire_length_um,144312
+qdb_tile,power_mw,1.99879
+qdb_tile,setup_slack_ns,0.008451
+qdb_tile,synth_cells,22895
+qdb_tile,timed_endpoints,28678
+qdb_tile,wire_length_um,142552
