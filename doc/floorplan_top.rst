@@ -236,8 +236,8 @@ and then fast, as sign-off times them, at two points:
   ``4_1_cts.odb`` to ``4_cts.odb``;
 - after routing (``make qdb-hold-routed``, margin 15 ps, parasitics extracted with the platform's cut
   resistances), from ``5_3_fillcell.odb`` to ``5_route.odb``. A session whose worst hold slack meets the
-  margin writes the database unchanged. Otherwise it removes the fillers, repairs hold, places the new buffers
-  with every other cell locked, routes the changed nets globally, removes every signal wire and routes the
+  margin writes the database unchanged. Otherwise it removes the fillers, repairs hold, places the new and resized
+  cells with every other cell locked, routes the changed nets globally, removes every signal wire and routes the
   design again in detail (about 30 minutes at 8 threads). Given the other nets' old wires, the detailed router
   left 685 nets open and crashed (test on place9).
 

@@ -59,7 +59,7 @@ foreach net [$block getNets] {
 set old_insts {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend old_insts $inst
+    lappend old_insts [list $inst [[$inst getMaster] getName]]
   }
 }
 
@@ -69,12 +69,17 @@ if {$routed} {
 }
 repair_timing -hold -hold_margin $margin -skip_pin_swap -verbose
 
-# only the new buffers move into place
-foreach inst $old_insts {
-  $inst setPlacementStatus LOCKED
+# only the new and the resized cells move into place
+set locked {}
+foreach entry $old_insts {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $old_insts {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
