@@ -109,7 +109,11 @@ Flat timing
 - top: the top's netlist with the tile's Liberty view of the corner, the top's SPEF and SDC.
 
 Each session prints ``FLAT VIEW MODE CORNER setup S hold H`` (worst slacks in ps), and the flat view the worst
-setup and hold slack of paths into and out of the tiles. ``build/sims/timing/summary.txt`` gathers the lines;
+setup and hold slack of paths into and out of the tiles. A crossing figure is the worst slack at the top's leaf
+pins on the boundary nets: the driver of each tile input's net, the loads of each tile output's net. That slack
+is the worst of any path through the net, so a net that also feeds the top elsewhere counts those paths too.
+(``find_timing_paths -through`` all 3,600 boundary pins took over 18 minutes a view; this takes seconds.)
+``make flat-timing`` runs the 18 sessions ``FLAT_JOBS`` (4) at a time. ``build/sims/timing/summary.txt`` gathers the lines;
 the flat figures are read against the tile and top figures of the same mode and corner. Until the SPEF of both
 levels exists, the script times the netlists as placed: ideal clocks, no wire delay, which its output states.
 
