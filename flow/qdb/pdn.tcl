@@ -76,13 +76,12 @@ define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo 
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs: their M4 supply pins run east-west, so M5 straps over each SRAM join them to M6. Each SRAM draws
-# about 4 mA in 8.4 x 33.6 um: with only the band's M6 (5.4 um) and M7 (10.8 um) straps above the M5 straps,
-# VSS dropped 2.54% at SRAM R (place9), so the SRAMs get M6 and M7 straps of their own at a finer pitch
+# about 4 mA in 8.4 x 33.6 um: with the band's M6 straps every 5.4 um above the M5 straps, VSS dropped 2.54% at
+# SRAM R (place9), so the SRAMs get M6 straps of their own every 2.7 um. Every 1.08 um, with M7 straps every
+# 2.7 um as well, global routing overflowed beside the SRAM pins (26 edges, run 14).
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.224 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid srams -layers {M7 M8}
