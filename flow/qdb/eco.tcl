@@ -108,7 +108,6 @@ if {$routed} {
     }
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
-  filler_placement $::env(FILL_CELLS)
 }
 source $::env(QDB_SUPPLIES)
 

@@ -19,7 +19,7 @@ PREREQUISITES_qdb_final := $(QDB_STAMPS)/hold_routed.done
 # database between the sessions
 define qdb_hold
 $(QDB_STAMPS)/hold_$(1).sha: $(QDB_STAMPS)/$(2).sha FORCE
-	@{ cat $$<; sha1sum flow/qdb/eco.tcl; echo "margin $(QDB_HOLD_MARGIN_$(1))"; } >$$@.new
+	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/fill.tcl); echo "margin $(QDB_HOLD_MARGIN_$(1))"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "qdb hold $(1): inputs changed"; fi
 
 $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).done
@@ -33,6 +33,8 @@ $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).don
 	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) || exit 1; \
 	  grep -q 'FLW-097[24]' $(BUILD)/qdb/logs/asap7/qdb/base/hold_$(1)_$$$$corner.log || exit 1; \
 	done
+	$(if $(filter routed,$(1)),flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/fill.tcl \
+	  RUN_LOG_NAME_STEM=hold_$(1)_fill FILL_DB=$(CURDIR)/$(QDB_RESULTS)/$(4))
 	touch $$@
 
 .PHONY: qdb-hold-$(1)
