@@ -10,6 +10,13 @@ PICTURE_GROUPS_qdb := 0 g_clamp* 1 u_input.* 2 u_scoreboard.* 3 u_picker.* 4 u_m
 # starts from the same database.
 QDB_HOLD_MARGIN_placed ?= 10
 QDB_HOLD_MARGIN_routed ?= 15
+
+# none after routing: in run 15 the FF session (-24.8 ps, 3,235 endpoints within the margin) stopped making
+# progress in the resizer's naming of new buffers (odb's makeNewInstName, 15 minutes on one buffer), and
+# filler placement after the SS session's repair (-38.1 ps to +15.4 ps) had not ended after 30 minutes, in
+# that session and in one of its own (odb's dbInst::create), against 11 s in the route stage
+QDB_HOLD_CORNERS_placed ?= slow fast
+QDB_HOLD_CORNERS_routed ?=
 QDB_RESULTS := $(BUILD)/qdb/results/asap7/qdb/base
 QDB_STAMPS := $(BUILD)/qdb/stamps
 PREREQUISITES_qdb_route := $(QDB_STAMPS)/hold_placed.done
@@ -19,21 +26,23 @@ PREREQUISITES_qdb_final := $(QDB_STAMPS)/hold_routed.done
 # database between the sessions
 define qdb_hold
 $(QDB_STAMPS)/hold_$(1).sha: $(QDB_STAMPS)/$(2).sha FORCE
-	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/fill.tcl); echo "margin $(QDB_HOLD_MARGIN_$(1))"; } >$$@.new
+	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/fill.tcl); echo "margin $(QDB_HOLD_MARGIN_$(1)) corners $(QDB_HOLD_CORNERS_$(1))"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "qdb hold $(1): inputs changed"; fi
 
 $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).done
 	rm -f $$@
-	for corner in slow fast; do \
-	  input=$$$$([ $$$$corner = slow ] && echo $(3) || echo $(5)_hold_$(1)_slow.odb); \
-	  output=$$$$([ $$$$corner = slow ] && echo $(5)_hold_$(1)_slow.odb || echo $(4)); \
+	$(if $(strip $(QDB_HOLD_CORNERS_$(1))),,cp $(CURDIR)/$(QDB_RESULTS)/$(3) $(CURDIR)/$(QDB_RESULTS)/$(4))
+	set -- $(QDB_HOLD_CORNERS_$(1)); input=$(3); \
+	for corner in $(QDB_HOLD_CORNERS_$(1)); do \
+	  shift; output=$$$$([ $$$$# -eq 0 ] && echo $(4) || echo $(5)_hold_$(1)_$$$$corner.odb); \
 	  flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco.tcl \
 	    RUN_LOG_NAME_STEM=hold_$(1)_$$$$corner ECO_STAGE=$(1) ECO_CORNER=$$$$corner \
 	    ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$$$output \
 	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) || exit 1; \
 	  grep -q 'FLW-097[24]' $(BUILD)/qdb/logs/asap7/qdb/base/hold_$(1)_$$$$corner.log || exit 1; \
+	  input=$$$$output; \
 	done
-	$(if $(filter routed,$(1)),flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/fill.tcl \
+	$(if $(and $(filter routed,$(1)),$(strip $(QDB_HOLD_CORNERS_$(1)))),flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/fill.tcl \
 	  RUN_LOG_NAME_STEM=hold_$(1)_fill FILL_DB=$(CURDIR)/$(QDB_RESULTS)/$(4))
 	touch $$@
 
