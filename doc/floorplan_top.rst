@@ -229,20 +229,26 @@ Hold repair
 
 The tree and global-route stages repair setup only. With both corners loaded, the AXI clock's latency mixes
 them: the route stage's hold repair saw -310 ps on ``u_regs.axi_rdata[*]`` where one corner shows -162 ps
-(place9), ran for 1,460 s and did not converge. ``flow/qdb/eco.tcl`` repairs hold one corner a session, slow
-and then fast, as sign-off times them, at two points:
+(place9), ran for 1,460 s and did not converge. ``flow/qdb/eco.tcl`` repairs hold one corner a session, as
+sign-off times them:
 
-- after the tree, on the placed top (``make qdb-hold-placed``, margin 10 ps, placement parasitics), from
-  ``4_1_cts.odb`` to ``4_cts.odb``;
+- after the tree, on the placed top (``make qdb-hold-placed``, margin 10 ps, placement parasitics), SS and then
+  FF, from ``4_1_cts.odb`` to ``4_cts.odb``. Run 15: SS -89.9 ps to -42.8 ps (a scan link into
+  ``u_scoreboard.u_order.read_ptr[4]`` left, RSZ-0064), FF -75.2 ps to +9.8 ps, about a minute each;
 - after routing (``make qdb-hold-routed``, margin 15 ps, parasitics extracted with the platform's cut
-  resistances), from ``5_3_fillcell.odb`` to ``5_route.odb``. A session whose worst hold slack meets the
-  margin writes the database unchanged. Otherwise it removes the fillers, repairs hold, places the new and resized
-  cells with every other cell locked, routes the changed nets globally, removes every signal wire and routes the
-  design again in detail (about 30 minutes at 8 threads). Given the other nets' old wires, the detailed router
-  left 685 nets open and crashed (test on place9).
+  resistances), from ``5_3_fillcell.odb`` to ``5_route.odb``. It removes the fillers, repairs hold, places the
+  new and resized cells with every other cell locked, routes the changed nets globally, removes every signal
+  wire, routes the design again in detail (given the other nets' old wires, the detailed router left 685 nets
+  open and crashed in a test on place9) and places fillers in a session of its own (``flow/qdb/fill.tcl``).
 
-Each step reads its stage's own database, so a rerun starts from the same one. The session's figures are not
-sign-off's: on place9's routed database its own extraction gave -103.5 ps on ``rst_n`` to
-``u_regs.axi_rdata[11]``, sign-off's parasitics in the same session -119.8 ps, and sign-off -145.0 ps, since
-the port delays count from the register nearest the mean arrival, which moves with the parasitics. A margin
-of 15 ps does not cover that on port paths.
+The routed step is off (``QDB_HOLD_CORNERS_routed`` empty), so ``5_route.odb`` is the route stage's database. In
+run 15 its SS session repaired -38.1 ps to +15.4 ps with 8 buffers and routed clean, but the FF session
+(-24.8 ps, 3,235 endpoints within the margin) stopped making progress in the resizer's naming of new buffers
+(odb's ``makeNewInstName``, 15 minutes on one buffer), and filler placement after the SS session had not ended
+after 30 minutes, in that session and in one of its own (odb's ``dbInst::create``), against 11 s in the route
+stage.
+
+The session's figures are not sign-off's: on place9's routed database its own extraction gave -103.5 ps on
+``rst_n`` to ``u_regs.axi_rdata[11]``, sign-off's parasitics in the same session -119.8 ps, and sign-off
+-145.0 ps, since the port delays count from the register nearest the mean arrival, which moves with the
+parasitics.
