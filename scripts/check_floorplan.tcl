@@ -284,32 +284,32 @@ if {$level eq "qdb_tile"} {
       [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
   }
 
-  # SRAM orientation as the top's floorplan document states it
-  set orientations {}
+  # each SRAM's orientation as the top's floorplan document states it, on the line that names the instance
+  set stated [dict create]
   if {![file exists $document]} {
     miss "no $document, so no SRAM orientation to hold the SRAMs to"
   } else {
     set stream [open $document]
     foreach line [split [read $stream] \n] {
-      if {[regexp {SRAM|u_sram} $line]} {
-        foreach word [regexp -all -inline {\m(?:R0|R90|R180|R270|MX|MY|MXR90|MYR90)\M} $line] {
-          lappend orientations $word
-        }
+      if {[regexp {(u_scoreboard\.u_sram_\w+)} $line -> sram_name]
+          && [regexp {\m(R0|R90|R180|R270|MX|MY|MXR90|MYR90)\M} $line -> orient]
+          && ![dict exists $stated $sram_name]} {
+        dict set stated $sram_name $orient
       }
     }
     close $stream
-    set orientations [lsort -unique $orientations]
-    if {[llength $orientations] != 1} {
-      miss "$document states [llength $orientations] SRAM orientations ($orientations), one expected"
-    }
   }
   if {[llength $srams] != 2} {
     miss "[llength $srams] SRAMs, 2 expected"
   }
   foreach sram $srams {
-    puts "check_floorplan: [$sram getName] [$sram getOrient]"
-    if {[llength $orientations] == 1 && [$sram getOrient] ne $orientations} {
-      miss "[$sram getName] is [$sram getOrient], $document states $orientations"
+    set name [string map {\\ ""} [$sram getName]]
+    puts "check_floorplan: $name [$sram getOrient]"
+    set key [lindex [split $name .] 0].[lindex [split $name .] 1]
+    if {![dict exists $stated $key]} {
+      miss "$document states no orientation for $key"
+    } elseif {[$sram getOrient] ne [dict get $stated $key]} {
+      miss "$name is [$sram getOrient], $document states [dict get $stated $key]"
     }
   }
 

@@ -67,6 +67,9 @@ foreach tile $tiles {
   set_isolation ISO_TILE${t}_HIGH -domain PD_VDD_SE -applies_to outputs -elements $high_ports \
     -clamp_value 1 -isolation_signal "clamp\[$t\]" -isolation_sense high -location parent \
     -isolation_supply_set SS_VDD -instance $high_cells
-  use_interface_cell CLAMP_TILE${t}_LOW -domain PD_VDD_SE -strategy ISO_TILE${t}_LOW -lib_cells AND2x2_ASAP7_75t_L
-  use_interface_cell CLAMP_TILE${t}_HIGH -domain PD_VDD_SE -strategy ISO_TILE${t}_HIGH -lib_cells OR2x2_ASAP7_75t_L
+  # the clamps are sized and their threshold swapped by the flow's setup repair (7 of 2,448 in run 15)
+  use_interface_cell CLAMP_TILE${t}_LOW -domain PD_VDD_SE -strategy ISO_TILE${t}_LOW \
+    -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
+  use_interface_cell CLAMP_TILE${t}_HIGH -domain PD_VDD_SE -strategy ISO_TILE${t}_HIGH \
+    -lib_cells {OR2x2_ASAP7_75t_L OR2x4_ASAP7_75t_L OR2x6_ASAP7_75t_L OR2x2_ASAP7_75t_SL OR2x4_ASAP7_75t_SL OR2x6_ASAP7_75t_SL}
 }
