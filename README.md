@@ -8,85 +8,84 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 
 ![routed tile](runs/img/qdb_tile-final.png)
 
-The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (with
-`--record`, figures in `runs/signoff.csv`); the top `qdb` is placed with setup met and has its clock tree, and
-it is routed and has its GDS (run place9); its whole sign-off run fails on gatesim, slack (hold), clocks,
-electrical and ir, so the block as a whole is open.
+The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (final12,
+commit `11cd4ed`, `--record`, figures in `runs/signoff.csv`). The top `qdb` is routed and has its GDS (run 15);
+its whole sign-off run fails on slack (hold at every corner, port inputs and scan links), clocks (port skew, clock slew behind small gates), electrical (an unbuffered `scan_mode` inverter) and ir (VSS at SRAM R); gatesim, drc, lvs, routing, equiv and the other checks listed below pass. The block as a whole is open.
+
+The RTL is frozen at commit `8627d9b`, with the distribution channel's pin order `flow/qdb/pin_order.txt`
+(last changed at `da987e0`). A later RTL change must cite the report, review row or failing test that calls
+for it.
 
 ## Targets and results
 
-Tile figures are from the flow at commit `9b1068b` (run final10) and its whole sign-off run; top figures from
-commit `c2c8062` (run place9) unless the table says otherwise; bench figures from `signoff --only
-design,bench,coverage,mutants` at commit `3903a49`. Run records are in `runs/`.
+Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run; top figures from run 15
+(commit `17b7227`) and its sign-off run (runs/qdb-run15.rst) unless the table says otherwise. Run records are in
+`runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Accept rate, peak workload | 100% | 100.0% | `signoff --only bench`, run test=workload |
-| Latency, accept to dispatch | at most 8 cycles | 7 cycles | `signoff --only bench`, run test=latency |
-| Bench runs | 12 at most, under 40 s | 12 pass at each level; 18.6 s (qdb), 20.7 s (qdb_tile) | `signoff --only design,bench` |
-| Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | `signoff --only coverage,mutants` |
-| Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 16; qdb_tile 29 and 18 (survivors in doc/mutants.rst) | `signoff --only coverage,mutants` |
-| Tile cells (QDEPTH 15) | about 22,000 | 22,809 synthesised, 23,558 placed | qdb_tile-synth1, final10 |
-| Top cells | about 18,000 | 30,375 placed (tiles and SRAMs as macros) | qdb place9 |
-| Tile setup slack at SS | met | +18.8 ps | whole sign-off run of qdb_tile (SIGNOFF PASS) |
-| Tile hold slack at FF | met | +3.2 ps | whole sign-off run of qdb_tile |
-| Top setup slack, placed, SS | -59 ps or better | +2.9 ps (after the place stage's repair) | qdb place9 (ideal clocks) |
-| Top setup slack after the clock tree, SS | met | +0.6 ps | qdb place9, tree stage |
-| Top global-route overflow | 0 | 0 | qdb place9, route stage |
-| Top detailed routing | no violation | 0 violations, 406,456 um of wire | qdb place9, route stage |
-| Top setup slack, routed, SS | met | +15.2 ps | sign-off run of qdb on place9 (runs/qdb-signoff9.rst) |
-| Top hold slack, routed | met | -145.0 ps at SS on 5 endpoints (`rst_n` to `u_regs.axi_rdata[*]`) | sign-off run of qdb on place9 |
-| Top DRC, LVS, routing check | clean | PASS, PASS (deck on 199 of 992 windows), PASS | sign-off runs of qdb on place9 |
-| Top static IR drop | 2.4% at 1 x | VDD 2.12%, VSS 2.54%, VDD_SE 0.13% | sign-off run of qdb on place9 (power, ir, levels) |
-| VDD_SE drop, tile plus top | 2.4% at 1 x | 0.40% + 0.13% = 0.53% | `make ir-sum`, runs/ir-sum.log |
-| Top power, peak workload | (none) | 35.45 mW, the eight tiles at 1.798 mW each included | sign-off run of qdb on place9 (power, ir, levels) |
-| Outline ratio | about 5:1 | 3.96:1 (610.632 x 154.17 um) | floorplan of place9 |
-| Tile utilisation | 58% at the start | 58.0% at the floorplan, 60.2% routed | floorplan-check, final10 |
-| SLVT share | at most 28% | tile 2.6%; top 6.4% placed | final10, place9 |
-| Clock insertion through a tile, SS | at most 350 ps | tile pins 289-348.5 ps plus the tile's own 135-208 ps; top registers 509.8 ps mean | qdb place9, tree stage (runs/qdb-place9.rst) |
-| Static IR drop, tile | 0.6% share of 2.4% at 1 x | 0.40% | whole sign-off run of qdb_tile |
-| Tile power, peak workload | (estimate 15 mW) | 1.80 mW | whole sign-off run of qdb_tile |
-| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 of 846-847; top 6 (place5: 765-766); shift of 70 of 70 chains passes (place9) | scan-check at `6d020d6`; scan-sim at `e21c792`, runs/sims-scan.log |
-| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS, top after its clock tree (place9) with the routed tile | `make iso-sim` at `e21c792`, runs/sims-iso.log |
+| Accept rate, peak workload | 100% | 100.0% | sign-off bench, run test=workload |
+| Latency, accept to dispatch | at most 8 cycles | 7 cycles | sign-off bench, run test=latency |
+| Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | whole sign-off runs |
+| Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | whole sign-off runs (survivors in doc/mutants.rst) |
+| Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised, 23,801 in the final netlist | final12 |
+| Top cells | about 18,000 | 27,570 synthesised (limit 36,000), 31,931 in the final netlist (tiles and SRAMs as macros) | run 15 |
+| Placed instances in all | about 194,000 | 222,339 standard cells: 8 x 23,801 in the tiles plus 31,931 in the top (fillers and taps aside) | final12, run 15 |
+| Tile setup / hold slack | met | +8.5 ps at SS / +3.0 ps at FF | whole sign-off run of qdb_tile (SIGNOFF PASS) |
+| Tile clock slew | at most 60 ps | 49.7 ps at TT | whole sign-off run of qdb_tile |
+| Top setup / hold slack, routed | met | setup met at SS, TT and FF; hold -33.2 ps at SS (57 endpoints), -48.7 ps at FF (592 endpoints) | sign-off run of qdb, run 15 |
+| Top global-route overflow | 0 | 0 (468,714 um) | run 15, route stage |
+| Top detailed routing | no violation | 0 violations | run 15, route stage and routed hold step |
+| Top DRC, LVS, routing check | clean | PASS (deck on 199 of 992 windows), PASS, PASS (0 router violations) | sign-off run of qdb, run 15 |
+| Top clock slew, port skew | 60 ps, 58.8 ps | 113.4 ps at TT at 139 clock pins; port skew 81.5 ps at SS at 29 of 3,430 port registers | sign-off run of qdb, run 15 |
+| Top static IR drop | 2.4% at 1 x | VSS 2.64% at SRAM R (18.5 mV), VDD 2.06%, VDD_SE 0.15% | sign-off run of qdb, run 15 |
+| VDD_SE drop, tile plus top | 2.4% at 1 x | 0.396% + 0.146% = 0.542% | `make ir-sum`, runs/ir-sum.log |
+| Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.40% (VDD), 0.36% (VSS) | whole sign-off run of qdb_tile |
+| Top power, peak workload | (none) | see runs/qdb-run15.rst | sign-off run of qdb, run 15 |
+| Tile power, peak workload | (estimate 15 mW) | 2.00 mW | whole sign-off run of qdb_tile |
+| Outline ratio | about 5:1 | 3.95:1 (610.6 x 154.2 um) | `make floorplan-check`, run 15 |
+| Tile utilisation | 58% at the start | 60.6% routed (4,087.2 of 6,741.5 um2) | final12 |
+| SLVT share | at most 28% | tile 3.4%, top 6.3% (final databases) | `make qdb_tile-vt`, `make qdb-vt` |
+| Clock insertion through a tile, SS | at most 350 ps | tile pins 294-342 ps (tree stage, placement parasitics) plus the tile's own, about 440-570 ps | run 15 (lat excerpt in runs/qdb-run15.rst) |
+| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
+| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 15 and final12 | `make iso-sim`, runs/sims-iso.log |
+| Flat timing, both levels | reported against hierarchical | 18 views: setup met in each (flat func SS +4.2 ps); hold misses in the flat and top views as in sign-off (flat shift FF -79.6 ps); tile alone met | `make flat-timing`, runs/sims-flat-timing-final.log |
 
 ## Closed and open
 
 Closed:
 - Interface, Specification, Design review table and integration notes (doc/, spec/).
-- RTL of both levels at full size; QDEPTH 15 from the first synthesis.
-- Reference model (42 pytest cases); testbench of 12 runs, all passing at both levels, with coverage and mutants.
-- Tile: synthesis, floorplan, scan, clock tree, routing and GDS; views for the top; SIGNOFF PASS in a whole
-  sign-off run of both modes at SS, TT and FF, DRC and LVS included (`signoff run signoff/qdb_tile.toml
-  --record` on final10), and again at commit `820dad9` with the current testbench (record check passes).
-- Top: placed setup slack at SS +2.9 ps with the flow's own repair (place9), against -59 ps; the loop through
-  each tile's isolation flop is cut in the RTL (`idle` registered, review row P-4), and each tile's clamp
-  enable has a buffer tree in its clamp fence.
-- Top: `signoff run --early` passes on the placed database of place9 (lock, placement, exceptions,
-  constrained, sdc).
-- Top clock tree by script (Top floorplan document, Clocking); global route with no overflow, detailed
-  routing with no violation, GDS with the tile merged (place9). In its sign-off run lock, design, bench,
-  coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, drc, lvs,
-  corners, parasitics, sdc, constrained, exceptions, levels and goals pass.
-- VDD_SE drop across the levels: 0.53% against 2.4% (`make ir-sum`).
+- RTL of both levels at full size, QDEPTH 15 from the first synthesis; frozen at `8627d9b`.
+- Reference model (42 pytest cases); testbench of 12 runs at both levels, with coverage and mutants.
+- Tile: synthesis to GDS, views for the top one corner a session, SIGNOFF PASS in a whole sign-off run of both
+  modes at SS, TT and FF, DRC and LVS included (final12).
+- Top: synthesis to GDS (run 15) with the flow's own hooks: clock tree by script, setup repair in the flow,
+  hold repair one corner a session after the tree and after routing (Top floorplan document, Hold repair).
+- Top sign-off run on run 15: gatesim (its only fail is the stale pending row), size, equiv, structure,
+  crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc, constrained and
+  exceptions pass; lock, design, bench, coverage and mutants pass in their own run.
+- Isolation proof, scan shift and reset X check on the final netlists of both levels (runs/sims-*.log); flat
+  timing of all 18 views (runs/sims-flat-timing-final.log); VDD_SE drop sum 0.542% (runs/ir-sum.log).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
-- Four-state isolation proof and scan shift on the top's netlist after its clock tree (place9) with the routed
-  tile; reset X check on placed netlists; flat timing script.
 
 Open (signoff/pending holds each with its figure):
-- Top sign-off (runs/qdb-signoff9.rst): gatesim (a tile lane assertion reads random state before the top's
-  reset reaches the tile), hold -145.0 ps on five AXI read-data paths, clock slew and port skew at the
-  registers behind small clock gates (no tree), slew on `scan_en` (held by case analysis in the flow, so never
-  buffered), VSS drop 2.54% at SRAM R.
-- Top: insertion through a tile is about 500 ps at SS against 350 ps: the clock pins are at the middle of a
-  610 um strip, so the far tile pins are 300 um of wire away, and the tile's own tree is about 190 ps.
-- Top: outline ratio 3.96:1 against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band
-  of 44.55 um; turned by R90 they fit a band of 30.24 um, but the router found no access to their pins.
-- Flat timing on the final netlists: only func at SS ran to its figures (setup -19.7 ps, hold -124.7 ps; the
-  script's crossing reports took over 18 minutes a view); isolation proof and scan shift on final netlists.
+- Top hold: -33.2 ps at SS, -48.7 ps at FF, mostly port inputs and scan links. Hold is repaired one corner a
+  session on the placed top only; the routed step stalled in OpenROAD (buffer naming, filler placement) and
+  is off (Top floorplan document, Hold repair).
+- Top clocks: clock slew 113.4 ps at TT at 139 clock pins and port skew 81.5 ps at SS at 29 port registers,
+  behind the small clock gates (ICGx4 without a tree).
+- Top electrical: one INVx1 on `scan_mode` drives the eight tiles' clamp-enable gates unbuffered (1.4 ns of
+  slew), because the flow's SDC holds `scan_mode` by case analysis.
+- Top VSS drop 2.64% at SRAM R against 2.4%. Three grids were tried: M5 only (2.54%, place9), M6 and M7 straps
+  at 1.08 and 2.7 um (global routing overflowed at the SRAM pins, run 14), M6 straps at 2.7 um (2.64%, run 15).
+- Top: insertion through a tile is about 440 to 570 ps at SS against 350 ps: the clock pins are at the middle
+  of a 610 um strip, so the far tile pins are 300 um of wire away, and the tile's own tree takes 150 to 230 ps.
+- Top: outline ratio against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band of
+  44.55 um; turned by R90 they fit a band of 30.24 um, but the router found no access to their pins.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
-- Nine mutants survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
-- The RTL is not frozen yet.
+- Mutants that survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
+- No release run was started: the top does not sign off.
 
 ## Tools
 
@@ -101,6 +100,7 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 w
 | `make qdb_tile-final`, `make qdb-place` | the flow of one level up to a stage (synth, floorplan, place, cts, route, final) |
 | `make qdb_tile-views` | the tile's LEF and Liberty for the top, one corner per session |
 | `make qdb_tile-early`, `make qdb-early` | `signoff run --early` on the level's placed database or netlist |
+| `make qdb-hold-placed`, `make qdb-hold-routed` | the top's hold repair one corner a session (part of `make qdb-final`) |
 | `make iso-sim`, `scan-sim`, `xprop-sim`, `flat-timing` | the project's netlist simulations and flat timing |
 | `make upf-check`, `scan-check`, `floorplan-check`, `check-selftest` | the project's structural checks |
 
