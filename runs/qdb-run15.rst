@@ -104,5 +104,7 @@ arrival, and on scan links; the placed hold step met 10 ps at SS and FF on place
 took more than that margin. Against place9 the clock slew misses fell from 1,553 pins at 178.3 ps to 139 at
 113.4 ps, and the ``rst_n`` to ``u_regs.axi_rdata[*]`` paths no longer miss.
 
+Picture: runs/img/qdb-final.png (make qdb-picture STAGE=final; clamps and the band's units by colour).
+
 Not run or open: the routed hold step (above); flat timing, isolation proof, scan shift and reset X check ran
 on the final netlists (runs/sims-*.log).

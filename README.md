@@ -19,7 +19,7 @@ for it.
 ## Targets and results
 
 Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run; top figures from run 15
-(commit `17b7227`) and its sign-off run (runs/qdb-run15.rst) unless the table says otherwise. Run records are in
+(commit `e75e324`) and its sign-off run (runs/qdb-run15.rst) unless the table says otherwise. Run records are in
 `runs/`.
 
 | Target | Limit | Result | Run |
