@@ -77,13 +77,13 @@ placement    PASS
 macros       PASS
 grid         PASS
 routing      PASS     0 router violations
-power        PASS
+power        PASS     37.05 mW, the tiles included
 ir           FAIL     VSS 2.64% (18.5 mV at SRAM R); VDD 2.06%; VDD_SE 0.15%
 drc          PASS     deck on 199 of 992 windows
 lvs          PASS     metal and vias traced to the cells' pins (no ASAP7 deck)
 corners      PASS
 parasitics   PASS
-slack        FAIL     setup met; hold -33.2 ps at SS (57 endpoints), -33.9 ps at TT (343), -48.7 ps at FF (592);
+slack        FAIL     setup +60.2 ps at SS, +219.2 ps at FF; hold -33.2 ps at SS (57 endpoints), -33.9 ps at TT (343), -48.7 ps at FF (592);
                       shift -54.9 ps at SS (105), -47.8 ps at FF (609)
 clocks       FAIL     port skew 81.5 ps at SS (29 of 3,430), 69.9 ps at TT, 64.5 ps at FF; clock slew 113.4 ps
                       at TT at 139 of 4,593 pins
@@ -91,6 +91,9 @@ electrical   FAIL     slew 1.399 ns at SS at 39 pins behind ``_36369_`` (INVx1 o
 sdc          PASS
 constrained  PASS
 exceptions   PASS
+rtl          PASS     2,173 s; compared with scan_en = 0
+levels       PASS
+goals        ERROR    the bench figures were measured in the other run
 ===========  =======  =========================================================================================
 
 Worst hold paths::

@@ -11,4 +11,4 @@ place7,2026-12-24,53ec2b5,place,-28.9,-28.9,-8.5,,,4130.0,24.5,30431
 place8,2026-12-24,1ddaa46,place,-50.0,,,1040,,,,
 place9,2026-12-24,c2c8062,place,2.9,0.0,-12.5,0,,4127.4,16.6,30375
 route9,2026-12-24,c2c8062,route,,,,0,0,,,
-run15,2026-12-25,e75e324,final,setup met,,-48.7,0,0,,,31931
+run15,2026-12-25,e75e324,final,60.2,,-48.7,0,0,4325.1,,31931

@@ -30,10 +30,10 @@ Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run;
 | Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | whole sign-off runs (survivors in doc/mutants.rst) |
 | Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised, 23,801 in the final netlist | final12 |
 | Top cells | about 18,000 | 27,570 synthesised (limit 36,000), 31,931 in the final netlist (tiles and SRAMs as macros) | run 15 |
-| Placed instances in all | about 194,000 | 222,339 standard cells: 8 x 23,801 in the tiles plus 31,931 in the top (fillers and taps aside) | final12, run 15 |
+| Placed instances in all | about 194,000 | 197,127 cells at both levels by sign-off's count (all_levels_cells); 222,339 in the final netlists (8 x 23,801 plus 31,931) | final12, run 15 |
 | Tile setup / hold slack | met | +8.5 ps at SS / +3.0 ps at FF | whole sign-off run of qdb_tile (SIGNOFF PASS) |
 | Tile clock slew | at most 60 ps | 49.7 ps at TT | whole sign-off run of qdb_tile |
-| Top setup / hold slack, routed | met | setup met at SS, TT and FF; hold -33.2 ps at SS (57 endpoints), -48.7 ps at FF (592 endpoints) | sign-off run of qdb, run 15 |
+| Top setup / hold slack, routed | met | setup +60.2 ps at SS; hold -33.2 ps at SS (57 endpoints), -48.7 ps at FF (592 endpoints) | sign-off run of qdb, run 15 |
 | Top global-route overflow | 0 | 0 (468,714 um) | run 15, route stage |
 | Top detailed routing | no violation | 0 violations | run 15, route stage and routed hold step |
 | Top DRC, LVS, routing check | clean | PASS (deck on 199 of 992 windows), PASS, PASS (0 router violations) | sign-off run of qdb, run 15 |
@@ -41,7 +41,7 @@ Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run;
 | Top static IR drop | 2.4% at 1 x | VSS 2.64% at SRAM R (18.5 mV), VDD 2.06%, VDD_SE 0.15% | sign-off run of qdb, run 15 |
 | VDD_SE drop, tile plus top | 2.4% at 1 x | 0.396% + 0.146% = 0.542% | `make ir-sum`, runs/ir-sum.log |
 | Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.40% (VDD), 0.36% (VSS) | whole sign-off run of qdb_tile |
-| Top power, peak workload | (none) | see runs/qdb-run15.rst | sign-off run of qdb, run 15 |
+| Top power, peak workload | (none) | 37.05 mW, the eight tiles included | sign-off run of qdb, run 15 |
 | Tile power, peak workload | (estimate 15 mW) | 2.00 mW | whole sign-off run of qdb_tile |
 | Outline ratio | about 5:1 | 3.95:1 (610.6 x 154.2 um) | `make floorplan-check`, run 15 |
 | Tile utilisation | 58% at the start | 60.6% routed (4,087.2 of 6,741.5 um2) | final12 |
@@ -62,8 +62,9 @@ Closed:
 - Top: synthesis to GDS (run 15) with the flow's own hooks: clock tree by script, setup repair in the flow,
   hold repair one corner a session after the tree and after routing (Top floorplan document, Hold repair).
 - Top sign-off run on run 15: gatesim (its only fail is the stale pending row), size, equiv, structure,
-  crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc, constrained and
-  exceptions pass; lock, design, bench, coverage and mutants pass in their own run.
+  crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc, constrained,
+  exceptions, rtl and levels pass; lock, design, bench, coverage and mutants pass in their own run. goals
+  could not judge there, since the bench figures come from the other run.
 - Isolation proof, scan shift and reset X check on the final netlists of both levels (runs/sims-*.log); flat
   timing of all 18 views (runs/sims-flat-timing-final.log); VDD_SE drop sum 0.542% (runs/ir-sum.log).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
