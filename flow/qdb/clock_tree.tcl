@@ -45,6 +45,9 @@ set clk_net [[$mux findITerm Y] getNet]
 lassign [$mux getLocation] mux_x mux_y
 set tile_gate [qdb_find u_clocks.u_tile_clock_gate.u_icg]
 $tile_gate setLocation [expr {$mux_x + round(2.0 * $dbu)}] $mux_y
+# the tiles' gate drives the trunk's root on the band's first row, 40 um away: as ICGx1 it took 68 ps and
+# gave 122 ps of slew at SS (run 16, first tree)
+$tile_gate swapMaster [[ord::get_db] findMaster $::env(TOP_SMALL_GATE)]
 set tile_clk [[$tile_gate findITerm GCLK] getNet]
 
 # every other load of the mux under one root buffer
@@ -75,8 +78,7 @@ for {set index 0} {$index < $delay_count} {incr index} {
 }
 [$top_root findITerm A] connect $from
 
-# tile trunk: a buffer over each half of the tile pins, and a root under the gate (a level over pairs of
-# pins was 13 to 42 ps slower at SS, run place7);
+# tile trunk: levels of buffers over groups of tile pins (TILE_CLOCK_TRUNK), and a root under the gate;
 # all on the band's first row, right above the tile pins
 set items [load_pins $tile_clk]
 set pin_count [llength $items]

@@ -9,11 +9,15 @@ export QDB_CLOCK_PROCS = $(LEVEL_DIR)/../qdb_tile/clock_procs.tcl
 export TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export TOP_CLOCK_DELAY = 5 BUFx12_ASAP7_75t_L
 export TILE_CLOCK_BRANCH_BUFFER = BUFx24_ASAP7_75t_L
-export TILE_CLOCK_TRUNK = 4 BUFx24_ASAP7_75t_L
+# the tile trunk: a buffer over each pair of tile pins and one over each pair of those. A buffer over four
+# pins drove 74 fF over 110 um: u_tile7/core_clk came 63 ps after it, with 188 ps of slew, at FF (run 15)
+export TILE_CLOCK_TRUNK = 2 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export TOP_SMALL_GATE = ICGx4_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_CLUSTER_SIZE = 30
+export QDB_CLOCK_LEAVES = $(LEVEL_DIR)/clock_leaves.tcl
+export TOP_CLOCK_LEAF_SPAN = 50
 
 # repair after the SDC is read again with the tree in place
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

@@ -1,32 +1,36 @@
-# hold repair at one corner, on the placed top after its tree (ECO_STAGE placed) or on the routed top
-# (ECO_STAGE routed). Sign-off times each corner in a session of its own; with two corners loaded the AXI
-# clock's latency mixes them, and the flow's repair saw -310 ps on paths that one corner shows at -162 ps
-# (place9), repairing what was not there and leaving what was
+# hold repair in one mode at one corner (ECO_MODE func or shift, ECO_CORNER slow or fast), on the placed top
+# after its tree (ECO_STAGE placed) or on the routed top (ECO_STAGE routed). Sign-off times each mode and
+# corner in a session of its own; with two corners loaded the AXI clock's latency mixes them, and the flow's
+# repair saw -310 ps on paths that one corner shows at -162 ps (place9), repairing what was not there and
+# leaving what was. On the routed top, a session places the new cells and removes the wires of the nets that
+# it changed; flow/qdb/eco_route.tcl routes the top again after the last session.
 set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
 set routed [expr {$::env(ECO_STAGE) eq "routed"}]
+set session "$::env(ECO_STAGE) $mode $corner"
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
-# the flow's constraints with the tree built; parasitics extracted from the routing, or estimated
+# the flow's constraints with the tree built, in the mode asked for (the SDC takes its mode from
+# SIGNOFF_MODE; in shift it holds scan_mode and scan_en at 1); parasitics extracted from the routing, or
+# estimated
+if {$mode eq "shift"} {
+  set ::env(SIGNOFF_MODE) shift
+}
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the extractor takes cut resistances from the technology, which has none: the platform's values (kilo-ohms)
-proc update_parasitics {} {
-  global routed
-  if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
+# the extractor takes cut resistances from the technology, which has none: the platform's values (kilo-ohms).
+# extract_parasitics does not annotate the timer: the parasitics go through a SPEF file, as in the stock final
+# report. Without it the routed sessions of run 15 timed pin loads only: u_tile7/core_clk at 84.1 ps at FF
+# where the sign-off's extraction gives 239.1 ps, and a hold slack of +16.0 ps where sign-off reads -48.7 ps.
+# Nets whose wires an earlier session removed get pin loads only.
 if {$routed} {
   set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
   foreach line [split [read $platform_rc] "\n"] {
@@ -36,14 +40,26 @@ if {$routed} {
   }
   close $platform_rc
   define_process_corner -ext_model_index 0 X
+  remove_fillers
+}
+proc update_parasitics {} {
+  global routed mode corner
+  if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/eco_routed_${mode}_$corner.spef
+    write_spef $spef
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
 update_parasitics
 
 set margin $::env(ECO_HOLD_MARGIN)
 set before [sta::format_time [sta::worst_slack_cmd min] 1]
-utl::info FLW 971 "hold $::env(ECO_STAGE) $corner: worst hold slack $before ps, margin $margin ps"
+utl::info FLW 971 "hold $session: worst hold slack $before ps, margin $margin ps"
 if {$before >= $margin} {
-  utl::info FLW 972 "hold $::env(ECO_STAGE) $corner: nothing to repair"
+  utl::info FLW 972 "hold $session: nothing to repair"
   write_db $::env(ECO_OUT)
   exit
 }
@@ -63,26 +79,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$routed} {
-  remove_fillers
-  global_route -start_incremental
-}
-repair_timing -hold -hold_margin $margin -skip_pin_swap -verbose
+# the repair stops after ECO_MAX_ITERATIONS: in run 15 the routed FF session reached +5.5 ps and then went on
+# adding buffers for 15 minutes without gain at u_walker.oldest[2]/SI, short of its margin of 15 ps
+repair_timing -hold -hold_margin $margin -skip_pin_swap -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
 
-# only the new and the resized cells move into place
-set locked {}
-foreach entry $old_insts {
-  lassign $entry inst master
-  if {[[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# on the placed top only the new and the resized cells move into place. On the routed top the new cells wait
+# for flow/qdb/eco_route.tcl, which legalises them in a session of its own: legalised in the repair's session,
+# with the old cells locked or not, they left filler placement in an endless search of odb's instance names
+# (dbInst::create), in that session or a fresh one (tests of run 16 on the route stage's database of run 15;
+# the legalisation in a session of its own, then fillers, took 1 s)
+if {!$routed} {
+  set locked {}
+  foreach entry $old_insts {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+source $::env(QDB_SUPPLIES)
 
 if {$routed} {
   set changed 0
@@ -97,20 +118,9 @@ if {$routed} {
     }
     incr changed
   }
-  utl::info FLW 973 "hold routed $corner: $changed nets changed"
-  global_route -end_incremental -allow_congestion
-
-  # the detailed router takes the whole design again from the guides: given the old wires of the other nets,
-  # it left 685 nets open and crashed (place9, test of this step)
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
+  utl::info FLW 973 "hold $session: $changed nets changed, their wires removed"
+} else {
+  update_parasitics
 }
-source $::env(QDB_SUPPLIES)
-
-update_parasitics
-utl::info FLW 974 "hold $::env(ECO_STAGE) $corner: worst hold slack $before ps before, [sta::format_time [sta::worst_slack_cmd min] 1] ps after"
+utl::info FLW 974 "hold $session: worst hold slack $before ps before, [sta::format_time [sta::worst_slack_cmd min] 1] ps after"
 write_db $::env(ECO_OUT)

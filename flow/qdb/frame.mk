@@ -5,45 +5,44 @@ PREREQUISITES_qdb_synth := $(BUILD)/qdb_tile/views/qdb_tile.lef \
 # layout pictures of the top: clamps, then the units of the band's centre
 PICTURE_GROUPS_qdb := 0 g_clamp* 1 u_input.* 2 u_scoreboard.* 3 u_picker.* 4 u_merge.* 5 u_walker.* 6 u_regs.*
 
-# hold repair one corner a session (flow/qdb/eco.tcl), slow and then fast: after the tree, on the placed top,
-# and after routing. Each reads its stage's own database and writes the next stage's input, so that a rerun
-# starts from the same database.
+# hold repair one mode and corner a session (flow/qdb/eco.tcl), func and shift, slow and fast: after the tree,
+# on the placed top, and after routing, where flow/qdb/eco_route.tcl then routes the top again. Each step
+# reads its stage's own database and writes the next stage's input, so that a rerun starts from the same
+# database.
 QDB_HOLD_MARGIN_placed ?= 10
 QDB_HOLD_MARGIN_routed ?= 15
-
-# none after routing: in run 15 the FF session (-24.8 ps, 3,235 endpoints within the margin) stopped making
-# progress in the resizer's naming of new buffers (odb's makeNewInstName, 15 minutes on one buffer), and
-# filler placement after the SS session's repair (-38.1 ps to +15.4 ps) had not ended after 30 minutes, in
-# that session and in one of its own (odb's dbInst::create), against 11 s in the route stage
-QDB_HOLD_CORNERS_placed ?= slow fast
-QDB_HOLD_CORNERS_routed ?=
+QDB_HOLD_SESSIONS_placed ?= func:slow func:fast shift:slow shift:fast
+QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast
+QDB_HOLD_MAX_ITERATIONS ?= 400
 QDB_RESULTS := $(BUILD)/qdb/results/asap7/qdb/base
 QDB_STAMPS := $(BUILD)/qdb/stamps
 PREREQUISITES_qdb_route := $(QDB_STAMPS)/hold_placed.done
 PREREQUISITES_qdb_final := $(QDB_STAMPS)/hold_routed.done
 
 # $(1) placed or routed, $(2) stage before, $(3) its database, $(4) the database written, $(5) prefix of the
-# database between the sessions
+# databases between the sessions
 define qdb_hold
 $(QDB_STAMPS)/hold_$(1).sha: $(QDB_STAMPS)/$(2).sha FORCE
-	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/fill.tcl); echo "margin $(QDB_HOLD_MARGIN_$(1)) corners $(QDB_HOLD_CORNERS_$(1))"; } >$$@.new
+	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/eco_route.tcl); \
+	  echo "margin $(QDB_HOLD_MARGIN_$(1)) sessions $(QDB_HOLD_SESSIONS_$(1)) iterations $(QDB_HOLD_MAX_ITERATIONS)"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "qdb hold $(1): inputs changed"; fi
 
 $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).done
 	rm -f $$@
-	$(if $(strip $(QDB_HOLD_CORNERS_$(1))),,cp $(CURDIR)/$(QDB_RESULTS)/$(3) $(CURDIR)/$(QDB_RESULTS)/$(4))
-	set -- $(QDB_HOLD_CORNERS_$(1)); input=$(3); \
-	for corner in $(QDB_HOLD_CORNERS_$(1)); do \
-	  shift; output=$$$$([ $$$$# -eq 0 ] && echo $(4) || echo $(5)_hold_$(1)_$$$$corner.odb); \
+	$(if $(strip $(QDB_HOLD_SESSIONS_$(1))),,cp $(CURDIR)/$(QDB_RESULTS)/$(3) $(CURDIR)/$(QDB_RESULTS)/$(4))
+	set -- $(QDB_HOLD_SESSIONS_$(1)); input=$(3); \
+	for session in $(QDB_HOLD_SESSIONS_$(1)); do \
+	  shift; mode=$$$${session%%:*}; corner=$$$${session#*:}; \
+	  output=$(5)_hold_$(1)_$$$${mode}_$$$$corner.odb;$(if $(filter placed,$(1)), [ $$$$# -eq 0 ] && output=$(4);) \
 	  flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco.tcl \
-	    RUN_LOG_NAME_STEM=hold_$(1)_$$$$corner ECO_STAGE=$(1) ECO_CORNER=$$$$corner \
+	    RUN_LOG_NAME_STEM=hold_$(1)_$$$${mode}_$$$$corner ECO_STAGE=$(1) ECO_MODE=$$$$mode ECO_CORNER=$$$$corner \
 	    ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$$$output \
-	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) || exit 1; \
-	  grep -q 'FLW-097[24]' $(BUILD)/qdb/logs/asap7/qdb/base/hold_$(1)_$$$$corner.log || exit 1; \
+	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS) || exit 1; \
+	  grep -q 'FLW-097[24]' $(BUILD)/qdb/logs/asap7/qdb/base/hold_$(1)_$$$${mode}_$$$$corner.log || exit 1; \
 	  input=$$$$output; \
-	done
-	$(if $(and $(filter routed,$(1)),$(strip $(QDB_HOLD_CORNERS_$(1)))),flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/fill.tcl \
-	  RUN_LOG_NAME_STEM=hold_$(1)_fill FILL_DB=$(CURDIR)/$(QDB_RESULTS)/$(4))
+	done$(if $(filter routed,$(1)),$(if $(strip $(QDB_HOLD_SESSIONS_$(1))),; \
+	flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=hold_$(1)_route ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$(4)))
 	touch $$@
 
 .PHONY: qdb-hold-$(1)

@@ -1,10 +1,39 @@
-# SRAM clock pins onto the leaf net of the nearest register
+# driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# leaves cut by span (flow/qdb/clock_leaves.tcl), before the SRAMs join them
+source $::env(QDB_CLOCK_LEAVES)
+
+# each SRAM's clock pins get a leaf buffer of their own beside them, on the input net of the leaf that
+# drives the nearest register, so that they come with that leaf. Hung on that leaf itself, they put 30 um of
+# wire and their pins on it: its other registers saw up to 126.7 ps of slew at SS (run 16, first tree)
 global qdb_sram_clock_pins qdb_sram_clock_flops
 set block [ord::get_db_block]
-foreach entry $qdb_sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+set sram_index 0
+foreach inst_name [lsort -unique [lmap entry $qdb_sram_clock_pins { lindex $entry 0 }]] {
+  set inst [$block findInst $inst_name]
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach entry $qdb_sram_clock_pins {
+    lassign $entry name pin_name
+    if {$name eq $inst_name} {
+      set iterm [$inst findITerm $pin_name]
+      lappend iterms $iterm
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
   set best_net ""
   set best_distance 0
   foreach flop_name $qdb_sram_clock_flops {
@@ -16,23 +45,26 @@ foreach entry $qdb_sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best_net
-  utl::info FLW 942 "$inst_name/$pin_name on [$best_net getName], [expr {$best_distance / 1000.0}] um from its register"
+  set leaf [driver_of $best_net]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    error "post_cts: the register leaf [$best_net getName] nearest $inst_name has no buffer"
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$sram_index]
+  set net [clock_net clknet_sram_$sram_index]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  place_at $buffer [list $x $y]
+  utl::info FLW 942 "$inst_name: clock pins on clkbuf_sram_$sram_index beside leaf [$leaf getName], [expr {$best_distance / 1000.0}] um from its register"
+  incr sram_index
 }
 
 # a gate whose net got a tree of its own sits on a register leaf, so its registers come that tree's depth
 # after the others (the AXI gate's 79 registers at 565 ps against a mean of 454 ps at SS, place9, which
 # missed hold from rst_n by 145 ps): such a gate moves up the register tree by one level less than its own
 # tree's depth, one level being left for the gate that the other gated registers pass too
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
