@@ -55,11 +55,59 @@ proc update_parasitics {} {
 }
 update_parasitics
 
+# nets on paths with less than ECO_SETUP_GUARD of setup slack in func at SS: the first session (func, slow)
+# lists them, and every later session holds them, since a repair at FF or in shift sees no func setup at SS.
+# Unheld, the placed FF and shift sessions of run 16 put three hold buffers ahead of rst_n's input buffer,
+# and setup into the clock gates' enables missed by 52.8 ps at SS
+set guard_file $::env(RESULTS_DIR)/eco_$::env(ECO_STAGE)_setup_nets.txt
+set held_nets {}
+if {$mode eq "func" && $corner eq "slow"} {
+  set guarded {}
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $::env(ECO_SETUP_GUARD)} {
+      lappend guarded [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  foreach port [get_ports -filter "direction == input" *] {
+    set slack [get_property $port slack_max]
+    if {[string is double -strict $slack] && $slack < $::env(ECO_SETUP_GUARD)} {
+      lappend guarded [[[$block findBTerm [get_full_name $port]] getNet] getName]
+    }
+  }
+  set guarded [lsort -unique $guarded]
+  set out [open $guard_file w]
+  puts $out [join $guarded "\n"]
+  close $out
+  utl::info FLW 975 "hold $session: [llength $guarded] nets under $::env(ECO_SETUP_GUARD) ps of setup slack listed"
+} else {
+  if {![file exists $guard_file]} {
+    utl::error FLW 976 "hold $session: no list of setup-critical nets ($guard_file): func slow runs first"
+  }
+  set in [open $guard_file]
+  foreach name [split [string trim [read $in]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  close $in
+  utl::info FLW 977 "hold $session: [llength $held_nets] setup-critical nets held"
+}
+proc release_held {} {
+  global held_nets
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
+
 set margin $::env(ECO_HOLD_MARGIN)
 set before [sta::format_time [sta::worst_slack_cmd min] 1]
 utl::info FLW 971 "hold $session: worst hold slack $before ps, margin $margin ps"
 if {$before >= $margin} {
   utl::info FLW 972 "hold $session: nothing to repair"
+  release_held
   write_db $::env(ECO_OUT)
   exit
 }
@@ -123,4 +171,5 @@ if {$routed} {
   update_parasitics
 }
 utl::info FLW 974 "hold $session: worst hold slack $before ps before, [sta::format_time [sta::worst_slack_cmd min] 1] ps after"
+release_held
 write_db $::env(ECO_OUT)

@@ -53,7 +53,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+# the SRAMs' current runs 10 to 25 um along M8 to the VSS bump columns at x = 285 and 335 um: with M8 straps
+# every 10.8 um VSS dropped 2.64% at SRAM R (run 15), about 10 mV of it on M8; every 5.4 um it dropped 1.57%
+# (sign-off ir on run 15's layout with this grid). 1.0 um between VSS and VDD meets M8's wide-metal spacing.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -75,10 +78,9 @@ add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo {4.0 1.0 4.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: their M4 supply pins run east-west, so M5 straps over each SRAM join them to M6. Each SRAM draws
-# about 4 mA in 8.4 x 33.6 um: with the band's M6 straps every 5.4 um above the M5 straps, VSS dropped 2.54% at
-# SRAM R (place9), so the SRAMs get M6 straps of their own every 2.7 um. Every 1.08 um, with M7 straps every
-# 2.7 um as well, global routing overflowed beside the SRAM pins (26 edges, run 14).
+# SRAMs: their M4 supply pins run east-west, so M5 straps over each SRAM join them to M6, and M6 straps of
+# their own every 2.7 um join M7. Every 1.08 um, with M7 straps every 2.7 um as well, global routing overflowed
+# beside the SRAM pins (26 edges, run 14). Most of the SRAMs' drop was on the band's M8 (above).
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3
