@@ -119,7 +119,7 @@ M1/M2  rails, 0.018 um               none                                     M1
 M5     0.12 um, pitch 5.4 um         tile's own                               M5-M6
 M6     0.288 um, pitch 5.4 um        tile's pins                              M6-M7, cut pitch 0.078 um
 M7     0.544 um, pitch 10.8 um       0.544 um, pitch 5.4 um                   M7-M8
-M8     1.6 um, pitch 10.8 um         1.6 um, pitch 10.8 um                    M8-M9, cut pitch 0.114 um
+M8     1.6 um, pitch 5.4 um          1.6 um, pitch 10.8 um                    M8-M9, cut pitch 0.114 um
 M9     1.6 um, pitch 25 um, pins     1.6 um, pitch 25 um, pins                bumps
 =====  ============================  =======================================  ============================
 
@@ -127,9 +127,11 @@ In each 25 um of M9 the band has VSS at the pitch's start and VDD 2 um east of i
 same place and VDD_SE 4 um east of it, so no VDD strap meets a VDD_SE strap end to end. The two grids leave
 1 um between them; ``flow/qdb/pdn_join.tcl`` bridges each pair of VSS straps across it, so VSS is one net in
 metal. The SRAMs' M4 supply pins run east-west. A macro grid over each SRAM joins them upwards: M5 straps
-every 2.7 um, M6 straps every 1.08 um and M7 straps every 2.7 um, which meet the band's M8 straps. Each SRAM
-draws about 4 mA in 8.4 x 33.6 um; with M5 straps alone, which met the band's M6 every 5.4 um and M7 every
-10.8 um, VSS dropped 2.54% at SRAM R (place9).
+every 2.7 um and M6 straps every 2.7 um, which meet the band's M7. Each SRAM draws 7.7 mW (11.0 mA) in
+8.4 x 33.6 um. With the band's M8 every 10.8 um, VSS dropped 2.64% at SRAM R (run 15), about 10 mV of it on
+M8 between the SRAMs and the VSS bump columns at x = 285 and 335 um; with M8 every 5.4 um, VSS dropped 1.57%
+and VDD 1.19% (sign-off ir on run 15's layout with that grid). The band's M8 pairs keep 1.0 um between VSS and
+VDD, M8's wide-metal spacing.
 
 Signals use M2 to M7. M8 and M9 carry power only.
 
@@ -145,13 +147,22 @@ output of ``u_clocks.u_axi_clock_gate``, and leaves on ``clk_axi_out``.
 
 The tree is built by ``flow/qdb/clock_tree.tcl`` before the tree builder runs. The mux drives two loads:
 
-- The tiles' clock gate, moved beside the mux. Its output drives a BUFx24 root on the band's first row, which
-  drives one BUFx24 over each half of the tile row; each of those drives four tile clock pins.
+- The tiles' clock gate, moved beside the mux and set to ICGx4 (as ICGx1 it took 68 ps and gave 122 ps of
+  slew at SS into the 40 um to the root, run 16). Its output drives a BUFx24 root on the band's first row,
+  which drives one BUFx24 over each half of the tile row; each of those drives one BUFx24 over each pair of
+  tile clock pins. With one buffer over four pins, 74 fF over 110 um, ``u_tile7/core_clk`` came 63 ps after
+  its buffer with 188 ps of slew at FF (run 15); over pairs, the tile pins came at 280 to 299 ps at SS against
+  294 to 342 ps (tree stage, placement parasitics, run 17 against run 15).
 - A chain of five BUFx12 and a BUFx24 root over every other clock load. The tree builder gets that root's
   net and the AXI gate's output net (79 registers), with BUFx12, clusters of at most 30 sinks and 40 um.
   Gated nets of 17 registers or fewer (the scoreboard's slot and entry gates, 348 of them) get no tree: each
   gate becomes an ICGx4 at the middle of its registers. As ICGx1 where the placer left them, 1,553 clock pins
   had up to 178 ps of slew at TT against 60 ps (place9).
+- The tree builder does not hold its clusters to their diameter: in run 15 leaves of 30 to 34 registers
+  spread over up to 205 um (113.4 ps of slew at TT at 139 clock pins, and ``u_scoreboard.u_order.read_ptr[2]``
+  81.5 ps after the mean at SS behind two wire buffers). ``flow/qdb/clock_leaves.tcl`` cuts each register
+  leaf whose loads span more than 50 um (x plus y) and gives each part a copy of the leaf buffer on the same
+  input net (run 17: 53 of 153 leaves cut into 70 more).
 
 The AXI gate sits on a register leaf, and its own tree adds three levels, so its registers came about 110 ps
 after the others (565 ps against a mean of 454 ps at SS, place9), and ``rst_n`` to ``u_regs.axi_rdata[*]``
@@ -162,9 +173,11 @@ that the other gated registers pass as well.
 The chain holds the top's registers back by about 100 ps at SS, so that they land with the tiles' registers,
 which come after the tile pins by the tile's own tree (135 to 208 ps in its slow view). Port budgets at both
 levels count from the mean arrival, so the two must agree. The SRAMs' clock pins are taken off the clock before
-the tree builder, which would otherwise put them on its macro tree with the tile pins, and are joined to the
-leaf net of the nearest register on the same clock afterwards (``flow/qdb/post_cts.tcl``). Clock wires are
-estimated at M5's resistance (``flow/qdb/parasitics.tcl``).
+the tree builder, which would otherwise put them on its macro tree with the tile pins. Afterwards each SRAM's
+two clock pins get a leaf buffer of their own beside them, on the input net of the leaf that drives the
+nearest register on the same clock (``flow/qdb/post_cts.tcl``); hung on that leaf itself, they put 30 um of
+wire on it, and its registers saw up to 126.7 ps of slew at SS (run 16). Clock wires are estimated at M5's
+resistance (``flow/qdb/parasitics.tcl``).
 
 Run records ``qdb-cts7`` and ``qdb-route9`` give the arrivals. The clock pins sit at the middle of a 610 um
 strip, so the far tile pins are 300 um of wire away, and the tile's own tree takes about 190 ps. Insertion
@@ -202,6 +215,11 @@ place9). Its own paths are false there instead: ``scan_en`` is 0 whenever ``scan
 run 11 (setup -104.6 ps at the tiles' clock gate, hold -217.1 ps at ``u_regs.read_word[2]``'s SE pin). Sign-off
 holds ``scan_en`` in both modes and reads no false path and no multicycle path.
 
+``scan_mode`` stays held at 0 in the flow's func mode, since its paths through the clock mux and the clamp
+enables are not func paths; held, its inverter to the eight tiles' clamp-enable gates was never repaired
+(INVx1 ``_36369_``, 1.399 ns of slew at SS, run 15). The place stage repairs the design once more with the
+case analysis lifted and the port's own net held (``flow/qdb/post_detail_place.tcl``).
+
 Budgets
 -------
 
@@ -229,26 +247,38 @@ Hold repair
 
 The tree and global-route stages repair setup only. With both corners loaded, the AXI clock's latency mixes
 them: the route stage's hold repair saw -310 ps on ``u_regs.axi_rdata[*]`` where one corner shows -162 ps
-(place9), ran for 1,460 s and did not converge. ``flow/qdb/eco.tcl`` repairs hold one corner a session, as
-sign-off times them:
+(place9), ran for 1,460 s and did not converge. ``flow/qdb/eco.tcl`` repairs hold in one mode at one corner a
+session, as sign-off times them, in the order func SS, func FF, shift SS, shift FF, each for at most 800 of
+the resizer's iterations:
 
-- after the tree, on the placed top (``make qdb-hold-placed``, margin 10 ps, placement parasitics), SS and then
-  FF, from ``4_1_cts.odb`` to ``4_cts.odb``. Run 15: SS -89.9 ps to -42.8 ps (a scan link into
-  ``u_scoreboard.u_order.read_ptr[4]`` left, RSZ-0064), FF -75.2 ps to +9.8 ps, about a minute each;
-- after routing (``make qdb-hold-routed``, margin 15 ps, parasitics extracted with the platform's cut
-  resistances), from ``5_3_fillcell.odb`` to ``5_route.odb``. It removes the fillers, repairs hold, places the
-  new and resized cells with every other cell locked, routes the changed nets globally, removes every signal
-  wire, routes the design again in detail (given the other nets' old wires, the detailed router left 685 nets
-  open and crashed in a test on place9) and places fillers in a session of its own (``flow/qdb/fill.tcl``).
+- after the tree, on the placed top (``make qdb-hold-placed``, margin 10 ps, placement parasitics), from
+  ``4_1_cts.odb`` to ``4_cts.odb``;
+- after routing (``make qdb-hold-routed``, margin 15 ps), from ``5_3_fillcell.odb``. Each session removes the
+  fillers, extracts the parasitics with the platform's cut resistances and reads them through a SPEF file,
+  repairs hold and removes the wires of the nets it changed. ``flow/qdb/eco_route.tcl`` then legalises the new
+  cells in a session of its own, removes every signal wire, routes the top again from global routing on with
+  the route stage's settings, places fillers and writes ``5_route.odb``.
 
-The routed step is off (``QDB_HOLD_CORNERS_routed`` empty), so ``5_route.odb`` is the route stage's database. In
-run 15 its SS session repaired -38.1 ps to +15.4 ps with 8 buffers and routed clean, but the FF session
-(-24.8 ps, 3,235 endpoints within the margin) stopped making progress in the resizer's naming of new buffers
-(odb's ``makeNewInstName``, 15 minutes on one buffer), and filler placement after the SS session had not ended
-after 30 minutes, in that session and in one of its own (odb's ``dbInst::create``), against 11 s in the route
-stage.
+The func SS session lists the nets on paths with less than 60 ps of setup slack at SS; the later sessions hold
+them (dont_touch for that session only), since a repair at FF or in shift sees no func setup at SS. Unheld,
+the placed FF and shift sessions of run 16 put three hold buffers ahead of ``rst_n``'s input buffer, and setup
+into the clock gates' enables missed by 52.8 ps at SS.
 
-The session's figures are not sign-off's: on place9's routed database its own extraction gave -103.5 ps on
-``rst_n`` to ``u_regs.axi_rdata[11]``, sign-off's parasitics in the same session -119.8 ps, and sign-off
--145.0 ps, since the port delays count from the register nearest the mean arrival, which moves with the
-parasitics.
+Three faults of earlier versions of the routed step:
+
+- ``extract_parasitics`` does not annotate the timer. Run 15's routed sessions timed pin loads only:
+  ``u_tile7/core_clk`` at 84.1 ps at FF where sign-off's extraction gives 239.1 ps, and +16.0 ps of hold slack
+  on ``cmpl_valid[29]`` into tile 7 where sign-off reads -48.7 ps. The parasitics now go through a SPEF file,
+  as in the stock final report.
+- With no iteration limit, run 15's FF session reached +5.5 ps and then added buffers for 15 minutes without
+  gain at ``u_walker.oldest[2]``'s SI pin, short of its margin.
+- Legalisation in the repair's own session, with the old cells locked or not, left filler placement in an
+  endless search of odb's instance names (``dbInst::create``), in that session and in a fresh one (tests of run
+  16 on the route stage's database of run 15). Repair, legalisation and fillers in sessions of their own took
+  1 s for the fillers.
+
+Given the other nets' old wires, the detailed router left 685 nets open and crashed in a test on place9, so
+the routed step routes the whole top again (about 20 minutes at 8 threads).
+
+The port delays count from the register nearest the mean arrival, which moves with the parasitics; run 17's
+record compares the routed sessions' slack with sign-off's.
