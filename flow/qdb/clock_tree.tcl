@@ -102,6 +102,56 @@ set tile_root [drive_group $items $::env(TILE_CLOCK_BRANCH_BUFFER) tiles_root]
 place_at $tile_root [list $mux_x $row_y]
 [$tile_root findITerm A] connect $tile_clk
 
+# repeaters on the trunk: a load farther than TILE_CLOCK_REPEAT um from its driver gets a chain of buffers on
+# the line to it, at most that far apart. Routed, the root's 140 to 160 um to the next level took 108 ps at
+# FF (net7126: 3.8 kOhm, 30 fF extracted), the tile pins came 58 ps later than the placement estimate and the
+# top's registers 39 ps earlier, and hold from the ports into the tiles missed by 49.3 ps at FF (run 17)
+proc repeat_trunk {driver master limit prefix} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  lassign [centre $driver] driver_x driver_y
+  set added 0
+  set index 0
+  foreach item [load_pins $net] {
+    set iterm [lindex $item 0]
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set count [expr {int(ceil(double($distance) / $limit)) - 1}]
+    set from $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${prefix}_rep${index}_$step]
+      set to [clock_net clknet_${prefix}_rep${index}_$step]
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm Y] connect $to
+      set fraction [expr {double($step) / ($count + 1)}]
+      place_at $buffer [list [expr {round($driver_x + $fraction * ($load_x - $driver_x))}] \
+        [expr {round($driver_y + $fraction * ($load_y - $driver_y))}]]
+      set from $to
+      incr added
+    }
+    if {$count > 0} {
+      $iterm disconnect
+      $iterm connect $from
+    }
+    incr index
+  }
+  return $added
+}
+set repeaters 0
+if {$::env(TILE_CLOCK_REPEAT) > 0} {
+  set limit [expr {round($::env(TILE_CLOCK_REPEAT) * $dbu)}]
+  set trunk [list $tile_root]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_tiles_* [$inst getName]] && $inst ne $tile_root} {
+      lappend trunk $inst
+    }
+  }
+  foreach driver $trunk {
+    incr repeaters [repeat_trunk $driver $::env(TILE_CLOCK_BRANCH_BUFFER) $limit [string range [$driver getName] 7 end]]
+  }
+}
+utl::info FLW 947 "clock: $repeaters repeaters on the tile trunk, at most $::env(TILE_CLOCK_REPEAT) um apart"
+
 # the tree builder: the root's net and every gated net of more than 16 registers under it
 set tree_nets [list [$top_net getName]]
 foreach iterm [$top_net getITerms] {

@@ -12,6 +12,8 @@ export TILE_CLOCK_BRANCH_BUFFER = BUFx24_ASAP7_75t_L
 # the tile trunk: a buffer over each pair of tile pins and one over each pair of those. A buffer over four
 # pins drove 74 fF over 110 um: u_tile7/core_clk came 63 ps after it, with 188 ps of slew, at FF (run 15)
 export TILE_CLOCK_TRUNK = 2 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L
+# trunk repeaters, um apart at most (0: none; flow/qdb/clock_tree.tcl)
+export TILE_CLOCK_REPEAT ?= 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export TOP_SMALL_GATE = ICGx4_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 40

@@ -13,7 +13,10 @@ QDB_HOLD_MARGIN_placed ?= 10
 QDB_HOLD_MARGIN_routed ?= 15
 QDB_HOLD_SESSIONS_placed ?= func:slow func:fast shift:slow shift:fast
 QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast
-QDB_HOLD_MAX_ITERATIONS ?= 800
+# the resizer's iterations a session: after routing the FF session needs about 2,800 endpoints repaired
+# (ports into the tiles, whose inputs hold 75 to 88 ps at FF), and 800 iterations left it at -28.1 ps (run 17)
+QDB_HOLD_MAX_ITERATIONS_placed ?= 800
+QDB_HOLD_MAX_ITERATIONS_routed ?= 4000
 QDB_HOLD_SETUP_GUARD ?= 60
 QDB_RESULTS := $(BUILD)/qdb/results/asap7/qdb/base
 QDB_STAMPS := $(BUILD)/qdb/stamps
@@ -25,7 +28,7 @@ PREREQUISITES_qdb_final := $(QDB_STAMPS)/hold_routed.done
 define qdb_hold
 $(QDB_STAMPS)/hold_$(1).sha: $(QDB_STAMPS)/$(2).sha FORCE
 	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/eco_route.tcl); \
-	  echo "margin $(QDB_HOLD_MARGIN_$(1)) sessions $(QDB_HOLD_SESSIONS_$(1)) iterations $(QDB_HOLD_MAX_ITERATIONS) guard $(QDB_HOLD_SETUP_GUARD)"; } >$$@.new
+	  echo "margin $(QDB_HOLD_MARGIN_$(1)) sessions $(QDB_HOLD_SESSIONS_$(1)) iterations $(QDB_HOLD_MAX_ITERATIONS_$(1)) guard $(QDB_HOLD_SETUP_GUARD)"; } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "qdb hold $(1): inputs changed"; fi
 
 $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).done
@@ -38,7 +41,7 @@ $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).don
 	  flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco.tcl \
 	    RUN_LOG_NAME_STEM=hold_$(1)_$$$${mode}_$$$$corner ECO_STAGE=$(1) ECO_MODE=$$$$mode ECO_CORNER=$$$$corner \
 	    ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$$$output \
-	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) || exit 1; \
+	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_$(1)) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) || exit 1; \
 	  grep -q 'FLW-097[24]' $(BUILD)/qdb/logs/asap7/qdb/base/hold_$(1)_$$$${mode}_$$$$corner.log || exit 1; \
 	  input=$$$$output; \
 	done$(if $(filter routed,$(1)),$(if $(strip $(QDB_HOLD_SESSIONS_$(1))),; \
