@@ -23,6 +23,16 @@ if {$mode eq "shift"} {
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)
 set_propagated_clock [all_clocks]
+# in shift the SDC holds scan_en at 1, the AXI gate's test pin: OpenSTA then passes no edge through the gate
+# and leaves the AXI registers untimed, which sign-off times (axi_awvalid to u_regs.write_word[3] missed hold
+# by 33.2 ps at SS in shift, run 17). The repair frees it.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
+if {$repair eq "setup"} {
+  set session "$session setup"
+}
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -61,7 +71,9 @@ update_parasitics
 # and setup into the clock gates' enables missed by 52.8 ps at SS
 set guard_file $::env(RESULTS_DIR)/eco_$::env(ECO_STAGE)_setup_nets.txt
 set held_nets {}
-if {$mode eq "func" && $corner eq "slow"} {
+if {$repair eq "setup"} {
+  # a setup session holds nothing
+} elseif {$mode eq "func" && $corner eq "slow"} {
   set guarded {}
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     set slack [get_property $pin slack_max]
@@ -102,17 +114,7 @@ proc release_held {} {
   }
 }
 
-set margin $::env(ECO_HOLD_MARGIN)
-set before [sta::format_time [sta::worst_slack_cmd min] 1]
-utl::info FLW 971 "hold $session: worst hold slack $before ps, margin $margin ps"
-if {$before >= $margin} {
-  utl::info FLW 972 "hold $session: nothing to repair"
-  release_held
-  write_db $::env(ECO_OUT)
-  exit
-}
-
-# each net's pins before the repair, so that the wires of every net that it changes can be removed
+# each net's pins before the session's changes, so that the wires of every net that it changes can be removed
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
@@ -127,9 +129,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the routed setup session repairs the scan_mode port's own net too, which the place stage holds: routed, it
+# gave 608 ps of slew at SS at the clock mux's select pins (run 17). Its loads, the clock mux, are kept as
+# instantiated; they are released and the case analysis lifted while repair_design runs.
+if {$routed && $repair eq "setup"} {
+  set kept {}
+  foreach iterm [[[$block findBTerm scan_mode] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}
+
 # the repair stops after ECO_MAX_ITERATIONS: in run 15 the routed FF session reached +5.5 ps and then went on
 # adding buffers for 15 minutes without gain at u_walker.oldest[2]/SI, short of its margin of 15 ps
-repair_timing -hold -hold_margin $margin -skip_pin_swap -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+set margin $::env(ECO_HOLD_MARGIN)
+if {$repair eq "setup"} {
+  set before [sta::format_time [sta::worst_slack_cmd max] 1]
+  utl::info FLW 971 "$session: worst setup slack $before ps"
+  if {$before < 0} {
+    # hold buffers stay: the repair sizes and buffers, and removes none
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+  } else {
+    utl::info FLW 972 "$session: nothing to repair"
+  }
+} else {
+  set before [sta::format_time [sta::worst_slack_cmd min] 1]
+  utl::info FLW 971 "hold $session: worst hold slack $before ps, margin $margin ps"
+  if {$before < $margin} {
+    repair_timing -hold -hold_margin $margin -skip_pin_swap -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+  } else {
+    utl::info FLW 972 "hold $session: nothing to repair"
+  }
+}
 
 # on the placed top only the new and the resized cells move into place. On the routed top the new cells wait
 # for flow/qdb/eco_route.tcl, which legalises them in a session of its own: legalised in the repair's session,
@@ -170,6 +210,6 @@ if {$routed} {
 } else {
   update_parasitics
 }
-utl::info FLW 974 "hold $session: worst hold slack $before ps before, [sta::format_time [sta::worst_slack_cmd min] 1] ps after"
+utl::info FLW 974 "$session: worst [expr {$repair eq "setup" ? "setup" : "hold"}] slack $before ps before, [sta::format_time [sta::worst_slack_cmd [expr {$repair eq "setup" ? "max" : "min"}]] 1] ps after"
 release_held
 write_db $::env(ECO_OUT)

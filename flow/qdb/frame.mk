@@ -10,9 +10,13 @@ PICTURE_GROUPS_qdb := 0 g_clamp* 1 u_input.* 2 u_scoreboard.* 3 u_picker.* 4 u_m
 # reads its stage's own database and writes the next stage's input, so that a rerun starts from the same
 # database.
 QDB_HOLD_MARGIN_placed ?= 10
-QDB_HOLD_MARGIN_routed ?= 15
+# after routing the margin covers the top's routing again after the sessions: with 15 ps, hold at FF missed by
+# 5.5 ps at 10 endpoints (run 17)
+QDB_HOLD_MARGIN_routed ?= 25
 QDB_HOLD_SESSIONS_placed ?= func:slow func:fast shift:slow shift:fast
-QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast
+# and after routing a setup session at the end (MODE:CORNER:setup), since the hold buffers of the FF and shift
+# sessions on rst_n's branches cost 11.8 ps of setup at SS (run 17)
+QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast func:slow:setup
 # the resizer's iterations a session: after routing the FF session needs about 2,800 endpoints repaired
 # (ports into the tiles, whose inputs hold 75 to 88 ps at FF), and 800 iterations left it at -28.1 ps (run 17)
 QDB_HOLD_MAX_ITERATIONS_placed ?= 800
@@ -36,13 +40,13 @@ $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).don
 	$(if $(strip $(QDB_HOLD_SESSIONS_$(1))),,cp $(CURDIR)/$(QDB_RESULTS)/$(3) $(CURDIR)/$(QDB_RESULTS)/$(4))
 	set -- $(QDB_HOLD_SESSIONS_$(1)); input=$(3); \
 	for session in $(QDB_HOLD_SESSIONS_$(1)); do \
-	  shift; mode=$$$${session%%:*}; corner=$$$${session#*:}; \
-	  output=$(5)_hold_$(1)_$$$${mode}_$$$$corner.odb;$(if $(filter placed,$(1)), [ $$$$# -eq 0 ] && output=$(4);) \
+	  shift; IFS=: read mode corner repair <<<"$$$$session"; repair=$$$${repair:-hold}; \
+	  output=$(5)_$$$${repair}_$(1)_$$$${mode}_$$$$corner.odb;$(if $(filter placed,$(1)), [ $$$$# -eq 0 ] && output=$(4);) \
 	  flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco.tcl \
-	    RUN_LOG_NAME_STEM=hold_$(1)_$$$${mode}_$$$$corner ECO_STAGE=$(1) ECO_MODE=$$$$mode ECO_CORNER=$$$$corner \
+	    RUN_LOG_NAME_STEM=$$$${repair}_$(1)_$$$${mode}_$$$$corner ECO_STAGE=$(1) ECO_MODE=$$$$mode ECO_CORNER=$$$$corner ECO_REPAIR=$$$$repair \
 	    ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$$$output \
 	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_$(1)) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) || exit 1; \
-	  grep -q 'FLW-097[24]' $(BUILD)/qdb/logs/asap7/qdb/base/hold_$(1)_$$$${mode}_$$$$corner.log || exit 1; \
+	  grep -q 'FLW-0974' $(BUILD)/qdb/logs/asap7/qdb/base/$$$${repair}_$(1)_$$$${mode}_$$$$corner.log || exit 1; \
 	  input=$$$$output; \
 	done$(if $(filter routed,$(1)),$(if $(strip $(QDB_HOLD_SESSIONS_$(1))),; \
 	flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
