@@ -253,11 +253,21 @@ the resizer's iterations:
 
 - after the tree, on the placed top (``make qdb-hold-placed``, margin 10 ps, placement parasitics), from
   ``4_1_cts.odb`` to ``4_cts.odb``;
-- after routing (``make qdb-hold-routed``, margin 15 ps), from ``5_3_fillcell.odb``. Each session removes the
+- after routing (``make qdb-hold-routed``, margin 25 ps, at most 4,000 iterations), from ``5_3_fillcell.odb``,
+  and a closing setup session at SS. Each session removes the
   fillers, extracts the parasitics with the platform's cut resistances and reads them through a SPEF file,
   repairs hold and removes the wires of the nets it changed. ``flow/qdb/eco_route.tcl`` then legalises the new
   cells in a session of its own, removes every signal wire, routes the top again from global routing on with
   the route stage's settings, places fillers and writes ``5_route.odb``.
+
+In shift the SDC holds ``scan_en`` at 1, the AXI gate's test pin; OpenSTA then passes no edge through the gate
+and leaves the AXI registers untimed, which sign-off times (``axi_awvalid`` to ``u_regs.write_word[3]`` missed
+hold by 33.2 ps at SS in shift, run 17). The shift sessions free ``scan_en``.
+
+The routed step ends with a setup session at SS (``func:slow:setup``) that sizes and buffers and removes no
+buffer: in run 17 seven hold buffers in a row on a branch of ``rst_n``, from sessions that each saw the net above
+the guard, cost 11.8 ps of setup at SS. The same session repairs ``scan_mode``'s own net to the clock mux, with
+the mux released and the case analysis lifted (608 ps of slew at SS in run 17).
 
 The func SS session lists the nets on paths with less than 60 ps of setup slack at SS; the later sessions hold
 them (dont_touch for that session only), since a repair at FF or in shift sees no func setup at SS. Unheld,
