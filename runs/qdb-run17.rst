@@ -127,3 +127,25 @@ Netlist simulations (``make sims FLAT_JOBS=3`` on run 17 and final12): ISO PASS,
 PASS; flat timing in ``runs/sims-flat-timing-final.log``.
 
 Picture: ``runs/img/qdb-final.png`` (``make qdb-picture STAGE=final``).
+
+Run 18
+------
+
+Run 17's flow with the routed step of commit ``0c1934c``: the hold sessions free ``scan_en`` in shift, the
+routed margin is 25 ps, and a closing setup session at SS repairs setup and ``scan_mode``'s own net. The tree
+and the placed FF session are as in run 17.
+
+==========================================  ==========================================================
+Step                                        Figure (log)
+==========================================  ==========================================================
+Hold after the tree, shift SS / FF          -76.9 ps to +11.0 ps / -27.6 ps to -0.2 ps (AXI registers now
+                                            timed in shift)
+Hold after routing, func SS / FF            +0.6 ps to +25.2 ps, 12 buffers / -29.0 ps to -1.4 ps, 5,053
+                                            buffers (4,000 iterations)
+Hold after routing, shift SS / FF           +18.4 ps to +26.8 ps, 1 buffer / -9.8 ps to +15.3 ps, 5,152
+                                            buffers
+Setup after routing, func SS                -2.7 ps to +29.5 ps (changed nets without wires), 9 buffers in
+                                            14 nets by the electrical repair
+Routed again                                0 overflow (484,944 um), 0 violations, 22 min 15 s
+Final                                       44,253 standard cells, SLVT 4.5%
+==========================================  ==========================================================
