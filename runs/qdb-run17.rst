@@ -149,3 +149,35 @@ Setup after routing, func SS                -2.7 ps to +29.5 ps (changed nets wi
 Routed again                                0 overflow (484,944 um), 0 violations, 22 min 15 s
 Final                                       44,253 standard cells, SLVT 4.5%
 ==========================================  ==========================================================
+
+``signoff run signoff/qdb.toml -j 10 --record``, a whole run, on run 18's final database with the tile of
+final12: SIGNOFF OPEN (26 passed; open: slack, clocks, electrical, each on the pending list; figures written
+to runs/signoff.csv).
+
+===========  =======  =========================================================================================
+Check        Verdict  Item or figure
+===========  =======  =========================================================================================
+slack        OPEN     setup -76.2 ps at SS (37 endpoints, ``rst_n`` to ``u_regs.g_limit[22].value[3]``; the
+                      worst path to ``u_regs.write_data[0]`` passes eleven hold buffers before the branch buffer
+                      ``place6893`` of 102 loads); hold met in every mode and corner (+9.5 ps worst)
+clocks       OPEN     port skew 107.5 ps at SS at 77 of 3,430 port registers (``u_regs.cfg_addr[4]`` at 587.3 ps,
+                      mean 479.8 ps); clock slew met (50.4 ps)
+electrical   OPEN     slew 355.5 ps at SS at 13 pins (``_36415_/D``, ``place6328/Y``)
+ir           PASS     VSS 1.57%, VDD 1.19%, VDD_SE 0.15%
+power        PASS     37.62 mW
+placement    PASS     44,492 placed cells
+routing      PASS     0 router violations, 417,532 um
+rtl          PASS     4,031 s
+goals        PASS
+others       PASS     lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, macros,
+                      grid, drc, lvs, corners, parasitics, sdc, constrained, exceptions, levels
+===========  =======  =========================================================================================
+
+Netlist simulations (``make sims FLAT_JOBS=3``): ISO PASS, SCAN PASS, XPROP PASS, CELLS PASS; flat timing: every
+hold view met; setup at SS missed, flat func -123.0 ps at the crossing into the tiles (``_39168_/Y``), top func
+-75.5 ps. Picture: ``runs/img/qdb-final.png``.
+
+Against run 17: the hold items and clock slew are met, the scan_mode net is met; setup at SS fell from -11.8
+ps to -76.2 ps, and the routed sessions added 10,218 hold buffers against 5,199. The setup guard is one
+snapshot at SS taken before the sessions; the FF and shift sessions each added buffers on nets that were above
+it, and they piled up on ``rst_n``'s path.

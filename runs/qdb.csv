@@ -13,3 +13,4 @@ place9,2026-12-24,c2c8062,place,2.9,0.0,-12.5,0,,4127.4,16.6,30375
 route9,2026-12-24,c2c8062,route,,,,0,0,,,
 run15,2026-12-25,e75e324,final,60.2,,-48.7,0,0,4325.1,,31931
 run17,2026-12-25,2a2ba63,final,-11.8,,-33.2,0,0,4735.4,,37579
+run18,2026-12-25,0c1934c,final,-76.2,,9.5,0,0,5240.3,,44492
