@@ -41,7 +41,7 @@ the table says otherwise. Run records are in
 | Top global-route overflow | 0 | 0 (484,944 um) | run 18, routing after the hold sessions |
 | Top detailed routing | no violation | 0 violations | run 18, routing after the hold sessions |
 | Top DRC, LVS, routing check | clean | PASS (deck on 199 of 992 windows), PASS, PASS (0 router violations) | sign-off run of qdb, run 18 |
-| Top clock slew, port skew | 60 ps, 58.8 ps | clock slew met; port skew 107.5 ps at SS at 77 of 3,430 port registers | sign-off run of qdb, run 18 |
+| Top clock slew, port skew | 60 ps, 58.8 ps | clock slew met (50.4 ps at TT); port skew 107.5 ps at SS at 77 of 3,430 port registers | sign-off run of qdb, run 18 |
 | Top static IR drop | 2.4% at 1 x | VSS 1.57% at SRAM R (11.0 mV), VDD 1.19%, VDD_SE 0.15% | sign-off run of qdb, run 18 |
 | VDD_SE drop, tile plus top | 2.4% at 1 x | 0.396% + 0.146% = 0.542% | `make ir-sum`, runs/ir-sum.log |
 | Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.40% (VDD), 0.36% (VSS) | whole sign-off run of qdb_tile |
@@ -69,7 +69,7 @@ Closed:
   Hold repair).
 - Top whole sign-off run on run 18 (`--record`): lock, design, bench, coverage, mutants, gatesim, size, equiv,
   structure, crossings, placement, macros, grid, routing, power, ir (VSS 1.57% with M8 straps every 5.4 um),
-  drc, lvs, corners, parasitics, sdc, constrained and exceptions pass, rtl (4,031 s), levels and goals pass. Verdict SIGNOFF OPEN: every failing item is on the pending list.
+  drc, lvs, corners, parasitics, sdc, constrained, exceptions, rtl (4,031 s), levels and goals pass. Verdict SIGNOFF OPEN: every failing item is on the pending list.
 - Isolation proof, scan shift and reset X check on the final netlists of run 18 and final12
   (runs/sims-*.log); flat timing of all 18 views (runs/sims-flat-timing-final.log); VDD_SE drop sum 0.542%
   (runs/ir-sum.log).
