@@ -20,6 +20,12 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_CLUSTER_SIZE = 30
 export QDB_CLOCK_LEAVES = $(LEVEL_DIR)/clock_leaves.tcl
 export TOP_CLOCK_LEAF_SPAN = 50
+# register leaves more than TOP_CLOCK_LATE ps after the mean get feeders, one over each group of leaves
+# TOP_CLOCK_REACH um across at most (flow/qdb/clock_balance.tcl)
+export QDB_CLOCK_BALANCE = $(LEVEL_DIR)/clock_balance.tcl
+export TOP_CLOCK_LATE ?= 30
+export TOP_CLOCK_REACH ?= 80
+export TOP_CLOCK_FEEDER ?= BUFx24_ASAP7_75t_L
 
 # repair after the SDC is read again with the tree in place
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

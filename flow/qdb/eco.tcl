@@ -40,7 +40,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # extract_parasitics does not annotate the timer: the parasitics go through a SPEF file, as in the stock final
 # report. Without it the routed sessions of run 15 timed pin loads only: u_tile7/core_clk at 84.1 ps at FF
 # where the sign-off's extraction gives 239.1 ps, and a hold slack of +16.0 ps where sign-off reads -48.7 ps.
-# Nets whose wires an earlier session removed get pin loads only.
+# Nets without wires (those that an earlier session changed) keep the placement estimate made first, which
+# the SPEF leaves as it is, and the resizer estimates the nets that it changes. With the SPEF alone they had
+# pin loads only: the routed setup session of run 18 saw -2.7 ps where sign-off, routed again, read
+# -76.2 ps behind eleven hold buffers, and its electrical repair missed 13 pins.
 if {$routed} {
   set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
   foreach line [split [read $platform_rc] "\n"] {
@@ -55,6 +58,7 @@ if {$routed} {
 proc update_parasitics {} {
   global routed mode corner
   if {$routed} {
+    estimate_parasitics -placement
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/eco_routed_${mode}_$corner.spef
     write_spef $spef

@@ -104,6 +104,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   utl::info FLW 945 "[$inst getName]: own tree of $depth levels, clock moved up [expr {[llength $path] - 1}] levels: [join $path { <- }]"
 }
 
+# late register leaves move up the tree (flow/qdb/clock_balance.tcl)
+set_propagated_clock [all_clocks]
+source $::env(QDB_CLOCK_BALANCE)
+
 # port delays move to the mean clock arrival once the tree is built
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)
