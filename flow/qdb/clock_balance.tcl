@@ -15,8 +15,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set late $::env(TOP_CLOCK_LATE)
 set reach [expr {round($::env(TOP_CLOCK_REACH) * $dbu)}]
-# wire delay per um of Manhattan distance from the new driver, a first guess that the next round corrects
-set wire_ps_per_um 0.3
+# wire delay per um of Manhattan distance from the new driver, a first guess that the next round corrects;
+# global, since the flow sources this file inside a procedure
+set ::qdb_wire_ps_per_um 0.3
 
 proc qdb_sta_pin {inst name} {
   return [get_pins -quiet "[string map {\\ \\\\ [ \\[ ] \\] \$ \\\$} [$inst getName]]/$name"]
@@ -156,7 +157,6 @@ proc qdb_candidates {} {
 # the candidate that brings a buffer's registers nearest the mean, given the delay from its input to them;
 # none of the buffer's own subtree
 proc qdb_best_source {inst delay mean candidates exclude} {
-  global wire_ps_per_um
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [centre $inst] x0 y0
   set best ""
@@ -170,7 +170,7 @@ proc qdb_best_source {inst delay mean candidates exclude} {
     if {$distance > 2 * $::env(TOP_CLOCK_REACH)} {
       continue
     }
-    set error [expr {abs($arrival + $wire_ps_per_um * $distance + $delay - $mean)}]
+    set error [expr {abs($arrival + $::qdb_wire_ps_per_um * $distance + $delay - $mean)}]
     if {$best eq "" || $error < $best_error} {
       set best $candidate
       set best_error $error
