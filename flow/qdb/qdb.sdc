@@ -72,6 +72,13 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
+# slew limit on every pin, the kit cells' own 320 ps: the tile's Liberty gives its inputs no limit and
+# scalar constraints taken at an ideal input slew, while each input meets a kit cell inside the tile. Without
+# it the flow left 414 tile inputs over 320 ps at SS (u_tile7/tq_data[7] 831.6 ps, u_tile7/rst_n 818.6 ps,
+# run 18), and flat timing missed setup by 123.0 ps behind u_tile7/rst_n where the top with the tile's
+# Liberty did not
+set_max_transition 320 [current_design]
+
 # derates: 5% on cells and nets, 10% on the SRAMs, which have a typical view only
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
