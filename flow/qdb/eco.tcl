@@ -146,7 +146,9 @@ if {$routed && $repair eq "setup"} {
     }
   }
   unset_case_analysis [get_ports scan_mode]
-  repair_design
+  # with 10% of margin on slew and load, for the top's routing again after this session: without it 13 pins
+  # came 355.5 ps against 320 ps after that routing (run 18)
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
   foreach inst $kept {
     $inst setDoNotTouch 1
