@@ -163,6 +163,16 @@ The tree is built by ``flow/qdb/clock_tree.tcl`` before the tree builder runs. T
   81.5 ps after the mean at SS behind two wire buffers). ``flow/qdb/clock_leaves.tcl`` cuts each register
   leaf whose loads span more than 50 um (x plus y) and gives each part a copy of the leaf buffer on the same
   input net (run 17: 53 of 153 leaves cut into 70 more).
+- The tree builder clusters the registers around the band's middle: leaves of registers 200 um west of it
+  hang on a level-3 buffer at the middle behind wire buffers, and ``u_regs.cfg_addr[4]`` came 107.5 ps after
+  the mean at SS (port skew against 58.8 ps, run 18). ``flow/qdb/clock_balance.tcl`` groups the register
+  leaves (buffers, and small gates without a tree) whose registers come more than 30 ps after the mean into
+  groups at most 80 um across, gives each group a BUFx24 feeder at its middle, and joins the feeder's input
+  to the ungated clock net, within 160 um, that brings the group's registers nearest the mean; later rounds
+  move a feeder again by the delays then measured, while it is more than 15 ps off. Hung straight on the
+  nearest nets, the leaves loaded them so that 300 gated registers behind them came 20 ps later. Test on run
+  18's placed database (slow corner, placement parasitics): 62 leaves under 13 feeders, registers 432.9 to
+  513.0 ps against 432.9 to 577.9 ps, mean 476.7 ps against 474.4 ps.
 
 The AXI gate sits on a register leaf, and its own tree adds three levels, so its registers came about 110 ps
 after the others (565 ps against a mean of 454 ps at SS, place9), and ``rst_n`` to ``u_regs.axi_rdata[*]``
@@ -201,9 +211,15 @@ shift                 ``scan_clk`` 10,000 ps on port ``scan_clk``; ``axi_clk_fwd
                       ``scan_mode`` = 1, ``scan_en`` = 1; every port 3,000 ps (30%) at the mean arrival of
                       ``scan_clk``
 both                  uncertainty 35 ps setup, 10 ps hold; inputs driven by BUFx4_ASAP7_75t_L, outputs
-                      loaded with 5 fF; derates 0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the
-                      register files (typical view only)
+                      loaded with 5 fF; slew at most 320 ps on every pin; derates 0.95 and 1.05 on cells
+                      and nets, 0.90 and 1.10 on the register files (typical view only)
 ====================  =====================================================================================
+
+The slew limit is the kit cells' own, set on the whole design so that it binds the tiles' inputs too. The
+tile's Liberty (``write_timing_model``) gives its inputs no limit and scalar setup and hold values, taken at
+an ideal input slew, while every tile input meets a kit cell inside the tile. Without the limit the flow left
+414 tile inputs over 320 ps at SS (``u_tile7/tq_data[7]`` 831.6 ps, ``u_tile7/rst_n`` 818.6 ps, run 18), and
+flat timing missed setup by 123.0 ps behind ``u_tile7/rst_n`` where the top with the tile's Liberty had no miss.
 
 ``axi_clk`` takes ``core_clk``'s port as its source: with the gate's own clock pin as the source, OpenSTA did
 not return from the first timing update.

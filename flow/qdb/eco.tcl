@@ -133,6 +133,72 @@ foreach inst [$block getInsts] {
   }
 }
 
+# output ports far from their driver get repeaters, at most ECO_PORT_REPEAT um apart, on the line from the
+# driver to the port: repair_design leaves a net to a port as it is, and scan_out[5] came at 928.8 ps of slew
+# at SS, 440 um of wire from its chain's last register (run 19). Only nets whose one load is the port; the
+# chain goes between the driver and the port's own net, which keeps its name. Placed on the line, clamped to
+# the core; flow/qdb/eco_route.tcl legalises them.
+proc qdb_port_repeaters {limit_um master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($limit_um * $dbu)}]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set added 0
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] ||
+        [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads > 0 || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set count [expr {int(ceil(double(abs($port_x - $driver_x) + abs($port_y - $driver_y)) / $limit)) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    set from [odb::dbNet_create $block "port_repeat_net_${ports}_0"]
+    $driver disconnect
+    $driver connect $from
+    for {set step 1} {$step <= $count} {incr step} {
+      set buffer [odb::dbInst_create $block $master "port_repeat_${ports}_$step"]
+      set fraction [expr {double($step) / ($count + 1)}]
+      set x [expr {round($driver_x + $fraction * ($port_x - $driver_x))}]
+      set y [expr {round($driver_y + $fraction * ($port_y - $driver_y))}]
+      set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+      set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $from
+      if {$step < $count} {
+        set from [odb::dbNet_create $block "port_repeat_net_${ports}_$step"]
+      } else {
+        set from $net
+      }
+      [$buffer findITerm Y] connect $from
+      incr added
+    }
+    utl::info FLW 978 "[$bterm getName]: $count repeaters over [expr {(abs($port_x - $driver_x) + abs($port_y - $driver_y)) / $dbu}] um"
+    incr ports
+  }
+  return $added
+}
+
 # the routed setup session repairs the scan_mode port's own net too, which the place stage holds: routed, it
 # gave 608 ps of slew at SS at the clock mux's select pins (run 17). Its loads, the clock mux, are kept as
 # instantiated; they are released and the case analysis lifted while repair_design runs.
@@ -146,6 +212,8 @@ if {$routed && $repair eq "setup"} {
     }
   }
   unset_case_analysis [get_ports scan_mode]
+  qdb_port_repeaters $::env(ECO_PORT_REPEAT) $::env(ECO_PORT_REPEATER)
+  estimate_parasitics -placement
   # with 10% of margin on slew and load, for the top's routing again after this session: without it 13 pins
   # came 355.5 ps against 320 ps after that routing (run 18)
   repair_design -slew_margin 10 -cap_margin 10
@@ -161,9 +229,12 @@ set margin $::env(ECO_HOLD_MARGIN)
 if {$repair eq "setup"} {
   set before [sta::format_time [sta::worst_slack_cmd max] 1]
   utl::info FLW 971 "$session: worst setup slack $before ps"
-  if {$before < 0} {
+  # with ECO_SETUP_MARGIN for the top's routing again after the session: repaired to 0.0 ps, setup came
+  # -16.2 ps at SS after that routing (run 19)
+  if {$before < $::env(ECO_SETUP_MARGIN)} {
     # hold buffers stay: the repair sizes and buffers, and removes none
-    repair_timing -setup -skip_pin_swap -skip_buffer_removal -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+      -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
   } else {
     utl::info FLW 972 "$session: nothing to repair"
   }
