@@ -269,10 +269,11 @@ the resizer's iterations:
 
 - after the tree, on the placed top (``make qdb-hold-placed``, margin 10 ps, placement parasitics), from
   ``4_1_cts.odb`` to ``4_cts.odb``;
-- after routing (``make qdb-hold-routed``, margin 25 ps, at most 4,000 iterations), from ``5_3_fillcell.odb``,
+- after routing (``make qdb-hold-routed``, margin 25 ps, at most 12,000 iterations), from ``5_3_fillcell.odb``,
   and a closing setup session at SS. Each session removes the
-  fillers, extracts the parasitics with the platform's cut resistances and reads them through a SPEF file,
-  repairs hold and removes the wires of the nets it changed. ``flow/qdb/eco_route.tcl`` then legalises the new
+  fillers, estimates every net from placement, extracts the parasitics with the platform's cut resistances
+  and reads them through a SPEF file, so that nets without wires (changed by an earlier session) keep their
+  estimate, repairs hold and removes the wires of the nets it changed. ``flow/qdb/eco_route.tcl`` then legalises the new
   cells in a session of its own, removes every signal wire, routes the top again from global routing on with
   the route stage's settings, places fillers and writes ``5_route.odb``.
 
@@ -283,7 +284,11 @@ hold by 33.2 ps at SS in shift, run 17). The shift sessions free ``scan_en``.
 The routed step ends with a setup session at SS (``func:slow:setup``) that sizes and buffers and removes no
 buffer: in run 17 seven hold buffers in a row on a branch of ``rst_n``, from sessions that each saw the net above
 the guard, cost 11.8 ps of setup at SS. The same session repairs ``scan_mode``'s own net to the clock mux, with
-the mux released and the case analysis lifted (608 ps of slew at SS in run 17).
+the mux released and the case analysis lifted (608 ps of slew at SS in run 17). It repairs setup to a margin
+of 20 ps (repaired to 0.0 ps, run 19 came -16.2 ps after routing again), its electrical repair keeps 10% of
+margin on slew and load, and output ports more than 80 um from their driver get BUFx4 repeaters at most
+80 um apart, since repair_design leaves nets to ports as they are (``scan_out[5]`` 928.8 ps of slew at SS,
+440 um from its chain's output buffer, run 19).
 
 The func SS session lists the nets on paths with less than 60 ps of setup slack at SS; the later sessions hold
 them (dont_touch for that session only), since a repair at FF or in shift sees no func setup at SS. Unheld,
@@ -304,7 +309,10 @@ Three faults of earlier versions of the routed step:
   1 s for the fillers.
 
 Given the other nets' old wires, the detailed router left 685 nets open and crashed in a test on place9, so
-the routed step routes the whole top again (about 20 minutes at 8 threads).
+the routed step routes the whole top again (about 20 minutes at 8 threads). Keeping only the clock's 645 nets
+failed too (DRT-0206, test on run 19b). Routing the clock again moves its arrivals: the same tree gave port
+skew 54.9 ps in run 19 and 74.7 ps in run 19b, and the hold and setup repaired in the sessions against the
+route stage's clock wires missed after it (runs/qdb-run19.rst). This is the routed step's open fault.
 
 The port delays count from the register nearest the mean arrival, which moves with the parasitics; run 17's
 record compares the routed sessions' slack with sign-off's.

@@ -72,3 +72,84 @@ Causes and changes for run 19b:
 - Setup at SS: the setup session repaired to 0.0 ps, and routing again took 16.2 ps. Setup margin 20 ps.
 - Electrical: repair_design leaves nets to ports as they are. Output ports more than 80 um from their driver
   get BUFx4 repeaters at most 80 um apart in the setup session (``scan_out[0]`` to ``[5]``, 23 repeaters).
+
+Run 19b
+-------
+
+The placement, tree and route stage of run 19 again (the same databases: the placed sessions ran again
+since ``flow/qdb/eco.tcl`` changed, with the same figures), then the routed step of commit ``6a99ebd``.
+
+==========================================  ==========================================================
+Step                                        Figure (log)
+==========================================  ==========================================================
+Hold after routing, func SS / FF            +2.7 ps to +25.6 ps, 18 buffers / -9.6 ps to +5.7 ps, 6,651
+                                            buffers (4,898 endpoints under the margin)
+Hold after routing, shift SS / FF           +33.1 ps, nothing / +6.7 ps, 66 buffers (RSZ-0064)
+Setup after routing, func SS                port repeaters: 23 on scan_out[0] to [5] (220 to 480 um);
+                                            electrical repair 33 buffers in 19 nets; setup -87.5 ps
+                                            (g_clamp[7].u_iso_hold/D, behind the FF session's buffers)
+                                            to +14.8 ps (RSZ-0062, short of the 20 ps margin)
+Routed again                                0 overflow, 0 violations
+Final                                       39,210 standard cells, SLVT 5.2% (``make qdb-vt STAGE=final``)
+==========================================  ==========================================================
+
+``signoff run signoff/qdb.toml --only slack,clocks,electrical --out build/signoff/qdb-r19b``:
+
+===========  =======  =========================================================================================
+Check        Verdict  Item or figure
+===========  =======  =========================================================================================
+slack        OPEN     setup -18.4 ps at SS (15 endpoints, ``u_input.stage_slot[0]`` to
+                      ``u_scoreboard.u_order.g_entry[37].u_gate.u_icg/ENA``); hold -11.5 ps at TT (24) and
+                      -24.3 ps at FF (53), scan links (``u_scoreboard.open_region[4]`` to
+                      ``u_input.stage_quad[7]/SI``), in func and shift
+clocks       OPEN     port skew 74.7 ps at SS at 138 port registers (``u_scoreboard.allocated[39]`` at
+                      531.9 ps, mean 457.2 ps), 70.4 ps at TT, 68.5 ps at FF; clock slew met
+electrical   OPEN     1 pin: ``u_tile0/tq_data[61]`` 324.1 ps at SS; scan_out ports met
+===========  =======  =========================================================================================
+
+The same tree, routed again: the path to ``u_scoreboard.allocated[39]`` came 32.4 ps later at SS than in run 19
+(``clkbuf_leaf_26_clk_top_regs`` out 572.2 ps against 539.8 ps), 16.9 ps of it at the input of
+``clkbuf_3_7_0_clk_top_regs`` and 13.0 ps more at the leaf's input; extracted, ``clknet_1_1_1_clk_top_regs``
+has 5.95 kOhm against 5.26 kOhm and ``clknet_3_7_0_clk_top_regs`` 6.30 kOhm and 31.9 fF against 5.17 kOhm
+and 25.9 fF (signoff SPEF at SS of both runs). The routed sessions repair hold and setup against the route
+stage's clock wires, and ``flow/qdb/eco_route.tcl`` routes the clock again with every other net, with 6,735
+more hold buffers in place: the hold and setup misses above and the port skew follow from that.
+
+Test of keeping the clock's wires (645 nets from the clock mux down through buffers and gates) in
+``flow/qdb/eco_route.tcl``, on run 19b's last session database, in a copy of the build: the detailed router
+reached 45,193 violations at 60% of its first pass (8,967 after the first pass with every wire removed) and
+stopped with DRT-0206 (checkConnectivity) in post processing. Not adopted.
+
+Sign-off of run 19b
+-------------------
+
+``signoff run signoff/qdb.toml -j 7 --record``, a whole run, on run 19b's final database with the tile of
+final12. Verdict: SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical (each on the pending list);
+figures written to runs/signoff.csv.
+
+===========  =======  =========================================================================================
+Check        Verdict  Item or figure
+===========  =======  =========================================================================================
+coverage     PASS     lines 100% (639), branches 99.6% (281 of 282)
+mutants      PASS     28 of 30, 17 of 20
+gatesim      PASS     24 of 24 runs
+equiv, rtl   PASS     rtl 3,406 s
+placement    PASS     39,449 placed cells, 4,879.7 um2
+routing      PASS     0 of 42,738 nets open, 0 violations, 408,651 um
+power        PASS     37.79 mW, the tiles included
+ir           PASS     VSS 1.571% (11.0 mV at SRAM R), VDD 1.193%, VDD_SE 0.146%
+drc, lvs     PASS     deck on 199 of 992 windows
+slack        OPEN     as the partial run above
+clocks       OPEN     port skew 74.7 ps at SS; clock slew 50.3 ps at TT (met)
+electrical   OPEN     1 pin, 324.1 ps at SS
+others       PASS     lock, design, bench, size, structure, crossings, macros, grid, corners, parasitics, sdc,
+                      constrained, exceptions, levels (197,127 cells at both levels), goals
+===========  =======  =========================================================================================
+
+Netlist simulations (``make sims FLAT_JOBS=3`` on run 19b and final12, at commit ``d558e7b``): ISO PASS, SCAN
+PASS, XPROP PASS, CELLS PASS (runs/sims-iso.log, runs/sims-scan.log, runs/sims-xprop.log). Flat timing
+(runs/sims-flat-timing-final.log): the flat view equals the top with the tile's Liberty in every corner and
+mode; crossing into the tiles setup +31.2 ps at SS, hold -3.3 ps in shift at FF. ``make sims`` ends in error
+because flat timing has violated views. VDD_SE sum 0.542% (``make ir-sum``).
+
+Picture: ``runs/img/qdb-final.png`` (``make qdb-picture STAGE=final``).

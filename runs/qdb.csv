@@ -14,3 +14,5 @@ route9,2026-12-24,c2c8062,route,,,,0,0,,,
 run15,2026-12-25,e75e324,final,60.2,,-48.7,0,0,4325.1,,31931
 run17,2026-12-25,2a2ba63,final,-11.8,,-33.2,0,0,4735.4,,37579
 run18,2026-12-25,0c1934c,final,-76.2,,9.5,0,0,5240.3,,44492
+run19,2026-12-25,2a86274,final,-16.2,,-8.7,0,0,,,
+run19b,2026-12-25,6a99ebd,final,-18.4,,-24.3,0,0,4879.7,,39449
