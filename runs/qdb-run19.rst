@@ -120,6 +120,12 @@ Test of keeping the clock's wires (645 nets from the clock mux down through buff
 reached 45,193 violations at 60% of its first pass (8,967 after the first pass with every wire removed) and
 stopped with DRT-0206 (checkConnectivity) in post processing. Not adopted.
 
+Test of one ECO round with incremental routing (the steps of 'signoff help closing', ECOs), on run 19b's
+``5_route.odb`` in the copy: func FF session with every wire kept, ``global_route -start_incremental``,
+hold repair at a 10 ps margin (-24.3 ps to +10.2 ps, 395 nets changed, their wires removed), legalisation
+of the new cells with the old ones locked, ``global_route -end_incremental``, ``detailed_route``: the router
+stood at 839,277 violations at 60% of its first pass after 5 minutes, and was stopped. Not adopted.
+
 Sign-off of run 19b
 -------------------
 
