@@ -158,4 +158,6 @@ PASS, XPROP PASS, CELLS PASS (runs/sims-iso.log, runs/sims-scan.log, runs/sims-x
 mode; crossing into the tiles setup +31.2 ps at SS, hold -3.3 ps in shift at FF. ``make sims`` ends in error
 because flat timing has violated views. VDD_SE sum 0.542% (``make ir-sum``).
 
-Picture: ``runs/img/qdb-final.png`` (``make qdb-picture STAGE=final``).
+Picture: ``runs/img/qdb-final.png`` (``make qdb-picture STAGE=final``). Excerpts (verdicts, worst setup path
+at SS, worst hold path at FF, global-route congestion after the hold sessions, figures):
+``runs/qdb-run19b-excerpts.txt``, made by ``scripts/run_excerpts.sh run19b``.
