@@ -51,7 +51,7 @@ the table says otherwise. Run records are in
 | Outline ratio | about 5:1 | 3.95:1 (610.6 x 154.2 um) | `make floorplan-check`, run 15 |
 | Tile utilisation | 58% at the start | 60.6% routed (4,087.2 of 6,741.5 um2) | final12 |
 | SLVT share | at most 28% | tile 3.4%, top 5.2% (final databases, final12 and run 19b) | `make qdb_tile-vt`, `make qdb-vt` |
-| Clock insertion through a tile, SS | at most 350 ps | tile pins 280-299 ps (tree stage, placement parasitics) plus the tile's own 135-208 ps, about 415-510 ps | run 17 (runs/qdb-run17-lat.txt) |
+| Clock insertion through a tile, SS | at most 350 ps | tile pins 238.4 to 311.6 ps routed (early to late; 256.7 to 292.1 ps midway) plus the tile's own 135-208 ps, about 390-500 ps | run 19b, `scripts/clock_arrivals.tcl` (runs/qdb-run19b-arrivals.txt) |
 | Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists of run 19b (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
 | Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 19b and final12 | `make iso-sim`, runs/sims-iso.log |
 | Flat timing, both levels | reported against hierarchical | 18 views of run 19b: flat equals the top with the tile's Liberty in every view (func SS setup -18.4 ps, TT hold -11.5 ps, FF hold -24.3 ps, as sign-off); crossing into the tiles setup met at every corner (+31.2 ps at SS), hold -3.3 ps in shift at FF; tile alone met | `make flat-timing`, runs/sims-flat-timing-final.log |
@@ -101,8 +101,8 @@ Open (signoff/pending holds each with its figure):
 - The tile's Liberty (write_timing_model) gives scalar setup and hold values at its inputs, taken at an ideal
   input slew, and no slew limit; the top's SDC limit bounds the slew, and flat timing agrees, but the views
   still ignore input slew up to 320 ps.
-- Top: insertion through a tile is about 415 to 510 ps at SS against 350 ps: the clock pins are at the middle
-  of a 610 um strip, and the tile's own tree takes 135 to 208 ps.
+- Top: insertion through a tile is about 390 to 500 ps at SS against 350 ps (run 19b, routed): the clock pins
+  are at the middle of a 610 um strip, and the tile's own tree takes 135 to 208 ps.
 - Top: outline ratio against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band of
   44.55 um; turned by R90 they fit a band of 30.24 um, but the router found no access to their pins.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
