@@ -126,6 +126,8 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 w
 | `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the netlist simulations, flat timing and the VDD_SE drop sum |
 | `make iso-sim`, `scan-sim`, `xprop-sim`, `flat-timing` | the project's netlist simulations and flat timing |
 | `make upf-check`, `scan-check`, `floorplan-check`, `check-selftest` | the project's structural checks |
+| `scripts/run_excerpts.sh RUN` | excerpts of the top's last whole sign-off run and its routing log (verdicts, worst paths, congestion, figures) |
+| `ARRIVAL_CORNER=SS ... sta -exit scripts/clock_arrivals.tcl` | the top's tile clock pin arrivals and register mean from the final netlist and sign-off extraction (usage in the file) |
 
 ## Layout
 
