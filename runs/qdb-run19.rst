@@ -118,7 +118,10 @@ more hold buffers in place: the hold and setup misses above and the port skew fo
 Test of keeping the clock's wires (645 nets from the clock mux down through buffers and gates) in
 ``flow/qdb/eco_route.tcl``, on run 19b's last session database, in a copy of the build: the detailed router
 reached 45,193 violations at 60% of its first pass (8,967 after the first pass with every wire removed) and
-stopped with DRT-0206 (checkConnectivity) in post processing. Not adopted.
+stopped with DRT-0206 (checkConnectivity) in post processing. The breaks were on clock nets whose cells the
+legalisation had moved (``clknet_feeder_1`` among them). Again with every cell on the clock (5,299) locked
+while the new cells were legalised: 45,304 violations at 60% of the first pass, and DRT-0206 after it with 35
+clock nets broken (``u_regs.g_cost[20].entry_clk``, ``clknet_feeder_1`` among them). Not adopted.
 
 Test of one ECO round with incremental routing (the steps of 'signoff help closing', ECOs), on run 19b's
 ``5_route.odb`` in the copy: func FF session with every wire kept, ``global_route -start_incremental``,
