@@ -123,6 +123,12 @@ legalisation had moved (``clknet_feeder_1`` among them). Again with every cell o
 while the new cells were legalised: 45,304 violations at 60% of the first pass, and DRT-0206 after it with 35
 clock nets broken (``u_regs.g_cost[20].entry_clk``, ``clknet_feeder_1`` among them). Not adopted.
 
+Test of clock nets at twice the width and spacing (``create_ndr -spacing {*2} -width {*2}``,
+``assign_ndr -all_clocks`` in ``flow/qdb/pre_global_route.tcl``), run 19's flow in a copy of the build: the
+route stage's detailed router had 31,627 violations after its first pass (9,419 without the rule) and was in
+its second pass after about 50 minutes (the whole stage took 22 minutes without the rule); stopped, with no
+timing result. Not adopted.
+
 Test of one ECO round with incremental routing (the steps of 'signoff help closing', ECOs), on run 19b's
 ``5_route.odb`` in the copy: func FF session with every wire kept, ``global_route -start_incremental``,
 hold repair at a 10 ps margin (-24.3 ps to +10.2 ps, 395 nets changed, their wires removed), legalisation
