@@ -92,8 +92,9 @@ Open (signoff/pending holds each with its figure):
   at FF.
 - Top clocks (run 19b): port skew 74.7 ps at SS against 58.8 ps at 138 port registers, for the same reason: the
   same tree gave 54.9 ps in run 19. Keeping the clock's wires while routing again failed in the detailed router
-  (DRT-0206), and so did an ECO round with incremental routing (839,277 violations at 60% of the first pass;
-  both tests in runs/qdb-run19.rst). Clock slew is met.
+  (DRT-0206, with or without its cells locked), an ECO round with incremental routing reached 839,277
+  violations at 60% of the detailed router's first pass, and clock nets at double width and spacing slowed the
+  route stage's detailed routing past 50 minutes (tests in runs/qdb-run19.rst). Clock slew is met.
 - Top electrical (run 19b): 324.1 ps of slew against 320 ps at 1 pin (`u_tile0/tq_data[61]`), after routing
   again.
 - The routed FF sessions add about 6,700 hold buffers (run 19b), on the ports into the tiles, whose inputs hold
