@@ -248,6 +248,34 @@ if {$repair eq "setup"} {
   }
 }
 
+# scan links short of the margin after the repair get a buffer ahead of the SI pin alone, on a net of their
+# own (ECO_SCAN_LINKS 1): where the setup guard holds the link's net, the repair leaves it, and
+# u_input.stage_slot[1] to u_walker.free_slot[1]/SI stood at +5.7 ps in the func FF session and -0.6 ps once
+# routed again (run 20). The guard is lifted on that net while the buffer goes in; the net's other loads keep
+# their driver and see the buffer's input in place of the SI pin.
+if {$repair eq "hold" && [info exists ::env(ECO_SCAN_LINKS)] && $::env(ECO_SCAN_LINKS)} {
+  set linked 0
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= $margin} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    set guarded [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_SCAN_LINK_BUFFER) -net $net -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_link_hold_${mode}_$linked -net_name scan_link_hold_net_${mode}_$linked]
+    $db_net setDoNotTouch $guarded
+    utl::info FLW 979 "hold $session: [get_full_name $pin] at [format %.1f $slack] ps: buffer [get_full_name $buffer]"
+    incr linked
+  }
+}
+
 # on the placed top only the new and the resized cells move into place. On the routed top the new cells wait
 # for flow/qdb/eco_route.tcl, which legalises them in a session of its own: legalised in the repair's session,
 # with the old cells locked or not, they left filler placement in an endless search of odb's instance names

@@ -1,11 +1,194 @@
-# the routed top again after the routed hold sessions (flow/qdb/eco.tcl): the new cells are legalised, every
-# signal wire is removed and the top is routed from global routing on, with the route stage's settings; then
-# fillers. Given the old wires of the other nets, the detailed router left 685 nets open and crashed (place9,
-# test of this step).
+# the routed top again after the routed hold sessions (flow/qdb/eco.tcl): the new and resized cells are
+# legalised with the others locked, and the nets are routed from global routing on, with the route stage's
+# settings; then fillers. Nets held (ECO_HOLD clock: the clock's nets; all: every net) keep their wires: each
+# such net whose cells neither moved nor changed is held as a special net while the router runs (the router
+# moves wires of ordinary nets, whatever their type or flags), and gets its pins and wire back afterwards;
+# every other net is routed again. Routed again with the rest, the clock nets took other layers and moved
+# clock arrivals by up to 30 ps (clknet_3_7_0_clk_top_regs 6.30 kOhm against 5.17 kOhm, run 19b). Given the
+# old wires as ordinary wires, the detailed router left 685 nets open and crashed (place9); with the clock's
+# wires kept as ordinary wires it stopped with DRT-0206 on clock nets whose cells the legalisation had moved
+# (run 19b).
+set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+
+# each cell of the routed database before the sessions (ECO_BASE): name, master, place
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+array set base {}
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  set base([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+odb::dbDatabase_destroy $base_db
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+
+# unchanged cells are locked while the new and resized ones are legalised
+set locked {}
+set moving 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[info exists base($name)] && $base($name) eq [inst_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr moving
+  }
+}
+utl::info FLW 980 "eco route: [llength $locked] cells locked, $moving new or resized cells legalised"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
+
+# the pins of the new, resized and moved cells, in bins of 2 um
+set bin 2000
+array set pin_bins {}
+foreach inst [$block getInsts] {
+  if {[info exists base([$inst getName])] && $base([$inst getName]) eq [inst_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+        lappend pin_bins($i,$j) $pin
+      }
+    }
+  }
+}
+# whether a wire has an M1 or M2 shape (a via from M1 or M2 included) over such a pin: held, such nets left
+# 11 shorts on M2 between a clock net and a new cell's pin that the router could not mend (it went through
+# all its 64 passes, 53 minutes; test on run 19b's sessions, every clock net held)
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc over_new_pin {wire} {
+  global bin pin_bins path path_shape
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+          if {![info exists pin_bins($i,$j)]} {
+            continue
+          }
+          foreach pin $pin_bins($i,$j) {
+            lassign $pin px1 py1 px2 py2
+            if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# nets held (ECO_HOLD clock: clock nets; all: every signal and clock net): routed, on no port, no cell on them
+# new, resized or moved, and no M1 or M2 shape over a new, resized or moved cell's pin. The other nets of
+# those kinds are routed again, and all other signal nets too when only the clock is held.
+set hold_kinds [dict get {clock {CLOCK} all {SIGNAL CLOCK}} $::env(ECO_HOLD)]
+set held {}
+set rerouted {}
+set over_pins 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni $hold_kinds} {
+    continue
+  }
+  # a net to a port is routed again: the router crashed on a port without a net
+  # (TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV)
+  set keep [expr {[$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {!$keep || ![info exists base($name)] || $base($name) ne [inst_state $inst]} {
+      set keep 0
+      break
+    }
+  }
+  if {$keep && [over_new_pin [$net getWire]]} {
+    set keep 0
+    incr over_pins
+  }
+  if {$keep} {
+    lappend held $net
+  } else {
+    lappend rerouted [$net getName]
+  }
+}
+utl::info FLW 981 "eco route, $::env(ECO_HOLD) held: [llength $held] nets held, [llength $rerouted] routed again ($over_pins over a new pin): [lrange $rerouted 0 9]"
+
+# a held net: its wire is detached and its shapes become special wires of the same net, a fixed obstacle to
+# the router
+set kept_wires {}
+set untouchable {}
+set boxes 0
+foreach net $held {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lassign [$shape getViaXY] x y
+      if {![$shape isVia]} {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      } elseif {[$shape getTechVia] ne "NULL"} {
+        odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+      }
+      incr boxes
+    }
+  }
+  $wire detach
+  # its pins leave it while the router runs: the router's pin access crashed on cells' pins of a special net
+  # (odb::dbITerm::setAccessPoint, SIGSEGV)
+  set terms {}
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend untouchable $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend untouchable $inst
+    }
+    $iterm disconnectDbNet
+    lappend terms $iterm
+  }
+  $net setSpecial
+  lappend kept_wires $net $wire $terms
+}
+utl::info FLW 982 "eco route: $boxes shapes of held nets made special"
+
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -15,6 +198,23 @@ source $::env(FASTROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# the held nets get their pins and wires back
+foreach {net wire terms} $kept_wires {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  foreach term $terms {
+    $term connect $net
+  }
+  $wire attach $net
+}
+foreach object [lsort -unique $untouchable] {
+  $object setDoNotTouch 1
+}
+utl::info FLW 983 "eco route: [expr {[llength $kept_wires] / 3}] held nets given their pins and wires back"
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(QDB_SUPPLIES)

@@ -6,9 +6,9 @@ PREREQUISITES_qdb_synth := $(BUILD)/qdb_tile/views/qdb_tile.lef \
 PICTURE_GROUPS_qdb := 0 g_clamp* 1 u_input.* 2 u_scoreboard.* 3 u_picker.* 4 u_merge.* 5 u_walker.* 6 u_regs.*
 
 # hold repair one mode and corner a session (flow/qdb/eco.tcl), func and shift, slow and fast: after the tree,
-# on the placed top, and after routing, where flow/qdb/eco_route.tcl then routes the top again. Each step
-# reads its stage's own database and writes the next stage's input, so that a rerun starts from the same
-# database.
+# on the placed top, and after routing, where flow/qdb/eco_route.tcl then routes the top again with the
+# clock's wires held. Each step reads its stage's own database and writes the next stage's input, so that a
+# rerun starts from the same database.
 QDB_HOLD_MARGIN_placed ?= 10
 # after routing the margin covers the top's routing again after the sessions: with 15 ps, hold at FF missed by
 # 5.5 ps at 10 endpoints (run 17)
@@ -29,6 +29,14 @@ QDB_SETUP_MARGIN ?= 20
 QDB_PORT_REPEAT ?= 80
 QDB_PORT_REPEATER ?= BUFx4_ASAP7_75t_L
 QDB_HOLD_SETUP_GUARD ?= 60
+# after the routed sessions and the top's routing again with the clock held, one more round (fix sessions,
+# MODE:CORNER[:setup]) at a smaller hold margin, with buffers ahead of scan links short of it; then only the
+# nets that it changed are routed, every other net held (flow/qdb/eco_route.tcl, ECO_HOLD all). Without it,
+# run 20 missed hold by 0.6 ps at FF at one scan link and slew by 82.7 ps at SS behind a clamp
+# (g_clamp[0].u_t_backlog.g_and.g_bit[13].u_cell, 148 um to its loads).
+QDB_FIX_SESSIONS_routed ?= func:slow func:fast shift:fast func:slow:setup
+QDB_FIX_MARGIN ?= 10
+QDB_SCAN_LINK_BUFFER ?= BUFx2_ASAP7_75t_L
 QDB_RESULTS := $(BUILD)/qdb/results/asap7/qdb/base
 QDB_STAMPS := $(BUILD)/qdb/stamps
 PREREQUISITES_qdb_route := $(QDB_STAMPS)/hold_placed.done
@@ -39,7 +47,8 @@ PREREQUISITES_qdb_final := $(QDB_STAMPS)/hold_routed.done
 define qdb_hold
 $(QDB_STAMPS)/hold_$(1).sha: $(QDB_STAMPS)/$(2).sha FORCE
 	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/eco_route.tcl); \
-	  echo "margin $(QDB_HOLD_MARGIN_$(1)) sessions $(QDB_HOLD_SESSIONS_$(1)) iterations $(QDB_HOLD_MAX_ITERATIONS_$(1)) guard $(QDB_HOLD_SETUP_GUARD) setup $(QDB_SETUP_MARGIN) ports $(QDB_PORT_REPEAT) $(QDB_PORT_REPEATER)"; } >$$@.new
+	  echo "margin $(QDB_HOLD_MARGIN_$(1)) sessions $(QDB_HOLD_SESSIONS_$(1)) iterations $(QDB_HOLD_MAX_ITERATIONS_$(1)) guard $(QDB_HOLD_SETUP_GUARD) setup $(QDB_SETUP_MARGIN) ports $(QDB_PORT_REPEAT) $(QDB_PORT_REPEATER)"; \
+	  $(if $(filter routed,$(1)),echo "fix $(QDB_FIX_SESSIONS_$(1)) margin $(QDB_FIX_MARGIN) $(QDB_SCAN_LINK_BUFFER)";) } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "qdb hold $(1): inputs changed"; fi
 
 $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).done
@@ -58,7 +67,24 @@ $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).don
 	  input=$$$$output; \
 	done$(if $(filter routed,$(1)),$(if $(strip $(QDB_HOLD_SESSIONS_$(1))),; \
 	flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=hold_$(1)_route ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$(4)))
+	  RUN_LOG_NAME_STEM=hold_$(1)_route ECO_HOLD=clock ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input \
+	  ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/$(3) ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$(5)_rerouted.odb || exit 1; \
+	input=$(5)_rerouted.odb; \
+	for session in $(QDB_FIX_SESSIONS_$(1)); do \
+	  IFS=: read mode corner repair <<<"$$$$session"; repair=$$$${repair:-hold}; \
+	  output=$(5)_fix_$$$${repair}_$(1)_$$$${mode}_$$$$corner.odb; \
+	  flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco.tcl \
+	    RUN_LOG_NAME_STEM=fix_$$$${repair}_$(1)_$$$${mode}_$$$$corner ECO_STAGE=$(1) ECO_MODE=$$$$mode ECO_CORNER=$$$$corner ECO_REPAIR=$$$$repair \
+	    ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$$$output \
+	    ECO_HOLD_MARGIN=$(QDB_FIX_MARGIN) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_$(1)) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) \
+	    ECO_SETUP_MARGIN=$(QDB_SETUP_MARGIN) ECO_PORT_REPEAT=$(QDB_PORT_REPEAT) ECO_PORT_REPEATER=$(QDB_PORT_REPEATER) \
+	    ECO_SCAN_LINKS=1 ECO_SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) || exit 1; \
+	  grep -q 'FLW-0974' $(BUILD)/qdb/logs/asap7/qdb/base/fix_$$$${repair}_$(1)_$$$${mode}_$$$$corner.log || exit 1; \
+	  input=$$$$output; \
+	done; \
+	flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=fix_$(1)_route ECO_HOLD=all ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input \
+	  ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/$(5)_rerouted.odb ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$(4)))
 	touch $$@
 
 .PHONY: qdb-hold-$(1)
