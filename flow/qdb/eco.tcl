@@ -30,6 +30,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
+set fix_round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "fix"}]
 if {$repair eq "setup"} {
   set session "$session setup"
 }
@@ -213,7 +214,15 @@ if {$routed && $repair eq "setup"} {
   }
   unset_case_analysis [get_ports scan_mode]
   qdb_port_repeaters $::env(ECO_PORT_REPEAT) $::env(ECO_PORT_REPEATER)
-  estimate_parasitics -placement
+  # in the first round every signal net is routed again after the sessions, and the repair reads placement
+  # estimates; in the fix round (ECO_ROUND fix) only the nets that it changes are, and it reads the routing:
+  # with the estimate, 148 um from g_clamp[0].u_t_backlog.g_and.g_bit[13].u_cell to its loads gave no slew
+  # miss, where the routing gave 402.7 ps at SS (run 20)
+  if {$fix_round} {
+    update_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
   # with 10% of margin on slew and load, for the top's routing again after this session: without it 13 pins
   # came 355.5 ps against 320 ps after that routing (run 18)
   repair_design -slew_margin 10 -cap_margin 10
@@ -249,11 +258,11 @@ if {$repair eq "setup"} {
 }
 
 # scan links short of the margin after the repair get a buffer ahead of the SI pin alone, on a net of their
-# own (ECO_SCAN_LINKS 1): where the setup guard holds the link's net, the repair leaves it, and
+# own (in the fix round): where the setup guard holds the link's net, the repair leaves it, and
 # u_input.stage_slot[1] to u_walker.free_slot[1]/SI stood at +5.7 ps in the func FF session and -0.6 ps once
 # routed again (run 20). The guard is lifted on that net while the buffer goes in; the net's other loads keep
 # their driver and see the buffer's input in place of the SI pin.
-if {$repair eq "hold" && [info exists ::env(ECO_SCAN_LINKS)] && $::env(ECO_SCAN_LINKS)} {
+if {$repair eq "hold" && $fix_round} {
   set linked 0
   foreach pin [get_pins -hierarchical */SI] {
     set slack [get_property $pin slack_min]

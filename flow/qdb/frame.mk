@@ -78,7 +78,7 @@ $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).don
 	    ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$$$output \
 	    ECO_HOLD_MARGIN=$(QDB_FIX_MARGIN) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_$(1)) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) \
 	    ECO_SETUP_MARGIN=$(QDB_SETUP_MARGIN) ECO_PORT_REPEAT=$(QDB_PORT_REPEAT) ECO_PORT_REPEATER=$(QDB_PORT_REPEATER) \
-	    ECO_SCAN_LINKS=1 ECO_SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) || exit 1; \
+	    ECO_ROUND=fix ECO_SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) || exit 1; \
 	  grep -q 'FLW-0974' $(BUILD)/qdb/logs/asap7/qdb/base/fix_$$$${repair}_$(1)_$$$${mode}_$$$$corner.log || exit 1; \
 	  input=$$$$output; \
 	done; \
