@@ -19,6 +19,25 @@ array set base {}
 foreach inst [[[$base_db getChip] getBlock] getInsts] {
   set base([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
 }
+# the sessions' extraction rewrites every wire that it reads (one path a net, the router's patches gone): run
+# 20b held such wires and sign-off's routing check then found 24,021 min-area misses on M2 and 2,739 corner
+# spacing misses, and lvs 8 wires missing from the GDS. Each net that still has a wire gets the wire of the
+# routed database before the sessions back, copied as the router wrote it.
+set base_block [[$base_db getChip] getBlock]
+set copied 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set base_net [$base_block findNet [$net getName]]
+  if {$base_net eq "NULL" || [$base_net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net] append [$base_net getWire]
+  incr copied
+}
+utl::info FLW 988 "eco route: $copied wires copied from the routed database before the sessions"
 odb::dbDatabase_destroy $base_db
 proc inst_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
@@ -145,6 +164,83 @@ utl::info FLW 981 "eco route, $::env(ECO_HOLD) held: [llength $held] nets held, 
 
 # a held net: its wire is detached and its shapes become special wires of the same net, a fixed obstacle to
 # the router
+# the router's patches (RECT in a wire) are no path shapes: they are read from a DEF of the block, each one
+# relative to the point before it, on the layer of its path or of the via before it
+set held_names {}
+foreach net $held {
+  dict set held_names [$net getName] 1
+}
+set def_file $::env(RESULTS_DIR)/eco_route_held.def
+write_def $def_file
+set tech [ord::get_db_tech]
+proc other_layer {via_name layer} {
+  global block tech
+  set via [$tech findVia $via_name]
+  if {$via eq "NULL"} {
+    set via [$block findVia $via_name]
+  }
+  if {$via eq "NULL"} {
+    utl::error FLW 984 "eco route: via $via_name of a held net not found"
+  }
+  set bottom [[$via getBottomLayer] getName]
+  return [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+}
+array set patches {}
+set patch_count 0
+set in_def [open $def_file]
+set in_nets 0
+set name ""
+while {[gets $in_def line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS [0-9]+ ;} $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+    set name [expr {[dict exists $held_names $net_name] ? $net_name : ""}]
+    continue
+  }
+  if {$name eq "" || [string first "RECT" $line] < 0} {
+    continue
+  }
+  set tokens [regexp -all -inline {\S+} $line]
+  set count [llength $tokens]
+  for {set i 0} {$i < $count} {incr i} {
+    set token [lindex $tokens $i]
+    if {$token in {ROUTED NEW FIXED COVER}} {
+      incr i
+      set layer [lindex $tokens $i]
+    } elseif {$token eq "("} {
+      set end [lsearch -start $i $tokens ")"]
+      lassign [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]] x y
+      if {$x ne "*"} {
+        set point_x $x
+      }
+      if {$y ne "*"} {
+        set point_y $y
+      }
+      set i $end
+    } elseif {$token eq "RECT"} {
+      lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] dx1 dy1 dx2 dy2
+      lappend patches($name) [list $layer [expr {$point_x + $dx1}] [expr {$point_y + $dy1}] \
+        [expr {$point_x + $dx2}] [expr {$point_y + $dy2}]]
+      incr patch_count
+      set i [expr {$i + 6}]
+    } elseif {$token in {";" "+" TAPER VIRTUAL} || [string is integer -strict $token]} {
+      continue
+    } elseif {$token in {MASK TAPERRULE STYLE SHAPE}} {
+      incr i
+    } else {
+      set layer [other_layer $token $layer]
+    }
+  }
+}
+close $in_def
+file delete $def_file
+utl::info FLW 985 "eco route: $patch_count patches of [array size patches] held nets read"
+
 set kept_wires {}
 set untouchable {}
 set boxes 0
@@ -164,6 +260,13 @@ foreach net $held {
       } else {
         odb::dbSBox_create $swire [$shape getVia] $x $y NONE
       }
+      incr boxes
+    }
+  }
+  if {[info exists patches([$net getName])]} {
+    foreach patch $patches([$net getName]) {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
       incr boxes
     }
   }
@@ -200,6 +303,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # the held nets get their pins and wires back
+set router_wires 0
 foreach {net wire terms} $kept_wires {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
@@ -208,8 +312,19 @@ foreach {net wire terms} $kept_wires {
   foreach term $terms {
     $term connect $net
   }
+  # the router writes a wire of its own for a held net from the special wires: it goes, and the net's own
+  # wire comes back (run 20b, routed with the router's wires kept: 24,021 min-area misses on M2 where the
+  # patches were gone, and 8 wires missing from the GDS)
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr router_wires
+  }
   $wire attach $net
+  if {[$net getWire] eq "NULL" || [[$net getWire] getId] != [$wire getId]} {
+    utl::error FLW 986 "eco route: [$net getName] did not get its own wire back"
+  }
 }
+utl::info FLW 987 "eco route: the router's wires of $router_wires held nets removed"
 foreach object [lsort -unique $untouchable] {
   $object setDoNotTouch 1
 }
