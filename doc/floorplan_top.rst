@@ -274,8 +274,22 @@ the resizer's iterations:
   fillers, estimates every net from placement, extracts the parasitics with the platform's cut resistances
   and reads them through a SPEF file, so that nets without wires (changed by an earlier session) keep their
   estimate, repairs hold and removes the wires of the nets it changed. ``flow/qdb/eco_route.tcl`` then legalises the new
-  cells in a session of its own, removes every signal wire, routes the top again from global routing on with
-  the route stage's settings, places fillers and writes ``5_route.odb``.
+  and resized cells in a session of its own with the others locked, holds the clock's nets (below), removes
+  every other signal wire, routes the top again from global routing on with the route stage's settings and
+  places fillers;
+- a fix round on that database (``QDB_FIX_SESSIONS_routed``: func SS, func FF and shift FF hold at a 10 ps
+  margin, then the setup session), in which scan links still short of the margin get a BUFx2 ahead of the SI
+  pin alone and the electrical repair reads the routing; ``flow/qdb/eco_route.tcl`` then holds every net but
+  those that the round changed, routes those and writes ``5_route.odb``.
+
+A held net keeps the wire that the router wrote (copied from the routed database before the sessions, since
+each session's extraction rewrites every wire it reads and drops the router's patches). While the router runs,
+the net's wire is detached, its shapes and patches become special wires of the same net (fixed for the
+router, which otherwise moves any ordinary net's wires), and its pins leave it; afterwards it gets its pins and
+wire back. A net is held if it is routed, on no port, no cell on it is new, resized or moved, and no M1 or M2
+shape of it lies over a new, resized or moved cell's pin: held over such pins, 11 clock nets kept shorts on M2
+that the router could not mend (test on run 19b's sessions). The router crashed on special nets' pins (pin
+access) and on ports without a net, hence the pins leave and nets on ports are routed again (runs/qdb-run20.rst).
 
 In shift the SDC holds ``scan_en`` at 1, the AXI gate's test pin; OpenSTA then passes no edge through the gate
 and leaves the AXI registers untimed, which sign-off times (``axi_awvalid`` to ``u_regs.write_word[3]`` missed
@@ -308,11 +322,13 @@ Three faults of earlier versions of the routed step:
   16 on the route stage's database of run 15). Repair, legalisation and fillers in sessions of their own took
   1 s for the fillers.
 
-Given the other nets' old wires, the detailed router left 685 nets open and crashed in a test on place9, so
-the routed step routes the whole top again (about 20 minutes at 8 threads). Keeping only the clock's 645 nets
-failed too (DRT-0206, test on run 19b). Routing the clock again moves its arrivals: the same tree gave port
-skew 54.9 ps in run 19 and 74.7 ps in run 19b, and the hold and setup repaired in the sessions against the
-route stage's clock wires missed after it (runs/qdb-run19.rst). This is the routed step's open fault.
+Given the other nets' old wires as ordinary wires, the detailed router left 685 nets open and crashed in a
+test on place9, and with the clock's 645 nets kept so it stopped with DRT-0206 (test on run 19b). Routing the
+clock again moved its arrivals: the same tree gave port skew 54.9 ps in run 19 and 74.7 ps in run 19b, and the
+hold and setup repaired in the sessions against the route stage's clock wires missed after it
+(runs/qdb-run19.rst). With the clock held (run 20) port skew was met and setup +20.2 ps, and the fix round
+closed the last hold and slew misses (run 20b). Held wires keep their resistance, not their coupling: with
+every clock net held, tile pins still moved by -9.4 to +14.4 ps with the new neighbours (runs/qdb-run20.rst).
 
 The port delays count from the register nearest the mean arrival, which moves with the parasitics; run 17's
 record compares the routed sessions' slack with sign-off's.

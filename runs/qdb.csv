@@ -16,3 +16,6 @@ run17,2026-12-25,2a2ba63,final,-11.8,,-33.2,0,0,4735.4,,37579
 run18,2026-12-25,0c1934c,final,-76.2,,9.5,0,0,5240.3,,44492
 run19,2026-12-25,2a86274,final,-16.2,,-8.7,0,0,,,
 run19b,2026-12-25,6a99ebd,final,-18.4,,-24.3,0,0,4879.7,,39449
+run20,2026-12-25,9a6baa0,final,20.2,,-0.6,0,,,,
+run20b,2026-12-25,f33476f,final,21.5,,8.9,0,30217,,,
+run21,2026-12-25,1c7ebd9,final,23.5,,8.5,0,120,,,

@@ -9,12 +9,12 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 ![routed tile](runs/img/qdb_tile-final.png)
 
 The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (final12,
-commit `11cd4ed`, `--record`, figures in `runs/signoff.csv`). The top `qdb` is routed and has its GDS (run 19b,
-flow of commit `6a99ebd`); its whole sign-off run (`--record`) leaves slack (setup -18.4 ps at SS, hold -11.5 ps
-at TT and -24.3 ps at FF), clocks (port skew 74.7 ps) and electrical (324.1 ps of slew at 1 pin) open; ir,
-gatesim, drc, lvs, routing, rtl, equiv and the other checks listed below pass. Run 19, the same placement and
-tree routed once, had port skew 54.9 ps (met), setup -16.2 ps at 1 endpoint and hold -8.7 ps at FF. The block
-as a whole is open.
+commit `11cd4ed`, `--record`, figures in `runs/signoff.csv`). The top `qdb` is routed and has its GDS (run 21,
+flow of commit `1c7ebd9`). In a partial sign-off run of run 21, slack (setup +23.5 ps at SS, hold +8.5 ps at
+FF), clocks (port skew 57.2 ps against 58.8 ps) and electrical pass; routing (118 corner-spacing misses and
+2 shorts) and lvs (the same 2 shorts) fail, each on the pending list. The last whole sign-off run of the top
+is run 19b's (SIGNOFF OPEN, 26 passed: ir, gatesim, drc, lvs, routing, rtl, equiv and the others listed
+below); no whole run was made on run 21. The block as a whole is open.
 
 The RTL is frozen at commit `8627d9b`, with the distribution channel's pin order `flow/qdb/pin_order.txt`
 (last changed at `da987e0`). A later RTL change must cite the report, review row or failing test that calls
@@ -22,9 +22,10 @@ for it.
 
 ## Targets and results
 
-Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run; top figures from run 19b
-(flow of commit `6a99ebd`) and its whole sign-off run (runs/qdb-run19.rst, which records runs 19 and 19b) unless
-the table says otherwise. Run records are in
+Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run; top figures from run 21
+(flow of commit `1c7ebd9`) and its partial sign-off run (runs/qdb-run20.rst, which records runs 20, 20b and
+21), or from run 19b (flow of commit `6a99ebd`) and its whole sign-off run (runs/qdb-run19.rst), as the table
+says. Run records are in
 `runs/`.
 
 | Target | Limit | Result | Run |
@@ -34,15 +35,16 @@ the table says otherwise. Run records are in
 | Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | whole sign-off runs (run 19b, final12) |
 | Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | whole sign-off runs (survivors in doc/mutants.rst) |
 | Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised, 23,801 in the final netlist | final12 |
-| Top cells | about 18,000 | 27,560 synthesised (limit 36,000), 39,449 placed in the final database (tiles and SRAMs as macros; 6,735 hold buffers added after routing) | run 19b |
+| Top cells | about 18,000 | 27,560 synthesised (limit 36,000), 39,449 placed in the final database (tiles and SRAMs as macros; 6,735 hold buffers added after routing) | run 19b; run 21 adds 46 hold buffers and 9 slew buffers in its fix round |
 | Placed instances in all | about 194,000 | 197,127 cells at both levels by sign-off's count (all_levels_cells); 229,857 placed (8 x 23,801 plus 39,449) | final12, run 19b |
 | Tile setup / hold slack | met | +8.5 ps at SS / +3.0 ps at FF | whole sign-off run of qdb_tile (SIGNOFF PASS) |
 | Tile clock slew | at most 60 ps | 49.7 ps at TT | whole sign-off run of qdb_tile |
-| Top setup / hold slack, routed | met | setup -18.4 ps at SS (15 endpoints); hold -11.5 ps at TT, -24.3 ps at FF (scan links), in func and shift | sign-off run of qdb, run 19b (run 19, routed once: setup -16.2 ps, hold -8.7 ps at FF) |
-| Top global-route overflow | 0 | 0 | run 19b, routing after the hold sessions |
-| Top detailed routing | no violation | 0 violations (408,651 um) | run 19b, routing after the hold sessions |
-| Top DRC, LVS, routing check | clean | PASS (deck on 199 of 992 windows), PASS, PASS (0 router violations) | sign-off run of qdb, run 19b |
-| Top clock slew, port skew | 60 ps, 58.8 ps | clock slew met (50.3 ps at TT); port skew 74.7 ps at SS at 138 of 3,430 port registers (run 19, the same tree routed once: 54.9 ps, met) | sign-off run of qdb, run 19b; partial run of run 19 |
+| Top setup / hold slack, routed | met | setup +23.5 ps at SS; hold +8.5 ps at FF (shift), +10.4 ps at FF (func), every item met | partial sign-off run of run 21 (run 19b: setup -18.4 ps, hold -24.3 ps at FF) |
+| Top global-route overflow | 0 | 0 | run 21, both routings of the routed step |
+| Top detailed routing | no violation | first round 0 violations; fix round 10 left on M2 after 64 passes | run 21 (runs/qdb-run20.rst) |
+| Top routing check, LVS | clean | routing FAIL: 118 corner-spacing misses, 2 shorts (408,814 um, 0 opens); lvs FAIL: 2 shorts, 0 opens | partial sign-off run of run 21 |
+| Top DRC | clean | PASS (deck on 199 of 992 windows) | sign-off run of qdb, run 19b (not run on run 21) |
+| Top clock slew, port skew | 60 ps, 58.8 ps | clock slew 49.8 ps at TT; port skew 57.2 ps at SS, 0 of 3,430 port registers over | partial sign-off run of run 21 (run 19b: 74.7 ps) |
 | Top static IR drop | 2.4% at 1 x | VSS 1.57% at SRAM R (11.0 mV), VDD 1.19%, VDD_SE 0.15% | sign-off run of qdb, run 19b |
 | VDD_SE drop, tile plus top | 2.4% at 1 x | 0.396% + 0.146% = 0.542% | `make ir-sum`, runs/ir-sum.log |
 | Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.40% (VDD), 0.36% (VSS) | whole sign-off run of qdb_tile |
@@ -50,11 +52,11 @@ the table says otherwise. Run records are in
 | Tile power, peak workload | (estimate 15 mW) | 2.00 mW | whole sign-off run of qdb_tile |
 | Outline ratio | about 5:1 | 3.95:1 (610.6 x 154.2 um) | `make floorplan-check`, run 15 |
 | Tile utilisation | 58% at the start | 60.6% routed (4,087.2 of 6,741.5 um2) | final12 |
-| SLVT share | at most 28% | tile 3.4%, top 5.2% (final databases, final12 and run 19b) | `make qdb_tile-vt`, `make qdb-vt` |
-| Clock insertion through a tile, SS | at most 350 ps | tile pins 238.4 to 311.6 ps routed (early to late; 256.7 to 292.1 ps midway) plus the tile's own 135-208 ps, about 390-500 ps | run 19b, `scripts/clock_arrivals.tcl` (runs/qdb-run19b-arrivals.txt) |
-| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists of run 19b (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
-| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 19b and final12 | `make iso-sim`, runs/sims-iso.log |
-| Flat timing, both levels | reported against hierarchical | 18 views of run 19b: flat equals the top with the tile's Liberty in every view (func SS setup -18.4 ps, TT hold -11.5 ps, FF hold -24.3 ps, as sign-off); crossing into the tiles setup met at every corner (+31.2 ps at SS), hold -3.3 ps in shift at FF; tile alone met | `make flat-timing`, runs/sims-flat-timing-final.log |
+| SLVT share | at most 28% | tile 3.4%, top 5.2% (final databases, final12 and run 21) | `make qdb_tile-vt`, `make qdb-vt` |
+| Clock insertion through a tile, SS | at most 350 ps | tile pins 241.1 to 311.6 ps routed (early to late; 259.3 to 292.1 ps midway) plus the tile's own 135-208 ps, about 390-500 ps | run 20b, `scripts/clock_arrivals.tcl` (runs/qdb-run20b-arrivals.txt) |
+| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists of run 20b (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
+| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 20b and final12 | `make iso-sim`, runs/sims-iso.log |
+| Flat timing, both levels | reported against hierarchical | 18 views of run 20b, every one met: flat func SS setup +21.5 ps (sign-off +21.5 ps), FF hold +3.0 ps in func and shift (sign-off +8.9 ps); crossing into the tiles setup +52.7 ps at SS, hold +7.6 ps in shift at FF | `make flat-timing`, runs/sims-flat-timing-final.log |
 
 ## Closed and open
 
@@ -73,30 +75,31 @@ Closed:
   by 123.0 ps where the hierarchical sign-off did not; with the limit, flat and hierarchical timing agree in
   every view (run 19b).
 - Top port skew met once routed: 54.9 ps at SS against 58.8 ps (run 19, partial sign-off run; 107.5 ps in
-  run 18), with feeders for late register leaves (`flow/qdb/clock_balance.tcl`).
+  run 18), with feeders for late register leaves (`flow/qdb/clock_balance.tcl`); 57.2 ps after the routed
+  step (run 21).
+- Top routed step: the clock's nets keep their wires when the top is routed again after the routed sessions
+  (held as special wires while the router runs, `flow/qdb/eco_route.tcl`), and a fix round at a 10 ps hold
+  margin is routed with every other net held. Top slack, clocks and electrical pass in the partial sign-off
+  runs of runs 20b and 21 (run 19b: setup -18.4 ps, hold -24.3 ps at FF, port skew 74.7 ps, slew at 1 pin).
 - Top whole sign-off run on run 19b (`--record`): lock, design, bench, coverage, mutants, gatesim, size, equiv,
   structure, crossings, placement, macros, grid, routing, power, ir (VSS 1.57% with M8 straps every 5.4 um),
   drc, lvs, corners, parasitics, sdc, constrained, exceptions, rtl (3,406 s), levels and goals pass. Verdict
   SIGNOFF OPEN: every failing item is on the pending list.
-- Isolation proof, scan shift and reset X check on the final netlists of run 19b and final12
-  (runs/sims-*.log); flat timing of all 18 views (runs/sims-flat-timing-final.log); VDD_SE drop sum 0.542%
+- Isolation proof, scan shift and reset X check on the final netlists of run 20b and final12
+  (runs/sims-*.log); flat timing of all 18 views, every one met (runs/sims-flat-timing-final.log); VDD_SE drop sum 0.542%
   (runs/ir-sum.log).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
 
 Open (signoff/pending holds each with its figure):
-- Top slack (run 19b): setup -18.4 ps at SS at 15 endpoints; hold -11.5 ps at TT (24 endpoints) and -24.3 ps at
-  FF (53) on scan links, in func and shift. The routed sessions repair against the route stage's clock wires,
-  and `flow/qdb/eco_route.tcl` then routes the clock again with every other net: the clock arrivals move by up
-  to 30 ps. Run 19, the same placement and tree routed once, had setup -16.2 ps at 1 endpoint and hold -8.7 ps
-  at FF.
-- Top clocks (run 19b): port skew 74.7 ps at SS against 58.8 ps at 138 port registers, for the same reason: the
-  same tree gave 54.9 ps in run 19. Keeping the clock's wires while routing again failed in the detailed router
-  (DRT-0206, with or without its cells locked), an ECO round with incremental routing reached 839,277
-  violations at 60% of the detailed router's first pass, and clock nets at double width and spacing slowed the
-  route stage's detailed routing past 50 minutes (tests in runs/qdb-run19.rst). Clock slew is met.
-- Top electrical (run 19b): 324.1 ps of slew against 320 ps at 1 pin (`u_tile0/tq_data[61]`), after routing
-  again.
+- Top routing and lvs (run 21): 118 corner-spacing misses and 2 shorts on M2 between nets that the fix round
+  routed again and held nets; the router does not check corner spacing against special wires and left its
+  last 10 violations through 64 passes. Run 20b, which held the wires as the sessions' extraction had
+  rewritten them (patches gone), had 30,217 routing misses and 8 wires missing from the GDS.
+- No whole sign-off run on run 21: drc, ir, gatesim and the other checks were last run on run 19b, the
+  netlist simulations and flat timing on run 20b (whose fix round inserted one hold buffer fewer than run 21's).
+- Port skew 57.2 ps against 58.8 ps leaves 1.6 ps of room; held wires keep their resistance, not their
+  coupling to new neighbours.
 - The routed FF sessions add about 6,700 hold buffers (run 19b), on the ports into the tiles, whose inputs hold
   75 to 88 ps at FF. Trunk repeaters (`TILE_CLOCK_REPEAT`) were tried at the tree stage only.
 - The tile's Liberty (write_timing_model) gives scalar setup and hold values at its inputs, taken at an ideal
