@@ -37,10 +37,18 @@ QDB_HOLD_SETUP_GUARD ?= 60
 QDB_FIX_SESSIONS_routed ?= func:slow func:fast shift:fast func:slow:setup
 QDB_FIX_MARGIN ?= 10
 QDB_SCAN_LINK_BUFFER ?= BUFx2_ASAP7_75t_L
+# corner-spacing patches on the routed top (flow/qdb/eco_corner.tcl): at most QDB_CORNER_PASSES passes a round,
+# each patch QDB_CORNER_OVERLAP um past the other shape's edge (or twice or three times that), with QDB_CORNER_CLEAR
+# um free ahead of it; rounds of routing again around what is left (flow/qdb/eco_free.tcl)
+QDB_CORNER_PASSES ?= 3
+QDB_CORNER_OVERLAP ?= 0.010
+QDB_CORNER_CLEAR ?= 0.040
+QDB_FREE_ROUNDS ?= 2
+QDB_FREE_NEAR ?= 1.0
 QDB_RESULTS := $(BUILD)/qdb/results/asap7/qdb/base
 QDB_STAMPS := $(BUILD)/qdb/stamps
 PREREQUISITES_qdb_route := $(QDB_STAMPS)/hold_placed.done
-PREREQUISITES_qdb_final := $(QDB_STAMPS)/hold_routed.done
+PREREQUISITES_qdb_final := $(QDB_STAMPS)/clean_routed.done
 
 # $(1) placed or routed, $(2) stage before, $(3) its database, $(4) the database written, $(5) prefix of the
 # databases between the sessions
@@ -92,4 +100,45 @@ qdb-hold-$(1): $(QDB_STAMPS)/hold_$(1).done
 endef
 
 $(eval $(call qdb_hold,placed,cts,4_1_cts.odb,4_cts.odb,4_9))
-$(eval $(call qdb_hold,routed,route,5_3_fillcell.odb,5_route.odb,5_9))
+$(eval $(call qdb_hold,routed,route,5_3_fillcell.odb,5_9_held.odb,5_9))
+
+# then the routed top is cleaned (flow/qdb/eco_corner.tcl, eco_free.tcl, eco_route.tcl): corner-spacing
+# patches pass after pass until a pass makes none; then, while shorts or unpatched corner-spacing markers are
+# left, their signal nets and those with a pin within QDB_FREE_NEAR um of one are routed again with every other
+# net held, at most QDB_FREE_ROUNDS times, each round followed by patch passes again
+$(QDB_STAMPS)/clean_routed.sha: $(QDB_STAMPS)/hold_routed.sha FORCE
+	@{ cat $<; sha1sum flow/qdb/eco_corner.tcl flow/qdb/eco_free.tcl flow/qdb/eco_route.tcl flow/qdb/wire_patches.tcl; \
+	  echo "corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR) free $(QDB_FREE_ROUNDS) $(QDB_FREE_NEAR)"; } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb clean routed: inputs changed"; fi
+
+$(QDB_STAMPS)/clean_routed.done: $(QDB_STAMPS)/clean_routed.sha $(QDB_STAMPS)/hold_routed.done
+	rm -f $@
+	input=5_9_held.odb; \
+	for round in $$(seq 0 $(QDB_FREE_ROUNDS)); do \
+	  if [ $$round -gt 0 ]; then \
+	    [ -s $(QDB_RESULTS)/$$input.left.rpt ] || break; \
+	    flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_free.tcl \
+	      RUN_LOG_NAME_STEM=free_routed_$$round ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$input \
+	      ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_free$$round.odb ECO_DRC=$(CURDIR)/$(QDB_RESULTS)/$$input.left.rpt \
+	      ECO_FREE_NEAR=$(QDB_FREE_NEAR) || exit 1; \
+	    flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=free_routed_route_$$round ECO_HOLD=all ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_free$$round.odb \
+	      ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/5_9_free$$round.odb ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_freed$$round.odb || exit 1; \
+	    input=5_9_freed$$round.odb; \
+	  fi; \
+	  for pass in $$(seq $(QDB_CORNER_PASSES)); do \
+	    output=5_9_corner$${round}_$$pass.odb; \
+	    flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_corner.tcl \
+	      RUN_LOG_NAME_STEM=corner_routed_$${round}_$$pass ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$input \
+	      ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$output ECO_CORNER_PATCH=1 \
+	      ECO_CORNER_OVERLAP=$(QDB_CORNER_OVERLAP) ECO_CORNER_CLEAR=$(QDB_CORNER_CLEAR) || exit 1; \
+	    grep -q 'FLW-0999' $(BUILD)/qdb/logs/asap7/qdb/base/corner_routed_$${round}_$$pass.log || exit 1; \
+	    input=$$output; \
+	    grep -q 'FLW-0998\] eco corner: 0 patches' $(BUILD)/qdb/logs/asap7/qdb/base/corner_routed_$${round}_$$pass.log && break; \
+	  done; \
+	done; \
+	cp $(QDB_RESULTS)/$$input $(QDB_RESULTS)/5_route.odb
+	touch $@
+
+.PHONY: qdb-clean-routed
+qdb-clean-routed: $(QDB_STAMPS)/clean_routed.done

@@ -1,0 +1,297 @@
+# corner-spacing repair on the routed top, metal only (one pass a session, flow/qdb/frame.mk runs several).
+# While the routed step routes again (flow/qdb/eco_route.tcl), held nets are special wires, and the detailed
+# router does not check corner spacing against special wires: run 21 had 118 corner-spacing misses on M2, M3
+# and M4 between a net routed again and a held net (sign-off's routing check), the first round alone 32, each
+# against a clock net. Nothing else of the router's rules was missed there.
+# A pass: the router's own rule check (drt::check_drc) over the block; for each corner-spacing marker between
+# two shapes whose convex corners face each other across the marker, one of the two shapes gets a patch (a
+# RECT in its net's wire) that carries it along the axis of the smaller gap, ECO_CORNER_OVERLAP past the other
+# shape's edge, so that the two run side by side (the ordinary spacing rule) instead of corner to corner.
+# The patch goes to the first of the two shapes whose patch is clear of other nets (proc patch_clear); a
+# marker with neither is left, and said. With ECO_CORNER_PATCH 0 the pass only counts.
+# Writes ECO_OUT, its rule check (ECO_OUT.drc.rpt), and the shorts and unpatched corner-spacing markers
+# (ECO_OUT.left.rpt, for flow/qdb/eco_free.tcl); its last lines say how many patches and markers.
+set_thread_count $::env(NUM_CORES)
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set overlap [expr {round($::env(ECO_CORNER_OVERLAP) * $units)}]
+set clear [expr {round($::env(ECO_CORNER_CLEAR) * $units)}]
+# the corner spacing of M2 and M3 (LEF58_CORNERSPACING CONVEXCORNER SPACING 0.02)
+set corner [expr {round(0.020 * $units)}]
+
+# the router's rule check, as at the end of detailed routing, without the global router's guides
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+set report $::env(ECO_OUT).drc.rpt
+drt::check_drc -output_file $report -marker_name eco_corner
+set markers {}
+# shorts and the corner-spacing markers left unpatched, for flow/qdb/eco_free.tcl
+set left {}
+set counts [dict create]
+set in [open $report]
+set lines [split [string trimright [read $in]] \n]
+close $in
+if {[llength $lines] % 3 != 0} {
+  utl::error FLW 995 "eco corner: $report has [llength $lines] lines, not three a marker"
+}
+foreach {type_line srcs_line box_line} $lines {
+  if {![regexp {^violation type: (.+)$} $type_line -> type] || ![regexp {^\s*srcs:(.*)$} $srcs_line -> srcs] ||
+      ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $box_line -> \
+        x1 y1 x2 y2 layer]} {
+    utl::error FLW 995 "eco corner: unread marker in $report: $type_line | $srcs_line | $box_line"
+  }
+  dict incr counts $type
+  if {$type eq "Short"} {
+    lappend left [join [list $type_line $srcs_line $box_line] \n]
+  }
+  if {$type ne "Corner Spacing"} {
+    continue
+  }
+  set nets {}
+  foreach src [regexp -all -inline {\S+} $srcs] {
+    if {[string match net:* $src]} {
+      set net [$block findNet [string range $src 4 end]]
+      if {$net eq "NULL"} {
+        utl::error FLW 995 "eco corner: net of $src not found"
+      }
+      lappend nets $net
+    }
+  }
+  lappend markers [list $layer $nets {*}[lmap v [list $x1 $y1 $x2 $y2] { expr {round($v * $units)} }] \
+    [join [list $type_line $srcs_line $box_line] \n]]
+}
+set found [llength $markers]
+utl::info FLW 996 "eco corner: markers by type: $counts"
+
+# every shape on the markers' layers in bins of 1 um: wires (vias' boxes included), patches, special wires
+set bin $units
+set layers [lsort -unique [lmap marker $markers { lindex $marker 0 }]]
+array set bins {}
+proc add_shape {owner layer x1 y1 x2 y2} {
+  global bins bin
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      lappend bins($layer,$i,$j) [list $owner $x1 $y1 $x2 $y2]
+    }
+  }
+}
+# the boxes of a net's wire on a layer: path shapes, vias' boxes, the router's patches
+source [file join [file dirname [info script]] wire_patches.tcl]
+set patches [dict create]
+if {$found > 0} {
+  set patches [wire_patches $block {} $::env(ECO_OUT).def]
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_boxes {net layer} {
+  global path path_shape patches
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer} {
+            lappend boxes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] \
+              [expr {[$box yMax] + $y}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      if {[lindex $patch 0] eq $layer} {
+        lappend boxes [lrange $patch 1 4]
+      }
+    }
+  }
+  return $boxes
+}
+if {$found > 0 && $::env(ECO_CORNER_PATCH)} {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      foreach layer $layers {
+        foreach box [wire_boxes $net $layer] {
+          add_shape $name $layer {*}$box
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $layers} {
+          add_shape $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+}
+# a box seen from a patch that grows upwards (+y): directions up, down, right, left
+proc to_frame {direction x1 y1 x2 y2} {
+  switch $direction {
+    up { return [list $x1 $y1 $x2 $y2] }
+    down { return [list $x1 [expr {-$y2}] $x2 [expr {-$y1}]] }
+    right { return [list $y1 $x1 $y2 $x2] }
+    left { return [list $y1 [expr {-$x2}] $y2 [expr {-$x1}]] }
+  }
+}
+# whether a patch is clear: no shape of another net on it (a short), none on its track ahead of its new end
+# within ECO_CORNER_CLEAR (end of line), none ahead of it beside its track with a corner nearer than the corner
+# spacing (plus 2 nm); shapes beside it that reach back past its new end run side by side with it, which the
+# ordinary spacing rule judges and the patch does not change
+proc patch_clear {layer own direction x1 y1 x2 y2} {
+  global bins bin clear corner
+  set reach [expr {max($clear, $corner)}]
+  lassign [list $x1 $y1 $x2 $y2] qx1 qy1 qx2 qy2
+  switch $direction {
+    up { set qy2 [expr {$y2 + $reach}]; set qx1 [expr {$x1 - $corner}]; set qx2 [expr {$x2 + $corner}] }
+    down { set qy1 [expr {$y1 - $reach}]; set qx1 [expr {$x1 - $corner}]; set qx2 [expr {$x2 + $corner}] }
+    right { set qx2 [expr {$x2 + $reach}]; set qy1 [expr {$y1 - $corner}]; set qy2 [expr {$y2 + $corner}] }
+    left { set qx1 [expr {$x1 - $reach}]; set qy1 [expr {$y1 - $corner}]; set qy2 [expr {$y2 + $corner}] }
+  }
+  lassign [to_frame $direction $x1 $y1 $x2 $y2] fx1 fy1 fx2 fy2
+  for {set i [expr {$qx1 / $bin}]} {$i <= $qx2 / $bin} {incr i} {
+    for {set j [expr {$qy1 / $bin}]} {$j <= $qy2 / $bin} {incr j} {
+      if {![info exists bins($layer,$i,$j)]} {
+        continue
+      }
+      foreach shape $bins($layer,$i,$j) {
+        lassign $shape owner sx1 sy1 sx2 sy2
+        if {$owner eq $own} {
+          continue
+        }
+        if {$sx1 < $x2 && $x1 < $sx2 && $sy1 < $y2 && $y1 < $sy2} {
+          set ::why "$owner on the patch"
+          return 0
+        }
+        lassign [to_frame $direction $sx1 $sy1 $sx2 $sy2] tx1 ty1 tx2 ty2
+        if {$ty1 < $fy2} {
+          continue
+        }
+        set dy [expr {$ty1 - $fy2}]
+        set dx [expr {max(0, $tx1 - $fx2, $fx1 - $tx2)}]
+        if {($dx == 0 && $dy < $clear) || ($dx > 0 && $dx * $dx + $dy * $dy < ($corner + 2) * ($corner + 2))} {
+          set ::why "$owner ahead, $dx by $dy nm"
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# candidates of a marker: a box of one of its nets with a corner on the marker's box, and the patch that
+# carries it across the marker along the axis of the smaller gap; on M2 and M3 only (convex corners 0.02 um
+# apart), the rule of the other layers differs
+set patched 0
+set blind 0
+set crowded 0
+set other_layers 0
+set fixes {}
+foreach marker $markers {
+  lassign $marker layer nets mx1 my1 mx2 my2 text
+  if {$layer ni {M2 M3}} {
+    lappend left $text
+    incr other_layers
+    utl::warn FLW 997 "eco corner: marker on $layer at [expr {$mx1 / double($units)}] [expr {$my1 / double($units)}] um not patched"
+    continue
+  }
+  set along_y [expr {$my2 - $my1 <= $mx2 - $mx1}]
+  set candidates {}
+  set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach box [wire_boxes $net $layer] {
+      lassign $box x1 y1 x2 y2
+      if {$along_y && ($x2 == $mx1 || $x1 == $mx2)} {
+        if {$y2 == $my1} {
+          lappend candidates [list $net up $x1 $y2 $x2 [expr {$my2 + $overlap}] \
+            [expr {($x1 + $x2) / 2}] [expr {max($y1, $y2 - $half)}]]
+        } elseif {$y1 == $my2} {
+          lappend candidates [list $net down $x1 [expr {$my1 - $overlap}] $x2 $y1 \
+            [expr {($x1 + $x2) / 2}] [expr {min($y2, $y1 + $half)}]]
+        }
+      } elseif {!$along_y && ($y2 == $my1 || $y1 == $my2)} {
+        if {$x2 == $mx1} {
+          lappend candidates [list $net right $x2 $y1 [expr {$mx2 + $overlap}] $y2 \
+            [expr {max($x1, $x2 - $half)}] [expr {($y1 + $y2) / 2}]]
+        } elseif {$x1 == $mx2} {
+          lappend candidates [list $net left [expr {$mx1 - $overlap}] $y1 $x1 $y2 \
+            [expr {min($x2, $x1 + $half)}] [expr {($y1 + $y2) / 2}]]
+        }
+      }
+    }
+  }
+  if {[llength $candidates] == 0} {
+    lappend left $text
+    incr blind
+    utl::warn FLW 997 "eco corner: no shape found at the marker on $layer at [expr {$mx1 / double($units)}] [expr {$my1 / double($units)}] um"
+    continue
+  }
+  # the shortest clear patch: ECO_CORNER_OVERLAP past the other shape's edge, else twice or three times that
+  set choice {}
+  set reasons {}
+  foreach more {0 1 2} {
+    foreach candidate $candidates {
+      lassign $candidate net direction px1 py1 px2 py2
+      set step [expr {$more * $overlap}]
+      switch $direction {
+        up { set py2 [expr {$py2 + $step}] }
+        down { set py1 [expr {$py1 - $step}] }
+        right { set px2 [expr {$px2 + $step}] }
+        left { set px1 [expr {$px1 - $step}] }
+      }
+      if {[patch_clear $layer [$net getName] $direction $px1 $py1 $px2 $py2]} {
+        set choice [lreplace $candidate 2 5 $px1 $py1 $px2 $py2]
+        break
+      }
+      lappend reasons "[$net getName] $direction +$step: $::why"
+    }
+    if {$choice ne ""} {
+      break
+    }
+  }
+  if {$choice eq ""} {
+    lappend left $text
+    incr crowded
+    utl::warn FLW 997 "eco corner: no clear patch at the marker on $layer at [expr {$mx1 / double($units)}] [expr {$my1 / double($units)}] um ([join [lrange $reasons 0 1] {; }])"
+    continue
+  }
+  lappend fixes [list $layer {*}$choice]
+}
+
+if {$::env(ECO_CORNER_PATCH)} {
+  foreach fix $fixes {
+    # anchored inside the shape that it carries on, half a width from its end
+    lassign $fix layer net direction x1 y1 x2 y2 x y
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+    $encoder end
+    incr patched
+  }
+}
+write_db $::env(ECO_OUT)
+set out [open $::env(ECO_OUT).left.rpt w]
+foreach text $left {
+  puts $out $text
+}
+close $out
+utl::info FLW 998 "eco corner: $patched patches; not patched: $crowded without a clear patch, $blind without a shape, $other_layers on other layers"
+utl::info FLW 999 "eco corner: $found corner-spacing markers"
