@@ -199,6 +199,7 @@ set patched 0
 set blind 0
 set crowded 0
 set other_layers 0
+set repeated 0
 set fixes {}
 foreach marker $markers {
   lassign $marker layer nets mx1 my1 mx2 my2 text
@@ -271,6 +272,21 @@ foreach marker $markers {
     utl::warn FLW 997 "eco corner: no clear patch at the marker on $layer at [expr {$mx1 / double($units)}] [expr {$my1 / double($units)}] um ([join [lrange $reasons 0 1] {; }])"
     continue
   }
+  # a marker whose patch the wire already holds is one that the rule check reports and no patch mends
+  # (OpenROAD's check reads such markers where sign-off's routing check reads none): not patched again
+  lassign $choice net direction px1 py1 px2 py2
+  set covered 0
+  foreach box [wire_boxes $net $layer] {
+    lassign $box x1 y1 x2 y2
+    if {$x1 <= $px1 && $y1 <= $py1 && $px2 <= $x2 && $py2 <= $y2} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} {
+    incr repeated
+    continue
+  }
   lappend fixes [list $layer {*}$choice]
 }
 
@@ -293,5 +309,5 @@ foreach text $left {
   puts $out $text
 }
 close $out
-utl::info FLW 998 "eco corner: $patched patches; not patched: $crowded without a clear patch, $blind without a shape, $other_layers on other layers"
+utl::info FLW 998 "eco corner: $patched patches; not patched: $repeated patched before, $crowded without a clear patch, $blind without a shape, $other_layers on other layers"
 utl::info FLW 999 "eco corner: $found corner-spacing markers"
