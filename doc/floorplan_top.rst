@@ -280,16 +280,25 @@ the resizer's iterations:
 - a fix round on that database (``QDB_FIX_SESSIONS_routed``: func SS, func FF and shift FF hold at a 10 ps
   margin, then the setup session), in which scan links still short of the margin get a BUFx2 ahead of the SI
   pin alone and the electrical repair reads the routing; ``flow/qdb/eco_route.tcl`` then holds every net but
-  those that the round changed, routes those and writes ``5_route.odb``.
+  those that the round changed, routes those and writes ``5_9_held.odb``;
+- the clean stage (``make qdb-clean-routed``), which writes ``5_route.odb``. The detailed router does not check
+  corner spacing (convex corners 0.02 um apart on M2 and M3) against held nets, which are special wires while
+  it runs, and cannot move a held net to mend a short: run 21 ended with 118 corner-spacing misses and 2 shorts
+  in sign-off's routing check. ``flow/qdb/eco_corner.tcl`` runs OpenROAD's rule check and gives one of each
+  two facing shapes a patch that carries it past the other, so that they run side by side, where the patch
+  is clear of other nets; ``flow/qdb/eco_free.tcl`` takes the wires off the signal nets at shorts and at
+  markers that no patch mends, and those within 1 um, for ``eco_route.tcl`` to route again with the rest
+  held; then patches again, at most two such rounds (runs/qdb-run22.rst).
 
 A held net keeps the wire that the router wrote (copied from the routed database before the sessions, since
 each session's extraction rewrites every wire it reads and drops the router's patches). While the router runs,
 the net's wire is detached, its shapes and patches become special wires of the same net (fixed for the
 router, which otherwise moves any ordinary net's wires), and its pins leave it; afterwards it gets its pins and
-wire back. A net is held if it is routed, on no port, no cell on it is new, resized or moved, and no M1 or M2
+wire back. A net is held if it is routed, no cell on it is new, resized or moved, and no M1 or M2
 shape of it lies over a new, resized or moved cell's pin: held over such pins, 11 clock nets kept shorts on M2
 that the router could not mend (test on run 19b's sessions). The router crashed on special nets' pins (pin
-access) and on ports without a net, hence the pins leave and nets on ports are routed again (runs/qdb-run20.rst).
+access) and on ports taken off their nets, hence the cells' pins leave while ports stay on their special
+nets (runs/qdb-run20.rst, runs/qdb-run22.rst); until run 22 nets on ports were routed again.
 
 In shift the SDC holds ``scan_en`` at 1, the AXI gate's test pin; OpenSTA then passes no edge through the gate
 and leaves the AXI registers untimed, which sign-off times (``axi_awvalid`` to ``u_regs.write_word[3]`` missed

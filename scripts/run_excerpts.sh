@@ -6,7 +6,8 @@
 set -euo pipefail
 run=$1
 signoff=build/signoff/qdb
-route_log=build/qdb/logs/asap7/qdb/base/hold_routed_route.log
+# the routing log may be given (ROUTE_LOG), for a run whose logs the next run has overwritten
+route_log=${ROUTE_LOG:-build/qdb/logs/asap7/qdb/base/hold_routed_route.log}
 for file in $signoff/report.json $signoff/timing/func/SS/setup.rpt $signoff/timing/func/FF/hold.rpt $route_log; do
   [[ -s $file ]] || { echo "run_excerpts: missing $file" >&2; exit 1; }
 done

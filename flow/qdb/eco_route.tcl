@@ -128,7 +128,7 @@ proc over_new_pin {wire} {
   return 0
 }
 
-# nets held (ECO_HOLD clock: clock nets; all: every signal and clock net): routed, on no port, no cell on them
+# nets held (ECO_HOLD clock: clock nets; all: every signal and clock net): routed, no cell on them
 # new, resized or moved, and no M1 or M2 shape over a new, resized or moved cell's pin. The other nets of
 # those kinds are routed again, and all other signal nets too when only the clock is held.
 set hold_kinds [dict get {clock {CLOCK} all {SIGNAL CLOCK}} $::env(ECO_HOLD)]
@@ -139,9 +139,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni $hold_kinds} {
     continue
   }
-  # a net to a port is routed again: the router crashed on a port without a net
-  # (TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV)
-  set keep [expr {[$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0}]
+  # a net to a port is held too, its port left on it (the router crashed on a port taken off its net,
+  # TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV; with the port on its special net it ran, test
+  # on run 22). Routed again, the ~2,900 nets on ports brought new corner-spacing misses in every round
+  # (129 and 72 in run 22's clean rounds, against 24 with them held).
+  set keep [expr {[$net getWire] ne "NULL"}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
