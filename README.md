@@ -9,12 +9,12 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 ![routed tile](runs/img/qdb_tile-final.png)
 
 The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run (final12,
-commit `11cd4ed`, `--record`, figures in `runs/signoff.csv`). The top `qdb` is routed and has its GDS (run 21,
-flow of commit `1c7ebd9`). In a partial sign-off run of run 21, slack (setup +23.5 ps at SS, hold +8.5 ps at
-FF), clocks (port skew 57.2 ps against 58.8 ps) and electrical pass; routing (118 corner-spacing misses and
-2 shorts) and lvs (the same 2 shorts) fail, each on the pending list. The last whole sign-off run of the top
-is run 19b's (SIGNOFF OPEN, 26 passed: ir, gatesim, drc, lvs, routing, rtl, equiv and the others listed
-below); no whole run was made on run 21. The block as a whole is open.
+commit `11cd4ed`, `--record`, figures in `runs/signoff.csv`). The top `qdb` is routed and has its GDS (run 22:
+run 21, flow of commit `1c7ebd9`, with the clean stage of commit `b972bc6`). In a whole sign-off run of run 22
+(not recorded), 24 checks pass (slack, clocks, electrical, lvs, ir, gatesim and the others listed below);
+routing (1 corner-spacing miss on M2) and drc (1 M2.S.6 marker at the same spot) do not, each on the pending
+list; rtl and levels had not ended when that run was stopped. The last recorded whole sign-off run of the top
+is run 19b's (SIGNOFF OPEN, 26 passed). The block as a whole is open.
 
 The RTL is frozen at commit `8627d9b`, with the distribution channel's pin order `flow/qdb/pin_order.txt`
 (last changed at `da987e0`). A later RTL change must cite the report, review row or failing test that calls
@@ -22,9 +22,9 @@ for it.
 
 ## Targets and results
 
-Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run; top figures from run 21
-(flow of commit `1c7ebd9`) and its partial sign-off run (runs/qdb-run20.rst, which records runs 20, 20b and
-21), or from run 19b (flow of commit `6a99ebd`) and its whole sign-off run (runs/qdb-run19.rst), as the table
+Tile figures are from run final12 (commit `11cd4ed`) and its whole sign-off run; top figures from run 22
+(runs/qdb-run22.rst) and its whole sign-off run, from run 21 (flow of commit `1c7ebd9`) and its partial
+sign-off run (runs/qdb-run20.rst, which records runs 20, 20b and 21), or from run 19b (flow of commit `6a99ebd`) and its whole sign-off run (runs/qdb-run19.rst), as the table
 says. Run records are in
 `runs/`.
 
@@ -39,11 +39,11 @@ says. Run records are in
 | Placed instances in all | about 194,000 | 197,127 cells at both levels by sign-off's count (all_levels_cells); 229,857 placed (8 x 23,801 plus 39,449) | final12, run 19b |
 | Tile setup / hold slack | met | +8.5 ps at SS / +3.0 ps at FF | whole sign-off run of qdb_tile (SIGNOFF PASS) |
 | Tile clock slew | at most 60 ps | 49.7 ps at TT | whole sign-off run of qdb_tile |
-| Top setup / hold slack, routed | met | setup +23.5 ps at SS; hold +8.5 ps at FF (shift), +10.4 ps at FF (func), every item met | partial sign-off run of run 21 (run 19b: setup -18.4 ps, hold -24.3 ps at FF) |
+| Top setup / hold slack, routed | met | setup +23.5 ps at SS; hold +8.5 ps at FF (shift), +10.4 ps at FF (func), every item met; run 22: 36 of 36 slack items met | partial sign-off run of run 21, whole sign-off run of run 22 (run 19b: setup -18.4 ps, hold -24.3 ps at FF) |
 | Top global-route overflow | 0 | 0 | run 21, both routings of the routed step |
-| Top detailed routing | no violation | first round 0 violations; fix round 10 left on M2 after 64 passes | run 21 (runs/qdb-run20.rst) |
-| Top routing check, LVS | clean | routing FAIL: 118 corner-spacing misses, 2 shorts (408,814 um, 0 opens); lvs FAIL: 2 shorts, 0 opens | partial sign-off run of run 21 |
-| Top DRC | clean | PASS (deck on 199 of 992 windows) | sign-off run of qdb, run 19b (not run on run 21) |
+| Top detailed routing | no violation | first round 0 violations; fix round 10 left on M2 after 64 passes; clean stage rounds 1 and 2: 4 left each | run 21 (runs/qdb-run20.rst), run 22 (runs/qdb-run22.rst) |
+| Top routing check, LVS | clean | routing OPEN: 1 corner-spacing miss on M2 (run 21: 118 and 2 shorts); lvs PASS | whole sign-off run of run 22 |
+| Top DRC | clean | FAIL: 1 marker of M2.S.6 at 232.97 113.00 um, the routing check's miss | whole sign-off run of run 22 |
 | Top clock slew, port skew | 60 ps, 58.8 ps | clock slew 49.8 ps at TT; port skew 57.2 ps at SS, 0 of 3,430 port registers over | partial sign-off run of run 21 (run 19b: 74.7 ps) |
 | Top static IR drop | 2.4% at 1 x | VSS 1.57% at SRAM R (11.0 mV), VDD 1.19%, VDD_SE 0.15% | sign-off run of qdb, run 19b |
 | VDD_SE drop, tile plus top | 2.4% at 1 x | 0.396% + 0.146% = 0.542% | `make ir-sum`, runs/ir-sum.log |
@@ -53,10 +53,10 @@ says. Run records are in
 | Outline ratio | about 5:1 | 3.95:1 (610.6 x 154.2 um) | `make floorplan-check`, run 15 |
 | Tile utilisation | 58% at the start | 60.6% routed (4,087.2 of 6,741.5 um2) | final12 |
 | SLVT share | at most 28% | tile 3.4%, top 5.2% (final databases, final12 and run 21) | `make qdb_tile-vt`, `make qdb-vt` |
-| Clock insertion through a tile, SS | at most 350 ps | tile pins 241.1 to 311.6 ps routed (early to late; 259.3 to 292.1 ps midway) plus the tile's own 135-208 ps, about 390-500 ps | run 20b, `scripts/clock_arrivals.tcl` (runs/qdb-run20b-arrivals.txt) |
-| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists of run 20b (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
-| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 20b and final12 | `make iso-sim`, runs/sims-iso.log |
-| Flat timing, both levels | reported against hierarchical | 18 views of run 20b, every one met: flat func SS setup +21.5 ps (sign-off +21.5 ps), FF hold +3.0 ps in func and shift (sign-off +8.9 ps); crossing into the tiles setup +52.7 ps at SS, hold +7.6 ps in shift at FF | `make flat-timing`, runs/sims-flat-timing-final.log |
+| Clock insertion through a tile, SS | at most 350 ps | tile pins 241.3 to 312.0 ps routed (early to late) plus the tile's own 135-208 ps, about 390-500 ps | run 22, `scripts/clock_arrivals.tcl` (runs/qdb-run22-arrivals.txt) |
+| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists of run 22 (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
+| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 22 and final12 | `make iso-sim`, runs/sims-iso.log |
+| Flat timing, both levels | reported against hierarchical | 18 views of run 22, every one met: flat func SS setup +22.9 ps, FF hold +3.0 ps in func and shift, inside the tiles (the top alone +10.4 ps in func, +8.5 ps in shift); crossing into the tiles setup +57.0 ps at SS, hold +6.3 ps in shift at FF | `make flat-timing`, runs/sims-flat-timing-final.log |
 
 ## Closed and open
 
@@ -85,19 +85,24 @@ Closed:
   structure, crossings, placement, macros, grid, routing, power, ir (VSS 1.57% with M8 straps every 5.4 um),
   drc, lvs, corners, parasitics, sdc, constrained, exceptions, rtl (3,406 s), levels and goals pass. Verdict
   SIGNOFF OPEN: every failing item is on the pending list.
-- Isolation proof, scan shift and reset X check on the final netlists of run 20b and final12
+- Top clean stage (`make qdb-clean-routed`, `flow/qdb/eco_corner.tcl`, `flow/qdb/eco_free.tcl`): corner-spacing
+  patches where the router left convex corners too close to held nets, and routing rounds for shorts and
+  markers without a clear patch. Run 22: routing check from 118 corner-spacing misses and 2 shorts (run 21) to
+  1 corner-spacing miss; lvs passes.
+- Isolation proof, scan shift and reset X check on the final netlists of run 22 and final12
   (runs/sims-*.log); flat timing of all 18 views, every one met (runs/sims-flat-timing-final.log); VDD_SE drop sum 0.542%
   (runs/ir-sum.log).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
 
 Open (signoff/pending holds each with its figure):
-- Top routing and lvs (run 21): 118 corner-spacing misses and 2 shorts on M2 between nets that the fix round
-  routed again and held nets; the router does not check corner spacing against special wires and left its
-  last 10 violations through 64 passes. Run 20b, which held the wires as the sessions' extraction had
-  rewritten them (patches gone), had 30,217 routing misses and 8 wires missing from the GDS.
-- No whole sign-off run on run 21: drc, ir, gatesim and the other checks were last run on run 19b, the
-  netlist simulations and flat timing on run 20b (whose fix round inserted one hold buffer fewer than run 21's).
+- Top routing and drc (run 22): 1 corner-spacing miss on M2 (`_06686_` to `_15256_`), which the clean stage's
+  last round made by routing `_06686_` again and could not patch clear of other nets. The detailed router does
+  not check corner spacing against held nets (special wires while it runs). Since `8e517a7` the nets on ports
+  are held too (a third round by hand on run 22 so held: routing check PASS); run 23 runs that flow from an
+  empty build.
+- Run 22's whole sign-off run did not end rtl and levels, and was not recorded; its reports were lost with
+  the build folder when the machine was replaced.
 - Port skew 57.2 ps against 58.8 ps leaves 1.6 ps of room; held wires keep their resistance, not their
   coupling to new neighbours.
 - The routed FF sessions add about 6,700 hold buffers (run 19b), on the ports into the tiles, whose inputs hold
@@ -127,6 +132,7 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 w
 | `make qdb_tile-views` | the tile's LEF and Liberty for the top, one corner per session |
 | `make qdb_tile-early`, `make qdb-early` | `signoff run --early` on the level's placed database or netlist |
 | `make qdb-hold-placed`, `make qdb-hold-routed` | the top's hold repair one mode and corner a session, and routing again after it (part of `make qdb-final`) |
+| `make qdb-clean-routed` | the top's clean stage after the routed step: corner-spacing patches and routing rounds (part of `make qdb-final`) |
 | `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the netlist simulations, flat timing and the VDD_SE drop sum |
 | `make iso-sim`, `scan-sim`, `xprop-sim`, `flat-timing` | the project's netlist simulations and flat timing |
 | `make upf-check`, `scan-check`, `floorplan-check`, `check-selftest` | the project's structural checks |
