@@ -19,3 +19,4 @@ final8,2026-12-24,uncommitted,final,13.1,0,-3.2,0,0,4030.5,59.9,23281
 cts9,2026-12-24,uncommitted,cts (hold repair stopped),,,,,,,,
 final10,2026-12-24,uncommitted,final,18.5,0,4.2,0,0,4049.8,60.2,23558
 final12,2026-12-25,11cd4ed,final,8.5,0,3.0,0,0,4087.2,60.6,23801
+final13,2026-12-26,e999efd,final,0.8,0,8.4,0,0,4087.1,60.6,23821

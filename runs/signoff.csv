@@ -15,15 +15,15 @@ qdb,timed_endpoints,26228
 qdb,wire_length_um,408651
 qdb_tile,bench_accept_rate_pct,100
 qdb_tile,bench_dispatch_latency_cycles,7
-qdb_tile,cell_area_um2,4087.15
+qdb_tile,cell_area_um2,4087.12
 qdb_tile,core_area_um2,6741.5
 qdb_tile,die_area_um2,7109.5
 qdb_tile,excepted_endpoints,0
 qdb_tile,exceptions,1
-qdb_tile,hold_slack_ns,0.002999
+qdb_tile,hold_slack_ns,0.008445
 qdb_tile,period_ns,1.176
-qdb_tile,power_mw,1.99879
-qdb_tile,setup_slack_ns,0.008451
+qdb_tile,power_mw,1.99017
+qdb_tile,setup_slack_ns,0.000757
 qdb_tile,synth_cells,22895
 qdb_tile,timed_endpoints,28678
-qdb_tile,wire_length_um,142552
+qdb_tile,wire_length_um,142623
