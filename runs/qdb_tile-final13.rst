@@ -11,6 +11,10 @@ Sign-off
 Whole run, ``signoff run signoff/qdb_tile.toml -j 4 --record``: SIGNOFF PASS, 26 passed; not applicable:
 frozen, macros, antenna, rebuilt, levels, goals, faults, record.
 
+Release run, ``signoff run signoff/qdb_tile.toml --release -j 4``, after it: SIGNOFF PASS, 27 passed (the
+record check compared its 16 figures with runs/signoff.csv: all equal); not applicable: frozen, macros,
+antenna, rebuilt, levels, goals, faults.
+
 ==============================  =====================  =====================
 Figure (sign-off report)        final13                final12
 ==============================  =====================  =====================
