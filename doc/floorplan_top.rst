@@ -298,7 +298,10 @@ wire back. A net is held if it is routed, no cell on it is new, resized or moved
 shape of it lies over a new, resized or moved cell's pin: held over such pins, 11 clock nets kept shorts on M2
 that the router could not mend (test on run 19b's sessions). The router crashed on special nets' pins (pin
 access) and on ports taken off their nets, hence the cells' pins leave while ports stay on their special
-nets (runs/qdb-run20.rst, runs/qdb-run22.rst); until run 22 nets on ports were routed again.
+nets (runs/qdb-run20.rst, runs/qdb-run22.rst). Nets on ports are held only where every net is held (the fix
+round's routing and the clean stage); where only the clock is held, a clock net on a port is routed again:
+held there, the router stopped with DRT-0222 (``core_clk`` and ``clk_axi_out`` not visited by any guide,
+run 23). Until run 22 nets on ports were always routed again.
 
 In shift the SDC holds ``scan_en`` at 1, the AXI gate's test pin; OpenSTA then passes no edge through the gate
 and leaves the AXI registers untimed, which sign-off times (``axi_awvalid`` to ``u_regs.write_word[3]`` missed

@@ -139,11 +139,13 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni $hold_kinds} {
     continue
   }
-  # a net to a port is held too, its port left on it (the router crashed on a port taken off its net,
-  # TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV; with the port on its special net it ran, test
-  # on run 22). Routed again, the ~2,900 nets on ports brought new corner-spacing misses in every round
-  # (129 and 72 in run 22's clean rounds, against 24 with them held).
-  set keep [expr {[$net getWire] ne "NULL"}]
+  # with ECO_HOLD all, a net to a port is held too, its port left on it (the router crashed on a port taken
+  # off its net, TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV; with the port on its special net
+  # it ran, test on run 22). Routed again, the ~2,900 nets on ports brought new corner-spacing misses in every
+  # round (129 and 72 in run 22's clean rounds, against 24 with them held). With ECO_HOLD clock, a clock net
+  # on a port is routed again: held, the router stopped with DRT-0222 (ports core_clk and clk_axi_out not
+  # visited by any guide, run 23).
+  set keep [expr {[$net getWire] ne "NULL" && ($::env(ECO_HOLD) eq "all" || [llength [$net getBTerms]] == 0)}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
