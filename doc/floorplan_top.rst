@@ -294,14 +294,12 @@ A held net keeps the wire that the router wrote (copied from the routed database
 each session's extraction rewrites every wire it reads and drops the router's patches). While the router runs,
 the net's wire is detached, its shapes and patches become special wires of the same net (fixed for the
 router, which otherwise moves any ordinary net's wires), and its pins leave it; afterwards it gets its pins and
-wire back. A net is held if it is routed, no cell on it is new, resized or moved, and no M1 or M2
+wire back. A net is held if it is routed, on no port, no cell on it is new, resized or moved, and no M1 or M2
 shape of it lies over a new, resized or moved cell's pin: held over such pins, 11 clock nets kept shorts on M2
 that the router could not mend (test on run 19b's sessions). The router crashed on special nets' pins (pin
-access) and on ports taken off their nets, hence the cells' pins leave while ports stay on their special
-nets (runs/qdb-run20.rst, runs/qdb-run22.rst). Nets on ports are held only where every net is held (the fix
-round's routing and the clean stage); where only the clock is held, a clock net on a port is routed again:
-held there, the router stopped with DRT-0222 (``core_clk`` and ``clk_axi_out`` not visited by any guide,
-run 23). Until run 22 nets on ports were always routed again.
+access) and on ports taken off their nets, hence the cells' pins leave and nets on ports are routed again
+(runs/qdb-run20.rst). Left on a held net, a port stopped the router with DRT-0222 (not visited by any guide):
+``core_clk`` and ``clk_axi_out`` with the clock held, about 2,900 ports with every net held (run 23).
 
 In shift the SDC holds ``scan_en`` at 1, the AXI gate's test pin; OpenSTA then passes no edge through the gate
 and leaves the AXI registers untimed, which sign-off times (``axi_awvalid`` to ``u_regs.write_word[3]`` missed

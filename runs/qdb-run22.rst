@@ -103,8 +103,9 @@ Tests on copies of the build
 - The same round with the nets on ports held (their ports left on their special nets; ``eco_route.tcl``
   with the port condition removed): no crash; 42,653 nets held, 140 routed again; router at 8 violations to
   the end (16 min); 45 corner-spacing markers, 23 patches, 0 without a clear patch; sign-off's routing
-  check (``--only routing``) on that database: PASS, 0 misses, wire length 4.0889e+05 um. The flow holds nets on ports
-  since ``8e517a7`` (run 23).
+  check (``--only routing``) on that database: PASS, 0 misses, wire length 4.0889e+05 um. The flow held nets on ports
+  from ``8e517a7``; in run 23 (an empty build) the router then stopped with DRT-0222 (ports not visited by any
+  guide) in both routings of the routed step, and the rule was taken back: nets on ports are routed again.
 
 Weaknesses
 ----------

@@ -128,7 +128,7 @@ proc over_new_pin {wire} {
   return 0
 }
 
-# nets held (ECO_HOLD clock: clock nets; all: every signal and clock net): routed, no cell on them
+# nets held (ECO_HOLD clock: clock nets; all: every signal and clock net): routed, on no port, no cell on them
 # new, resized or moved, and no M1 or M2 shape over a new, resized or moved cell's pin. The other nets of
 # those kinds are routed again, and all other signal nets too when only the clock is held.
 set hold_kinds [dict get {clock {CLOCK} all {SIGNAL CLOCK}} $::env(ECO_HOLD)]
@@ -139,13 +139,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni $hold_kinds} {
     continue
   }
-  # with ECO_HOLD all, a net to a port is held too, its port left on it (the router crashed on a port taken
-  # off its net, TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV; with the port on its special net
-  # it ran, test on run 22). Routed again, the ~2,900 nets on ports brought new corner-spacing misses in every
-  # round (129 and 72 in run 22's clean rounds, against 24 with them held). With ECO_HOLD clock, a clock net
-  # on a port is routed again: held, the router stopped with DRT-0222 (ports core_clk and clk_axi_out not
-  # visited by any guide, run 23).
-  set keep [expr {[$net getWire] ne "NULL" && ($::env(ECO_HOLD) eq "all" || [llength [$net getBTerms]] == 0)}]
+  # a net to a port is routed again. Taken off its net, the port crashed the router
+  # (TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV); left on its held (special) net, the router
+  # stopped with DRT-0222, the port not visited by any guide (run 23: core_clk and clk_axi_out with the clock
+  # held, ~2,900 ports with every net held)
+  set keep [expr {[$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
