@@ -56,4 +56,35 @@ Final stage                     6_final.odb, GDS with the tiles merged; 38,265 c
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/qdb.toml -j 8 --record``) was running when this part of the record was written.
+Whole run, ``signoff run signoff/qdb.toml -j 8 --record`` (figures in runs/signoff.csv; excerpts in
+runs/qdb-run23-excerpts.txt): SIGNOFF FAIL, 26 passed; failed: drc, clocks; open: routing.
+
+- slack: pass, setup +22.3 ps at func SS, hold +8.8 ps at func FF, +9.7 ps at shift FF.
+- clocks: fail, clock slew 119.32 ps at TT (limit 60 ps) at 20 of 4,593 pins, all on the leaf
+  ``clknet_leaf_55_clk_top_regs``: its BUFx12 and a CTS load cell (``clkload32``) sit at x 177.1 um, its 20
+  registers at x 218.3 to 273.5 um, as placed since the clock tree stage (``4_cts.odb``); the leaf cut of
+  ``flow/qdb/clock_leaves.tcl`` (50 um) did not split it; the cause is not yet found. Port skew 47.6 ps
+  (limit 58.8 ps). The pending row was added after this run; a run of the clocks check alone with it follows.
+- routing: open, 2 corner-spacing misses on M4 (``clknet_3_0_1_clk_top`` to ``disp_data[639]`` at 178.693
+  125.028 um, ``net14193`` to ``rast_data[17]`` at 294.229 151.236 um), the two M4 markers that the clean
+  stage does not patch; router violations 2.
+- drc: 0 markers on the deck's 199 windows; failed only because the pending row of run 22 (qdb:drc) had
+  nothing to match; the row is removed.
+- lvs, ir (VSS 1.57%), gatesim, rtl, levels, goals, mutants, coverage and the others: pass.
+- Figures: 38,504 placed cells, 4,809.0 um2 of cells, 405,368 um of wire, 37.63 mW at the peak workload.
+
+Netlist simulations on run 23 and final13: ISO, SCAN (70 chains), XPROP and CELLS pass (runs/sims-iso.log,
+runs/sims-scan.log, runs/sims-xprop.log). Flat timing of 18 views (runs/sims-flat-timing-final.log): 3
+views miss hold, each on a path from a port: flat func SS -2.9 ps (``rast_data[50]`` to
+``u_input.spare_quad[50]``), func FF -0.8 ps and shift FF -10.1 ps into the tiles (``cmpl_data[453]``
+through ``input683`` to ``u_tile7/u_cmpl.arrived_region[5]``); the hierarchical views meet them. Clock
+arrivals (runs/qdb-run23-arrivals.txt): tile pins 242.1 to 305.9 ps at SS, registers' mean 473.1 ps.
+
+Weaknesses
+----------
+
+- The clean stage leaves M4 corner-spacing markers (no M4 patch) and routes the nets on ports again in
+  each round; both M4 misses of this run are between a net on a port and another net.
+- The fix round's routing was run by hand (above); ``make qdb-final`` on an empty build runs it by rule.
+- The tile under this run (final13) differs from final12 on the same files; the flow does not repeat
+  exactly across machines.

@@ -19,3 +19,4 @@ run19b,2026-12-25,6a99ebd,final,-18.4,,-24.3,0,0,4879.7,,39449
 run20,2026-12-25,9a6baa0,final,20.2,,-0.6,0,,,,
 run20b,2026-12-25,f33476f,final,21.5,,8.9,0,30217,,,
 run21,2026-12-25,1c7ebd9,final,23.5,,8.5,0,120,,,
+run23,2026-12-26,217138e,final,22.3,,8.8,0,2,4809.0,,38504
