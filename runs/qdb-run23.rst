@@ -64,7 +64,8 @@ runs/qdb-run23-excerpts.txt): SIGNOFF FAIL, 26 passed; failed: drc, clocks; open
   ``clknet_leaf_55_clk_top_regs``: its BUFx12 and a CTS load cell (``clkload32``) sit at x 177.1 um, its 20
   registers at x 218.3 to 273.5 um, as placed since the clock tree stage (``4_cts.odb``); the leaf cut of
   ``flow/qdb/clock_leaves.tcl`` (50 um) did not split it; the cause is not yet found. Port skew 47.6 ps
-  (limit 58.8 ps). The pending row was added after this run; a run of the clocks check alone with it follows.
+  (limit 58.8 ps). The pending row was added after this run; the clocks check run alone with it (``--only clocks --out
+  build/signoff/qdb-r23-clocks``): open.
 - routing: open, 2 corner-spacing misses on M4 (``clknet_3_0_1_clk_top`` to ``disp_data[639]`` at 178.693
   125.028 um, ``net14193`` to ``rast_data[17]`` at 294.229 151.236 um), the two M4 markers that the clean
   stage does not patch; router violations 2.
