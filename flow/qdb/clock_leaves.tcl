@@ -3,7 +3,14 @@
 # TOP_CLOCK_LEAF_SPAN (x plus y extent) is cut by span, the first group keeps the buffer, each other group gets
 # a copy of it on the same input net at its middle; then long clock wires get buffers. In run 15 leaves of
 # 30 to 34 registers spread over up to 205 um gave 113.4 ps of clock slew at TT (139 pins against 60 ps), and
-# the leaf of u_scoreboard.u_order.read_ptr[2], behind two wire buffers, came 81.5 ps after the mean at SS
+# the leaf of u_scoreboard.u_order.read_ptr[2], behind two wire buffers, came 81.5 ps after the mean at SS.
+# The tree builder's own wire repair puts buffers (wire*, max_length*) on leaves that reach far registers; such
+# a leaf had a buffer among its loads and was left whole: in run 23 clkbuf_leaf_55_clk_top_regs reached
+# registers from x 27 to 273 um through wire7197, which was cut as a leaf of its own, and its 20 registers at
+# x 218 to 273 um kept the buffer at x 177 um (119.3 ps of clock slew at TT). Those wire buffers are now taken
+# out first, their loads put back on the leaf, and the leaf is cut as a whole. The tree builder's dummy loads
+# (clkload*) on a leaf that is cut go: they were sized for the whole leaf, and in run 23 one copy drove
+# nothing but one
 source $::env(QDB_CLOCK_PROCS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,6 +32,106 @@ proc qdb_leaf_driver {net} {
   return $driver
 }
 
+# a buffer of the tree builder's wire repair (wire*, max_length*) whose output reaches no port; port buffers
+# such as output1032 on clk_axi_out are not
+proc qdb_wire_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]] ||
+      !([string match wire* [$inst getName]] || [string match max_length* [$inst getName]])} {
+    return 0
+  }
+  set out [[$inst findITerm Y] getNet]
+  return [expr {$out ne "NULL" && [llength [$out getBTerms]] == 0}]
+}
+
+# 1 if every load behind a wire buffer's output, through further wire buffers, is neither a buffer nor a block
+proc qdb_wire_ends_at_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[qdb_wire_buffer $inst]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || ![qdb_wire_ends_at_loads $out]} {
+        return 0
+      }
+    } elseif {[string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# a tree buffer's net whose buffer loads are all wire buffers that end at loads: the wire buffers go, their
+# loads join the net; the number of buffers taken out
+proc qdb_dissolve_wires {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [qdb_wire_buffer $driver]} {
+    return 0
+  }
+  set wires {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[qdb_wire_buffer $inst]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || ![qdb_wire_ends_at_loads $out]} {
+        return 0
+      }
+      lappend wires $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      return 0
+    }
+  }
+  set removed 0
+  while {[llength $wires] > 0} {
+    set wires [lassign $wires inst]
+    set out [[$inst findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[qdb_wire_buffer [$iterm getInst]]} {
+          lappend wires [$iterm getInst]
+        }
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+  return $removed
+}
+
+set dissolved {}
+set wires_removed 0
+set clock_net_names {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_net_names [$net getName]
+  }
+}
+foreach name $clock_net_names {
+  # a wire buffer's net is gone once its leaf has been taken apart
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set removed [qdb_dissolve_wires $net]
+  if {$removed > 0} {
+    lappend dissolved [$net getName]
+    incr wires_removed $removed
+  }
+}
+utl::info FLW 948 "clock leaves: $wires_removed wire buffers taken out of [llength $dissolved] leaves: [join $dissolved { }]"
+
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -37,14 +144,39 @@ foreach net [$block getNets] {
 }
 
 set cut 0
+set ::qdb_dummies_removed 0
 set copies 0
 foreach leaf $leaves {
   lassign $leaf driver net
   set groups [split_groups [load_pins $net] $::env(CTS_CLUSTER_SIZE) $leaf_span]
-  if {[llength $groups] < 2} {
+  if {[llength $groups] < 2 && [lsearch -exact $dissolved [$net getName]] < 0} {
     continue
   }
-  incr cut
+  set loads 0
+  foreach item [load_pins $net] {
+    if {![string match clkload* [[[lindex $item 0] getInst] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    utl::warn FLW 949 "clock leaves: [$net getName] drives dummy loads only, left as it is"
+    continue
+  }
+  set dummies 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr dummies
+      incr ::qdb_dummies_removed
+    }
+  }
+  if {$dummies > 0} {
+    set groups [split_groups [load_pins $net] $::env(CTS_CLUSTER_SIZE) $leaf_span]
+  }
+  if {[llength $groups] > 1} {
+    incr cut
+  }
   set input_net [[$driver findITerm A] getNet]
   set master [$driver getMaster]
   lassign [group_centre [lindex $groups 0]] x y
@@ -62,8 +194,8 @@ foreach leaf $leaves {
     incr copies
   }
 }
-utl::info FLW 946 "clock leaves: [llength $leaves] leaves, $cut cut at $::env(TOP_CLOCK_LEAF_SPAN) um into $copies more"
-if {$copies > 0} {
+utl::info FLW 946 "clock leaves: [llength $leaves] leaves, $cut cut at $::env(TOP_CLOCK_LEAF_SPAN) um into $copies more, $::qdb_dummies_removed dummy loads taken out"
+if {$copies > 0 || $wires_removed > 0} {
   estimate_parasitics -placement
   repair_clock_nets
 }
