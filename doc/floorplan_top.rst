@@ -162,7 +162,17 @@ The tree is built by ``flow/qdb/clock_tree.tcl`` before the tree builder runs. T
   spread over up to 205 um (113.4 ps of slew at TT at 139 clock pins, and ``u_scoreboard.u_order.read_ptr[2]``
   81.5 ps after the mean at SS behind two wire buffers). ``flow/qdb/clock_leaves.tcl`` cuts each register
   leaf whose loads span more than 50 um (x plus y) and gives each part a copy of the leaf buffer on the same
-  input net (run 17: 53 of 153 leaves cut into 70 more).
+  input net (run 17: 53 of 153 leaves cut into 70 more). The tree builder's own wire repair puts buffers
+  (``wire*``, ``max_length*``) on leaves that reach far registers; with such a buffer among its loads a leaf
+  was taken for an upper level and left whole: in run 23 ``clkbuf_leaf_55_clk_top_regs`` reached registers
+  from x 27 to 273 um through ``wire7197``, which was cut as a leaf of its own, and the leaf's 20 registers at
+  x 218 to 273 um kept their buffer at x 177 um (119.3 ps of clock slew at TT, sign-off's clocks check). The
+  script now takes those wire buffers out first and puts their loads back on the leaf, which is then cut as
+  a whole; a leaf that is cut, or whose wire buffers went, loses the tree builder's dummy loads (``clkload*``,
+  sized for the whole leaf; in run 23 one copy drove nothing but one) and its buffer moves to its first
+  part's middle. Tree stage on run 23's placement: 5 wire buffers out of 4 leaves, 39 of 153 leaves cut into
+  65 more, 42 dummy loads out; at TT with placement estimates the worst register or gate clock pin went from
+  121.9 ps to 99.2 ps.
 - The tree builder clusters the registers around the band's middle: leaves of registers 200 um west of it
   hang on a level-3 buffer at the middle behind wire buffers, and ``u_regs.cfg_addr[4]`` came 107.5 ps after
   the mean at SS (port skew against 58.8 ps, run 18). ``flow/qdb/clock_balance.tcl`` groups the register
@@ -297,9 +307,14 @@ router, which otherwise moves any ordinary net's wires), and its pins leave it; 
 wire back. A net is held if it is routed, on no port, no cell on it is new, resized or moved, and no M1 or M2
 shape of it lies over a new, resized or moved cell's pin: held over such pins, 11 clock nets kept shorts on M2
 that the router could not mend (test on run 19b's sessions). The router crashed on special nets' pins (pin
-access) and on ports taken off their nets, hence the cells' pins leave and nets on ports are routed again
-(runs/qdb-run20.rst). Left on a held net, a port stopped the router with DRT-0222 (not visited by any guide):
-``core_clk`` and ``clk_axi_out`` with the clock held, about 2,900 ports with every net held (run 23).
+access) and on ports taken off their nets (runs/qdb-run20.rst), hence the cells' pins leave. Left on a held
+net, a port stopped the router with DRT-0222 (not visited by any guide): ``core_clk`` and ``clk_axi_out``
+with the clock held, about 2,900 ports with every net held (run 23). A held net's ports therefore move to
+nets of their own (``eco_port_PORT``, no wire) while the router runs, and come back with the pins. Up to run
+23 nets on ports were routed again in every routing; in each clean round they left new corner-spacing misses
+on M4 against held nets (run 23: 4, 2 and 2), which no patch mends (M4's end-of-line keep-out reaches 0.048 um
+past a line end on the next track). One clean round on run 23's result with them held this way: 193 nets
+routed again, no M4 marker, 29 patches, and sign-off's routing check passed on it (``--only routing``, test).
 
 In shift the SDC holds ``scan_en`` at 1, the AXI gate's test pin; OpenSTA then passes no edge through the gate
 and leaves the AXI registers untimed, which sign-off times (``axi_awvalid`` to ``u_regs.write_word[3]`` missed

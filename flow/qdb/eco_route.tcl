@@ -139,11 +139,14 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni $hold_kinds} {
     continue
   }
-  # a net to a port is routed again. Taken off its net, the port crashed the router
-  # (TopLayerBTermHandler::processBTermsAboveTopLayer, SIGSEGV); left on its held (special) net, the router
-  # stopped with DRT-0222, the port not visited by any guide (run 23: core_clk and clk_axi_out with the clock
-  # held, ~2,900 ports with every net held)
-  set keep [expr {[$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0}]
+  # a net to a port is held too; its port moves to a net of its own, without a wire, while the router runs.
+  # Taken off its net, the port crashed the router (TopLayerBTermHandler::processBTermsAboveTopLayer,
+  # SIGSEGV); left on its held (special) net, the router stopped with DRT-0222, the port not visited by any
+  # guide (run 23: core_clk and clk_axi_out with the clock held, ~2,900 ports with every net held). Routed
+  # again every time, the nets on ports left new corner-spacing misses on M4 against held nets in each clean
+  # round (run 23: 4, 2, 2); one clean round on run 23 with them held on ports' own nets: 193 nets routed,
+  # no M4 marker, sign-off's routing check passed (test)
+  set keep [expr {[$net getWire] ne "NULL"}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
@@ -289,8 +292,17 @@ foreach net $held {
     $iterm disconnectDbNet
     lappend terms $iterm
   }
+  # its ports go to a net of their own without a wire while the router runs
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    set port_net [odb::dbNet_create $block "eco_port_[$bterm getName]"]
+    $port_net setSigType [$net getSigType]
+    $bterm disconnect
+    $bterm connect $port_net
+    lappend ports $bterm $port_net
+  }
   $net setSpecial
-  lappend kept_wires $net $wire $terms
+  lappend kept_wires $net $wire $terms $ports
 }
 utl::info FLW 982 "eco route: $boxes shapes of held nets made special"
 
@@ -306,13 +318,22 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 
 
 # the held nets get their pins and wires back
 set router_wires 0
-foreach {net wire terms} $kept_wires {
+set port_wires 0
+foreach {net wire terms ports} $kept_wires {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
   foreach term $terms {
     $term connect $net
+  }
+  foreach {bterm port_net} $ports {
+    if {[$port_net getWire] ne "NULL"} {
+      incr port_wires
+    }
+    $bterm disconnect
+    $bterm connect $net
+    odb::dbNet_destroy $port_net
   }
   # the router writes a wire of its own for a held net from the special wires: it goes, and the net's own
   # wire comes back (run 20b, routed with the router's wires kept: 24,021 min-area misses on M2 where the
@@ -326,7 +347,7 @@ foreach {net wire terms} $kept_wires {
     utl::error FLW 986 "eco route: [$net getName] did not get its own wire back"
   }
 }
-utl::info FLW 987 "eco route: the router's wires of $router_wires held nets removed"
+utl::info FLW 987 "eco route: the router's wires of $router_wires held nets removed, $port_wires wires on held ports' own nets"
 foreach object [lsort -unique $untouchable] {
   $object setDoNotTouch 1
 }
