@@ -9,7 +9,8 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set moved 0
 foreach name $::env(ECO_SKEW_REGS) {
-  set reg [$block findInst $name]
+  # the database's names keep the netlist's escaped brackets
+  set reg [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {$reg eq "NULL"} {
     utl::error FLW 960 "eco skew: register $name not found"
   }
