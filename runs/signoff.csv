@@ -1,18 +1,18 @@
 name,figure,value
 qdb,bench_accept_rate_pct,100
 qdb,bench_dispatch_latency_cycles,7
-qdb,cell_area_um2,4808.97
+qdb,cell_area_um2,4839.8
 qdb,core_area_um2,25445.2
 qdb,die_area_um2,94306
 qdb,excepted_endpoints,0
 qdb,exceptions,4
-qdb,hold_slack_ns,0.008751
+qdb,hold_slack_ns,0.016997
 qdb,period_ns,1.176
-qdb,power_mw,37.6316
-qdb,setup_slack_ns,0.022317
+qdb,power_mw,37.5659
+qdb,setup_slack_ns,0.045243
 qdb,synth_cells,27560
 qdb,timed_endpoints,26228
-qdb,wire_length_um,405368
+qdb,wire_length_um,405610
 qdb_tile,bench_accept_rate_pct,100
 qdb_tile,bench_dispatch_latency_cycles,7
 qdb_tile,cell_area_um2,4087.12
