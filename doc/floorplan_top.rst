@@ -291,14 +291,20 @@ the resizer's iterations:
   margin, then the setup session), in which scan links still short of the margin get a BUFx2 ahead of the SI
   pin alone and the electrical repair reads the routing; ``flow/qdb/eco_route.tcl`` then holds every net but
   those that the round changed, routes those and writes ``5_9_held.odb``;
-- the clean stage (``make qdb-clean-routed``), which writes ``5_route.odb``. The detailed router does not check
+- the clean stage (``make qdb-clean-routed``), which writes ``5_9_clean.odb``. The detailed router does not check
   corner spacing (convex corners 0.02 um apart on M2 and M3) against held nets, which are special wires while
   it runs, and cannot move a held net to mend a short: run 21 ended with 118 corner-spacing misses and 2 shorts
   in sign-off's routing check. ``flow/qdb/eco_corner.tcl`` runs OpenROAD's rule check and gives one of each
   two facing shapes a patch that carries it past the other, so that they run side by side, where the patch
   is clear of other nets; ``flow/qdb/eco_free.tcl`` takes the wires off the signal nets at shorts and at
   markers that no patch mends, and those within 1 um, for ``eco_route.tcl`` to route again with the rest
-  held; then patches again, at most two such rounds (runs/qdb-run22.rst).
+  held; then patches again, at most two such rounds (runs/qdb-run22.rst);
+- the clock-skew ECO (``make qdb-skew-routed``, ``flow/qdb/eco_skew.tcl``), which writes ``5_route.odb``: each
+  register of ``QDB_SKEW_REGS`` whose clock buffer drives it alone moves to that buffer's input net, the
+  buffer goes, the net is routed again with every other net held, and patch passes follow. Run 24:
+  ``g_clamp[7].u_iso_hold``, alone at x 538 um behind ``clkbuf_feeder_14`` (BUFx24) and a BUFx12 with that
+  one load, both beside it, came 60.4 ps after the registers' mean at SS against sign-off's 58.8 ps, the
+  one clocks miss; the stage took 5 min (runs/qdb-run24.rst). A register that does not match stops the stage.
 
 A held net keeps the wire that the router wrote (copied from the routed database before the sessions, since
 each session's extraction rewrites every wire it reads and drops the router's patches). While the router runs,

@@ -1,18 +1,18 @@
 name,figure,value
 qdb,bench_accept_rate_pct,100
 qdb,bench_dispatch_latency_cycles,7
-qdb,cell_area_um2,4839.8
+qdb,cell_area_um2,4839.57
 qdb,core_area_um2,25445.2
 qdb,die_area_um2,94306
 qdb,excepted_endpoints,0
 qdb,exceptions,4
 qdb,hold_slack_ns,0.016997
 qdb,period_ns,1.176
-qdb,power_mw,37.5659
+qdb,power_mw,37.5602
 qdb,setup_slack_ns,0.045243
 qdb,synth_cells,27560
 qdb,timed_endpoints,26228
-qdb,wire_length_um,405610
+qdb,wire_length_um,405609
 qdb_tile,bench_accept_rate_pct,100
 qdb_tile,bench_dispatch_latency_cycles,7
 qdb_tile,cell_area_um2,4087.12
