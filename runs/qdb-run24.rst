@@ -73,3 +73,58 @@ runs/qdb-run24-excerpts.txt): SIGNOFF FAIL, 27 passed; failed: routing; open: cl
 
 Netlist simulations on run 24 and final13: ISO, SCAN, XPROP and CELLS pass (build/sims-r24.log; the
 committed logs are those of the run after the ECO, below).
+
+Run 24b: clock-skew ECO
+-----------------------
+
+The clocks miss of run 24 was one register. A clock-skew ECO stage was added after the clean stage
+(``8a948ed``, ``d23db9f``: ``flow/qdb/eco_skew.tcl``, ``make qdb-skew-routed``, ``QDB_SKEW_REGS``); the clean
+stage now writes ``5_9_clean.odb`` and this stage ``5_route.odb``. The clean stage's stamp does not hash the
+recipe, so it stood; its result was copied by hand from ``5_route.odb`` to ``5_9_clean.odb`` (same content
+as the new rule writes), and ``make qdb-final`` then ran the ECO stage and the final stage.
+
+==============================  ================================================================================
+Step                            Figure (log under build/qdb/logs/asap7/qdb/base)
+==============================  ================================================================================
+ECO                             ``g_clamp[7].u_iso_hold`` moved from ``clknet_leaf_35_clk_top_regs_span5`` to
+                                ``clknet_feeder_14``, ``clkbuf_leaf_35_clk_top_regs_span5`` removed
+                                (skew_routed.log)
+Routed again, every net held    42,166 nets held, 76 routed again (``clknet_feeder_14`` and nets without a
+                                wire, such as unread inputs); 0 violations (skew_routed_route.log)
+Patch pass                      15 corner-spacing markers, 0 patches, all patched before (skew_corner_1.log)
+Final stage                     38,675 cells, SLVT 5.1%
+==============================  ================================================================================
+
+Whole sign-off run, ``signoff run signoff/qdb.toml -j 8 --record``: SIGNOFF FAIL, 28 passed; failed: clocks,
+only on its pending row (qdb:clocks), which had nothing left to match and is removed.
+
+- clocks: every item passes: port skew of core_clk 39.0 ps at func SS (``u_picker.g_tile[2].sent[1]``),
+  40.3 ps at TT and 40.7 ps at FF (``g_clamp[7].u_iso_hold``) against 58.8 ps; scan_clk 45.8 ps at shift SS
+  against 500 ps; clock slew 44.4 ps at TT against 60 ps.
+- routing: pass (no pending row).
+- slack: setup +45.2 ps at func SS, hold +17.0 ps at func FF and shift FF.
+- drc (2,016 s), lvs, ir (VSS 1.57%), gatesim, rtl, levels, goals, mutants, coverage and the others: pass.
+- Figures: 38,914 placed cells, 4,839.6 um2 of cells, 405,610 um of wire, 37.56 mW at the peak workload.
+
+Netlist simulations on run 24b and final13: ISO, SCAN (70 chains), XPROP and CELLS pass (runs/sims-iso.log,
+runs/sims-scan.log, runs/sims-xprop.log). Flat timing of 18 views (runs/sims-flat-timing-final.log): every
+view met; worst flat hold +3.9 ps at shift FF into the tiles (``input619``), flat func SS setup +22.9 ps
+into the tiles (run 23: 3 views missed hold on paths from ports). Clock arrivals
+(runs/qdb-run24b-arrivals.txt): tile pins 249.0 to 294.2 ps at SS, registers' mean 469.5 ps. VDD_SE drop
+sum 0.554% (runs/ir-sum.log).
+
+Whole sign-off run and release run on run 24b, pending rows removed (flow of ``d23db9f``, at commit
+``9d10fdd``), run side by side with six jobs each:
+
+- ``signoff run signoff/qdb.toml -j 6 --record``: SIGNOFF PASS, 29 passed (figures in runs/signoff.csv,
+  unchanged from the run before; excerpts in runs/qdb-run24b-excerpts.txt).
+- ``signoff run signoff/qdb.toml -j 6 --release --out build/signoff/qdb-release``: SIGNOFF PASS, 30 passed.
+
+Weaknesses
+----------
+
+- The clean stage's result was copied by hand once to its new name (above); an empty build writes it by rule.
+- ``QDB_SKEW_REGS`` names the register that this placement and tree left late; a rebuild that places the
+  tree differently needs the list taken again from sign-off's clocks check.
+- Run 24 started from run 23's placement in the same build folder; the stages before the clock tree were not
+  run again in this run.

@@ -8,13 +8,13 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 
 ![routed tile](runs/img/qdb_tile-final.png)
 
-The block is **not signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run and in a release
-run (`--release`), rebuilt from committed files on an empty build (final13, commit `e999efd`, `--record`, figures
-in `runs/signoff.csv`). The top `qdb` is routed and has its GDS (run 23, flow of commit `217138e`, from an empty
-build on final13; runs/qdb-run23.rst). Its whole sign-off run (`--record`) gives SIGNOFF FAIL: 26 checks pass
-(slack, lvs, ir, gatesim, rtl, levels and the others listed below); clocks fails (clock slew 119.3 ps at 20
-pins of one leaf), routing is open (2 corner-spacing misses on M4), and drc failed only on a pending row with
-nothing left to match (0 markers; row removed). The block as a whole is open.
+Both levels are **signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run and in a release
+run (`--release`), rebuilt from committed files on an empty build (final13, commit `e999efd`, `--record`,
+figures in `runs/signoff.csv`). The top `qdb` (run 24b, flow of commit `d23db9f` on final13;
+runs/qdb-run24.rst) gives SIGNOFF PASS in a whole sign-off run (`--record`, 29 passed) and in a release run
+(30 passed), both at commit `9d10fdd`. Two targets of the plan that are not sign-off limits stay open: clock
+insertion through a tile (about 385 to 500 ps against 350 ps) and the outline ratio (3.95:1 against about
+5:1); see Closed and open.
 
 The RTL is frozen at commit `8627d9b`, with the distribution channel's pin order `flow/qdb/pin_order.txt`
 (last changed at `da987e0`). A later RTL change must cite the report, review row or failing test that calls
@@ -22,40 +22,40 @@ for it.
 
 ## Targets and results
 
-Tile figures are from run final13 (commit `e999efd`) and its whole sign-off run; top figures from run 23
-(flow of commit `217138e`) and its whole sign-off run (runs/qdb-run23.rst), or from the earlier runs that the
-table names (runs/qdb-run22.rst, runs/qdb-run20.rst). Run records are in
+Tile figures are from run final13 (commit `e999efd`) and its whole sign-off run; top figures from run 24b
+(flow of commit `d23db9f`) and its whole sign-off runs (runs/qdb-run24.rst), or from the earlier runs that the
+table names. Run records are in
 `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Accept rate, peak workload | 100% | 100.0% | sign-off bench, run test=workload |
 | Latency, accept to dispatch | at most 8 cycles | 7 cycles | sign-off bench, run test=latency |
-| Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | whole sign-off runs (run 23, final13) |
+| Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | whole sign-off runs (run 24b, final13) |
 | Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | whole sign-off runs (survivors in doc/mutants.rst) |
 | Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised, 23,821 placed in the final database | final13 |
-| Top cells | about 18,000 | 27,560 synthesised (limit 36,000), 38,504 placed in the final database (tiles and SRAMs as macros; hold buffers after routing included) | run 23 |
-| Placed instances in all | about 194,000 | 197,127 cells at both levels by sign-off's count (all_levels_cells); 229,072 placed (8 x 23,821 plus 38,504) | final13, run 23 |
+| Top cells | about 18,000 | 27,560 synthesised (limit 36,000), 38,914 placed in the final database (tiles and SRAMs as macros; hold buffers after routing included) | run 24b |
+| Placed instances in all | about 194,000 | 197,127 cells at both levels by sign-off's count (all_levels_cells); 229,482 placed (8 x 23,821 plus 38,914) | final13, run 24b |
 | Tile setup / hold slack | met | +0.8 ps at SS / +8.4 ps at FF | whole sign-off run of qdb_tile, final13 (SIGNOFF PASS) |
 | Tile clock slew | at most 60 ps | 55.2 ps at TT | whole sign-off run of qdb_tile |
-| Top setup / hold slack, routed | met | setup +22.3 ps at SS; hold +8.8 ps at FF (func), +9.7 ps at FF (shift), every item met | whole sign-off run of run 23 |
-| Top global-route overflow | 0 | 0 | run 23, every routing of the routed step |
-| Top detailed routing | no violation | route stage and routed step 0; clean stage rounds 1 and 2: 8 and 4 left; sign-off counts 2 | run 23 (runs/qdb-run23.rst) |
-| Top routing check, LVS | clean | routing OPEN: 2 corner-spacing misses on M4 (run 22: 1 on M2; run 21: 118 and 2 shorts); lvs PASS | whole sign-off run of run 23 |
-| Top DRC | clean | 0 markers (deck on 199 of 992 windows); the check failed on a stale pending row, now removed | whole sign-off run of run 23 |
-| Top clock slew, port skew | 60 ps, 58.8 ps | clock slew 119.3 ps at TT at 20 pins of leaf clknet_leaf_55_clk_top_regs (run 22: 49.8 ps); port skew 47.6 ps at SS | whole sign-off run of run 23 |
-| Top static IR drop | 2.4% at 1 x | VSS 1.57% at SRAM R; PASS | whole sign-off run of run 23 (per-rail figures of run 19b: VDD 1.19%, VDD_SE 0.15%) |
-| VDD_SE drop, tile plus top | 2.4% at 1 x | 0.408% + 0.146% = 0.554% | `make ir-sum` on final13 and run 23, runs/ir-sum.log |
+| Top setup / hold slack, routed | met | setup +45.2 ps at SS; hold +17.0 ps at FF (func and shift), every item met | whole sign-off run of run 24b |
+| Top global-route overflow | 0 | 0 | run 24, every routing of the routed step |
+| Top detailed routing | no violation | 0 in every routing (route stage, routed step, clean round 1, clock-skew ECO); sign-off counts 0 | runs 24 and 24b (runs/qdb-run24.rst) |
+| Top routing check, LVS | clean | routing PASS (run 23: 2 corner-spacing misses on M4; run 21: 118 and 2 shorts); lvs PASS | whole sign-off run of run 24b |
+| Top DRC | clean | PASS, 0 markers | whole sign-off run of run 24b |
+| Top clock slew, port skew | 60 ps, 58.8 ps | clock slew 44.4 ps at TT; port skew of core_clk 39.0 ps at SS, 40.7 ps at FF (run 24: 60.4 ps at one register, mended by the clock-skew ECO; run 23: clock slew 119.3 ps) | whole sign-off run of run 24b |
+| Top static IR drop | 2.4% at 1 x | VSS 1.57% at SRAM R; PASS | whole sign-off run of run 24b (per-rail figures of run 19b: VDD 1.19%, VDD_SE 0.15%) |
+| VDD_SE drop, tile plus top | 2.4% at 1 x | 0.408% + 0.146% = 0.554% | `make ir-sum` on final13 and run 24b, runs/ir-sum.log |
 | Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.41% (2.86 mV) | whole sign-off run of qdb_tile, final13 |
-| Top power, peak workload | (none) | 37.63 mW, the eight tiles included | whole sign-off run of run 23 |
+| Top power, peak workload | (none) | 37.56 mW, the eight tiles included | whole sign-off run of run 24b |
 | Tile power, peak workload | (estimate 15 mW) | 1.99 mW | whole sign-off run of qdb_tile, final13 |
 | Outline ratio | about 5:1 | 3.95:1 (610.6 x 154.2 um) | `make floorplan-check`, run 15 |
 | Tile utilisation | 58% at the start | 60.6% routed (4,087.1 of 6,741.5 um2) | final13 |
-| SLVT share | at most 28% | tile 3.4%, top 5.2% (final databases, final13 and run 23) | `make qdb_tile-vt`, `make qdb-vt` |
-| Clock insertion through a tile, SS | at most 350 ps | tile pins 242.1 to 305.9 ps routed (early to late) plus the tile's own 135-208 ps, about 380-510 ps | run 23, `scripts/clock_arrivals.tcl` (runs/qdb-run23-arrivals.txt) |
-| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists of run 23 (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
-| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 23 and final13 | `make iso-sim`, runs/sims-iso.log |
-| Flat timing, both levels | reported against hierarchical | 18 views of run 23: setup met in every view (flat func SS +1.4 ps into the tiles); hold missed in 3 views on paths from ports (func SS -2.9 ps, func FF -0.8 ps, shift FF -10.1 ps into u_tile7), which the hierarchical views meet; run 22: every view met | `make flat-timing`, runs/sims-flat-timing-final.log |
+| SLVT share | at most 28% | tile 3.4%, top 5.1% (final databases, final13 and run 24b) | `make qdb_tile-vt`, `make qdb-vt` |
+| Clock insertion through a tile, SS | at most 350 ps | tile pins 249.0 to 294.2 ps routed (early to late) plus the tile's own 135-208 ps, about 385-500 ps | run 24b, `scripts/clock_arrivals.tcl` (runs/qdb-run24b-arrivals.txt) |
+| Scan chains | 8 a tile, 6 in the top, balanced | tile 8 chains, top 6 of 766; SCAN PASS on the final netlists of run 24b (70 chains), runs/sims-scan.log | `make scan-check`, `make scan-sim` |
+| Isolation proof (four-state) | no X at top outputs or registers | ISO PASS on the final netlists of run 24b and final13 | `make iso-sim`, runs/sims-iso.log |
+| Flat timing, both levels | reported against hierarchical | 18 views of run 24b: every view met; worst flat setup +22.9 ps at func SS into the tiles, worst flat hold +3.9 ps at shift FF into the tiles (run 23: 3 views missed hold on paths from ports) | `make flat-timing`, runs/sims-flat-timing-final.log |
 
 ## Closed and open
 
@@ -89,35 +89,35 @@ Closed:
   patches where the router left convex corners too close to held nets, and routing rounds for shorts and
   markers without a clear patch. Run 22: routing check from 118 corner-spacing misses and 2 shorts (run 21) to
   1 corner-spacing miss; lvs passes.
-- Isolation proof, scan shift and reset X check on the final netlists of run 23 and final13
+- Top clock leaves without the tree builder's wire buffers (`flow/qdb/clock_leaves.tcl`), which cured run 23's
+  clock slew miss (119.3 ps at 20 pins to 44.4 ps); nets on ports held like other nets while the top is routed
+  again, their ports on nets of their own (`flow/qdb/eco_route.tcl`), which cured the M4 corner-spacing misses
+  that each clean round left; a clock-skew ECO stage on the routed top (`flow/qdb/eco_skew.tcl`) for the one
+  register that missed port skew in run 24 (runs/qdb-run24.rst).
+- Flat timing of both levels, 18 views, every view met (run 24b).
+- Top: SIGNOFF PASS in a whole sign-off run and in a release run (run 24b, at commit `9d10fdd`).
+- Isolation proof, scan shift and reset X check on the final netlists of run 24b and final13
   (runs/sims-*.log); VDD_SE drop sum 0.554% (runs/ir-sum.log).
 - UPF, and the project's checks of UPF against the netlist, scan chains, floorplan targets and the VDD_SE drop
   sum, each seen to fail on a bad input.
 
-Open (signoff/pending holds each with its figure):
-- Top clocks (run 23): clock slew 119.3 ps at TT at 20 pins of leaf `clknet_leaf_55_clk_top_regs`, whose
-  BUFx12 sits 41 um west of its registers since the clock tree stage; the leaf cut did not split it; cause
-  not yet found (run 22: 49.8 ps, met).
-- Top routing (run 23): 2 corner-spacing misses on M4, each between a net on a port and another net; the
-  clean stage patches M2 and M3 only and routes the nets on ports again in each round. The detailed router
-  does not check corner spacing against held nets (special wires while it runs). Holding the nets on ports
-  too (`8e517a7`) stopped the router with DRT-0222 on an empty build and was taken back (`217138e`).
-- Flat timing (run 23): hold missed by 2.9, 0.8 and 10.1 ps in 3 of 18 views on paths from ports, which
-  the hierarchical views and sign-off meet.
-- Run 23's fix-round routing was run by hand with the committed script (runs/qdb-run23.rst).
-- Held wires keep their resistance, not their coupling to new neighbours (port skew 47.6 ps in run 23).
+Open (signoff/pending holds the targets not met, each with its figure; the rest are known weaknesses):
+- Run 24b's clean-stage result was copied by hand to the ECO stage's input name once, after the clean stage's
+  output name changed (runs/qdb-run24.rst); `make qdb-final` on an empty build writes it by rule.
+- The clock-skew ECO names its register (`QDB_SKEW_REGS`); a rebuild that places the tree differently needs
+  the list read again from sign-off's clocks check.
+- Held wires keep their resistance, not their coupling to new neighbours.
 - The routed FF sessions add about 6,700 hold buffers (run 19b), on the ports into the tiles, whose inputs hold
   75 to 88 ps at FF. Trunk repeaters (`TILE_CLOCK_REPEAT`) were tried at the tree stage only.
 - The tile's Liberty (write_timing_model) gives scalar setup and hold values at its inputs, taken at an ideal
   input slew, and no slew limit; the top's SDC limit bounds the slew, and flat timing agrees, but the views
   still ignore input slew up to 320 ps.
-- Top: insertion through a tile is about 380 to 510 ps at SS against 350 ps (run 23, routed): the clock pins
+- Top: insertion through a tile is about 385 to 500 ps at SS against 350 ps (run 24b, routed): the clock pins
   are at the middle of a 610 um strip, and the tile's own tree takes 135 to 208 ps.
 - Top: outline ratio against about 5:1. The tile is 104.22 um tall, and the upright SRAMs need a band of
   44.55 um; turned by R90 they fit a band of 30.24 um, but the router found no access to their pins.
 - Review row P-3: consecutive rows of regions can share a slot 16 visits back.
 - Mutants that survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
-- Release runs: the tile's passes (final13); none of the top, which does not sign off.
 
 ## Tools
 
