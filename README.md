@@ -134,6 +134,7 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 w
 | `make qdb_tile-early`, `make qdb-early` | `signoff run --early` on the level's placed database or netlist |
 | `make qdb-hold-placed`, `make qdb-hold-routed` | the top's hold repair one mode and corner a session, and routing again after it (part of `make qdb-final`) |
 | `make qdb-clean-routed` | the top's clean stage after the routed step: corner-spacing patches and routing rounds (part of `make qdb-final`) |
+| `make qdb-skew-routed` | the top's clock-skew ECO after the clean stage: the registers of `QDB_SKEW_REGS` move up one clock buffer, then routing with every other net held (part of `make qdb-final`) |
 | `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the netlist simulations, flat timing and the VDD_SE drop sum |
 | `make iso-sim`, `scan-sim`, `xprop-sim`, `flat-timing` | the project's netlist simulations and flat timing |
 | `make upf-check`, `scan-check`, `floorplan-check`, `check-selftest` | the project's structural checks |
