@@ -78,7 +78,7 @@ Run 24b: clock-skew ECO
 -----------------------
 
 The clocks miss of run 24 was one register. A clock-skew ECO stage was added after the clean stage
-(``8a948ed``, ``d23db9f``: ``flow/qdb/eco_skew.tcl``, ``make qdb-skew-routed``, ``QDB_SKEW_REGS``); the clean
+(``8a948ed``, ``5ddcf3e``: ``flow/qdb/eco_skew.tcl``, ``make qdb-skew-routed``, ``QDB_SKEW_REGS``); the clean
 stage now writes ``5_9_clean.odb`` and this stage ``5_route.odb``. The clean stage's stamp does not hash the
 recipe, so it stood; its result was copied by hand from ``5_route.odb`` to ``5_9_clean.odb`` (same content
 as the new rule writes), and ``make qdb-final`` then ran the ECO stage and the final stage.
@@ -113,7 +113,7 @@ into the tiles (run 23: 3 views missed hold on paths from ports). Clock arrivals
 (runs/qdb-run24b-arrivals.txt): tile pins 249.0 to 294.2 ps at SS, registers' mean 469.5 ps. VDD_SE drop
 sum 0.554% (runs/ir-sum.log).
 
-Whole sign-off run and release run on run 24b, pending rows removed (flow of ``d23db9f``, at commit
+Whole sign-off run and release run on run 24b, pending rows removed (flow of ``5ddcf3e``, at commit
 ``9d10fdd``), run side by side with six jobs each:
 
 - ``signoff run signoff/qdb.toml -j 6 --record``: SIGNOFF PASS, 29 passed (figures in runs/signoff.csv,

@@ -21,4 +21,4 @@ run20b,2026-12-25,f33476f,final,21.5,,8.9,0,30217,,,
 run21,2026-12-25,1c7ebd9,final,23.5,,8.5,0,120,,,
 run23,2026-12-26,217138e,final,22.3,,8.8,0,2,4809.0,,38504
 run24,2026-12-26,a1e3ba3,final,45.2,,17.0,0,0,4839.8,,38915
-run24b,2026-12-26,d23db9f,final,45.2,,17.0,0,0,4839.6,,38914
+run24b,2026-12-26,5ddcf3e,final,45.2,,17.0,0,0,4839.6,,38914

@@ -10,7 +10,7 @@ with OpenROAD-flow-scripts and the project's own hook scripts.
 
 Both levels are **signed off**. The tile `qdb_tile` gives SIGNOFF PASS in a whole `signoff` run and in a release
 run (`--release`), rebuilt from committed files on an empty build (final13, commit `e999efd`, `--record`,
-figures in `runs/signoff.csv`). The top `qdb` (run 24b, flow of commit `d23db9f` on final13;
+figures in `runs/signoff.csv`). The top `qdb` (run 24b, flow of commit `5ddcf3e` on final13;
 runs/qdb-run24.rst) gives SIGNOFF PASS in a whole sign-off run (`--record`, 29 passed) and in a release run
 (30 passed), both at commit `9d10fdd`. Two targets of the plan that are not sign-off limits stay open: clock
 insertion through a tile (about 385 to 500 ps against 350 ps) and the outline ratio (3.95:1 against about
@@ -23,7 +23,7 @@ for it.
 ## Targets and results
 
 Tile figures are from run final13 (commit `e999efd`) and its whole sign-off run; top figures from run 24b
-(flow of commit `d23db9f`) and its whole sign-off runs (runs/qdb-run24.rst), or from the earlier runs that the
+(flow of commit `5ddcf3e`) and its whole sign-off runs (runs/qdb-run24.rst), or from the earlier runs that the
 table names. Run records are in
 `runs/`.
 
