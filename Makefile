@@ -11,6 +11,8 @@ all: signoff
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/sims.mk
+-include model/model.mk
+-include scripts/handoff.mk
 
 # reference model
 model-test:

@@ -52,7 +52,7 @@
       "+test=random +seed=2"
     ]
   },
-  "spec": "spec/qdb.rst",
+  "spec": "doc/specification.rst",
   "model": "model/qdb_model.py",
   "macros": ["fakeregfile_128x64", "qdb_tile"],
   "platform": "asap7",

@@ -62,7 +62,7 @@
       "+test=random +seed=2"
     ]
   },
-  "spec": "spec/qdb.rst",
+  "spec": "doc/specification.rst",
   "model": "model/qdb_model.py",
   "macros": [],
   "platform": "asap7",

@@ -60,7 +60,7 @@ table names. Run records are in
 ## Closed and open
 
 Closed:
-- Interface, Specification, Design review table and integration notes (doc/, spec/).
+- Interface, Specification, Design review table and integration notes (doc/).
 - RTL of both levels at full size, QDEPTH 15 from the first synthesis; frozen at `8627d9b`.
 - Reference model (42 pytest cases); testbench of 12 runs at both levels, with coverage and mutants.
 - Tile: synthesis to GDS, views for the top one corner a session, SIGNOFF PASS in a whole sign-off run of both
@@ -148,7 +148,7 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 w
 | `rtl/` | SystemVerilog, one module per file; `qdb_pkg.sv` holds QDEPTH |
 | `tb/` | the testbench, the SRAM model and the netlist simulations |
 | `model/` | the reference model and its tests |
-| `spec/`, `doc/` | Specification, Interface, Design review, floorplans, checks, simulations, integration notes |
+| `doc/` | Specification, Interface, Design review, floorplans, checks, simulations, integration notes |
 | `flow/` | constraints and ORFS hooks per level, shared flow frame |
 | `upf/` | power intent |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
