@@ -15,6 +15,7 @@
     "rtl/qdb_clock_mux.sv",
     "rtl/qdb_clocks.sv",
     "rtl/qdb_clamp.sv",
+    "rtl/qdb_scan_gate.sv",
     "rtl/qdb_sram.sv",
     "rtl/qdb_input.sv",
     "rtl/qdb_scoreboard.sv",

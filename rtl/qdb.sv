@@ -119,6 +119,8 @@ module qdb import qdb_pkg::*; (
   logic [NUM_CORES-1:0]              tile_d_valid;
   logic [NUM_CORES*QUAD_BITS-1:0]    tile_d_data;
   logic [NUM_TILES*TILE_CHAINS-1:0]  tile_scan_out;
+  logic [NUM_TILES*TILE_CHAINS-1:0]  tile_scan_in;
+  logic [NUM_TILES*TILE_CHAINS-1:0]  clamped_scan_out;
   logic [NUM_TILES-1:0]              tq_credit;
   logic [NUM_TILES*BACKLOG_BITS-1:0] t_backlog;
   logic [NUM_TILES-1:0]              t_idle;
@@ -434,9 +436,27 @@ module qdb import qdb_pkg::*; (
     ) u_scan_out (
       .clamp   (clamp[t]),
       .data_in (tile_scan_out[t*TILE_CHAINS +: TILE_CHAINS]),
-      .data_out(scan_out[TOP_CHAINS + t*TILE_CHAINS +: TILE_CHAINS])
+      .data_out(clamped_scan_out[t*TILE_CHAINS +: TILE_CHAINS])
     );
   end
+
+  // tile chains gated by scan_mode at the west pins: the nets along the band to the tiles are constant in
+  // func, where they would not meet the ports' budget over up to 730 um (design review, row R3-1)
+  qdb_scan_gate #(
+    .WIDTH(NUM_TILES*TILE_CHAINS)
+  ) u_scan_in_gate (
+    .enable  (scan_mode),
+    .data_in (scan_in[TOP_CHAINS +: NUM_TILES*TILE_CHAINS]),
+    .data_out(tile_scan_in)
+  );
+
+  qdb_scan_gate #(
+    .WIDTH(NUM_TILES*TILE_CHAINS)
+  ) u_scan_out_gate (
+    .enable  (scan_mode),
+    .data_in (clamped_scan_out),
+    .data_out(scan_out[TOP_CHAINS +: NUM_TILES*TILE_CHAINS])
+  );
 
   // top chains are stitched after synthesis
   assign scan_out[TOP_CHAINS-1:0] = '0;
@@ -445,7 +465,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[0*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd0),
     .tq_valid (tq_valid[0]),
@@ -471,7 +491,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[1*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd1),
     .tq_valid (tq_valid[1]),
@@ -497,7 +517,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[2*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd2),
     .tq_valid (tq_valid[2]),
@@ -523,7 +543,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[3*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd3),
     .tq_valid (tq_valid[3]),
@@ -549,7 +569,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 4*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[4*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[4*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd4),
     .tq_valid (tq_valid[4]),
@@ -575,7 +595,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 5*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[5*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[5*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd5),
     .tq_valid (tq_valid[5]),
@@ -601,7 +621,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 6*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[6*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[6*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd6),
     .tq_valid (tq_valid[6]),
@@ -627,7 +647,7 @@ module qdb import qdb_pkg::*; (
     .core_clk (tile_clk),
     .rst_n    (tile_rst_n),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[TOP_CHAINS + 7*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in  (tile_scan_in[7*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out (tile_scan_out[7*TILE_CHAINS +: TILE_CHAINS]),
     .tile_id  (3'd7),
     .tq_valid (tq_valid[7]),

@@ -56,6 +56,30 @@ proc is_scan {inst} {
   return [string match SDF* [master $inst]]
 }
 
+# a tile chain's gate at the west pins: an AND2 whose B pin scan_mode drives through buffers
+proc is_scan_gate {inst pin} {
+  if {![regexp {u_scan_(in|out)_gate} [$inst getName]] || ![regexp {^AND2x} [master $inst]] || $pin ne "A"} {
+    return 0
+  }
+  set net [[$inst findITerm B] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "scan_mode"}]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -65,7 +89,8 @@ proc output_net {inst} {
   return NULL
 }
 
-# the scan pins a net reaches through buffers and inverters: SI pins, scan_out ports, the tiles' scan_in pins
+# the scan pins a net reaches through buffers, inverters and scan_mode gates: SI pins, scan_out ports, the
+# tiles' scan_in pins
 proc reach {net} {
   set sinks {}
   set seen {}
@@ -92,7 +117,7 @@ proc reach {net} {
         lappend sinks [list flop $iterm $inverted]
       } elseif {[master $inst] eq "qdb_tile" && [string match scan_in* $pin]} {
         lappend sinks [list tile $iterm $inverted]
-      } elseif {[is_buffer $inst]} {
+      } elseif {[is_buffer $inst] || [is_scan_gate $inst $pin]} {
         lappend front [list [output_net $inst] $inverted]
       } elseif {[is_inverter $inst]} {
         lappend front [list [output_net $inst] [expr {!$inverted}]]
@@ -246,7 +271,8 @@ if {$off_enable > 5} {
 }
 
 # domains: a tile is VDD_SE; at the top no chain enters a tile, and each tile's chains pass only through buffers
-# to its scan_in pins, and from its scan_out pins through their clamps to the top's ports
+# and their scan_mode gates to its scan_in pins, and from its scan_out pins through their clamps and gates to
+# the top's ports
 set passes 0
 if {$level eq "qdb"} {
   for {set tile 0} {$tile < $tiles} {incr tile} {
