@@ -74,7 +74,7 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-# rast_, ret_ and the clock inputs straddle the channel between tiles 3 and 4, three M5 tracks a pin, and push cores 15 and 16
+# rast_ and ret_ straddle the channel between tiles 3 and 4, three M5 tracks a pin, and push cores 15 and 16
 # aside where they meet
 set centre_pitch 0.144
 set channel_middle [expr {$tile_x0 + 3 * $tile_pitch + $tile_width + ($tile_pitch - $tile_width) / 2}]
@@ -88,16 +88,6 @@ foreach group $order {
   if {$group eq "centre"} {
     set low $centre_low
     set high $centre_high
-  } elseif {[regexp {^scan(\d)$} $group -> tile]} {
-    # tiles 0 to 3 west of the tile, 4 to 7 east of it, between the edge of the tile and the next one's
-    set origin [expr {$tile_x0 + $tile * $tile_pitch}]
-    if {$tile < 4} {
-      set low [expr {$tile == 0 ? 0.5 : $origin - $tile_pitch + $tile_width + 0.5}]
-      set high [expr {$origin - 0.5}]
-    } else {
-      set low [expr {$origin + $tile_width + 0.5}]
-      set high [expr {$tile == 7 ? $die_width - 0.5 : $origin + $tile_pitch - 0.5}]
-    }
   } else {
     set core [string range $group 4 end]
     set origin [expr {$tile_x0 + ($core / 4) * $tile_pitch}]
@@ -116,7 +106,8 @@ foreach group $order {
   }
 }
 
-# west edge, north to south: AXI, the forwarded clock, reset, test controls and scan chains
+# west edge, north to south: AXI, the forwarded clock, reset, test controls, scan chains and the clocks.
+# The clock inputs come last, at the band's first row, where the clock trunk runs east (flow/qdb/clock_tree.tcl)
 proc qdb_bus {block base} {
   set found {}
   foreach bterm [$block getBTerms] {
@@ -143,12 +134,10 @@ foreach base {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata
   clk_axi_out rst_n scan_mode scan_en} {
   lappend west_pins {*}[qdb_bus $block $base]
 }
-# the top's own chains; the tiles' chains are north, beside their tiles
 foreach in [qdb_bus $block scan_in] out [qdb_bus $block scan_out] {
-  if {[regexp {\[(\d+)\]$} $in -> bit] && $bit < $::env(TILE_SCAN_CHAINS)} {
-    lappend west_pins $in $out
-  }
+  lappend west_pins $in $out
 }
+lappend west_pins scan_clk core_clk
 
 # all beside the band, since a buffer beside the tile row would have no row within reach
 set band_low [expr {$tile_y0 + $tile_height + 1.0}]
