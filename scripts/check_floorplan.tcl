@@ -12,25 +12,33 @@ foreach {variable name} {CHECK_CONFIG config CHECK_DOC document} {
 }
 set settings [list $config flow/$level/floorplan.mk]
 
-# the newest placed database; the top is held to its floorplan until it is placed
+set floorplan_database $results/2_floorplan.odb
+if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
+  set floorplan_database $::env(CHECK_FLOORPLAN_DB)
+}
+
+# the newest placed database of the current floorplan; a level whose floorplan was made again after its
+# placement is held to the new floorplan database until it is placed again
 set database ""
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 } else {
+  set floorplan_time 0
+  if {[file exists $floorplan_database]} {
+    set floorplan_time [file mtime $floorplan_database]
+  }
   set newest 0
   foreach stage {3_place 4_cts 5_route 6_final} {
-    if {[file exists $results/$stage.odb] && [file mtime $results/$stage.odb] > $newest} {
-      set database $results/$stage.odb
-      set newest [file mtime $database]
+    set candidate $results/$stage.odb
+    if {[file exists $candidate] && [file mtime $candidate] >= $floorplan_time && [file mtime $candidate] > $newest} {
+      set database $candidate
+      set newest [file mtime $candidate]
     }
   }
-  if {$database eq "" && $level eq "qdb" && [file exists $results/2_floorplan.odb]} {
-    set database $results/2_floorplan.odb
+  if {$database eq "" && $floorplan_time} {
+    puts "check_floorplan: $level has no placed database of its current floorplan"
+    set database $floorplan_database
   }
-}
-set floorplan_database $results/2_floorplan.odb
-if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
-  set floorplan_database $::env(CHECK_FLOORPLAN_DB)
 }
 if {$database eq "" || ![file exists $database]} {
   if {[info exists ::env(CHECK_OPTIONAL)] && $::env(CHECK_OPTIONAL)} {
@@ -46,10 +54,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# the first 40 misses of each kind are printed, the rest counted
 set misses 0
-proc miss {text} {
+set miss_kinds [dict create]
+proc miss {text {kind other}} {
   incr ::misses
-  if {$::misses <= 40} {
+  dict incr ::miss_kinds $kind
+  if {[dict get $::miss_kinds $kind] <= 40} {
     puts "check_floorplan: MISS $text"
   }
 }
@@ -145,10 +156,20 @@ proc edge {bterm} {
     }
   }
   set edges [lsort -unique $edges]
+  if {![llength $edges]} {
+    return unplaced
+  }
   if {[llength $edges] != 1} {
     return "[join $edges +]"
   }
   return $edges
+}
+
+proc where {side} {
+  if {$side eq "unplaced"} {
+    return "not placed"
+  }
+  return "on the $side edge"
 }
 
 proc pin_layers {bterm} {
@@ -219,7 +240,7 @@ if {$level eq "qdb_tile"} {
     set side [edge $bterm]
     set layers [pin_layers $bterm]
     if {$side ne "north"} {
-      miss "pin [$bterm getName]: on the $side edge, not on the north edge"
+      miss "pin [$bterm getName]: [where $side], not on the north edge"
     } elseif {[llength [lsearch -all -inline -not -regexp $layers {^M[35]$}]]} {
       miss "pin [$bterm getName] on $layers, not on M3 or M5"
     } else {
@@ -237,13 +258,17 @@ if {$level eq "qdb_tile"} {
   puts "check_floorplan: MAX_ROUTING_LAYER $top_layer"
 } else {
   # outline about 5:1
-  set ratio [expr {$width / $height}]
-  puts [format "check_floorplan: outline ratio %.2f, target 4.5 to 5.5" $ratio]
-  if {$ratio < 4.5 || $ratio > 5.5} {
-    miss [format "outline ratio %.2f, outside 4.5 to 5.5" $ratio]
+  if {$height <= 0 || $width <= 0} {
+    miss "die of $width x $height um has no area"
+  } else {
+    set ratio [expr {$width / $height}]
+    puts [format "check_floorplan: outline ratio %.2f:1 (%.3f x %.3f um), target 4.5 to 5.5" $ratio $width $height]
+    if {$ratio < 4.5 || $ratio > 5.5} {
+      miss [format "outline ratio %.2f:1, outside 4.5 to 5.5" $ratio] outline
+    }
   }
 
-  # tiles in one row, channels of at most 10 um
+  # tiles in one row; channels and the margins to the die's west, east and south edges at most 10 um
   set tiles {}
   set srams {}
   foreach inst [$block getInsts] {
@@ -258,30 +283,42 @@ if {$level eq "qdb_tile"} {
   }
   set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
   if {[llength $tiles] != 8} {
-    miss "[llength $tiles] tiles, 8 expected"
+    miss "[llength $tiles] tiles, 8 expected" outline
   }
   set channels {}
   set previous ""
   foreach tile $tiles {
     set box [$tile getBBox]
     if {![$tile isPlaced]} {
-      miss "[$tile getName] not placed"
+      miss "[$tile getName] not placed" outline
     }
     if {$previous ne ""} {
       if {[$box yMin] != [[$previous getBBox] yMin] || [$box yMax] != [[$previous getBBox] yMax]} {
-        miss "[$tile getName] not in the row of [$previous getName]"
+        miss "[$tile getName] not in the row of [$previous getName]" outline
       }
       set channel [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
       lappend channels $channel
       if {$channel <= 0 || $channel > 10.0} {
-        miss [format "channel of %.3f um between %s and %s, at most 10 um" $channel [$previous getName] [$tile getName]]
+        miss [format "channel of %.3f um between %s and %s, at most 10 um" $channel [$previous getName] [$tile getName]] outline
       }
     }
     set previous $tile
   }
   if {[llength $channels]} {
-    puts [format "check_floorplan: %d tiles in one row, channels %.3f to %.3f um" [llength $tiles] \
+    puts [format "check_floorplan: %d tiles in one row, channels %.3f to %.3f um, at most 10 um" [llength $tiles] \
       [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+  }
+  if {[llength $tiles]} {
+    set first [[lindex $tiles 0] getBBox]
+    set last [[lindex $tiles end] getBBox]
+    set margins [list west [um [expr {[$first xMin] - [$die xMin]}]] east [um [expr {[$die xMax] - [$last xMax]}]] \
+      south [um [expr {[tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] yMin}]] - [$die yMin]}]]]
+    foreach {side margin} $margins {
+      if {$margin < 0 || $margin > 10.0} {
+        miss [format "%s margin of %.3f um between the tile row and the die edge, at most 10 um" $side $margin] outline
+      }
+    }
+    puts [format "check_floorplan: margins west %.3f, east %.3f, south %.3f um, at most 10 um" {*}[dict values $margins]]
   }
 
   # each SRAM's orientation as the top's floorplan document states it, on the line that names the instance
@@ -313,31 +350,137 @@ if {$level eq "qdb_tile"} {
     }
   }
 
-  # pin sides: wide interfaces, the clock inputs and the tiles' scan ports north; AXI, the forwarded clock,
-  # reset, test controls and the top's own chains west
-  set north 0
-  set west 0
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[regexp {^(rast_|ret_|disp_|cmpl_)} $name] || $name in {core_clk scan_clk} ||
-        ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit >= 6)} {
-      set side north
-      incr north
-    } elseif {[regexp {^(axi_|scan_)} $name] || $name in {clk_axi_out rst_n}} {
-      set side west
-      incr west
+  # west edge: clock, reset and test pins, AXI and the forwarded clock, found by name; the clock pins first,
+  # so that their misses are always printed
+  set west_names {core_clk scan_clk scan_mode scan_en rst_n clk_axi_out}
+  set west_pins {}
+  foreach name $west_names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      miss "no port $name" west
     } else {
-      miss "pin $name belongs to no edge of the floorplan"
-      continue
-    }
-    if {[edge $bterm] ne $side} {
-      miss "pin $name: on the [edge $bterm] edge, not on the $side edge"
+      lappend west_pins $name
     }
   }
-  puts "check_floorplan: pins north $north, west $west"
+  set wide_pins {}
+  set other_pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $west_names} {
+      continue
+    }
+    if {[regexp {^(scan_in|scan_out)\[\d+\]$} $name] || [string match axi_* $name]} {
+      lappend west_pins $name
+    } elseif {[regexp {^(rast_|ret_|disp_|cmpl_)} $name]} {
+      lappend wide_pins $name
+    } else {
+      lappend other_pins $name
+    }
+  }
+  foreach pattern {scan_in scan_out axi_} {
+    if {![llength [lsearch -all -glob $west_pins $pattern*]]} {
+      miss "no port $pattern*" west
+    }
+  }
+
+  # north pin order: one "group port" a line, west to east; comments and blank lines aside
+  set pin_order flow/qdb/pin_order.txt
+  set pin_order_setting [setting $settings QDB_PIN_ORDER]
+  if {$pin_order_setting ne ""} {
+    set pin_order [string map [list {$(LEVEL_DIR)} flow/$level] $pin_order_setting]
+  }
+  if {[info exists ::env(CHECK_PIN_ORDER)]} {
+    set pin_order $::env(CHECK_PIN_ORDER)
+  }
+  set listed {}
+  if {[string match {*$*} $pin_order]} {
+    miss "QDB_PIN_ORDER $pin_order_setting: no file name" input
+  } elseif {![file exists $pin_order]} {
+    miss "no pin order file $pin_order" input
+  } else {
+    set stream [open $pin_order]
+    set number 0
+    foreach line [split [read $stream] \n] {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+([A-Za-z_]\w*(\[\d+\])?)$} $line -> group name]} {
+        miss "$pin_order line $number not read: $line" input
+        continue
+      }
+      lappend listed $name
+    }
+    close $stream
+  }
+
+  # the order holds the wide-interface pins alone, each once
+  set order {}
+  set seen [dict create]
+  foreach name $listed {
+    if {[dict exists $seen $name]} {
+      miss "$pin_order lists $name twice" order
+    } elseif {$name in $west_pins} {
+      miss "$pin_order lists $name, a west-edge pin" order
+    } elseif {$name ni $wide_pins} {
+      miss "$pin_order lists $name, not a wide-interface port of qdb" order
+    } else {
+      lappend order $name
+    }
+    dict set seen $name 1
+  }
+  foreach name $wide_pins {
+    if {![dict exists $seen $name]} {
+      miss "pin $name: not in $pin_order" order
+    }
+  }
+
+  # edges
+  set on_edges [dict create north 0 south 0 west 0 east 0]
+  set west_good 0
+  set north_good 0
+  set positions [dict create]
+  foreach name [concat $west_pins $wide_pins $other_pins] {
+    set bterm [$block findBTerm $name]
+    set side [edge $bterm]
+    dict incr on_edges $side
+    if {$name in $other_pins} {
+      miss "pin $name belongs to no edge of the floorplan ([where $side])" other
+    } elseif {$name in $wide_pins} {
+      if {$side ne "north"} {
+        miss "pin $name: [where $side], not on the north edge" north
+      } else {
+        incr north_good
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        dict set positions $name [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    } elseif {$side ne "west"} {
+      miss "pin $name: [where $side], not on the west edge" west
+    } else {
+      incr west_good
+    }
+  }
+  puts "check_floorplan: pins by edge: [join [lmap {side count} $on_edges {format "%s %d" $side $count}] {, }]"
+  puts "check_floorplan: clock, test and AXI pins [llength $west_pins], on the west edge $west_good"
+  puts "check_floorplan: wide-interface pins [llength $wide_pins], on the north edge $north_good"
+
+  # west to east in the order of the pin order file
+  set previous ""
+  set in_order 0
+  foreach name $order {
+    if {![dict exists $positions $name]} {
+      continue
+    }
+    set x [dict get $positions $name]
+    if {$previous ne "" && $x <= [dict get $positions $previous]} {
+      miss [format "pin %s at x %.3f um, not east of %s at x %.3f um, which %s lists before it" \
+        $name [um $x] $previous [um [dict get $positions $previous]] $pin_order] order
+    } else {
+      incr in_order
+    }
+    set previous $name
+  }
+  puts "check_floorplan: north pins in the order of $pin_order: $in_order of [llength $order] listed"
 
   # routing layers M1 to M7
   set top_layer [setting $settings MAX_ROUTING_LAYER]
@@ -396,6 +539,11 @@ if {$level eq "qdb_tile"} {
   }
 }
 
+dict for {kind count} $miss_kinds {
+  if {$count > 40} {
+    puts "check_floorplan: [expr {$count - 40}] more misses of kind $kind not printed"
+  }
+}
 if {$misses} {
   puts "check_floorplan: FAIL $misses misses"
   exit 1

@@ -35,8 +35,8 @@ define check_expect
 	@echo "check-selftest: $(1): failed as expected: $(2)"
 endef
 
-.PHONY: check-selftest-upf check-selftest-scan check-selftest-pins check-selftest-layers
-check-selftest: check-selftest-upf check-selftest-scan check-selftest-pins check-selftest-layers
+.PHONY: check-selftest-upf check-selftest-scan check-selftest-pins check-selftest-layers check-selftest-west
+check-selftest: check-selftest-upf check-selftest-scan check-selftest-pins check-selftest-layers check-selftest-west
 	@echo "check-selftest: every check failed on its bad input"
 
 check-selftest-upf:
@@ -59,6 +59,16 @@ check-selftest-pins:
 check-selftest-layers:
 	@mkdir -p $(CHECK_SELFTEST)
 	$(call check_expect,layers,MAX_ROUTING_LAYER M7 in $(CHECK_CASES)/tile_config_m7.mk,CHECK_LEVEL=qdb_tile CHECK_CONFIG=$(CHECK_CASES)/tile_config_m7.mk $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+# the top's synthesised netlist, laid out by the case, since CI has no top floorplan
+check_top_netlist = $(call flow_results,qdb)/1_synth.odb
+check_west_message := pin core_clk: on the north edge, not on the west edge
+
+check-selftest-west:
+	@mkdir -p $(CHECK_SELFTEST)
+	@test -f $(check_top_netlist) || { echo "check-selftest: no synthesised top database $(check_top_netlist)"; exit 1; }
+	DAMAGE_IN=$(check_top_netlist) DAMAGE_OUT=$(CHECK_SELFTEST)/core_clk_north.odb $(CHECK_OPENROAD) $(CHECK_CASES)/core_clk_north.tcl
+	$(call check_expect,west,$(check_west_message),CHECK_LEVEL=qdb CHECK_DB=$(CHECK_SELFTEST)/core_clk_north.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
 # bump feed points of the top's drop analysis, written into signoff/qdb.toml between its markers
 .PHONY: power-sources
