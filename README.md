@@ -25,7 +25,8 @@ for it.
 Tile figures are from run final13 (commit `e999efd`) and its whole sign-off run; top figures from run 24b
 (flow of commit `5ddcf3e`) and its whole sign-off runs (runs/qdb-run24.rst), or from the earlier runs that the
 table names. Run records are in
-`runs/`.
+`runs/`, and each run of either level has a row in `runs/runs.csv` (stage reached, WNS, TNS, worst hold,
+overflow, DRC count, cell area, utilisation, cells).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -152,5 +153,5 @@ ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 w
 | `flow/` | constraints and ORFS hooks per level, shared flow frame |
 | `upf/` | power intent |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `runs/` | run tables, run records, layout pictures |
+| `runs/` | the run table of both levels (`runs.csv`), run records, layout pictures; `signoff.csv` is written by sign-off's `--record` |
 | `designs/` | design files of both levels |
