@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing
 case, its severity, the fix now in the Specification or the Interface (or the reason for none), and the test or
 run that covers it. Rows DR-1 to DR-11 come from the first review of the plan, rows R2-1 to R2-4 from a second
-one, and rows P-n from the project's own work. The state column says what has been run; it is updated with each
+one, rows R3-1 to R3-3 from the review of the plan's second floorplan revision (the 5:1 strip, every clock and
+test pin on the west edge), and rows P-n from the project's own work. The state column says what has been run; it is updated with each
 run record. "bench passes" means that every run of the testbench passed on the RTL at that commit
 (``signoff --only design,bench``), the named runs among them.
 
@@ -121,6 +122,38 @@ run record. "bench passes" means that every run of the testbench passed on the R
        ``iso_req`` set until every core has been reset or has returned every old completion and credit.
      - bench ``reset`` (cores run through the reset)
      - bench passes (commit dfc6bcc)
+   * - R3-1
+     - Tile 7's scan pins lie 607 to 730 um from the west edge. In func the catch-all port budget leaves about
+       788 ps for the tile's own path, the clamp and the wire, and the first full layout missed it on these nets
+       (run place3: setup -229.2 ps on ``scan_out[58]`` after a trial repair, 540 um of wire). Gating
+       ``scan_out`` alone leaves the 64 ``scan_in`` nets, as long, into the first flip-flops' SI pins.
+     - high
+     - Each tile chain is gated with ``scan_mode`` at the west end in both directions: an AND beside each
+       ``scan_in`` pin before the long net and one beside each ``scan_out`` pin after it (``qdb_scan_gate``).
+       In func both nets are constant and untimed; in shift they pass at 10 ns.
+     - sign-off timing of the scan ports in func and shift; scan shift simulation through all 70 chains on the
+       final netlists
+     - to be run at the new floorplan
+   * - R3-2
+     - The trunk of the top's clock tree ran east along the band on M7, which runs north-south in ASAP7; 640 um
+       of trunk against the layer's direction cannot be routed there.
+     - high
+     - Trunk on M6 (east-west) at double width and spacing, M7 only for the drops to the tile pins. Whether a
+       trunk balanced at one corner keeps port skew within the limit at FF, and the clock slew at SS, are
+       measured at every corner.
+     - sign-off's clocks check (clock slew, port skew) at SS, TT and FF on the routed top; clock insertion
+       per corner
+     - to be run at the new floorplan
+   * - R3-3
+     - At 78 um wide, a tile 87 um tall has a core of 75.95 x 84.95 = 6,451 um2, so 3,910 um2 of cells start at
+       60.6% instead of 58%.
+     - medium
+     - Tile die about 78 x 91 um (core about 6,750 um2, 57.9% at the start), under the tile's limit of
+       7,200 um2; the block's height of about 141 um follows from it.
+     - the floorplan check's utilisation at placement start; the ``die_area_um2`` goals at both levels
+     - floorplan check on the tile's floorplan database at ``TILE_WIDTH`` 78.03: die 78.03 x 91.26 um,
+       57.83% at the floorplan (22,902 cells, 3,909.3 um2 over 6,760.0 um2), PASS; ``die_area_um2`` goals
+       and the top to be run at the new floorplan
    * - P-1
      - Initialising SRAM R when a visit opens takes the write port from the merge once a visit; with visits of
        two quads and records of one quad the merge then falls behind and the input stalls.
@@ -158,3 +191,73 @@ run record. "bench passes" means that every run of the testbench passed on the R
        ``rast_`` handshake in that cycle; DRAIN ends one cycle later (Specification, power control).
      - bench ``isolation``
      - bench passes (commit of this row)
+   * - P-5
+     - The tile's Liberty from ``write_timing_model`` gives its inputs scalar setup and hold values taken at an
+       ideal input slew, and no slew limit. In run 18, 414 tile inputs were over 320 ps at SS (``u_tile7/tq_data[7]``
+       831.6 ps), and flat timing missed setup into the tiles by 123.0 ps where the hierarchical timing met.
+     - high
+     - The top's SDC bounds the slew at 320 ps on every pin (``set_max_transition``), the tiles' inputs
+       included. The views still ignore input slew up to 320 ps, so flat timing is kept beside sign-off.
+     - flat timing of both levels (``make flat-timing``); sign-off's electrical check of the top
+     - flat and hierarchical timing agree from run 19b; run 24b: 18 views met, worst flat setup +22.9 ps at
+       func SS, worst flat hold +3.9 ps at shift FF
+   * - P-6
+     - The routed sessions repair hold and setup against the route stage's clock wires, and the top was then
+       routed again with the clock among every other net. With the same tree, the path to
+       ``u_scoreboard.allocated[39]`` came 32.4 ps later at SS in run 19b than in run 19; port skew rose to
+       74.7 ps against 58.8 ps, with setup -18.4 ps at SS and hold -24.3 ps at FF.
+     - high
+     - The clock's nets keep their wires when the top is routed again after the routed sessions (held as
+       special wires while the router runs, ``flow/qdb/eco_route.tcl``), and a fix round at a 10 ps hold margin
+       is routed with every other net held. Held wires keep their resistance, not their coupling to new
+       neighbours (a test on a copy of run 20's build, every clock wire the same: tile pins moved -9.4 to
+       +14.4 ps).
+     - sign-off's clocks and slack checks on the routed top
+     - port skew 57.2 ps at SS (run 21, partial run); 39.0 ps at func SS in run 24b's whole sign-off run
+   * - P-7
+     - A wire buffer of the tree builder (``wire7197``) on leaf ``clkbuf_leaf_55_clk_top_regs`` made the leaf
+       look like an upper level, so the leaf cut left it whole: its BUFx12 stayed at x 177 um while its 20
+       registers sat at x 218 to 273 um, and clock slew reached 119.3 ps at TT against 60 ps (run 23).
+     - high
+     - ``flow/qdb/clock_leaves.tcl`` takes the wire buffers (``wire*``, ``max_length*``) out of each register
+       leaf and puts their loads back on it before the leaf is cut by span; dummy loads go from leaves that are
+       cut or lose wire buffers.
+     - sign-off's clocks check (clock slew) on the routed top
+     - clock slew 44.4 ps at TT (runs 24 and 24b, whole sign-off runs)
+   * - P-8
+     - Nets on ports were routed again in every clean round and left new M4 corner-spacing misses against held
+       nets (run 23: 4, 2 and 2, two of them left at sign-off); held with their ports on special nets, they
+       stopped the router with DRT-0222 (port not visited by any guide, run 23).
+     - medium
+     - Nets on ports are held like other nets, and their ports move to nets of their own without a wire while
+       the router runs (``flow/qdb/eco_route.tcl``).
+     - sign-off's routing check on the routed top
+     - routing passes (runs 24 and 24b, whole sign-off runs)
+   * - P-9
+     - One register, ``g_clamp[7].u_iso_hold``, came 60.4 ps after the mean at func SS against 58.8 ps,
+       behind a clock buffer that drove it alone (run 24).
+     - medium
+     - Clock-skew ECO stage after the clean stage (``flow/qdb/eco_skew.tcl``): each register listed in
+       ``QDB_SKEW_REGS`` moves to its buffer's input net and the buffer goes. The list is taken from sign-off's
+       clocks check, so a rebuild that places the tree differently needs it read again.
+     - sign-off's clocks check on the routed top
+     - port skew 39.0 ps at func SS, 40.7 ps at FF (run 24b, SIGNOFF PASS)
+   * - P-10
+     - Each routed session's extraction rewrites every wire that it reads and drops the router's patches; held
+       in the fix round, those wires gave 24,021 min-area misses on M2 and 2,739 corner-spacing misses, and 8
+       M2 wires missing from the GDS (run 20b).
+     - high
+     - Held nets keep the wire that the router wrote, copied from the routed database before the sessions, and
+       the router's patches are held as special shapes too.
+     - sign-off's routing and lvs checks on the routed top
+     - min-area misses gone in run 21 (118 corner-spacing misses and 2 shorts left, mended by the clean stage
+       in run 22); routing and lvs pass in run 24b
+   * - P-11
+     - The SRAMs turned by R90 to fit a band of 30.24 um put every pin on one M4 track along their south edge,
+       and the router found no access point for them (DRT-0073 in the route stage of run place7, every turned
+       orientation).
+     - medium
+     - The SRAMs stand upright (R0 and MY) in a band of 44.55 um with a routing channel under them. With no room
+       under them (band of 36.45 um, run place8) global routing overflowed on 1,040 edges.
+     - the floorplan check's SRAM orientation; sign-off's routing check on the routed top
+     - routing passes with upright SRAMs (run 24b); the band sets the block's height (R3-3)
