@@ -20,9 +20,11 @@ Target                      Script                            Inputs
 The databases are those of the flow, under ``build/LEVEL/results/asap7/LEVEL/base/``. The newest by time of
 ``3_place``, ``4_cts``, ``5_route`` and ``6_final`` is taken as the placed database. The tile must have one.
 The top is checked once it has one, and ``floorplan-check`` holds it to its floorplan database until then.
+``floorplan-check`` takes a placed database only if it is not older than the level's ``2_floorplan``, so a
+level whose floorplan was made again is held to the new floorplan database until it is placed again.
 A level without a database is reported as not checked. ``CHECK_LEVEL=qdb`` asks for the top alone, which
-then fails without a database. ``CHECK_DB``, ``CHECK_UPF``, ``CHECK_CONFIG`` and ``CHECK_DOC`` replace an
-input.
+then fails without a database. ``CHECK_DB``, ``CHECK_FLOORPLAN_DB``, ``CHECK_UPF``, ``CHECK_CONFIG``,
+``CHECK_DOC`` and ``CHECK_PIN_ORDER`` replace an input.
 
 UPF
 ---
@@ -138,37 +140,40 @@ Pins                          tile   every signal pin on the north edge, on M3 o
 Layers M1 to M6               tile   ``MAX_ROUTING_LAYER`` is M6; no pin and no wire above M6
 Outline about 5:1             top    die width over height from 4.5 to 5.5
 Tiles in a row                top    eight tiles with one y and one height, channels above 0 and at
-                                     most 10 um
+                                     most 10 um; margins from the tile row to the west, east and south
+                                     die edges at most 10 um
 SRAM orientation              top    both SRAMs in the one orientation that the Top floorplan document
                                      states for them
-Pin edges                     top    ``rast_``, ``ret_``, ``disp_``, ``cmpl_`` north; ``axi_``,
-                                     ``scan_``, ``clk_axi_out``, ``core_clk``, ``rst_n`` west; any other
-                                     signal pin fails
+West edge                     top    ``core_clk``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``rst_n``,
+                                     ``clk_axi_out``, every ``scan_in``, ``scan_out`` and ``axi_`` port,
+                                     found by name among the ports
+North edge                    top    every ``rast_``, ``ret_``, ``disp_`` and ``cmpl_`` port, west to east
+                                     in the order of the pin order file (``QDB_PIN_ORDER``), which lists
+                                     each of them once and no other port; any other signal pin fails
 Layers M1 to M7               top    ``MAX_ROUTING_LAYER`` is M7; no signal pin or wire above M7
 Keep-outs                     top    no row, and once placed no cell, within ``MACRO_ROWS_HALO_X`` by
                                      ``MACRO_ROWS_HALO_Y`` of a tile or an SRAM; before placement the
                                      taps are held to it
 ============================  =====  ==================================================================
 
-Settings are read from the level's ``config.mk`` and ``floorplan.mk``, the last assignment winning.
+Settings are read from the level's ``config.mk`` and ``floorplan.mk``, the last assignment winning. The pin
+order file has one ``group port`` pair a line, with comments after ``#``; any other line fails the check. The
+first 40 misses of each kind (outline, west, north, order, input) are printed, and the rest counted.
 
-Run on the tile's placed database and the top's floorplan database:
+Run on the tile at ``TILE_WIDTH`` 78.03 (``make floorplan-check CHECK_LEVEL=qdb_tile``, its clock tree
+stage's database):
 
 .. code-block:: text
 
-   check_floorplan: utilisation at the floorplan 58.00% (22816 cells, 3899.9 um2 over a core of 6723.7 um2), target 58% +-1
+   check_floorplan: qdb_tile database build/qdb_tile/results/asap7/qdb_tile/base/4_cts.odb
+   check_floorplan: die 78.030 x 91.260 um
+   check_floorplan: utilisation at the floorplan 57.83% (22902 cells, 3909.3 um2 over a core of 6760.0 um2), target 58% +-1
    check_floorplan: signal pins 473, on the north edge on M3 or M5 473
    check_floorplan: MAX_ROUTING_LAYER M6
    check_floorplan: PASS
-   check_floorplan: outline ratio 4.75, target 4.5 to 5.5
-   check_floorplan: 8 tiles in one row, channels 7.992 to 7.992 um
-   check_floorplan: MISS no doc/floorplan_top.rst, so no SRAM orientation to hold the SRAMs to
-   check_floorplan: pins north 2740, west 244
-   check_floorplan: MAX_ROUTING_LAYER M7
-   check_floorplan: keep-outs of 1.0 x 1.0 um clear around 10 of 10 macros
-   check_floorplan: FAIL 1 misses
 
-The top fails until its floorplan document states the SRAM orientation. Both SRAMs are placed R90.
+The top at the 5:1 floorplan has not been checked yet: its floorplan database had not been written when this
+section was last run.
 
 Bad inputs
 ----------
@@ -179,7 +184,7 @@ message that names the damage. The damaged databases are copies in ``build/check
 ======  ==========================================  ============================================================
 Check   Bad input                                   Expected message
 ======  ==========================================  ============================================================
-UPF     ``upf_output_left_out.sed``: the UPF        ``u_tile0/tc_valid: no clamp named in the UPF``
+UPF     ``upf_output_left_out.sed``: the UPF        ``u_tile0/tc_valid: covered by 0 isolation strategies``
         without ``tc_valid`` among the clamped
         outputs
 Scan    ``cut_chain.tcl``: the tile's placed        ``chain 3: cut after scan_in[3]``
@@ -190,17 +195,51 @@ Pins    ``pin_south.tcl``: the tile's placed        ``pin d_valid[0]: on the sou
         south edge
 Layers  ``tile_config_m7.mk``: a tile               ``MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk``
         configuration with MAX_ROUTING_LAYER M7
+West    ``core_clk_north.tcl``: the top's           ``pin core_clk: on the north edge, not on the west edge``
+        synthesised database laid out as the
+        floorplan states it (die and tile row
+        from ``flow/qdb/geometry.tcl``, pins on
+        their edges, the north ones in the pin
+        order), then ``core_clk`` moved to the
+        north edge
 ======  ==========================================  ============================================================
 
 Run:
 
 .. code-block:: text
 
-   check-selftest: upf: failed as expected: u_tile0/tc_valid: no clamp named in the UPF
+   check-selftest: upf: failed as expected: u_tile0/tc_valid: covered by 0 isolation strategies
    check-selftest: scan: failed as expected: chain 3: cut after scan_in[3]
    check-selftest: pins: failed as expected: pin d_valid[0]: on the south edge
    check-selftest: layers: failed as expected: MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk
+   check-selftest: west: failed as expected: pin core_clk: on the north edge, not on the west edge
+   check-selftest: ir: failed as expected: IR SUM FAIL
    check-selftest: every check failed on its bad input
+
+The west case starts from the synthesised netlist because CI builds the top only to synthesis. The floorplan
+check also failed on the top's floorplan database of the first full pass (3.96:1, ``core_clk``, ``scan_clk``
+and the tiles' scan ports on the north edge), a copy in ``build/fpcheck/``:
+
+.. code-block:: text
+
+   check_floorplan: outline ratio 3.95:1 (610.632 x 154.440 um), target 4.5 to 5.5
+   check_floorplan: MISS outline ratio 3.95:1, outside 4.5 to 5.5
+   check_floorplan: 8 tiles in one row, channels 7.992 to 7.992 um, at most 10 um
+   check_floorplan: margins west 5.184, east 5.184, south 5.400 um, at most 10 um
+   check_floorplan: MISS pin core_clk: on the north edge, not on the west edge
+   check_floorplan: MISS pin scan_clk: on the north edge, not on the west edge
+   check_floorplan: MISS pin scan_in[10]: on the north edge, not on the west edge
+   ...
+   check_floorplan: pins by edge: north 2870, south 0, west 114, east 0
+   check_floorplan: clock, test and AXI pins 244, on the west edge 114
+   check_floorplan: wide-interface pins 2740, on the north edge 2740
+   check_floorplan: north pins in the order of flow/qdb/pin_order.txt: 2740 of 2740 listed
+   check_floorplan: 90 more misses of kind west not printed
+   check_floorplan: FAIL 131 misses
+
+With the pin order file of the first pass (the scan groups and clock inputs still listed) and a line of three
+words added, it also failed with ``lists scan_in[6], a west-edge pin`` and ``line 2873 not read``; with two
+neighbouring lines swapped, with ``pin disp_data[6] at x 7.260 um, not east of disp_data[7]``.
 
 The UPF check also failed on a scratch copy of the top's floorplan database with an extra buffer on
 ``u_tile2/t_idle`` and one AND2 clamp's enable moved from the inverter to ``clamp``:
