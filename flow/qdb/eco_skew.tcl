@@ -1,18 +1,75 @@
-# clock-skew ECO on the cleaned, routed top: each register of ECO_SKEW_REGS whose clock comes from a buffer
-# that drives that register alone moves to the buffer's input net, and the buffer goes, one buffer's delay
-# earlier. Run 24: g_clamp[7].u_iso_hold, alone at x 538 um, came 60.4 ps after the registers' mean at SS
-# (sign-off's port skew limit 58.8 ps) behind clkbuf_feeder_13, 115 um of wire, clkbuf_feeder_14 (BUFx24,
-# beside it) and clkbuf_leaf_35_clk_top_regs_span5 (BUFx12, beside it, one load). The input net loses its
-# wire, so that flow/qdb/eco_route.tcl routes it again with every other net held; fillers go and come back
-# there. A register that does not match fails the stage.
+# clock-skew ECO on the cleaned, routed top. Port registers whose clock comes more than QDB_SKEW_LATE ps after
+# the registers' mean at SS in func, from this database's own routing, move to the input net of the buffer that
+# clocks them, one buffer's delay earlier, where that buffer drives the register alone; the buffer goes. The
+# input net loses its wire, so that flow/qdb/eco_route.tcl routes it again with every other net held.
+# Run 24: g_clamp[7].u_iso_hold, alone at x 538 um, came 60.4 ps after the mean (sign-off's port skew
+# limit 58.8 ps) behind a buffer with that one load.
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+
+# func at SS, parasitics extracted as in flow/qdb/eco.tcl
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(QDB_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $platform_rc] "\n"] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilo_ohms]} {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilo_ohms * 1000.0}]
+  }
+}
+close $platform_rc
+define_process_corner -ext_model_index 0 X
+remove_fillers
+estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_skew_slow.spef
+write_spef $spef
+read_spef $spef
+
+# port registers: launch to an output or capture from an input
+set port_regs {}
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only] {
+  dict set port_regs [get_full_name $cell] 1
+}
+foreach cell [get_fanout -from [all_inputs] -flat -only_cells -endpoints_only] {
+  dict set port_regs [get_full_name $cell] 1
+}
+
+# arrivals against the mean of every register
+lassign [::clock_arrival::measure core_clk] name pins means
+if {![dict size $means]} {
+  utl::error FLW 964 "eco skew: no clock arrival measured"
+}
+set mean [lindex [dict values $means] 0]
+set late_limit [expr {$::env(QDB_SKEW_LATE) * 1e-12}]
+set late {}
+set latest 0
+dict for {pin corners} $pins {
+  set offset [expr {[lindex [dict values $corners] 0] - $mean}]
+  set reg [get_full_name [$pin instance]]
+  if {[dict exists $port_regs $reg]} {
+    set latest [expr {max($latest, $offset)}]
+    if {$offset > $late_limit} {
+      lappend late [list $reg $offset]
+    }
+  }
+}
+utl::info FLW 965 [format "eco skew: mean %.1f ps, latest port register %.1f ps after it, %d of %d port registers over %s ps" \
+  [expr {$mean * 1e12}] [expr {$latest * 1e12}] [llength $late] [dict size $port_regs] $::env(QDB_SKEW_LATE)]
+
 set moved 0
-foreach name $::env(ECO_SKEW_REGS) {
+set left 0
+foreach entry $late {
+  lassign $entry name offset
   # the database's names keep the netlist's escaped brackets
   set reg [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {$reg eq "NULL"} {
-    utl::error FLW 960 "eco skew: register $name not found"
+    set reg [$block findInst $name]
   }
   set clock_pin [$reg findITerm CLK]
   set net [$clock_pin getNet]
@@ -26,7 +83,10 @@ foreach name $::env(ECO_SKEW_REGS) {
     }
   }
   if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || $loads != 1} {
-    utl::error FLW 961 "eco skew: $name is not the only load of a clock buffer ([$net getName], $loads loads)"
+    utl::warn FLW 961 [format "eco skew: %s, %.1f ps late, is not the only load of a clock buffer (%s, %d loads); left" \
+      $name [expr {$offset * 1e12}] [$net getName] $loads]
+    incr left
+    continue
   }
   set input_net [[$driver findITerm A] getNet]
   set buffer_name [$driver getName]
@@ -38,9 +98,9 @@ foreach name $::env(ECO_SKEW_REGS) {
   if {[$input_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$input_net getWire]
   }
-  utl::info FLW 962 "eco skew: $name moved from $net_name to [$input_net getName], $buffer_name removed"
+  utl::info FLW 962 [format "eco skew: %s, %.1f ps late, moved from %s to %s, %s removed" \
+    $name [expr {$offset * 1e12}] $net_name [$input_net getName] $buffer_name]
   incr moved
 }
-remove_fillers
-utl::info FLW 963 "eco skew: $moved registers moved"
+utl::info FLW 963 "eco skew: $moved registers moved, $left left"
 write_db $::env(ECO_OUT)

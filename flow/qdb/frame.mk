@@ -143,37 +143,41 @@ $(QDB_STAMPS)/clean_routed.done: $(QDB_STAMPS)/clean_routed.sha $(QDB_STAMPS)/ho
 .PHONY: qdb-clean-routed
 qdb-clean-routed: $(QDB_STAMPS)/clean_routed.done
 
-# then the clock-skew ECO (flow/qdb/eco_skew.tcl): the registers of QDB_SKEW_REGS move up their clock by one
-# buffer, the changed net is routed again with every other net held, and patch passes follow as in the clean
-# stage; the result is the route stage's database for the final stage.
-# Run 24: g_clamp[7].u_iso_hold came 60.4 ps after the mean at SS, against sign-off's 58.8 ps
-QDB_SKEW_REGS ?= g_clamp[7].u_iso_hold
+# then the clock-skew ECO (flow/qdb/eco_skew.tcl): port registers more than QDB_SKEW_LATE ps after the
+# registers' mean at SS move up their clock by one buffer, the changed nets are routed again with every other
+# net held, and patch passes follow as in the clean stage; the result is the route stage's database for the
+# final stage. With no register moved, the cleaned database is that result.
+QDB_SKEW_LATE ?= 50
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
-	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl; \
-	  echo "registers $(QDB_SKEW_REGS) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
+	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
+	  echo "late $(QDB_SKEW_LATE) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb skew routed: inputs changed"; fi
 
 $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clean_routed.done
 	rm -f $@
 	flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_skew.tcl \
 	  RUN_LOG_NAME_STEM=skew_routed ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_clean.odb \
-	  ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb ECO_SKEW_REGS='$(QDB_SKEW_REGS)'
+	  ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb QDB_SKEW_LATE=$(QDB_SKEW_LATE)
 	grep -q 'FLW-0963' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log
-	flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=skew_routed_route ECO_HOLD=all ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb \
-	  ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skewed.odb
-	input=5_9_skewed.odb; \
-	for pass in $$(seq $(QDB_CORNER_PASSES)); do \
-	  output=5_9_skew_corner_$$pass.odb; \
-	  flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_corner.tcl \
-	    RUN_LOG_NAME_STEM=skew_corner_$$pass ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$input \
-	    ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$output ECO_CORNER_PATCH=1 \
-	    ECO_CORNER_OVERLAP=$(QDB_CORNER_OVERLAP) ECO_CORNER_CLEAR=$(QDB_CORNER_CLEAR) || exit 1; \
-	  grep -q 'FLW-0999' $(BUILD)/qdb/logs/asap7/qdb/base/skew_corner_$$pass.log || exit 1; \
-	  input=$$output; \
-	  grep -q 'FLW-0998\] eco corner: 0 patches' $(BUILD)/qdb/logs/asap7/qdb/base/skew_corner_$$pass.log && break; \
-	done; \
-	cp $(QDB_RESULTS)/$$input $(QDB_RESULTS)/5_route.odb
+	if grep -q 'FLW-0963\] eco skew: 0 registers moved' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log; then \
+	  cp $(QDB_RESULTS)/5_9_clean.odb $(QDB_RESULTS)/5_route.odb; \
+	else \
+	  flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=skew_routed_route ECO_HOLD=all ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb \
+	    ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skewed.odb || exit 1; \
+	  input=5_9_skewed.odb; \
+	  for pass in $$(seq $(QDB_CORNER_PASSES)); do \
+	    output=5_9_skew_corner_$$pass.odb; \
+	    flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_corner.tcl \
+	      RUN_LOG_NAME_STEM=skew_corner_$$pass ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$input \
+	      ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$output ECO_CORNER_PATCH=1 \
+	      ECO_CORNER_OVERLAP=$(QDB_CORNER_OVERLAP) ECO_CORNER_CLEAR=$(QDB_CORNER_CLEAR) || exit 1; \
+	    grep -q 'FLW-0999' $(BUILD)/qdb/logs/asap7/qdb/base/skew_corner_$$pass.log || exit 1; \
+	    input=$$output; \
+	    grep -q 'FLW-0998\] eco corner: 0 patches' $(BUILD)/qdb/logs/asap7/qdb/base/skew_corner_$$pass.log && break; \
+	  done; \
+	  cp $(QDB_RESULTS)/$$input $(QDB_RESULTS)/5_route.odb; \
+	fi
 	touch $@
 
 .PHONY: qdb-skew-routed
