@@ -76,3 +76,7 @@ min = 100.0
 [[goal]]
 figure = "bench_dispatch_latency_cycles"  # FIGURE dispatch_latency_cycles: largest accept-to-dispatch latency, uncontended run only
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                   # eight tiles of the 58% outline in a row, channels of at most 10 um and the band: a strip of about 5:1
+max = 100000

@@ -24,3 +24,7 @@ period_ns = 10.0              # 100 MHz, scan shift only
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.035]   # hold, setup
+
+[[goal]]
+figure = "die_area_um2"                   # outline at 58% utilisation: 6,741.5 um2 of core for 3,910 um2 of cells at placement start, and its margin
+max = 7200
