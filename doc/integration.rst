@@ -5,20 +5,44 @@ The block is delivered as one hardened partition ``qdb`` with eight hardened til
 it under the GPU's distribution channel, with its north edge facing the channel. The Interface gives the
 behaviour at the ports; this document gives what chip integration needs beyond it.
 
-Hand-off views
---------------
+Views
+-----
 
-============================  ==============================================================
-View                          Made by
-============================  ==============================================================
-GDS, LEF                      ``make qdb-final`` (block), ``make qdb_tile-final`` (tile)
-Netlist, SPEF, SDC            the flow's results folder of each level
-Liberty (slow, typical, fast) ``make qdb_tile-views`` for the tile, one corner per session
-UPF                           ``upf/qdb.upf``
-Pin order                     ``flow/qdb/pin_order.txt``, frozen at RTL freeze
-============================  ==============================================================
+``make handoff`` writes the views of both levels into ``build/handoff/``, those of the tile under
+``qdb_tile/`` and those of the block under ``qdb/`` (LEVEL below). It reads the final databases and the whole
+sign-off run of each level, so it runs after ``make signoff``, and builds no flow stage. ``MANIFEST.rst``
+beside them gives each file's size, SHA-256, run and corner or mode, and the commit of the checkout. The
+target fails when a view is missing or empty or a session fails.
 
-Views that rest on the SRAM's typical-only timing model are estimates at the slow and fast corners.
+==========  ===============================  ============================================================
+View        Files                            Made from
+==========  ===============================  ============================================================
+GDS         ``LEVEL.gds``                    the final layout; the block's holds the tile's, checked cell
+                                             by cell against the tile's own GDS
+LEF         ``LEVEL.lef``                    abstract: the tile's from ``make qdb_tile-views``, the
+                                             block's by ``write_abstract_lef``
+Liberty     ``LEVEL_slow.lib``,              ``write_timing_model``, one corner a session, from the func
+            ``LEVEL_typical.lib``,           SDC without ``set_driving_cell``; the tile's are the views
+            ``LEVEL_fast.lib``               that the block was built and signed off with
+Netlist     ``LEVEL.v``                      the final netlist
+SPEF        ``LEVEL_slow.spef``,             the sign-off extraction; ASAP7 has one set of rules, so the
+            ``LEVEL_typical.spef``,          three files are equal
+            ``LEVEL_fast.spef``
+SDC         ``LEVEL_func.sdc``,              ``write_sdc`` in each mode with the three corners loaded; each
+            ``LEVEL_shift.sdc``              stands alone and reads back in ``sta`` without a warning
+UPF         ``qdb/qdb.upf``                  ``upf/qdb.upf``
+Pin order   ``qdb/pin_order.txt``            ``flow/qdb/pin_order.txt``, frozen at RTL freeze
+==========  ===============================  ============================================================
+
+Every Liberty view is an estimate. The tile's gives scalar setup and hold values at its inputs, taken at an
+ideal input slew, and no slew limit. The block's rests on the tile's, and at the slow and fast corners also on
+the SRAMs' typical-only model, which the SDC derates by 10%. The SRAMs (``fakeregfile_128x64``) have no layout
+in the GDS. In the block's GDS, the kit and via cells that both levels use hold their shapes twice at the same
+places, since the tile's GDS brings its own copy of each; the drawing is the same.
+
+``make ir-maps`` draws the static drop of each rail from the whole sign-off runs into ``runs/img/``
+(``ir-qdb-VDD.png``, ``ir-qdb-VDD_SE.png``, ``ir-qdb-VSS.png``, ``ir-qdb_tile-VDD_SE.png``,
+``ir-qdb_tile-VSS.png``); each picture names its run.
 
 Supplies
 --------
