@@ -314,6 +314,12 @@ module qdb_tb;
   int axi_edges_after_reset;
   int last_axi_edge;
 
+  // master state
+  bit axi_write_open;
+  bit axi_read_open;
+  bit axi_read_aborted;
+  int axi_b_cycle;
+
   // disp_data of each core as last seen
   logic [63:0] held_data [CORES];
 
@@ -713,7 +719,10 @@ module qdb_tb;
       if (ret_valid !== 1'b0) fail("ret_valid is not 0 in reset");
       if (disp_valid !== '0) fail("disp_valid is not 0 in reset");
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) fail("an AXI ready is not 0 in reset");
+      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("an AXI response is valid in reset");
     end
+    if (rst_n && axi_bvalid === 1'b1 && !axi_write_open) fail("axi_bvalid with no write open");
+    if (rst_n && axi_rvalid === 1'b1 && !axi_read_open) fail("axi_rvalid with no read open");
 
     // cores run through a reset
     for (int core = 0; core < CORES; core++) begin
@@ -997,6 +1006,10 @@ module qdb_tb;
     path_check = 0;
     axi_edges_after_reset = 0;
     last_axi_edge = 0;
+    axi_write_open = 0;
+    axi_read_open = 0;
+    axi_read_aborted = 0;
+    axi_b_cycle = 0;
     snap_rst_n = 0;
 
     // inputs
@@ -1061,6 +1074,7 @@ module qdb_tb;
     bit axi_aborted;
     axi_aborted = 0;
     if (core_clk) @(negedge core_clk);
+    axi_write_open = 1;
     axi_awvalid = 1'b1;
     axi_awaddr = address;
     axi_wvalid = 1'b1;
@@ -1091,11 +1105,15 @@ module qdb_tb;
       if (!axi_aborted && snap_bresp !== 2'b00) begin
         fail($sformatf("write of %h: bresp %b", address, snap_bresp));
       end
+      if (!axi_aborted) begin
+        axi_b_cycle = cycle;
+      end
     end
     @(negedge core_clk);
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_bready = 1'b0;
+    axi_write_open = 0;
   endtask
 
   task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
@@ -1103,6 +1121,7 @@ module qdb_tb;
     axi_aborted = 0;
     data = '0;
     if (core_clk) @(negedge core_clk);
+    axi_read_open = 1;
     axi_arvalid = 1'b1;
     axi_araddr = address;
     do begin
@@ -1131,6 +1150,8 @@ module qdb_tb;
       @(negedge core_clk);
       axi_rready = 1'b0;
     end
+    axi_read_open = 0;
+    axi_read_aborted = axi_aborted;
   endtask
 
   task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -1145,6 +1166,11 @@ module qdb_tb;
 
   task automatic apply_reset(input int edges);
     @(negedge core_clk);
+    pulse_reset(edges);
+  endtask
+
+  // from the falling edge it is called at: rst_n low for the given number of rising edges
+  task automatic pulse_reset(input int edges);
     rst_n = 1'b0;
     repeat (edges) @(posedge core_clk);
     @(negedge core_clk);
@@ -2068,16 +2094,69 @@ module qdb_tb;
     finish_run();
   endtask
 
+  // rst_n lengths in core_clk edges: the block's need and the Interface's minimum
+  localparam int RESET_NEED = 2;
+  localparam int RESET_MINIMUM = 4;
+
+  // power-back edges after the write response that clears iso_req
+  localparam int TILE_RESET_END = 11;
+  localparam int ACCEPT_AFTER = 75;
+
+  task automatic check_reset_registers(input string what);
+    for (int rate = 0; rate < 7; rate++) begin
+      expect_read(ADDR_COST + 8'(4 * rate), 32'h04030201, {what, ": COST"});
+    end
+    expect_read(ADDR_COST7, 32'h0, {what, ": COST7"});
+    for (int word = 0; word < 8; word++) begin
+      expect_read(ADDR_CREDIT + 8'(4 * word), 32'h04040404, {what, ": CREDIT"});
+    end
+    expect_read(ADDR_CTRL, 32'h1, {what, ": CTRL"});
+    expect_read(ADDR_STATUS, 32'h3, {what, ": STATUS"});
+    expect_read(ADDR_ERR_REGION, 32'h0, {what, ": ERR_REGION"});
+    expect_read(ADDR_ERR_RATE, 32'h0, {what, ": ERR_RATE"});
+    for (int tile = 0; tile < TILES; tile++) begin
+      expect_read(ADDR_BACKLOG + 8'(4 * tile), 32'h0, {what, ": BACKLOG"});
+    end
+  endtask
+
+  // held quads costed by the tiles' copies of the table; a rate of 0 or more gives 1 to 4 covered pixels in turn
+  task automatic check_held_costs(input logic [15:0] region, input int quads, input int rate);
+    logic [15:0] pixels [4];
+    pixels = '{16'h000F, 16'h00FF, 16'h0FFF, 16'hFFFF};
+    wait_drained(6000);
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = 0;
+    end
+    for (int index = 0; index < quads; index++) begin
+      if (rate < 0) begin
+        push(region_quad(region, index, random_below(8), 0, random_coverage()), 1, 4);
+      end else begin
+        push(region_quad(region, index, rate, 0, pixels[index % 4]), 1, 4);
+      end
+    end
+    wait_drained_input();
+    wait_cycles(40);
+    check_backlog_registers();
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+    end
+    wait_drained(4000);
+  endtask
+
   task automatic run_reset();
     logic [31:0] data;
-    max_cycles = 20000;
+    int offsets [$];
+    int edges;
+    int seq_before;
+    int power_back_cycle;
+    max_cycles = 40000;
     rop_percent = 80;
 
-    // rast_valid held through reset
+    // from the start state, rast_valid held through it
     rast_hold = 0;
     push(region_quad(make_region(70, 0), 0, 0, 0, 16'hFFFF), 4, 20);
     @(negedge core_clk);
-    apply_reset(6);
+    apply_reset(RESET_NEED);
 
     // an access in the first cycle after reset
     fork
@@ -2087,39 +2166,172 @@ module qdb_tb;
     if (data !== 32'h3) begin
       fail($sformatf("STATUS read in the first cycle after reset gives %h", data));
     end
-    wait_cycles(20);
+    check_reset_registers("after the first reset");
     if (accepted != 0) begin
       fail("the quad offered through reset was accepted while isolated");
     end
     power_back();
+    wait_drained(2000);
 
-    // reset in mid-traffic, cutting an AXI write, with the cores running through it
-    for (int round = 0; round < 2; round++) begin
-      for (int index = 0; index < 800; index++) begin
-        push(region_quad(make_region(71 + index / 200, index / 50 % 4), index % 50, random_below(8), 0, random_coverage()),
-             random_range(2, 20), random_range(30, 160));
+    // rst_n in mid-traffic from random states, with a write, a drain or a stalled ROP in flight
+    for (int round = 0; round < 4; round++) begin
+      edges = (round % 2 == 0) ? RESET_MINIMUM : RESET_NEED;
+      write_random_costs(1, 63);
+      write_random_credits(1, 8);
+      rop_percent = random_range(40, 100);
+      for (int index = 0; index < 200; index++) begin
+        push(region_quad(make_region(71 + round, index / 8 % 12), index, random_below(8), 0, random_coverage()),
+             random_range(1, 20), random_range(20, 150));
       end
-      wait_cycles(300 + random_below(200) + round);
-      fork
-        axi_write(ADDR_COST, 32'h3F3F3F3F, 4'hF);
-        begin
-          wait_cycles(1 + round);
-          apply_reset(4);
+      wait_cycles(random_range(60, 250));
+      case ((round + seed) % 4)
+        1: begin
+          fork
+            axi_write(ADDR_COST + 8'(4 * random_below(7)), random_below(32'h7FFFFFFF), 4'hF);
+            begin
+              wait_cycles(random_below(14));
+              pulse_reset(edges);
+            end
+          join
         end
-      join
+        2: begin
+          axi_write(ADDR_CTRL, 32'h1, 4'hF);
+          ready_forbidden = 1;
+          wait_cycles(random_below(40));
+          pulse_reset(edges);
+        end
+        3: begin
+          rop_hold = 1;
+          wait_cycles(random_range(20, 120));
+          pulse_reset(edges);
+          rop_hold = 0;
+        end
+        default: pulse_reset(edges);
+      endcase
 
-      // an access in the first cycle after reset, then software waits for the old completions and credits
+      // an access in the first cycle after reset, then software waits for the cores
       axi_read(ADDR_STATUS, data);
       if (data !== 32'h3) begin
         fail($sformatf("STATUS after a reset in mid-traffic gives %h", data));
+      end
+      if (round < 2) begin
+        check_reset_registers($sformatf("after rst_n in round %0d", round));
+      end else begin
+        expect_read(ADDR_COST, 32'h04030201, "COST0 after rst_n");
+        expect_read(ADDR_CREDIT + 8'd28, 32'h04040404, "CREDIT7 after rst_n");
+        expect_read(ADDR_CTRL, 32'h1, "CTRL after rst_n");
+        expect_read(ADDR_ERR_RATE, 32'h0, "ERR_RATE after rst_n");
       end
       while (!cores_empty()) begin
         @(negedge core_clk);
       end
       wait_cycles(10);
-      expect_read(ADDR_COST, 32'h04030201, "COST0 after reset");
       power_back();
-      wait_cycles(600);
+      check_held_costs(make_region(75, round), 16, -1);
+    end
+
+    // the tile reset alone under traffic; cores, AXI and rasterizer act in the first cycle after it
+    write_random_costs(1, 63);
+    write_random_credits(2, 8);
+    rop_percent = 70;
+    for (int index = 0; index < 300; index++) begin
+      push(region_quad(make_region(76, index / 8 % 8), index, random_below(8), 0, random_coverage()), random_range(1, 20),
+           random_range(20, 120));
+    end
+    wait_cycles(150);
+    enter_isolation();
+    axi_write(ADDR_CTRL, 32'h0, 4'hF);
+    power_back_cycle = axi_b_cycle;
+    isolated_seen = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_pick_seq[tile] = -1;
+      tile_pick_core[tile] = 3;
+    end
+    while (cycle < power_back_cycle + TILE_RESET_END) begin
+      @(posedge core_clk);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      spurious_credit[core] = 1;
+    end
+    @(negedge core_clk);
+    seq_before = accepted_top;
+    fork
+      begin
+        write_cost_word(0, random_below(32'h7FFFFFFF), 4'hF);
+        if (axi_b_cycle <= power_back_cycle + ACCEPT_AFTER) begin
+          fail($sformatf("a write started in the first cycle after the tile reset answered at edge %0d of power-back",
+                         axi_b_cycle - power_back_cycle));
+        end
+      end
+      begin
+        axi_read(ADDR_STATUS, data);
+        if (data[0] !== 1'b1) begin
+          fail($sformatf("STATUS reads %h in the replay", data));
+        end
+      end
+      begin
+        while (cycle < power_back_cycle + ACCEPT_AFTER - 1) begin
+          @(posedge core_clk);
+        end
+        ready_forbidden = 0;
+        while (cycle < power_back_cycle + ACCEPT_AFTER + 1) begin
+          @(posedge core_clk);
+        end
+        if (!quad_accepted[seq_before] || quad_accept_cycle[seq_before] != power_back_cycle + ACCEPT_AFTER) begin
+          fail($sformatf("the quad offered through power-back was not accepted at edge %0d after the write response",
+                         ACCEPT_AFTER));
+        end
+      end
+    join
+    check_held_costs(make_region(77, 0), 16, -1);
+
+    // rst_n at edges 1, 6 and 16 of the tile reset and at the first, a middle and the last edge of the replay,
+    // counted from the falling edge at which the write that clears iso_req starts
+    offsets = '{7, 12, 22, 23, 50, 84};
+    for (int index = 0; index < offsets.size(); index++) begin
+      enter_isolation();
+      write_random_costs(1, 63);
+      @(posedge clk_axi_out);
+      @(negedge core_clk);
+      fork
+        axi_write(ADDR_CTRL, 32'h0, 4'hF);
+        begin
+          wait_cycles(offsets[index]);
+          pulse_reset(RESET_NEED);
+        end
+      join
+      expect_read(ADDR_STATUS, 32'h3, "STATUS after rst_n in power-back");
+      if (index % 3 == 2) begin
+        check_reset_registers($sformatf("after rst_n at edge %0d of power-back", offsets[index] + 1));
+      end else begin
+        expect_read(ADDR_COST + 8'd24, 32'h04030201, "COST6 after rst_n in power-back");
+        expect_read(ADDR_CTRL, 32'h1, "CTRL after rst_n in power-back");
+      end
+      power_back();
+      check_held_costs(make_region(78, index), 16, -1);
+    end
+
+    // rst_n in each core_clk cycle of an AXI write and of an AXI read, the tiles on
+    for (int offset = 0; offset < 14; offset++) begin
+      @(posedge clk_axi_out);
+      @(negedge core_clk);
+      fork
+        axi_write(ADDR_COST, 32'h3F3F3F3F, 4'hF);
+        begin
+          axi_read(ADDR_STATUS, data);
+          if (!axi_read_aborted && data !== 32'h2) begin
+            fail($sformatf("STATUS reads %h before rst_n", data));
+          end
+        end
+        begin
+          wait_cycles(offset);
+          pulse_reset(RESET_NEED);
+        end
+      join
+      expect_read(ADDR_COST, 32'h04030201, $sformatf("COST0 after rst_n in cycle %0d of its write", offset));
+      expect_read(ADDR_CTRL, 32'h1, "CTRL after rst_n in a write");
+      power_back();
+      check_held_costs(make_region(79, offset), 4, 0);
     end
     finish_run();
   endtask
