@@ -36,9 +36,14 @@ Pin order   ``qdb/pin_order.txt``            ``flow/qdb/pin_order.txt``, frozen 
 
 Every Liberty view is an estimate. The tile's gives scalar setup and hold values at its inputs, taken at an
 ideal input slew, and no slew limit. The block's rests on the tile's, and at the slow and fast corners also on
-the SRAMs' typical-only model, which the SDC derates by 10%. The SRAMs (``fakeregfile_128x64``) have no layout
-in the GDS. In the block's GDS, the kit and via cells that both levels use hold their shapes twice at the same
-places, since the tile's GDS brings its own copy of each; the drawing is the same.
+the SRAMs' typical-only model, which the SDC derates by 10%. ``write_timing_model`` relates arcs only to
+clocks at input ports, so the block's Liberty is written without the generated clocks ``axi_clk`` and
+``axi_clk_fwd``: its AXI ports and ``clk_axi_out`` are timed against ``core_clk`` through the AXI clock gate
+at every edge, while the gate passes every other one, which only the SDC gives. ``clk_axi_out`` also gets an
+arc from the falling edge of ``core_clk`` with a negative delay (about -587 ps in run 24b). The SRAMs
+(``fakeregfile_128x64``) have no layout in the GDS. In the block's GDS, the kit and via cells that both levels
+use hold their shapes twice at the same places, since the tile's GDS brings its own copy of each; the drawing
+is the same.
 
 ``make ir-maps`` draws the static drop of each rail from the whole sign-off runs into ``runs/img/``
 (``ir-qdb-VDD.png``, ``ir-qdb-VDD_SE.png``, ``ir-qdb-VSS.png``, ``ir-qdb_tile-VDD_SE.png``,

@@ -12,10 +12,10 @@ LEVELS = ("qdb_tile", "qdb")
 MADE_BY = (
     ("GDS", "the flow's 6_final.gds; the top's holds the tile's layout, checked cell by cell against the tile's own GDS"),
     ("LEF abstract", "the tile's from make qdb_tile-views; the top's by write_abstract_lef from 6_final.odb"),
-    ("Liberty", "the top's by write_timing_model, one corner a session, from the func SDC less set_driving_cell, "
-                "with sign-off's extraction of the corner, the tile's view of the corner and the register file's "
-                "typical view; the tile's from make qdb_tile-views (flow/qdb_tile/views.tcl), the views that the "
-                "top's sign-off read"),
+    ("Liberty", "the top's by write_timing_model, one corner a session, from the func SDC less set_driving_cell "
+                "and its generated clocks, with sign-off's extraction of the corner, the tile's view of the corner "
+                "and the register file's typical view; the tile's from make qdb_tile-views "
+                "(flow/qdb_tile/views.tcl), the views that the top's sign-off read"),
     ("Netlist", "the flow's 6_final.v"),
     ("SPEF", "sign-off's extraction (parasitics/SS.spef, TT.spef, FF.spef of the whole sign-off run)"),
     ("SDC", "write_sdc from a session with SIGNOFF_MODE set, all three corners and their extraction loaded; "
@@ -122,7 +122,10 @@ out += table(("View", "Made by"), MADE_BY)
 out += ["", "Notes", "-----", "",
         "- Estimates: the tile's Liberty gives scalar setup and hold values at its inputs, taken at an ideal input "
         "slew, and no slew limit. The top's rests on it, and at the slow and fast corners also on the register "
-        "file's typical-only model, which the SDC derates by 10%."]
+        "file's typical-only model, which the SDC derates by 10%. Its AXI ports and clk_axi_out are timed against "
+        "core_clk through the AXI clock gate, at every edge, while the gate passes every other one (axi_clk and "
+        "axi_clk_fwd in the SDC); clk_axi_out also has an arc from core_clk's falling edge with a negative delay "
+        "in the model."]
 for level in LEVELS:
     spefs = {digests[f"{level}/{level}_{corner}.spef"] for corner, _ in CORNERS}
     if len(spefs) == 1:

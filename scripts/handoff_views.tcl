@@ -93,6 +93,22 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[string match *set_driving_cell* [join $kept]]} {
   error "set_driving_cell left in the constraints for the views"
 }
+
+# write_timing_model relates arcs only to clocks on input ports: behind the AXI gate's axi_clk and the
+# forwarded axi_clk_fwd the AXI ports got no arc, and clk_axi_out one from itself (run 24b). The generated
+# clocks and the delays against them go, so that core_clk reaches those registers through the gate.
+foreach line $kept {
+  if {[regexp {^create_generated_clock -name (\S+) } $line -> clock]} {
+    set rest {}
+    foreach other $kept {
+      if {[string first "\{$clock\}" $other] < 0 && ![string match "* $clock" $other] && [string first "-name $clock " $other] < 0} {
+        lappend rest $other
+      }
+    }
+    set kept $rest
+    puts "handoff: generated clock $clock left out of the model"
+  }
+}
 set views_sdc $::env(HANDOFF_VIEWS_SDC)
 set handle [open $views_sdc w]
 puts $handle [join $kept "\n"]
