@@ -267,6 +267,36 @@ Every control register has a reset value: 0, except ``iso_req``, ``iso_active`` 
 entries, the SRAMs) have none and are never read before they are written. The tiles are reset by the power
 control.
 
+Protocol models
+---------------
+
+The ticket protocol is checked in two Murphi models with rumur (``make model``, outside CI), one of the messages
+between the units and one of the scoreboard pipeline cycle by cycle, at two slots, three regions (two of them in
+one slot) and two cores or tiles. Sizes, properties, what they leave out and their runs are given in the
+Protocol models document. The models had to fix these rules, which this document or the RTL leaves open:
+
+- A rejoined visit keeps its retire count and its fresh bit; only an open clears them.
+- A visit leaves the order FIFO for the walker's ring when the ring has a free entry, leaves the ring when it is
+  released, and frees its slot at the retire transfer. A slot freed at an edge can be opened from the next
+  cycle on.
+- The walker may release the next visit in the cycle of a retire transfer, so one visit a cycle can be retired.
+- A rejoin drops the read words of every visit in the ring, not only the rejoined one; each is read again once
+  its slot is not the open visit's.
+- An SRAM I read of the open visit's slot returns a stale word, which is never used: the quad joins the open
+  visit or waits, and a quad that waits drops its word. An SRAM R read of the slot written at the same edge is
+  never used either (the merge's bypass).
+- A quad counts as completed for the properties once its tile's record holds it; tiles and cores complete their
+  quads in any order and after any delay, and the engine pick's credits are a free choice each cycle.
+- ``rast_valid`` may fall without a transfer.
+- A completion counted in ``ERR_REGION`` is an error of the protocol, since the cores keep the completion rule.
+- A visit sealed at 2 quads stands for the seal at 65,535 quads.
+
+Results: no counterexample on the design. The messages model (4 quads) and the pipeline model (3 quads) pass
+every property; at 4 quads the pipeline model passes every property except progress, which is not checked
+there. The plan's first order links, a walker that releases a visit in the cycle in which the admit stage
+rejoins it, and a walker that stops following the merge's writes after its first count each fail their
+property.
+
 Review
 ------
 
