@@ -4,7 +4,7 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
-export TILE_WIDTH = 68.04
+export TILE_WIDTH = 78.03
 export TILE_UTILISATION = 0.58
 export TILE_MARGIN = 1.08
 
