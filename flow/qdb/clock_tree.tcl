@@ -1,5 +1,5 @@
-# top clock: the mux at the pins drives two branches. The tiles' clock gate sits beside the mux and drives a
-# trunk of its own to the eight tile clock pins; a root buffer beside it drives every other load, for which
+# top clock: the mux at the west pins drives a trunk to the band's centre, and that two branches. The tiles'
+# clock gate sits at the centre and drives a trunk of its own to the eight tile clock pins; a root buffer beside it drives every other load, for which
 # the tree builder is given that root's net and the larger gated nets. Left to the tree builder, the tiles'
 # gate stood at x = 92 um and was balanced against the registers: it took 307 ps at SS, the tile pins 503 to
 # 615 ps, and delay chains put the registers at 847 ps on average (run place7, first tree).
@@ -16,6 +16,41 @@ proc qdb_find {name} {
   error "clock_tree: no instance $name"
 }
 
+# repeaters on the trunk: a load farther than TILE_CLOCK_REPEAT um from its driver gets a chain of buffers on
+# the line to it, at most that far apart. Routed, the root's 140 to 160 um to the next level took 108 ps at
+# FF (net7126: 3.8 kOhm, 30 fF extracted), the tile pins came 58 ps later than the placement estimate and the
+# top's registers 39 ps earlier, and hold from the ports into the tiles missed by 49.3 ps at FF (run 17)
+proc repeat_trunk {driver master limit prefix} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  lassign [centre $driver] driver_x driver_y
+  set added 0
+  set index 0
+  foreach item [load_pins $net] {
+    set iterm [lindex $item 0]
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set count [expr {int(ceil(double($distance) / $limit)) - 1}]
+    set from $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${prefix}_rep${index}_$step]
+      set to [clock_net clknet_${prefix}_rep${index}_$step]
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm Y] connect $to
+      set fraction [expr {double($step) / ($count + 1)}]
+      place_at $buffer [list [expr {round($driver_x + $fraction * ($load_x - $driver_x))}] \
+        [expr {round($driver_y + $fraction * ($load_y - $driver_y))}]]
+      set from $to
+      incr added
+    }
+    if {$count > 0} {
+      $iterm disconnect
+      $iterm connect $from
+    }
+    incr index
+  }
+  return $added
+}
 # SRAM clock pins wait off the tree; they are hung on the nearest register leaf after it (post_cts.tcl)
 global qdb_sram_clock_pins qdb_sram_clock_flops
 set qdb_sram_clock_pins {}
@@ -39,10 +74,43 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 941 "SRAM clock pins off the tree: [llength $qdb_sram_clock_pins], registers on their net: [llength $qdb_sram_clock_flops]"
 
-# the mux, and the tiles' gate beside it
+# the mux at the west end drives a trunk east to a buffer at the band's centre, over the channel between
+# tiles 3 and 4, which takes every load of the mux; repeaters at most CLOCK_TRUNK_REPEAT um apart, all at the
+# mux's height, above the clamps' fences. Its nets are twice as wide and twice as far apart as others.
+source $::env(QDB_GEOMETRY)
+set geometry [qdb_geometry]
 set mux [qdb_find u_clocks.u_clock_mux.u_mux]
-set clk_net [[$mux findITerm Y] getNet]
-lassign [$mux getLocation] mux_x mux_y
+set mux_net [[$mux findITerm Y] getNet]
+lassign [$mux getLocation] west_x trunk_y
+set centre_x [expr {round(([dict get $geometry x0] + 3 * [dict get $geometry pitch] + [dict get $geometry width] \
+  + ([dict get $geometry pitch] - [dict get $geometry width]) / 2) * $dbu)}]
+set trunk_end [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] clkbuf_trunk_centre]
+set clk_net [clock_net clknet_trunk_centre]
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $clk_net
+  }
+}
+[$trunk_end findITerm A] connect $mux_net
+[$trunk_end findITerm Y] connect $clk_net
+place_at $trunk_end [list $centre_x $trunk_y]
+set trunk_repeaters [repeat_trunk $mux $::env(CLOCK_TRUNK_BUFFER) [expr {round($::env(CLOCK_TRUNK_REPEAT) * $dbu)}] trunk]
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+set trunk_nets [list [$mux_net getName]]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_trunk_rep* [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+utl::info FLW 948 "clock: trunk from x [format %.1f [expr {$west_x / double($dbu)}]] to [format %.1f [expr {$centre_x / double($dbu)}]] um, $trunk_repeaters repeaters, [llength $trunk_nets] nets at twice width and spacing"
+
+# the tiles' gate beside the centre buffer
+set mux_x $centre_x
+set mux_y $trunk_y
 set tile_gate [qdb_find u_clocks.u_tile_clock_gate.u_icg]
 $tile_gate setLocation [expr {$mux_x + round(2.0 * $dbu)}] $mux_y
 # the tiles' gate drives the trunk's root on the band's first row, 40 um away: as ICGx1 it took 68 ps and
@@ -102,41 +170,6 @@ set tile_root [drive_group $items $::env(TILE_CLOCK_BRANCH_BUFFER) tiles_root]
 place_at $tile_root [list $mux_x $row_y]
 [$tile_root findITerm A] connect $tile_clk
 
-# repeaters on the trunk: a load farther than TILE_CLOCK_REPEAT um from its driver gets a chain of buffers on
-# the line to it, at most that far apart. Routed, the root's 140 to 160 um to the next level took 108 ps at
-# FF (net7126: 3.8 kOhm, 30 fF extracted), the tile pins came 58 ps later than the placement estimate and the
-# top's registers 39 ps earlier, and hold from the ports into the tiles missed by 49.3 ps at FF (run 17)
-proc repeat_trunk {driver master limit prefix} {
-  set block [ord::get_db_block]
-  set net [[$driver findITerm Y] getNet]
-  lassign [centre $driver] driver_x driver_y
-  set added 0
-  set index 0
-  foreach item [load_pins $net] {
-    set iterm [lindex $item 0]
-    lassign [$iterm getAvgXY] found load_x load_y
-    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
-    set count [expr {int(ceil(double($distance) / $limit)) - 1}]
-    set from $net
-    for {set step 1} {$step <= $count} {incr step} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${prefix}_rep${index}_$step]
-      set to [clock_net clknet_${prefix}_rep${index}_$step]
-      [$buffer findITerm A] connect $from
-      [$buffer findITerm Y] connect $to
-      set fraction [expr {double($step) / ($count + 1)}]
-      place_at $buffer [list [expr {round($driver_x + $fraction * ($load_x - $driver_x))}] \
-        [expr {round($driver_y + $fraction * ($load_y - $driver_y))}]]
-      set from $to
-      incr added
-    }
-    if {$count > 0} {
-      $iterm disconnect
-      $iterm connect $from
-    }
-    incr index
-  }
-  return $added
-}
 set repeaters 0
 if {$::env(TILE_CLOCK_REPEAT) > 0} {
   set limit [expr {round($::env(TILE_CLOCK_REPEAT) * $dbu)}]

@@ -5,6 +5,9 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 # the mux drives the tiles' gate, with a trunk of its own, and a root buffer over the registers' tree of BUFx12
 # (flow/qdb/clock_tree.tcl); the SRAMs join the register tree after it
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
+# the trunk from the mux at the west end to the band's centre: BUFx24 at most 90 um apart
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_REPEAT = 90
 export QDB_CLOCK_PROCS = $(LEVEL_DIR)/../qdb_tile/clock_procs.tcl
 export TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export TOP_CLOCK_DELAY = 5 BUFx12_ASAP7_75t_L

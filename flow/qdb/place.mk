@@ -5,6 +5,7 @@ export QDB_SCAN_STITCH = $(LEVEL_DIR)/scan_stitch.tcl
 export QDB_CLAMP_FENCES = $(LEVEL_DIR)/clamps.tcl
 export QDB_BAND_CORE = $(LEVEL_DIR)/band_core.tcl
 export QDB_CLAMP_ENABLES = $(LEVEL_DIR)/clamp_enables.tcl
+export QDB_WEST_END = $(LEVEL_DIR)/west_end.tcl
 export TILE_SCAN_CHAINS = 6
 
 # the band is 27% full after synthesis; at 0.55 the centre's cells packed between x = 225
