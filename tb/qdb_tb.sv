@@ -2152,11 +2152,10 @@ module qdb_tb;
     max_cycles = 40000;
     rop_percent = 80;
 
-    // from the start state, rast_valid held through it
+    // rst_n low from the start for the Interface's minimum, rast_valid held through it
     rast_hold = 0;
     push(region_quad(make_region(70, 0), 0, 0, 0, 16'hFFFF), 4, 20);
-    @(negedge core_clk);
-    apply_reset(RESET_NEED);
+    apply_reset(RESET_MINIMUM - 1);
 
     // an access in the first cycle after reset
     fork
