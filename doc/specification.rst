@@ -259,6 +259,126 @@ after synthesis, with ``scan_out`` tied to 0 in the RTL.
 Backlog widths: a core's backlog is at most 63 x (QDEPTH + 1 + 16) = 2,016 at QDEPTH 15, 11 bits; 12 bits
 hold every QDEPTH up to 16. ``t_backlog`` and B, S, P are 16 bits.
 
+Resets
+------
+
+The block has two resets, both synchronous and active low. ``rst_n`` resets the top, in both of its clocks.
+``tile_rst_n``, a register of the power control, resets the eight tiles in the power-back sequence. Neither
+resets the other's domain: ``rst_n`` isolates the tiles and stops their clock, and the tile reset leaves the
+top's state as it is. Counts below are of rising edges of ``core_clk``, in function (``scan_mode`` and
+``scan_en`` 0). R1 is the first edge at which ``rst_n`` is low.
+
+rst_n alone. At R1:
+
+- every top register with a reset value takes it. The AXI registers do so because the ``axi_clk`` gate passes
+  every edge while ``rst_n`` is low; registers behind clock gates (the COST and credit-limit copies,
+  ``retire_low``) because ``rst_n`` enables their gates;
+- the power control enters ISOLATED with ``iso_req`` = 1. ``iso_active`` and the eight copies
+  ``g_clamp[t].u_iso_hold``, which load ``iso_next`` (1 while ``rst_n`` is low), rise, so the clamps act from
+  R1 on;
+- ``tile_rst_n`` and the tile clock enable fall. The tiles take R1 as their last edge and then keep their
+  state without a clock until the next power-back resets them.
+
+``rst_n`` does not reset the SRAM words, the FIFO and queue entries, the tiles, or the ``idle`` snapshot, which
+loads every edge, so STATUS.idle is 1 from the second edge of a reset on. Quads in the top's pipeline, records
+in the merge and unreleased visits are lost. Quads in the tiles stay there unseen until the next tile reset.
+Quads already dispatched are completed by their cores; software waits for their completions and credits before
+it clears ``iso_req`` (Interface, Clocks and reset). A write cut by ``rst_n`` leaves the top's tables at their
+reset values even where it had written them, and bytes it had sent to the tiles are overwritten by the next
+replay. A write or read open at R1 gets no response.
+
+Tile reset alone. Only the tiles are reset. The top keeps its tables, scoreboard, error counters and tile-pick
+pointer. While ``iso_active`` is 1 the picker holds its tile credits (4 a tile), B[t] and S[t] in reset
+(``credits_rst_n`` = ``rst_n`` & ~``iso_active``). The power-back sequence runs as below, counted from edge B,
+the write response of the write that clears ``iso_req`` (``axi_bready`` 1 when ``axi_bvalid`` rises).
+
+============  ==========================================================================================
+Edge          Event
+============  ==========================================================================================
+B - 5         power control in WAKE, tile clock enable 1
+B - 4         first tile clock edge, ``tile_rst_n`` 0 (first of 16)
+B + 11        last tile clock edge with ``tile_rst_n`` 0; power control in REPLAY
+B + 12        first tile edge after the tile reset
+B + 13        first of the 60 replay writes on ``cfg_we``; it reaches the tile's bus register at B + 14
+B + 73        power control in ACTIVE: ``iso_active`` 0, clamps off
+B + 74        ``rast_ready`` 1
+B + 75        first quad accepted, if ``rast_valid`` is 1
+============  ==========================================================================================
+
+Both together. ``rst_n`` in WAKE or REPLAY returns the power control to ISOLATED at R1 and stops the tile
+clock from the next edge. In WAKE the tiles take R1 as one more reset edge. In REPLAY they take R1 with the
+configuration write of that cycle and keep a partly replayed table. The next power-back resets them for 16
+edges and replays the whole table, which holds its reset values after ``rst_n``. A tile reset cannot begin while
+``rst_n`` is low, since ISOLATED waits for software to clear ``iso_req``.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+No transfer takes place at an edge at which ``rst_n`` is low, even where a ready was 1 in that cycle: the block
+drops what it offered and ignores what it was offered, and the AXI master and the ROP must drop such a transfer
+too. ``disp_valid`` has no ready, so a dispatch shown in the cycle of R1 reaches its core and is one of the quads
+that software waits for.
+
+========================================  =====================  ===========  =================================================
+Port                                      Logic behind it        Reset        Behaviour
+========================================  =====================  ===========  =================================================
+``rast_valid``, ``rast_ready``            input stage            ``rst_n``    ``rast_ready`` is a register, 0 from R1 until the
+                                                                              power-back ends (B + 74)
+``axi_awready``, ``axi_wready``,          AXI channels           ``rst_n``    registers, 0 from R1 until the second ``axi_clk``
+``axi_arready``                           (``axi_clk``)                       edge after ``rst_n`` rises (``started``)
+``axi_bvalid``, ``axi_rvalid``            AXI channels           ``rst_n``    0 from R1; no response to a transfer open at R1
+``ret_valid``                             release walker         ``rst_n``    0 from R1
+``tc_valid``, ``tc_ready``                merge skid; tile       both         ``tc_ready`` is a register, 0 from R1;
+                                          record register                     ``tc_valid`` clamped while ``iso_active`` is 1
+``tq_valid``, ``tq_credit``               tile input FIFO        tile reset   no quad is sent from ISOLATED until ACTIVE: the
+                                                                              admit stage is empty and the input stopped
+``cfg_we``, ``cfg_addr``, ``cfg_wdata``   tile configuration     tile reset   ``cfg_we`` is driven only in ACTIVE, DRAIN and
+                                                                              REPLAY (``tiles_on``); the replay's first write
+                                                                              comes 2 edges after the reset's last edge
+``disp_valid``, ``disp_data``             dispatch registers     tile reset   clamped to 0 while ``iso_active`` is 1; 0 after
+                                                                              the tile reset
+``disp_credit``, ``cmpl_valid``           credit and completion  tile reset   not taken: the tile clock is stopped while
+                                          port registers                      isolated, and ``credit`` and ``arrived`` are
+                                                                              held at 0 in the tile reset
+========================================  =====================  ===========  =================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each stage that a reset must clear needs the edges below.
+
+==========================================  ============  =====  ====================================================
+Stage                                       Clock         Edges  Reason
+==========================================  ============  =====  ====================================================
+top registers with a reset value            ``core_clk``  1      synchronous reset at R1
+registers behind clock gates                ``core_clk``  1      ``rst_n`` enables the gate
+AXI registers                               ``axi_clk``   1      the gate passes every edge while ``rst_n`` is low
+isolation copies, ``tile_rst_n``, tile      ``core_clk``  1      loaded at R1; the tile clock stops from the next
+clock enable                                                     edge
+paths between AXI registers                 ``axi_clk``   2      see below
+AXI master on ``clk_axi_out``               ``axi_clk``   2      the same edges as the AXI registers
+tile registers with a reset value           tile clock    1      synchronous; the gates of configuration, cost-stage
+                                                                 and dispatch registers are enabled by ``rst_n``
+tile ``credit``, ``arrived``, bus register  tile clock    1      held at 0; the first replay write comes 2 edges
+                                                                 after the reset
+==========================================  ============  =====  ====================================================
+
+The ``axi_clk`` toggle is 0 after every reset edge, so ``axi_clk`` rises at each edge in reset and again at the
+first edge after it, one ``core_clk`` period after the last reset edge. A path between two AXI registers is
+timed over one ``axi_clk`` period (2.352 ns). With ``rst_n`` low for 2 edges, every AXI register holds its reset
+value from R1, so at the first edge after reset their logic has settled for 2 ``core_clk`` periods. With 1 edge,
+a register that changes at R1 would be captured 1.176 ns later, which timing does not cover. The AXI master on
+``clk_axi_out`` sees the same edges, so it must be in reset, or hold its outputs, from R1 to the first edge after
+reset.
+
+``rst_n`` therefore needs 2 edges. The Interface asks for 4, which leaves 2 spare. In capture (``scan_mode`` 1,
+``scan_en`` 0) the counts are of ``scan_clk`` edges. In shift (``scan_en`` 1) the netlist's scan flip-flops
+take ``scan_in``, so ``rst_n`` has no effect. After a scan test, ``rst_n`` is applied
+once ``scan_mode`` is 0, and the tiles are reset in the next power-back.
+
+The tile reset needs 1 edge of the tile clock. The power control gives 16 (the 4-bit ``wake_count``), so 15
+are spare, and the clamps stay on for 61 edges after it.
+
 Reset values
 ------------
 
