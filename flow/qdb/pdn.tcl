@@ -74,8 +74,9 @@ add_pdn_stripe -grid tile_row -layer M9 -width 1.6 -spacing 2.4 -pitch 25.0 -off
 add_pdn_connect -grid tile_row -layers {M7 M8}
 add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# tiles: their M6 supply pins join the tile row's M7 straps
-define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo {4.0 1.0 4.0 1.0}
+# tiles: their M6 supply pins join the tile row's M7 straps. The halos close the channels between tiles:
+# at 4 um each side, 7.938 um channels left M6 gaps of 1.8 um that pdngen could not fill (PDN-0179)
+define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo {5.0 1.0 5.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs: their M4 supply pins run east-west, so M5 straps over each SRAM join them to M6, and M6 straps of
