@@ -160,20 +160,34 @@ Settings are read from the level's ``config.mk`` and ``floorplan.mk``, the last 
 order file has one ``group port`` pair a line, with comments after ``#``; any other line fails the check. The
 first 40 misses of each kind (outline, west, north, order, input) are printed, and the rest counted.
 
-Run on the tile at ``TILE_WIDTH`` 78.03 (``make floorplan-check CHECK_LEVEL=qdb_tile``, its clock tree
-stage's database):
+Run on the tile at ``TILE_WIDTH`` 78.03 (its final database) and on the top's floorplan database of the 5:1
+floorplan (``make floorplan-check``; the top's placed databases were those of the first full pass, older than
+its floorplan database, so the check took the floorplan database):
 
 .. code-block:: text
 
-   check_floorplan: qdb_tile database build/qdb_tile/results/asap7/qdb_tile/base/4_cts.odb
+   check_floorplan: qdb_tile database build/qdb_tile/results/asap7/qdb_tile/base/6_final.odb
    check_floorplan: die 78.030 x 91.260 um
    check_floorplan: utilisation at the floorplan 57.83% (22902 cells, 3909.3 um2 over a core of 6760.0 um2), target 58% +-1
    check_floorplan: signal pins 473, on the north edge on M3 or M5 473
    check_floorplan: MAX_ROUTING_LAYER M6
    check_floorplan: PASS
-
-The top at the 5:1 floorplan has not been checked yet: its floorplan database had not been written when this
-section was last run.
+   check_floorplan: qdb has no placed database of its current floorplan
+   check_floorplan: qdb database build/qdb/results/asap7/qdb/base/2_floorplan.odb
+   check_floorplan: die 690.174 x 141.210 um
+   check_floorplan: outline ratio 4.89:1 (690.174 x 141.210 um), target 4.5 to 5.5
+   check_floorplan: 8 tiles in one row, channels 7.938 to 7.938 um, at most 10 um
+   check_floorplan: margins west 5.184, east 5.184, south 5.400 um, at most 10 um
+   check_floorplan: u_scoreboard.u_sram_issue.u_regfile R0
+   check_floorplan: u_scoreboard.u_sram_retire.u_regfile MY
+   check_floorplan: pins by edge: north 2740, south 0, west 244, east 0
+   check_floorplan: clock, test and AXI pins 244, on the west edge 244
+   check_floorplan: wide-interface pins 2740, on the north edge 2740
+   check_floorplan: north pins in the order of flow/qdb/pin_order.txt: 2740 of 2740 listed
+   check_floorplan: MAX_ROUTING_LAYER M7
+   check_floorplan: 27390 cells not placed yet: rows and taps held to the keep-outs, cells not
+   check_floorplan: keep-outs of 1.0 x 1.0 um clear around 10 of 10 macros
+   check_floorplan: PASS
 
 Bad inputs
 ----------
@@ -216,7 +230,9 @@ Run:
    check-selftest: ir: failed as expected: IR SUM FAIL
    check-selftest: every check failed on its bad input
 
-The west case starts from the synthesised netlist because CI builds the top only to synthesis. The floorplan
+The west case starts from the synthesised netlist because CI builds the top only to synthesis. On the
+netlist of the 5:1 floorplan, and on a copy of its floorplan database (which the case only damages), the check
+failed with that miss alone (``FAIL 1 misses``). The floorplan
 check also failed on the top's floorplan database of the first full pass (3.96:1, ``core_clk``, ``scan_clk``
 and the tiles' scan ports on the north edge), a copy in ``build/fpcheck/``:
 

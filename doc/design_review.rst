@@ -151,9 +151,9 @@ run record. "bench passes" means that every run of the testbench passed on the R
      - Tile die about 78 x 91 um (core about 6,750 um2, 57.9% at the start), under the tile's limit of
        7,200 um2; the block's height of about 141 um follows from it.
      - the floorplan check's utilisation at placement start; the ``die_area_um2`` goals at both levels
-     - floorplan check on the tile's floorplan database at ``TILE_WIDTH`` 78.03: die 78.03 x 91.26 um,
-       57.83% at the floorplan (22,902 cells, 3,909.3 um2 over 6,760.0 um2), PASS; ``die_area_um2`` goals
-       and the top to be run at the new floorplan
+     - floorplan check at ``TILE_WIDTH`` 78.03: tile die 78.03 x 91.26 um, 57.83% at the floorplan (22,902
+       cells, 3,909.3 um2 over 6,760.0 um2), PASS on its final database; top floorplan 690.174 x 141.21 um,
+       4.89:1, PASS; ``die_area_um2`` goals to be run at the new floorplan
    * - P-1
      - Initialising SRAM R when a visit opens takes the write port from the merge once a visit; with visits of
        two quads and records of one quad the merge then falls behind and the input stalls.
