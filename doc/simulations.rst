@@ -224,6 +224,71 @@ The script therefore leaves ``scan_en`` free in shift, with its own paths false 
 paths are then timed at 10 ns as well as the SI paths. The crossing lines print ``NO PATH``, which fails the
 target, if the tiles are unclocked again.
 
+Reset run of the testbench
+--------------------------
+
+The testbench's run ``+test=reset`` (``tb/qdb_tb.sv``) tests the Specification, section Resets, on the RTL,
+built and run by Verilator as sign-off's bench check runs it. The bench does not reach inside the block, so it
+judges each reset by the ports. After every reset it checks:
+
+- no port accepts during the reset: from its second edge ``rast_ready``, ``ret_valid``, ``disp_valid``, the AXI
+  readies, ``axi_bvalid`` and ``axi_rvalid`` are 0; ``rast_ready`` stays 0 until the power-back ends; the AXI
+  readies stay 0 until the second ``axi_clk`` edge after it; no AXI response comes without an open request;
+- registers read their reset values (all of them after five of the resets, COST0, CTRL and a few more after
+  the others);
+- traffic after it: every quad dispatched once, unchanged, in order at its core, within its credit limit, and
+  every retire of the oldest open visit with all its quads completed;
+- the tiles' cost tables: BACKLOG0 to 7 add up to the cost of the quads held in the cores by the table in force.
+
+=============================  ==========  =========  ==============================================================
+Case                           Reset       Length     Start state and the access in the first cycle after
+=============================  ==========  =========  ==============================================================
+first reset                    ``rst_n``   4 edges    the simulator's random start (``+verilator+seed+1``),
+                                                      ``rast_valid`` held; AXI read of STATUS and write of CREDIT0
+mid-traffic, 4 rounds          ``rst_n``   4, 2, 4,   random table, limits and ROP rate (40 to 100%), with a COST
+                                           2 edges    write, a drain after ``iso_req`` or a stalled ROP in flight;
+                                                      AXI read of STATUS, ``rast_valid`` held, cores running
+tile reset under traffic       tile reset  16 edges   ``iso_req`` set while quads flow; at edge B + 12 a credit pulse
+                                                      from every core, a COST write (answered after B + 75) and a
+                                                      STATUS read (``iso_active`` 1); the quad offered through
+                                                      power-back accepted at exactly B + 75
+``rst_n`` in power-back        both        2 edges    first ``rst_n`` edge at tile reset edge 1, 6 and 16, and at
+                                                      replay edge 1, 28 and 62 (the last); STATUS read
+``rst_n`` in a write and read  ``rst_n``   2 edges    tiles on, a COST0 write and a STATUS read started together;
+                                                      first ``rst_n`` edge at each of 14 edges, from the edge
+                                                      before the transfers to 2 after the write response; reads of
+                                                      COST0 and CTRL
+=============================  ==========  =========  ==============================================================
+
+Edge B is the write response of the write that clears ``iso_req``. The mid-traffic rounds take their cases in
+turn from ``+seed``; with seed 1 (sign-off's) they are the COST write, the drain, the stalled ROP and plain
+traffic. The run also passed with seeds 2 to 5, run outside sign-off.
+
+====================================================  ===========  ====================================================
+Run                                                   Commit       Result
+====================================================  ===========  ====================================================
+``signoff run ... --only lock,design,bench``          ``31b1e3e``  PASS; reset run 2.9 s, all 12 runs 24.4 s
+(``build/reset-bench``)
+``signoff run ... --only lock,design,bench,mutants``  ``31b1e3e``  PASS; mutants 28 of 30, control 17 of 20
+(``build/reset-mutants``)
+CI steps ``signoff-top`` and ``signoff-tile`` with    ``cbbe738``  PASS at both levels; reset run 10,591 cycles, 1,333
+coverage (``build/ci-reset-test``)                                 quads, 59 retires, 2.9 s; all runs 25.4 s; top lines
+                                                                   100%, branches 99.6%, mutants 28 of 30 and 17 of
+                                                                   20; tile lines and branches 100%, mutants 29 of 30
+                                                                   and 18 of 20
+Copy of the RTL with a tile reset of 15 edges         ``cbbe738``  reset run FAIL at cycle 4708: rast_ready is 1
+(``wake_count == 4'd14``)                                          while the block is isolated (one edge early)
+Copy of the RTL whose ``issued`` register has no      ``cbbe738``  reset run FAIL at cycle 5071: axi_bvalid with no
+reset (``qdb_regs``)                                               write open; the axi and isolation runs pass
+====================================================  ===========  ====================================================
+
+The two copies were built and run by hand outside the repository, with the sign-off's Verilator command.
+
+Not covered by this run: a reset of 1 edge fails only by timing (paths between AXI registers), which a
+zero-delay simulation cannot show; the tile reset is always 16 edges, since the power control fixes it; no run
+applies ``rst_n`` with ``scan_mode`` at 1; the tiles' internal state is seen only through the ports. The reset
+run was not run on the netlists (sign-off's gatesim check, part of a whole sign-off run).
+
 Not covered
 -----------
 
