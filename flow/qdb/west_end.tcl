@@ -1,9 +1,11 @@
-# the tile chains' scan_mode gates beside their west pins, in a fence the detailed placer keeps them in; each
-# gate starts at its pin's height, since global placement leaves a two-pin gate anywhere along its long net
+# the tile chains' scan_mode gates beside their west pins, in a fence of whole sites that the detailed placer
+# keeps them in; each gate starts at its pin's height, since global placement leaves a two-pin gate anywhere
+# along its long net. A fence of 3.0 um let the detailed placer's improvement leave two gates across its edge
+# (DPL-0008)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set fence_width [expr {round(3.0 * $dbu)}]
+set fence_width [expr {round(3.024 * $dbu)}]
 set band_first_row [$core yMin]
 set fence_low [expr {$band_first_row + round(2.16 * $dbu)}]
 
