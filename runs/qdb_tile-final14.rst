@@ -39,7 +39,7 @@ clock slew                      49.5 ps                55.2 ps
 port skew                       26.5 ps                not recorded
 clock arrival, SS / TT / FF     182.3 / 139.2 / 115.8  not recorded
                                 ps
-SLVT share                      3.4% (798 of 23,638)   3.2%
+SLVT share                      3.4% (798 of 23,638)   3.4% (README)
 ==============================  =====================  =====================
 
 Global routing: 0 overflow, 26.92% of the capacity used (``5_1_grt.log``). Detailed routing: 0
