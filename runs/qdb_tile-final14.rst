@@ -47,6 +47,26 @@ violations. Views: LEF 78.03 x 91.26 um, Liberty slow, typical and fast, one ope
 (``build/qdb_tile/views``). Picture: ``runs/img/qdb_tile-final.png``. SLVT share: ``make qdb_tile-vt
 STAGE=final``.
 
+Floorplan and clock figures
+---------------------------
+
+Lines of the flow's logs of final14 that the Tile floorplan document quotes:
+
+.. code-block:: text
+
+   2_1_floorplan.log  [INFO IFP-0001] Added 330 rows of 1405 site asap7sc7p5t.
+   2_1_floorplan.log  [INFO FLW-0902] 473 pins on the north edge, 0.161 um apart
+   3_3_place_gp.log   [INFO FLW-0920] 639 port registers fenced in the top 19 rows (5.13 um)
+   3_3_place_gp.log   [INFO FLW-0930] clock leaves: 229 gates, 220 clones, 37 leaf buffers
+   3_3_place_gp.log   [INFO FLW-0913] 6775 scan flip-flops in 8 chains of 846 to 847, 483 links between clock nets buffered
+   4_1_cts.log        [INFO FLW-0931] clock trunk: root, levels of 16 buffers over 486 leaves
+   5_1_grt.log        M5  181561  22006  12.12%
+   5_1_grt.log        M6  114325   1234   1.08%
+
+Sign-off's clocks check, port skew at the port registers (limit 58.8 ps): 26.5 ps at SS, 21.3 ps at TT,
+18.6 ps at FF, against mean arrivals of 182.3, 139.2 and 115.8 ps. The views' clock-to-output arc of
+``d_data[0]`` at the least load (1.44 fF): 272.1 ps slow, 203.0 ps typical, 165.4 ps fast.
+
 Not checked
 -----------
 
