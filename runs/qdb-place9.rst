@@ -87,3 +87,6 @@ antenna repair and detailed routing:
 The global-route stage took about 35 minutes, most of it in hold repair of ``u_regs.axi_rdata[*]`` at
 -310.4 ps, which the flow's two-corner session reports and a one-corner session does not (see above), and
 about 9 minutes in antenna repair, although ASAP7 has no antenna rules.
+
+A later test on this database gave the detailed router the other nets' old wires as ordinary wires: it left
+685 nets open and crashed. Held nets are since given to the router as special wires (``flow/qdb/eco_route.tcl``).

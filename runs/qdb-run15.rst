@@ -39,7 +39,6 @@ Hold after the tree, FF session             -75.2 ps to +9.8 ps
 Global route                                0 overflow, 468,714 um; setup repair 31 s
 Detailed route                              0 violations, 1,232 s
 Hold after routing, SS session              -38.1 ps to +15.4 ps, 8 buffers, 82 nets changed, routed again
-==========================================  ==========================================================
 Hold after routing, FF session              -24.8 ps, 3,235 endpoints within 15 ps; stopped after 15 minutes
                                             without progress (odb ``makeNewInstName``)
 Fillers after the SS session                not ended after 30 minutes (odb ``dbInst::create``), in that
@@ -47,7 +46,7 @@ Fillers after the SS session                not ended after 30 minutes (odb ``db
                                             off, and ``5_route.odb`` is the route stage's database
 ==========================================  ==========================================================
 
-(The table's last rows continue the one above.) ``hold_placed.done`` and ``route.done`` were touched by hand
+``hold_placed.done`` and ``route.done`` were touched by hand
 after ``flow/qdb/eco.tcl`` changed only in its routed branch and ``frame.mk`` gained the corner lists, so that
 the placed step and the route stage, whose inputs were otherwise the same, did not run again.
 
@@ -111,3 +110,19 @@ Picture: runs/img/qdb-final.png (make qdb-picture STAGE=final; clamps and the ba
 
 Not run or open: the routed hold step (above); flat timing, isolation proof, scan shift and reset X check ran
 on the final netlists (runs/sims-*.log).
+
+Faults of the routed step
+-------------------------
+
+Three faults of the routed step as first written, found on this run and on tests of run 16 with the route
+stage's database of run 15:
+
+- ``extract_parasitics`` does not annotate the timer, so the routed sessions timed pin loads only:
+  ``u_tile7/core_clk`` at 84.1 ps at FF where sign-off's extraction gives 239.1 ps, and +16.0 ps of hold
+  slack on ``cmpl_valid[29]`` into tile 7 where sign-off reads -48.7 ps. Fix: the parasitics go through a SPEF
+  file, as in the stock final report.
+- With no iteration limit, the FF session reached +5.5 ps and then added buffers for 15 minutes without gain at
+  ``u_walker.oldest[2]``'s SI pin, short of its margin. Fix: an iteration limit a session.
+- Legalisation in the repair's own session, with the old cells locked or not, left filler placement in an
+  endless search of odb's instance names (``dbInst::create``), in that session and in a fresh one. Fix:
+  repair, legalisation and fillers in sessions of their own; the fillers then took 1 s.
