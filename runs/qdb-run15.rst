@@ -109,7 +109,7 @@ took more than that margin. Against place9 the clock slew misses fell from 1,553
 Picture: runs/img/qdb-final.png (make qdb-picture STAGE=final; clamps and the band's units by colour).
 
 Not run or open: the routed hold step (above); flat timing, isolation proof, scan shift and reset X check ran
-on the final netlists (runs/sims-*.log).
+on the final netlists (``runs/sims-*.log``).
 
 Faults of the routed step
 -------------------------
