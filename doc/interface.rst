@@ -3,9 +3,9 @@ Interface
 
 Turda-QDB is the quad dispatch balancer of a variable-rate-shading GPU. It takes one rasterized quad per
 ``core_clk`` cycle, sends each quad to one of 32 shader cores, counts the completions that the cores return,
-and releases each screen-region visit to the ROP in the order in which the visits were opened. This document
-gives everything that is visible at the ports and registers of the block (``qdb``) and of its hardened tile
-(``qdb_tile``). The internal design is in the Specification.
+and releases each screen-region visit to the ROP in the order in which the visits were opened. The ports and
+registers of the block (``qdb``) and of its hardened tile (``qdb_tile``) are given here, and the internal
+design in the Specification.
 
 All times are in ``core_clk`` rising edges unless stated. A transfer on a valid/ready pair happens at a rising
 edge where both are 1.
@@ -77,13 +77,41 @@ axi_rdata         out    32
 axi_rresp         out    2       always 0 (OKAY)
 clk_axi_out       out    1       ``axi_clk``, forwarded
 scan_clk          in     1       scan shift clock
-scan_mode         in     1       1: clocks from ``scan_clk``, clamps open
+scan_mode         in     1       1: clocks from ``scan_clk``, clamps open, tile chains' gates open
 scan_en           in     1       1: scan flip-flops shift
 scan_in           in     70      chain inputs: bits 0-5 top chains, bit 6+8t+k chain k of tile t
 scan_out          out    70      chain outputs, numbered as ``scan_in``
 ================  =====  ======  ===================================================================
 
-Core c is served by tile c/4 as its local core c%4. In functional mode ``scan_mode`` and ``scan_en`` are 0.
+Core c is served by tile c/4 as its local core c%4.
+
+Test ports
+----------
+
+In function ``scan_mode`` and ``scan_en`` are 0, and ``scan_en`` must be 0 whenever ``scan_mode`` is 0. The
+scan ports then take no part:
+
+=====================  ===================================================================================
+Port                   In function
+=====================  ===================================================================================
+``scan_clk``           not used: the clock mux selects ``core_clk``
+``scan_in[0]`` to      ignored: the top's scan flip-flops take D
+``scan_in[5]``
+``scan_out[0]`` to     the inverted state of the last flip-flop of each top chain, which changes with the
+``scan_out[5]``        function and has no defined value
+``scan_in[6]`` to      ignored: an AND2 with ``scan_mode`` at the west edge holds the tile chain's input at 0
+``scan_in[69]``
+``scan_out[6]`` to     0, from an AND2 with ``scan_mode`` at the west edge
+``scan_out[69]``
+=====================  ===================================================================================
+
+In the RTL ``scan_out[0]`` to ``scan_out[5]`` are tied to 0, since the top's chains are stitched after
+synthesis. A model or testbench must not compare them in function.
+
+In shift ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every register of the block and of the
+tiles. Every chain moves one bit at each rising edge of ``scan_clk``, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 5 are the top's; chain 6 + 8t + k is chain k of tile t. A chain of odd length
+inverts (Integration notes, Test).
 
 Formats
 -------
