@@ -5,8 +5,9 @@ The block ``qdb`` holds a top level on the always-on supply VDD and eight copies
 ``qdb_tile`` (``u_tile0`` to ``u_tile7``) on the switched supply VDD_SE. The top accepts quads, tracks region
 visits in a scoreboard, picks a tile for each quad, merges the tiles' completion records and releases visits
 to the ROP. Each tile costs its quads, picks one of its four cores, queues and dispatches the quads, and returns
-completion records. Ports, formats, registers, ordering and isolation as seen from outside are given in the
-Interface document; this document gives the design behind them.
+completion records. The block is a strip of 690.174 x 141.21 um, the tiles in a row along its south edge
+under a band that holds the top. Ports, formats, registers, ordering and isolation as seen from outside are
+given in the Interface.
 
 Sizes
 -----
@@ -187,21 +188,22 @@ the tiles are isolated; AXI writes wait during power-back. In the power-back seq
 Top: power control and clocks
 -----------------------------
 
-==========  =========  ===================================================================================
-State       iso_active Action
-==========  =========  ===================================================================================
-ACTIVE      0          normal operation; ``iso_req`` = 1 moves to DRAIN
-DRAIN       0          input stopped; when pipeline, scoreboard and merge are empty and all tiles are idle,
-                       move to ISOLATED; ``idle`` is registered, so this is seen one cycle late
-ISOLATED    1          clamps on, tile reset on, tile clock stopped; ``iso_req`` = 0 moves to WAKE
-WAKE        1          tile clock on, tile reset on for 16 cycles, then REPLAY
-REPLAY      1          tile reset off; 60 configuration writes; tile credits 4, B = S = 0; then ACTIVE
-==========  =========  ===================================================================================
+==========  ============  =================================================================================
+State       iso_active    Action
+==========  ============  =================================================================================
+ACTIVE      0             normal operation. ``iso_req`` = 1 moves to DRAIN.
+DRAIN       0             input stopped. When pipeline, scoreboard and merge are empty and all tiles are
+                          idle, move to ISOLATED. ``idle`` is registered, so this is seen one cycle late.
+ISOLATED    1             clamps on, tile reset on, tile clock stopped. ``iso_req`` = 0 moves to WAKE.
+WAKE        1             tile clock on, tile reset on for 16 cycles, then REPLAY.
+REPLAY      1             tile reset off, 60 configuration writes, tile credits 4, B = S = 0, then ACTIVE.
+==========  ============  =================================================================================
 
 Reset puts the power control in ISOLATED with ``iso_req`` = 1.
 
-``core_clk`` and ``scan_clk`` meet in a clock mux of kit cells, selected by ``scan_mode``. Its output clocks
-the top's registers, both SRAMs, the axi_clk gate and the tiles' clock gate.
+``core_clk`` and ``scan_clk`` meet in a clock mux of kit cells, selected by ``scan_mode``, at the band's west
+end beside their pins. A trunk carries its output east to a buffer at the band's centre, which clocks the
+top's registers, both SRAMs, the axi_clk gate and the tiles' clock gate (Floorplan and clocking).
 
 ``axi_clk`` is the output of a kit clock gate (ICG) enabled by ``~toggle | ~rst_n``, where the toggle register
 is 0 in reset, so the gate passes every edge while ``rst_n`` is low and every other edge after it. Its test pin
@@ -258,6 +260,54 @@ after synthesis, with ``scan_out`` tied to 0 in the RTL.
 
 Backlog widths: a core's backlog is at most 63 x (QDEPTH + 1 + 16) = 2,016 at QDEPTH 15, 11 bits; 12 bits
 hold every QDEPTH up to 16. ``t_backlog`` and B, S, P are 16 bits.
+
+Floorplan and clocking
+----------------------
+
+The eight tiles sit in a row along the block's south edge, each with its pins on its own north edge, under a
+band that holds the top. Every wide interface leaves on the block's north edge, in the pin order of the
+distribution channel. AXI, the clocks, reset and every test pin leave on the west edge. Tiles route on M1 to
+M6 and the top on M1 to M7; M8 and M9 carry power only.
+
+==================  ==========================  ============================================================
+Size                Value                       Derivation
+==================  ==========================  ============================================================
+Tile core           75.87 x 89.1 um             3,909.0 um2 of cells (scan flip-flops counted) at 58% in
+                                                rows of 75.87 um: 330 rows of 0.27 um
+Tile die            78.03 x 91.26 um            core plus 1.08 um a side; 1,445 sites wide; 7,121.0 um2
+                                                (limit 7,200 um2)
+Channel             7.938 um                    tile pitch 85.968 um (78.03 + 8.0 rounded to 0.432 um)
+                                                less the tile; limit 10 um
+Margins             5.184 um west and east,     tile row to the die edges
+                    5.4 um south
+Band                44.55 um                    157 rows (42.39 um): the upright SRAMs (33.6 um) and a
+                                                routing channel of 8.79 um under them; 1.08 um over the
+                                                tiles' halo and 1.08 um to the north edge
+Block die           690.174 x 141.21 um         2 x 5.184 + 8 x 78.03 + 7 x 7.938 by
+                                                5.4 + 91.26 + 44.55; 97,459.5 um2 (limit 100,000 um2)
+Ratio               4.89:1                      requirement about 5:1
+==================  ==========================  ============================================================
+
+Tile floorplan and Top floorplan derive these sizes and give the pins, grid and clock tree. The floorplan
+check gives the ratio, channels and margins on the floorplan database (Structural checks).
+
+Both SRAMs stand upright at the band's centre, under the ``rast_`` and ``ret_`` pins. Each tile's clamps are
+fenced right above the tile, so each dispatch bus runs straight north from its tile pins through its clamps to
+its north pins.
+
+The clock mux and the scan gates of the 64 tile chains sit at the band's west end, beside their pins. Each
+tile chain passes an AND2 with ``scan_mode`` beside its ``scan_in`` pin, ahead of the long net to the tile,
+and one beside its ``scan_out`` pin, after the net from the tile's clamp (``u_scan_in_gate`` and
+``u_scan_out_gate``, module ``qdb_scan_gate``). In func ``scan_mode`` is 0, so these nets, up to 730 um long,
+are constant or end at a gate held constant, and carry no timed path. In shift they pass.
+
+The mux drives a trunk of BUFx24 repeaters, at most 90 um apart, with twice the width and spacing of other
+nets, east along the band to a buffer at its centre. That buffer drives the tiles' clock gate, whose own
+trunk of BUFx24 reaches the eight tile clock pins in pairs, and a delay chain to the root of the registers'
+tree. Balance, not insertion, is what the port budgets need. They count from the mean clock arrival at the
+registers of each level, so the top's registers are held back to land with the tiles' registers, and
+sign-off's clocks check holds port skew at the port registers to 58.8 ps at every corner. Insertion from the
+``core_clk`` pin is measured on the routed top at SS, TT and FF, see the run record.
 
 Resets
 ------
