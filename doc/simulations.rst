@@ -79,10 +79,11 @@ Scan shift
 ----------
 
 ``tb/scan/qdb_scan_tb.sv`` holds ``scan_mode`` = 1, ``scan_en`` = 1 and ``core_clk`` at 0, and clocks
-``scan_clk`` at 10 ns. All 70 chains shift at once: ``scan_in[0]`` to ``scan_in[5]`` are the top's chains,
-``scan_in[6 + 8t + k]`` chain k of tile t, each through its clamp to ``scan_out``. Lengths and inversions come
-from the stitch records of both levels. Each chain gets its own pattern: random for its first 64 bits, sparse
-ones after them (fewer nets toggle). A chain passes when ``scan_out`` is X for its first L - 1 shifts (every
+``scan_clk`` at 10 ns. All 70 chains shift at once. ``scan_in[0]`` to ``scan_in[5]`` are the top's chains, and
+``scan_in[6 + 8t + k]`` is chain k of tile t, which leaves the tile through its clamp to ``scan_out``. In the
+strip floorplan's RTL a tile chain also passes the two scan gates at the west edge, which are open while
+``scan_mode`` is 1. Lengths and inversions come from the stitch records of both levels. Each chain gets its own
+pattern, random for its first 64 bits and sparse after them, so that fewer nets toggle. A chain passes when ``scan_out`` is X for its first L - 1 shifts (every
 flip-flop starts unknown) and from shift L on equals the bit shifted in L - 1 shifts earlier, inverted where the
 record says so (SDFH has only QN, so a chain of odd length inverts). The run also fails when a level's netlist
 holds more or fewer flip-flops than its records list.
@@ -117,36 +118,32 @@ is the worst of any path through the net, so a net that also feeds the top elsew
 the flat figures are read against the tile and top figures of the same mode and corner. Until the SPEF of both
 levels exists, the script times the netlists as placed: ideal clocks, no wire delay, which its output states.
 
-Runs
-----
+Results
+-------
 
-The final netlists do not exist yet. The runs below used the synthesised netlists and netlists written by
-``make sim-netlists`` from the placed databases: the top's ``3_4_place_resized.odb`` (chains stitched, repaired,
-not legalised) and the tile's ``3_place.odb``, with the stitch records of the same runs. No SPEF existed, so
-flat timing ran without parasitics and with ideal clocks.
+The final runs used the netlists of run 24b (flow of commit ``5ddcf3e``) and tile final13 (commit
+``e999efd``), simulated at commit ``33624eb``, with sign-off's parasitics for flat timing. These netlists
+predate the tile chains' scan gates at the west edge and the tile at 78.03 x 91.26 um. No simulation has run
+on the netlists of the strip floorplan yet.
 
-==========================================  ============================  =============================================
-Run                                         Netlists                      Result
-==========================================  ============================  =============================================
-``xprop-sim`` cell models                   generated models              ``CELLS PASS``, 16 checks
-``xprop-sim``                               synthesised pair              ``XPROP PASS``, 489 edges checked
-``xprop-sim``                               placed pair                   ``XPROP PASS``, 489 edges checked
-``iso-sim``                                 synthesised pair              ``ISO PASS``
-``iso-sim``                                 placed top, placed tile       ``ISO PASS``
-``scan-sim``                                placed top, placed tile       ``SCAN PASS``, 70 of 70 chains, 911 shifts
-``scan-sim``                                synthesised top, placed tile  ``SCAN FAIL``: 6 top chains not stitched
-``flat-timing``                             placed pair                   see the table below
-``iso-sim``, commit ``6d020d6``             place5 top, final10 tile      ``ISO PASS`` (runs/sims-iso.log)
-``scan-sim``, commit ``6d020d6``            place5 top, final10 tile      ``SCAN PASS``, 70 of 70 chains, 911 shifts,
-                                                                          top 4,592 flip-flops (runs/sims-scan.log)
-==========================================  ============================  =============================================
+==================  ==========================================================  =============================
+Target              Result                                                      Log
+==================  ==========================================================  =============================
+``iso-sim``         ``ISO PASS``; 801 quads accepted and dispatched once each,  ``runs/sims-iso.log``
+                    101 retires in visit order, 1,793 cycles
+``scan-sim``        ``SCAN PASS``; 70 of 70 chains, 911 shifts, top 4,593 and   ``runs/sims-scan.log``
+                    tile 6,775 flip-flops
+``xprop-sim``       ``CELLS PASS``; ``XPROP PASS`` on the synthesised and the     ``runs/sims-xprop.log``
+                    final pair, 489 edges checked
+``flat-timing``     every view met, table below                                 ``runs/sims-flat-timing-final.log``
+==================  ==========================================================  =============================
 
-The isolation run on the placed pair printed:
+The isolation run printed:
 
 ::
 
    cycle 756: iso_active 1, STATUS 00000003
-   cycle 756: 1 of 2210 top output bits and 553 of 4455 top registers not yet written
+   cycle 756: 1 of 2210 top output bits and 532 of 4593 top registers not yet written
    cycle 756: tile outputs forced unknown
    cycle 862: rst_n pulsed while forced
    cycle 1217: 400 cycles forced; no top output or register gone unknown (1 and 532 never written)
@@ -154,11 +151,25 @@ The isolation run on the placed pair printed:
    801 quads accepted, 801 dispatched once each, 101 retires in visit order, 1793 cycles
    ISO PASS
 
-The output bit that was never written is ``scan_out[3]``, the end of a top chain on a data flip-flop without
-reset. The scan run gave lengths 743, 743, 743, 742, 742, 742 for the top's chains (the first three inverting)
-and 847 (seven chains, inverting) and 846 for each tile's, every one first known after exactly its length, with
-4,455 and 6,775 flip-flops on the levels' chains. Run times on one core: ``iso-sim`` 4 minutes, ``scan-sim``
-5 minutes, ``xprop-sim`` 1 minute for each pair.
+The output bit that is never written is the end of a top chain on a data flip-flop without reset. The scan
+run gave the top's chains lengths of 766, 766, 766, 765, 765 and 765 (the last three inverting), and each
+tile seven chains of 847 (inverting) and one of 846, every one first known after exactly its length.
+
+Worst slack in ps of the flat timing, with sign-off's parasitics of both levels:
+
+=====  ======  ===========  ==========  ===========  ==========  ===============  ===============
+Mode   Corner  Flat setup   Flat hold   Tile setup   Tile hold   Into tiles s/h   Out of tiles s/h
+=====  ======  ===========  ==========  ===========  ==========  ===============  ===============
+func   SS      22.9         28.1        0.8          35.2        22.9 / 48.8      138.0 / 42.5
+func   TT      165.3        19.9        139.0        19.9        289.6 / 27.7     372.8 / 27.9
+func   FF      220.0        8.5         211.3        8.4         370.2 / 13.1     412.5 / 19.4
+shift  SS      6231.2       35.2        5796.2       35.2        6606.2 / 57.8    6702.3 / 42.5
+shift  TT      6352.5       19.9        5848.2       19.9        6731.5 / 23.9    6761.8 / 27.9
+shift  FF      6415.5       3.9         5877.4       8.4         6799.1 / 3.9     6794.1 / 19.4
+=====  ======  ===========  ==========  ===========  ==========  ===============  ===============
+
+The top alone with the tile's Liberty gives setup +46.1 ps and hold +38.4 ps at func SS, and hold +17.0 ps
+at func FF. The worst flat hold, +3.9 ps at shift FF, is a path from a port into a tile.
 
 Failing runs on bad inputs
 --------------------------
@@ -181,7 +192,7 @@ Check              Fault                                             Result
                                                                      (``disp_valid[21]``, from the unreset tile before
                                                                      the first power-back), ``ISO FAIL``
 ``iso-sim``        clamp ``g_clamp[5].u_t_backlog`` bit 3: B tied 1  ``ISO PASS``: not detected, see below
-``scan-sim``       SI of flop 400 of tile chain 3 tied 0            ``ERROR tile 0 chain 3 (scan_in[9])``: known after
+``scan-sim``       SI of flop 400 of tile chain 3 tied 0             ``ERROR tile 0 chain 3 (scan_in[9])``: known after
                                                                      449 shifts, length 847, the same in tiles 1 to 7;
                                                                      62 of 70 chains pass, ``SCAN FAIL``
 ``xprop-sim``      ``u_walker.releasing_valid``: D left open         ``ERROR cycle 8: unknown after reset: ret_valid``,
@@ -195,34 +206,6 @@ The flop in the scan row is ``u_cmpl.g_fifo[0].u_fifo.u_behind.g_entry[5].value[
 registers in reset while the tiles are off, so an unknown ``t_backlog`` reaches no register. The proof cannot
 show that clamp missing. Every clamp's presence is held by the UPF check of Structural checks, section UPF,
 which requires exactly one clamp on every tile output pin.
-
-Flat timing on the placed pair
-------------------------------
-
-Worst slack in ps, without parasitics and with ideal clocks, from ``build/sims/timing/summary.txt``. The flat
-view and the top with the tile's Liberty agree at every mode and corner; the worst paths are in the top.
-
-=====  ======  ===========  ==========  ===========  ==========  ===============  ==============
-Mode   Corner  Flat setup   Flat hold   Tile setup   Tile hold   Into tiles s/h   Out of tiles s/h
-=====  ======  ===========  ==========  ===========  ==========  ===============  ==============
-func   SS      -198.0       4.4         204.1        24.4        463.2 / 22.6     637.3 / 268.0
-func   TT      134.4        -1.0        299.1        19.0        483.4 / 11.5     776.8 / 185.0
-func   FF      239.4        -14.6       361.0        12.2        503.6 / 6.7      863.5 / 136.2
-shift  SS      6309.2       4.4         5866.2       24.4        6826.6 / 22.6    6741.5 / 98.9
-shift  TT      6488.4       -1.0        5896.1       19.0        6869.4 / 11.5    6810.5 / 67.8
-shift  FF      6593.4       -14.6       5913.3       12.2        6892.2 / 6.7     6848.6 / 48.8
-=====  ======  ===========  ==========  ===========  ==========  ===============  ==============
-
-``flat-timing`` fails on these netlists. The setup miss at SS is in the top (``u_merge.head_valid[2]`` to
-``u_merge.error_count[5]``); the hold miss at FF is the register file's 50 ps hold on ``wdata_in`` from
-``u_scoreboard.open_sealed``. The top's database was not legalised nor hold-repaired, so these figures are the
-top's work in progress, not a result. Every path across a tile boundary meets with margin.
-
-In shift mode OpenSTA passes no edge through an ASAP7 ICG whose SE is held at 1, so with the SDC's case analysis
-on ``scan_en`` every register behind a clock gate, and the tiles whole, were unclocked and no path crossed a tile.
-The script therefore leaves ``scan_en`` free in shift, with its own paths false (it is static in that mode); D
-paths are then timed at 10 ns as well as the SI paths. The crossing lines print ``NO PATH``, which fails the
-target, if the tiles are unclocked again.
 
 Reset run of the testbench
 --------------------------
@@ -292,7 +275,8 @@ run was not run on the netlists (sign-off's gatesim check, part of a whole sign-
 Not covered
 -----------
 
-- The isolation proof forces the tile outputs only; the tiles' internal state is not made unknown while forced.
-- The simulations have no delays: they prove logic and X behaviour, not timing.
-- The final netlists and SPEF do not exist yet, so ``make iso-sim``, ``scan-sim``, ``xprop-sim`` and
-  ``flat-timing`` with their defaults have not been run.
+- The isolation proof forces the tile outputs only. The tiles' internal state is not made unknown while
+  forced.
+- The simulations have no delays, so they prove logic and X behaviour, not timing.
+- No simulation and no flat timing has run on the netlists of the strip floorplan, with the tile chains'
+  scan gates, yet.
