@@ -41,16 +41,16 @@ PD_VDD          SS_VDD       the scope: the top's logic, both SRAMs and the clam
 PD_VDD_SE       SS_VDD_SE    ``u_tile0`` to ``u_tile7``
 ==============  ===========  ===========================================================
 
-Isolation is done by the clamps in the RTL, so both strategies name their cells with ``-instance``. Both are
-placed at the parent, controlled by the net ``clamp`` (``iso_active & ~scan_mode``, active high), and
-supplied by ``SS_VDD``.
+Isolation is done by the clamps in the RTL, so every strategy names its cells with ``-instance``. Each tile
+has two, placed at the parent, controlled by that tile's net ``clamp[t]`` (``iso_tile[t] & ~scan_mode``,
+active high), and supplied by ``SS_VDD``.
 
-=================  =====  ==========================================  ====================
-Strategy           Clamp  Ports                                        Cell
-=================  =====  ==========================================  ====================
-ISO_VDD_SE_LOW     0      every tile output except ``t_idle``          AND2x2_ASAP7_75t_L
-ISO_VDD_SE_HIGH    1      ``t_idle`` of each tile                      OR2x2_ASAP7_75t_L
-=================  =====  ==========================================  ====================
+======================  =====  ======================================  ====================================
+Strategy                Clamp  Ports                                   Interface cells
+======================  =====  ======================================  ====================================
+``ISO_TILE<t>_LOW``     0      every output of tile t but ``t_idle``   AND2 x2, x4, x6, LVT and SLVT
+``ISO_TILE<t>_HIGH``    1      ``t_idle`` of tile t                    OR2 x2, x4, x6, LVT and SLVT
+======================  =====  ======================================  ====================================
 
 OpenROAD's ``read_upf`` sources the file and defines only a subset of UPF. Read alone, the file stops at
 its first line (``invalid command name "upf_version"``). With the supply commands defined, it stops at
@@ -105,11 +105,14 @@ Level  Chains  Path
 =====  ======  ===============================================================================
 tile   8       ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7
 top    6       ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 5, entering no tile
-top    64      ``scan_in[6+8t+k]`` to ``u_tile<t>/scan_in[k]``, and ``u_tile<t>/scan_out[k]``
-               through its clamp to ``scan_out[6+8t+k]``, with no flip-flop in the top
+top    64      ``scan_in[6+8t+k]`` through its scan gate to ``u_tile<t>/scan_in[k]``, and
+               ``u_tile<t>/scan_out[k]`` through its clamp and scan gate to ``scan_out[6+8t+k]``, with
+               no flip-flop in the top
 =====  ======  ===============================================================================
 
-It fails when a chain is cut, branches, ends on another port, or enters a tile. It also fails when a
+A scan gate is an AND2 of ``u_scan_in_gate`` or ``u_scan_out_gate`` that the chain enters on its A pin,
+with ``scan_mode`` on its B pin through buffers. It fails when a chain is cut, branches, ends on another port,
+or enters a tile. It also fails when a
 flip-flop is on two chains or on none, when a flip-flop (DFF, ASYNC_DFF) is not a scan flip-flop, when
 chain lengths differ by more than 1, or when an SE pin is not driven by ``scan_en`` through buffers and an
 even number of inverters. The tile's chains lie in VDD_SE alone. The top's own chains stay out of the tiles,
@@ -268,9 +271,8 @@ The UPF check also failed on a scratch copy of the top's floorplan database with
 Not checked
 -----------
 
-- The top's own chains have not been traced on the top's flow. The top has no placed database yet, because
-  its global placement stops before the scan stitch. The path was run on a scratch copy of the failed global
-  placement, stitched with the flow's own script: 6 chains of 742 and 743 flip-flops, 64 of 64 tile chains
-  through the top, PASS.
+- The scan check's run shown above is of the tile alone. On the top it was run on a scratch copy of a global
+  placement, stitched with the flow's own script (6 chains of 742 and 743 flip-flops, 64 of 64 tile chains
+  through the top, PASS), not on the strip floorplan with the tile chains' scan gates.
 - Signal wires above the top routing layer are held only where the database has them, that is after routing.
 - The isolation behaviour itself is shown by the four-state simulation, not here.
