@@ -3,11 +3,11 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing
 case, its severity, the fix now in the Specification or the Interface (or the reason for none), and the test or
-run that covers it. Rows DR-1 to DR-11 come from the first review of the plan, rows R2-1 to R2-4 from a second
-one, rows R3-1 to R3-3 from the review of the plan's second floorplan revision (the 5:1 strip, every clock and
-test pin on the west edge), and rows P-n from the project's own work. The state column says what has been run; it is updated with each
-run record. "bench passes" means that every run of the testbench passed on the RTL at that commit
-(``signoff --only design,bench``), the named runs among them.
+run that covers it. Rows DR-1 to DR-11 come from the first review of the plan and rows R2-1 to R2-4 from a
+second one. Rows R3-1 to R3-3 come from the review of the plan's second floorplan revision (the 5:1 strip, every
+clock and test pin on the west edge), and rows P-n from the project's own work. The state column says what has
+been run and is updated with each run record. "bench passes" means that every run of the testbench passed on
+the RTL at that commit (``signoff --only design,bench``), the named runs among them.
 
 .. list-table::
    :header-rows: 1
@@ -76,20 +76,24 @@ run record. "bench passes" means that every run of the testbench passed on the R
      - medium
      - axi_clk forwarded on ``clk_axi_out``; AXI delays given against it.
      - sign-off timing of the AXI ports, mode func
-     - open
+     - slack check passes in func and shift (run 24b, SIGNOFF PASS)
    * - DR-10
      - 2.4% IR drop in each level allows 6% on VDD_SE at 1.25 times the power.
      - medium
      - Tile 0.6% and top 1.8% at 1 times; a project check holds the sum to 2.4%.
      - ir of both levels and the project's sum
-     - tile 0.40% at 1 x (signoff run of qdb_tile); top not measured
+     - VDD_SE 0.408% in the tile (final13) plus 0.146% in the top (run 24b), 0.554% against 2.4%
+       (``make ir-sum``, IR SUM PASS)
    * - DR-11
      - An unbalanced clock path to the far tiles eats the 590 ps dispatch output budget.
      - medium
-     - Insertion at most 350 ps at SS; the top's tree balances tile clock pins by the tiles' own insertion; tile
-       port registers at the north edge.
+     - The top's tree balances the tile clock pins by the tiles' own insertion, and the tile port registers
+       sit at the north edge. The first plan also capped insertion at 350 ps at SS. The second floorplan
+       revision withdraws the cap, since the port budgets count from the mean arrival and need balance, not
+       insertion. Insertion from the ``core_clk`` pin is measured per corner on the routed top.
      - flat timing of both levels; clock check of the top
-     - open
+     - flat timing met in all 18 views and the clocks check passed (run 24b); insertion per corner on the
+       routed top of the strip floorplan, see its run record
    * - R2-1
      - Visits A then B of one quad each: B completes while the walker waits on A, so B's retire count is never
        seen again and the retire stream hangs.
@@ -153,7 +157,8 @@ run record. "bench passes" means that every run of the testbench passed on the R
      - the floorplan check's utilisation at placement start; the ``die_area_um2`` goals at both levels
      - floorplan check at ``TILE_WIDTH`` 78.03: tile die 78.03 x 91.26 um, 57.83% at the floorplan (22,902
        cells, 3,909.3 um2 over 6,760.0 um2), PASS on its final database; top floorplan 690.174 x 141.21 um,
-       4.89:1, PASS; ``die_area_um2`` goals to be run at the new floorplan
+       4.89:1, PASS; tile ``die_area_um2`` goal met in final14 (7,121.0 against 7,200 um2), the top's to be
+       run at the new floorplan
    * - P-1
      - Initialising SRAM R when a visit opens takes the write port from the merge once a visit; with visits of
        two quads and records of one quad the merge then falls behind and the input stalls.
@@ -237,9 +242,10 @@ run record. "bench passes" means that every run of the testbench passed on the R
      - One register, ``g_clamp[7].u_iso_hold``, came 60.4 ps after the mean at func SS against 58.8 ps,
        behind a clock buffer that drove it alone (run 24).
      - medium
-     - Clock-skew ECO stage after the clean stage (``flow/qdb/eco_skew.tcl``): each register listed in
-       ``QDB_SKEW_REGS`` moves to its buffer's input net and the buffer goes. The list is taken from sign-off's
-       clocks check, so a rebuild that places the tree differently needs it read again.
+     - Clock-skew ECO stage after the clean stage (``flow/qdb/eco_skew.tcl``). It finds the port registers by
+       query, and each one whose clock comes more than ``QDB_SKEW_LATE`` (50 ps) after the registers' mean at
+       SS in func, on the database's own extraction, moves to its buffer's input net where that buffer drives
+       it alone, and the buffer goes. On run 24b's cleaned top the query picks ``g_clamp[7].u_iso_hold`` alone.
      - sign-off's clocks check on the routed top
      - port skew 39.0 ps at func SS, 40.7 ps at FF (run 24b, SIGNOFF PASS)
    * - P-10
