@@ -6,14 +6,21 @@ The check passes at both levels. The mutants below survive it. For each, the RTL
 changes at a port, a register or a report that the Interface defines. None was found, so no test can catch it
 there. This is a reading of the RTL, not a proof.
 
-Figures are from ``signoff run signoff/qdb.toml --only lock,design,bench,coverage,mutants`` at commit
-``17b7227`` (RTL and testbench as at ``8627d9b``) and the whole ``qdb_tile`` run of final12 (``11cd4ed``): ``qdb`` 28 of 30 and 17 of 20 (mutant 103
-set aside by the check's rule for RAM pins and scan mode, and redrawn; survivors 22, 29, 106, 107 and 108),
-``qdb_tile`` 29 of 30 (one more reported as equivalent) and 18 of 20.
+=========  =====================================================  =========  ========  =========================
+Level      Run                                                    Caught     Control   Survivors
+=========  =====================================================  =========  ========  =========================
+qdb        ``signoff run signoff/qdb.toml --only                  28 of 30   17 of 20  22, 29, 106, 107, 108
+           lock,design,bench,coverage,mutants`` at ``17b7227``
+           (RTL and testbench as at ``8627d9b``)
+qdb_tile   whole sign-off run of final12 (``11cd4ed``)            29 of 30   18 of 20  6, 93, 96
+=========  =====================================================  =========  ========  =========================
 
-Two earlier tile survivors are caught since the testbench checks ``disp_data`` between dispatches (mutant 22,
-dispatch register gate stuck on) and models the completion path cycle by cycle, so that a record built one cycle
-late delays a core held at 16 outstanding (mutant 106, run ``order``).
+Mutant 103 of ``qdb`` was set aside by the check's rule for RAM pins and scan mode, and redrawn. One more
+``qdb_tile`` mutant was reported as equivalent.
+
+The testbench catches tile mutants 22 (dispatch register gate stuck on) and 106 (a record built one cycle
+late), since it checks ``disp_data`` between dispatches and models the completion path cycle by cycle, so
+that a late record delays a core held at 16 outstanding (run ``order``).
 
 .. list-table::
    :header-rows: 1
