@@ -130,7 +130,7 @@ Edge     Input register  SRAM I read          SRAM I write        Admit stage (d
 =======  ==============  ===================  ==================  ============================
 
 Each pair of cycles has one admit read, one free read for the walker and one write, so the input takes one quad a
-cycle. A quad whose slot is free issues no read, so visits of one quad in free slots also leave the walker its
+cycle. A quad whose slot is free needs no read, so visits of one quad in free slots also leave the walker its
 read cycles.
 
 Top: completion merge
