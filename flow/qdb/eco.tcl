@@ -14,21 +14,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
-# the flow's constraints with the tree built, in the mode asked for (the SDC takes its mode from
-# SIGNOFF_MODE; in shift it holds scan_mode and scan_en at 1); parasitics extracted from the routing, or
-# estimated
-if {$mode eq "shift"} {
-  set ::env(SIGNOFF_MODE) shift
-}
-set ::clock_tree_built 1
-read_sdc $::env(QDB_SDC)
-set_propagated_clock [all_clocks]
-# in shift the SDC holds scan_en at 1, the AXI gate's test pin: OpenSTA then passes no edge through the gate
-# and leaves the AXI registers untimed, which sign-off times (axi_awvalid to u_regs.write_word[3] missed hold
-# by 33.2 ps at SS in shift, run 17). The repair frees it.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
 set fix_round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "fix"}]
 if {$repair eq "setup"} {
@@ -68,8 +53,30 @@ proc update_parasitics {} {
     estimate_parasitics -placement
   }
 }
-update_parasitics
+if {$routed} {
+  update_parasitics
+}
 
+# the flow's constraints with the tree built, in the mode asked for (the SDC takes its mode from
+# SIGNOFF_MODE; in shift it holds scan_mode and scan_en at 1). On the routed top they are read after the
+# extracted parasitics, so that the port budgets refer to the register that sign-off takes: read before them,
+# the sessions of run 24 took a register 8 ps later at FF than sign-off did. Placement estimates need the
+# clocks, so there the parasitics follow
+if {$mode eq "shift"} {
+  set ::env(SIGNOFF_MODE) shift
+}
+set ::clock_tree_built 1
+read_sdc $::env(QDB_SDC)
+set_propagated_clock [all_clocks]
+# in shift the SDC holds scan_en at 1, the AXI gate's test pin: OpenSTA then passes no edge through the gate
+# and leaves the AXI registers untimed, which sign-off times (axi_awvalid to u_regs.write_word[3] missed hold
+# by 33.2 ps at SS in shift, run 17). The repair frees it.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+if {!$routed} {
+  update_parasitics
+}
 # nets on paths with less than ECO_SETUP_GUARD of setup slack in func at SS: the first session (func, slow)
 # lists them, and every later session holds them, since a repair at FF or in shift sees no func setup at SS.
 # Unheld, the placed FF and shift sessions of run 16 put three hold buffers ahead of rst_n's input buffer,
@@ -250,7 +257,20 @@ if {$repair eq "setup"} {
 } else {
   set before [sta::format_time [sta::worst_slack_cmd min] 1]
   utl::info FLW 971 "hold $session: worst hold slack $before ps, margin $margin ps"
-  if {$before < $margin} {
+  # scan links (SI pins) are repaired to ECO_SCAN_MARGIN only: in the routed FF session of run 24, 4,023 of
+  # the 4,627 endpoints under the 25 ps margin were SI pins, 90 of them under 10 ps, and 4,647 of the 6,257
+  # buffers went to SI pins alone, while routing again moved unrepaired SI endpoints by 10.7 ps at most
+  set scan_margin [expr {[info exists ::env(ECO_SCAN_MARGIN)] ? $::env(ECO_SCAN_MARGIN) : $margin}]
+  if {$before < $margin && $scan_margin < $margin} {
+    set scan_pins [get_pins -hierarchical */SI]
+    set_false_path -hold -to $scan_pins
+    repair_timing -hold -hold_margin $margin -skip_pin_swap -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+    unset_path_exceptions -hold -to $scan_pins
+    utl::info FLW 970 "hold $session: scan links to $scan_margin ps"
+    if {[sta::worst_slack_cmd min] < $scan_margin * 1e-12} {
+      repair_timing -hold -hold_margin $scan_margin -skip_pin_swap -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+    }
+  } elseif {$before < $margin} {
     repair_timing -hold -hold_margin $margin -skip_pin_swap -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
   } else {
     utl::info FLW 972 "hold $session: nothing to repair"

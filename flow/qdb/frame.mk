@@ -13,12 +13,15 @@ QDB_HOLD_MARGIN_placed ?= 10
 # after routing the margin covers the top's routing again after the sessions: with 15 ps, hold at FF missed by
 # 5.5 ps at 10 endpoints (run 17)
 QDB_HOLD_MARGIN_routed ?= 25
+# scan links (SI pins) only to a margin of their own, as in the fix round (flow/qdb/eco.tcl)
+QDB_SCAN_MARGIN_placed ?= 10
+QDB_SCAN_MARGIN_routed ?= 10
 QDB_HOLD_SESSIONS_placed ?= func:slow func:fast shift:slow shift:fast
 # and after routing a setup session at the end (MODE:CORNER:setup), since the hold buffers of the FF and shift
 # sessions on rst_n's branches cost 11.8 ps of setup at SS (run 17)
 QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast func:slow:setup
-# the resizer's iterations a session: after routing the FF session needs about 2,800 endpoints repaired
-# (ports into the tiles, whose inputs hold 75 to 88 ps at FF), and 800 iterations left it at -28.1 ps (run 17);
+# the resizer's iterations a session: after routing the FF session found 4,627 endpoints under the margin in
+# run 24, 4,023 of them scan links and 382 tile inputs, and 800 iterations left it at -28.1 ps (run 17);
 # 4,000 ended short of the margin (RSZ-0064) at +5.7 ps with 4,898 endpoints found under it, and scan_in[48]
 # to u_tile5/scan_in[2] missed hold by 8.7 ps after routing again (run 19); the session took about a minute
 QDB_HOLD_MAX_ITERATIONS_placed ?= 800
@@ -55,7 +58,7 @@ PREREQUISITES_qdb_final := $(QDB_STAMPS)/skew_routed.done
 define qdb_hold
 $(QDB_STAMPS)/hold_$(1).sha: $(QDB_STAMPS)/$(2).sha FORCE
 	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/eco_route.tcl); \
-	  echo "margin $(QDB_HOLD_MARGIN_$(1)) sessions $(QDB_HOLD_SESSIONS_$(1)) iterations $(QDB_HOLD_MAX_ITERATIONS_$(1)) guard $(QDB_HOLD_SETUP_GUARD) setup $(QDB_SETUP_MARGIN) ports $(QDB_PORT_REPEAT) $(QDB_PORT_REPEATER)"; \
+	  echo "margin $(QDB_HOLD_MARGIN_$(1)) sessions $(QDB_HOLD_SESSIONS_$(1)) iterations $(QDB_HOLD_MAX_ITERATIONS_$(1)) scan $(QDB_SCAN_MARGIN_$(1)) guard $(QDB_HOLD_SETUP_GUARD) setup $(QDB_SETUP_MARGIN) ports $(QDB_PORT_REPEAT) $(QDB_PORT_REPEATER)"; \
 	  $(if $(filter routed,$(1)),echo "fix $(QDB_FIX_SESSIONS_$(1)) margin $(QDB_FIX_MARGIN) $(QDB_SCAN_LINK_BUFFER)";) } >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "qdb hold $(1): inputs changed"; fi
 
@@ -69,7 +72,7 @@ $(QDB_STAMPS)/hold_$(1).done: $(QDB_STAMPS)/hold_$(1).sha $(QDB_STAMPS)/$(2).don
 	  flock $(BUILD)/qdb/flow.lock $$(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco.tcl \
 	    RUN_LOG_NAME_STEM=$$$${repair}_$(1)_$$$${mode}_$$$$corner ECO_STAGE=$(1) ECO_MODE=$$$$mode ECO_CORNER=$$$$corner ECO_REPAIR=$$$$repair \
 	    ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$$$output \
-	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_$(1)) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) \
+	    ECO_HOLD_MARGIN=$(QDB_HOLD_MARGIN_$(1)) ECO_SCAN_MARGIN=$(QDB_SCAN_MARGIN_$(1)) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_$(1)) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) \
 	    ECO_SETUP_MARGIN=$(QDB_SETUP_MARGIN) ECO_PORT_REPEAT=$(QDB_PORT_REPEAT) ECO_PORT_REPEATER=$(QDB_PORT_REPEATER) || exit 1; \
 	  grep -q 'FLW-0974' $(BUILD)/qdb/logs/asap7/qdb/base/$$$${repair}_$(1)_$$$${mode}_$$$$corner.log || exit 1; \
 	  input=$$$$output; \
