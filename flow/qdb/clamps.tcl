@@ -35,6 +35,20 @@ foreach index [lsort -integer [dict keys $tiles]] {
       if {[regexp {^(AND2|OR2)x} [[$inst getMaster] getName]] && [$inst getName] ni $clamps} {
         lappend clamps [$inst getName]
         set area [expr {$area + [qdb_um [[$inst getMaster] getWidth]] * $row_height}]
+        # an OR clamp's enable comes through an inverter of the AND clamps' enable: left free, tile 7's went
+        # to x = 483 um, 124 um from its clamp, behind a buffer chain out to x = 283 um (first place of run 25)
+        foreach enable [$inst getITerms] {
+          set enable_net [$enable getNet]
+          if {![$enable isInputSignal] || $enable_net eq "NULL" || $enable_net eq [$iterm getNet]} {
+            continue
+          }
+          foreach driver [$enable_net getITerms] {
+            set gate [$driver getInst]
+            if {[$driver isOutputSignal] && [regexp {^INVx} [[$gate getMaster] getName]] && [$gate getName] ni $clamps} {
+              lappend clamps [$gate getName]
+            }
+          }
+        }
       }
     }
   }
