@@ -74,8 +74,23 @@ foreach index [lsort -integer [dict keys $tiles]] {
   odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($fence_low * $dbu)}] \
     [expr {round(($x + $tile_width) * $dbu)}] [expr {round($fence_high * $dbu)}]
   set group [odb::dbGroup_create $region clamps_tile$index]
+  # a member outside the fence moves to its nearest point in it now, so that the place stage's repair
+  # buffers its nets where the detailed placer will put it (first place of run 25: a buffer chain to the
+  # inverter's old place at x = 483 um stayed when the inverter went into the fence)
+  set box_x0 [expr {round($x * $dbu)}]
+  set box_x1 [expr {round(($x + $tile_width) * $dbu)}]
+  set box_y0 [expr {round($fence_low * $dbu)}]
+  set box_y1 [expr {round($fence_high * $dbu)}]
   foreach name $clamps {
-    $group addInst [$block findInst $name]
+    set inst [$block findInst $name]
+    $group addInst $inst
+    set master [$inst getMaster]
+    lassign [$inst getLocation] inst_x inst_y
+    set fenced_x [expr {min(max($inst_x, $box_x0), $box_x1 - [$master getWidth])}]
+    set fenced_y [expr {min(max($inst_y, $box_y0), $box_y1 - [$master getHeight])}]
+    if {$fenced_x != $inst_x || $fenced_y != $inst_y} {
+      $inst setLocation $fenced_x $fenced_y
+    }
   }
   utl::info FLW 959 "tile $index: [llength $clamps] clamps in $rows rows above the tile"
 }
