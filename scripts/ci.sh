@@ -3,7 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-LOGS=build/ci
+# CI_LOGS moves the logs, CI_ONLY names the steps to run (all by default), CI_JOBS limits sign-off's cores
+LOGS=${CI_LOGS:-build/ci}
+ONLY=${CI_ONLY:-}
+JOBS=(${CI_JOBS:+-j "$CI_JOBS"})
 mkdir -p "$LOGS"
 passed=0
 failed=0
@@ -12,6 +15,9 @@ failures=()
 step() {
   local name=$1
   shift
+  if [[ -n $ONLY && " $ONLY " != *" $name "* ]]; then
+    return 0
+  fi
   local start=$SECONDS
   if "$@" >"$LOGS/$name.log" 2>&1; then
     passed=$((passed + 1))
@@ -24,9 +30,12 @@ step() {
   fi
 }
 
+# coverage runs beside mutants within each sign-off run
+CHECKS=lock,design,bench,coverage,mutants
+
 step model make model-test
-step signoff-tile signoff run signoff/qdb_tile.toml --only lock,design,bench,mutants --out "$LOGS/signoff-tile"
-step signoff-top signoff run signoff/qdb.toml --only lock,design,bench,mutants --out "$LOGS/signoff-top"
+step signoff-tile signoff run signoff/qdb_tile.toml --only "$CHECKS" "${JOBS[@]}" --out "$LOGS/signoff-tile"
+step signoff-top signoff run signoff/qdb.toml --only "$CHECKS" "${JOBS[@]}" --out "$LOGS/signoff-top"
 step tile-place make qdb_tile-place
 step tile-early make qdb_tile-early
 step top-synth make qdb-synth VIEWS_STAGE_qdb_tile=place
