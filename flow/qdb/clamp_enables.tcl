@@ -104,6 +104,25 @@ foreach region_group [$block getGroups] {
     incr sum_y $group_y
   }
 
+  # a fenced inverter (an OR clamp's enable) takes the gate's net directly, so that the buffers that placement
+  # put on its way go too: kept, they ran out to x = 283 um and back behind the held root (run 25)
+  foreach inst [$region_group getInsts] {
+    if {![regexp {^INVx} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm A]
+    lassign [qdb_enable_source [$pin getNet]] source buffers
+    if {$source eq $gate && [llength $buffers]} {
+      $pin disconnect
+      $pin connect $root_net
+      foreach buffer $buffers {
+        if {$buffer ni $old_buffers} {
+          lappend old_buffers $buffer
+        }
+      }
+    }
+  }
+
   # old buffers left without a load go; those that still drive other logic stay
   set removed 0
   set changed 1
