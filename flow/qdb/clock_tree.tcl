@@ -92,12 +92,18 @@ foreach iterm [$mux_net getITerms] {
     $iterm connect $clk_net
   }
 }
-[$trunk_end findITerm A] connect $mux_net
+# a buffer beside the mux drives the trunk, since the mux is a small and-or cell
+set trunk_head [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] clkbuf_trunk_head]
+set head_net [clock_net clknet_trunk_head]
+[$trunk_head findITerm A] connect $mux_net
+[$trunk_head findITerm Y] connect $head_net
+place_at $trunk_head [list [expr {$west_x + [[$mux getMaster] getWidth] + round(0.216 * $dbu)}] $trunk_y]
+[$trunk_end findITerm A] connect $head_net
 [$trunk_end findITerm Y] connect $clk_net
 place_at $trunk_end [list $centre_x $trunk_y]
-set trunk_repeaters [repeat_trunk $mux $::env(CLOCK_TRUNK_BUFFER) [expr {round($::env(CLOCK_TRUNK_REPEAT) * $dbu)}] trunk]
+set trunk_repeaters [repeat_trunk $trunk_head $::env(CLOCK_TRUNK_BUFFER) [expr {round($::env(CLOCK_TRUNK_REPEAT) * $dbu)}] trunk]
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
-set trunk_nets [list [$mux_net getName]]
+set trunk_nets [list [$head_net getName]]
 foreach inst [$block getInsts] {
   if {[string match clkbuf_trunk_rep* [$inst getName]]} {
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]

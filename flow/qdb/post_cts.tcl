@@ -93,7 +93,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set path [list [$source getName]]
   for {set level 1} {$level < $depth} {incr level} {
     set driver [driver_of $source]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    # the trunk from the west end is no level of the register tree: the tiles' gate at its end stays there
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [string match clkbuf_trunk_* [$driver getName]]} {
       break
     }
     set source [[$driver findITerm A] getNet]
