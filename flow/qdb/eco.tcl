@@ -180,11 +180,17 @@ proc qdb_port_repeaters {limit_um master_name} {
     if {$count < 1} {
       continue
     }
-    set from [odb::dbNet_create $block "port_repeat_net_${ports}_0"]
+    # names not taken by an earlier session's repeaters (the fix round's setup session of run 25 stopped on
+    # port_repeat_5_5, ODB-0440)
+    set tag $ports
+    while {[$block findNet "port_repeat_net_${tag}_0"] ne "NULL"} {
+      incr tag
+    }
+    set from [odb::dbNet_create $block "port_repeat_net_${tag}_0"]
     $driver disconnect
     $driver connect $from
     for {set step 1} {$step <= $count} {incr step} {
-      set buffer [odb::dbInst_create $block $master "port_repeat_${ports}_$step"]
+      set buffer [odb::dbInst_create $block $master "port_repeat_${tag}_$step"]
       set fraction [expr {double($step) / ($count + 1)}]
       set x [expr {round($driver_x + $fraction * ($port_x - $driver_x))}]
       set y [expr {round($driver_y + $fraction * ($port_y - $driver_y))}]
@@ -194,7 +200,7 @@ proc qdb_port_repeaters {limit_um master_name} {
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $from
       if {$step < $count} {
-        set from [odb::dbNet_create $block "port_repeat_net_${ports}_$step"]
+        set from [odb::dbNet_create $block "port_repeat_net_${tag}_$step"]
       } else {
         set from $net
       }
