@@ -44,3 +44,4 @@ qdb,run23,2026-12-26,217138e,final,22.3,,8.8,0,2,4809.0,,38504
 qdb,run24,2026-12-26,a1e3ba3,final,45.2,,17.0,0,0,4839.8,,38915
 qdb,run24b,2026-12-26,5ddcf3e,final,45.2,,17.0,0,0,4839.6,,38914
 qdb_tile,final14,2026-12-26,ee6ca93,final,17.1,0,8.4,0,0,4062.7,60.6,23638
+qdb,run25,2026-12-26,53b62cc,route (clean stage; clock-skew ECO stopped),,,,0,,,,
