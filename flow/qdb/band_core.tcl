@@ -1,5 +1,5 @@
-# the core shrinks to the band, where the rows are, since the detailed placer indexes rows from the core's
-# south edge (a core that keeps the tile row without its rows stopped it in a range check)
+# the core shrinks to the band, since the detailed placer indexes rows from the core's south edge and stopped
+# in a range check on a core that kept the tile row without rows
 set block [ord::get_db_block]
 set south [[$block getCoreArea] yMax]
 foreach row [$block getRows] {

@@ -1,6 +1,5 @@
-# each tile's AND-clamp enable: the gate that makes it from the tile's isolation flop drives a root buffer,
-# which drives one buffer for each group of clamps along the tile. Left to repair, the enable of tile 6 took
-# 500 ps through buffers strung out to x = 264 um and back (run place6). The nets are held as built.
+# each tile's AND-clamp enable: its gate drives a root buffer over one buffer for each group of clamps along
+# the tile. The nets are held as built, since left to repair the enable of tile 6 took 500 ps (place6).
 set block [ord::get_db_block]
 set enable_groups 8
 
@@ -49,7 +48,7 @@ foreach region_group [$block getGroups] {
     error "clamp_enables: tile $index has no AND clamp"
   }
 
-  # the gate, and the buffers that placement put between it and the clamps
+  # the gate, and buffers that placement put after it
   set gate ""
   set old_buffers {}
   foreach item $enable_pins {
@@ -67,7 +66,7 @@ foreach region_group [$block getGroups] {
   }
   set root_net [[$gate findITerm Y] getNet]
 
-  # groups along the tile, each under a buffer at its middle
+  # groups along the tile, a buffer at each middle
   set sorted [lsort -integer -index 1 $enable_pins]
   set size [expr {int(ceil([llength $sorted] / double($enable_groups)))}]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clamp_enable_root_$index]
@@ -104,7 +103,7 @@ foreach region_group [$block getGroups] {
     incr sum_y $group_y
   }
 
-  # old buffers left without a load go; those that still drive other logic stay
+  # old buffers without a load go
   set removed 0
   set changed 1
   while {$changed} {
@@ -124,7 +123,7 @@ foreach region_group [$block getGroups] {
     }
   }
 
-  # the root buffer at the groups' middle, between the gate and the group buffers
+  # root buffer at the groups' middle
   set groups [expr {min($enable_groups, int(ceil([llength $sorted] / double($size))))}]
   set group_net [odb::dbNet_create $block clamp_enable_net_root_$index]
   foreach iterm [$root_net getITerms] {

@@ -17,10 +17,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each tile's clamps in a fence right above the tile, sized for 30% of its rows. The fences are made after
-# global placement and bind the detailed placer, which moves each clamp the short way from where
-# timing-driven placement put it.
-# the fences start on the core's first row, right above the tiles
+# each tile's clamps in a fence right above the tile, 30% of its rows, made after global placement so that
+# the detailed placer moves each clamp the short way from where timing-driven placement put it
 set fence_low [qdb_um [[$block getCoreArea] yMin]]
 foreach index [lsort -integer [dict keys $tiles]] {
   set tile [dict get $tiles $index]
@@ -35,8 +33,8 @@ foreach index [lsort -integer [dict keys $tiles]] {
       if {[regexp {^(AND2|OR2)x} [[$inst getMaster] getName]] && [$inst getName] ni $clamps} {
         lappend clamps [$inst getName]
         set area [expr {$area + [qdb_um [[$inst getMaster] getWidth]] * $row_height}]
-        # an OR clamp's enable comes through an inverter of the AND clamps' enable: left free, tile 7's went
-        # to x = 483 um, 124 um from its clamp, behind a buffer chain out to x = 283 um (first place of run 25)
+        # with the inverter that makes an OR clamp's enable: left free, tile 7's stood 124 um from its clamp
+        # (run 25)
         foreach enable [$inst getITerms] {
           set enable_net [$enable getNet]
           if {![$enable isInputSignal] || $enable_net eq "NULL" || $enable_net eq [$iterm getNet]} {
@@ -52,8 +50,8 @@ foreach index [lsort -integer [dict keys $tiles]] {
       }
     }
   }
-  # and the tile's copy of iso_active with the gate that makes the clamp enable from it: left free, that gate
-  # went towards scan_mode's pin at the west edge, and tile 7's enable took 680 ps (run place4)
+  # and the tile's copy of iso_active with its enable gate: left free, that gate went towards scan_mode's pin
+  # (place4)
   foreach inst [$block getInsts] {
     if {[string map {\\ ""} [$inst getName]] ne "g_clamp\[$index\].u_iso_hold"} {
       continue
@@ -74,9 +72,8 @@ foreach index [lsort -integer [dict keys $tiles]] {
   odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($fence_low * $dbu)}] \
     [expr {round(($x + $tile_width) * $dbu)}] [expr {round($fence_high * $dbu)}]
   set group [odb::dbGroup_create $region clamps_tile$index]
-  # a member outside the fence moves to its nearest point in it now, so that the place stage's repair
-  # buffers its nets where the detailed placer will put it (first place of run 25: a buffer chain to the
-  # inverter's old place at x = 483 um stayed when the inverter went into the fence)
+  # a member outside the fence moves to its nearest point in it now, so that the place stage's repair buffers
+  # its nets where the detailed placer will put it (run 25)
   set box_x0 [expr {round($x * $dbu)}]
   set box_x1 [expr {round(($x + $tile_width) * $dbu)}]
   set box_y0 [expr {round($fence_low * $dbu)}]

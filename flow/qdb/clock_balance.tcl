@@ -1,22 +1,14 @@
-# late register leaves fed from an earlier point of the tree. The tree builder clusters the top's registers
-# around the band's middle: leaves of registers 200 um west of it hang on a level-3 buffer at the middle,
-# and the long wire gets wire buffers after the tree (repair_clock_nets), so that those registers come
-# about 100 ps after the mean (u_regs.cfg_addr[4] at 587.3 ps against a mean of 479.8 ps at SS, port skew
-# 107.5 ps against 58.8 ps, run 18). Register leaves (buffers, and clock gates without a tree of their
-# own) whose registers come more than TOP_CLOCK_LATE ps after the mean are grouped by place
-# (TOP_CLOCK_REACH um across at most); each group gets a feeder buffer
-# (TOP_CLOCK_FEEDER) at its middle, whose input joins the ungated clock net that brings the group's
-# registers nearest the mean; buffers left without loads go. Hung straight on the nearest nets, the leaves
-# loaded them so that the clock gates on them, and 300 registers behind those, came 20 ps later (test on
-# run 18's placed top). Later rounds move a feeder again by the delays then measured, while its registers
-# are more than TOP_CLOCK_LATE / 2 off the mean. Arrivals at the slow corner, placement parasitics.
+# late register leaves get a feeder from an earlier point of the tree. The tree builder hangs far leaves on a
+# buffer at the band's middle, and their registers came about 100 ps after the mean (run 18). Each group of
+# late leaves gets its feeder at its middle: hung straight on the nearest nets, the leaves made the gates on
+# those nets late instead.
 source $::env(QDB_CLOCK_PROCS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set late $::env(TOP_CLOCK_LATE)
 set reach [expr {round($::env(TOP_CLOCK_REACH) * $dbu)}]
-# wire delay per um of Manhattan distance from the new driver, a first guess that the next round corrects;
-# global, since the flow sources this file inside a procedure
+# wire delay a um, a guess that the next round corrects; global, since the flow sources this file inside a
+# procedure
 set ::qdb_wire_ps_per_um 0.3
 
 proc qdb_sta_pin {inst name} {
@@ -53,8 +45,7 @@ proc qdb_ungated {inst} {
   return 0
 }
 
-# the clock input of a leaf driver: a buffer on the ungated tree, or a clock gate with no tree of its own
-# whose clock comes from it; none for any other driver
+# clock input of a leaf driver: a buffer on the ungated tree, or a clock gate without a tree of its own
 proc qdb_clock_input {inst} {
   set master [[$inst getMaster] getName]
   if {[string match BUF* $master] && [qdb_ungated $inst]} {
@@ -97,7 +88,7 @@ proc qdb_remove_unloaded {} {
 }
 
 
-# {unit {sum count}}: mean arrival of the core_clk registers under each ungated buffer that drives them
+# {unit {sum count}}: mean core_clk register arrival under each ungated buffer
 proc qdb_register_arrivals {} {
   set axi_pins [dict create]
   foreach pin [sta::all_registers -clock_pins -clock [get_clocks axi_clk]] {
@@ -154,8 +145,7 @@ proc qdb_candidates {} {
   return $candidates
 }
 
-# the candidate that brings a buffer's registers nearest the mean, given the delay from its input to them;
-# none of the buffer's own subtree
+# source that brings a buffer's registers nearest the mean, outside its own subtree
 proc qdb_best_source {inst delay mean candidates exclude} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [centre $inst] x0 y0
@@ -220,8 +210,7 @@ foreach group [split_groups $late_leaves 16 $reach] {
 }
 utl::info FLW 951 "clock balance: mean [format %.1f $mean] ps at SS, [llength $late_leaves] register leaves later than [format %.1f [expr {$mean + $late}]] ps under [llength $feeders] feeders"
 
-# each round moves every feeder whose registers are more than TOP_CLOCK_LATE / 2 off the mean to the source
-# that brings them nearest it, within twice TOP_CLOCK_REACH; a last round only measures
+# rounds: a feeder more than TOP_CLOCK_LATE / 2 off the mean moves again; the last round only measures
 set rounds 5
 for {set round 1} {$round <= $rounds && [llength $feeders] > 0} {incr round} {
   estimate_parasitics -placement

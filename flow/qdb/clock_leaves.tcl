@@ -1,16 +1,7 @@
-# leaves of the register tree that the tree builder spread too wide: a leaf buffer whose loads (no buffer, no
-# tile: the tile trunk is built by flow/qdb/clock_tree.tcl) span more than
-# TOP_CLOCK_LEAF_SPAN (x plus y extent) is cut by span, the first group keeps the buffer, each other group gets
-# a copy of it on the same input net at its middle; then long clock wires get buffers. In run 15 leaves of
-# 30 to 34 registers spread over up to 205 um gave 113.4 ps of clock slew at TT (139 pins against 60 ps), and
-# the leaf of u_scoreboard.u_order.read_ptr[2], behind two wire buffers, came 81.5 ps after the mean at SS.
-# The tree builder's own wire repair puts buffers (wire*, max_length*) on leaves that reach far registers; such
-# a leaf had a buffer among its loads and was left whole: in run 23 clkbuf_leaf_55_clk_top_regs reached
-# registers from x 27 to 273 um through wire7197, which was cut as a leaf of its own, and its 20 registers at
-# x 218 to 273 um kept the buffer at x 177 um (119.3 ps of clock slew at TT). Those wire buffers are now taken
-# out first, their loads put back on the leaf, and the leaf is cut as a whole. The tree builder's dummy loads
-# (clkload*) on a leaf that is cut go: they were sized for the whole leaf, and in run 23 one copy drove
-# nothing but one
+# register leaves that the tree builder spread too wide are cut by span (TOP_CLOCK_LEAF_SPAN, x plus y
+# extent), each new group under a copy of the buffer at its middle (run 15). The builder's wire buffers on a
+# leaf are taken out first, so that the leaf is cut as a whole (run 23), and its dummy loads (clkload*) go,
+# since they were sized for the whole leaf.
 source $::env(QDB_CLOCK_PROCS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,8 +23,7 @@ proc qdb_leaf_driver {net} {
   return $driver
 }
 
-# a buffer of the tree builder's wire repair (wire*, max_length*) whose output reaches no port; port buffers
-# such as output1032 on clk_axi_out are not
+# a wire buffer of the tree builder (wire*, max_length*) that reaches no port
 proc qdb_wire_buffer {inst} {
   if {![string match BUF* [[$inst getMaster] getName]] ||
       !([string match wire* [$inst getName]] || [string match max_length* [$inst getName]])} {
@@ -62,8 +52,7 @@ proc qdb_wire_ends_at_loads {net} {
   return 1
 }
 
-# a tree buffer's net whose buffer loads are all wire buffers that end at loads: the wire buffers go, their
-# loads join the net; the number of buffers taken out
+# wire buffers under a tree net that end at loads go and their loads join the net; returns the count
 proc qdb_dissolve_wires {net} {
   set driver NULL
   foreach iterm [$net getITerms] {

@@ -1,8 +1,5 @@
-# top clock: the mux at the west pins drives a trunk to the band's centre, and that two branches. The tiles'
-# clock gate sits at the centre and drives a trunk of its own to the eight tile clock pins; a root buffer beside it drives every other load, for which
-# the tree builder is given that root's net and the larger gated nets. Left to the tree builder, the tiles'
-# gate stood at x = 92 um and was balanced against the registers: it took 307 ps at SS, the tile pins 503 to
-# 615 ps, and delay chains put the registers at 847 ps on average (run place7, first tree).
+# the tiles' clock gate and trunk are built by script: left to the tree builder, the gate was balanced
+# against the registers and the tile pins came after 500 ps at SS (place7)
 source $::env(QDB_CLOCK_PROCS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,10 +13,8 @@ proc qdb_find {name} {
   error "clock_tree: no instance $name"
 }
 
-# repeaters on the trunk: a load farther than TILE_CLOCK_REPEAT um from its driver gets a chain of buffers on
-# the line to it, at most that far apart. Routed, the root's 140 to 160 um to the next level took 108 ps at
-# FF (net7126: 3.8 kOhm, 30 fF extracted), the tile pins came 58 ps later than the placement estimate and the
-# top's registers 39 ps earlier, and hold from the ports into the tiles missed by 49.3 ps at FF (run 17)
+# trunk repeaters at most TILE_CLOCK_REPEAT um apart, since a routed leg of 140 to 160 um took 108 ps at FF
+# (run 17)
 proc repeat_trunk {driver master limit prefix} {
   set block [ord::get_db_block]
   set net [[$driver findITerm Y] getNet]
@@ -51,7 +46,7 @@ proc repeat_trunk {driver master limit prefix} {
   }
   return $added
 }
-# SRAM clock pins wait off the tree; they are hung on the nearest register leaf after it (post_cts.tcl)
+# SRAM clock pins wait off the tree (post_cts.tcl)
 global qdb_sram_clock_pins qdb_sram_clock_flops
 set qdb_sram_clock_pins {}
 set qdb_sram_clock_flops {}
@@ -74,9 +69,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 941 "SRAM clock pins off the tree: [llength $qdb_sram_clock_pins], registers on their net: [llength $qdb_sram_clock_flops]"
 
-# the mux at the west end drives a trunk east to a buffer at the band's centre, over the channel between
-# tiles 3 and 4, which takes every load of the mux; repeaters at most CLOCK_TRUNK_REPEAT um apart, all at the
-# mux's height, above the clamps' fences. Its nets are twice as wide and twice as far apart as others.
+# trunk from the west-end mux to a buffer at the band's centre, over the channel between tiles 3 and 4 and
+# above the clamp fences; its nets get twice the width and spacing
 source $::env(QDB_GEOMETRY)
 set geometry [qdb_geometry]
 set mux [qdb_find u_clocks.u_clock_mux.u_mux]
@@ -113,8 +107,7 @@ set mux_x $centre_x
 set mux_y $trunk_y
 set tile_gate [qdb_find u_clocks.u_tile_clock_gate.u_icg]
 $tile_gate setLocation [expr {$mux_x + round(2.0 * $dbu)}] $mux_y
-# the tiles' gate drives the trunk's root on the band's first row, 40 um away: as ICGx1 it took 68 ps and
-# gave 122 ps of slew at SS (run 16, first tree)
+# a stronger tiles' gate, since the trunk's root is 40 um away: as ICGx1 it gave 122 ps of slew (run 16)
 $tile_gate swapMaster [[ord::get_db] findMaster $::env(TOP_SMALL_GATE)]
 set tile_clk [[$tile_gate findITerm GCLK] getNet]
 
@@ -130,10 +123,8 @@ foreach iterm [$clk_net getITerms] {
 [$top_root findITerm Y] connect $top_net
 place_at $top_root [list [expr {$mux_x - round(2.0 * $dbu)}] $mux_y]
 
-# the registers' branch waits for the tile pins' trunk and the tiles' own tree, so that the tile registers
-# and the top's land together: the port budgets of both levels count from the same mean arrival. Without
-# it the top's registers came about 100 ps before the tiles' (place7, tree b), and the hold repair of every
-# port-to-tile path took 6,500 buffers (place8).
+# delay ahead of the registers' branch, so that the top's registers land with the tile registers: the port
+# budgets of both levels count from the same mean arrival (place8)
 lassign $::env(TOP_CLOCK_DELAY) delay_count delay_master
 set from $clk_net
 for {set index 0} {$index < $delay_count} {incr index} {
@@ -146,8 +137,7 @@ for {set index 0} {$index < $delay_count} {incr index} {
 }
 [$top_root findITerm A] connect $from
 
-# tile trunk: levels of buffers over groups of tile pins (TILE_CLOCK_TRUNK), and a root under the gate;
-# all on the band's first row, right above the tile pins
+# tile trunk on the band's first row, right above the tile pins
 set items [load_pins $tile_clk]
 set pin_count [llength $items]
 set row_y [[$block getCoreArea] yMin]
@@ -185,7 +175,7 @@ if {$::env(TILE_CLOCK_REPEAT) > 0} {
 }
 utl::info FLW 947 "clock: $repeaters repeaters on the tile trunk, at most $::env(TILE_CLOCK_REPEAT) um apart"
 
-# the tree builder: the root's net and every gated net of more than 16 registers under it
+# tree builder nets: the root's, and gated nets of more than 16 registers
 set tree_nets [list [$top_net getName]]
 foreach iterm [$top_net getITerms] {
   set inst [$iterm getInst]
@@ -197,8 +187,8 @@ foreach iterm [$top_net getITerms] {
     lappend tree_nets [$gated getName]
   }
 }
-# the gates of the smaller nets drive their registers with no tree: a stronger gate at their middle. As
-# ICGx1 where the placer left them, 1,553 clock pins saw up to 178 ps of slew at TT (place9)
+# smaller gated nets get no tree but a stronger gate at their middle: ICGx1 gates where the placer left them
+# gave up to 178 ps of clock slew (place9)
 set gate_master [[ord::get_db] findMaster $::env(TOP_SMALL_GATE)]
 set small_gates 0
 foreach iterm [$top_net getITerms] {

@@ -6,7 +6,7 @@ LEVEL_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
 ROOT_DIR := $(abspath $(LEVEL_DIR)/../..)
 
-# sources, as the design file lists them, less the tile, which is a black box by its Liberty
+# sources less the tile, a black box by its Liberty
 export VERILOG_FILES = $(shell python3 $(LEVEL_DIR)/top_files.py $(ROOT_DIR))
 export SDC_FILE = $(LEVEL_DIR)/qdb.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
@@ -23,11 +23,11 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# the stock adder map builds the picker's sums as ripple chains of FAx1 and HAxp5 (900 ps at SS in run place1)
+# no stock adder map, which built the picker's sums as ripple chains of FAx1 and HAxp5 (place1)
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
-# timing at both corners, with each macro's own view; the register file has a typical view only
+# both corners, each macro with its own view; the register file has a typical view only
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/qdb_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/qdb_tile_fast.lib

@@ -1,19 +1,18 @@
-# clock wires are estimated at M5's resistance, since the tree is routed on M4 to M6, from the tree on; M8
-# and M9 get a resistance, which the final report's drop analysis needs (PSM-0021)
+# clock wires at M5's resistance from the tree on, since the tree is routed on M4 to M6; M8 and M9 get a
+# resistance for the final report's drop analysis (PSM-0021)
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 
-# the mux drives the tiles' gate, with a trunk of its own, and a root buffer over the registers' tree of BUFx12
-# (flow/qdb/clock_tree.tcl); the SRAMs join the register tree after it
+# tiles' gate and trunk, and the registers' root, by script
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
-# the trunk from the mux at the west end to the band's centre: BUFx24 at most 90 um apart
+# west-end trunk, BUFx24 at most 90 um apart
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_REPEAT = 90
 export QDB_CLOCK_PROCS = $(LEVEL_DIR)/../qdb_tile/clock_procs.tcl
 export TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export TOP_CLOCK_DELAY = 5 BUFx12_ASAP7_75t_L
 export TILE_CLOCK_BRANCH_BUFFER = BUFx24_ASAP7_75t_L
-# the tile trunk: a buffer over each pair of tile pins and one over each pair of those. A buffer over four
-# pins drove 74 fF over 110 um: u_tile7/core_clk came 63 ps after it, with 188 ps of slew, at FF (run 15)
+# tile trunk: a buffer over each pair of tile pins and one over each pair of those. A buffer over four pins
+# gave u_tile7/core_clk 188 ps of slew at FF (run 15).
 export TILE_CLOCK_TRUNK = 2 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L
 # trunk repeaters, um apart at most (0: none; flow/qdb/clock_tree.tcl)
 export TILE_CLOCK_REPEAT ?= 0
@@ -23,8 +22,7 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_CLUSTER_SIZE = 30
 export QDB_CLOCK_LEAVES = $(LEVEL_DIR)/clock_leaves.tcl
 export TOP_CLOCK_LEAF_SPAN = 50
-# register leaves more than TOP_CLOCK_LATE ps after the mean get feeders, one over each group of leaves
-# TOP_CLOCK_REACH um across at most (flow/qdb/clock_balance.tcl)
+# feeders for late register leaves
 export QDB_CLOCK_BALANCE = $(LEVEL_DIR)/clock_balance.tcl
 export TOP_CLOCK_LATE ?= 30
 export TOP_CLOCK_REACH ?= 80

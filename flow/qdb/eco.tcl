@@ -1,9 +1,5 @@
-# hold repair in one mode at one corner (ECO_MODE func or shift, ECO_CORNER slow or fast), on the placed top
-# after its tree (ECO_STAGE placed) or on the routed top (ECO_STAGE routed). Sign-off times each mode and
-# corner in a session of its own; with two corners loaded the AXI clock's latency mixes them, and the flow's
-# repair saw -310 ps on paths that one corner shows at -162 ps (place9), repairing what was not there and
-# leaving what was. On the routed top, a session places the new cells and removes the wires of the nets that
-# it changed; flow/qdb/eco_route.tcl routes the top again after the last session.
+# one mode and corner a session, as sign-off times them: with two corners loaded the AXI clock's latency
+# mixes them, and the repair chased misses that neither corner has (place9)
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set routed [expr {$::env(ECO_STAGE) eq "routed"}]
@@ -22,14 +18,7 @@ if {$repair eq "setup"} {
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the extractor takes cut resistances from the technology, which has none: the platform's values (kilo-ohms).
-# extract_parasitics does not annotate the timer: the parasitics go through a SPEF file, as in the stock final
-# report. Without it the routed sessions of run 15 timed pin loads only: u_tile7/core_clk at 84.1 ps at FF
-# where the sign-off's extraction gives 239.1 ps, and a hold slack of +16.0 ps where sign-off reads -48.7 ps.
-# Nets without wires (those that an earlier session changed) keep the placement estimate made first, which
-# the SPEF leaves as it is, and the resizer estimates the nets that it changes. With the SPEF alone they had
-# pin loads only: the routed setup session of run 18 saw -2.7 ps where sign-off, routed again, read
-# -76.2 ps behind eleven hold buffers, and its electrical repair missed 13 pins.
+# the technology has no cut resistances, so the platform's values (kilo-ohms) are set
 if {$routed} {
   set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
   foreach line [split [read $platform_rc] "\n"] {
@@ -41,6 +30,8 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   remove_fillers
 }
+# extract_parasitics does not annotate the timer, so the parasitics go through a SPEF file. Nets without
+# wires keep the placement estimate made first.
 proc update_parasitics {} {
   global routed mode corner
   if {$routed} {
@@ -57,34 +48,28 @@ if {$routed} {
   update_parasitics
 }
 
-# the flow's constraints with the tree built, in the mode asked for (the SDC takes its mode from
-# SIGNOFF_MODE; in shift it holds scan_mode and scan_en at 1). On the routed top they are read after the
-# extracted parasitics, so that the port budgets refer to the register that sign-off takes: read before them,
-# the sessions of run 24 took a register 8 ps later at FF than sign-off did. Placement estimates need the
-# clocks, so there the parasitics follow
+# constraints of the mode, tree built. On the routed top they are read after the extraction, so that the
+# port budgets refer to the register that sign-off takes (8 ps later at FF otherwise, run 24).
 if {$mode eq "shift"} {
   set ::env(SIGNOFF_MODE) shift
 }
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)
 set_propagated_clock [all_clocks]
-# in shift the SDC holds scan_en at 1, the AXI gate's test pin: OpenSTA then passes no edge through the gate
-# and leaves the AXI registers untimed, which sign-off times (axi_awvalid to u_regs.write_word[3] missed hold
-# by 33.2 ps at SS in shift, run 17). The repair frees it.
+# in shift the SDC holds scan_en, the AXI gate's test pin, at 1, and OpenSTA then leaves the AXI registers
+# untimed: the repair frees it
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 if {!$routed} {
   update_parasitics
 }
-# nets on paths with less than ECO_SETUP_GUARD of setup slack in func at SS: the first session (func, slow)
-# lists them, and every later session holds them, since a repair at FF or in shift sees no func setup at SS.
-# Unheld, the placed FF and shift sessions of run 16 put three hold buffers ahead of rst_n's input buffer,
-# and setup into the clock gates' enables missed by 52.8 ps at SS
+# setup guard: the first session (func, slow) lists the nets under ECO_SETUP_GUARD of setup slack, and every
+# later session holds them, since a repair at FF or in shift sees no func setup at SS
 set guard_file $::env(RESULTS_DIR)/eco_$::env(ECO_STAGE)_setup_nets.txt
 set held_nets {}
 if {$repair eq "setup"} {
-  # a setup session holds nothing
+  # nothing held
 } elseif {$mode eq "func" && $corner eq "slow"} {
   set guarded {}
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
@@ -126,7 +111,7 @@ proc release_held {} {
   }
 }
 
-# each net's pins before the session's changes, so that the wires of every net that it changes can be removed
+# pins of each net before the session
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
@@ -141,11 +126,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# output ports far from their driver get repeaters, at most ECO_PORT_REPEAT um apart, on the line from the
-# driver to the port: repair_design leaves a net to a port as it is, and scan_out[5] came at 928.8 ps of slew
-# at SS, 440 um of wire from its chain's last register (run 19). Only nets whose one load is the port; the
-# chain goes between the driver and the port's own net, which keeps its name. Placed on the line, clamped to
-# the core; flow/qdb/eco_route.tcl legalises them.
+# repeaters on output ports far from their driver, since repair_design leaves a net to a port as it is; the
+# port's own net keeps its name, and eco_route.tcl legalises the repeaters
 proc qdb_port_repeaters {limit_um master_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -207,9 +189,8 @@ proc qdb_port_repeaters {limit_um master_name} {
   return $added
 }
 
-# the routed setup session repairs the scan_mode port's own net too, which the place stage holds: routed, it
-# gave 608 ps of slew at SS at the clock mux's select pins (run 17). Its loads, the clock mux, are kept as
-# instantiated; they are released and the case analysis lifted while repair_design runs.
+# the routed setup session also repairs the scan_mode port's net, which the place stage holds; the clock mux
+# on it is released and the case analysis lifted meanwhile
 if {$routed && $repair eq "setup"} {
   set kept {}
   foreach iterm [[[$block findBTerm scan_mode] getNet] getITerms] {
@@ -221,17 +202,13 @@ if {$routed && $repair eq "setup"} {
   }
   unset_case_analysis [get_ports scan_mode]
   qdb_port_repeaters $::env(ECO_PORT_REPEAT) $::env(ECO_PORT_REPEATER)
-  # in the first round every signal net is routed again after the sessions, and the repair reads placement
-  # estimates; in the fix round (ECO_ROUND fix) only the nets that it changes are, and it reads the routing:
-  # with the estimate, 148 um from g_clamp[0].u_t_backlog.g_and.g_bit[13].u_cell to its loads gave no slew
-  # miss, where the routing gave 402.7 ps at SS (run 20)
+  # the fix round reads the routing: the placement estimate missed a 402.7 ps slew on a long clamp net (run 20)
   if {$fix_round} {
     update_parasitics
   } else {
     estimate_parasitics -placement
   }
-  # with 10% of margin on slew and load, for the top's routing again after this session: without it 13 pins
-  # came 355.5 ps against 320 ps after that routing (run 18)
+  # margins for the routing again after this session
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
   foreach inst $kept {
@@ -239,16 +216,14 @@ if {$routed && $repair eq "setup"} {
   }
 }
 
-# the repair stops after ECO_MAX_ITERATIONS: in run 15 the routed FF session reached +5.5 ps and then went on
-# adding buffers for 15 minutes without gain at u_walker.oldest[2]/SI, short of its margin of 15 ps
+# the iteration limit stops a repair that goes on adding buffers without gain (run 15)
 set margin $::env(ECO_HOLD_MARGIN)
 if {$repair eq "setup"} {
   set before [sta::format_time [sta::worst_slack_cmd max] 1]
   utl::info FLW 971 "$session: worst setup slack $before ps"
-  # with ECO_SETUP_MARGIN for the top's routing again after the session: repaired to 0.0 ps, setup came
-  # -16.2 ps at SS after that routing (run 19)
+  # setup margin for the routing again after the session
   if {$before < $::env(ECO_SETUP_MARGIN)} {
-    # hold buffers stay: the repair sizes and buffers, and removes none
+    # hold buffers stay
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
       -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
   } else {
@@ -257,9 +232,7 @@ if {$repair eq "setup"} {
 } else {
   set before [sta::format_time [sta::worst_slack_cmd min] 1]
   utl::info FLW 971 "hold $session: worst hold slack $before ps, margin $margin ps"
-  # scan links (SI pins) are repaired to ECO_SCAN_MARGIN only: in the routed FF session of run 24, 4,023 of
-  # the 4,627 endpoints under the 25 ps margin were SI pins, 90 of them under 10 ps, and 4,647 of the 6,257
-  # buffers went to SI pins alone, while routing again moved unrepaired SI endpoints by 10.7 ps at most
+  # scan links (SI pins) only to ECO_SCAN_MARGIN, since they took most of the hold buffers (run 24)
   set scan_margin [expr {[info exists ::env(ECO_SCAN_MARGIN)] ? $::env(ECO_SCAN_MARGIN) : $margin}]
   if {$before < $margin && $scan_margin < $margin} {
     set scan_pins [get_pins -hierarchical */SI]
@@ -277,11 +250,8 @@ if {$repair eq "setup"} {
   }
 }
 
-# scan links short of the margin after the repair get a buffer ahead of the SI pin alone, on a net of their
-# own (in the fix round): where the setup guard holds the link's net, the repair leaves it, and
-# u_input.stage_slot[1] to u_walker.free_slot[1]/SI stood at +5.7 ps in the func FF session and -0.6 ps once
-# routed again (run 20). The guard is lifted on that net while the buffer goes in; the net's other loads keep
-# their driver and see the buffer's input in place of the SI pin.
+# fix round: a scan link still short of the margin gets a buffer ahead of its SI pin alone, since the repair
+# leaves a net that the setup guard holds. The guard is lifted on that net while the buffer goes in.
 if {$repair eq "hold" && $fix_round} {
   set linked 0
   foreach pin [get_pins -hierarchical */SI] {
@@ -305,11 +275,8 @@ if {$repair eq "hold" && $fix_round} {
   }
 }
 
-# on the placed top only the new and the resized cells move into place. On the routed top the new cells wait
-# for flow/qdb/eco_route.tcl, which legalises them in a session of its own: legalised in the repair's session,
-# with the old cells locked or not, they left filler placement in an endless search of odb's instance names
-# (dbInst::create), in that session or a fresh one (tests of run 16 on the route stage's database of run 15;
-# the legalisation in a session of its own, then fillers, took 1 s)
+# legalise the placed top's new cells. The routed top's wait for eco_route.tcl, since legalised in this
+# session they sent filler placement into an endless search of instance names (dbInst::create).
 if {!$routed} {
   set locked {}
   foreach entry $old_insts {

@@ -1,16 +1,6 @@
-# corner-spacing repair on the routed top, metal only (one pass a session, flow/qdb/frame.mk runs several).
-# While the routed step routes again (flow/qdb/eco_route.tcl), held nets are special wires, and the detailed
-# router does not check corner spacing against special wires: run 21 had 118 corner-spacing misses on M2, M3
-# and M4 between a net routed again and a held net (sign-off's routing check), the first round alone 32, each
-# against a clock net. Nothing else of the router's rules was missed there.
-# A pass: the router's own rule check (drt::check_drc) over the block; for each corner-spacing marker between
-# two shapes whose convex corners face each other across the marker, one of the two shapes gets a patch (a
-# RECT in its net's wire) that carries it along the axis of the smaller gap, ECO_CORNER_OVERLAP past the other
-# shape's edge, so that the two run side by side (the ordinary spacing rule) instead of corner to corner.
-# The patch goes to the first of the two shapes whose patch is clear of other nets (proc patch_clear); a
-# marker with neither is left, and said. With ECO_CORNER_PATCH 0 the pass only counts.
-# Writes ECO_OUT, its rule check (ECO_OUT.drc.rpt), and the shorts and unpatched corner-spacing markers
-# (ECO_OUT.left.rpt, for flow/qdb/eco_free.tcl); its last lines say how many patches and markers.
+# held nets are special wires while eco_route.tcl routes again, and the detailed router does not check corner
+# spacing against special wires (run 21). Each corner-spacing marker between facing convex corners gets a
+# patch that carries one shape past the other's edge, so that the two run side by side.
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -18,10 +8,10 @@ set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set overlap [expr {round($::env(ECO_CORNER_OVERLAP) * $units)}]
 set clear [expr {round($::env(ECO_CORNER_CLEAR) * $units)}]
-# the corner spacing of M2 and M3 (LEF58_CORNERSPACING CONVEXCORNER SPACING 0.02)
+# M2 and M3 corner spacing (LEF58_CORNERSPACING CONVEXCORNER SPACING 0.02)
 set corner [expr {round(0.020 * $units)}]
 
-# the router's rule check, as at the end of detailed routing, without the global router's guides
+# rule check without the guides
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
@@ -30,7 +20,7 @@ foreach net [$block getNets] {
 set report $::env(ECO_OUT).drc.rpt
 drt::check_drc -output_file $report -marker_name eco_corner
 set markers {}
-# shorts and the corner-spacing markers left unpatched, for flow/qdb/eco_free.tcl
+# shorts and unpatched markers for eco_free.tcl
 set left {}
 set counts [dict create]
 set in [open $report]
@@ -68,7 +58,7 @@ foreach {type_line srcs_line box_line} $lines {
 set found [llength $markers]
 utl::info FLW 996 "eco corner: markers by type: $counts"
 
-# every shape on the markers' layers in bins of 1 um: wires (vias' boxes included), patches, special wires
+# shapes on the markers' layers, 1 um bins
 set bin $units
 set layers [lsort -unique [lmap marker $markers { lindex $marker 0 }]]
 array set bins {}
@@ -80,7 +70,7 @@ proc add_shape {owner layer x1 y1 x2 y2} {
     }
   }
 }
-# the boxes of a net's wire on a layer: path shapes, vias' boxes, the router's patches
+# wire boxes of a net on a layer
 source [file join [file dirname [info script]] wire_patches.tcl]
 set patches [dict create]
 if {$found > 0} {
@@ -138,7 +128,7 @@ if {$found > 0 && $::env(ECO_CORNER_PATCH)} {
     }
   }
 }
-# a box seen from a patch that grows upwards (+y): directions up, down, right, left
+# a box as seen from an upward patch
 proc to_frame {direction x1 y1 x2 y2} {
   switch $direction {
     up { return [list $x1 $y1 $x2 $y2] }
@@ -147,10 +137,8 @@ proc to_frame {direction x1 y1 x2 y2} {
     left { return [list $y1 [expr {-$x2}] $y2 [expr {-$x1}]] }
   }
 }
-# whether a patch is clear: no shape of another net on it (a short), none on its track ahead of its new end
-# within ECO_CORNER_CLEAR (end of line), none ahead of it beside its track with a corner nearer than the corner
-# spacing (plus 2 nm); shapes beside it that reach back past its new end run side by side with it, which the
-# ordinary spacing rule judges and the patch does not change
+# a patch is clear when no shape of another net lies on it, on its track within ECO_CORNER_CLEAR ahead, or
+# beside it with a corner nearer than the corner spacing
 proc patch_clear {layer own direction x1 y1 x2 y2} {
   global bins bin clear corner
   set reach [expr {max($clear, $corner)}]
@@ -192,9 +180,7 @@ proc patch_clear {layer own direction x1 y1 x2 y2} {
   return 1
 }
 
-# candidates of a marker: a box of one of its nets with a corner on the marker's box, and the patch that
-# carries it across the marker along the axis of the smaller gap; on M2 and M3 only (convex corners 0.02 um
-# apart), the rule of the other layers differs
+# candidate patches, on M2 and M3 only since the other layers' rule differs
 set patched 0
 set blind 0
 set crowded 0
@@ -243,7 +229,7 @@ foreach marker $markers {
     utl::warn FLW 997 "eco corner: no shape found at the marker on $layer at [expr {$mx1 / double($units)}] [expr {$my1 / double($units)}] um"
     continue
   }
-  # the shortest clear patch: ECO_CORNER_OVERLAP past the other shape's edge, else twice or three times that
+  # shortest clear patch
   set choice {}
   set reasons {}
   foreach more {0 1 2} {
@@ -272,8 +258,8 @@ foreach marker $markers {
     utl::warn FLW 997 "eco corner: no clear patch at the marker on $layer at [expr {$mx1 / double($units)}] [expr {$my1 / double($units)}] um ([join [lrange $reasons 0 1] {; }])"
     continue
   }
-  # a marker whose patch the wire already holds is one that the rule check reports and no patch mends
-  # (OpenROAD's check reads such markers where sign-off's routing check reads none): not patched again
+  # a patch that the wire already holds is not made again: OpenROAD's check reports such a marker where
+  # sign-off's routing check reads none
   lassign $choice net direction px1 py1 px2 py2
   set covered 0
   foreach box [wire_boxes $net $layer] {
@@ -292,7 +278,7 @@ foreach marker $markers {
 
 if {$::env(ECO_CORNER_PATCH)} {
   foreach fix $fixes {
-    # anchored inside the shape that it carries on, half a width from its end
+    # anchored half a width inside the shape
     lassign $fix layer net direction x1 y1 x2 y2 x y
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]

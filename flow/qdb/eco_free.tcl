@@ -1,10 +1,6 @@
-# violations left on the routed top after routing again with held nets (flow/qdb/eco_route.tcl) and the
-# corner-spacing patches (flow/qdb/eco_corner.tcl): shorts, and corner-spacing markers that no patch could
-# mend. A held net is a fixed obstacle to the detailed router: run 21 kept 10 violations, 2 shorts among them,
-# through 64 passes, each between a net routed again and a held net. This takes the wires off every signal net
-# that a marker of ECO_DRC names and every signal net with a pin within ECO_FREE_NEAR um of one, so that
-# eco_route.tcl, run next on ECO_OUT, routes them again with every other net held. Clock nets stay held: their
-# wires set the clock's arrivals.
+# the detailed router treats held nets as fixed obstacles and cannot mend a short against one (run 21): the
+# nets that ECO_DRC's markers name, and those with a pin within ECO_FREE_NEAR um of one, lose their wires for
+# eco_route.tcl. Clock nets stay held, since their wires set the clock's arrivals.
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -65,7 +61,7 @@ dict for {name net} $free {
     incr freed
   }
 }
-# eco_route.tcl places the fillers again
+# fillers again in eco_route.tcl
 remove_fillers
 utl::info FLW 989 "eco free: [expr {[llength $lines] / 3}] markers, $named signal nets named, [dict size $free] nets in all, $freed wires taken off: [lrange [dict keys $free] 0 19]"
 write_db $::env(ECO_OUT)

@@ -1,28 +1,19 @@
-# the routed top again after the routed hold sessions (flow/qdb/eco.tcl): the new and resized cells are
-# legalised with the others locked, and the nets are routed from global routing on, with the route stage's
-# settings; then fillers. Nets held (ECO_HOLD clock: the clock's nets; all: every net) keep their wires: each
-# such net whose cells neither moved nor changed is held as a special net while the router runs (the router
-# moves wires of ordinary nets, whatever their type or flags), and gets its pins and wire back afterwards;
-# every other net is routed again. Routed again with the rest, the clock nets took other layers and moved
-# clock arrivals by up to 30 ps (clknet_3_7_0_clk_top_regs 6.30 kOhm against 5.17 kOhm, run 19b). Given the
-# old wires as ordinary wires, the detailed router left 685 nets open and crashed (place9); with the clock's
-# wires kept as ordinary wires it stopped with DRT-0206 on clock nets whose cells the legalisation had moved
+# held nets (ECO_HOLD clock or all) become special nets while the router runs, since it moves the wires of
+# ordinary nets whatever their type or flags. Routed again, the clock nets moved arrivals by up to 30 ps
 # (run 19b).
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
-# each cell of the routed database before the sessions (ECO_BASE): name, master, place
+# cells of the routed database before the sessions
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(ECO_BASE)
 array set base {}
 foreach inst [[[$base_db getChip] getBlock] getInsts] {
   set base([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
 }
-# the sessions' extraction rewrites every wire that it reads (one path a net, the router's patches gone): run
-# 20b held such wires and sign-off's routing check then found 24,021 min-area misses on M2 and 2,739 corner
-# spacing misses, and lvs 8 wires missing from the GDS. Each net that still has a wire gets the wire of the
-# routed database before the sessions back, copied as the router wrote it.
+# the sessions' extraction rewrites each wire it reads and drops the router's patches, so every net that
+# still has a wire gets its routed wire back
 set base_block [[$base_db getChip] getBlock]
 set copied 0
 foreach net [$block getNets] {
@@ -43,7 +34,7 @@ proc inst_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
 }
 
-# unchanged cells are locked while the new and resized ones are legalised
+# unchanged cells locked, the rest legalised
 set locked {}
 set moving 0
 foreach inst [$block getInsts] {
@@ -65,7 +56,7 @@ foreach inst $locked {
 }
 check_placement
 
-# the pins of the new, resized and moved cells, in bins of 2 um
+# pins of changed cells, 2 um bins
 set bin 2000
 array set pin_bins {}
 foreach inst [$block getInsts] {
@@ -85,9 +76,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# whether a wire has an M1 or M2 shape (a via from M1 or M2 included) over such a pin: held, such nets left
-# 11 shorts on M2 between a clock net and a new cell's pin that the router could not mend (it went through
-# all its 64 passes, 53 minutes; test on run 19b's sessions, every clock net held)
+# a wire with an M1 or M2 shape over such a pin is not held, since the router cannot mend a short against it
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 proc over_new_pin {wire} {
@@ -128,9 +117,7 @@ proc over_new_pin {wire} {
   return 0
 }
 
-# nets held (ECO_HOLD clock: clock nets; all: every signal and clock net): routed, on no port, no cell on them
-# new, resized or moved, and no M1 or M2 shape over a new, resized or moved cell's pin. The other nets of
-# those kinds are routed again, and all other signal nets too when only the clock is held.
+# held: routed nets of the ECO_HOLD kinds whose cells are unchanged and whose wire lies over no changed pin
 set hold_kinds [dict get {clock {CLOCK} all {SIGNAL CLOCK}} $::env(ECO_HOLD)]
 set held {}
 set rerouted {}
@@ -139,13 +126,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni $hold_kinds} {
     continue
   }
-  # a net to a port is held too; its port moves to a net of its own, without a wire, while the router runs.
-  # Taken off its net, the port crashed the router (TopLayerBTermHandler::processBTermsAboveTopLayer,
-  # SIGSEGV); left on its held (special) net, the router stopped with DRT-0222, the port not visited by any
-  # guide (run 23: core_clk and clk_axi_out with the clock held, ~2,900 ports with every net held). Routed
-  # again every time, the nets on ports left new corner-spacing misses on M4 against held nets in each clean
-  # round (run 23: 4, 2, 2); one clean round on run 23 with them held on ports' own nets: 193 nets routed,
-  # no M4 marker, sign-off's routing check passed (test)
+  # a net to a port is held too, its port on a net of its own while the router runs: taken off its net, the
+  # port crashed the router, and left on the held net it stopped the router with DRT-0222 (run 23)
   set keep [expr {[$net getWire] ne "NULL"}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -167,10 +149,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 981 "eco route, $::env(ECO_HOLD) held: [llength $held] nets held, [llength $rerouted] routed again ($over_pins over a new pin): [lrange $rerouted 0 9]"
 
-# a held net: its wire is detached and its shapes become special wires of the same net, a fixed obstacle to
-# the router
-# the router's patches (RECT in a wire) are no path shapes: they are read from a DEF of the block, each one
-# relative to the point before it, on the layer of its path or of the via before it
+# held nets as special wires, a fixed obstacle to the router; the router's patches come from a DEF, since
+# no path shape gives them
 set held_names {}
 foreach net $held {
   dict set held_names [$net getName] 1
@@ -276,8 +256,7 @@ foreach net $held {
     }
   }
   $wire detach
-  # its pins leave it while the router runs: the router's pin access crashed on cells' pins of a special net
-  # (odb::dbITerm::setAccessPoint, SIGSEGV)
+  # pins off the net while the router runs, since its pin access crashed on the pins of a special net
   set terms {}
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
@@ -292,7 +271,7 @@ foreach net $held {
     $iterm disconnectDbNet
     lappend terms $iterm
   }
-  # its ports go to a net of their own without a wire while the router runs
+  # ports on a net of their own
   set ports {}
   foreach bterm [$net getBTerms] {
     set port_net [odb::dbNet_create $block "eco_port_[$bterm getName]"]
@@ -316,7 +295,7 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# the held nets get their pins and wires back
+# pins and wires back
 set router_wires 0
 set port_wires 0
 foreach {net wire terms ports} $kept_wires {
@@ -335,9 +314,7 @@ foreach {net wire terms ports} $kept_wires {
     $bterm connect $net
     odb::dbNet_destroy $port_net
   }
-  # the router writes a wire of its own for a held net from the special wires: it goes, and the net's own
-  # wire comes back (run 20b, routed with the router's wires kept: 24,021 min-area misses on M2 where the
-  # patches were gone, and 8 wires missing from the GDS)
+  # the router's own wire for a held net goes, and the net's wire with its patches comes back
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr router_wires

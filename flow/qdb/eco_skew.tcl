@@ -1,16 +1,12 @@
-# clock-skew ECO on the cleaned, routed top. Port registers whose clock comes more than QDB_SKEW_LATE ps after
-# the registers' mean at SS in func, from this database's own routing, move to the input net of the buffer that
-# clocks them, one buffer's delay earlier, where that buffer drives the register alone; the buffer goes. The
-# input net loses its wire, so that flow/qdb/eco_route.tcl routes it again with every other net held.
-# Run 24: g_clamp[7].u_iso_hold, alone at x 538 um, came 60.4 ps after the mean (sign-off's port skew
-# limit 58.8 ps) behind a buffer with that one load.
+# a port register more than QDB_SKEW_LATE ps late at SS, alone behind its clock buffer, moves to that
+# buffer's input net and the buffer goes; eco_route.tcl routes the net again
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
-# func at SS, parasitics extracted as in flow/qdb/eco.tcl
+# func at SS, extracted parasitics
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)
@@ -31,7 +27,7 @@ set spef $::env(RESULTS_DIR)/eco_skew_slow.spef
 write_spef $spef
 read_spef $spef
 
-# port registers: launch to an output or capture from an input
+# port registers
 set port_regs {}
 foreach cell [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only] {
   dict set port_regs [get_full_name $cell] 1
@@ -40,7 +36,7 @@ foreach cell [get_fanout -from [all_inputs] -flat -only_cells -endpoints_only] {
   dict set port_regs [get_full_name $cell] 1
 }
 
-# arrivals against the mean of every register
+# arrivals against the registers' mean
 lassign [::clock_arrival::measure core_clk] name pins means
 if {![dict size $means]} {
   utl::error FLW 964 "eco skew: no clock arrival measured"
@@ -66,7 +62,7 @@ set moved 0
 set left 0
 foreach entry $late {
   lassign $entry name offset
-  # the database's names keep the netlist's escaped brackets
+  # escaped brackets, as in the netlist
   set reg [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {$reg eq "NULL"} {
     set reg [$block findInst $name]

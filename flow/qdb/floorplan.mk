@@ -1,4 +1,4 @@
-# outline from the tile's abstract, pins and macros by script, so neither the pin placer nor the macro placer acts
+# outline from the tile's abstract; pins and macros by script, with no pin or macro placer
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

@@ -8,9 +8,8 @@ set ::env(CORE_AREA) [list $::qdb_edge_margin $::qdb_south_margin \
   [expr {$die_width - $::qdb_edge_margin}] [expr {$die_height - $::qdb_north_margin}]]
 utl::info FLW 951 "die [format %.3f $die_width] x [format %.3f $die_height] um, tile pitch [dict get $geometry pitch] um"
 
-# the clock mux keeps its cells as instantiated; clamps and clock gates are not marked, since the resizer
-# cannot buffer a net whose loads are marked (RSZ-3006), and every clamp enable and scan_en has such loads.
-# The clock gates are dont_use, so they keep their size, and the run record counts the clamps after placement.
+# clamps and clock gates are not marked, since the resizer cannot buffer a net whose loads are (RSZ-3006); the
+# clock gates are dont_use, so they keep their size
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *clock_mux* [$inst getName]]} {

@@ -1,48 +1,36 @@
-# the top reads the tile's abstract and Liberty
+# tile abstract and Liberty
 PREREQUISITES_qdb_synth := $(BUILD)/qdb_tile/views/qdb_tile.lef \
   $(foreach corner,slow typical fast,$(BUILD)/qdb_tile/views/qdb_tile_$(corner).lib)
 
-# layout pictures of the top: clamps, then the units of the band's centre
+# picture groups: clamps, then the band's units
 PICTURE_GROUPS_qdb := 0 g_clamp* 1 u_input.* 2 u_scoreboard.* 3 u_picker.* 4 u_merge.* 5 u_walker.* 6 u_regs.*
 
-# hold repair one mode and corner a session (flow/qdb/eco.tcl), func and shift, slow and fast: after the tree,
-# on the placed top, and after routing, where flow/qdb/eco_route.tcl then routes the top again with the
-# clock's wires held. Each step reads its stage's own database and writes the next stage's input, so that a
-# rerun starts from the same database.
+# hold repair, one mode and corner a session (eco.tcl), after the tree and after routing. Each step reads its
+# stage's own database, so that a rerun starts from the same database.
 QDB_HOLD_MARGIN_placed ?= 10
-# after routing the margin covers the top's routing again after the sessions: with 15 ps, hold at FF missed by
-# 5.5 ps at 10 endpoints (run 17)
+# the routed margin also covers the routing again after the sessions (run 17)
 QDB_HOLD_MARGIN_routed ?= 25
-# scan links (SI pins) only to a margin of their own, as in the fix round (flow/qdb/eco.tcl)
+# scan links to a margin of their own
 QDB_SCAN_MARGIN_placed ?= 10
 QDB_SCAN_MARGIN_routed ?= 10
 QDB_HOLD_SESSIONS_placed ?= func:slow func:fast shift:slow shift:fast
-# and after routing a setup session at the end (MODE:CORNER:setup), since the hold buffers of the FF and shift
-# sessions on rst_n's branches cost 11.8 ps of setup at SS (run 17)
+# the routed round ends with a setup session, since the FF and shift hold buffers on rst_n's branches cost
+# setup at SS (run 17)
 QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast func:slow:setup
-# the resizer's iterations a session: after routing the FF session found 4,627 endpoints under the margin in
-# run 24, 4,023 of them scan links and 382 tile inputs, and 800 iterations left it at -28.1 ps (run 17);
-# 4,000 ended short of the margin (RSZ-0064) at +5.7 ps with 4,898 endpoints found under it, and scan_in[48]
-# to u_tile5/scan_in[2] missed hold by 8.7 ps after routing again (run 19); the session took about a minute
+# resizer iterations a session; 800 and then 4,000 left the routed FF session short of its margin (runs 17, 19)
 QDB_HOLD_MAX_ITERATIONS_placed ?= 800
 QDB_HOLD_MAX_ITERATIONS_routed ?= 12000
-# setup margin of the routed setup session; output ports farther than QDB_PORT_REPEAT um from their driver get
-# repeaters in it (flow/qdb/eco.tcl)
+# routed setup session: margin, and repeaters on output ports far from their driver
 QDB_SETUP_MARGIN ?= 20
 QDB_PORT_REPEAT ?= 80
 QDB_PORT_REPEATER ?= BUFx4_ASAP7_75t_L
 QDB_HOLD_SETUP_GUARD ?= 60
-# after the routed sessions and the top's routing again with the clock held, one more round (fix sessions,
-# MODE:CORNER[:setup]) at a smaller hold margin, with buffers ahead of scan links short of it; then only the
-# nets that it changed are routed, every other net held (flow/qdb/eco_route.tcl, ECO_HOLD all). Without it,
-# run 20 missed hold by 0.6 ps at FF at one scan link and slew by 82.7 ps at SS behind a clamp
-# (g_clamp[0].u_t_backlog.g_and.g_bit[13].u_cell, 148 um to its loads).
+# fix round after the routing again: a smaller hold margin with buffers ahead of short scan links, then only
+# the changed nets are routed again with every other net held (run 20)
 QDB_FIX_SESSIONS_routed ?= func:slow func:fast shift:fast func:slow:setup
 QDB_FIX_MARGIN ?= 10
 QDB_SCAN_LINK_BUFFER ?= BUFx2_ASAP7_75t_L
-# corner-spacing patches on the routed top (flow/qdb/eco_corner.tcl): at most QDB_CORNER_PASSES passes a round,
-# each patch QDB_CORNER_OVERLAP um past the other shape's edge (or twice or three times that), with QDB_CORNER_CLEAR
-# um free ahead of it; rounds of routing again around what is left (flow/qdb/eco_free.tcl)
+# corner-spacing patches (eco_corner.tcl) and rounds of routing again around what is left (eco_free.tcl)
 QDB_CORNER_PASSES ?= 3
 QDB_CORNER_OVERLAP ?= 0.010
 QDB_CORNER_CLEAR ?= 0.040
@@ -53,8 +41,7 @@ QDB_STAMPS := $(BUILD)/qdb/stamps
 PREREQUISITES_qdb_route := $(QDB_STAMPS)/hold_placed.done
 PREREQUISITES_qdb_final := $(QDB_STAMPS)/skew_routed.done
 
-# $(1) placed or routed, $(2) stage before, $(3) its database, $(4) the database written, $(5) prefix of the
-# databases between the sessions
+# $(1) placed or routed, $(2) stage before, $(3) its database, $(4) database written, $(5) session prefix
 define qdb_hold
 $(QDB_STAMPS)/hold_$(1).sha: $(QDB_STAMPS)/$(2).sha FORCE
 	@{ cat $$<; sha1sum flow/qdb/eco.tcl $(if $(filter routed,$(1)),flow/qdb/eco_route.tcl); \
@@ -105,10 +92,8 @@ endef
 $(eval $(call qdb_hold,placed,cts,4_1_cts.odb,4_cts.odb,4_9))
 $(eval $(call qdb_hold,routed,route,5_3_fillcell.odb,5_9_held.odb,5_9))
 
-# then the routed top is cleaned (flow/qdb/eco_corner.tcl, eco_free.tcl, eco_route.tcl): corner-spacing
-# patches pass after pass until a pass makes none; then, while shorts or unpatched corner-spacing markers are
-# left, their signal nets and those with a pin within QDB_FREE_NEAR um of one are routed again with every other
-# net held, at most QDB_FREE_ROUNDS times, each round followed by patch passes again
+# clean round: patch passes until one makes none, then at most QDB_FREE_ROUNDS rounds of routing again around
+# the shorts and unpatched markers, each followed by patch passes
 $(QDB_STAMPS)/clean_routed.sha: $(QDB_STAMPS)/hold_routed.sha FORCE
 	@{ cat $<; sha1sum flow/qdb/eco_corner.tcl flow/qdb/eco_free.tcl flow/qdb/eco_route.tcl flow/qdb/wire_patches.tcl; \
 	  echo "corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR) free $(QDB_FREE_ROUNDS) $(QDB_FREE_NEAR)"; } >$@.new
@@ -146,10 +131,8 @@ $(QDB_STAMPS)/clean_routed.done: $(QDB_STAMPS)/clean_routed.sha $(QDB_STAMPS)/ho
 .PHONY: qdb-clean-routed
 qdb-clean-routed: $(QDB_STAMPS)/clean_routed.done
 
-# then the clock-skew ECO (flow/qdb/eco_skew.tcl): port registers more than QDB_SKEW_LATE ps after the
-# registers' mean at SS move up their clock by one buffer, the changed nets are routed again with every other
-# net held, and patch passes follow as in the clean stage; the result is the route stage's database for the
-# final stage. With no register moved, the cleaned database is that result.
+# clock-skew ECO, then routing again and patch passes; with no register moved the cleaned database is the
+# route stage's result
 QDB_SKEW_LATE ?= 50
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
 	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \

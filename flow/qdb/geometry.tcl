@@ -12,7 +12,7 @@ proc qdb_um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-# tile row and die from the tile's abstract: width, height, pitch and the die's width and height
+# tile row and die from the tile's abstract
 proc qdb_geometry {} {
   set master [[ord::get_db] findMaster qdb_tile]
   if {$master eq "NULL"} {

@@ -31,10 +31,8 @@ foreach index [lsort -integer [dict keys $tiles]] {
   $inst setPlacementStatus FIRM
 }
 
-# SRAMs side by side at the north of the band's centre, upright, with their pins facing outwards: SRAM I to
-# the west (R0, pins west), SRAM R to the east (MY, pins east). Turned by R90 to fit a lower band, their
-# pins all lay on one M4 track along the south edge, where the router found no access point (DRT-0073 in the
-# route stage of place7; every turned orientation failed the same way, R0 and MY passed).
+# SRAMs upright at the north of the band's centre, pins facing outwards (SRAM I R0 to the west, SRAM R MY to
+# the east): turned by R90, their pins lay on one M4 track where the router found no access point (DRT-0073)
 set srams {}
 foreach role {issue retire} {
   set found {}
@@ -61,7 +59,7 @@ foreach inst $srams orient {R0 MY} {
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
 
-  # shift so that the pins' centres sit on M4 tracks, and on M5 tracks
+  # pin centres on M4 and M5 tracks
   set pin [[$inst findITerm {raddr_in[0]}] getBBox]
   set pin_x [qdb_um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
   set pin_y [qdb_um [expr {([$pin yMin] + [$pin yMax]) / 2}]]

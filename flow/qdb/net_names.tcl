@@ -1,5 +1,5 @@
-# a net named as an instance breaks the Verilog netlist (an identifier declared twice in one module): such a
-# net gets the suffix _net. Databases placed before clamp_enables.tcl named its nets apart (place9) need it.
+# a net named as an instance breaks the Verilog netlist (an identifier declared twice in one module), so it
+# gets the suffix _net
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

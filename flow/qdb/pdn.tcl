@@ -1,4 +1,4 @@
-# supplies: the top and its SRAMs on VDD, the tiles on their own supply VDD_SE, one ground
+# supply nets
 set block [ord::get_db_block]
 set vdd_se [$block findNet VDD_SE]
 if {$vdd_se eq "NULL"} {
@@ -10,7 +10,7 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the tile row, below the core, from the tiles' south edge to the top of their halo, is VDD_SE's domain
+# VDD_SE's domain: the tile row up to the top of the tiles' halo
 source $::env(QDB_GEOMETRY)
 set geometry [qdb_geometry]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,7 +24,7 @@ if {$tile_row eq "NULL"} {
 }
 set_voltage_domain -name TILES -region tile_row -power VDD_SE -ground VSS
 
-# clamps and clock cells are kept as instantiated, which global_connect skips: release them while it runs
+# global_connect skips cells kept as instantiated, so they are released while it runs
 set kept {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -53,9 +53,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-# the SRAMs' current runs 10 to 25 um along M8 to the VSS bump columns at x = 285 and 335 um: with M8 straps
-# every 10.8 um VSS dropped 2.64% at SRAM R (run 15), about 10 mV of it on M8; every 5.4 um it dropped 1.57%
-# (sign-off ir on run 15's layout with this grid). 1.0 um between VSS and VDD meets M8's wide-metal spacing.
+# M8 straps every 5.4 um, since the SRAMs' current runs along M8 to the VSS bump columns: every 10.8 um, VSS
+# dropped 2.64% at SRAM R (run 15). 1.0 um between VSS and VDD meets M8's wide-metal spacing.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -74,14 +73,13 @@ add_pdn_stripe -grid tile_row -layer M9 -width 1.6 -spacing 2.4 -pitch 25.0 -off
 add_pdn_connect -grid tile_row -layers {M7 M8}
 add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# tiles: their M6 supply pins join the tile row's M7 straps. The halos close the channels between tiles:
-# at 4 um each side, 7.938 um channels left M6 gaps of 1.8 um that pdngen could not fill (PDN-0179)
+# tiles: their M6 supply pins join the tile row's M7 straps. The halos close the channels, since halos of 4 um
+# left M6 gaps of 1.8 um that pdngen could not fill (PDN-0179).
 define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo {5.0 1.0 5.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: their M4 supply pins run east-west, so M5 straps over each SRAM join them to M6, and M6 straps of
-# their own every 2.7 um join M7. Every 1.08 um, with M7 straps every 2.7 um as well, global routing overflowed
-# beside the SRAM pins (26 edges, run 14). Most of the SRAMs' drop was on the band's M8 (above).
+# SRAMs: M5 straps join their east-west M4 pins to M6, and M6 straps every 2.7 um join M7; every 1.08 um,
+# global routing overflowed beside the SRAM pins (run 14)
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3

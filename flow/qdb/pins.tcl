@@ -56,7 +56,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# each core's span on the tile's own north edge, from the abstract: local core k's dispatch and completion pins
+# each core's span on the tile's north edge, from the abstract
 set master [[ord::get_db] findMaster qdb_tile]
 set core_span [dict create]
 foreach mterm [$master getMTerms] {
@@ -106,8 +106,8 @@ foreach group $order {
   }
 }
 
-# west edge, north to south: AXI, the forwarded clock, reset, test controls, scan chains and the clocks.
-# The clock inputs come last, at the band's first row, where the clock trunk runs east (flow/qdb/clock_tree.tcl)
+# west edge, north to south: AXI, forwarded clock, reset, test controls, scan chains, then the clocks at the
+# band's first row, where the trunk runs east
 proc qdb_bus {block base} {
   set found {}
   foreach bterm [$block getBTerms] {

@@ -8,12 +8,11 @@ proc driver_of {net} {
   return NULL
 }
 
-# leaves cut by span (flow/qdb/clock_leaves.tcl), before the SRAMs join them
+# leaves cut by span, before the SRAMs join them
 source $::env(QDB_CLOCK_LEAVES)
 
-# each SRAM's clock pins get a leaf buffer of their own beside them, on the input net of the leaf that
-# drives the nearest register, so that they come with that leaf. Hung on that leaf itself, they put 30 um of
-# wire and their pins on it: its other registers saw up to 126.7 ps of slew at SS (run 16, first tree)
+# each SRAM's clock pins get a leaf buffer of their own beside them, on the input net of the leaf that drives
+# the nearest register: hung on that leaf itself, they slowed its other registers' slew (run 16)
 global qdb_sram_clock_pins qdb_sram_clock_flops
 set block [ord::get_db_block]
 set sram_index 0
@@ -62,9 +61,8 @@ foreach inst_name [lsort -unique [lmap entry $qdb_sram_clock_pins { lindex $entr
 }
 
 # a gate whose net got a tree of its own sits on a register leaf, so its registers come that tree's depth
-# after the others (the AXI gate's 79 registers at 565 ps against a mean of 454 ps at SS, place9, which
-# missed hold from rst_n by 145 ps): such a gate moves up the register tree by one level less than its own
-# tree's depth, one level being left for the gate that the other gated registers pass too
+# late (place9): it moves up the register tree by one level less than that depth, the one level left for the
+# gate that the other gated registers pass too
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -104,23 +102,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   utl::info FLW 945 "[$inst getName]: own tree of $depth levels, clock moved up [expr {[llength $path] - 1}] levels: [join $path { <- }]"
 }
 
-# late register leaves move up the tree (flow/qdb/clock_balance.tcl)
+# late register leaves up the tree
 set_propagated_clock [all_clocks]
 source $::env(QDB_CLOCK_BALANCE)
 
-# port delays move to the mean clock arrival once the tree is built
+# port delays at the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(QDB_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup only: hold is repaired one corner a session once the tree stage has ended (flow/qdb/eco.tcl)
+# setup only, since hold is repaired one corner a session after this stage (eco.tcl)
 repair_design_helper
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
-# global_connect skips dont_touch cells, such as the clamp enable buffers: they are released for it
+# global_connect skips dont_touch cells, such as the clamp enable buffers, so they are released for it
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {

@@ -6,7 +6,7 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
 set core_period 1176.0
 set scan_period 10000.0
 
-# data ports: all but the mode's clock input and the forwarded clock
+# data ports
 set data_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
   if {[get_name $port] ne [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]} {
@@ -20,7 +20,7 @@ foreach port [get_ports -filter "direction == output" *] {
   }
 }
 
-# clock cells, found by kit cell and name
+# axi clock gate
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICGx*" *axi*]
 
 if {$mode eq "func"} {
@@ -30,14 +30,13 @@ if {$mode eq "func"} {
 
   # the mux selects core_clk and scan flops capture, so scan_clk reaches no register
   set_case_analysis 0 [get_ports scan_mode]
-  # scan flops take D in func; the flow leaves scan_en free, so that its loads are buffered and the
-  # scan paths get hold repair (run place9 held it here: 4,981 SE pins at 249.7 ns of slew)
+  # scan flops take D in func. The flow leaves scan_en free, so that its loads are buffered and the scan
+  # paths get hold repair.
   if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set_case_analysis 0 [get_ports scan_en]
   } else {
-    # scan_en is 0 whenever scan_mode is (assertion scan_en_static in qdb.sv), so its own paths are not
-    # timed; timed, they led the repair of the stopped run 11 (setup -104.6 ps at the tiles' clock gate,
-    # hold -217.1 ps at u_regs.read_word[2]/SE)
+    # scan_en is 0 whenever scan_mode is (assertion scan_en_static in qdb.sv), so its own paths are false
+    # in func; timed, they led the flow's repair (run 11)
     set_false_path -from [get_ports scan_en]
   }
 
@@ -72,11 +71,8 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
-# slew limit on every pin, the kit cells' own 320 ps: the tile's Liberty gives its inputs no limit and
-# scalar constraints taken at an ideal input slew, while each input meets a kit cell inside the tile. Without
-# it the flow left 414 tile inputs over 320 ps at SS (u_tile7/tq_data[7] 831.6 ps, u_tile7/rst_n 818.6 ps,
-# run 18), and flat timing missed setup by 123.0 ps behind u_tile7/rst_n where the top with the tile's
-# Liberty did not
+# slew limit on every pin at the kit cells' 320 ps, since the tile's Liberty gives its inputs no limit while
+# each input meets a kit cell inside the tile (run 18)
 set_max_transition 320 [current_design]
 
 # derates: 5% on cells and nets, 10% on the SRAMs, which have a typical view only

@@ -1,5 +1,4 @@
-# the top's RTL for synthesis: designs/qdb.json less the tile's own files, which the tile's Liberty replaces;
-# a file of the tile that the top's own files instantiate (package, clock gate, FIFO) stays
+# a tile file that the top's own files instantiate (package, clock gate, FIFO) stays
 import json
 import os
 import re

@@ -1,7 +1,6 @@
-# the tile chains' scan_mode gates beside their west pins, in a fence of whole sites that the detailed placer
-# keeps them in; each gate starts at its pin's height, since global placement leaves a two-pin gate anywhere
-# along its long net. A fence of 3.0 um let the detailed placer's improvement leave two gates across its edge
-# (DPL-0008)
+# the tile chains' scan_mode gates in a fence beside their west pins, each starting at its pin's height, since
+# global placement leaves a two-pin gate anywhere along its long net. The fence is whole sites wide: at 3.0 um
+# the detailed placer's improvement left two gates across its edge (DPL-0008).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -44,8 +43,7 @@ foreach inst $gates {
 }
 utl::info FLW 966 "west end: [llength $gates] scan gates in a fence of [expr {$fence_width / double($dbu)}] um at the west edge"
 
-# the clock mux beside the clock pins, east of the fence and above tile 0's clamp fence; the trunk starts
-# there (flow/qdb/clock_tree.tcl)
+# clock mux beside the clock pins, east of the fence and above tile 0's clamp fence
 set mux_cells {}
 foreach inst [$block getInsts] {
   if {[string match *u_clock_mux* [$inst getName]]} {

@@ -1,7 +1,6 @@
-# the router's patches (RECT in a wire) of the nets of a block: no path shape gives them, so they are read
-# from a DEF of the block, each one relative to the point before it, on the layer of its path or of the via
-# before it. Returns a dict: net name -> list of {layer x1 y1 x2 y2} (database units). With an empty dict of
-# wanted names, every net's patches. flow/qdb/eco_route.tcl reads the held nets' patches the same way.
+# the router's patches (RECT in a wire) come from a DEF, since no path shape gives them: each is relative to
+# the point before it, on the layer of its path or of the via before it. Returns net -> {layer x1 y1 x2 y2}
+# in database units, for every net when wanted is empty.
 proc wire_patches {block wanted def_file} {
   set tech [[$block getDataBase] getTech]
   write_def $def_file
