@@ -22,7 +22,7 @@ VIEWS_STAGE_qdb_tile ?= final
 EARLY_OUT_qdb_tile ?= $(BUILD)/signoff-tile-early
 EARLY_OUT_qdb ?= $(BUILD)/signoff-top-early
 
-# a level may add prerequisites or settings of its own here, such as the views of the blocks it places
+# a level's own prerequisites and settings, such as the views of the blocks it places
 -include $(wildcard flow/*/frame.mk)
 
 flow_results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -46,9 +46,8 @@ FLOW_DB_final := 6_final.odb
 .PHONY: FORCE
 FORCE:
 
-# A stage reruns only when the hash of its inputs changes: the previous stage's stamp, its settings file
-# (config.mk for synthesis, STAGE.mk after it), the files that file names through $(LEVEL_DIR) or
-# $(COMMON_DIR), and for synthesis the RTL of designs/LEVEL.json. The stamp is rewritten only on a change.
+# a stage reruns only when the hash of its inputs changes: the previous stage's stamp, its settings file, the
+# files that file names through $(LEVEL_DIR) or $(COMMON_DIR), and for synthesis the RTL
 # $(1) level, $(2) stage, $(3) previous stage or empty
 define flow_stage
 $(call flow_stamps,$(1))/$(2).sha: $(if $(3),$(call flow_stamps,$(1))/$(3).sha) FORCE

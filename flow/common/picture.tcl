@@ -17,8 +17,7 @@ proc picture_draw {} {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
 
-  # port registers in colour, each group against its pins: dispatch registers of cores 0 to 3,
-  # completion port registers, record registers
+  # port register groups in colour
   foreach {group pattern} $::env(PICTURE_GROUPS) {
     select -type Inst -name $pattern -highlight $group
   }

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 
-# extracted parasitics once the layout has them, read for each corner (read once, the fast corner was 6 ps off)
+# extracted parasitics once the layout has them, read for each corner: read once, the fast corner was 6 ps off
 set parasitics $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
 if {[file exists $parasitics]} {
   foreach corner $::env(CORNERS) {

@@ -50,7 +50,7 @@ proc remove_dead {inst} {
   }
 }
 
-# a scan port's net, cleared of the tie cell or unused port buffer that synthesis and port buffering left on it
+# a scan port's net, cleared of a leftover tie cell or port buffer
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -155,9 +155,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   chain_buffer "scan_chain${chain}_in_buffer" [port_net "scan_in\[$chain\]"] $net [lrange $first 1 2]
   [[lindex $first 0] findITerm SI] connect $net
 
-  # each QN feeds the next SI. A link between two clock nets meets the skew between their branches in its
-  # hold check, so it goes through a buffer; hold repair after the tree had padded these links to its margin,
-  # and detailed routing then took up to 13 ps of it (run final8).
+  # each QN feeds the next SI. A link between two clock nets goes through a buffer, since it meets the skew
+  # between their branches in its hold check.
   set previous [lindex $first 0]
   foreach flop [lrange $links 1 end] {
     set inst [lindex $flop 0]

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: stage.sh LOCK DONE STAMP 'OTHER_PREREQUISITES' -- COMMAND...
-# runs one stage of a level under the level's lock, so that two makes never build in one folder at once;
-# a make that waited finds the stage done by the other and runs nothing
+# the level's lock keeps two makes from building in one folder at once; a make that waited finds the stage
+# done and runs nothing
 set -euo pipefail
 
 lock=$1
@@ -14,8 +14,7 @@ mkdir -p "$(dirname "$lock")"
 exec 9>"$lock"
 flock 9
 
-# built meanwhile when newer than every prerequisite: the stamp, the previous stage and any other input,
-# such as the tile views of the top's synthesis
+# done meanwhile when newer than every prerequisite
 if [[ -e $done && $done -nt $stamp ]]; then
   current=1
   for input in $previous; do

@@ -1,4 +1,3 @@
-# share of each threshold flavour among the standard cells of a database, physical-only cells left out;
 # usage: openroad -exit vt_share.tcl with VT_DATABASE set, and VT_SLVT_MAX_PCT for the limit
 read_db $::env(VT_DATABASE)
 set block [ord::get_db_block]

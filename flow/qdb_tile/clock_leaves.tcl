@@ -1,8 +1,6 @@
-# the leaves of the clock tree, made once global placement has placed the flip-flops, so that the scan chains
-# can follow them: every clock gate becomes an ICGx5 and drives its flip-flops directly, and a gate with more
-# than TILE_CLOCK_LEAF flip-flops is cloned on the same enable and test enable, one copy for each group.
-# The ungated flip-flops get leaf buffers in groups of the same size. An ICGx1 cannot drive 16 flip-flops
-# (73 ps and 136 ps of transition into 11.5 fF at SS), so the tree builder had put two buffer levels under it.
+# clock leaves after global placement, so that the scan chains can follow them: each gate becomes an ICGx5
+# that drives its flip-flops directly, cloned for each group of TILE_CLOCK_LEAF, since an ICGx1 cannot drive
+# 16 flip-flops; ungated flip-flops get leaf buffers in groups of the same size
 source $::env(TILE_CLOCK_PROCS)
 set block [ord::get_db_block]
 set leaf_limit $::env(TILE_CLOCK_LEAF)

@@ -1,7 +1,5 @@
-# the trunk over the leaves (flow/qdb_tile/clock_leaves.tcl), built ahead of the tree builder: levels of
-# buffers, each over groups of at most LIMIT loads, and a root at the middle of the top level, so every
-# flip-flop is three cells below the pin. The root sits there and not under the pin: from the north edge it
-# drove the trunk's 87 fF through 50 um of wire, and the region buffers' inputs arrived up to 55 ps late.
+# trunk over the leaves, built ahead of the tree builder. Its root sits at the middle of the top level, not
+# under the pin, since from the north edge it left the region buffers up to 55 ps late (cts6).
 source $::env(TILE_CLOCK_PROCS)
 set block [ord::get_db_block]
 set root_net [[$block findBTerm core_clk] getNet]

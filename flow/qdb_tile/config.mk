@@ -6,7 +6,7 @@ LEVEL_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
 ROOT_DIR := $(abspath $(LEVEL_DIR)/../..)
 
-# sources, as the design file lists them
+# sources
 export VERILOG_FILES = $(addprefix $(ROOT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT_DIR)/designs/qdb_tile.json))
 export SDC_FILE = $(LEVEL_DIR)/qdb_tile.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
@@ -18,7 +18,7 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
-# timing: repair at both corners, so hold is fixed where sign-off checks it
+# repair at both corners, so hold is fixed where sign-off checks it
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)

@@ -1,4 +1,5 @@
-# without a fence the placer pulls port registers up to 69 um from their pins, towards their inner logic
+# port registers fenced by their pins, since the placer pulled them up to 69 um away towards their inner
+# logic (place1)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,4 +1,4 @@
-# port delays move to the register nearest the mean clock arrival once the tree is built
+# port delays at the register nearest the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
