@@ -1,5 +1,5 @@
-# one place for every build; results go under build/, which may be a link
 SHELL := /bin/bash
+# results under build/, which may be a link
 BUILD ?= build
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -23,9 +23,7 @@ bench:
 	$(SIGNOFF) run signoff/qdb_tile.toml --only lock,design,bench --out $(BUILD)/signoff-bench-tile
 	$(SIGNOFF) run signoff/qdb.toml --only lock,design,bench --out $(BUILD)/signoff-bench-top
 
-# every result from committed files: both levels to GDS (the tile views before the top), a whole sign-off
-# run of each level, the netlist simulations and flat timing on the final netlists, and the VDD_SE drop sum;
-# it fails if either sign-off run fails, after the simulations have run
+# every result from committed files; fails if either sign-off run fails, after the simulations have run
 signoff: qdb_tile-final qdb-final
 	$(SIGNOFF) run signoff/qdb_tile.toml -j $(NUM_CORES); tile=$$?; \
 	$(SIGNOFF) run signoff/qdb.toml -j $(NUM_CORES); top=$$?; \

@@ -1,4 +1,4 @@
-# protocol models of the region scoreboard (rumur), outside CI
+# protocol models (rumur), outside CI
 MODEL_OUT ?= $(BUILD)/model
 MODEL_CASES := $(wildcard tests/cases/model/*.sed)
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # usage: run_model.sh MODEL.m OUTDIR DEADLOCK [SED_SCRIPT], or run_model.sh --parse LOG
-# the model, or the copy that SED_SCRIPT makes of it, must pass; a copy whose script has an "# expect:" line (a
-# planted fault) must fail on the property that it names. --parse judges a verifier log as a passing run.
+# a copy whose sed script has an "# expect:" line (a planted fault) must fail on the property that it names
 set -uo pipefail
 
 if [ "${1:-}" = --parse ]; then

@@ -1,4 +1,4 @@
-# structural checks: UPF against the netlist, scan chains, floorplan targets
+# structural checks
 CHECK_OPENROAD ?= openroad -exit -no_init -no_splash -threads 2
 CHECK_DIR := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks

@@ -1,7 +1,4 @@
-# clock arrivals of the top at one corner (ARRIVAL_CORNER SS, TT or FF), func mode: each tile clock pin's early
-# and late arrival and the mean of the top's registers, from the final netlist, the tile's Liberty and the
-# sign-off extraction (ARRIVAL_SPEF_DIR/CORNER.spef). In sta:
-#   ARRIVAL_CORNER=SS ARRIVAL_NETLIST=... ARRIVAL_SPEF_DIR=... ARRIVAL_TILE_LIB_DIR=... sta -exit scripts/clock_arrivals.tcl
+# usage: ARRIVAL_CORNER=SS ARRIVAL_NETLIST=... ARRIVAL_SPEF_DIR=... ARRIVAL_TILE_LIB_DIR=... sta -exit scripts/clock_arrivals.tcl
 set corner $::env(ARRIVAL_CORNER)
 set view_corner [dict get {SS slow TT typical FF fast} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1,4 +1,4 @@
-# views: flat (the top with the tile's netlist in every instance), tile (alone), top (with the tile's Liberty)
+# FLAT_VIEW: flat (the tile's netlist in every instance), tile (alone) or top (the tile's Liberty)
 set view $::env(FLAT_VIEW)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -82,9 +82,8 @@ puts "FLAT $view $mode $corner setup $setup hold $hold $verdict"
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
-# paths that cross a tile boundary, worst into and out of the tiles: the slack at the top's leaf pins on
-# each boundary net (its driver for a tile input, its loads for a tile output), which is the worst slack of
-# any path through that net; find_timing_paths -through every boundary pin took over 18 minutes a view
+# boundary paths by the slack at the top's leaf pins on each boundary net, the worst of any path through it,
+# since find_timing_paths -through every boundary pin took over 18 minutes a view
 if {$view eq "flat"} {
   array set worst {}
   foreach tile $tiles {

@@ -1,5 +1,4 @@
-# hand-off views of both levels into $(HANDOFF), after the final stages and a whole sign-off run of each
-# level (make signoff): make handoff, or make BUILD=... handoff for another build. It builds no flow stage.
+# usage: make handoff after make signoff, or make BUILD=... handoff; no flow stage is built
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_JOBS ?= 3

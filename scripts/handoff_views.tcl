@@ -94,9 +94,8 @@ if {[string match *set_driving_cell* [join $kept]]} {
   error "set_driving_cell left in the constraints for the views"
 }
 
-# write_timing_model relates arcs only to clocks on input ports: behind the AXI gate's axi_clk and the
-# forwarded axi_clk_fwd the AXI ports got no arc, and clk_axi_out one from itself (run 24b). The generated
-# clocks and the delays against them go, so that core_clk reaches those registers through the gate.
+# write_timing_model relates arcs only to clocks on input ports, so the generated clocks and the delays
+# against them go, and core_clk reaches the AXI registers through the gate (run 24b)
 foreach line $kept {
   if {[regexp {^create_generated_clock -name (\S+) } $line -> clock]} {
     set rest {}

@@ -1,10 +1,6 @@
-# hold into the tiles' inputs, flat (the tile's netlist and SPEF in every instance) or with the tile's Liberty
-# (top), as scripts/flat_timing.tcl reads them: for each tile input, the worst hold slack through the top's
-# driver of its net; the path's start, its reference arrival, and, flat, the tile register that ends it.
-# from the repository: sta -no_init -exit scripts/hold_boundary.tcl, with FLAT_VIEW (flat or top),
-# FLAT_CORNER, FLAT_MODE, FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF, FLAT_TILE_SPEF (folders of
-# CORNER.spef), FLAT_TILE_LIB_DIR, HOLD_TABLE (file written: one line a tile input) and HOLD_DETAIL_PINS
-# (tile inputs whose paths are listed)
+# usage: sta -no_init -exit scripts/hold_boundary.tcl, with FLAT_VIEW (flat or top), FLAT_CORNER, FLAT_MODE,
+# FLAT_TOP_NETLIST, FLAT_TILE_NETLIST, FLAT_TOP_SPEF, FLAT_TILE_SPEF (folders of CORNER.spef),
+# FLAT_TILE_LIB_DIR, HOLD_TABLE (one line a tile input) and HOLD_DETAIL_PINS (tile inputs whose paths are listed)
 set view $::env(FLAT_VIEW)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)

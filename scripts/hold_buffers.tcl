@@ -1,6 +1,4 @@
-# where the new cells of a hold session went: each new buffer's chain is followed through new cells and
-# single buffers (BUF*, HB*) to the pins of other cells, and counted by those pins' kinds.
-# openroad -exit scripts/hold_buffers.tcl, with HOLD_BEFORE and HOLD_AFTER (databases before and after)
+# usage: openroad -exit scripts/hold_buffers.tcl, with HOLD_BEFORE and HOLD_AFTER (databases before and after)
 set before [odb::dbDatabase_create]
 odb::read_db $before $::env(HOLD_BEFORE)
 array set old {}

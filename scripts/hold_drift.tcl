@@ -1,6 +1,4 @@
-# change of each endpoint's hold slack between two tables of scripts/hold_study.tcl (HOLD_TABLE), by endpoint
-# kind, for the endpoints whose slack in the first table lies in [low, high).
-# tclsh scripts/hold_drift.tcl BEFORE AFTER LOW HIGH
+# usage: tclsh scripts/hold_drift.tcl BEFORE AFTER LOW HIGH (tables of hold_study.tcl)
 lassign $argv before_file after_file low high
 proc load_table {file} {
   set table {}

@@ -1,5 +1,4 @@
-# hold at FF into the tiles' inputs: counts of endpoints under 0, 10 and 25 ps, the worst paths into tile
-# inputs, and a breakdown of a few of them. From the repository: openroad -exit scripts/hold_study.tcl, with
+# usage: openroad -exit scripts/hold_study.tcl, with
 #   HOLD_DB          top database
 #   HOLD_TILE_LIB    the tile's Liberty at the corner
 #   HOLD_PARASITICS  extract (as flow/qdb/eco.tcl, routed), estimate (placement), or a SPEF file
@@ -27,7 +26,7 @@ read_liberty $::env(HOLD_TILE_LIB)
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
-# sign-off's constraints of the mode, read before the parasitics as in flow/qdb/eco.tcl
+# sign-off's constraints of the mode, read before the parasitics as run 24's routed sessions read them
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc flow/qdb/qdb.sdc

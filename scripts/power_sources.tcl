@@ -1,7 +1,5 @@
-# bump feed points for signoff's drop analysis, written as [power] sources lines of a TOML file.
-# Bumps stand on a 50 um grid for each rail: VDD over the band, VDD_SE over the tile row, VSS over both,
-# each supply's bumps staggered by 25 um against the ground's. A bump is a 16 um pad over the nearest M9
-# strap of its net, which it feeds at three points 8 um apart.
+# bumps on a 50 um grid for each rail, each supply's staggered by 25 um against the ground's; a bump is a
+# 16 um pad over the nearest M9 strap of its net, fed at three points 8 um apart
 set pitch 50.0
 set pad 16.0
 

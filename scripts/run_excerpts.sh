@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # usage: scripts/run_excerpts.sh RUN_NAME > runs/qdb-RUN_NAME-excerpts.txt
-# short excerpts of the top's last whole sign-off run and its routing log: verdicts, worst setup path at SS,
-# worst hold path at FF (func), the global-route congestion table of the routing after the hold sessions, IR
-# drop and placement figures. Fails if a report or section is missing.
 set -euo pipefail
 run=$1
 signoff=build/signoff/qdb

@@ -1,4 +1,4 @@
-# flip-flop outputs of one module as a vector for a bench, and their names, bit 0 first
+# usage: tclsh scripts/sim_registers.tcl NETLIST MODULE PATH VECTOR INCLUDE_OUT NAMES_OUT (names bit 0 first)
 lassign $argv netlist module path vector out_include out_names
 
 set handle [open $netlist]

@@ -1,4 +1,4 @@
-# netlist simulations (Icarus, four-state) and flat timing across the levels; see doc/simulations.rst
+# netlist simulations (Icarus, four-state) and flat timing
 SIMS := $(BUILD)/sims
 SIM_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_TOP_RESULTS := $(BUILD)/qdb/results/asap7/qdb/base

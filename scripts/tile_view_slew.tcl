@@ -1,8 +1,6 @@
-# the tile's Liberty as flow/qdb_tile/views.tcl writes it, with given input slews at the clock port and at the
-# data inputs (VIEW_CLOCK_SLEW, VIEW_DATA_SLEW in ps, or none), and the change of each input's hold value
-# against another view (VIEW_BASE, optional). From the repository: openroad -exit scripts/tile_view_slew.tcl,
-# with FLOW_HOME, VIEW_DB (the tile's final database, its SPEF beside it), VIEW_CORNER (slow, typical, fast)
-# and VIEW_OUT
+# usage: openroad -exit scripts/tile_view_slew.tcl, with FLOW_HOME, VIEW_DB (the tile's final database, its
+# SPEF beside it), VIEW_CORNER (slow, typical, fast), VIEW_OUT, VIEW_CLOCK_SLEW and VIEW_DATA_SLEW (ps, or
+# none) and VIEW_BASE (optional)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set tag [dict get {fast FF slow SS typical TT} $::env(VIEW_CORNER)]
