@@ -58,3 +58,9 @@ Not met or not checked
 - The outline ratio is 4.37 (``make floorplan-check`` on place4: target 4.5 to 5.5): the tile is 104.22 um
   tall against about 87 um in the plan.
 - place5 was not routed globally.
+
+Notes moved from the scripts
+----------------------------
+
+- With the clamp-enable gate left free, tile 7's enable took 680 ps on its way from the gate, which global
+  placement had pulled towards ``scan_mode``'s pin at the west edge.

@@ -90,3 +90,14 @@ about 9 minutes in antenna repair, although ASAP7 has no antenna rules.
 
 A later test on this database gave the detailed router the other nets' old wires as ordinary wires: it left
 685 nets open and crashed. Held nets are since given to the router as special wires (``flow/qdb/eco_route.tcl``).
+
+Notes moved from the scripts
+----------------------------
+
+- Clock gates with a tree of their own: such a gate sits on a register leaf, so its registers come that
+  tree's depth after the others. The AXI gate's 79 registers came at 565 ps against a mean of 454 ps at SS,
+  and hold from ``rst_n`` missed by 145 ps. Fix: the gate moves up the register tree by one level less than
+  its own tree's depth (``flow/qdb/post_cts.tcl``).
+- Route stage: the stock reports' reg-to-reg ``report_checks -from`` never returned at the top (45 minutes),
+  since ``scan_mode`` selects the clock ahead of the registers that the port budgets refer to. Fix:
+  ``SKIP_REPORT_METRICS`` (``flow/qdb/route.mk``).

@@ -126,3 +126,16 @@ stage's database of run 15:
 - Legalisation in the repair's own session, with the old cells locked or not, left filler placement in an
   endless search of odb's instance names (``dbInst::create``), in that session and in a fresh one. Fix:
   repair, legalisation and fillers in sessions of their own; the fillers then took 1 s.
+
+Notes moved from the scripts
+----------------------------
+
+- Clock leaves: the tree builder's leaves of 30 to 34 registers spread over up to 205 um and gave the
+  113.4 ps of clock slew at TT; the leaf of ``u_scoreboard.u_order.read_ptr[2]``, behind two wire buffers,
+  came 81.5 ps after the mean at SS. Fix: leaves cut by span (``flow/qdb/clock_leaves.tcl``).
+- Tile trunk: a buffer over four tile pins drove 74 fF over 110 um, and ``u_tile7/core_clk`` came 63 ps after
+  it, with 188 ps of slew, at FF. Fix: a buffer over each pair of tile pins and one over each pair of those
+  (``flow/qdb/cts.mk``).
+- Grid: the SRAMs' current runs 10 to 25 um along M8 to the VSS bump columns at x = 285 and 335 um. With M8
+  straps every 10.8 um, VSS dropped 2.64% at SRAM R, about 10 mV of it on M8; with straps every 5.4 um it
+  dropped 1.57% (sign-off ir on this run's layout with that grid).

@@ -181,3 +181,14 @@ Against run 17: the hold items and clock slew are met, the scan_mode net is met;
 ps to -76.2 ps, and the routed sessions added 10,218 hold buffers against 5,199. The setup guard is one
 snapshot at SS taken before the sessions; the FF and shift sessions each added buffers on nets that were above
 it, and they piled up on ``rst_n``'s path.
+
+Notes moved from the scripts
+----------------------------
+
+- Tiles' clock gate, first tree of run 16: it drives the tile trunk's root on the band's first row, 40 um
+  away; as ICGx1 it took 68 ps and gave 122 ps of slew at SS. Fix: ICGx4 (``TOP_SMALL_GATE``).
+- SRAM clock pins, first tree of run 16: hung on the nearest register leaf itself, they put 30 um of wire and
+  their pins on it, and its other registers saw up to 126.7 ps of slew at SS. Fix: a leaf buffer of their
+  own on that leaf's input net (``flow/qdb/post_cts.tcl``).
+- Place stage of run 16: the repair of ``scan_mode``'s own net stopped the stage with RSZ-3006, since its
+  load, the clock mux, is kept as instantiated. Fix: the net is held there (``flow/qdb/post_detail_place.tcl``).

@@ -170,3 +170,10 @@ because flat timing has violated views. VDD_SE sum 0.542% (``make ir-sum``).
 Picture: ``runs/img/qdb-final.png`` (``make qdb-picture STAGE=final``). Excerpts (verdicts, worst setup path
 at SS, worst hold path at FF, global-route congestion after the hold sessions, figures):
 ``runs/qdb-run19b-excerpts.txt``, made by ``scripts/run_excerpts.sh run19b``.
+
+Notes moved from the scripts
+----------------------------
+
+- Feeders (``flow/qdb/clock_balance.tcl``): hung straight on the nearest ungated nets, the late leaves loaded
+  them, so that the clock gates on those nets, and 300 registers behind those gates, came 20 ps later (test
+  on run 18's placed top). Each group of late leaves gets a feeder buffer at its middle instead.

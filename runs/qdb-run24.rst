@@ -1,5 +1,5 @@
 qdb run 24: leaf cut without wire buffers, nets on ports held, clock-skew ECO
-============================================================================
+=============================================================================
 
 Run 24 builds the top again from the clock tree stage on run 23's placement (same build folder, tile
 final13): ``make qdb-final``, six threads in every session, flow of ``310cb18`` at the start and
@@ -128,3 +128,14 @@ Weaknesses
   tree differently needs the list taken again from sign-off's clocks check.
 - Run 24 started from run 23's placement in the same build folder; the stages before the clock tree were not
   run again in this run.
+
+Notes moved from the scripts
+----------------------------
+
+- Routed sessions (``flow/qdb/eco.tcl``): with the constraints read before the extracted parasitics, the
+  sessions of run 24 took the port budgets' reference register 8 ps later at FF than sign-off did. The
+  constraints are now read after the extraction (commit ``33014c9``).
+- Hand-off views of run 24b (``scripts/handoff_views.tcl``): ``write_timing_model`` relates arcs only to clocks
+  on input ports. Behind the AXI gate's ``axi_clk`` and the forwarded ``axi_clk_fwd`` the AXI ports got no arc,
+  and ``clk_axi_out`` one from itself. The generated clocks and the delays against them are left out of the
+  Liberty view's constraints, so that ``core_clk`` reaches those registers through the gate.
