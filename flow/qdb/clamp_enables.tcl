@@ -7,7 +7,7 @@ proc qdb_is_buffer {inst} {
   return [regexp {^BUFx} [[$inst getMaster] getName]]
 }
 
-# driver of a net, seen through buffers: {gate buffers}
+# net driver through buffers
 proc qdb_enable_source {net} {
   set buffers {}
   while 1 {
@@ -48,7 +48,7 @@ foreach region_group [$block getGroups] {
     error "clamp_enables: tile $index has no AND clamp"
   }
 
-  # the gate, and buffers that placement put after it
+  # gate and placement's buffers
   set gate ""
   set old_buffers {}
   foreach item $enable_pins {
@@ -66,7 +66,7 @@ foreach region_group [$block getGroups] {
   }
   set root_net [[$gate findITerm Y] getNet]
 
-  # groups along the tile, a buffer at each middle
+  # groups along the tile
   set sorted [lsort -integer -index 1 $enable_pins]
   set size [expr {int(ceil([llength $sorted] / double($enable_groups)))}]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clamp_enable_root_$index]

@@ -23,7 +23,7 @@ proc qdb_late_arrival {pin} {
   return $arrival
 }
 
-# a net's driver reaches the root with no clock gate on the way
+# ungated path to the root
 proc qdb_ungated {inst} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set master [[$inst getMaster] getName]
@@ -45,7 +45,7 @@ proc qdb_ungated {inst} {
   return 0
 }
 
-# clock input of a leaf driver: a buffer on the ungated tree, or a clock gate without a tree of its own
+# clock input of a leaf driver
 proc qdb_clock_input {inst} {
   set master [[$inst getMaster] getName]
   if {[string match BUF* $master] && [qdb_ungated $inst]} {
@@ -88,7 +88,7 @@ proc qdb_remove_unloaded {} {
 }
 
 
-# {unit {sum count}}: mean core_clk register arrival under each ungated buffer
+# {unit {sum count}}: mean register arrival under each ungated buffer
 proc qdb_register_arrivals {} {
   set axi_pins [dict create]
   foreach pin [sta::all_registers -clock_pins -clock [get_clocks axi_clk]] {
@@ -121,7 +121,7 @@ proc qdb_average {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# ungated clock buffers and their output arrival, as {inst net arrival x y}
+# ungated buffers and arrivals
 proc qdb_candidates {} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -145,7 +145,7 @@ proc qdb_candidates {} {
   return $candidates
 }
 
-# source that brings a buffer's registers nearest the mean, outside its own subtree
+# best feeder source
 proc qdb_best_source {inst delay mean candidates exclude} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [centre $inst] x0 y0
@@ -169,7 +169,7 @@ proc qdb_best_source {inst delay mean candidates exclude} {
   return [list $best $best_error]
 }
 
-# buffers below a buffer on the clock tree, itself included
+# subtree of a buffer
 proc qdb_subtree {inst} {
   set names [list [$inst getName]]
   set net [[$inst findITerm Y] getNet]
@@ -210,7 +210,7 @@ foreach group [split_groups $late_leaves 16 $reach] {
 }
 utl::info FLW 951 "clock balance: mean [format %.1f $mean] ps at SS, [llength $late_leaves] register leaves later than [format %.1f [expr {$mean + $late}]] ps under [llength $feeders] feeders"
 
-# rounds: a feeder more than TOP_CLOCK_LATE / 2 off the mean moves again; the last round only measures
+# feeder rounds, the last only measures
 set rounds 5
 for {set round 1} {$round <= $rounds && [llength $feeders] > 0} {incr round} {
   estimate_parasitics -placement

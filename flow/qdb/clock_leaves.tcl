@@ -23,7 +23,7 @@ proc qdb_leaf_driver {net} {
   return $driver
 }
 
-# a wire buffer of the tree builder (wire*, max_length*) that reaches no port
+# wire buffer of the tree builder
 proc qdb_wire_buffer {inst} {
   if {![string match BUF* [[$inst getMaster] getName]] ||
       !([string match wire* [$inst getName]] || [string match max_length* [$inst getName]])} {
@@ -33,7 +33,7 @@ proc qdb_wire_buffer {inst} {
   return [expr {$out ne "NULL" && [llength [$out getBTerms]] == 0}]
 }
 
-# 1 if every load behind a wire buffer's output, through further wire buffers, is neither a buffer nor a block
+# wire buffers that end at loads
 proc qdb_wire_ends_at_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -52,7 +52,7 @@ proc qdb_wire_ends_at_loads {net} {
   return 1
 }
 
-# wire buffers under a tree net that end at loads go and their loads join the net; returns the count
+# wire buffers dissolved into the net
 proc qdb_dissolve_wires {net} {
   set driver NULL
   foreach iterm [$net getITerms] {

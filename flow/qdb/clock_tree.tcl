@@ -111,7 +111,7 @@ $tile_gate setLocation [expr {$mux_x + round(2.0 * $dbu)}] $mux_y
 $tile_gate swapMaster [[ord::get_db] findMaster $::env(TOP_SMALL_GATE)]
 set tile_clk [[$tile_gate findITerm GCLK] getNet]
 
-# every other load of the mux under one root buffer
+# root buffer for other loads
 set top_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_BUFFER)] clkbuf_top_root]
 set top_net [clock_net clk_top]
 foreach iterm [$clk_net getITerms] {
@@ -137,7 +137,7 @@ for {set index 0} {$index < $delay_count} {incr index} {
 }
 [$top_root findITerm A] connect $from
 
-# tile trunk on the band's first row, right above the tile pins
+# tile trunk
 set items [load_pins $tile_clk]
 set pin_count [llength $items]
 set row_y [[$block getCoreArea] yMin]
@@ -175,7 +175,7 @@ if {$::env(TILE_CLOCK_REPEAT) > 0} {
 }
 utl::info FLW 947 "clock: $repeaters repeaters on the tile trunk, at most $::env(TILE_CLOCK_REPEAT) um apart"
 
-# tree builder nets: the root's, and gated nets of more than 16 registers
+# tree builder nets
 set tree_nets [list [$top_net getName]]
 foreach iterm [$top_net getITerms] {
   set inst [$iterm getInst]

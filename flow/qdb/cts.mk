@@ -2,7 +2,7 @@
 # resistance for the final report's drop analysis (PSM-0021)
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 
-# tiles' gate and trunk, and the registers' root, by script
+# clock tree by script
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 # west-end trunk, BUFx24 at most 90 um apart
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
@@ -28,7 +28,7 @@ export TOP_CLOCK_LATE ?= 30
 export TOP_CLOCK_REACH ?= 80
 export TOP_CLOCK_FEEDER ?= BUFx24_ASAP7_75t_L
 
-# repair after the SDC is read again with the tree in place
+# repair with the tree in place
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export QDB_SDC = $(LEVEL_DIR)/qdb.sdc

@@ -20,7 +20,7 @@ QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast func:slow:
 # resizer iterations a session; 800 and then 4,000 left the routed FF session short of its margin (runs 17, 19)
 QDB_HOLD_MAX_ITERATIONS_placed ?= 800
 QDB_HOLD_MAX_ITERATIONS_routed ?= 12000
-# routed setup session: margin, and repeaters on output ports far from their driver
+# routed setup session
 QDB_SETUP_MARGIN ?= 20
 QDB_PORT_REPEAT ?= 80
 QDB_PORT_REPEATER ?= BUFx4_ASAP7_75t_L
@@ -30,7 +30,7 @@ QDB_HOLD_SETUP_GUARD ?= 60
 QDB_FIX_SESSIONS_routed ?= func:slow func:fast shift:fast func:slow:setup
 QDB_FIX_MARGIN ?= 10
 QDB_SCAN_LINK_BUFFER ?= BUFx2_ASAP7_75t_L
-# corner-spacing patches (eco_corner.tcl) and rounds of routing again around what is left (eco_free.tcl)
+# corner-spacing clean-up
 QDB_CORNER_PASSES ?= 3
 QDB_CORNER_OVERLAP ?= 0.010
 QDB_CORNER_CLEAR ?= 0.040

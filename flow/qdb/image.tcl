@@ -1,4 +1,4 @@
-# picture of a database, under xvfb-run: openroad -gui -exit image.tcl with QDB_ODB, QDB_IMAGE and QDB_VIEW (place, grid, congestion)
+# usage: xvfb-run openroad -gui -exit image.tcl with QDB_ODB, QDB_IMAGE and QDB_VIEW (place, grid, congestion)
 read_db $::env(QDB_ODB)
 set view [expr {[info exists ::env(QDB_VIEW)] ? $::env(QDB_VIEW) : "place"}]
 

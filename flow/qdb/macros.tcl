@@ -14,7 +14,7 @@ set core [$block getCoreArea]
 set core_top [qdb_um [$core yMax]]
 set row_height 0.27
 
-# tiles in a row along the south edge, u_tile0 at the west
+# tiles in a row, u_tile0 west
 set tiles [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "qdb_tile" && [regexp {tile\D*(\d+)} [$inst getName] -> index]} {

@@ -10,7 +10,7 @@ set tile_pitch [dict get $geometry pitch]
 set tile_x0 [dict get $geometry x0]
 set tile_y0 [dict get $geometry y0]
 
-# track positions of a pin layer, in um
+# track positions of a layer
 proc qdb_tracks {layer_name axis} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -21,7 +21,7 @@ proc qdb_tracks {layer_name axis} {
   return $tracks
 }
 
-# pins spread evenly over a span, each on its own track
+# pins spread over a span
 proc qdb_spread {pins low high tracks} {
   set count [llength $pins]
   set step [expr {($high - $low) / $count}]
@@ -40,7 +40,7 @@ proc qdb_spread {pins low high tracks} {
   return $placed
 }
 
-# north edge: the distribution channel's order, each core's ports right above its pins on its tile
+# north edge in channel order
 set groups [dict create]
 set order {}
 set file [open $::env(QDB_PIN_ORDER)]
@@ -56,7 +56,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# each core's span on the tile's north edge, from the abstract
+# core spans on the tile edge
 set master [[ord::get_db] findMaster qdb_tile]
 set core_span [dict create]
 foreach mterm [$master getMTerms] {

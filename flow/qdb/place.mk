@@ -1,4 +1,4 @@
-# after global placement: scan chains by placement order, clamp fences
+# after global placement
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export QDB_SCAN_STITCH = $(LEVEL_DIR)/scan_stitch.tcl
 export QDB_CLAMP_FENCES = $(LEVEL_DIR)/clamps.tcl
@@ -21,7 +21,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # dont_touch (ODB-0373)
 export SKIP_PIN_SWAP = 1
 
-# setup repair after detailed placement, then supplies of the added cells
+# after detailed placement
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/post_detail_place.tcl
 export QDB_SUPPLIES = $(LEVEL_DIR)/supplies.tcl
 export TNS_END_PERCENT = 100

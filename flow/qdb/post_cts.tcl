@@ -8,7 +8,7 @@ proc driver_of {net} {
   return NULL
 }
 
-# leaves cut by span, before the SRAMs join them
+# leaves cut by span
 source $::env(QDB_CLOCK_LEAVES)
 
 # each SRAM's clock pins get a leaf buffer of their own beside them, on the input net of the leaf that drives

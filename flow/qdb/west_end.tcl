@@ -43,7 +43,7 @@ foreach inst $gates {
 }
 utl::info FLW 966 "west end: [llength $gates] scan gates in a fence of [expr {$fence_width / double($dbu)}] um at the west edge"
 
-# clock mux beside the clock pins, east of the fence and above tile 0's clamp fence
+# clock mux at the west end
 set mux_cells {}
 foreach inst [$block getInsts] {
   if {[string match *u_clock_mux* [$inst getName]]} {
