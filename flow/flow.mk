@@ -15,14 +15,14 @@ ORFS_TARGETS_final := do-finish do-gds
 
 STAGE ?= place
 
-# stage whose database the views and the early sign-off read
+# stage for views and early sign-off
 EARLY_STAGE_qdb_tile ?= place
 EARLY_STAGE_qdb ?= synth
 VIEWS_STAGE_qdb_tile ?= final
 EARLY_OUT_qdb_tile ?= $(BUILD)/signoff-tile-early
 EARLY_OUT_qdb ?= $(BUILD)/signoff-top-early
 
-# a level's own prerequisites and settings, such as the views of the blocks it places
+# level additions
 -include $(wildcard flow/*/frame.mk)
 
 flow_results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# database written at the end of each stage
+# database of each stage
 FLOW_DB_synth := 1_synth.odb
 FLOW_DB_floorplan := 2_floorplan.odb
 FLOW_DB_place := 3_place.odb
@@ -95,7 +95,7 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# tile abstract: one openroad session for the LEF and one for each corner's Liberty
+# tile abstract and Liberty views
 TILE_VIEWS := $(BUILD)/qdb_tile/views
 TILE_VIEW_CORNERS := slow typical fast
 

@@ -20,7 +20,7 @@ foreach corner $::env(CORNERS) {
 report_tns -digits 1
 report_wns -digits 1
 
-# from the clock tree on: insertion and skew at each corner
+# clock insertion and skew
 if {[string index $::env(REPORT_STAGE) 0] >= 4} {
   puts "\n== clock"
   foreach corner $::env(CORNERS) {

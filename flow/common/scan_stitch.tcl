@@ -10,7 +10,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a tie cell or port buffer left without loads is removed, and so, in turn, is what fed only it
+# dead tie cells and buffers removed
 proc remove_dead {inst} {
   set inputs {}
   set outputs {}
@@ -50,7 +50,7 @@ proc remove_dead {inst} {
   }
 }
 
-# a scan port's net, cleared of a leftover tie cell or port buffer
+# scan port net, cleaned
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -111,7 +111,7 @@ dict for {key members} $clusters {
 }
 set centres [lsort -integer -index 1 $centres]
 
-# groups of about equal size, west to east, each south down its west half and north up its east half
+# equal groups, snaking west to east
 set order {}
 set group {}
 set size 0
@@ -149,7 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set links [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # scan_in[k] through a buffer to the first flop
+  # chain input buffer
   set first [lindex $links 0]
   set net [odb::dbNet_create $block "scan_chain${chain}_in"]
   chain_buffer "scan_chain${chain}_in_buffer" [port_net "scan_in\[$chain\]"] $net [lrange $first 1 2]
@@ -171,7 +171,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
-  # the last QN through a buffer to scan_out[k]
+  # chain output buffer
   set last [lindex $links end]
   chain_buffer "scan_chain${chain}_out_buffer" [output_net $previous "scan_chain${chain}_out"] \
     [port_net "scan_out\[$chain\]"] [lrange $last 1 2]

@@ -23,7 +23,7 @@ fi
 if [[ -f $settings ]]; then
   files+=("$settings")
   while read -r name; do
-    # config.mk includes every stage's settings, which synthesis does not read
+    # synthesis skips later stages' settings
     if [[ $stage == synth && $name =~ /(floorplan|place|cts|route|final)\.mk$ ]]; then
       continue
     fi
@@ -34,7 +34,7 @@ if [[ -f $settings ]]; then
     | sed -e "s|\$(LEVEL_DIR)|$dir|" -e 's|\$(COMMON_DIR)|flow/common|' | sort -u)
 fi
 
-# synthesis also reads the RTL of the design file
+# RTL of the design file
 if [[ $stage == synth ]]; then
   while read -r name; do
     files+=("$name")

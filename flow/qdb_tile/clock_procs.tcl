@@ -44,7 +44,7 @@ proc place_at {inst location} {
   $inst setPlacementStatus PLACED
 }
 
-# input pins on a net, as {iterm x y}; flip-flop clock pins only, if asked
+# input pins of a net
 proc load_pins {net {flops_only 0}} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -67,7 +67,7 @@ proc move_pins {group net} {
   }
 }
 
-# a buffer at the middle of a group of pins, which it drives
+# buffer over a group
 proc drive_group {group master name} {
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] clkbuf_$name]
   set net [clock_net clknet_$name]

@@ -7,7 +7,7 @@ export CTS_ARGS = -clk_nets core_clk
 export TILE_CLOCK_TRUNK = 32 BUFx24_ASAP7_75t_L
 export TILE_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 
-# repair after the SDC is read again with the tree in place
+# repair with the tree in place
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SDC = $(LEVEL_DIR)/qdb_tile.sdc

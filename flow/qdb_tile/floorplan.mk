@@ -18,5 +18,5 @@ export TILE_M6_STRAP_OFFSET = 0.513
 export TILE_M6_STRAP_WIDTH = 0.288
 export TILE_M6_STRAP_SPACING = 0.096
 
-# parasitic estimates for every stage from here on
+# parasitic estimates
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl

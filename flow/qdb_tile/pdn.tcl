@@ -1,4 +1,4 @@
-# supplies: every cell, tap and filler on VDD and VSS
+# supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

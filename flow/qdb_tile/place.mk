@@ -1,8 +1,8 @@
-# port registers fenced beside their pins before global placement
+# port register fences
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/port_fence.tcl
 export TILE_FENCE_DENSITY = 0.6
 
-# after global placement: clock leaves, then scan chains by placement order, each leaf's flip-flops together
+# after global placement
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export TILE_CLOCK_PROCS = $(LEVEL_DIR)/clock_procs.tcl
 export TILE_CLOCK_LEAVES = $(LEVEL_DIR)/clock_leaves.tcl

@@ -90,7 +90,7 @@ foreach bterm [$block getBTerms] {
 }
 set registers [lsort -unique $registers]
 
-# fence height: the registers' area at the fence density, in whole rows below the core's north edge
+# fence height in whole rows
 set area 0
 foreach inst $registers {
   set master [$inst getMaster]
