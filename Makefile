@@ -18,12 +18,12 @@ all: signoff
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# bench, coverage and mutants at both levels, outside the flow
+# bench, coverage and mutants
 bench:
 	$(SIGNOFF) run signoff/qdb_tile.toml --only lock,design,bench --out $(BUILD)/signoff-bench-tile
 	$(SIGNOFF) run signoff/qdb.toml --only lock,design,bench --out $(BUILD)/signoff-bench-top
 
-# every result from committed files; fails if either sign-off run fails, after the simulations have run
+# whole build and sign-off from committed files
 signoff: qdb_tile-final qdb-final
 	$(SIGNOFF) run signoff/qdb_tile.toml -j $(NUM_CORES); tile=$$?; \
 	$(SIGNOFF) run signoff/qdb.toml -j $(NUM_CORES); top=$$?; \

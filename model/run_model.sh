@@ -30,7 +30,7 @@ done
 [ -f "$model" ] || fail "no file $model"
 mkdir -p "$out" || fail "cannot make $out"
 
-# a copy of the model made by the sed script: a planted fault or a wider size
+# sed copy of the model
 source=$model
 expect=
 if [ -n "$case_file" ]; then
@@ -63,7 +63,7 @@ else
   [ "$status" -ne 124 ] || fail "did not finish within $limit s"
 fi
 
-# the verifier's summary: status, states and rules fired
+# verifier summary
 explored=$(awk '/^State Space Explored:/ { getline; getline; print; exit }' "$log")
 if ! [[ $explored =~ ^[[:space:]]*([0-9]+)\ states,\ ([0-9]+)\ rules\ fired\ in\ ([0-9.]+)s\.$ ]]; then
   fail "cannot parse the summary of $log (exit $status)"

@@ -69,7 +69,7 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# a make variable as the files set it, the last assignment winning
+# make variable, last assignment wins
 proc setting {files name} {
   set value ""
   foreach file $files {
@@ -136,7 +136,7 @@ proc layers_up_to {top types} {
   }
 }
 
-# the edge a pin lies on: north, south, west, east or inside
+# edge of a pin
 proc edge {bterm} {
   set die [$::block getDieArea]
   set edges {}
@@ -197,7 +197,7 @@ set height [um [$die dy]]
 puts [format "check_floorplan: die %.3f x %.3f um" $width $height]
 
 if {$level eq "qdb_tile"} {
-  # utilisation at the floorplan: synthesised cells, scan flip-flops included, over the core
+  # utilisation: synthesised cells, scan flip-flops included, over the core
   set target 58.0
   set utilisation_setting [setting $settings TILE_UTILISATION]
   if {$utilisation_setting ne "" && abs($utilisation_setting * 100 - $target) > 1e-6} {
@@ -229,7 +229,7 @@ if {$level eq "qdb_tile"} {
     odb::dbDatabase_destroy $floorplan
   }
 
-  # signal pins on the north edge, on M3 or M5
+  # north signal pins, M3 or M5
   set pins 0
   set good 0
   foreach bterm [$block getBTerms] {
@@ -464,7 +464,7 @@ if {$level eq "qdb_tile"} {
   puts "check_floorplan: clock, test and AXI pins [llength $west_pins], on the west edge $west_good"
   puts "check_floorplan: wide-interface pins [llength $wide_pins], on the north edge $north_good"
 
-  # west to east in the order of the pin order file
+  # pin order west to east
   set previous ""
   set in_order 0
   foreach name $order {
@@ -490,7 +490,7 @@ if {$level eq "qdb_tile"} {
   layers_up_to M7 {SIGNAL CLOCK RESET SCAN ANALOG TIEOFF}
   puts "check_floorplan: MAX_ROUTING_LAYER $top_layer"
 
-  # keep-outs: no row and no cell within the flow's halo of a macro
+  # macro keep-outs
   set halo_x [setting $settings MACRO_ROWS_HALO_X]
   set halo_y [setting $settings MACRO_ROWS_HALO_Y]
   if {$halo_x ne "" && $halo_y ne ""} {

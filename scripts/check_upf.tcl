@@ -4,7 +4,7 @@ if {[info exists ::env(CHECK_UPF)]} {
   set upf_file $::env(CHECK_UPF)
 }
 
-# the newest database of the flow: the final netlist once it is built, the synthesised one at first
+# newest database of the flow
 set database ""
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
@@ -342,7 +342,7 @@ proc signal_sources {signal} {
   return [lsort [list port:scan_mode "register:g_clamp\[$tile\].u_iso_hold"]]
 }
 
-# the ports and register outputs that a gate's input cone reads, sorted
+# input cone sources of a gate
 proc cone_sources {inst} {
   set found {}
   set seen {}

@@ -70,7 +70,7 @@ check-selftest-west:
 	DAMAGE_IN=$(check_top_netlist) DAMAGE_OUT=$(CHECK_SELFTEST)/core_clk_north.odb $(CHECK_OPENROAD) $(CHECK_CASES)/core_clk_north.tcl
 	$(call check_expect,west,$(check_west_message),CHECK_LEVEL=qdb CHECK_DB=$(CHECK_SELFTEST)/core_clk_north.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
-# bump feed points of the top's drop analysis, written into signoff/qdb.toml between its markers
+# bump feed points
 .PHONY: power-sources
 power-sources: $(call flow_stamps,qdb)/floorplan.done
 	@mkdir -p $(CHECK_DIR)
@@ -82,7 +82,7 @@ power-sources: $(call flow_stamps,qdb)/floorplan.done
 TILE_SIGNOFF ?= $(BUILD)/signoff/qdb_tile
 TOP_SIGNOFF ?= $(BUILD)/signoff/qdb
 IR_SUM_LIMIT_PCT := 2.4
-# the typical corner's supply, at which sign-off's drop analysis runs
+# supply of the typical corner
 IR_SUM_SUPPLY_V := 0.7
 
 .PHONY: ir-sum check-selftest-ir

@@ -6,7 +6,7 @@ set ::env(SIGNOFF_MODE) $mode
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set view_corner [dict get {SS slow TT typical FF fast} $corner]
 
-# kit cells at the corner, LVT and SLVT, and the register file's only (typical) view
+# kit and register file views
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -50,7 +50,7 @@ if {$view eq "tile" && [file exists $tile_spef]} {
   set ::clock_tree_built 1
 }
 
-# each level's own constraints, with the clocks propagated through the trees once they are built
+# constraints of each level
 if {$view eq "tile"} {
   read_sdc flow/qdb_tile/qdb_tile.sdc
 } else {

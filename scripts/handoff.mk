@@ -6,7 +6,7 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# the runs that the manifest and the IR maps name
+# runs named in the manifest
 HANDOFF_RUN_qdb ?= run 24b
 HANDOFF_RUN_qdb_tile ?= final13
 

@@ -12,7 +12,7 @@ def fail(message):
     sys.exit(1)
 
 
-# shapes and texts by layer, and placements, of one cell
+# shapes, texts and placements of a cell
 def drawn(layout, cell):
     layers = {}
     for index in layout.layer_indexes():

@@ -3,7 +3,7 @@ set view $::env(HANDOFF_VIEW)
 set level $::env(DESIGN_NAME)
 set out $::env(HANDOFF_OUT)
 
-# kit views of a corner and the macros' (HANDOFF_MACRO_LIBS, %corner for the corner's name)
+# corner libraries
 proc corner_libraries {corner} {
   set libraries $::env([dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner])
   foreach macro $::env(HANDOFF_MACRO_LIBS) {

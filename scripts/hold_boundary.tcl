@@ -40,7 +40,7 @@ foreach {key pin} [array get ::clock_arrival::chosen core_clk,*] {
 }
 puts "HOLD $view $mode $corner reference $reference"
 
-# each tile input: the top's driver of its net and the worst hold slack through it
+# worst hold a tile input
 set table [open $::env(HOLD_TABLE) w]
 array set driver_of {}
 foreach tile $tiles {
@@ -71,7 +71,7 @@ foreach tile $tiles {
 }
 close $table
 
-# paths through the drivers of the tile inputs named
+# detailed paths
 if {[info exists ::env(HOLD_DETAIL_PINS)]} {
   foreach name $::env(HOLD_DETAIL_PINS) {
     if {![info exists driver_of($name)]} {

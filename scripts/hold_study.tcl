@@ -15,7 +15,7 @@ set ::env(PLATFORM_DIR) $platform
 set lib_dir $platform/lib/NLDM
 set tag [dict get {fast FF slow SS typical TT} $corner]
 
-# kit cells (the flow's lists for LVT and SLVT), the register file's typical view, the tile's view
+# libraries
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
@@ -72,7 +72,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# clock arrivals (early and late): the registers' mean, the reference register, each tile's clock pin
+# clock arrivals
 puts "ARRIVAL registers' mean [format %.1f [mean_clock_arrival core_clk]] ps"
 proc clock_times {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -109,7 +109,7 @@ foreach limit {0 10 25} {
   set count_all($limit) 0
   set count_tile($limit) 0
 }
-# endpoint kinds: tile input, register pin by name (D, SI), register file, clock gate, output port
+# endpoint kinds
 proc endpoint_class {pin} {
   if {[get_property $pin is_port]} {
     return "output port"
@@ -233,7 +233,7 @@ foreach row $rows {
   incr index
 }
 
-# the worst path of each start group into tile inputs, and of each endpoint kind
+# worst paths by group and kind
 puts ""
 set index 0
 foreach group [lsort [array names group_count]] {

@@ -175,7 +175,7 @@ die_frame.insert(die)
 ring = 8 * pixel
 worst_frame.insert(db.DBox(worst[0] - ring, worst[1] - ring, worst[0] + ring, worst[1] + ring))
 
-# colour bar under the die, then the text
+# colour bar and text
 bar_width = min(die.width(), 500 * pixel)
 bar_top = die.bottom - 24 * pixel
 bar_bottom = bar_top - 16 * pixel

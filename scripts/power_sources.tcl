@@ -44,7 +44,7 @@ proc straps {net_name} {
   return $result
 }
 
-# feed points of one bump at (x, y) on net_name, on the nearest strap that spans y
+# feed points of one bump
 proc bump_points {net_name x y} {
   global pad
   set best {}
@@ -69,7 +69,7 @@ proc bump_points {net_name x y} {
   return $points
 }
 
-# rows of bumps: the band's middle, and the tile row's 50 um grid
+# bump rows
 set rows [list [list [expr {($band_bottom + $die_height) / 2}] VDD]]
 for {set y [expr {$pitch / 2}]} {$y < $band_bottom} {set y [expr {$y + $pitch}]} {
   lappend rows [list $y VDD_SE]

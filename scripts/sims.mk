@@ -13,7 +13,7 @@ SIM_TILE_NETLIST ?= $(SIM_TILE_RESULTS)/6_final.v
 SIM_TOP_SYNTH_NETLIST ?= $(SIM_TOP_RESULTS)/1_2_yosys.v
 SIM_TILE_SYNTH_NETLIST ?= $(SIM_TILE_RESULTS)/1_2_yosys.v
 
-# chain records of the scan stitch, from the run that made the netlists
+# scan chain records
 SIM_TOP_CHAINS ?= $(SIM_TOP_RESULTS)/scan_chains.txt
 SIM_TILE_CHAINS ?= $(SIM_TILE_RESULTS)/scan_chains.txt
 
@@ -48,7 +48,7 @@ iso-sim: $(SIMS)/cells.v
 	$(VVP) $(SIMS)/iso/iso.vvp +registers=$(SIMS)/iso/top_registers.txt +seed=$(SIM_SEED) | tee -a $(SIMS)/iso/iso.log
 	$(call sim_verdict,$(SIMS)/iso/iso.log,ISO)
 
-# scan shift through every chain of the top and of each tile, on scan-inserted netlists
+# scan shift
 scan-sim: $(SIMS)/cells.v
 	@mkdir -p $(SIMS)/scan
 	tclsh scripts/sim_registers.tcl $(SIM_TOP_NETLIST) qdb dut top_registers $(SIMS)/scan/top_registers.vh $(SIMS)/scan/top_registers.txt
@@ -80,7 +80,7 @@ xprop-sim: $(SIMS)/cells.v
 	$(call xprop_run,synth,$(SIM_TOP_SYNTH_NETLIST),$(SIM_TILE_SYNTH_NETLIST))
 	$(call xprop_run,final,$(SIM_TOP_NETLIST),$(SIM_TILE_NETLIST))
 
-# flat timing: one sta session for each view, corner and mode; SPEF as signoff extracts it, CORNER.spef
+# flat timing
 SIM_TOP_SPEF ?= $(BUILD)/signoff/qdb/parasitics
 SIM_TILE_SPEF ?= $(BUILD)/signoff/qdb_tile/parasitics
 SIM_CORNERS ?= SS TT FF
@@ -99,7 +99,7 @@ $(SIMS)/timing/%.log: FORCE
 
 FLAT_LOGS := $(foreach corner,$(SIM_CORNERS),$(foreach mode,$(SIM_TIMING_MODES),$(foreach view,flat tile top,$(SIMS)/timing/$(view)-$(mode)-$(corner).log)))
 
-# every view, FLAT_JOBS sessions at once; the summary keeps the views' order
+# all views of flat timing
 flat-timing:
 	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_LOGS)
 	echo "top $(SIM_TOP_NETLIST), tile $(SIM_TILE_NETLIST)" >$(SIMS)/timing/summary.txt

@@ -24,7 +24,7 @@ if {$::env(VIEW_DATA_SLEW) ne "none"} {
 }
 write_timing_model -library_name qdb_tile_$::env(VIEW_CORNER) $::env(VIEW_OUT)
 
-# hold value of each input, the larger of rise and fall
+# hold value of each input
 proc hold_values {file} {
   set in [open $file]
   set values {}
