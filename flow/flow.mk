@@ -15,14 +15,14 @@ ORFS_TARGETS_final := do-finish do-gds
 
 STAGE ?= place
 
-# stage whose database the views and the early sign-off read
+# stage for views and early sign-off
 EARLY_STAGE_qdb_tile ?= place
 EARLY_STAGE_qdb ?= synth
 VIEWS_STAGE_qdb_tile ?= final
 EARLY_OUT_qdb_tile ?= $(BUILD)/signoff-tile-early
 EARLY_OUT_qdb ?= $(BUILD)/signoff-top-early
 
-# a level may add prerequisites or settings of its own here, such as the views of the blocks it places
+# level additions
 -include $(wildcard flow/*/frame.mk)
 
 flow_results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# database written at the end of each stage
+# database of each stage
 FLOW_DB_synth := 1_synth.odb
 FLOW_DB_floorplan := 2_floorplan.odb
 FLOW_DB_place := 3_place.odb
@@ -46,9 +46,8 @@ FLOW_DB_final := 6_final.odb
 .PHONY: FORCE
 FORCE:
 
-# A stage reruns only when the hash of its inputs changes: the previous stage's stamp, its settings file
-# (config.mk for synthesis, STAGE.mk after it), the files that file names through $(LEVEL_DIR) or
-# $(COMMON_DIR), and for synthesis the RTL of designs/LEVEL.json. The stamp is rewritten only on a change.
+# a stage reruns only when the hash of its inputs changes: the previous stage's stamp, its settings file, the
+# files that file names through $(LEVEL_DIR) or $(COMMON_DIR), and for synthesis the RTL
 # $(1) level, $(2) stage, $(3) previous stage or empty
 define flow_stage
 $(call flow_stamps,$(1))/$(2).sha: $(if $(3),$(call flow_stamps,$(1))/$(3).sha) FORCE
@@ -96,7 +95,7 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# tile abstract: one openroad session for the LEF and one for each corner's Liberty
+# tile abstract and Liberty views
 TILE_VIEWS := $(BUILD)/qdb_tile/views
 TILE_VIEW_CORNERS := slow typical fast
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # usage: run_model.sh MODEL.m OUTDIR DEADLOCK [SED_SCRIPT], or run_model.sh --parse LOG
-# the model, or the copy that SED_SCRIPT makes of it, must pass; a copy whose script has an "# expect:" line (a
-# planted fault) must fail on the property that it names. --parse judges a verifier log as a passing run.
+# a copy whose sed script has an "# expect:" line (a planted fault) must fail on the property that it names
 set -uo pipefail
 
 if [ "${1:-}" = --parse ]; then
@@ -31,7 +30,7 @@ done
 [ -f "$model" ] || fail "no file $model"
 mkdir -p "$out" || fail "cannot make $out"
 
-# a copy of the model made by the sed script: a planted fault or a wider size
+# sed copy of the model
 source=$model
 expect=
 if [ -n "$case_file" ]; then
@@ -64,7 +63,7 @@ else
   [ "$status" -ne 124 ] || fail "did not finish within $limit s"
 fi
 
-# the verifier's summary: status, states and rules fired
+# verifier summary
 explored=$(awk '/^State Space Explored:/ { getline; getline; print; exit }' "$log")
 if ! [[ $explored =~ ^[[:space:]]*([0-9]+)\ states,\ ([0-9]+)\ rules\ fired\ in\ ([0-9.]+)s\.$ ]]; then
   fail "cannot parse the summary of $log (exit $status)"

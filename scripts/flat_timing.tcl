@@ -1,4 +1,4 @@
-# views: flat (the top with the tile's netlist in every instance), tile (alone), top (with the tile's Liberty)
+# FLAT_VIEW: flat (the tile's netlist in every instance), tile (alone) or top (the tile's Liberty)
 set view $::env(FLAT_VIEW)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -6,7 +6,7 @@ set ::env(SIGNOFF_MODE) $mode
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set view_corner [dict get {SS slow TT typical FF fast} $corner]
 
-# kit cells at the corner, LVT and SLVT, and the register file's only (typical) view
+# kit and register file views
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -50,7 +50,7 @@ if {$view eq "tile" && [file exists $tile_spef]} {
   set ::clock_tree_built 1
 }
 
-# each level's own constraints, with the clocks propagated through the trees once they are built
+# constraints of each level
 if {$view eq "tile"} {
   read_sdc flow/qdb_tile/qdb_tile.sdc
 } else {
@@ -82,9 +82,8 @@ puts "FLAT $view $mode $corner setup $setup hold $hold $verdict"
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
-# paths that cross a tile boundary, worst into and out of the tiles: the slack at the top's leaf pins on
-# each boundary net (its driver for a tile input, its loads for a tile output), which is the worst slack of
-# any path through that net; find_timing_paths -through every boundary pin took over 18 minutes a view
+# boundary paths by the slack at the top's leaf pins on each boundary net, the worst of any path through it,
+# since find_timing_paths -through every boundary pin took over 18 minutes a view
 if {$view eq "flat"} {
   array set worst {}
   foreach tile $tiles {

@@ -3,7 +3,7 @@ set view $::env(HANDOFF_VIEW)
 set level $::env(DESIGN_NAME)
 set out $::env(HANDOFF_OUT)
 
-# kit views of a corner and the macros' (HANDOFF_MACRO_LIBS, %corner for the corner's name)
+# corner libraries
 proc corner_libraries {corner} {
   set libraries $::env([dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner])
   foreach macro $::env(HANDOFF_MACRO_LIBS) {
@@ -94,9 +94,8 @@ if {[string match *set_driving_cell* [join $kept]]} {
   error "set_driving_cell left in the constraints for the views"
 }
 
-# write_timing_model relates arcs only to clocks on input ports: behind the AXI gate's axi_clk and the
-# forwarded axi_clk_fwd the AXI ports got no arc, and clk_axi_out one from itself (run 24b). The generated
-# clocks and the delays against them go, so that core_clk reaches those registers through the gate.
+# write_timing_model relates arcs only to clocks on input ports, so the generated clocks and the delays
+# against them go, and core_clk reaches the AXI registers through the gate (run 24b)
 foreach line $kept {
   if {[regexp {^create_generated_clock -name (\S+) } $line -> clock]} {
     set rest {}

@@ -1,7 +1,5 @@
-# bump feed points for signoff's drop analysis, written as [power] sources lines of a TOML file.
-# Bumps stand on a 50 um grid for each rail: VDD over the band, VDD_SE over the tile row, VSS over both,
-# each supply's bumps staggered by 25 um against the ground's. A bump is a 16 um pad over the nearest M9
-# strap of its net, which it feeds at three points 8 um apart.
+# bumps on a 50 um grid for each rail, each supply's staggered by 25 um against the ground's; a bump is a
+# 16 um pad over the nearest M9 strap of its net, fed at three points 8 um apart
 set pitch 50.0
 set pad 16.0
 
@@ -46,7 +44,7 @@ proc straps {net_name} {
   return $result
 }
 
-# feed points of one bump at (x, y) on net_name, on the nearest strap that spans y
+# feed points of one bump
 proc bump_points {net_name x y} {
   global pad
   set best {}
@@ -71,7 +69,7 @@ proc bump_points {net_name x y} {
   return $points
 }
 
-# rows of bumps: the band's middle, and the tile row's 50 um grid
+# bump rows
 set rows [list [list [expr {($band_bottom + $die_height) / 2}] VDD]]
 for {set y [expr {$pitch / 2}]} {$y < $band_bottom} {set y [expr {$y + $pitch}]} {
   lappend rows [list $y VDD_SE]

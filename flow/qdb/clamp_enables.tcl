@@ -1,6 +1,5 @@
-# each tile's AND-clamp enable: the gate that makes it from the tile's isolation flop drives a root buffer,
-# which drives one buffer for each group of clamps along the tile. Left to repair, the enable of tile 6 took
-# 500 ps through buffers strung out to x = 264 um and back (run place6). The nets are held as built.
+# each tile's AND-clamp enable: its gate drives a root buffer over one buffer for each group of clamps along
+# the tile. The nets are held as built, since left to repair the enable of tile 6 took 500 ps (place6).
 set block [ord::get_db_block]
 set enable_groups 8
 
@@ -8,7 +7,7 @@ proc qdb_is_buffer {inst} {
   return [regexp {^BUFx} [[$inst getMaster] getName]]
 }
 
-# driver of a net, seen through buffers: {gate buffers}
+# net driver through buffers
 proc qdb_enable_source {net} {
   set buffers {}
   while 1 {
@@ -49,7 +48,7 @@ foreach region_group [$block getGroups] {
     error "clamp_enables: tile $index has no AND clamp"
   }
 
-  # the gate, and the buffers that placement put between it and the clamps
+  # gate and placement's buffers
   set gate ""
   set old_buffers {}
   foreach item $enable_pins {
@@ -67,7 +66,7 @@ foreach region_group [$block getGroups] {
   }
   set root_net [[$gate findITerm Y] getNet]
 
-  # groups along the tile, each under a buffer at its middle
+  # groups along the tile
   set sorted [lsort -integer -index 1 $enable_pins]
   set size [expr {int(ceil([llength $sorted] / double($enable_groups)))}]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clamp_enable_root_$index]
@@ -104,8 +103,8 @@ foreach region_group [$block getGroups] {
     incr sum_y $group_y
   }
 
-  # a fenced inverter (an OR clamp's enable) takes the gate's net directly, so that the buffers that placement
-  # put on its way go too: kept, they ran out to x = 283 um and back behind the held root (run 25)
+  # a fenced inverter (an OR clamp's enable) joins the gate's net, and the buffers on its way go: kept, they
+  # ran out to x = 283 um and back behind the held root (run 25)
   foreach inst [$region_group getInsts] {
     if {![regexp {^INVx} [[$inst getMaster] getName]]} {
       continue
@@ -123,7 +122,7 @@ foreach region_group [$block getGroups] {
     }
   }
 
-  # old buffers left without a load go; those that still drive other logic stay
+  # old buffers without a load go
   set removed 0
   set changed 1
   while {$changed} {
@@ -143,7 +142,7 @@ foreach region_group [$block getGroups] {
     }
   }
 
-  # the root buffer at the groups' middle, between the gate and the group buffers
+  # root buffer at the groups' middle
   set groups [expr {min($enable_groups, int(ceil([llength $sorted] / double($size))))}]
   set group_net [odb::dbNet_create $block clamp_enable_net_root_$index]
   foreach iterm [$root_net getITerms] {

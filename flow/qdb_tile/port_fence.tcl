@@ -1,4 +1,5 @@
-# without a fence the placer pulls port registers up to 69 um from their pins, towards their inner logic
+# port registers fenced by their pins, since the placer pulled them up to 69 um away towards their inner
+# logic (place1)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -89,7 +90,7 @@ foreach bterm [$block getBTerms] {
 }
 set registers [lsort -unique $registers]
 
-# fence height: the registers' area at the fence density, in whole rows below the core's north edge
+# fence height in whole rows
 set area 0
 foreach inst $registers {
   set master [$inst getMaster]
