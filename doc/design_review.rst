@@ -147,7 +147,9 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        measured at every corner.
      - sign-off's clocks check (clock slew, port skew) at SS, TT and FF on the routed top; clock insertion
        per corner
-     - to be run at the new floorplan
+     - run 25: the router put every trunk segment on M4, also east-west, not on M6 (the flow's router
+       takes no layer range for single nets); port skew open, 74 port registers more than 50 ps after the
+       mean at SS on the flow's extraction; the clocks check was not run (runs/qdb-run25.rst)
    * - R3-3
      - At 78 um wide, a tile 87 um tall has a core of 75.95 x 84.95 = 6,451 um2, so 3,910 um2 of cells start at
        60.6% instead of 58%.
