@@ -284,6 +284,10 @@ foreach net $held {
   lappend kept_wires $net $wire $terms $ports
 }
 utl::info FLW 982 "eco route: $boxes shapes of held nets made special"
+# a base database that an extraction had read gave every held net an empty wire (DRT-0310 in run 25)
+if {[llength $held] > 0 && $boxes == 0} {
+  utl::error FLW 989 "eco route: [llength $held] nets held but none has a shape"
+}
 
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -328,7 +332,7 @@ utl::info FLW 987 "eco route: the router's wires of $router_wires held nets remo
 foreach object [lsort -unique $untouchable] {
   $object setDoNotTouch 1
 }
-utl::info FLW 983 "eco route: [expr {[llength $kept_wires] / 3}] held nets given their pins and wires back"
+utl::info FLW 983 "eco route: [expr {[llength $kept_wires] / 4}] held nets given their pins and wires back"
 
 filler_placement $::env(FILL_CELLS)
 check_placement

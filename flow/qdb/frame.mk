@@ -134,23 +134,25 @@ qdb-clean-routed: $(QDB_STAMPS)/clean_routed.done
 # clock-skew ECO, then routing again and patch passes; with no register moved the cleaned database is the
 # route stage's result
 QDB_SKEW_LATE ?= 50
+# slack a move leaves, ps, on the setup checks a unit's clock closes and the hold of the paths it launches
+QDB_SKEW_GUARD ?= 10
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
-	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
-	  echo "late $(QDB_SKEW_LATE) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
+	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/port_skew.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
+	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb skew routed: inputs changed"; fi
 
 $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clean_routed.done
 	rm -f $@
 	flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_skew.tcl \
 	  RUN_LOG_NAME_STEM=skew_routed ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_clean.odb \
-	  ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb QDB_SKEW_LATE=$(QDB_SKEW_LATE)
+	  ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb QDB_SKEW_LATE=$(QDB_SKEW_LATE) QDB_SKEW_GUARD=$(QDB_SKEW_GUARD)
 	grep -q 'FLW-0963' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log
 	if grep -q 'FLW-0963\] eco skew: 0 registers moved' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log; then \
 	  cp $(QDB_RESULTS)/5_9_clean.odb $(QDB_RESULTS)/5_route.odb; \
 	else \
 	  flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=skew_routed_route ECO_HOLD=all ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb \
-	    ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skewed.odb || exit 1; \
+	    ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/5_9_clean.odb ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skewed.odb || exit 1; \
 	  input=5_9_skewed.odb; \
 	  for pass in $$(seq $(QDB_CORNER_PASSES)); do \
 	    output=5_9_skew_corner_$$pass.odb; \
