@@ -1,5 +1,10 @@
 BUILD ?= build
 NUM_CORES ?= 6
+# threads of each level's flow, fixed, since a run repeats only at the same count: the tile's final14 was built
+# at six, and rebuilt at eight it missed hold by 0.9 ps and input slew by 0.5 ps (run 26); the top's runs 24 to
+# 26 at eight
+FLOW_THREADS_qdb_tile := 6
+FLOW_THREADS_qdb := 8
 FLOW_LEVELS := qdb_tile qdb
 FLOW_STAGES := synth floorplan place cts route final
 
@@ -32,7 +37,7 @@ flow_lock = $(BUILD)/$(1)/flow.lock
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(FLOW_THREADS_$(1)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # database of each stage
@@ -53,7 +58,7 @@ define flow_stage
 $(call flow_stamps,$(1))/$(2).sha: $(if $(3),$(call flow_stamps,$(1))/$(3).sha) FORCE
 	@mkdir -p $$(@D)
 	@new=$$@.$$$$$$$$; \
-	bash flow/common/stamp.sh $(1) $(2) '$(if $(3),$(call flow_stamps,$(1))/$(3).sha)' '$(FLOW_DONT_USE)' >$$$$new; \
+	bash flow/common/stamp.sh $(1) $(2) '$(if $(3),$(call flow_stamps,$(1))/$(3).sha)' '$(FLOW_DONT_USE) threads $(FLOW_THREADS_$(1))' >$$$$new; \
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1) $(2): inputs changed"; fi
 
 $(call flow_stamps,$(1))/$(2).done: $(call flow_stamps,$(1))/$(2).sha $(if $(3),$(call flow_stamps,$(1))/$(3).done) $(PREREQUISITES_$(1)_$(2))
