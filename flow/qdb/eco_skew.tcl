@@ -1,4 +1,5 @@
-# late port registers at SS on extracted parasitics up the clock tree (port_skew.tcl); eco_route.tcl routes the
+# failing input-port paths through shared buffer trees get private copies (port_paths.tcl), then late port
+# registers at SS on extracted parasitics move up the clock tree (port_skew.tcl); eco_route.tcl routes the
 # changed nets again
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -27,6 +28,7 @@ set spef $::env(RESULTS_DIR)/eco_skew_slow.spef
 write_spef $spef
 read_spef $spef
 
+source $::env(QDB_PORT_PATHS)
 set ::env(SKEW_NAME) "eco skew"
 set ::env(QDB_SKEW_TARGET) 0
 set ::env(QDB_SKEW_STEP) $::env(TOP_PORT_STEP)

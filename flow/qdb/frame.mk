@@ -131,13 +131,13 @@ $(QDB_STAMPS)/clean_routed.done: $(QDB_STAMPS)/clean_routed.sha $(QDB_STAMPS)/ho
 .PHONY: qdb-clean-routed
 qdb-clean-routed: $(QDB_STAMPS)/clean_routed.done
 
-# clock-skew ECO, then routing again and patch passes; with no register moved the cleaned database is the
-# route stage's result
+# clock-skew ECO with the input-port path copies, then routing again and patch passes; with no register moved
+# and no copy the cleaned database is the route stage's result
 QDB_SKEW_LATE ?= 50
 # slack a move leaves, ps, on the setup checks a unit's clock closes and the hold of the paths it launches
 QDB_SKEW_GUARD ?= 10
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
-	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/port_skew.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
+	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
 	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb skew routed: inputs changed"; fi
 
@@ -147,7 +147,9 @@ $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clea
 	  RUN_LOG_NAME_STEM=skew_routed ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_clean.odb \
 	  ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb QDB_SKEW_LATE=$(QDB_SKEW_LATE) QDB_SKEW_GUARD=$(QDB_SKEW_GUARD)
 	grep -q 'FLW-0963' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log
-	if grep -q 'FLW-0963\] eco skew: 0 registers moved' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log; then \
+	grep -q 'FLW-0968' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log
+	if grep -q 'FLW-0963\] eco skew: 0 registers moved' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log && \
+	  grep -q 'FLW-0968\] port paths: 0 private copies' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log; then \
 	  cp $(QDB_RESULTS)/5_9_clean.odb $(QDB_RESULTS)/5_route.odb; \
 	else \
 	  flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \

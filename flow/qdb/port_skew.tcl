@@ -1,10 +1,9 @@
 # port registers more than QDB_SKEW_LATE ps after the registers' mean clock arrival move up the clock tree, a
-# register behind a buffer by itself, one behind a clock gate with the gate; the level and step buffers taken are
-# the ones that leave the unit nearest QDB_SKEW_TARGET ps after the mean. With QDB_SKEW_GUARD set, a move keeps that many ps of setup slack on the
-# checks the unit's clock closes and of hold slack on the paths it launches. Clock nets that change lose their
-# wires. Sourced by post_cts.tcl (placement, no guard) and eco_skew.tcl (routed); SKEW_NAME heads its
-# messages.
+# register behind a buffer by itself, one behind a clock gate with the gate (a unit). With QDB_SKEW_GUARD set, a
+# move keeps that many ps of setup slack on the checks the unit's clock closes and of hold slack on the paths it
+# launches. Clock nets that change lose their wires. Sourced by eco_skew.tcl; SKEW_NAME heads the messages.
 set block [ord::get_db_block]
+
 # port registers
 set port_regs {}
 foreach cell [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only] {
@@ -150,28 +149,56 @@ foreach entry $late {
   }
 }
 
-# each unit moves up the tree by the number of buffers that leaves it nearest QDB_SKEW_TARGET ps after the mean,
-# with up to three BUFx12 between the net and the unit where a level overshoots (QDB_SKEW_STEP ps each at SS),
-# within the slack of the checks that its clock closes; the trunk from the west end is no level of the tree
+# units move by clock net, and only a net whose every load is a late unit: its buffer goes and the units take
+# its place on the net above, so that no net of the tree gains a branch (run 25's cleaned database: units hung
+# on a shared net of the tree slowed its other registers, 575 port registers over 50 ps after routing). The
+# level and up to three BUFx12 steps (QDB_SKEW_STEP ps each at SS) are those that leave the latest unit nearest
+# QDB_SKEW_TARGET ps after the mean, within the slack of the checks the units' clocks close; a level above the
+# first needs a net whose only load is the buffer below; the trunk from the west end is no level of the tree
 set guard [expr {$::env(QDB_SKEW_GUARD) eq "" ? -1.0 : $::env(QDB_SKEW_GUARD) * 1e-12}]
 set target [expr {$::env(QDB_SKEW_TARGET) * 1e-12}]
 set step [expr {$::env(QDB_SKEW_STEP) * 1e-12}]
 set step_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set added 0
 set moved 0
+set groups {}
 dict for {key unit} $units {
-  set pin [dict get $unit pin]
-  set offset [dict get $unit offset]
-  set start [late_arrival $pin]
-  lassign [unit_slacks [dict get $unit inst]] setup hold
-  set net [$pin getNet]
-  set best_net $net
+  dict lappend groups [[dict get $unit pin] getNet] $key
+}
+dict for {net0 keys} $groups {
+  set name0 [$net0 getName]
+  set offset -1.0
+  set setup 1.0
+  set hold 1.0
+  set pins {}
+  foreach key $keys {
+    set unit [dict get $units $key]
+    lappend pins [dict get $unit pin]
+    if {[dict get $unit offset] > $offset} {
+      set offset [dict get $unit offset]
+      set start [late_arrival [dict get $unit pin]]
+    }
+    lassign [unit_slacks [dict get $unit inst]] unit_setup unit_hold
+    set setup [expr {min($setup, $unit_setup)}]
+    set hold [expr {min($hold, $unit_hold)}]
+  }
+  if {[loads_of $net0] != [llength $keys]} {
+    utl::warn FLW 961 [format "$::env(SKEW_NAME): %s, %.1f ps late, shares %s with %d other loads; left" \
+      [join $keys {, }] [expr {$offset * 1e12}] $name0 [expr {[loads_of $net0] - [llength $keys]}]]
+    incr left [llength $keys]
+    continue
+  }
+  set net $net0
+  set best_net $net0
   set best_saving 0.0
   set best_steps 0
-  set path [list [$net getName]]
+  set path [list $name0]
   for {set level 1} {$level <= 4} {incr level} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [string match clkbuf_trunk_* [$driver getName]]} {
+      break
+    }
+    if {$level > 1 && [loads_of $net] != 1} {
       break
     }
     set input [$driver findITerm A]
@@ -181,36 +208,43 @@ dict for {key unit} $units {
     }
     set net [$input getNet]
     lappend path [$net getName]
-    set residual [expr {$offset - ($start - $arrival) - $target}]
+    set base [expr {$start - $arrival}]
+    set residual [expr {$offset - $base - $target}]
     set steps [expr {$residual < 0 ? min(3, round(-$residual / $step)) : 0}]
-    set saving [expr {$start - $arrival - $steps * $step}]
-    if {$guard > -1.0 && ($saving > $setup - $guard || $saving > $hold - $guard)} {
+    # steps enough to keep the guard
+    if {$guard > -1.0} {
+      set excess [expr {$base - min($setup, $hold) + $guard}]
+      if {$excess > 0} {
+        set steps [expr {max($steps, int(ceil($excess / $step)))}]
+      }
+    }
+    if {$steps > 3} {
       break
     }
+    set saving [expr {$base - $steps * $step}]
     if {abs($offset - $saving - $target) < abs($offset - $best_saving - $target)} {
       set best_net $net
       set best_saving $saving
       set best_steps $steps
     }
   }
-  if {$best_net eq [$pin getNet]} {
+  if {$best_net eq $net0} {
     utl::warn FLW 961 [format "$::env(SKEW_NAME): %s, %.1f ps late, setup slack %.1f ps, hold slack %.1f ps: no level of %s fits; left" \
-      $key [expr {$offset * 1e12}] [expr {$setup * 1e12}] [expr {$hold * 1e12}] [join $path { <- }]]
-    incr left
+      [join $keys {, }] [expr {$offset * 1e12}] [expr {$setup * 1e12}] [expr {$hold * 1e12}] [join $path { <- }]]
+    incr left [llength $keys]
     continue
   }
-  # the old and new clock nets are routed again; a buffer left with no load goes
-  set old_net [$pin getNet]
-  set old_name [$old_net getName]
   set new_name [$best_net getName]
-  $pin disconnect
-  foreach touched [list $old_net $best_net] {
+  foreach pin $pins {
+    $pin disconnect
+  }
+  foreach touched [list $net0 $best_net] {
     if {[$touched getWire] ne "NULL"} {
       odb::dbWire_destroy [$touched getWire]
     }
   }
-  # step buffers beside the unit's pin, legalised later
-  lassign [$pin getAvgXY] found x y
+  # step buffers beside the latest unit's pin, legalised later
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set feed $best_net
   for {set i 0} {$i < $best_steps} {incr i} {
     while {[$block findInst clkbuf_port_$added] ne "NULL"} {
@@ -226,9 +260,11 @@ dict for {key unit} $units {
     set feed $step_net
     incr added
   }
-  $pin connect $feed
+  foreach pin $pins {
+    $pin connect $feed
+  }
   set removed ""
-  set net $old_net
+  set net $net0
   while {[loads_of $net] == 0} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
@@ -240,9 +276,9 @@ dict for {key unit} $units {
     odb::dbNet_destroy $net
     set net $next
   }
-  utl::info FLW 962 [format "$::env(SKEW_NAME): %s, %.1f ps late, moved from %s to %s with %d step buffers (%.1f ps earlier at SS; setup slack %.1f ps, hold slack %.1f ps)%s" \
-    $key [expr {$offset * 1e12}] $old_name $new_name $best_steps [expr {$best_saving * 1e12}] \
-    [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {[llength $removed] ? ", removed [join $removed {, }]" : ""}]]
-  incr moved
+  utl::info FLW 962 [format "$::env(SKEW_NAME): %s, %.1f ps late, moved from %s to %s with %d step buffers (%.1f ps earlier at SS; setup slack %.1f ps, hold slack %.1f ps), removed %s" \
+    [join $keys {, }] [expr {$offset * 1e12}] $name0 $new_name $best_steps [expr {$best_saving * 1e12}] \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] [join $removed {, }]]
+  incr moved [llength $keys]
 }
 utl::info FLW 963 "$::env(SKEW_NAME): $moved registers moved, $left left"
