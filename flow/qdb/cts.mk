@@ -27,11 +27,6 @@ export QDB_CLOCK_BALANCE = $(LEVEL_DIR)/clock_balance.tcl
 export TOP_CLOCK_LATE ?= 30
 export TOP_CLOCK_REACH ?= 80
 export TOP_CLOCK_FEEDER ?= BUFx24_ASAP7_75t_L
-# late port registers up the tree after routing (port_skew.tcl, eco_skew.tcl); a step buffer (BUFx12, one
-# load) delays about this many ps at SS: 21.1 to 25.1 ps on run 25's routed tree
-export QDB_PORT_SKEW = $(LEVEL_DIR)/port_skew.tcl
-export QDB_PORT_PATHS = $(LEVEL_DIR)/port_paths.tcl
-export TOP_PORT_STEP ?= 23
 
 # repair with the tree in place
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

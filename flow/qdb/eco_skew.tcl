@@ -1,4 +1,5 @@
-# failing input-port paths through shared buffer trees get private copies (port_paths.tcl), then late port
+# clock pins over the slew limit get a buffer (clock_slew.tcl), failing input-port paths through shared buffer
+# trees get private copies and output ports a buffer (port_paths.tcl), then late port
 # registers at SS on extracted parasitics move up the clock tree (port_skew.tcl); eco_route.tcl routes the
 # changed nets again
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -28,9 +29,11 @@ set spef $::env(RESULTS_DIR)/eco_skew_slow.spef
 write_spef $spef
 read_spef $spef
 
+source $::env(QDB_CLOCK_SLEW)
 source $::env(QDB_PORT_PATHS)
 set ::env(SKEW_NAME) "eco skew"
 set ::env(QDB_SKEW_TARGET) 0
 set ::env(QDB_SKEW_STEP) $::env(TOP_PORT_STEP)
 source $::env(QDB_PORT_SKEW)
+utl::info FLW 960 "eco skew: [expr {$slew_buffers + $copies + $buffers + $moved}] changes"
 write_db $::env(ECO_OUT)

@@ -122,4 +122,45 @@ foreach port [all_inputs -no_clocks] {
     [join $chain { -> }] [$master getName] $copies [$source getName]]
   incr copies
 }
-utl::info FLW 968 "port paths: $copies private copies"
+
+# an output port driven by a cell other than a buffer or a tie cell gets a buffer beside its pin: the tile chains'
+# scan_mode gates drove their scan_out pins straight after placement's repairs (sign-off's port_buffers, run
+# 25's layout)
+set buffers 0
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach port [all_outputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  while {[$block findInst port_buffer_$buffers] ne "NULL"} {
+    incr buffers
+  }
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$buffers]
+  set buffer_net [odb::dbNet_create $block port_buffer_net_$buffers]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $bterm connect $buffer_net
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr buffers
+}
+utl::info FLW 968 "port paths: $copies private copies, $buffers port buffers"
