@@ -1,8 +1,7 @@
 BUILD ?= build
 NUM_CORES ?= 6
-# threads of each level's flow, fixed, since a run repeats only at the same count: the tile's final14 was built
-# at six, and rebuilt at eight it missed hold by 0.9 ps and input slew by 0.5 ps (run 26); the top's runs 24 to
-# 26 at eight
+# threads of each level's flow, fixed: the tile at six as in final14, the top at eight as in runs 24 to 26. A
+# rebuild at the same count still differs from detailed placement on (runs/qdb_tile-final15.rst)
 FLOW_THREADS_qdb_tile := 6
 FLOW_THREADS_qdb := 8
 FLOW_LEVELS := qdb_tile qdb
