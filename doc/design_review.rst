@@ -269,3 +269,71 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        under them (band of 36.45 um, run place8) global routing overflowed on 1,040 edges.
      - the floorplan check's SRAM orientation; sign-off's routing check on the routed top
      - routing passes with upright SRAMs (run 24b); the band sets the block's height (R3-3)
+   * - P-12
+     - ``rst_n`` ran from its west pin 221 um east to the reset inverter and 172 um back west to the isolation
+       logic before it crossed the band to tile 7's clamp hold register: setup -48.5 ps at SS after routing (run
+       25, the flow's extraction), where placement had met it on its estimate.
+     - high
+     - Skew stage: a failing input-port path that reaches its first gate through a shared buffer and inverter
+       tree gets a private copy of that tree's function beside the gate, driven by the port's input buffer
+       (``flow/qdb/port_paths.tcl``).
+     - sign-off's slack check on the routed top
+     - run 25's cleaned database with the copy, routed again: worst setup +32.75 ps at SS func on the flow's
+       extraction; slack passes at SS in the sign-off run on it (runs/qdb-run26.rst)
+   * - P-13
+     - Port registers 50 to 92 ps after the registers' mean at SS on the strip's tree (run 25: tile 7's clamp
+       hold register alone behind two feeders, eight slot retire gates behind shared leaves). Moved up onto
+       shared nets of the tree, they slowed its other registers: 575 port registers over 50 ps after routing,
+       up to 161.8 ps.
+     - high
+     - The clock-skew ECO moves units (a register behind a buffer, or the clock gate a register sits behind) by
+       clock net, only where every load of the net moves, so that the net's buffer goes and no net of the tree
+       gains a branch; up to three BUFx12 steps set the level's delay (``flow/qdb/port_skew.tcl``). Hold and
+       setup sessions follow, then routing with every other net held.
+     - sign-off's clocks check (port skew) at SS, TT and FF on the routed top
+     - on run 25's cleaned database: port registers -52.3 to +52.2 ps about the mean at SS after routing; the
+       clocks check passes port skew at every corner in the sign-off run on it (runs/qdb-run26.rst)
+   * - P-14
+     - The skew ECO's routing took the extracted database as the base for its held wires, whose copies came out
+       empty: every held net lost its shapes, and the next patch pass stopped on DRT-0310 (run 25).
+     - medium
+     - The base is the cleaned database that no extraction has read; ``eco_route.tcl`` stops when held nets
+       carry no shape.
+     - the skew stage's routing and patch passes
+     - 0 router violations and the patch pass reads the result (run 25's database, runs/qdb-run26.rst)
+   * - P-15
+     - The tile chains' ``scan_mode`` gates at the west pins drove their 64 ``scan_out`` ports with no buffer
+       (sign-off's port_buffers); a buffer put on the port's side with the port moved to a new net left the old
+       net named like the port, which the Verilog netlist reads as the port: 72 loops and fighting drivers.
+     - medium
+     - Skew stage: an output port driven by logic other than a buffer or tie cell gets a buffer beside its pin;
+       the port keeps its net and the driver moves to a new one (``flow/qdb/port_paths.tcl``).
+     - sign-off's electrical (port_buffers), structure and equiv checks on the routed top
+     - to be run with the corrected buffers (runs/qdb-run26.rst)
+   * - P-16
+     - The tile rebuilt on an empty build missed hold at FF by 0.9 ps (eight threads) and 0.8 ps (six threads),
+       where final14 had +8.4 ps: runs part in detailed placement whatever the thread count, and the tile's last
+       hold repair aims at 10 ps on the router's estimate.
+     - high
+     - A hold session at FF on the routed, extracted tile, with the changed nets routed again and every other
+       net held (``flow/qdb_tile/eco_hold.tcl``, not yet part of the tile's flow).
+     - sign-off's slack check on the tile
+     - open: final15 SIGNOFF FAIL on hold alone (runs/qdb_tile-final15.rst)
+   * - P-17
+     - The west trunk's nets at twice the minimum width break the kit's M4.W.3 and M5.W.3 rules (no width at an
+       even multiple of the minimum): 4 and 8 markers in sign-off's drc check on run 25's layout with the skew
+       stage (210 of 1,050 windows), at x 238 to 345 um along the trunk.
+     - high
+     - The trunk's rule takes three times the width (72 nm on M4 and M5, an odd multiple, under the 480 nm
+       maximum) and twice the spacing (``flow/qdb/clock_tree.tcl``).
+     - sign-off's drc check on the routed top
+     - open: in the tree stage's script after run 26, not yet built (runs/qdb-run26.rst)
+   * - P-18
+     - Sign-off's rtl check fails on the final netlists of run 25's layout (976 of 3,418 registers' next states
+       differ or are unmatched, 33 SRAM inputs), where the equiv check (final against synthesised) passes and
+       the rtl check with the same tool passes on run 24b's netlist; registers with the same name are listed
+       both as only in the RTL and only in the netlist.
+     - high
+     - none yet: the cause is not found
+     - sign-off's rtl check
+     - open (runs/qdb-run26.rst)

@@ -136,59 +136,35 @@ qdb-clean-routed: $(QDB_STAMPS)/clean_routed.done
 QDB_SKEW_LATE ?= 50
 # slack a move leaves, ps, on the setup checks a unit's clock closes and the hold of the paths it launches
 QDB_SKEW_GUARD ?= 10
-# hold sessions after the moves, at the fix round's margin: the guard reads SS only, and a retire gate moved
-# 54.8 ps earlier at SS left a scan link 18.3 ps short of hold at FF (run 25's cleaned database, sign-off)
+# hold sessions after the moves: the guard reads SS only, and a retire gate moved 54.8 ps earlier at SS left a
+# scan link 18.3 ps short of hold at FF (sign-off on run 25's cleaned database with the moves). At 10 ps on the
+# new nets' placement estimate the link still missed by 0.3 ps after routing; at 20 ps the func FF session
+# changed 7,015 nets
 QDB_SKEW_SESSIONS ?= func:fast shift:fast func:slow:setup
+QDB_SKEW_HOLD_MARGIN ?= 10
+# the same sessions on the routed result, where every net is extracted; the setup session's slew repair too,
+# since a long tile scan net came to 335.5 ps at SS after routing against 320 ps (same run)
+QDB_SKEW_FIX_SESSIONS ?= func:fast shift:fast func:slow:setup
 # clock-pin slew at SS above which a leaf's far registers get a buffer, ps: sign-off bounds it at 60 ps at TT,
 # about 0.93 times SS on run 25's worst leaf
 QDB_CLOCK_SLEW_SS ?= 60
 # delay of a step buffer (BUFx12, one load) at SS, ps: 21.1 to 25.1 ps on run 25's routed tree
 QDB_SKEW_STEP ?= 23
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
-	@{ cat $<; sha1sum flow/qdb/eco_skew.tcl flow/qdb/clock_slew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/eco.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
-	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) fix $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
+	@{ cat $<; sha1sum flow/qdb/skew_stage.sh flow/qdb/eco_skew.tcl flow/qdb/clock_slew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/eco.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
+	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) $(QDB_SKEW_HOLD_MARGIN) fix $(QDB_SKEW_FIX_SESSIONS) $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb skew routed: inputs changed"; fi
 
 $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clean_routed.done
 	rm -f $@
-	flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_skew.tcl \
-	  RUN_LOG_NAME_STEM=skew_routed ECO_IN=$(CURDIR)/$(QDB_RESULTS)/5_9_clean.odb \
-	  ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skew.odb QDB_SKEW_LATE=$(QDB_SKEW_LATE) QDB_SKEW_GUARD=$(QDB_SKEW_GUARD) \
-	  QDB_CLOCK_SLEW_SS=$(QDB_CLOCK_SLEW_SS) TOP_PORT_STEP=$(QDB_SKEW_STEP) QDB_CLOCK_SLEW=$(CURDIR)/flow/qdb/clock_slew.tcl \
-	  QDB_PORT_PATHS=$(CURDIR)/flow/qdb/port_paths.tcl QDB_PORT_SKEW=$(CURDIR)/flow/qdb/port_skew.tcl
-	grep -q 'FLW-0960' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log
-	if grep -q 'FLW-0960\] eco skew: 0 changes' $(BUILD)/qdb/logs/asap7/qdb/base/skew_routed.log; then \
-	  cp $(QDB_RESULTS)/5_9_clean.odb $(QDB_RESULTS)/5_route.odb; \
-	else \
-	  input=5_9_skew.odb; \
-	  for session in $(QDB_SKEW_SESSIONS); do \
-	    IFS=: read mode corner repair <<<"$$session"; repair=$${repair:-hold}; \
-	    output=5_9_skew_$${repair}_$${mode}_$$corner.odb; \
-	    flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco.tcl \
-	      RUN_LOG_NAME_STEM=skew_$${repair}_$${mode}_$$corner ECO_STAGE=routed ECO_MODE=$$mode ECO_CORNER=$$corner ECO_REPAIR=$$repair \
-	      ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$input ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$output \
-	      ECO_HOLD_MARGIN=$(QDB_FIX_MARGIN) ECO_MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_routed) ECO_SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) \
-	      ECO_SETUP_MARGIN=$(QDB_SETUP_MARGIN) ECO_PORT_REPEAT=$(QDB_PORT_REPEAT) ECO_PORT_REPEATER=$(QDB_PORT_REPEATER) \
-	      ECO_ROUND=fix ECO_SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) || exit 1; \
-	    grep -q 'FLW-0974' $(BUILD)/qdb/logs/asap7/qdb/base/skew_$${repair}_$${mode}_$$corner.log || exit 1; \
-	    input=$$output; \
-	  done; \
-	  flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=skew_routed_route ECO_HOLD=all ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$input \
-	    ECO_BASE=$(CURDIR)/$(QDB_RESULTS)/5_9_clean.odb ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/5_9_skewed.odb || exit 1; \
-	  input=5_9_skewed.odb; \
-	  for pass in $$(seq $(QDB_CORNER_PASSES)); do \
-	    output=5_9_skew_corner_$$pass.odb; \
-	    flock $(BUILD)/qdb/flow.lock $(call orfs,qdb) run RUN_SCRIPT=$(CURDIR)/flow/qdb/eco_corner.tcl \
-	      RUN_LOG_NAME_STEM=skew_corner_$$pass ECO_IN=$(CURDIR)/$(QDB_RESULTS)/$$input \
-	      ECO_OUT=$(CURDIR)/$(QDB_RESULTS)/$$output ECO_CORNER_PATCH=1 \
-	      ECO_CORNER_OVERLAP=$(QDB_CORNER_OVERLAP) ECO_CORNER_CLEAR=$(QDB_CORNER_CLEAR) || exit 1; \
-	    grep -q 'FLW-0999' $(BUILD)/qdb/logs/asap7/qdb/base/skew_corner_$$pass.log || exit 1; \
-	    input=$$output; \
-	    grep -q 'FLW-0998\] eco corner: 0 patches' $(BUILD)/qdb/logs/asap7/qdb/base/skew_corner_$$pass.log && break; \
-	  done; \
-	  cp $(QDB_RESULTS)/$$input $(QDB_RESULTS)/5_route.odb; \
-	fi
+	ORFS="$(call orfs,qdb)" LOCK=$(BUILD)/qdb/flow.lock FLOW=$(CURDIR)/flow/qdb RESULTS=$(CURDIR)/$(QDB_RESULTS) \
+	  LOGS=$(CURDIR)/$(BUILD)/qdb/logs/asap7/qdb/base SKEW_LATE=$(QDB_SKEW_LATE) SKEW_GUARD=$(QDB_SKEW_GUARD) \
+	  SKEW_STEP=$(QDB_SKEW_STEP) CLOCK_SLEW_SS=$(QDB_CLOCK_SLEW_SS) SKEW_SESSIONS='$(QDB_SKEW_SESSIONS)' \
+	  SKEW_HOLD_MARGIN=$(QDB_SKEW_HOLD_MARGIN) SKEW_FIX_SESSIONS='$(QDB_SKEW_FIX_SESSIONS)' FIX_MARGIN=$(QDB_FIX_MARGIN) \
+	  MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_routed) SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) SETUP_MARGIN=$(QDB_SETUP_MARGIN) \
+	  PORT_REPEAT=$(QDB_PORT_REPEAT) PORT_REPEATER=$(QDB_PORT_REPEATER) SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) \
+	  CORNER_PASSES=$(QDB_CORNER_PASSES) CORNER_OVERLAP=$(QDB_CORNER_OVERLAP) CORNER_CLEAR=$(QDB_CORNER_CLEAR) \
+	  bash flow/qdb/skew_stage.sh
 	touch $@
 
 .PHONY: qdb-skew-routed

@@ -147,12 +147,19 @@ foreach port [all_outputs] {
   while {[$block findInst port_buffer_$buffers] ne "NULL"} {
     incr buffers
   }
+  # the port keeps its net and name; the driver moves to a net of its own, since a net named like a port
+  # but off it reads in the Verilog netlist as the port (72 loops in sign-off's structure check)
   set buffer [odb::dbInst_create $block $port_master port_buffer_$buffers]
   set buffer_net [odb::dbNet_create $block port_buffer_net_$buffers]
-  $bterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  $bterm connect $buffer_net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_iterm $iterm
+    }
+  }
+  $driver_iterm disconnect
+  $driver_iterm connect $buffer_net
+  [$buffer findITerm A] connect $buffer_net
+  [$buffer findITerm Y] connect $net
   lassign [$bterm getFirstPinLocation] found x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
