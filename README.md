@@ -11,15 +11,24 @@ with OpenROAD-flow-scripts and the project's own hook scripts. The block is a st
 
 ## Status
 
-The block is **not signed off at the strip floorplan**. The tile `qdb_tile` at the strip's outline (78.03 x
-91.26 um, run final14, commit `ee6ca93`) gives SIGNOFF PASS in a whole `signoff` run (`--record`, 27 passed,
-its `die_area_um2` goal included). The top `qdb` at the strip (run 25, runs/qdb-run25.rst) is routed with 0
-overflow and 0 router violations, but stopped at the clock-skew ECO: 74 port registers come more than 50 ps
-after the registers' mean at SS (up to 91.8 ps, against sign-off's 58.8 ps), and the corner pass after the
-ECO's routing stopped on DRT-0310; it has no final stage and no sign-off run. Both levels gave SIGNOFF PASS
-at the first floorplan (tile final13, top run 24b, commit `9d10fdd`), a 3.96:1 block with the clock and the
-tiles' scan pins on its north edge, which the requirements' Floorplan section does not allow; those figures
-are kept below only where run 25 has none, and are marked. The pending list holds `strip_signoff`.
+The block is **not signed off at the strip floorplan**, and release 1.0 is not made. Run 26 rebuilds both
+levels on an empty build folder with `make` (runs/qdb-run26.rst, runs/qdb_tile-final15.rst):
+
+- The tile rebuilt from committed files (final15) gives SIGNOFF FAIL on hold alone: -0.8 ps at FF on 14 paths
+  from input ports (-0.9 ps in a build at eight threads), where final14 (commit `ee6ca93`) gave SIGNOFF PASS
+  with +8.4 ps. Runs part in detailed placement whatever the thread count, and the tile's last hold repair
+  aims at 10 ps on the router's estimate (Design review, row P-16).
+- The top at the strip (run 26, on final15's views) was still in its routed step when these figures were
+  taken; run 25 (runs/qdb-run25.rst) stopped at the clock-skew ECO.
+- The skew stage was rebuilt and tried three times on run 25's cleaned layout with a whole sign-off run after
+  each: port skew, clock slew and setup pass there; the trunk's double-width nets break the kit's M4.W.3 and
+  M5.W.3 rules (row P-17), sign-off's rtl check fails on the strip's netlists with its cause not found (row
+  P-18), and the third trial of the stage was still running.
+
+The tile final14 at the strip's outline (78.03 x 91.26 um) and both levels at the first floorplan (tile
+final13, top run 24b, commit `9d10fdd`; 3.96:1, clock and tile scan pins on the north edge, which the
+requirements' Floorplan section does not allow) gave SIGNOFF PASS in whole runs; those figures are kept below
+where the strip has none, and are marked. The pending list holds `strip_signoff`.
 
 The RTL was frozen at `8627d9b` and changed once since, at `b88fed1`, for the tile scan chains' gates at the
 west pins (Design review, row R3-1); it is frozen again there. The distribution channel's pin order
@@ -84,10 +93,17 @@ Closed:
 - One run table, runs/runs.csv.
 
 Open:
-- Top at the strip (pending row `strip_signoff`): port skew after the west trunk (74 port registers over
-  50 ps at SS), DRT-0310 after the clock-skew ECO's routing, no final stage, no sign-off run (runs/qdb-run25.rst).
-- `make signoff` on an empty build at the strip and release 1.0: not run.
-- Run 25 was finished by hand in its routed step's fix round (runs/qdb-run25.rst, Steps by hand).
+- Top at the strip (pending row `strip_signoff`): not signed off; run 26 from an empty build still running
+  when these figures were taken (runs/qdb-run26.rst).
+- Tile rebuilt from committed files (final15): hold -0.8 ps at FF (row P-16). A hold session on the routed,
+  extracted tile (`flow/qdb_tile/eco_hold.tcl`) is written, not yet in the tile's flow: with every other net
+  held its routing left 7 router violations; routed again in full after it, the flow's extraction reads
+  +1.3 ps at FF (scratch trial on final15).
+- The trunk's rule at twice the width breaks M4.W.3 and M5.W.3 (row P-17); three times the width is the
+  next legal one, not yet built.
+- Sign-off's rtl check fails on the strip's synthesised and final netlists (1,262 of 3,698 registers on run
+  26's synthesised netlist), and passes on run 24b's; cause not found (row P-18).
+- `make signoff` on an empty build and release 1.0: not passed (above).
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
 - Clock insertion from the `core_clk` pin at SS, TT and FF, netlist simulations, flat timing and IR drop at the
@@ -115,7 +131,7 @@ Python module (`$PYTHON_EXE`, GDS check of the hand-off), and Python 3 with pyte
 | `make qdb_tile-early`, `make qdb-early` | `signoff run --early` on the level's placed database or netlist |
 | `make qdb-hold-placed`, `make qdb-hold-routed` | the top's hold repair one mode and corner a session, and routing again after it (part of `make qdb-final`) |
 | `make qdb-clean-routed` | the top's clean stage after the routed step: corner-spacing patches and routing rounds (part of `make qdb-final`) |
-| `make qdb-skew-routed` | the top's clock-skew ECO after the clean stage: port registers more than `QDB_SKEW_LATE` ps after the mean move up one clock buffer, then routing with every other net held (part of `make qdb-final`) |
+| `make qdb-skew-routed` | the top's skew stage after the clean stage (`flow/qdb/skew_stage.sh`): clock-slew buffers, private copies on failing input-port paths, port buffers, late port registers or their clock gates moved up the tree where their whole net moves; hold and setup sessions before and after routing with every other net held (part of `make qdb-final`) |
 | `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the netlist simulations, flat timing and the VDD_SE drop sum |
 | `make handoff` | the hand-off views of both levels into `build/handoff` with a generated manifest (Integration notes, Views) |
 | `make ir-maps` | pictures of the static drop of each rail from the last whole sign-off runs, into `runs/img` |
