@@ -324,10 +324,11 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        even multiple of the minimum): 4 and 8 markers in sign-off's drc check on run 25's layout with the skew
        stage (210 of 1,050 windows), at x 238 to 345 um along the trunk.
      - high
-     - The trunk's rule takes three times the width (72 nm on M4 and M5, an odd multiple, under the 480 nm
-       maximum) and twice the spacing (``flow/qdb/clock_tree.tcl``).
+     - The trunk's rule to take three times the width (72 nm on M4 and M5, an odd multiple, under the 480 nm
+       maximum) and twice the spacing (``flow/qdb/clock_tree.tcl``), once run 26, built with the old rule, has
+       finished.
      - sign-off's drc check on the routed top
-     - open: in the tree stage's script after run 26, not yet built (runs/qdb-run26.rst)
+     - open (runs/qdb-run26.rst)
    * - P-18
      - Sign-off's rtl check fails on the final netlists of run 25's layout (976 of 3,418 registers' next states
        differ or are unmatched, 33 SRAM inputs), where the equiv check (final against synthesised) passes and
