@@ -70,7 +70,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 941 "SRAM clock pins off the tree: [llength $qdb_sram_clock_pins], registers on their net: [llength $qdb_sram_clock_flops]"
 
 # trunk from the west-end mux to a buffer at the band's centre, over the channel between tiles 3 and 4 and
-# above the clamp fences; its nets get twice the width and spacing
+# above the clamp fences; its nets get three times the width and twice the spacing, since twice the width is an
+# even multiple of the minimum, which the kit's M4.W.3 and M5.W.3 forbid (12 markers on run 25's layout)
 source $::env(QDB_GEOMETRY)
 set geometry [qdb_geometry]
 set mux [qdb_find u_clocks.u_clock_mux.u_mux]
@@ -96,7 +97,7 @@ place_at $trunk_head [list [expr {$west_x + [[$mux getMaster] getWidth] + round(
 [$trunk_end findITerm Y] connect $clk_net
 place_at $trunk_end [list $centre_x $trunk_y]
 set trunk_repeaters [repeat_trunk $trunk_head $::env(CLOCK_TRUNK_BUFFER) [expr {round($::env(CLOCK_TRUNK_REPEAT) * $dbu)}] trunk]
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+create_ndr -name clock_trunk -spacing {*2} -width {*3}
 set trunk_nets [list [$head_net getName]]
 foreach inst [$block getInsts] {
   if {[string match clkbuf_trunk_rep* [$inst getName]]} {
@@ -106,7 +107,7 @@ foreach inst [$block getInsts] {
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
-utl::info FLW 948 "clock: trunk from x [format %.1f [expr {$west_x / double($dbu)}]] to [format %.1f [expr {$centre_x / double($dbu)}]] um, $trunk_repeaters repeaters, [llength $trunk_nets] nets at twice width and spacing"
+utl::info FLW 948 "clock: trunk from x [format %.1f [expr {$west_x / double($dbu)}]] to [format %.1f [expr {$centre_x / double($dbu)}]] um, $trunk_repeaters repeaters, [llength $trunk_nets] nets at three times the width and twice the spacing"
 
 # the tiles' gate beside the centre buffer
 set mux_x $centre_x
