@@ -279,7 +279,7 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        (``flow/qdb/port_paths.tcl``).
      - sign-off's slack check on the routed top
      - run 25's cleaned database with the copy, routed again: worst setup +32.75 ps at SS func on the flow's
-       extraction; slack passes at SS in the sign-off run on it (runs/qdb-run26.rst)
+       extraction; sign-off's slack check passes in every mode and corner on trial 3 (runs/qdb-run26.rst)
    * - P-13
      - Port registers 50 to 92 ps after the registers' mean at SS on the strip's tree (run 25: tile 7's clamp
        hold register alone behind two feeders, eight slot retire gates behind shared leaves). Moved up onto
@@ -291,8 +291,8 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        gains a branch; up to three BUFx12 steps set the level's delay (``flow/qdb/port_skew.tcl``). Hold and
        setup sessions follow, then routing with every other net held.
      - sign-off's clocks check (port skew) at SS, TT and FF on the routed top
-     - on run 25's cleaned database: port registers -52.3 to +52.2 ps about the mean at SS after routing; the
-       clocks check passes port skew at every corner in the sign-off run on it (runs/qdb-run26.rst)
+     - on run 25's cleaned database: port registers -52.3 to +52.2 ps about the mean at SS after routing (flow's
+       extraction); sign-off's clocks check passes, 13 of 13, on trial 3 (runs/qdb-run26.rst)
    * - P-14
      - The skew ECO's routing took the extracted database as the base for its held wires, whose copies came out
        empty: every held net lost its shapes, and the next patch pass stopped on DRT-0310 (run 25).
@@ -309,31 +309,34 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - Skew stage: an output port driven by logic other than a buffer or tie cell gets a buffer beside its pin;
        the port keeps its net and the driver moves to a new one (``flow/qdb/port_paths.tcl``).
      - sign-off's electrical (port_buffers), structure and equiv checks on the routed top
-     - to be run with the corrected buffers (runs/qdb-run26.rst)
+     - structure, equiv and electrical pass on run 25's layout with the corrected buffers (trial 3,
+       runs/qdb-run26.rst)
    * - P-16
      - The tile rebuilt on an empty build missed hold at FF by 0.9 ps (eight threads) and 0.8 ps (six threads),
        where final14 had +8.4 ps: runs part in detailed placement whatever the thread count, and the tile's last
        hold repair aims at 10 ps on the router's estimate.
      - high
-     - A hold session at FF on the routed, extracted tile, with the changed nets routed again and every other
-       net held (``flow/qdb_tile/eco_hold.tcl``, not yet part of the tile's flow).
+     - A hold session at FF on the routed, extracted tile to 10 ps (``flow/qdb_tile/eco_hold.tcl``), then the
+       tile routed again in full (``flow/qdb_tile/reroute.tcl``): with every other net held, the routing left 7
+       violations after 13 passes.
      - sign-off's slack check on the tile
-     - open: final15 SIGNOFF FAIL on hold alone (runs/qdb_tile-final15.rst)
+     - on final15 in a scratch copy: -0.8 to +10.0 ps on the flow's extraction, +1.3 ps after the routing, and
+       SIGNOFF PASS, 27 passed (runs/qdb_tile-final15.rst); not yet in a tile built from the flow
    * - P-17
      - The west trunk's nets at twice the minimum width break the kit's M4.W.3 and M5.W.3 rules (no width at an
        even multiple of the minimum): 4 and 8 markers in sign-off's drc check on run 25's layout with the skew
        stage (210 of 1,050 windows), at x 238 to 345 um along the trunk.
      - high
-     - The trunk's rule to take three times the width (72 nm on M4 and M5, an odd multiple, under the 480 nm
-       maximum) and twice the spacing (``flow/qdb/clock_tree.tcl``), once run 26, built with the old rule, has
-       finished.
+     - The trunk's rule takes three times the width (72 nm on M4 and M5, an odd multiple, under the 480 nm
+       maximum) and twice the spacing (``flow/qdb/clock_tree.tcl``, commit ``ee21ccd``).
      - sign-off's drc check on the routed top
-     - open (runs/qdb-run26.rst)
+     - open: not yet built; run 26 carries the old rule (runs/qdb-run26.rst)
    * - P-18
      - Sign-off's rtl check fails on the final netlists of run 25's layout (976 of 3,418 registers' next states
-       differ or are unmatched, 33 SRAM inputs), where the equiv check (final against synthesised) passes and
-       the rtl check with the same tool passes on run 24b's netlist; registers with the same name are listed
-       both as only in the RTL and only in the netlist.
+       differ or are unmatched, 33 SRAM inputs) and on run 26's synthesised netlist (1,262 of 3,698), where
+       equiv (final against synthesised) and gatesim pass; with the same tool it passes on run 24b's RTL and
+       netlist and fails on this RTL with run 24b's netlist (2,378 registers). The RTL's one change since is
+       the tile scan gates (``b88fed1``).
      - high
      - none yet: the cause is not found
      - sign-off's rtl check

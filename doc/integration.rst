@@ -79,7 +79,22 @@ and a trunk carries the clock east to the band's centre (Top floorplan, Clocking
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-Insertion from the ``core_clk`` pin at SS, TT and FF is given in the routed top's run record.
+Insertion from the ``core_clk`` pin in func, from ``scripts/clock_arrivals.tcl`` on the final netlist of the
+third trial in the run record ``runs/qdb-run26.rst`` (run 25's layout with the skew stage) and sign-off's
+extraction at each corner; early and late arrival at the eight tile clock pins, and the mean of the top's
+4,603 ``core_clk`` registers midway between early and late (``runs/qdb-run26-trial3-arrivals.txt``). No
+signed-off build at the strip has been measured yet.
+
+======  =========================  =========================  ======================
+Corner  Tile pins, early (ps)      Tile pins, late (ps)       Registers' mean (ps)
+======  =========================  =========================  ======================
+SS      439.0 to 462.6             500.7 to 527.2             673.4
+TT      357.8 to 375.9             407.9 to 428.3             530.0
+FF      309.4 to 324.6             352.5 to 369.6             446.4
+======  =========================  =========================  ======================
+
+Each tile adds its own insertion behind its pin (182.3 ps at SS, 139.2 ps at TT and 115.8 ps at FF in tile
+final14), which its Liberty carries.
 
 Power sequence
 --------------

@@ -33,10 +33,24 @@ t4    port copy; units moved onto shared tree       flow's extraction after rout
       hold sessions at FF in func and shift and a   like the port: 72 loops), electrical (slew 335.5 ps at SS on
       setup session at SS before the routing        ``u_tile1/scan_in[6]``), slack (hold -0.3 ps at FF on the same
                                                     scan link)
-3     try 2 with the port keeping its net, no       running
-      buffer on tie outputs, and the sessions run
-      again on the routed result
+3     try 2 with the port keeping its net, no       skew stage: 72 changes (2 clock-slew buffers, 1 port copy, 64
+      buffer on tie outputs, and the sessions run   port buffers, 5 units moved); sessions on the routed result:
+      again on the routed result (the stage as      func FF -0.3 to +10.1 ps (10 nets), shift FF +10.1 ps, setup
+      committed, ``flow/qdb/skew_stage.sh``)        +27.1 ps at SS. Sign-off: placement, size, design, structure,
+                                                    grid, equiv, crossings, parasitics, electrical, slack (setup
+                                                    and hold, every mode and corner), corners, lvs, power, macros,
+                                                    routing, exceptions, clocks (13 of 13: clock slew and port
+                                                    skew at SS, TT and FF), constrained, bench, sdc, coverage, ir,
+                                                    gatesim passed; rtl failed (976 registers, as in try 1); drc
+                                                    and the rest were running at this record's commit
 ====  ============================================  ===============================================================
+
+Netlist simulations on try 3's final netlists (``make iso-sim scan-sim xprop-sim`` in the scratch checkout):
+ISO PASS; scan shift and reset X check were running at this record's commit.
+
+Clock insertion on try 3 (``scripts/clock_arrivals.tcl``, sign-off's extraction; the Integration notes'
+table): tile pins late 500.7 to 527.2 ps at SS, 407.9 to 428.3 ps at TT, 352.5 to 369.6 ps at FF; registers'
+mean 673.4, 530.0 and 446.4 ps (``runs/qdb-run26-trial3-arrivals.txt``).
 
 The fix that each failure asked for went into the next try; try 3 is the stage as committed.
 
@@ -45,11 +59,54 @@ RTL check
 
 Sign-off's rtl check failed on try 1's final netlist: 852 registers unmatched, 124 whose next state differs
 (``u_merge.head_record``, ``u_scoreboard.g_slot[*].retire_value``, ``u_input.head_quad`` among them), 33 SRAM
-inputs unmatched, 8 undecided. The same check with the same tool passed on run 24b's final netlist this
-session (``--only rtl``), and the equiv check (final against synthesised netlist) passed on try 1. Run 26's
-synthesised netlist: check running.
+inputs unmatched, 8 undecided.
 
-Run 26
-------
+RTL check, bisected
+-------------------
 
-Running.
+``signoff run signoff/qdb.toml --only rtl`` with the same tool (1.6d), in scratch checkouts:
+
+==============================================  ==============================================================
+RTL and netlist                                 Result
+==============================================  ==============================================================
+run 24b's commit and final netlist              PASS
+this RTL, run 24b's final netlist               FAIL: 2,378 of 3,115 registers; 1,637 of the RTL without partner
+this RTL, run 26's synthesised netlist          FAIL: 1,262 of 3,698 registers, 4 ``axi_rdata`` outputs, 49 macro
+                                                inputs (the tiles' ``cfg_wdata[6:7]`` among them)
+this RTL with the scan gates as an ``assign``   running
+(no kit cell), run 26's synthesised netlist
+==============================================  ==============================================================
+
+The RTL has changed once since run 24b (``b88fed1``: the tile scan gates, ``rtl/qdb_scan_gate.sv``). The
+check's own read of this RTL names ``u_merge.head_record`` as in the netlists (read with its ``read.ys`` by
+hand: ``head_record[0]`` and ``head_record[1]``), while its report lists ``head_record[7][18]`` among the
+RTL's registers without partner. Gatesim (the bench on the synthesised and final netlists) and equiv
+(final against synthesised) pass on tries 1 to 3.
+
+Run 26 (empty build)
+--------------------
+
+Tile final15 at six threads, then the top at eight: ``make qdb-place`` (commit ``7884957``), ``make
+qdb-clean-routed`` (``3a5af8a``), ``make qdb-final`` (``726dcbc``, running at this record's commit).
+
+==============================  ================================================================================
+Step                            Figure (log under build/qdb/logs/asap7/qdb/base)
+==============================  ================================================================================
+Tree stage                      trunk from x 7.2 to 345.1 um, 3 repeaters, 4 nets at twice width and spacing;
+                                register mean 693.6 ps at SS (placement estimate), 70 late leaves under 12
+                                feeders; setup +2.1 ps after the stage's repair (4_1_cts.log)
+Hold after the tree             func SS -139.5 to +9.3 ps, func FF -25.3 to -6.7 ps, shift SS -139.2 to +10.7 ps,
+                                shift FF -32.5 to +2.8 ps
+Route stage                     detailed routing 0 violations (5_2_route.log)
+Routed sessions                 func SS +4.5 to +16.0 ps, func FF -18.2 to +9.7 ps, shift SS +21.2 ps, shift FF
+                                -5.1 to +9.2 ps; func SS setup +20.3 ps, nothing to repair; repeaters on
+                                ``scan_out[0]`` to ``scan_out[5]``
+Fix round                       func FF -10.1 to +10.0 ps, func SS +13.1 ps, shift FF +8.9 to +10.0 ps; func SS
+                                setup +23.0 ps, nothing to repair; ran from make (run 25's by hand)
+Clean stage                     round 0: 160 corner-spacing markers, 146 patches, then 1 and 0; no routing round
+                                needed (corner_routed_0_*.log)
+Skew stage                      running
+==============================  ================================================================================
+
+Run 26 carries the trunk at twice the width (the rule changed after it started, ``ee21ccd``) and tile
+final15, whose sign-off fails on hold; neither level can sign off from it.

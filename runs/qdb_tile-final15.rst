@@ -52,3 +52,13 @@ The tile's last hold repair is the global-route stage's, aiming at +10 ps on the
 three builds, the misses on short paths from input ports. Next: a hold session at FF on the extracted routed tile, with the
 changed nets routed again (the top's routed step does this), so that the result no longer rests on the draw
 of one run. The tile's views change with it, so the top is built again after it.
+
+Hold session trial
+------------------
+
+On a copy of final15 (six threads), by hand with the flow's command lines: ``flow/qdb_tile/eco_hold.tcl`` at
+FF on the extracted routed tile, 10 ps margin: -0.8 ps before, +10.0 ps after, 182 nets changed
+(``eco_hold.log``). Routed again with every other net held (``flow/qdb/eco_route.tcl``): 7 violations left
+after 13 passes, stopped. Routed again in full (``reroute.tcl``, global and detailed routing of every net):
+0 violations; the same session at 0 ps margin then read +1.3 ps at FF. Final stage, then a whole sign-off
+run (``signoff run signoff/qdb_tile.toml -j 4`` in a scratch checkout): SIGNOFF PASS, 27 passed.

@@ -45,3 +45,6 @@ qdb,run24,2026-12-26,a1e3ba3,final,45.2,,17.0,0,0,4839.8,,38915
 qdb,run24b,2026-12-26,5ddcf3e,final,45.2,,17.0,0,0,4839.6,,38914
 qdb_tile,final14,2026-12-26,ee6ca93,final,17.1,0,8.4,0,0,4062.7,60.6,23638
 qdb,run25,2026-12-26,53b62cc,route (clean stage; clock-skew ECO stopped),,,,0,,,,
+qdb_tile,final15-8t,2026-12-26,0bd416b,final (sign-off FAIL: slack; electrical),24.3,,-0.9,0,0,4054.3,,23535
+qdb_tile,final15,2026-12-26,7884957,final (sign-off FAIL: slack),36.5,,-0.8,0,0,4053.6,,23510
+qdb,run26,2026-12-27,3a5af8a,route (clean stage; skew stage and final running),,,,0,,,,
