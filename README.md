@@ -11,19 +11,24 @@ with OpenROAD-flow-scripts and the project's own hook scripts. The block is a st
 
 ## Status
 
-The block is **not signed off at the strip floorplan**, and release 1.0 is not made. Run 26 rebuilds both
-levels on an empty build folder with `make` (runs/qdb-run26.rst, runs/qdb_tile-final15.rst):
+The block is **not signed off at the strip floorplan**, and release 1.0 is not made. Figures below are of
+commit `5eb0060` or earlier, each with its run.
 
-- The tile rebuilt from committed files (final15) gives SIGNOFF FAIL on hold alone: -0.8 ps at FF on 14 paths
-  from input ports (-0.9 ps in a build at eight threads), where final14 (commit `ee6ca93`) gave SIGNOFF PASS
-  with +8.4 ps. Runs part in detailed placement whatever the thread count, and the tile's last hold repair
-  aims at 10 ps on the router's estimate (Design review, row P-16).
-- The top at the strip (run 26, on final15's views) was still in its routed step when these figures were
-  taken; run 25 (runs/qdb-run25.rst) stopped at the clock-skew ECO.
-- The skew stage was rebuilt and tried three times on run 25's cleaned layout with a whole sign-off run after
-  each: port skew, clock slew and setup pass there; the trunk's double-width nets break the kit's M4.W.3 and
-  M5.W.3 rules (row P-17), sign-off's rtl check fails on the strip's netlists with its cause not found (row
-  P-18), and the third trial of the stage was still running.
+- Tile: rebuilt from committed files on an empty build (final15, runs/qdb_tile-final15.rst), it gives SIGNOFF
+  FAIL on hold alone, -0.8 ps at FF on 14 paths from input ports; final14 (commit `ee6ca93`) gave SIGNOFF PASS
+  with +8.4 ps. Runs part in detailed placement whatever the thread count (Design review, row P-16). The
+  tile's flow now ends its routing with a hold session at FF and a full routing again: on a copy of final15
+  that gave SIGNOFF PASS; a tile built by `make` with it from an empty build was in its sign-off run at this
+  commit.
+- Top: the skew stage after the clean stage was rebuilt (runs/qdb-run26.rst) and tried on run 25's layout;
+  on the third trial every sign-off check that had finished passed (slack at every mode and corner, clocks
+  13 of 13 with port skew and clock slew, electrical, lvs, routing, ir, gatesim) except rtl, and drc was still
+  running. Run 26 (top on final15's views, from an empty build) had finished its clean stage and was in its
+  skew stage at this commit; it carries the trunk at twice the width, which breaks the kit's M4.W.3 and M5.W.3
+  (row P-17; the rule is now three times the width, not yet built), and final15, so it cannot sign off.
+- Sign-off's rtl check fails on the strip's netlists (976 to 2,378 registers by netlist), passes on run 24b's
+  RTL and netlist with the same tool, and fails on this RTL with run 24b's netlist; the RTL's one change since
+  is the tile scan gates (row P-18). Cause not found.
 
 The tile final14 at the strip's outline (78.03 x 91.26 um) and both levels at the first floorplan (tile
 final13, top run 24b, commit `9d10fdd`; 3.96:1, clock and tile scan pins on the north edge, which the
@@ -93,21 +98,16 @@ Closed:
 - One run table, runs/runs.csv.
 
 Open:
-- Top at the strip (pending row `strip_signoff`): not signed off; run 26 from an empty build still running
-  when these figures were taken (runs/qdb-run26.rst).
-- Tile rebuilt from committed files (final15): hold -0.8 ps at FF (row P-16). A hold session on the routed,
-  extracted tile (`flow/qdb_tile/eco_hold.tcl`) is written, not yet in the tile's flow: with every other net
-  held its routing left 7 router violations; routed again in full after it, the flow's extraction reads
-  +1.3 ps at FF (scratch trial on final15).
-- The trunk's rule at twice the width breaks M4.W.3 and M5.W.3 (row P-17); three times the width is the
-  next legal one, not yet built.
-- Sign-off's rtl check fails on the strip's synthesised and final netlists (1,262 of 3,698 registers on run
-  26's synthesised netlist), and passes on run 24b's; cause not found (row P-18).
-- `make signoff` on an empty build and release 1.0: not passed (above).
+- Top and tile at the strip (pending row `strip_signoff`): not signed off (Status above).
+- Both levels to be built again from an empty build with the tile's hold stage and the trunk at three times
+  the width, then a whole sign-off run at each level.
+- Sign-off's rtl check on the strip's netlists (row P-18).
+- `make signoff` on an empty build and release 1.0: not passed.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
-- Clock insertion from the `core_clk` pin at SS, TT and FF, netlist simulations, flat timing and IR drop at the
-  strip: not measured.
+- Clock insertion at SS, TT and FF is measured only on the skew stage's trial on run 25's layout (Integration
+  notes); flat timing at the strip not run; the isolation proof passed on that trial's netlists, the scan
+  shift and reset X check were running.
 - The tile's Liberty (write_timing_model) gives scalar constraints at an ideal input slew; the top's SDC
   bounds the slew at 320 ps. Against flat timing its hold values are 4 to 15 ps optimistic (run 24b).
 - The IR map pictures in runs/img are of run 24b and final13 (first floorplan).
