@@ -46,7 +46,8 @@ t4    port copy; units moved onto shared tree       flow's extraction after rout
 ====  ============================================  ===============================================================
 
 Netlist simulations on try 3's final netlists (``make iso-sim scan-sim xprop-sim`` in the scratch checkout):
-ISO PASS; scan shift and reset X check were running at this record's commit.
+ISO PASS, SCAN PASS, XPROP PASS on the synthesised netlist; the reset X check on the final netlist was running
+at this record's commit.
 
 Clock insertion on try 3 (``scripts/clock_arrivals.tcl``, sign-off's extraction; the Integration notes'
 table): tile pins late 500.7 to 527.2 ps at SS, 407.9 to 428.3 ps at TT, 352.5 to 369.6 ps at FF; registers'
@@ -73,8 +74,8 @@ run 24b's commit and final netlist              PASS
 this RTL, run 24b's final netlist               FAIL: 2,378 of 3,115 registers; 1,637 of the RTL without partner
 this RTL, run 26's synthesised netlist          FAIL: 1,262 of 3,698 registers, 4 ``axi_rdata`` outputs, 49 macro
                                                 inputs (the tiles' ``cfg_wdata[6:7]`` among them)
-this RTL with the scan gates as an ``assign``   running
-(no kit cell), run 26's synthesised netlist
+this RTL with the scan gates as an ``assign``   FAIL: 1,322 of 3,762 registers, the same 4 outputs and 49 macro
+(no kit cell), run 26's synthesised netlist     inputs: the kit cells in the scan gates are not the cause
 ==============================================  ==============================================================
 
 The RTL has changed once since run 24b (``b88fed1``: the tile scan gates, ``rtl/qdb_scan_gate.sv``). The
