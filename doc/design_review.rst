@@ -321,7 +321,8 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        violations after 13 passes.
      - sign-off's slack check on the tile
      - on final15 in a scratch copy: -0.8 to +10.0 ps on the flow's extraction, +1.3 ps after the routing, and
-       SIGNOFF PASS, 27 passed (runs/qdb_tile-final15.rst); not yet in a tile built from the flow
+       SIGNOFF PASS, 27 passed (runs/qdb_tile-final15.rst); built by make from an empty build with the stage
+       (final16, scratch checkout): hold +7.7 ps at FF, SIGNOFF PASS, 27 passed (runs/qdb_tile-final16.rst)
    * - P-17
      - The west trunk's nets at twice the minimum width break the kit's M4.W.3 and M5.W.3 rules (no width at an
        even multiple of the minimum): 4 and 8 markers in sign-off's drc check on run 25's layout with the skew

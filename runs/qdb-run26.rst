@@ -88,7 +88,7 @@ Run 26 (empty build)
 --------------------
 
 Tile final15 at six threads, then the top at eight: ``make qdb-place`` (commit ``7884957``), ``make
-qdb-clean-routed`` (``3a5af8a``), ``make qdb-final`` (``726dcbc``, running at this record's commit).
+qdb-clean-routed`` (``3a5af8a``), ``make qdb-final`` (``726dcbc``).
 
 ==============================  ================================================================================
 Step                            Figure (log under build/qdb/logs/asap7/qdb/base)
@@ -106,7 +106,13 @@ Fix round                       func FF -10.1 to +10.0 ps, func SS +13.1 ps, shi
                                 setup +23.0 ps, nothing to repair; ran from make (run 25's by hand)
 Clean stage                     round 0: 160 corner-spacing markers, 146 patches, then 1 and 0; no routing round
                                 needed (corner_routed_0_*.log)
-Skew stage                      running
+Skew stage                      2 clock-slew buffers (leaves up to 89.7 ps at SS), no port copy (no failing
+                                input-port path), 64 port buffers; register mean 680.7 ps at SS, 1 of 4,880 port
+                                registers over 50 ps: ``g_clamp[7].u_iso_hold`` at 70.6 ps, moved up one level
+                                with 1 step buffer (45.3 ps earlier); sessions func FF +9.1 to +10.2 ps (6
+                                nets), shift FF +10.2 ps, setup +21.4 ps; routing 0 violations, 2 patch passes;
+                                sessions on the routed result changed no net (skew_*.log)
+Final stage                     done (6_report.log); whole sign-off run running at this record's commit
 ==============================  ================================================================================
 
 Run 26 carries the trunk at twice the width (the rule changed after it started, ``ee21ccd``) and tile

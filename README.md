@@ -17,9 +17,9 @@ commit `5eb0060` or earlier, each with its run.
 - Tile: rebuilt from committed files on an empty build (final15, runs/qdb_tile-final15.rst), it gives SIGNOFF
   FAIL on hold alone, -0.8 ps at FF on 14 paths from input ports; final14 (commit `ee6ca93`) gave SIGNOFF PASS
   with +8.4 ps. Runs part in detailed placement whatever the thread count (Design review, row P-16). The
-  tile's flow now ends its routing with a hold session at FF and a full routing again: on a copy of final15
-  that gave SIGNOFF PASS; a tile built by `make` with it from an empty build was in its sign-off run at this
-  commit.
+  tile's flow now ends its routing with a hold session at FF and a full routing again: built by `make` with
+  it from an empty build (final16, in a scratch checkout, runs/qdb_tile-final16.rst), the tile gives SIGNOFF
+  PASS, 27 passed, hold +7.7 ps at FF, setup +15.6 ps; the top has not yet been built on it.
 - Top: the skew stage after the clean stage was rebuilt (runs/qdb-run26.rst) and tried on run 25's layout;
   on the third trial every sign-off check that had finished passed (slack at every mode and corner, clocks
   13 of 13 with port skew and clock slew, electrical, lvs, routing, ir, gatesim) except rtl, and drc was still
