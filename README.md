@@ -21,9 +21,9 @@ commit `5eb0060` or earlier, each with its run.
   it from an empty build (final16, in a scratch checkout, runs/qdb_tile-final16.rst), the tile gives SIGNOFF
   PASS, 27 passed, hold +7.7 ps at FF, setup +15.6 ps; the top has not yet been built on it.
 - Top: the skew stage after the clean stage was rebuilt (runs/qdb-run26.rst) and tried on run 25's layout;
-  on the third trial every sign-off check that had finished passed (slack at every mode and corner, clocks
-  13 of 13 with port skew and clock slew, electrical, lvs, routing, ir, gatesim) except rtl, and drc was still
-  running. Run 26 (top on final15's views, from an empty build) had finished its clean stage and was in its
+  on the third trial 26 sign-off checks passed (slack at every mode and corner: setup +27.1 ps, hold
+  +10.1 ps; clocks 13 of 13: port skew 53.1 ps, clock slew 55.0 ps; electrical, lvs, routing, ir 1.72%,
+  gatesim, mutants) and rtl, drc (the trunk's width) and record failed. Run 26 (top on final15's views, from an empty build) had finished its clean stage and was in its
   skew stage at this commit; it carries the trunk at twice the width, which breaks the kit's M4.W.3 and M5.W.3
   (row P-17; the rule is now three times the width, not yet built), and final15, so it cannot sign off.
 - Sign-off's rtl check fails on the strip's netlists (976 to 2,378 registers by netlist), passes on run 24b's
