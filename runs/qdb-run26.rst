@@ -119,8 +119,30 @@ Skew stage                      2 clock-slew buffers (leaves up to 89.7 ps at SS
                                 with 1 step buffer (45.3 ps earlier); sessions func FF +9.1 to +10.2 ps (6
                                 nets), shift FF +10.2 ps, setup +21.4 ps; routing 0 violations, 2 patch passes;
                                 sessions on the routed result changed no net (skew_*.log)
-Final stage                     done (6_report.log); whole sign-off run running at this record's commit
+Final stage                     done (6_report.log)
 ==============================  ================================================================================
+
+Whole sign-off run, ``signoff run signoff/qdb.toml -j 8`` (verdict lines in ``runs/qdb-run26-signoff.txt``):
+SIGNOFF FAIL, 26 passed; failed: rtl (1,364 of 3,808 registers, 33 SRAM inputs), drc (M4.W.3, 4 markers on
+the trunk at x 9 and 263 um), levels (tile final15's own run failed), record (figures of the first
+floorplan); not applicable: frozen, antenna, rebuilt, faults. Slack, clocks, electrical, lvs, routing, ir,
+gatesim, mutants and the goals passed.
+
+==============================  =====================
+Figure (sign-off report)        run 26
+==============================  =====================
+setup slack                     +21.4 ps
+hold slack                      +10.2 ps
+port skew (figure)              59.3 ps; clocks check passed
+clock slew                      44.7 ps
+clock latency                   732.3 ps
+IR drop                         1.72% (12.0 mV)
+power, peak workload            36.55 mW
+cell area                       4,904.4 um2
+placed cells                    38,206
+wire length                     489,257 um
+die area (goal)                 97,459 um2
+==============================  =====================
 
 Run 26 carries the trunk at twice the width (the rule changed after it started, ``ee21ccd``) and tile
 final15, whose sign-off fails on hold; neither level can sign off from it.

@@ -47,5 +47,5 @@ qdb_tile,final14,2026-12-26,ee6ca93,final,17.1,0,8.4,0,0,4062.7,60.6,23638
 qdb,run25,2026-12-26,53b62cc,route (clean stage; clock-skew ECO stopped),,,,0,,,,
 qdb_tile,final15-8t,2026-12-26,0bd416b,final (sign-off FAIL: slack; electrical),24.3,,-0.9,0,0,4054.3,,23535
 qdb_tile,final15,2026-12-26,7884957,final (sign-off FAIL: slack),36.5,,-0.8,0,0,4053.6,,23510
-qdb,run26,2026-12-27,726dcbc,final (sign-off running),,,,0,,,,
+qdb,run26,2026-12-27,726dcbc,final (sign-off FAIL: rtl; drc; levels; record),21.4,,10.2,0,4,4904.4,,38206
 qdb_tile,final16,2026-12-27,5eb0060,final (sign-off PASS),15.6,,7.7,0,0,4066.0,,

@@ -12,7 +12,7 @@ with OpenROAD-flow-scripts and the project's own hook scripts. The block is a st
 ## Status
 
 The block is **not signed off at the strip floorplan**, and release 1.0 is not made. Figures below are of
-commit `5eb0060` or earlier, each with its run.
+commit `6a716db` or earlier, each with its run.
 
 - Tile: rebuilt from committed files on an empty build (final15, runs/qdb_tile-final15.rst), it gives SIGNOFF
   FAIL on hold alone, -0.8 ps at FF on 14 paths from input ports; final14 (commit `ee6ca93`) gave SIGNOFF PASS
@@ -23,9 +23,10 @@ commit `5eb0060` or earlier, each with its run.
 - Top: the skew stage after the clean stage was rebuilt (runs/qdb-run26.rst) and tried on run 25's layout;
   on the third trial 26 sign-off checks passed (slack at every mode and corner: setup +27.1 ps, hold
   +10.1 ps; clocks 13 of 13: port skew 53.1 ps, clock slew 55.0 ps; electrical, lvs, routing, ir 1.72%,
-  gatesim, mutants) and rtl, drc (the trunk's width) and record failed. Run 26 (top on final15's views, from an empty build) had finished its clean stage and was in its
-  skew stage at this commit; it carries the trunk at twice the width, which breaks the kit's M4.W.3 and M5.W.3
-  (row P-17; the rule is now three times the width, not yet built), and final15, so it cannot sign off.
+  gatesim, mutants) and rtl, drc (the trunk's width) and record failed. Run 26 (top on final15's views, from an empty build by `make`) gives SIGNOFF FAIL with 26 checks
+  passed (setup +21.4 ps, hold +10.2 ps, clock slew 44.7 ps, IR 1.72%, power 36.55 mW, 38,206 placed cells);
+  failed: rtl, drc (the trunk at twice the width breaks the kit's M4.W.3; row P-17, the rule is now three
+  times the width, not yet built), levels (tile final15) and record.
 - Sign-off's rtl check fails on the strip's netlists (976 to 2,378 registers by netlist), passes on run 24b's
   RTL and netlist with the same tool, and fails on this RTL with run 24b's netlist; the RTL's one change since
   is the tile scan gates (row P-18). Cause not found.
