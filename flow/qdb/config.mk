@@ -27,6 +27,9 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
+# register arrays mapped before synthesis, so that registers keep the RTL's names
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/canonicalize.tcl
+
 # both corners, each macro with its own view; the register file has a typical view only
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/qdb_tile_slow.lib
