@@ -334,11 +334,17 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - open: not yet built; run 26 carries the old rule (runs/qdb-run26.rst)
    * - P-18
      - Sign-off's rtl check fails on the final netlists of run 25's layout (976 of 3,418 registers' next states
-       differ or are unmatched, 33 SRAM inputs) and on run 26's synthesised netlist (1,262 of 3,698), where
-       equiv (final against synthesised) and gatesim pass; with the same tool it passes on run 24b's RTL and
-       netlist and fails on this RTL with run 24b's netlist (2,378 registers). The RTL's one change since is
-       the tile scan gates (``b88fed1``).
+       differ or are unmatched, 33 SRAM inputs) and on run 26's (1,364 of 3,808) and its synthesised netlist
+       (1,262 of 3,698), where equiv (final against synthesised) and gatesim pass. Cause: synthesis turns the
+       register arrays ``u_merge.head_record``, ``u_merge.taken_count`` and ``u_picker.predicted`` into memories
+       and merges their write ports into wider words, which name the registers; the grouping of
+       ``u_picker.predicted`` went from 2 words of 64 bits (run 24b) to 8 of 16 with the scan gates of
+       ``b88fed1``, while the others stayed at 2 words. The check's logs show two readings of the RTL, one
+       with the RTL's names (8 words each) and one with merged words (2 each): the mixed netlist matches
+       neither, and every register fed by an unmatched one fails.
      - high
-     - none yet: the cause is not found
+     - The top's synthesis maps register arrays to registers before its memory passes
+       (``flow/qdb/canonicalize.tcl``, commit ``544ccdf``): each register keeps the RTL's name.
      - sign-off's rtl check
-     - open (runs/qdb-run26.rst)
+     - on the synthesised netlist of ``544ccdf``: PASS, 6 of 6, 60 s (runs/qdb-run27.rst); run 28 is the first
+       layout built with it
