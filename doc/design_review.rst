@@ -348,3 +348,15 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - sign-off's rtl check
      - on the synthesised netlist of ``544ccdf``: PASS, 6 of 6, 60 s (runs/qdb-run27.rst); run 28 is the first
        layout built with it
+   * - P-19
+     - ``rst_n`` reaches the far tiles' clamp hold registers (``g_clamp[7].u_iso_hold`` at x 607 um) through
+       the reset logic at the west end and a chain of repeaters along the band, under the ports' 30% input
+       budget. Run 26 met it by 57.7 ps after the clean stage; run 27 missed it by 113.6 ps (SS, flow
+       extraction): the reference register's clock 30 ps later (759.2 ps against 729.1 ps), the capture
+       clock 36 ps earlier (664.0 ps against 700.3 ps), the data path 99 ps longer (755.5 ps against 656.7 ps;
+       repeaters 105 to 120 um apart with slews up to 190 ps, against about 80 um). The routed setup sessions
+       reached -82.8 ps and, after routing, -102.1 ps.
+     - high
+     - none yet
+     - sign-off's slack check on the routed top
+     - open (runs/qdb-run27.rst)

@@ -40,3 +40,30 @@ this RTL, synthesised netlist of 544ccdf               PASS, 6 of 6, 60 s       
   4,590 against 4,593.
 - Run 27 was built before the fix; its rtl check is expected to fail as run 26's did. Run 28 is the first
   layout with it.
+
+Top: routing and the skew stage
+-------------------------------
+
+- Stages: synthesis 04:41, placement 05:02, tree 05:05, placed hold 05:09, route 05:58, routed hold and fix
+  round to 07:26, clean stage to about 08:45, skew stage to about 09:40 (times of day, stamps).
+- Skew stage (``skew_routed.log``): 2 clock-slew buffers (leaves at 66.4 and 70.3 ps at SS); 1 private copy
+  on ``rst_n`` (-113.6 ps at ``_41404_/A``); 64 port buffers; 3 port registers moved
+  (``g_clamp[6].u_iso_hold`` 69.7 ps late, 40.9 ps earlier; two slot clock gates 56.7 ps late, 57.1 ps
+  earlier); 70 changes.
+- Setup at SS on the flow's extraction: -113.6 ps before the skew stage's setup session, -82.8 ps after it;
+  -93.8 ps after the stage's routing, -102.1 ps after the fix session. Worst endpoint
+  ``g_clamp[7].u_iso_hold/D`` from ``rst_n`` (Design review, row P-19). Hold at FF +10.1 ps (func and shift).
+
+Path ``rst_n`` to ``g_clamp[7].u_iso_hold/D`` after the clean stage, func SS (probe of ``5_9_clean.odb``
+with the skew stage's parasitics set-up; run 26's database the same way):
+
+==========================================  ==============  ==============
+Part                                        run 26          run 27
+==========================================  ==============  ==============
+reference register's clock arrival          729.1 ps        759.2 ps
+capture register's clock arrival            700.3 ps        664.0 ps
+``rst_n`` pin to D                          656.7 ps        755.5 ps
+repeaters after the reset logic             6, about 80 um  5, 105-120 um
+slew at D                                   99.7 ps         148.1 ps
+slack                                       +57.7 ps        -113.6 ps
+==========================================  ==============  ==============

@@ -12,24 +12,22 @@ with OpenROAD-flow-scripts and the project's own hook scripts. The block is a st
 ## Status
 
 The block is **not signed off at the strip floorplan**, and release 1.0 is not made. Figures below are of
-commit `6a716db` or earlier, each with its run.
+commit `6a716db` or later, each with its run.
 
-- Tile: rebuilt from committed files on an empty build (final15, runs/qdb_tile-final15.rst), it gives SIGNOFF
-  FAIL on hold alone, -0.8 ps at FF on 14 paths from input ports; final14 (commit `ee6ca93`) gave SIGNOFF PASS
-  with +8.4 ps. Runs part in detailed placement whatever the thread count (Design review, row P-16). The
-  tile's flow now ends its routing with a hold session at FF and a full routing again: built by `make` with
-  it from an empty build (final16, in a scratch checkout, runs/qdb_tile-final16.rst), the tile gives SIGNOFF
-  PASS, 27 passed, hold +7.7 ps at FF, setup +15.6 ps; the top has not yet been built on it.
-- Top: the skew stage after the clean stage was rebuilt (runs/qdb-run26.rst) and tried on run 25's layout;
-  on the third trial 26 sign-off checks passed (slack at every mode and corner: setup +27.1 ps, hold
-  +10.1 ps; clocks 13 of 13: port skew 53.1 ps, clock slew 55.0 ps; electrical, lvs, routing, ir 1.72%,
-  gatesim, mutants) and rtl, drc (the trunk's width) and record failed. Run 26 (top on final15's views, from an empty build by `make`) gives SIGNOFF FAIL with 26 checks
-  passed (setup +21.4 ps, hold +10.2 ps, clock slew 44.7 ps, IR 1.72%, power 36.55 mW, 38,206 placed cells);
-  failed: rtl, drc (the trunk at twice the width breaks the kit's M4.W.3; row P-17, the rule is now three
-  times the width, not yet built), levels (tile final15) and record.
-- Sign-off's rtl check fails on the strip's netlists (976 to 2,378 registers by netlist), passes on run 24b's
-  RTL and netlist with the same tool, and fails on this RTL with run 24b's netlist; the RTL's one change since
-  is the tile scan gates (row P-18). Cause not found.
+- Tile: final17, built by `make` from an empty build with the routed hold stage (run 27's tile, commit
+  `6a716db`), gives SIGNOFF PASS in a whole recorded sign-off run: 27 passed, setup +6.1 ps at SS, hold
+  +8.8 ps at FF, IR 0.36% (runs/qdb_tile-final17.rst).
+- Sign-off's rtl check: cause found (Design review, row P-18). Synthesis turned register arrays into memories
+  and named their registers by merged words, whose grouping changed with the tile scan gates; the netlist
+  matched neither of the check's readings of the RTL. The top's synthesis now maps register arrays to
+  registers first (`544ccdf`): the rtl check passes on its synthesised netlist, 6 of 6 in 60 s
+  (runs/qdb-run27.rst). Run 28 is the first layout built with it (in progress).
+- Top run 27 (from an empty build, final17's views, trunk at three times the width, synthesis before
+  `544ccdf`): routed with 0 overflow; after the clean stage setup misses by 113.6 ps at SS on `rst_n` to
+  `g_clamp[7].u_iso_hold` (flow extraction), -82.8 ps after the skew stage's setup session; final stage and
+  sign-off run below (runs/qdb-run27.rst).
+- Run 26 (top on final15's views): SIGNOFF FAIL with 26 checks passed; failed rtl, drc (the trunk at twice the
+  width breaks M4.W.3, row P-17), levels, record (runs/qdb-run26.rst).
 
 The tile final14 at the strip's outline (78.03 x 91.26 um) and both levels at the first floorplan (tile
 final13, top run 24b, commit `9d10fdd`; 3.96:1, clock and tile scan pins on the north edge, which the
@@ -100,9 +98,8 @@ Closed:
 
 Open:
 - Top and tile at the strip (pending row `strip_signoff`): not signed off (Status above).
-- Both levels to be built again from an empty build with the tile's hold stage and the trunk at three times
-  the width, then a whole sign-off run at each level.
-- Sign-off's rtl check on the strip's netlists (row P-18).
+- Top run 28 (synthesis with register arrays mapped first, `544ccdf`) to be finished and signed off; run 27's
+  setup miss on `rst_n` to the far tiles' clamp hold registers to be closed.
 - `make signoff` on an empty build and release 1.0: not passed.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
