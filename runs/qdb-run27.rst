@@ -67,3 +67,9 @@ repeaters after the reset logic             6, about 80 um  5, 105-120 um
 slew at D                                   99.7 ps         148.1 ps
 slack                                       +57.7 ps        -113.6 ps
 ==========================================  ==============  ==============
+
+Pictures
+--------
+
+``make qdb-picture STAGE=final`` and ``make qdb_tile-picture STAGE=final`` on run 27's build:
+``runs/img/qdb-final.png`` (the top, tiles as their abstracts) and ``runs/img/qdb_tile-final.png`` (final17).
