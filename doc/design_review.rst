@@ -331,7 +331,8 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - The trunk's rule takes three times the width (72 nm on M4 and M5, an odd multiple, under the 480 nm
        maximum) and twice the spacing (``flow/qdb/clock_tree.tcl``, commit ``ee21ccd``).
      - sign-off's drc check on the routed top
-     - open: not yet built; run 26 carries the old rule (runs/qdb-run26.rst)
+     - sign-off's drc check on run 27 (trunk at three times the width): PASS, no M4.W.3 or M5.W.3 marker
+       (runs/qdb-run27.rst)
    * - P-18
      - Sign-off's rtl check fails on the final netlists of run 25's layout (976 of 3,418 registers' next states
        differ or are unmatched, 33 SRAM inputs) and on run 26's (1,364 of 3,808) and its synthesised netlist
@@ -355,7 +356,7 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        extraction): the reference register's clock 30 ps later (759.2 ps against 729.1 ps), the capture
        clock 36 ps earlier (664.0 ps against 700.3 ps), the data path 99 ps longer (755.5 ps against 656.7 ps;
        repeaters 105 to 120 um apart with slews up to 190 ps, against about 80 um). The routed setup sessions
-       reached -82.8 ps and, after routing, -102.1 ps.
+       reached -82.8 ps and, after routing, -102.1 ps; sign-off: -97.8 ps, 7 endpoints.
      - high
      - none yet
      - sign-off's slack check on the routed top

@@ -73,3 +73,38 @@ Pictures
 
 ``make qdb-picture STAGE=final`` and ``make qdb_tile-picture STAGE=final`` on run 27's build:
 ``runs/img/qdb-final.png`` (the top, tiles as their abstracts) and ``runs/img/qdb_tile-final.png`` (final17).
+
+Sign-off
+--------
+
+Whole run, ``signoff run signoff/qdb.toml -j 6`` (not recorded), on run 27's final database: SIGNOFF FAIL, 25
+passed. Output: ``runs/qdb-run27-signoff.txt``.
+
+- Passed: drc (the trunk at three times the width: no M4.W.3 or M5.W.3 marker; Design review, row P-17),
+  levels (tile final17), clocks 13 of 13 (port skew 54.7 ps against 58.8 ps, clock slew 49.7 ps), lvs, ir
+  (1.72%), gatesim, equiv, structure, mutants, coverage, bench and the rest.
+- slack: setup at func SS -97.8 ps, ``rst_n`` to ``g_clamp[7].u_iso_hold/D``, 7 of 10,849 endpoints, -288.8 ps
+  in all (row P-19); hold +10.2 ps.
+- rtl: 1,024 of 3,468 registers, 33 SRAM inputs (synthesis before ``544ccdf``; row P-18).
+- routing: 2 corner-spacing markers, M4 at (379.650, 99.348) um (``net7916`` and ``tq_data[63]``) and M5 at
+  (45.108, 115.573) um (``net6401`` and ``tile_scan_in[17]``), which the skew stage's patch passes left.
+- electrical: slew 391.1 ps at ``place6041/A`` at SS (limit 320 ps), one pin in each mode and corner.
+- record: figures of run 24b's floorplan in ``runs/signoff.csv``.
+
+==============================  ==============
+Figure (sign-off report)        run 27
+==============================  ==============
+placed cells                    37,194
+synthesised cells               27,392
+cell area                       4,830.8 um2
+wire length                     487,356 um
+setup slack, func SS            -97.8 ps
+hold slack                      +10.2 ps
+clock slew                      49.7 ps
+port skew                       54.7 ps
+clock latency (register mean)   697.4 ps
+static IR drop                  1.72% (12.0 mV)
+power, peak workload            36.56 mW
+router violations               2
+drc violations                  0
+==============================  ==============

@@ -50,3 +50,4 @@ qdb_tile,final15,2026-12-26,7884957,final (sign-off FAIL: slack),36.5,,-0.8,0,0,
 qdb,run26,2026-12-27,726dcbc,final (sign-off FAIL: rtl; drc; levels; record),21.4,,10.2,0,4,4904.4,,38206
 qdb_tile,final16,2026-12-27,5eb0060,final (sign-off PASS),15.6,,7.7,0,0,4066.0,,
 qdb_tile,final17,2026-12-27,6a716db,final (sign-off PASS),6.1,,8.8,0,0,4066.6,60.7,23703
+qdb,run27,2026-12-27,6a716db,final (sign-off FAIL: rtl; routing; slack; electrical; record),-97.8,-288.8,10.2,0,0,4830.8,,37194

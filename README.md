@@ -23,9 +23,11 @@ commit `6a716db` or later, each with its run.
   registers first (`544ccdf`): the rtl check passes on its synthesised netlist, 6 of 6 in 60 s
   (runs/qdb-run27.rst). Run 28 is the first layout built with it (in progress).
 - Top run 27 (from an empty build, final17's views, trunk at three times the width, synthesis before
-  `544ccdf`): routed with 0 overflow; after the clean stage setup misses by 113.6 ps at SS on `rst_n` to
-  `g_clamp[7].u_iso_hold` (flow extraction), -82.8 ps after the skew stage's setup session; final stage and
-  sign-off run below (runs/qdb-run27.rst).
+  `544ccdf`): whole sign-off run SIGNOFF FAIL, 25 passed (runs/qdb-run27.rst). Passed: drc (the trunk's new
+  rule, row P-17), levels, clocks (port skew 54.7 ps, clock slew 49.7 ps), lvs, ir 1.72%, gatesim, equiv.
+  Failed: slack (setup -97.8 ps at SS on `rst_n` to `g_clamp[7].u_iso_hold`, 7 endpoints, row P-19; hold
+  +10.2 ps), rtl (synthesis before the fix), routing (2 corner-spacing markers left by the skew stage),
+  electrical (one pin at 391.1 ps of slew) and record.
 - Run 26 (top on final15's views): SIGNOFF FAIL with 26 checks passed; failed rtl, drc (the trunk at twice the
   width breaks M4.W.3, row P-17), levels, record (runs/qdb-run26.rst).
 
