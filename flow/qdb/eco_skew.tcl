@@ -1,6 +1,7 @@
 # clock pins over the slew limit get a buffer (clock_slew.tcl), failing input-port paths through shared buffer
 # trees get private copies and output ports a buffer (port_paths.tcl), then late port
-# registers at SS on extracted parasitics move up the clock tree (port_skew.tcl); eco_route.tcl routes the
+# registers at SS on extracted parasitics move up the clock tree (port_skew.tcl), registers short of setup on
+# input-port paths take step buffers on their clocks (port_delay.tcl); eco_route.tcl routes the
 # changed nets again
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -23,17 +24,25 @@ foreach line [split [read $platform_rc] "\n"] {
 close $platform_rc
 define_process_corner -ext_model_index 0 X
 remove_fillers
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_skew_slow.spef
-write_spef $spef
-read_spef $spef
+# nets without wires keep the placement estimate made first. The scripts below take the wires off the nets they
+# change, and the parasitics are read again before the next one judges slack
+proc skew_parasitics {} {
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_skew_slow.spef
+  write_spef $spef
+  read_spef $spef
+}
+skew_parasitics
 
 source $::env(QDB_CLOCK_SLEW)
 source $::env(QDB_PORT_PATHS)
+skew_parasitics
 set ::env(SKEW_NAME) "eco skew"
 set ::env(QDB_SKEW_TARGET) 0
 set ::env(QDB_SKEW_STEP) $::env(TOP_PORT_STEP)
 source $::env(QDB_PORT_SKEW)
-utl::info FLW 960 "eco skew: [expr {$slew_buffers + $copies + $buffers + $moved}] changes"
+skew_parasitics
+source $::env(QDB_PORT_DELAY)
+utl::info FLW 960 "eco skew: [expr {$slew_buffers + $copies + $buffers + $moved + $delayed}] changes"
 write_db $::env(ECO_OUT)

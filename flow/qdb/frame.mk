@@ -150,16 +150,19 @@ QDB_SKEW_FIX_SESSIONS ?= func:fast shift:fast func:slow:setup
 QDB_CLOCK_SLEW_SS ?= 60
 # delay of a step buffer (BUFx12, one load) at SS, ps: 21.1 to 25.1 ps on run 25's routed tree
 QDB_SKEW_STEP ?= 23
+# setup slack at SS under which a register at the end of an input port's path takes step buffers on its clock,
+# ps (flow/qdb/port_delay.tcl); the routed setup sessions' margin
+QDB_DELAY_MARGIN ?= 20
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
-	@{ cat $<; sha1sum flow/qdb/skew_stage.sh flow/qdb/eco_skew.tcl flow/qdb/clock_slew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/eco.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
-	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) $(QDB_SKEW_HOLD_MARGIN) fix $(QDB_SKEW_FIX_SESSIONS) $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
+	@{ cat $<; sha1sum flow/qdb/skew_stage.sh flow/qdb/eco_skew.tcl flow/qdb/clock_slew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/port_delay.tcl flow/qdb/eco.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
+	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) delay $(QDB_DELAY_MARGIN) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) $(QDB_SKEW_HOLD_MARGIN) fix $(QDB_SKEW_FIX_SESSIONS) $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb skew routed: inputs changed"; fi
 
 $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clean_routed.done
 	rm -f $@
 	ORFS="$(call orfs,qdb)" LOCK=$(BUILD)/qdb/flow.lock FLOW=$(CURDIR)/flow/qdb RESULTS=$(CURDIR)/$(QDB_RESULTS) \
 	  LOGS=$(CURDIR)/$(BUILD)/qdb/logs/asap7/qdb/base SKEW_LATE=$(QDB_SKEW_LATE) SKEW_GUARD=$(QDB_SKEW_GUARD) \
-	  SKEW_STEP=$(QDB_SKEW_STEP) CLOCK_SLEW_SS=$(QDB_CLOCK_SLEW_SS) SKEW_SESSIONS='$(QDB_SKEW_SESSIONS)' \
+	  SKEW_STEP=$(QDB_SKEW_STEP) DELAY_MARGIN=$(QDB_DELAY_MARGIN) CLOCK_SLEW_SS=$(QDB_CLOCK_SLEW_SS) SKEW_SESSIONS='$(QDB_SKEW_SESSIONS)' \
 	  SKEW_HOLD_MARGIN=$(QDB_SKEW_HOLD_MARGIN) SKEW_FIX_SESSIONS='$(QDB_SKEW_FIX_SESSIONS)' FIX_MARGIN=$(QDB_FIX_MARGIN) \
 	  MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_routed) SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) SETUP_MARGIN=$(QDB_SETUP_MARGIN) \
 	  PORT_REPEAT=$(QDB_PORT_REPEAT) PORT_REPEATER=$(QDB_PORT_REPEATER) SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) \
