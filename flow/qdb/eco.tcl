@@ -195,6 +195,80 @@ proc qdb_port_repeaters {limit_um master_name} {
   return $added
 }
 
+# loads over the slew limit (ps, the SDC's set_max_transition) less a margin after repair_design get a buffer
+# halfway from their driver, one a net: on routed nets repair_design found such pins and inserted nothing (run
+# 28's skew stage: 4 slew violations, 0 buffers; sign-off read 396.6 ps at place7491/A, 161 um from its driver)
+proc qdb_slew_repeaters {limit margin master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set_max_transition [expr {$limit - $margin}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set loads {}
+  set seen {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    dict lappend loads [$net getName] [list $pin $iterm $slew]
+  }
+  set added 0
+  dict for {name entries} $loads {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      lassign $entry pin iterm slew
+      lappend pins $pin
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round(($driver_x + $sum_x / [llength $pins]) / 2.0)}]
+    set y [expr {round(($driver_y + $sum_y / [llength $pins]) / 2.0)}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    while {[$block findInst slew_repeat_$added] ne "NULL"} {
+      incr added
+    }
+    # -net only with several loads (RSZ-0069)
+    set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets -of_objects [lindex $pins 0]]] : {}}]
+    insert_buffer -buffer_cell $master_name {*}$on_net -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_repeat_$added \
+      -net_name slew_repeat_net_$added
+    utl::info FLW 939 [format "slew repeaters: %s, %d loads up to %.1f ps: slew_repeat_%d at (%.1f, %.1f) um" $name \
+      [llength $pins] [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]] $added [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]]
+    incr added
+  }
+  return $added
+}
+
 # the routed setup session also repairs the scan_mode port's net, which the place stage holds; the clock mux
 # on it is released and the case analysis lifted meanwhile
 if {$routed && $repair eq "setup"} {
@@ -207,6 +281,9 @@ if {$routed && $repair eq "setup"} {
     }
   }
   unset_case_analysis [get_ports scan_mode]
+  # scan_en too: held constant, its net got no slew repair (run 28: 332.6 ps at wire7687/A, on the scan_en
+  # net to the clamp hold registers' SE pins, at sign-off)
+  unset_case_analysis [get_ports scan_en]
   qdb_port_repeaters $::env(ECO_PORT_REPEAT) $::env(ECO_PORT_REPEATER)
   # the fix round reads the routing: the placement estimate missed a 402.7 ps slew on a long clamp net (run 20)
   if {$fix_round} {
@@ -216,7 +293,10 @@ if {$routed && $repair eq "setup"} {
   }
   # margins for the routing again after this session
   repair_design -slew_margin 10 -cap_margin 10
+  # the SDC's 320 ps, less 30 ps for the routing again
+  qdb_slew_repeaters 320 30 $::env(ECO_PORT_REPEATER)
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
   foreach inst $kept {
     $inst setDoNotTouch 1
   }

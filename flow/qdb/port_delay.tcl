@@ -14,9 +14,21 @@ set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 lassign [::clock_arrival::measure core_clk] - delay_pins delay_means
 set delay_mean [lindex [dict values $delay_means] 0]
 set delay_offsets {}
+set delay_latest 0
+set delay_over 0
 dict for {pin corners} $delay_pins {
-  dict set delay_offsets [get_full_name [$pin instance]] [expr {[lindex [dict values $corners] 0] - $delay_mean}]
+  set name [get_full_name [$pin instance]]
+  set offset [expr {[lindex [dict values $corners] 0] - $delay_mean}]
+  dict set delay_offsets $name $offset
+  if {[dict exists $port_regs $name]} {
+    set delay_latest [expr {max($delay_latest, $offset)}]
+    if {$offset > $late_limit} {
+      incr delay_over
+    }
+  }
 }
+utl::info FLW 956 [format "port delay: after the moves, mean %.1f ps, latest port register %.1f ps after it, %d over %s ps" \
+  [expr {$delay_mean * 1e12}] [expr {$delay_latest * 1e12}] $delay_over $::env(QDB_SKEW_LATE)]
 
 # worst setup slack, seconds, of the paths a register launches and worst hold slack of the checks it closes
 proc delay_slacks {inst} {

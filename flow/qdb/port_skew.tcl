@@ -44,6 +44,15 @@ proc driver_of {net} {
   return NULL
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc loads_of {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -158,6 +167,7 @@ foreach entry $late {
 set guard [expr {$::env(QDB_SKEW_GUARD) eq "" ? -1.0 : $::env(QDB_SKEW_GUARD) * 1e-12}]
 set target [expr {$::env(QDB_SKEW_TARGET) * 1e-12}]
 set step [expr {$::env(QDB_SKEW_STEP) * 1e-12}]
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
 set step_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set added 0
 set moved 0
@@ -192,7 +202,9 @@ dict for {net0 keys} $groups {
   set best_net $net0
   set best_saving 0.0
   set best_steps 0
+  set best_at {}
   set path [list $name0]
+  lassign [[lindex $pins 0] getAvgXY] found unit_x unit_y
   for {set level 1} {$level <= 4} {incr level} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [string match clkbuf_trunk_* [$driver getName]]} {
@@ -208,9 +220,24 @@ dict for {net0 keys} $groups {
     }
     set net [$input getNet]
     lappend path [$net getName]
+    # the net's driver: a unit farther than 20 um from it takes at least one step buffer, placed
+    # beside that driver, so that the net gains a pin and no long wire. Run 28: g_clamp[7].u_iso_hold, hung
+    # 150 um from clkbuf_leaf_75_clk_top, read 135.2 ps of clock slew at sign-off; the retire gates under
+    # clknet_3_5_0_clk_top, where the units of clknet_feeder_7 were hung through a step buffer beside them, came
+    # 20 to 29 ps later than on the cleaned database, and 404 retire registers over the port-skew limit
+    set up_driver [driver_of $net]
+    if {$up_driver eq "NULL"} {
+      break
+    }
+    set up_out [output_of $up_driver]
+    lassign [$up_out getAvgXY] found up_x up_y
+    set far [expr {abs($up_x - $unit_x) + abs($up_y - $unit_y) > $reach}]
     set base [expr {$start - $arrival}]
     set residual [expr {$offset - $base - $target}]
     set steps [expr {$residual < 0 ? min(3, round(-$residual / $step)) : 0}]
+    if {$far} {
+      set steps [expr {max($steps, 1)}]
+    }
     # steps enough to keep the guard
     if {$guard > -1.0} {
       set excess [expr {$base - min($setup, $hold) + $guard}]
@@ -226,6 +253,7 @@ dict for {net0 keys} $groups {
       set best_net $net
       set best_saving $saving
       set best_steps $steps
+      set best_at [list $up_x $up_y]
     }
   }
   if {$best_net eq $net0} {
@@ -243,8 +271,8 @@ dict for {net0 keys} $groups {
       odb::dbWire_destroy [$touched getWire]
     }
   }
-  # step buffers beside the latest unit's pin, legalised later
-  lassign [[lindex $pins 0] getAvgXY] found x y
+  # step buffers beside the new net's driver, legalised later
+  lassign $best_at x y
   set feed $best_net
   for {set i 0} {$i < $best_steps} {incr i} {
     while {[$block findInst clkbuf_port_$added] ne "NULL"} {
