@@ -347,8 +347,8 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - The top's synthesis maps register arrays to registers before its memory passes
        (``flow/qdb/canonicalize.tcl``, commit ``544ccdf``): each register keeps the RTL's name.
      - sign-off's rtl check
-     - on the synthesised netlist of ``544ccdf``: PASS, 6 of 6, 60 s (runs/qdb-run27.rst); run 28 is the first
-       layout built with it
+     - on the synthesised netlist of ``544ccdf``: PASS, 6 of 6, 60 s (runs/qdb-run27.rst); in run 28's whole
+       sign-off run, the first layout built with it: PASS, 6 of 6 (runs/qdb-run28.rst)
    * - P-19
      - ``rst_n`` reaches the far tiles' clamp hold registers (``g_clamp[7].u_iso_hold`` at x 607 um) through
        the reset logic at the west end and a chain of repeaters along the band, under the ports' 30% input
@@ -356,8 +356,62 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        extraction): the reference register's clock 30 ps later (759.2 ps against 729.1 ps), the capture
        clock 36 ps earlier (664.0 ps against 700.3 ps), the data path 99 ps longer (755.5 ps against 656.7 ps;
        repeaters 105 to 120 um apart with slews up to 190 ps, against about 80 um). The routed setup sessions
-       reached -82.8 ps and, after routing, -102.1 ps; sign-off: -97.8 ps, 7 endpoints.
+       reached -82.8 ps and, after routing, -102.1 ps; sign-off: -97.8 ps, 7 endpoints. Run 28: on its cleaned
+       database ``rst_n`` ran from its pin at x 8 um east to the reset inverter at x 205 um and back to the
+       clamp logic at x 62 um (-3.0 ps to ``g_clamp[6].u_iso_hold``); the skew stage's private copy removed the
+       detour, and sign-off missed setup by 10.7 ps on ``rst_n`` to the retire gate
+       ``u_scoreboard.g_slot[19].u_retire_gate.u_icg/ENA``, 9 endpoints. The skew stage read its slacks on an
+       extraction from before the copy (port_skew.tcl: 272.5 ps on the path whose copy's nets, estimated, left
+       235.4 ps).
      - high
-     - none yet
+     - Skew stage: parasitics read again after each script that changes nets; a register short of setup on an
+       input-port path takes up to three step buffers on its clock, within the port-skew limit and its own
+       launch and hold slack (``flow/qdb/port_delay.tcl``, commit ``215a3b7``).
      - sign-off's slack check on the routed top
-     - open (runs/qdb-run27.rst)
+     - open: on run 27's cleaned database ``g_clamp[7].u_iso_hold`` takes one step (-171.6 ps after the copy);
+       on run 28's none is needed; no layout built with it yet (runs/qdb-run28.rst)
+   * - P-20
+     - The skew stage's port-register moves hung units straight on the net above, or through a step buffer
+       beside the unit, so the net above gained a long wire. Run 28: ``g_clamp[7].u_iso_hold``, hung 150 um from
+       ``clkbuf_leaf_75_clk_top``, read 135.2 ps of clock slew at TT (limit 60 ps); the retire gates under
+       ``clknet_3_5_0_clk_top``, where the units of ``clknet_feeder_7`` were hung through a step buffer beside
+       them, came 20 to 29 ps later than on the cleaned database, and sign-off read a port skew of 77.7 ps
+       (limit 58.8 ps) with 434 of 3,427 port registers over, 404 of them retire registers.
+     - high
+     - A unit farther than 20 um from the new net's driver takes at least one step buffer, placed beside that
+       driver (``flow/qdb/port_skew.tcl``, commit ``200c9e1``).
+     - sign-off's clocks check on the routed top
+     - open: the skew stage's moves on run 28's cleaned database with the rule leave 1 port register over
+       50 ps, latest 74.3 ps after the mean (flow extraction, scratch run); no layout built with it yet
+   * - P-21
+     - The clock-balance feeders stood at their groups' centres and were fed over up to 160 um by the source
+       net's buffer: in run 28's tree stage ``clkbuf_feeder_11`` (over ``g_clamp[7].u_iso_hold``) came 77 to 92
+       ps later than the rounds expected, and the feeders' registers ended -23.0 to +112.5 ps from the mean.
+     - high
+     - A feeder stands beside its source's driver and drives the wire to its group; sources up to three reaches
+       (240 um) off are taken (``flow/qdb/clock_balance.tcl``, commit ``200c9e1``).
+     - the tree stage's balance rounds; sign-off's clocks check on the routed top
+     - open: the tree stage on run 28's placement (scratch run) ends with the feeders' registers -13.6 to +58.9
+       ps from the mean; ``clkbuf_feeder_11`` still 55.4 ps off the rounds' expectation; no layout built with it
+       yet
+   * - P-22
+     - Slew misses left after the routed setup sessions: run 28's sign-off read 396.6 ps at ``place7491/A`` (a
+       ``scan_in[48]`` net, 161 um from its BUFx12f driver) and 332.6 ps at ``wire7687/A`` (the ``scan_en`` net
+       to the clamp hold registers' SE pins), limit 320 ps; the skew stage's fix session's repair_design found
+       4 slew violations and inserted no buffer, and the sessions held ``scan_en`` at 0 by case analysis.
+     - medium
+     - The routed setup session lifts ``scan_en``'s case analysis during repair_design, then puts a buffer
+       halfway from the driver on nets still over 290 ps (``flow/qdb/eco.tcl``, commit ``200c9e1``).
+     - sign-off's electrical check on the routed top
+     - open: on run 28's final database (scratch run) 5 nets get a buffer and no pin reads over 320 ps before
+       routing; no layout built with it yet
+   * - P-23
+     - Corner-spacing markers left after the clean and skew stages: run 28's sign-off read 2 on M3 ((77.535,
+       117.054) and (335.763, 99.263) um) and 2 on M4 ((406.860, 128.820) and (339.144, 99.636) um, one between
+       ``clknet_leaf_34_clk_top_regs`` and ``clknet_top_delay_1``); drc M3.S.6 at (335.76, 99.26) um. The
+       patch passes patch M2 and M3 only; the clean stage's last pass listed the two M4 markers as not patched.
+       Run 27 left 2 (M4, M5).
+     - medium
+     - none yet
+     - sign-off's routing and drc checks on the routed top
+     - open (runs/qdb-run28.rst)

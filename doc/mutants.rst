@@ -13,6 +13,7 @@ qdb        ``signoff run signoff/qdb.toml --only                  28 of 30   17 
            lock,design,bench,coverage,mutants`` at ``17b7227``
            (RTL and testbench as at ``8627d9b``)
 qdb_tile   whole sign-off run of final12 (``11cd4ed``)            29 of 30   18 of 20  6, 93, 96
+qdb        whole sign-off run of run 28 (``544ccdf``)             28 of 30   17 of 20  20, 23, 106, 107, 108
 =========  =====================================================  =========  ========  =========================
 
 Mutant 103 of ``qdb`` was set aside by the check's rule for RAM pins and scan mode, and redrawn. One more
@@ -29,7 +30,12 @@ that a late record delays a core held at 16 outstanding (run ``order``).
    * - Mutant
      - Change
      - Why nothing defined changes
-   * - qdb 22
+   * - qdb 20 (run 28)
+     - ``scan_mode`` stuck at 0 at the ``scan_out`` gate of tile chain 19
+     - In the RTL the tile drives its ``scan_out`` with 0 (the chains are inserted by the flow), so the gate's
+       output is 0 with either enable. The tile chains are shifted only in the netlist simulation (Simulations
+       document), which no mutant reaches.
+   * - qdb 22, qdb 23 (run 28)
      - ``u_sram_retire`` read enable stuck at 1
      - The retire word is used only with ``stage_valid``, which follows a cycle with a read at the same
        address, so the extra reads return the data the original read.

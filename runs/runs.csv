@@ -51,3 +51,4 @@ qdb,run26,2026-12-27,726dcbc,final (sign-off FAIL: rtl; drc; levels; record),21.
 qdb_tile,final16,2026-12-27,5eb0060,final (sign-off PASS),15.6,,7.7,0,0,4066.0,,
 qdb_tile,final17,2026-12-27,6a716db,final (sign-off PASS),6.1,,8.8,0,0,4066.6,60.7,23703
 qdb,run27,2026-12-27,6a716db,final (sign-off FAIL: rtl; routing; slack; electrical; record),-97.8,-288.8,10.2,0,0,4830.8,,37194
+qdb,run28,2026-12-27,544ccdf,final (sign-off FAIL: slack; clocks; electrical; routing; drc),-10.7,-32.6,10.0,0,1,4825.2,,36957

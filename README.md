@@ -12,24 +12,25 @@ with OpenROAD-flow-scripts and the project's own hook scripts. The block is a st
 ## Status
 
 The block is **not signed off at the strip floorplan**, and release 1.0 is not made. Figures below are of
-commit `6a716db` or later, each with its run.
+commit `544ccdf` or later, each with its run.
 
 - Tile: final17, built by `make` from an empty build with the routed hold stage (run 27's tile, commit
-  `6a716db`), gives SIGNOFF PASS in a whole recorded sign-off run: 27 passed, setup +6.1 ps at SS, hold
-  +8.8 ps at FF, IR 0.36% (runs/qdb_tile-final17.rst).
-- Sign-off's rtl check: cause found (Design review, row P-18). Synthesis turned register arrays into memories
-  and named their registers by merged words, whose grouping changed with the tile scan gates; the netlist
-  matched neither of the check's readings of the RTL. The top's synthesis now maps register arrays to
-  registers first (`544ccdf`): the rtl check passes on its synthesised netlist, 6 of 6 in 60 s
-  (runs/qdb-run27.rst). Run 28 is the first layout built with it (in progress).
-- Top run 27 (from an empty build, final17's views, trunk at three times the width, synthesis before
-  `544ccdf`): whole sign-off run SIGNOFF FAIL, 25 passed (runs/qdb-run27.rst). Passed: drc (the trunk's new
-  rule, row P-17), levels, clocks (port skew 54.7 ps, clock slew 49.7 ps), lvs, ir 1.72%, gatesim, equiv.
-  Failed: slack (setup -97.8 ps at SS on `rst_n` to `g_clamp[7].u_iso_hold`, 7 endpoints, row P-19; hold
-  +10.2 ps), rtl (synthesis before the fix), routing (2 corner-spacing markers left by the skew stage),
-  electrical (one pin at 391.1 ps of slew) and record.
-- Run 26 (top on final15's views): SIGNOFF FAIL with 26 checks passed; failed rtl, drc (the trunk at twice the
-  width breaks M4.W.3, row P-17), levels, record (runs/qdb-run26.rst).
+  `6a716db`; the tile's files are unchanged since), gives SIGNOFF PASS in a whole recorded sign-off run: 27
+  passed, setup +6.1 ps at SS, hold +8.8 ps at FF, IR 0.36% (runs/qdb_tile-final17.rst).
+- Top run 28 (`544ccdf`: synthesis maps register arrays to registers; final17's views): whole sign-off run
+  SIGNOFF FAIL, 23 passed (runs/qdb-run28.rst). Passed: rtl (row P-18 closed), equiv, gatesim, lvs, levels,
+  ir 1.72%, mutants and the rest. Failed: slack (setup -10.7 ps at SS on `rst_n` to a retire gate's enable,
+  9 endpoints, row P-19; hold +10.0 ps), clocks (port skew 77.7 ps against 58.8 ps and clock slew 135.2 ps
+  after the skew stage's register moves, row P-20), electrical (2 pins over 320 ps of slew, row P-22),
+  routing and drc (4 corner-spacing markers, 1 M3.S.6 marker, row P-23).
+- Fixes since run 28, each judged on run 28's databases in scratch runs and not yet in a layout: the skew
+  stage reads parasitics again after each change and gives registers short of setup on input-port paths
+  step buffers on their clocks (`215a3b7`); its register moves keep the net above free of long wires, the
+  tree stage's feeders stand beside their sources, and the routed setup session repairs slew on the
+  `scan_en` net and buffers nets left over 290 ps (`200c9e1`). A build of `200c9e1` from an empty build
+  folder (tile and top) is in progress.
+- Run 27 (`6a716db`): SIGNOFF FAIL, 25 passed; setup -97.8 ps on `rst_n` to `g_clamp[7].u_iso_hold`
+  (runs/qdb-run27.rst).
 
 The tile final14 at the strip's outline (78.03 x 91.26 um) and both levels at the first floorplan (tile
 final13, top run 24b, commit `9d10fdd`; 3.96:1, clock and tile scan pins on the north edge, which the
@@ -100,8 +101,11 @@ Closed:
 
 Open:
 - Top and tile at the strip (pending row `strip_signoff`): not signed off (Status above).
-- Top run 28 (synthesis with register arrays mapped first, `544ccdf`) to be finished and signed off; run 27's
-  setup miss on `rst_n` to the far tiles' clamp hold registers to be closed.
+- Top run 28's misses (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers and
+  gates, port skew and clock slew after the skew stage's moves, slew on two nets, corner-spacing markers on
+  M3 and M4. The fixes of `215a3b7` and `200c9e1` are not yet in a layout; nothing is done yet for the
+  corner-spacing markers on M4.
+- Sign-off's rtl check passes on run 28 (row P-18 closed).
 - `make signoff` on an empty build and release 1.0: not passed.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
