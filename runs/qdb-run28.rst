@@ -80,21 +80,43 @@ router violations               4
 drc violations                  1
 ==============================  ==============
 
+Worst setup path at sign-off
+----------------------------
+
+func SS, ``rst_n`` to the clock-gating check of ``u_scoreboard.g_slot[19].u_retire_gate.u_icg/ENA``
+(``timing/func/SS/setup.rpt`` of the run):
+
+=============================================  =========  ==========
+Point                                          delay      time
+=============================================  =========  ==========
+reference register's clock                     753.4 ps   753.4 ps
+input budget (30% of 1,176 ps)                 352.8 ps   1,106.2 ps
+``rst_n`` to the reset inverter ``_27126_``    188.5 ps   1,294.7 ps
+on to ``wire13114`` (BUFx24, 74 loads)         286.2 ps   1,580.9 ps
+``_40563_`` (AO21x2) to ENA                    158.4 ps   1,739.3 ps
+gate's clock pin                               630.5 ps   1,806.5 ps
+uncertainty and setup                          -77.9 ps   1,728.6 ps
+slack                                                     -10.7 ps
+=============================================  =========  ==========
+
+The gate's clock comes 122.9 ps before the reference register's: a clock gate stands one gate delay and its
+GCLK net ahead of its registers, and an input port's budget counts from the registers' mean.
+
 Clock arrivals against the mean
 -------------------------------
 
 Probes of the cleaned and the final database with fresh extraction (func SS, midway arrivals as sign-off reads
 port skew):
 
-==========================================  ===============  ===============
-Register                                    cleaned          final
-==========================================  ===============  ===============
-registers' mean                             701.2 ps         705.4 ps
-``u_scoreboard.g_slot[2].retire_value[0]``  +41.4 ps         +60.9 ps
-``u_scoreboard.g_slot[30].retire_value[0]`` +35.4 ps         +64.5 ps
-``u_scoreboard.g_slot[56].retire_value[10]`` +53.6 ps        +77.7 ps
-registers over 58.8 ps                      1                405
-==========================================  ===============  ===============
+==============================================  ==========  ==========
+Register                                        cleaned     final
+==============================================  ==========  ==========
+registers' mean                                 701.2 ps    705.4 ps
+``u_scoreboard.g_slot[2].retire_value[0]``      +41.4 ps    +60.9 ps
+``u_scoreboard.g_slot[30].retire_value[0]``     +35.4 ps    +64.5 ps
+``u_scoreboard.g_slot[56].retire_value[10]``    +53.6 ps    +77.7 ps
+registers over 58.8 ps                          1           405
+==============================================  ==========  ==========
 
 Every retire gate sits under ``clknet_3_5_0_clk_top`` (22 loads), in both databases: ``g_slot[2]`` on
 ``clknet_leaf_75_clk_top`` (where ``g_clamp[7].u_iso_hold`` was hung), ``g_slot[30]`` on
