@@ -360,7 +360,9 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        database ``rst_n`` ran from its pin at x 8 um east to the reset inverter at x 205 um and back to the
        clamp logic at x 62 um (-3.0 ps to ``g_clamp[6].u_iso_hold``); the skew stage's private copy removed the
        detour, and sign-off missed setup by 10.7 ps on ``rst_n`` to the retire gate
-       ``u_scoreboard.g_slot[19].u_retire_gate.u_icg/ENA``, 9 endpoints. The skew stage read its slacks on an
+       ``u_scoreboard.g_slot[19].u_retire_gate.u_icg/ENA``, 9 endpoints: a clock-gating check whose clock
+       stands 122.9 ps before the reference register's, behind a 74-load ``rst_n`` net (runs/qdb-run28.rst,
+       worst setup path). The skew stage read its slacks on an
        extraction from before the copy (port_skew.tcl: 272.5 ps on the path whose copy's nets, estimated, left
        235.4 ps).
      - high
