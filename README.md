@@ -44,8 +44,9 @@ west pins (Design review, row R3-1); it is frozen again there. The distribution 
 
 ## Targets and results
 
-Tile figures are from run final14 (commit `ee6ca93`) and its whole sign-off run (runs/qdb_tile-final14.rst);
-top figures from run 25 (runs/qdb-run25.rst) and its whole sign-off run. Each run of either level has a row in
+Tile figures are from run final17 (commit `6a716db`) and its whole sign-off run (runs/qdb_tile-final17.rst),
+or from final14 (commit `ee6ca93`, runs/qdb_tile-final14.rst) where marked; top figures from run 28 (commit
+`544ccdf`) and its whole sign-off run (runs/qdb-run28.rst), or from run 25 (runs/qdb-run25.rst) where marked. Each run of either level has a row in
 `runs/runs.csv` (stage reached, WNS, TNS, worst hold, overflow, DRC count, cell area, utilisation, cells).
 
 | Target | Limit | Result | Run |
@@ -57,20 +58,20 @@ top figures from run 25 (runs/qdb-run25.rst) and its whole sign-off run. Each ru
 | Outline ratio | about 5:1 (check 4.5 to 5.5) | 4.89:1, 690.174 x 141.21 um, 97,459.5 um2 (limit 100,000) | `make floorplan-check`, run 25's floorplan |
 | Channels | at most 10 um | 7.938 um; margins 5.184, 5.184, 5.4 um | `make floorplan-check`, run 25 |
 | Pin edges | clock, test and AXI west; wide interfaces north in order | 244 west, 2,740 north in the pin order file's order | `make floorplan-check`, run 25 |
-| Tile die area | at most 7,200 um2 | 7,121.0 um2 (78.03 x 91.26 um) | final14, sign-off goals |
-| Tile utilisation | 58% at the start | 57.83% at the floorplan; 60.6% routed (sign-off) | final14 |
-| Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised, 23,638 placed | final14 |
-| Tile setup / hold slack | met | +17.1 ps at SS / +8.4 ps at FF | whole sign-off run of final14 (SIGNOFF PASS) |
-| Tile clock slew, port skew | 60 ps, 58.8 ps | 49.5 ps; 26.5 ps at SS | final14 |
-| Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.34% (2.39 mV) | final14 |
-| Tile power, peak workload | (estimate 15 mW) | 1.836 mW | final14 |
-| Top cells | about 18,000 (27,560 at first synthesis) | 31,350 placed before the tree (run 25) | run 25 |
+| Tile die area | at most 7,200 um2 | 7,121 um2 (78.03 x 91.26 um) | final17, sign-off goals |
+| Tile utilisation | 58% at the start | 57.83% at the floorplan (final14); 60.7% routed (sign-off) | final17 |
+| Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised (final14), 23,703 placed | final17 |
+| Tile setup / hold slack | met | +6.1 ps at SS / +8.8 ps at FF | whole sign-off run of final17 (SIGNOFF PASS) |
+| Tile clock slew, port skew | 60 ps, 58.8 ps | 39.9 ps; 27.7 ps at SS | final17 |
+| Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.36% (2.51 mV) | final17 |
+| Tile power, peak workload | (estimate 15 mW) | 1.841 mW | final17 |
+| Top cells | about 18,000 (27,560 at first synthesis) | 27,919 synthesised, 36,957 placed | run 28 |
 | Top placement | setup met before the tree | +7.1 ps at SS, ideal clocks; 0 overflow at the placed global route | run 25 |
 | Top global-route overflow, router | 0, no violation | 0 overflow; 0 violations in the route stage and the routed step's first routing | run 25 |
 | Top hold buffers after routing | (none) | 1,347 (run 24: about 6,700), scan links to 10 ps | run 25, runs/qdb-hold-study.rst |
-| Top port skew | 58.8 ps | open: 74 port registers over 50 ps at SS, up to 91.8 ps (flow's extraction, before the ECO) | run 25 |
-| Top setup / hold, clocks, DRC, LVS, IR | sign-off | not run at the strip; at the first floorplan: setup +45.2 ps, hold +17.0 ps, port skew 39.0 ps, clock slew 44.4 ps, DRC and LVS pass, VSS 1.57% | run 24b (first floorplan) |
-| Clock insertion from `core_clk` | reported (cap withdrawn) | not measured at the strip; register mean 692.1 ps at SS on placement estimates after the tree | run 25 |
+| Top port skew | 58.8 ps | open: 77.7 ps at SS, 434 of 3,427 port registers over (rows P-20, P-21) | run 28 |
+| Top setup / hold, clocks, DRC, LVS, IR | sign-off | open: setup -10.7 ps at SS, hold +10.0 ps at FF, clock slew 135.2 ps at TT, 4 router and 1 DRC marker, LVS pass, IR 1.72% | run 28 |
+| Clock insertion from `core_clk` | reported (cap withdrawn) | register mean 705.4 ps at SS, 558.0 ps at TT, 472.3 ps at FF (sign-off's clocks figures) | run 28 |
 | SLVT share | at most 28% | tile 3.4%; top 7.3% at placement | final14, run 25 |
 | Scan chains | 8 a tile, 6 in the top | scan check: tile 8 of 8 chains; top at the strip not checked on a final netlist | final14 |
 | Isolation proof, scan shift, reset X check | pass | not run at the strip; ISO, SCAN, XPROP PASS on run 24b and final13 | runs/sims-*.log (first floorplan) |
