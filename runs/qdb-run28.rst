@@ -102,6 +102,14 @@ slack                                                     -10.7 ps
 The gate's clock comes 122.9 ps before the reference register's: a clock gate stands one gate delay and its
 GCLK net ahead of its registers, and an input port's budget counts from the registers' mean.
 
+Netlist simulations
+-------------------
+
+``make iso-sim scan-sim xprop-sim`` on run 28's final netlists (excerpts: ``runs/qdb-run28-sims.txt``), the
+first on the strip's final netlists: ISO PASS (801 quads accepted and dispatched once each, 101 retires in
+visit order, 1,793 cycles); SCAN PASS, 70 of 70 chains, 911 shifts, top 4,590 and tile 6,775 flip-flops;
+CELLS PASS; XPROP PASS on the synthesised and the final netlist (489 edges checked).
+
 Clock arrivals against the mean
 -------------------------------
 
