@@ -73,8 +73,8 @@ or from final14 (commit `ee6ca93`, runs/qdb_tile-final14.rst) where marked; top 
 | Top setup / hold, clocks, DRC, LVS, IR | sign-off | open: setup -10.7 ps at SS, hold +10.0 ps at FF, clock slew 135.2 ps at TT, 4 router and 1 DRC marker, LVS pass, IR 1.72% | run 28 |
 | Clock insertion from `core_clk` | reported (cap withdrawn) | register mean 705.4 ps at SS, 558.0 ps at TT, 472.3 ps at FF (sign-off's clocks figures) | run 28 |
 | SLVT share | at most 28% | tile 3.4%; top 7.3% at placement | final14, run 25 |
-| Scan chains | 8 a tile, 6 in the top | scan check: tile 8 of 8 chains; top at the strip not checked on a final netlist | final14 |
-| Isolation proof, scan shift, reset X check | pass | not run at the strip; ISO, SCAN, XPROP PASS on run 24b and final13 | runs/sims-*.log (first floorplan) |
+| Scan chains | 8 a tile, 6 in the top | scan shift on the final netlists: 70 of 70 chains (6 top, 64 tile), 911 shifts | run 28 (runs/qdb-run28-sims.txt) |
+| Isolation proof, scan shift, reset X check | pass | ISO, SCAN, XPROP PASS on run 28's final netlists (not signed off); on run 24b and final13 at the first floorplan | runs/qdb-run28-sims.txt, runs/sims-*.log |
 | Protocol models | each visit released once, in order, after its quads; no slot reused while held; no deadlock | no counterexample; messages 103,831 states, pipeline 965,084 states (119.2 s); each planted fault fails | `make model` at `52da49b` (doc/protocol_models.rst) |
 
 ## Closed and open
@@ -110,9 +110,10 @@ Open:
 - `make signoff` on an empty build and release 1.0: not passed.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
-- Clock insertion at SS, TT and FF is measured only on the skew stage's trial on run 25's layout (Integration
-  notes); flat timing at the strip not run; the isolation proof passed on that trial's netlists, the scan
-  shift and reset X check were running.
+- Clock insertion at SS, TT and FF: tile pins measured only on the skew stage's trial on run 25's layout
+  (Integration notes); the registers' mean of run 28 is in the targets table. Flat timing at the strip not
+  run. The isolation proof, scan shift and reset X check pass on run 28's final netlists, which are not
+  signed off.
 - The tile's Liberty (write_timing_model) gives scalar constraints at an ideal input slew; the top's SDC
   bounds the slew at 320 ps. Against flat timing its hold values are 4 to 15 ps optimistic (run 24b).
 - The IR map pictures in runs/img are of run 24b and final13 (first floorplan).
