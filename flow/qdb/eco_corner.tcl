@@ -8,8 +8,12 @@ set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set overlap [expr {round($::env(ECO_CORNER_OVERLAP) * $units)}]
 set clear [expr {round($::env(ECO_CORNER_CLEAR) * $units)}]
-# M2 and M3 corner spacing (LEF58_CORNERSPACING CONVEXCORNER SPACING 0.02)
-set corner [expr {round(0.020 * $units)}]
+# corner spacing by layer: M2 and M3 CONVEXCORNER SPACING 0.02, M4 and M5 CONVEXCORNER CORNERONLY 0.048
+# SPACING 0.04 (LEF58_CORNERSPACING); a patch on M4 or M5 runs beside the other shape, so the marker's gap across
+# it must reach those layers' minimum spacing, 0.024
+set corner_of [dict create M2 [expr {round(0.020 * $units)}] M3 [expr {round(0.020 * $units)}] \
+  M4 [expr {round(0.040 * $units)}] M5 [expr {round(0.040 * $units)}]]
+set side_of [dict create M2 0 M3 0 M4 [expr {round(0.024 * $units)}] M5 [expr {round(0.024 * $units)}]]
 
 # rule check without the guides
 foreach net [$block getNets] {
@@ -140,7 +144,8 @@ proc to_frame {direction x1 y1 x2 y2} {
 # a patch is clear when no shape of another net lies on it, on its track within ECO_CORNER_CLEAR ahead, or
 # beside it with a corner nearer than the corner spacing
 proc patch_clear {layer own direction x1 y1 x2 y2} {
-  global bins bin clear corner
+  global bins bin clear corner_of
+  set corner [dict get $corner_of $layer]
   set reach [expr {max($clear, $corner)}]
   lassign [list $x1 $y1 $x2 $y2] qx1 qy1 qx2 qy2
   switch $direction {
@@ -180,7 +185,7 @@ proc patch_clear {layer own direction x1 y1 x2 y2} {
   return 1
 }
 
-# candidate patches, on M2 and M3 only since the other layers' rule differs
+# candidate patches, on M2 to M5 (run 27 left markers on M4 and M5, run 28 two on M4)
 set patched 0
 set blind 0
 set crowded 0
@@ -189,13 +194,14 @@ set repeated 0
 set fixes {}
 foreach marker $markers {
   lassign $marker layer nets mx1 my1 mx2 my2 text
-  if {$layer ni {M2 M3}} {
+  set along_y [expr {$my2 - $my1 <= $mx2 - $mx1}]
+  set across [expr {$along_y ? $mx2 - $mx1 : $my2 - $my1}]
+  if {$layer ni {M2 M3 M4 M5} || $across < [dict get $side_of $layer]} {
     lappend left $text
     incr other_layers
     utl::warn FLW 997 "eco corner: marker on $layer at [expr {$mx1 / double($units)}] [expr {$my1 / double($units)}] um not patched"
     continue
   }
-  set along_y [expr {$my2 - $my1 <= $mx2 - $mx1}]
   set candidates {}
   set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
   foreach net $nets {
@@ -295,5 +301,5 @@ foreach text $left {
   puts $out $text
 }
 close $out
-utl::info FLW 998 "eco corner: $patched patches; not patched: $repeated patched before, $crowded without a clear patch, $blind without a shape, $other_layers on other layers"
+utl::info FLW 998 "eco corner: $patched patches; not patched: $repeated patched before, $crowded without a clear patch, $blind without a shape, $other_layers on other layers or narrower across than the layer's spacing"
 utl::info FLW 999 "eco corner: $found corner-spacing markers"
