@@ -154,8 +154,8 @@ QDB_SKEW_STEP ?= 23
 # ps (flow/qdb/port_delay.tcl); the routed setup sessions' margin
 QDB_DELAY_MARGIN ?= 20
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
-	@{ cat $<; sha1sum flow/qdb/skew_stage.sh flow/qdb/eco_skew.tcl flow/qdb/clock_slew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/port_delay.tcl flow/qdb/eco.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/qdb.sdc; \
-	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) delay $(QDB_DELAY_MARGIN) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) $(QDB_SKEW_HOLD_MARGIN) fix $(QDB_SKEW_FIX_SESSIONS) $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR)"; } >$@.new
+	@{ cat $<; sha1sum flow/qdb/skew_stage.sh flow/qdb/eco_skew.tcl flow/qdb/clock_slew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/port_delay.tcl flow/qdb/eco.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/eco_free.tcl flow/qdb/qdb.sdc; \
+	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) delay $(QDB_DELAY_MARGIN) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) $(QDB_SKEW_HOLD_MARGIN) fix $(QDB_SKEW_FIX_SESSIONS) $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR) free $(QDB_FREE_NEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb skew routed: inputs changed"; fi
 
 $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clean_routed.done
@@ -167,7 +167,7 @@ $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clea
 	  MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_routed) SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) SETUP_MARGIN=$(QDB_SETUP_MARGIN) \
 	  PORT_REPEAT=$(QDB_PORT_REPEAT) PORT_REPEATER=$(QDB_PORT_REPEATER) SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) \
 	  CORNER_PASSES=$(QDB_CORNER_PASSES) CORNER_OVERLAP=$(QDB_CORNER_OVERLAP) CORNER_CLEAR=$(QDB_CORNER_CLEAR) \
-	  bash flow/qdb/skew_stage.sh
+	  FREE_NEAR=$(QDB_FREE_NEAR) bash flow/qdb/skew_stage.sh
 	touch $@
 
 .PHONY: qdb-skew-routed

@@ -4,6 +4,7 @@
 #   the clocks of registers short of setup on input-port paths
 #   hold and setup sessions (SKEW_SESSIONS), routing with every other net held, patch passes
 #   then SKEW_FIX_SESSIONS on the routed result, and routing and patch passes again if they changed a net
+#   then up to two free rounds on the markers left
 # usage: skew_stage.sh; ORFS is the flow's make command, RESULTS and LOGS its folders
 set -euo pipefail
 shopt -s inherit_errexit
@@ -72,4 +73,14 @@ done
 if [ "$changed" -eq 1 ]; then
   routed=$(route "$input" "$routed" 5_9_skew_fixed.odb skew_fix)
 fi
+
+# markers that no patch clears: their nets and those beside them routed again, as in the clean stage, twice
+# at most (run 28 ended with two M3 corner-spacing markers without a clear patch)
+for round in 1 2; do
+  [ -s "$RESULTS/$routed.left.rpt" ] || break
+  run RUN_SCRIPT="$FLOW/eco_free.tcl" RUN_LOG_NAME_STEM="skew_free_$round" ECO_IN="$RESULTS/$routed" \
+    ECO_OUT="$RESULTS/5_9_skew_free$round.odb" ECO_DRC="$RESULTS/$routed.left.rpt" ECO_FREE_NEAR="$FREE_NEAR"
+  grep -q 'FLW-0989' "$LOGS/skew_free_$round.log"
+  routed=$(route "5_9_skew_free$round.odb" "5_9_skew_free$round.odb" "5_9_skew_freed$round.odb" "skew_free_$round")
+done
 cp "$RESULTS/$routed" "$RESULTS/5_route.odb"
