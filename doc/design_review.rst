@@ -414,6 +414,11 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        patch passes patch M2 and M3 only; the clean stage's last pass listed the two M4 markers as not patched.
        Run 27 left 2 (M4, M5).
      - medium
-     - none yet
+     - Patches on M4 and M5 too, with their corner spacing (0.04) and where the marker's gap across reaches
+       their minimum spacing (``flow/qdb/eco_corner.tcl``, commit ``90468d7``); the skew stage ends with up to
+       two free rounds on markers that no patch clears, as the clean stage does (``flow/qdb/skew_stage.sh``,
+       commit ``198de9b``).
      - sign-off's routing and drc checks on the routed top
-     - open (runs/qdb-run28.rst)
+     - open: on run 28's skew-stage result (scratch runs) the two M4 markers took a patch each, the router's
+       check read no new marker of another kind, and sign-off's routing check read only the two M3 markers;
+       the free rounds in the skew stage are not yet in a layout (runs/qdb-run28.rst)

@@ -153,6 +153,11 @@ Scratch runs, each with its own work folder, from the committed scripts named:
   ``scan_en`` free: 5 nets took a buffer (``net4212`` at 396.6 ps, ``net7687`` at 332.6 ps, three more over
   290 ps), and no pin read over 320 ps before routing (row P-22).
 
+- ``eco_corner.tcl`` of ``90468d7`` on run 28's skew-stage result (``5_route.odb``), twice: the first pass
+  patched the two M4 markers; the second read 17 corner-spacing markers against 19 (15 patched before, the
+  two M3 markers without a clear patch) and the same counts of every other kind. Sign-off's routing check on
+  the patched database (``--only routing``, scratch checkout of ``544ccdf``): only the two M3 markers.
+
 Picture
 -------
 
