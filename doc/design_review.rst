@@ -421,4 +421,5 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - sign-off's routing and drc checks on the routed top
      - open: on run 28's skew-stage result (scratch runs) the two M4 markers took a patch each, the router's
        check read no new marker of another kind, and sign-off's routing check read only the two M3 markers;
-       the free rounds in the skew stage are not yet in a layout (runs/qdb-run28.rst)
+       after one free round on that database, sign-off's routing check passed, 6 of 6 (timing after the round
+       not measured); not yet in a finished layout (runs/qdb-run28.rst)

@@ -157,6 +157,11 @@ Scratch runs, each with its own work folder, from the committed scripts named:
   patched the two M4 markers; the second read 17 corner-spacing markers against 19 (15 patched before, the
   two M3 markers without a clear patch) and the same counts of every other kind. Sign-off's routing check on
   the patched database (``--only routing``, scratch checkout of ``544ccdf``): only the two M3 markers.
+- One free round as ``skew_stage.sh`` of ``198de9b`` runs it, on that patched database: ``eco_free.tcl`` took
+  the wires off 66 nets, ``eco_route.tcl`` routed 141 nets again with every other net held, and two patch
+  passes left no marker unpatched (15 corner-spacing markers, all patched before; the router's check read 2
+  more Min Width and 2 more EolKeepOut markers than before). Sign-off's routing check on the result: PASS, 6
+  of 6 (scratch run). Timing after the round was not measured.
 
 Picture
 -------
