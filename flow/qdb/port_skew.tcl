@@ -220,11 +220,13 @@ dict for {net0 keys} $groups {
     }
     set net [$input getNet]
     lappend path [$net getName]
-    # the net's driver: a unit farther than 20 um from it takes at least one step buffer, placed
-    # beside that driver, so that the net gains a pin and no long wire. Run 28: g_clamp[7].u_iso_hold, hung
-    # 150 um from clkbuf_leaf_75_clk_top, read 135.2 ps of clock slew at sign-off; the retire gates under
-    # clknet_3_5_0_clk_top, where the units of clknet_feeder_7 were hung through a step buffer beside them, came
-    # 20 to 29 ps later than on the cleaned database, and 404 retire registers over the port-skew limit
+    # the net's driver: no level whose driver stands farther than 20 um from the unit, since the wire between
+    # them, which the saving leaves out, went to the net above or to a step buffer. Run 28 (the wire on the net
+    # above): g_clamp[7].u_iso_hold, hung 150 um from clkbuf_leaf_75_clk_top, read 135.2 ps of clock slew at
+    # sign-off, and the retire gates under clknet_3_5_0_clk_top, where the units of clknet_feeder_7 were hung
+    # through a step buffer beside them, came 20 to 29 ps later than on the cleaned database, 404 retire
+    # registers over the port-skew limit. The build at 198de9b (step buffers beside the far driver): the moved
+    # registers came later on the flow's estimate, g_clamp[7].u_iso_hold from 51.6 to 80.5 ps after the mean.
     set up_driver [driver_of $net]
     if {$up_driver eq "NULL"} {
       break
@@ -236,7 +238,8 @@ dict for {net0 keys} $groups {
     set residual [expr {$offset - $base - $target}]
     set steps [expr {$residual < 0 ? min(3, round(-$residual / $step)) : 0}]
     if {$far} {
-      set steps [expr {max($steps, 1)}]
+      lappend path "(driver [format %.0f [expr {(abs($up_x - $unit_x) + abs($up_y - $unit_y)) / double([$block getDbUnitsPerMicron])}]] um off)"
+      break
     }
     # steps enough to keep the guard
     if {$guard > -1.0} {
