@@ -380,11 +380,15 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        them, came 20 to 29 ps later than on the cleaned database, and sign-off read a port skew of 77.7 ps
        (limit 58.8 ps) with 434 of 3,427 port registers over, 404 of them retire registers.
      - high
-     - A unit farther than 20 um from the new net's driver takes at least one step buffer, placed beside that
-       driver (``flow/qdb/port_skew.tcl``, commit ``200c9e1``).
+     - First (``200c9e1``) a unit farther than 20 um from the new net's driver took a step buffer beside that
+       driver; then (``flow/qdb/port_skew.tcl``, commit ``155670e``) no move to a net whose driver stands
+       over 20 um from the unit, since the saving leaves the wire between them out.
      - sign-off's clocks check on the routed top
-     - open: the skew stage's moves on run 28's cleaned database with the rule leave 1 port register over
-       50 ps, latest 74.3 ps after the mean (flow extraction, scratch run); no layout built with it yet
+     - open: with the step-buffer rule, on run 28's cleaned database the moves left 1 port register over 50 ps,
+       latest 74.3 ps; in the empty build at ``198de9b`` the moved registers came later (``g_clamp[7].u_iso_hold``
+       51.6 to 80.5 ps after the mean, flow estimate). With no far move, that build's cleaned database keeps
+       its latest port register at 65.7 ps (``u_input`` registers behind a clock-slew buffer, 54 ps before the
+       buffer): the clock-slew buffers and the port-skew limit still conflict (scratch runs)
    * - P-21
      - The clock-balance feeders stood at their groups' centres and were fed over up to 160 um by the source
        net's buffer: in run 28's tree stage ``clkbuf_feeder_11`` (over ``g_clamp[7].u_iso_hold``) came 77 to 92

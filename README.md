@@ -28,8 +28,10 @@ commit `544ccdf` or later, each with its run.
   step buffers on their clocks (`215a3b7`); its register moves keep the net above free of long wires, the
   tree stage's feeders stand beside their sources, and the routed setup session repairs slew on the
   `scan_en` net and buffers nets left over 290 ps (`200c9e1`); corner patches on M4 and M5 (`90468d7`) and
-  free rounds at the end of the skew stage (`198de9b`). A build from an empty build folder (tile and top,
-  at `198de9b` from the routed hold stage on) is in progress.
+  free rounds at the end of the skew stage (`198de9b`); no register move to a far clock net (`155670e`). A
+  build from an empty build folder (tile and top, at `198de9b` from the routed hold stage on) is in
+  progress; on its flow estimate the skew stage's moves made the moved registers later (Design review, row
+  P-20), which `155670e` stops.
 - Run 27 (`6a716db`): SIGNOFF FAIL, 25 passed; setup -97.8 ps on `rst_n` to `g_clamp[7].u_iso_hold`
   (runs/qdb-run27.rst).
 
@@ -105,7 +107,9 @@ Open:
 - Top and tile at the strip (pending row `strip_signoff`): not signed off (Status above).
 - Top run 28's misses (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers and
   gates, port skew and clock slew after the skew stage's moves, slew on two nets, corner-spacing markers on
-  M3 and M4. The fixes of `215a3b7`, `200c9e1`, `90468d7` and `198de9b` are not yet in a finished layout.
+  M3 and M4. The fixes of `215a3b7`, `200c9e1`, `90468d7`, `198de9b` and `155670e` are not yet in a finished
+  layout. The clock-slew buffers of the skew stage delay their registers by about 10 ps, past the port-skew
+  limit where those registers are port registers (row P-20).
 - Sign-off's rtl check passes on run 28 (row P-18 closed).
 - `make signoff` on an empty build and release 1.0: not passed.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
