@@ -398,8 +398,9 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        (240 um) off are taken (``flow/qdb/clock_balance.tcl``, commit ``200c9e1``).
      - the tree stage's balance rounds; sign-off's clocks check on the routed top
      - open: the tree stage on run 28's placement (scratch run) ends with the feeders' registers -13.6 to +58.9
-       ps from the mean; ``clkbuf_feeder_11`` still 55.4 ps off the rounds' expectation; no layout built with it
-       yet
+       ps from the mean; ``clkbuf_feeder_11`` still 55.4 ps off the rounds' expectation. In run 29, the first
+       layout with it, sign-off read 466.0 ps of slew at the inputs of clock leaves behind such feeders and
+       registers up to 97.6 ps before the mean: the fix as made fails (runs/qdb-run29.rst)
    * - P-22
      - Slew misses left after the routed setup sessions: run 28's sign-off read 396.6 ps at ``place7491/A`` (a
        ``scan_in[48]`` net, 161 um from its BUFx12f driver) and 332.6 ps at ``wire7687/A`` (the ``scan_en`` net
@@ -426,4 +427,5 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - open: on run 28's skew-stage result (scratch runs) the two M4 markers took a patch each, the router's
        check read no new marker of another kind, and sign-off's routing check read only the two M3 markers;
        after one free round on that database, sign-off's routing check passed, 6 of 6 (timing after the round
-       not measured); not yet in a finished layout (runs/qdb-run28.rst)
+       not measured) (runs/qdb-run28.rst). Run 29, the first layout with both: routing and drc pass, 0 markers
+       (runs/qdb-run29.rst)

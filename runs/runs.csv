@@ -52,3 +52,5 @@ qdb_tile,final16,2026-12-27,5eb0060,final (sign-off PASS),15.6,,7.7,0,0,4066.0,,
 qdb_tile,final17,2026-12-27,6a716db,final (sign-off PASS),6.1,,8.8,0,0,4066.6,60.7,23703
 qdb,run27,2026-12-27,6a716db,final (sign-off FAIL: rtl; routing; slack; electrical; record),-97.8,-288.8,10.2,0,0,4830.8,,37194
 qdb,run28,2026-12-27,544ccdf,final (sign-off FAIL: slack; clocks; electrical; routing; drc),-10.7,-32.6,10.0,0,1,4825.2,,36957
+qdb_tile,final18,2026-12-27,215a3b7,final (sign-off PASS),6.8,,7.8,0,0,4066.7,,
+qdb,run29,2026-12-27,198de9b,final (sign-off FAIL: slack; clocks; electrical; record),-5.3,-6.7,9.7,0,0,4866.1,,37522

@@ -23,15 +23,19 @@ commit `544ccdf` or later, each with its run.
   9 endpoints, row P-19; hold +10.0 ps), clocks (port skew 77.7 ps against 58.8 ps and clock slew 135.2 ps
   after the skew stage's register moves, row P-20), electrical (2 pins over 320 ps of slew, row P-22),
   routing and drc (4 corner-spacing markers, 1 M3.S.6 marker, row P-23).
-- Fixes since run 28, each judged on run 28's databases in scratch runs and not yet in a layout: the skew
+- Fixes since run 28, each judged in scratch runs, all but `155670e` in run 29: the skew
   stage reads parasitics again after each change and gives registers short of setup on input-port paths
   step buffers on their clocks (`215a3b7`); its register moves keep the net above free of long wires, the
   tree stage's feeders stand beside their sources, and the routed setup session repairs slew on the
   `scan_en` net and buffers nets left over 290 ps (`200c9e1`); corner patches on M4 and M5 (`90468d7`) and
-  free rounds at the end of the skew stage (`198de9b`); no register move to a far clock net (`155670e`). A
-  build from an empty build folder (tile and top, at `198de9b` from the routed hold stage on) is in
-  progress; on its flow estimate the skew stage's moves made the moved registers later (Design review, row
-  P-20), which `155670e` stops.
+  free rounds at the end of the skew stage (`198de9b`); no register move to a far clock net (`155670e`). In
+  run 29 the skew stage's moves made the moved registers later (Design review, row P-20), which `155670e`
+  stops, and the feeders of `200c9e1` failed (row P-21).
+- Run 29 and tile final18, from an empty build folder (`198de9b` for the top's routed stages; runs/qdb-run29.rst):
+  tile SIGNOFF PASS, 27 passed (setup +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc
+  pass with the M4 patches and the skew stage's free round; failed slack (setup -5.3 ps), clocks (port skew
+  97.6 ps, clock slew 348.0 ps at `g_clamp[7].u_iso_hold`) and electrical (466.0 ps at clock leaf inputs behind
+  the feeders of `200c9e1`, row P-21), and record. Neither sign-off run was recorded.
 - Run 27 (`6a716db`): SIGNOFF FAIL, 25 passed; setup -97.8 ps on `rst_n` to `g_clamp[7].u_iso_hold`
   (runs/qdb-run27.rst).
 
@@ -107,8 +111,8 @@ Open:
 - Top and tile at the strip (pending row `strip_signoff`): not signed off (Status above).
 - Top run 28's misses (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers and
   gates, port skew and clock slew after the skew stage's moves, slew on two nets, corner-spacing markers on
-  M3 and M4. The fixes of `215a3b7`, `200c9e1`, `90468d7`, `198de9b` and `155670e` are not yet in a finished
-  layout. The clock-slew buffers of the skew stage delay their registers by about 10 ps, past the port-skew
+  M3 and M4. Run 29 (empty build, `198de9b`): routing and drc pass; slack, clocks and electrical fail,
+  the clock-balance feeders of `200c9e1` among the causes (row P-21). `155670e` is not yet in a layout. The clock-slew buffers of the skew stage delay their registers by about 10 ps, past the port-skew
   limit where those registers are port registers (row P-20).
 - Sign-off's rtl check passes on run 28 (row P-18 closed).
 - `make signoff` on an empty build and release 1.0: not passed.
