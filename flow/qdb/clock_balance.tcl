@@ -145,9 +145,10 @@ proc qdb_candidates {} {
   return $candidates
 }
 
-# best feeder source for a group centred at x0 y0, delay being the feeder's and its group's less their wire
-proc qdb_best_source {x0 y0 delay mean candidates exclude} {
+# best feeder source
+proc qdb_best_source {inst delay mean candidates exclude} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [centre $inst] x0 y0
   set best ""
   set best_error ""
   foreach candidate $candidates {
@@ -156,8 +157,7 @@ proc qdb_best_source {x0 y0 delay mean candidates exclude} {
       continue
     }
     set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    # three reaches: the feeder beside its source drives the wire
-    if {$distance > 3 * $::env(TOP_CLOCK_REACH)} {
+    if {$distance > 2 * $::env(TOP_CLOCK_REACH)} {
       continue
     }
     set error [expr {abs($arrival + $::qdb_wire_ps_per_um * $distance + $delay - $mean)}]
@@ -195,14 +195,6 @@ dict for {name arrivals} $leaves {
     lappend late_leaves [list [qdb_clock_input $leaf] {*}[centre $leaf]]
   }
 }
-# a feeder stands beside its source's driver and drives the wire to its group: at the group's centre, fed over
-# 147 um by clkbuf_leaf_75_clk_top, feeder_11 of run 28 came 77 to 92 ps off the rounds' expectation and its registers
-# (g_clamp[7].u_iso_hold) 122.7 ps after the mean on the cleaned database
-proc qdb_beside {inst x y} {
-  set master [$inst getMaster]
-  place_at $inst [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
-}
-set feeder_groups {}
 set index 0
 foreach group [split_groups $late_leaves 16 $reach] {
   set feeder [odb::dbInst_create $block $feeder_master clkbuf_feeder_$index]
@@ -212,12 +204,7 @@ foreach group [split_groups $late_leaves 16 $reach] {
   [$feeder findITerm A] connect $source
   move_pins $group $net
   lassign [group_centre $group] x y
-  dict set feeder_groups [$feeder getName] [list $x $y]
-  set source_driver [$source getFirstDriverInst]
-  if {$source_driver ne "NULL"} {
-    lassign [centre $source_driver] x y
-  }
-  qdb_beside $feeder $x $y
+  place_at $feeder [list [expr {$x - [$feeder_master getWidth] / 2}] [expr {$y - [$feeder_master getHeight] / 2}]]
   lappend feeders $feeder
   incr index
 }
@@ -240,18 +227,14 @@ for {set round 1} {$round <= $rounds && [llength $feeders] > 0} {incr round} {
     }
     set sink [qdb_average $arrivals]
     set input_arrival [qdb_late_arrival [qdb_sta_pin $feeder A]]
-    lassign [dict get $feeder_groups [$feeder getName]] group_x group_y
-    lassign [centre $feeder] feeder_x feeder_y
-    set wire [expr {$::qdb_wire_ps_per_um * (abs($feeder_x - $group_x) + abs($feeder_y - $group_y)) / double($dbu)}]
-    set delay [expr {$sink - $input_arrival - $wire}]
-    lassign [qdb_best_source $group_x $group_y $delay $mean $candidates [qdb_subtree $feeder]] best error
+    set delay [expr {$sink - $input_arrival}]
+    lassign [qdb_best_source $feeder $delay $mean $candidates [qdb_subtree $feeder]] best error
     set input [$feeder findITerm A]
     set from [[$input getNet] getName]
     if {$round < $rounds && abs($sink - $mean) > $late / 2.0 && $best ne "" && [lindex $best 1] ne [$input getNet] &&
         $error < abs($sink - $mean)} {
       $input disconnect
       $input connect [lindex $best 1]
-      qdb_beside $feeder [lindex $best 3] [lindex $best 4]
       incr moved
     }
     utl::info FLW 952 "clock balance round $round: [$feeder getName] registers at [format %.1f $sink] ps (mean [format %.1f $mean] ps), from $from to [[$input getNet] getName], [format %.1f $error] ps off expected"
