@@ -401,7 +401,7 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        ps from the mean; ``clkbuf_feeder_11`` still 55.4 ps off the rounds' expectation. In run 29, the first
        layout with it, sign-off read 466.0 ps of slew at the inputs of clock leaves behind such feeders and
        registers up to 97.6 ps before the mean: the fix as made fails and was taken back (runs/qdb-run29.rst,
-       commit after ``f7be1ca``)
+       commit ``07638dd``)
    * - P-22
      - Slew misses left after the routed setup sessions: run 28's sign-off read 396.6 ps at ``place7491/A`` (a
        ``scan_in[48]`` net, 161 um from its BUFx12f driver) and 332.6 ps at ``wire7687/A`` (the ``scan_en`` net
