@@ -64,6 +64,14 @@ router violations               0
 drc violations                  0
 ==============================  ==============
 
+Simulations and flat timing
+---------------------------
+
+``make signoff``'s ``sims`` step on this build (``runs/qdb-run29-sims.txt``): ISO PASS, SCAN PASS, CELLS PASS,
+XPROP PASS (synthesised and final netlists). Flat timing (``make flat-timing``): hold met in every view; setup
+in func SS -20.4 ps flat, on a path out of a tile into ``g_clamp[6].u_t_backlog`` (the top alone -5.3 ps, the
+tile alone +6.8 ps), and the step failed on it.
+
 Reading
 -------
 
