@@ -30,7 +30,8 @@ commit `544ccdf` or later, each with its run.
   `scan_en` net and buffers nets left over 290 ps (`200c9e1`); corner patches on M4 and M5 (`90468d7`) and
   free rounds at the end of the skew stage (`198de9b`); no register move to a far clock net (`155670e`). In
   run 29 the skew stage's moves made the moved registers later (Design review, row P-20), which `155670e`
-  stops, and the feeders of `200c9e1` failed (row P-21).
+  stops, and the feeders of `200c9e1` failed (row P-21) and were taken back (`07638dd`). Run 30, from the tree
+  stage of run 29's build at `200672b`, is in progress.
 - Run 29 and tile final18, from an empty build folder (`198de9b` for the top's routed stages; runs/qdb-run29.rst):
   tile SIGNOFF PASS, 27 passed (setup +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc
   pass with the M4 patches and the skew stage's free round; failed slack (setup -5.3 ps), clocks (port skew
