@@ -88,7 +88,9 @@ module qdb_core_lane import qdb_pkg::*; (
     .count      (held)
   );
 
-  assign credit_taken = credit && !cost_empty;
+  // a pulse is taken only if the core held a quad in the pulse's own cycle: held counts the quads dispatched
+  // up to this cycle, less the pulse taken in this cycle
+  assign credit_taken = credit;
   assign credited_cost = credit_taken ? cost_head : '0;
 
   // credited cost is known from registers, so both sums are ready before the pick
@@ -104,7 +106,7 @@ module qdb_core_lane import qdb_pkg::*; (
       backlog <= '0;
     end else begin
       d_valid <= dispatch;
-      credit <= d_credit;
+      credit <= d_credit && held > OUTSTANDING_BITS'(credit_taken);
       outstanding <= outstanding + OUTSTANDING_BITS'(dispatch) - OUTSTANDING_BITS'(returned);
       backlog <= pick ? raised : reduced;
     end
@@ -127,6 +129,7 @@ module qdb_core_lane import qdb_pkg::*; (
   no_held_overflow: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(dispatch && cost_full));
   outstanding_in_range: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) outstanding <= OUTSTANDING_BITS'(MAX_OUTSTANDING));
   no_return_unless_outstanding: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(returned && outstanding == '0));
+  no_credit_when_empty: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(credit && cost_empty));
   no_backlog_underflow: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) backlog >= CORE_BACKLOG_BITS'(credited_cost));
 
 endmodule

@@ -24,13 +24,17 @@ package qdb_pkg;
     return {quad[23:16], quad[11:4]};
   endfunction
 
-  // any row, any column and any x-aligned 16 by 8 window of regions maps to distinct slots
+  // slot = {ry[0], (rx + 47 * ry[6:1]) mod 64}: rows of one parity share 64 slots, shifted by 47 a row pair;
+  // in a raster walk over a rectangle of regions, any width and alignment, two regions of one slot are at
+  // least 44 regions apart (Specification, Region scoreboard)
   function automatic logic [SLOT_BITS-1:0] slot_of(input logic [REGION_BITS-1:0] region);
     logic [7:0] ry;
     logic [7:0] rx;
+    logic [5:0] shift;
     ry = region[15:8];
     rx = region[7:0];
-    return {rx[6:4] ^ ry[2:0], rx[3:0] ^ ry[6:3]};
+    shift = 6'((ry[6:1] << 5) + (ry[6:1] << 4) - ry[6:1]);
+    return {ry[0], 6'(rx[5:0] + shift)};
   endfunction
 
   function automatic logic [4:0] cost_index(input logic [QUAD_BITS-1:0] quad);
