@@ -185,7 +185,7 @@ Clocking
 ``scan_mode``. The mux drives a trunk east along the band, at the mux's height above the clamp fences, to a
 BUFx24 at the band's centre (``clkbuf_trunk_centre``, over the channel between tiles 3 and 4). The trunk's
 about 337 um get BUFx24 repeaters at most 90 um apart (``CLOCK_TRUNK_REPEAT``), and its nets carry a rule of
-twice the width and twice the spacing. ``flow/qdb/clock_tree.tcl`` builds the trunk and the tree below it
+three times the width and twice the spacing. ``flow/qdb/clock_tree.tcl`` builds the trunk and the tree below it
 before the tree builder runs. The centre buffer drives two loads:
 
 - The tiles' clock gate (``u_clocks.u_tile_clock_gate``), set to ICGx4 beside it. Its output drives a BUFx24

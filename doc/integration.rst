@@ -72,9 +72,11 @@ Clocks
 ------
 
 ``core_clk`` is the only functional clock input. The AXI master must time its ports against ``clk_axi_out``,
-which carries the block's internal ``axi_clk`` (``core_clk`` divided by 2). ``scan_clk`` is used only with
-``scan_mode`` = 1. Both clock inputs meet in the clock mux at the west end of the band, beside their pins,
-and a trunk carries the clock east to the band's centre (Top floorplan, Clocking).
+which carries the block's internal ``axi_clk`` (``core_clk`` divided by 2). While ``rst_n`` is low,
+``clk_axi_out`` rises at every ``core_clk`` edge; the AXI master must be in reset from R1 (the first ``core_clk``
+edge with ``rst_n`` low) to the first edge after reset. ``scan_clk`` is used only with ``scan_mode`` = 1. Both
+clock inputs meet in the clock mux at the west end of the band, beside their pins, and a trunk carries the clock
+east to the band's centre (Top floorplan, Clocking).
 
 Clock insertion
 ~~~~~~~~~~~~~~~

@@ -22,7 +22,9 @@ scan_clk      10 ns       port ``scan_clk``, used only when ``scan_mode`` = 1
 ============  ==========  ==========================================================================
 
 ``axi_clk`` rises at every other rising edge of ``core_clk`` and is forwarded on ``clk_axi_out``. The AXI master
-times the AXI ports against ``clk_axi_out``.
+times the AXI ports against ``clk_axi_out``. While ``rst_n`` is low, ``clk_axi_out`` rises at every ``core_clk``
+edge; the AXI master must be in reset from R1 (the first ``core_clk`` edge with ``rst_n`` low) to the first
+edge after reset.
 
 ``rst_n`` is active low and synchronous to ``core_clk``. It must be held low for at least 4 rising edges of
 ``core_clk``. It resets every register of the block, including the AXI registers. It is the only reset; it
@@ -210,7 +212,8 @@ Registers
 AXI4-Lite, 8-bit byte addresses, 32-bit words, on ``axi_clk``. Address bits 1:0 are ignored. ``axi_wstrb``
 selects the bytes written. Every response is OKAY. Unmapped addresses read 0 and ignore writes. One write and
 one read are handled at a time; the write response is given when the write has reached the top's copy and has
-been sent to every tile, so a quad accepted after the B transfer is costed with the new table.
+been sent to every tile, so a quad accepted after the B transfer is costed with the new table. A read of a COST
+or CREDIT word before the response of a write to it returns each byte old or new.
 
 =======  =============  ======  =========  ==============================================================
 Offset   Name           Access  Reset      Fields
@@ -226,7 +229,8 @@ Offset   Name           Access  Reset      Fields
 0x48     ERR_REGION     RO, W0  0          bits 15:0: completions of unknown regions, saturating; any
                                             write clears it
 0x4C     ERR_RATE       RO, W0  0          bits 15:0: accepted quads with rate 7, saturating; any write
-                                            clears it
+                                            clears it. A rate-7 quad is counted one edge after it leaves
+                                            the input stage for stage 1
 0x60     BACKLOG0..7    RO      0          bits 15:0: P[t] of tile t
 -0x7C
 =======  =============  ======  =========  ==============================================================
@@ -258,8 +262,8 @@ Power-back, when software clears ``CTRL.iso_req`` after VDD_SE is stable:
    tile 0.
 4. ``iso_active`` falls: clamps off, ``rast_ready`` rises.
 
-Setting ``iso_req`` again during power-back takes effect once power-back has ended. Clearing it during entry
-takes effect once ``iso_active`` has risen.
+A CTRL write during power-back waits until power-back has ended and then acts as in Entry; quads can be
+accepted in between. Clearing ``iso_req`` during entry takes effect once ``iso_active`` has risen.
 
 Ports of ``qdb_tile``
 ---------------------

@@ -243,9 +243,10 @@ tile reset under traffic       tile reset  16 edges   ``iso_req`` set while quad
                                                       COST0 and CTRL
 =============================  ==========  =========  ==============================================================
 
-Edge B is the write response of the write that clears ``iso_req``. The mid-traffic rounds take their cases in
-turn from ``+seed``; with seed 1 (sign-off's) they are the COST write, the drain, the stalled ROP and plain
-traffic. The run also passed with seeds 2 to 5, run outside sign-off.
+Edge B is the second ``core_clk`` edge after the edge at which ``axi_bvalid`` rises for the write that clears
+``iso_req`` (Specification, Resets). The mid-traffic rounds take their cases in turn from ``+seed``; with seed 1
+(sign-off's) they are the COST write, the drain, the stalled ROP and plain traffic. The run also passed with
+seeds 2 to 5, run outside sign-off.
 
 ====================================================  ===========  ====================================================
 Run                                                   Commit       Result

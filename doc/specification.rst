@@ -54,7 +54,8 @@ Top: input stage
 
 The input stage is a two-entry skid buffer whose first entry is the input register. ``rast_ready`` is a
 register: it is 1 at an edge only if both entries can hold a quad after that edge, the power control is in
-ACTIVE, and ``iso_req`` is 0. It is 0 in reset. An accepted quad with rate 7 increments ``ERR_RATE``.
+ACTIVE, and ``iso_req`` is 0. It is 0 in reset. An accepted quad with rate 7 increments ``ERR_RATE`` one edge
+after it leaves the input stage for stage 1.
 
 Stage 1 computes the region ID {y[11:4], x[11:4]} = {ry, rx}, the slot and the cost from the top's COST table.
 
@@ -181,9 +182,10 @@ Top: registers, configuration bus and replay
 
 The AXI registers are clocked by ``axi_clk``. COST and CREDIT words are written byte by byte as ``axi_wstrb``
 selects. Each written COST or CREDIT byte is also sent to the tiles on the configuration bus (``cfg_we``,
-``cfg_addr``, ``cfg_wdata``), one byte a ``core_clk`` cycle, before the write response. The bus is idle while
-the tiles are isolated; AXI writes wait during power-back. In the power-back sequence the top sends COST entries
-0 to 27 and credit limits 0 to 31, one a cycle.
+``cfg_addr``, ``cfg_wdata``) before the write response: byte lane j in the j-th of four consecutive ``core_clk``
+cycles, in ascending order; an unstrobed lane keeps its cycle; all eight tiles take a byte at the same edge. The
+bus is idle while the tiles are isolated; AXI writes wait during power-back. In the power-back sequence the top
+sends COST entries 0 to 27 and credit limits 0 to 31, one a cycle.
 
 Top: power control and clocks
 -----------------------------
@@ -301,13 +303,13 @@ and one beside its ``scan_out`` pin, after the net from the tile's clamp (``u_sc
 ``u_scan_out_gate``, module ``qdb_scan_gate``). In func ``scan_mode`` is 0, so these nets, up to 730 um long,
 are constant or end at a gate held constant, and carry no timed path. In shift they pass.
 
-The mux drives a trunk of BUFx24 repeaters, at most 90 um apart, with twice the width and spacing of other
-nets, east along the band to a buffer at its centre. That buffer drives the tiles' clock gate, whose own
-trunk of BUFx24 reaches the eight tile clock pins in pairs, and a delay chain to the root of the registers'
-tree. Balance, not insertion, is what the port budgets need. They count from the mean clock arrival at the
-registers of each level, so the top's registers are held back to land with the tiles' registers, and
-sign-off's clocks check holds port skew at the port registers to 58.8 ps at every corner. Insertion from the
-``core_clk`` pin is measured on the routed top at SS, TT and FF, see the run record.
+The mux drives a trunk of BUFx24 repeaters, at most 90 um apart, with three times the width and twice the spacing
+of other nets, east along the band to a buffer at its centre. That buffer drives the tiles' clock gate, whose own
+trunk of BUFx24 reaches the eight tile clock pins in pairs, and a delay chain to the root of the registers' tree.
+Balance, not insertion, is what the port budgets need. They count from the mean clock arrival at the registers of
+each level, so the top's registers are held back to land with the tiles' registers, and sign-off's clocks check
+holds port skew at the port registers to 58.8 ps at every corner. Insertion from the ``core_clk`` pin is measured
+on the routed top at SS, TT and FF, see the run record.
 
 Resets
 ------
@@ -339,8 +341,9 @@ replay. A write or read open at R1 gets no response.
 
 Tile reset alone. Only the tiles are reset. The top keeps its tables, scoreboard, error counters and tile-pick
 pointer. While ``iso_active`` is 1 the picker holds its tile credits (4 a tile), B[t] and S[t] in reset
-(``credits_rst_n`` = ``rst_n`` & ~``iso_active``). The power-back sequence runs as below, counted from edge B,
-the write response of the write that clears ``iso_req`` (``axi_bready`` 1 when ``axi_bvalid`` rises).
+(``credits_rst_n`` = ``rst_n`` & ~``iso_active``). The power-back sequence runs as below, counted from edge B
+of the write that clears ``iso_req``. Edge B is the second ``core_clk`` edge after the edge at which
+``axi_bvalid`` rises; the sequence does not wait for ``axi_bready``.
 
 ============  ==========================================================================================
 Edge          Event
