@@ -20,8 +20,10 @@ QDB_HOLD_SESSIONS_routed ?= func:slow func:fast shift:slow shift:fast func:slow:
 # resizer iterations a session; 800 and then 4,000 left the routed FF session short of its margin (runs 17, 19)
 QDB_HOLD_MAX_ITERATIONS_placed ?= 800
 QDB_HOLD_MAX_ITERATIONS_routed ?= 12000
-# routed setup session
-QDB_SETUP_MARGIN ?= 20
+# routed setup sessions' margin, ps: sign-off read 32.8 ps less than the flow's last setup session on run 28's
+# worst path (+22.1 against -10.7 ps) and 17.5 to 27.0 ps less on run 29's (fix sessions +12.2 to +21.7 ps
+# against -5.3 ps)
+QDB_SETUP_MARGIN ?= 40
 QDB_PORT_REPEAT ?= 80
 QDB_PORT_REPEATER ?= BUFx4_ASAP7_75t_L
 QDB_HOLD_SETUP_GUARD ?= 60
