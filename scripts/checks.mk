@@ -71,11 +71,14 @@ check-selftest-west:
 	$(call check_expect,west,$(check_west_message),CHECK_LEVEL=qdb CHECK_DB=$(CHECK_SELFTEST)/core_clk_north.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
 # bump feed points
+BUMP_PITCH_UM := 50
+BUMP_PAD_UM := 16
+
 .PHONY: power-sources
 power-sources: $(call flow_stamps,qdb)/floorplan.done
 	@mkdir -p $(CHECK_DIR)
 	SOURCES_DB=$(call flow_results,qdb)/2_floorplan.odb SOURCES_OUT=$(CHECK_DIR)/power_sources.toml \
-	  $(CHECK_OPENROAD) scripts/power_sources.tcl
+	  BUMP_PITCH_UM=$(BUMP_PITCH_UM) BUMP_PAD_UM=$(BUMP_PAD_UM) $(CHECK_OPENROAD) scripts/power_sources.tcl
 	$(PYTHON) scripts/splice.py signoff/qdb.toml $(CHECK_DIR)/power_sources.toml
 
 # VDD_SE drop across the levels, from the two sign-off runs: make ir-sum TILE_SIGNOFF=... TOP_SIGNOFF=...

@@ -1,7 +1,8 @@
-# bumps on a 50 um grid for each rail, each supply's staggered by 25 um against the ground's; a bump is a
-# 16 um pad over the nearest M9 strap of its net, fed at three points 8 um apart
-set pitch 50.0
-set pad 16.0
+# bumps on one array of BUMP_PITCH_UM, VDD or VDD_SE on the sites whose column plus row is odd and VSS on the
+# others; a bump is a pad of BUMP_PAD_UM over one M9 strap of its net, fed at three points on that strap
+set pitch $::env(BUMP_PITCH_UM)
+set pad $::env(BUMP_PAD_UM)
+set half [expr {$pad / 2.0}]
 
 read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
@@ -10,14 +11,17 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($units)}]
 set die_height [expr {[$die yMax] / double($units)}]
 
-# the band starts above the tallest tile
-set band_bottom 0.0
+# tile row and band
+set tile_bottom $die_height
+set tile_top 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "qdb_tile"} {
-    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] / double($units))}]
+    set box [$inst getBBox]
+    set tile_bottom [expr {min($tile_bottom, [$box yMin] / double($units))}]
+    set tile_top [expr {max($tile_top, [$box yMax] / double($units))}]
   }
 }
-if {$band_bottom == 0.0} {
+if {$tile_top == 0.0} {
   error "power_sources: no qdb_tile instance in $::env(SOURCES_DB)"
 }
 
@@ -44,13 +48,46 @@ proc straps {net_name} {
   return $result
 }
 
-# feed points of one bump
+# rows: the two over the tile row lie evenly about its middle, the band's one pitch above them
+set row_y [expr {($tile_bottom + $tile_top) / 2 - $pitch / 2}]
+set rows [list [list $row_y VDD_SE] [list [expr {$row_y + $pitch}] VDD_SE] [list [expr {$row_y + 2 * $pitch}] VDD]]
+foreach row $rows {
+  lassign $row y supply
+  if {$supply eq "VDD_SE"} {
+    set inside [expr {$y - $half >= $tile_bottom && $y + $half <= $tile_top}]
+  } else {
+    set inside [expr {$y - $half >= $tile_top && $y + $half <= $die_height}]
+  }
+  if {!$inside} {
+    error "power_sources: the $supply row at y = $y um does not fit its pads over its region"
+  }
+}
+
+# columns: the array centred on the die, then moved onto the VDD strap nearest that place. The M9 pattern puts
+# VSS 2 um west of each VDD strap and VDD_SE 2 um east of it, so every pad covers a strap of each net.
+set columns [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
+set centred [expr {($die_width - ($columns - 1) * $pitch) / 2}]
+set origin_x {}
+foreach strap [straps VDD] {
+  set x [lindex $strap 0]
+  if {$x - $half < 0 || $x + ($columns - 1) * $pitch + $half > $die_width} {
+    continue
+  }
+  if {$origin_x eq "" || abs($x - $centred) < abs($origin_x - $centred)} {
+    set origin_x $x
+  }
+}
+if {$origin_x eq ""} {
+  error "power_sources: no VDD strap places $columns columns of pads inside the die"
+}
+
+# feed points of one bump: the strap of its net under the pad, at the pad's middle and at its edges
 proc bump_points {net_name x y} {
-  global pad
+  global half
   set best {}
   foreach strap [straps $net_name] {
     lassign $strap strap_x low high
-    if {$y < $low || $y > $high} {
+    if {abs($strap_x - $x) > $half || $y - $half < $low || $y + $half > $high} {
       continue
     }
     if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
@@ -58,42 +95,31 @@ proc bump_points {net_name x y} {
     }
   }
   if {$best eq ""} {
-    error "power_sources: no M9 strap of $net_name at y = $y um"
+    error "power_sources: no M9 strap of $net_name under the pad at ($x, $y) um"
   }
-  lassign $best strap_x low high
+  set strap_x [lindex $best 0]
   set points {}
-  foreach offset [list [expr {-$pad / 2}] 0.0 [expr {$pad / 2}]] {
-    set point_y [expr {min(max($y + $offset, $low), $high)}]
-    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+  foreach offset [list [expr {-$half}] 0.0 $half] {
+    lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
   }
   return $points
 }
 
-# bump rows
-set rows [list [list [expr {($band_bottom + $die_height) / 2}] VDD]]
-for {set y [expr {$pitch / 2}]} {$y < $band_bottom} {set y [expr {$y + $pitch}]} {
-  lappend rows [list $y VDD_SE]
-}
-
 array set points {VDD {} VDD_SE {} VSS {}}
-set row_index 0
-foreach row $rows {
-  lassign $row y supply
-  set shift [expr {($row_index % 2) * $pitch / 2}]
-  for {set x [expr {$pitch / 4 + $shift}]} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-    lappend points($supply) {*}[bump_points $supply $x $y]
-    set ground_x [expr {$x + $pitch / 2}]
-    if {$ground_x < $die_width} {
-      lappend points(VSS) {*}[bump_points VSS $ground_x $y]
-    }
+for {set row 0} {$row < [llength $rows]} {incr row} {
+  lassign [lindex $rows $row] y supply
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$origin_x + $column * $pitch}]
+    set net [expr {($row + $column) % 2 ? $supply : "VSS"}]
+    lappend points($net) {*}[bump_points $net $x $y]
   }
-  incr row_index
 }
 
 set out [open $::env(SOURCES_OUT) w]
-puts $out "# generated by scripts/power_sources.tcl from the grid of the top's floorplan: bumps at $pitch um a rail, pads of $pad um"
-foreach supply {VDD VDD_SE VSS} {
-  puts $out "sources.$supply = \[[join $points($supply) {, }]\]"
-  puts "power_sources: $supply [expr {[llength $points($supply)] / 3}] bumps"
+puts $out [format "# generated by scripts/power_sources.tcl (make power-sources) from the top's floorplan: %d x %d sites at %.1f um from (%.3f, %.3f) um, pads of %.1f um" \
+  $columns [llength $rows] $pitch $origin_x $row_y $pad]
+foreach net {VDD VDD_SE VSS} {
+  puts $out "sources.$net = \[[join $points($net) {, }]\]"
+  puts "power_sources: $net [expr {[llength $points($net)] / 3}] bumps"
 }
 close $out
