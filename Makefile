@@ -27,7 +27,7 @@ bench:
 signoff: qdb_tile-final qdb-final
 	$(SIGNOFF) run signoff/qdb_tile.toml -j $(NUM_CORES); tile=$$?; \
 	$(SIGNOFF) run signoff/qdb.toml -j $(NUM_CORES); top=$$?; \
-	$(MAKE) sims ir-sum && [ $$tile -eq 0 ] && [ $$top -eq 0 ]
+	$(MAKE) sims ir-sum bump-check && [ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # the landing test: what .ci/run calls
 test:

@@ -74,12 +74,21 @@ check-selftest-west:
 BUMP_PITCH_UM := 50
 BUMP_PAD_UM := 16
 
-.PHONY: power-sources
+.PHONY: power-sources bump-check check-selftest-bumps
 power-sources: $(call flow_stamps,qdb)/floorplan.done
 	@mkdir -p $(CHECK_DIR)
 	SOURCES_DB=$(call flow_results,qdb)/2_floorplan.odb SOURCES_OUT=$(CHECK_DIR)/power_sources.toml \
 	  BUMP_PITCH_UM=$(BUMP_PITCH_UM) BUMP_PAD_UM=$(BUMP_PAD_UM) $(CHECK_OPENROAD) scripts/power_sources.tcl
 	$(PYTHON) scripts/splice.py signoff/qdb.toml $(CHECK_DIR)/power_sources.toml
+	$(MAKE) --no-print-directory bump-check
+
+bump-check:
+	$(PYTHON) scripts/bump_check.py signoff/qdb.toml $(BUMP_PITCH_UM) $(BUMP_PAD_UM)
+
+check-selftest: check-selftest-bumps
+check-selftest-bumps:
+	@mkdir -p $(CHECK_SELFTEST)
+	$(call check_expect,bumps,no $(BUMP_PITCH_UM) um array holds every feed point,$(PYTHON) scripts/bump_check.py $(CHECK_CASES)/bumps_staggered.toml $(BUMP_PITCH_UM) $(BUMP_PAD_UM))
 
 # VDD_SE drop across the levels, from the two sign-off runs: make ir-sum TILE_SIGNOFF=... TOP_SIGNOFF=...
 TILE_SIGNOFF ?= $(BUILD)/signoff/qdb_tile

@@ -43,6 +43,7 @@ step top-early make qdb-early VIEWS_STAGE_qdb_tile=place
 step upf make upf-check
 step scan-chains make scan-check
 step floorplan-targets make floorplan-check
+step bumps make bump-check
 step check-selftest make check-selftest
 
 if ((failed > 0)); then
