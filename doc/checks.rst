@@ -14,6 +14,7 @@ Target                      Script                            Inputs
 ``make scan-check``         ``scripts/check_scan.tcl``        each level's newest placed database
 ``make floorplan-check``    ``scripts/check_floorplan.tcl``   each level's placed database, its floorplan
                                                               database and its flow settings
+``make bump-check``         ``scripts/bump_check.py``         the ``[power]`` sources of ``signoff/qdb.toml``
 ``make check-selftest``     ``scripts/checks.mk``             the bad inputs in ``tests/cases/checks/``
 ==========================  ================================  ===============================================
 
@@ -25,6 +26,11 @@ level whose floorplan was made again is held to the new floorplan database until
 A level without a database is reported as not checked. ``CHECK_LEVEL=qdb`` asks for the top alone, which
 then fails without a database. ``CHECK_DB``, ``CHECK_FLOORPLAN_DB``, ``CHECK_UPF``, ``CHECK_CONFIG``,
 ``CHECK_DOC`` and ``CHECK_PIN_ORDER`` replace an input.
+
+``make bump-check`` (``scripts/bump_check.py``) holds the bump feed points of the top's drop analysis, the
+``[power]`` sources of ``signoff/qdb.toml``, to the bump array. It reads no database and ends with
+``BUMP CHECK PASS`` or ``BUMP CHECK FAIL``. A configuration without sources, or a feed point that is not
+``[layer, x, y]``, fails.
 
 UPF
 ---
@@ -219,6 +225,9 @@ West    ``core_clk_north.tcl``: the top's           ``pin core_clk: on the north
         their edges, the north ones in the pin
         order), then ``core_clk`` moved to the
         north edge
+Bumps   ``bumps_staggered.toml``: each supply on    ``no 50 um array holds every feed point``
+        its own 50 um grid with VSS 21 to 25 um
+        beside it in the same row
 ======  ==========================================  ============================================================
 
 Run:
@@ -232,6 +241,26 @@ Run:
    check-selftest: west: failed as expected: pin core_clk: on the north edge, not on the west edge
    check-selftest: ir: failed as expected: IR SUM FAIL
    check-selftest: every check failed on its bad input
+
+The bumps case ran in ``make -k check-selftest`` on a build whose tile was only floorplanned, where the scan
+and pins cases stopped at ``no placed tile database`` and every other case failed as expected:
+
+.. code-block:: text
+
+   check-selftest: upf: failed as expected: u_tile0/tc_valid: covered by 0 isolation strategies
+   check-selftest: layers: failed as expected: MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk
+   check-selftest: west: failed as expected: pin core_clk: on the north edge, not on the west edge
+   check-selftest: bumps: failed as expected: no 50 um array holds every feed point
+   check-selftest: ir: failed as expected: IR SUM FAIL
+
+Its check's own lines:
+
+.. code-block:: text
+
+   bump_check: VDD_SE at (39.184, 17.000) um and VDD_SE at (664.184, 17.000) um are 25.000 um apart in x, modulo 50 um
+   bump_check: nearest feed points of two nets: VDD at (662.184, 110.935) um and VSS at (660.184, 110.935) um, 2.000 um apart
+   bump_check: no 50 um array holds every feed point within 8 um of a site in x
+   BUMP CHECK FAIL
 
 The west case starts from the synthesised netlist because CI builds the top only to synthesis. On the
 netlist of the 5:1 floorplan, and on a copy of its floorplan database (which the case only damages), the check
@@ -267,6 +296,38 @@ The UPF check also failed on a scratch copy of the top's floorplan database with
 
    check_upf: MISS u_tile2/t_idle: drives 2 pins and 0 ports, expected one clamp
    check_upf: MISS u_tile3/tc_valid: clamp enable does not reach clamp through 1 inverter(s) and buffers
+
+Bump array
+----------
+
+Bumps are at a 50 um pitch (``BUMP_PITCH_UM``), each a 16 um pad (``BUMP_PAD_UM``) fed on the M9 strap of its
+net under it (Top floorplan, section Power grid). The check knows neither the die nor the straps. It holds the
+feed points to these rules:
+
+- One array of the pitch holds every feed point within half a pad of a site, in x and in y. The check finds
+  the array's origin from the feed points themselves.
+- A site holds the bump of one net, so the centres of two bumps are at least one pitch apart.
+- Neighbouring sites in a row or a column hold different nets.
+- A row holds VSS and at most one other net, so no row mixes VDD and VDD_SE.
+
+A feed point is the strap under its pad, not the pad's centre. VSS lands 2 um west of its site and VDD_SE 2 um
+east of it, so the middle feed points of two neighbouring bumps in a tile row are 46 um apart while the bumps'
+centres are 50 um apart.
+
+Run on the feed points of the floorplan database (``make power-sources``, which runs the check after it):
+
+.. code-block:: text
+
+   bump_check: 42 sites of a 50 um array from (12.184, 25.895) um, columns 14, rows 3, feed points within 8 um of their sites
+   bump_check: bumps of VDD: 7
+   bump_check: bumps of VDD_SE: 14
+   bump_check: bumps of VSS: 21
+   BUMP CHECK PASS
+
+On scratch inputs it also failed with ``the site at (13.000, 121.000) um holds bumps of VDD and VSS, less
+than 50 um apart``, with ``neighbouring sites at (12.000, 120.000) um and (62.000, 120.000) um both hold
+VDD``, with ``the row at y = 120.000 um holds VDD, VDD_SE, VSS`` and, on a configuration without
+``[power]``, with ``no [power] sources``.
 
 Not checked
 -----------

@@ -83,7 +83,8 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - Tile 0.6% and top 1.8% at 1 times; a project check holds the sum to 2.4%.
      - ir of both levels and the project's sum
      - VDD_SE 0.408% in the tile (final13) plus 0.146% in the top (run 24b), 0.554% against 2.4%
-       (``make ir-sum``, IR SUM PASS)
+       (``make ir-sum``, IR SUM PASS), with the top fed by a separate 50 um grid of feed points for each
+       rail; not yet run on the bump array (Top floorplan, section Power grid)
    * - DR-11
      - An unbalanced clock path to the far tiles eats the 590 ps dispatch output budget.
      - medium

@@ -170,11 +170,45 @@ in metal.
 
 The SRAMs' M4 supply pins run east-west. A macro grid over each SRAM joins them upwards, with M5 and M6 straps
 every 2.7 um that meet the band's M7. The band's M8 is every 5.4 um, because the SRAMs' current runs along M8
-to the VSS bumps: with M8 every 10.8 um VSS dropped 2.64% at SRAM R (run 15), and every 5.4 um 1.57%. The
-band's M8 pairs keep 1.0 um between VSS and VDD, M8's wide-metal spacing.
+to the VSS bumps: with M8 every 10.8 um VSS dropped 2.64% at SRAM R (run 15), and every 5.4 um 1.57%. Both
+figures rest on the feed points of a separate 50 um grid for each rail, not on the bump array below.
+The band's M8 pairs keep 1.0 um between VSS and VDD, M8's wide-metal spacing.
 
-Bumps are at 50 um a rail. ``make power-sources`` writes sign-off's feed points from the floorplan database:
-VDD 14 bumps over the band, VDD_SE 28 over the tile row, VSS 41 over both.
+Bumps stand on one array of 50 um pitch, 14 columns by 3 rows. Centred on the die, the array would start at
+x = 20.087 um. It starts on the nearest VDD M9 strap instead, at x = 12.184 um, so that every 16 um pad covers
+one M9 strap of each net: VSS 2 um west of the site, VDD at the site and VDD_SE 2 um east of it. The two rows
+over the tile row lie evenly about its middle, and the third row is over the band. The supply and
+VSS alternate along every row and column. Counted from 0 at the south-west site, a site whose column plus row
+is odd holds the supply of its region (VDD over the band, VDD_SE over the tile row), and every other site
+holds VSS.
+
+==============  ===========================================================================================
+Figure          Value
+==============  ===========================================================================================
+Pitch           50 um between neighbouring sites, centre to centre, in x and in y
+Pad             16 um, fed at three points on the M9 strap of its net under it: at the site's y and 8 um
+                above and below it
+Columns         x = 12.184 + 50 i um, i = 0 to 13
+Rows            y = 25.895 and 75.895 um over the tile row, 125.895 um over the band
+Sites           42
+VDD             7, in the band row from x = 62.184 to 662.184 um
+VDD_SE          14, 7 in each row over the tile row
+VSS             21
+==============  ===========================================================================================
+
+The rows follow the tile's height. Those above are of the top's floorplan database built at commit 33bf668,
+whose tile is 78.03 x 90.99 um (329 rows for 3,900.6 um2 of cells), so the tile row's middle is at 50.895 um.
+With the 91.26 um tile of the outline table, every row lies 0.135 um higher.
+
+By column, VDD_SE would stand in every other column, 100 um apart, and one or two tiles (by the columns'
+parity) would have no VDD_SE bump over them. The alternation in both directions puts a VDD_SE bump in every
+column, and 1 or 2 over each tile. With the supply on the odd sites, the band's VDD bumps end 62.2 um from the
+west edge and 28.0 um from the east edge. On the even sites they would end 12.2 um and 78.0 um from them.
+
+``make power-sources`` (``scripts/power_sources.tcl``) finds the tile row and the M9 straps in the floorplan
+database and writes the feed points into sign-off's configuration. ``make bump-check`` holds the feed points to
+the array (Structural checks, section Bump array). Nothing in the flow reads the bump sites. pdngen places the
+M9 straps by its own offsets, and only sign-off's drop analysis uses the feed points.
 
 Signals use M2 to M7. M8 and M9 carry power only.
 

@@ -182,6 +182,21 @@ VDD feeds the top level and both SRAMs and is always on. VDD_SE feeds the eight 
 package regulator, with no switch on the die. VSS is shared. Bumps are at a 50 um pitch, VDD_SE over the
 tiles and VDD over the band. The block's grid uses M8 and M9, and signals use M1 to M7.
 
+The bumps stand on one array of 14 columns by 3 rows, counted from the block's south-west corner. The supply
+and VSS alternate along every row and column. The drop analysis feeds each rail at these sites alone (Top
+floorplan, section Power grid).
+
+==============  ===========================================================================================
+Figure          Value
+==============  ===========================================================================================
+Columns         x = 12.184 + 50 i um, i = 0 to 13
+Rows            y = 25.895 and 75.895 um over the tiles, 125.895 um over the band
+Pad             16 um, on the M9 straps
+VDD             7 bumps, on the band row's sites of odd column
+VDD_SE          14 bumps, on the sites over the tiles whose column plus row is odd (row 0 at y = 25.895 um)
+VSS             21 bumps, on the other sites
+==============  ===========================================================================================
+
 ``upf/qdb.upf`` (UPF 2.1, ``qdb/qdb.upf`` in the hand-off) states the power intent:
 
 ==============  ===========  ================================  ===================================

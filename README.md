@@ -139,7 +139,7 @@ Python module (`$PYTHON_EXE`, GDS check of the hand-off), and Python 3 with pyte
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test, which `.ci/run` calls: model test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through placement, early sign-off at both levels, UPF, scan and floorplan checks and their self-test |
+| `make test` | the landing test, which `.ci/run` calls: model test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through placement, early sign-off at both levels, UPF, scan, floorplan and bump checks and their self-test |
 | `make model`, `make model-faults` | the protocol models in rumur (outside CI), and each planted fault seen to fail |
 | `make qdb_tile-final`, `make qdb-place` | the flow of one level up to a stage (synth, floorplan, place, cts, route, final) |
 | `make qdb_tile-views` | the tile's LEF and Liberty for the top, one corner per session |
@@ -147,12 +147,13 @@ Python module (`$PYTHON_EXE`, GDS check of the hand-off), and Python 3 with pyte
 | `make qdb-hold-placed`, `make qdb-hold-routed` | the top's hold repair one mode and corner a session, and routing again after it (part of `make qdb-final`) |
 | `make qdb-clean-routed` | the top's clean stage after the routed step: corner-spacing patches and routing rounds (part of `make qdb-final`) |
 | `make qdb-skew-routed` | the top's skew stage after the clean stage (`flow/qdb/skew_stage.sh`): clock-slew buffers, private copies on failing input-port paths, port buffers, late port registers or their clock gates moved up the tree where their whole net moves; hold and setup sessions before and after routing with every other net held (part of `make qdb-final`) |
-| `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the netlist simulations, flat timing and the VDD_SE drop sum |
+| `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the netlist simulations, flat timing, the VDD_SE drop sum and the bump check |
 | `make handoff` | the hand-off views of both levels into `build/handoff` with a generated manifest (Integration notes, Views) |
 | `make ir-maps` | pictures of the static drop of each rail from the last whole sign-off runs, into `runs/img` |
 | `make iso-sim`, `scan-sim`, `xprop-sim`, `flat-timing` | the project's netlist simulations and flat timing |
 | `make upf-check`, `scan-check`, `floorplan-check`, `check-selftest` | the project's structural checks |
-| `make power-sources` | the bump feed points of the top's drop analysis, from its floorplan, into `signoff/qdb.toml` |
+| `make power-sources` | the bump feed points of the top's drop analysis, from its floorplan, into `signoff/qdb.toml`, then `make bump-check` |
+| `make bump-check` | the feed points held to one 50 um bump array, rails alternating on its sites |
 | `scripts/run_excerpts.sh RUN` | excerpts of the top's last whole sign-off run and its routing log (verdicts, worst paths, congestion, figures) |
 | `ARRIVAL_CORNER=SS ... sta -exit scripts/clock_arrivals.tcl` | the top's tile clock pin arrivals and register mean from the final netlist and sign-off extraction (usage in the file) |
 
