@@ -263,6 +263,13 @@ module qdb_tb;
   int core_allow [CORES];
   int cmpl_allow [CORES];
   bit spurious_credit [CORES];
+  bit credit_taken_last [CORES];
+  bit empty_credit [CORES];
+  bit empty_pulse_last [CORES];
+  int dispatch_credit_percent;
+  int empty_pulses;
+  int empty_pulses_before_dispatch;
+  int dispatch_cycle_credits;
   int burst_period;
   int burst_on;
   int completions;
@@ -537,8 +544,10 @@ module qdb_tb;
       if (seq <= last_seq[core]) begin
         fail($sformatf("core %0d got quad %0d after quad %0d", core, seq, last_seq[core]));
       end
-      if (held[core] >= credit_check[core]) begin
-        fail($sformatf("core %0d got a quad with %0d held at credit limit %0d", core, held[core], credit_check[core]));
+      // the limit binds held as it stood in the cycle before disp_valid, before that cycle's credit
+      if (held[core] + int'(credit_taken_last[core]) >= credit_check[core]) begin
+        fail($sformatf("core %0d got a quad with %0d held in the cycle before, at credit limit %0d", core,
+                       held[core] + int'(credit_taken_last[core]), credit_check[core]));
       end
       if (outstanding[core] >= 16) begin
         fail($sformatf("core %0d got a quad with %0d outstanding", core, outstanding[core]));
@@ -724,6 +733,22 @@ module qdb_tb;
     if (rst_n && axi_bvalid === 1'b1 && !axi_write_open) fail("axi_bvalid with no write open");
     if (rst_n && axi_rvalid === 1'b1 && !axi_read_open) fail("axi_rvalid with no read open");
 
+    // pulses of cores that credit while holding nothing: held is 0 in a cycle with no quad held and no disp_valid
+    for (int core = 0; core < CORES; core++) begin
+      if (empty_credit[core]) begin
+        if (disp_valid[core] === 1'b1 && empty_pulse_last[core]) begin
+          empty_pulses_before_dispatch++;
+        end
+        empty_pulse_last[core] = disp_credit[core] && ring_count[core] == 0 && disp_valid[core] !== 1'b1;
+        if (empty_pulse_last[core]) begin
+          empty_pulses++;
+        end
+        if (disp_credit[core] && ring_count[core] == 0 && disp_valid[core] === 1'b1) begin
+          dispatch_cycle_credits++;
+        end
+      end
+    end
+
     // cores run through a reset
     for (int core = 0; core < CORES; core++) begin
       if (disp_valid[core] === 1'b1) begin
@@ -747,6 +772,7 @@ module qdb_tb;
       held_data[core] = disp_data[64 * core +: 64];
     end
     for (int core = 0; core < CORES; core++) begin
+      credit_taken_last[core] = disp_credit[core] && ring_count[core] != 0;
       if (disp_credit[core]) begin
         on_credit(core);
       end
@@ -821,6 +847,9 @@ module qdb_tb;
       end else if (ring_count[core] == 0 && spurious_credit[core]) begin
         disp_credit[core] = 1'b1;
         spurious_credit[core] = 0;
+      end else if (ring_count[core] == 0 && empty_credit[core] &&
+                   (disp_valid[core] !== 1'b1 || chance(dispatch_credit_percent))) begin
+        disp_credit[core] = 1'b1;
       end
       if (burst_period == 0 || (cycle % burst_period) < burst_on) begin
         best = -1;
@@ -959,6 +988,9 @@ module qdb_tb;
       core_allow[core] = -1;
       cmpl_allow[core] = -1;
       spurious_credit[core] = 0;
+      credit_taken_last[core] = 0;
+      empty_credit[core] = 0;
+      empty_pulse_last[core] = 0;
       held_data[core] = '0;
     end
     for (int index = 0; index < 28; index++) begin
@@ -972,6 +1004,10 @@ module qdb_tb;
     last_pick_tile = TILES - 1;
     burst_period = 0;
     burst_on = 0;
+    dispatch_credit_percent = 0;
+    empty_pulses = 0;
+    empty_pulses_before_dispatch = 0;
+    dispatch_cycle_credits = 0;
     completions = 0;
     credits = 0;
     offered = 0;
@@ -1891,6 +1927,47 @@ module qdb_tb;
       end
     end
     check_idle_registers();
+
+    // limits of 1, and every core pulses disp_credit in each cycle in which it holds nothing, so also in the cycle
+    // before each dispatch, where the pulse must be ignored: the quad dispatched next keeps its cost in the backlog
+    for (int word = 0; word < 8; word++) begin
+      write_credit_word(word, 32'h01010101, 4'hF);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      empty_credit[core] = 1;
+      core_allow[core] = 0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      push(region_quad(make_region(32, index), 0, random_below(8), 0, random_coverage()), 1, 4);
+      wait_drained_input();
+      wait_cycles(30);
+      check_backlog_registers();
+    end
+    for (int core = 0; core < CORES; core++) begin
+      core_allow[core] = -1;
+    end
+    wait_drained(4000);
+
+    // cores that keep each quad 60 cycles, so that quads wait in the credit queues for the credit of the last, and a
+    // quarter of the quads credited in their own dispatch cycle
+    dispatch_credit_percent = 25;
+    for (int index = 0; index < 600; index++) begin
+      push(region_quad(make_region(33, index / 64), index % 64, random_below(8), 0, random_coverage()), 60, 70);
+    end
+    wait_drained(8000);
+    for (int core = 0; core < CORES; core++) begin
+      empty_credit[core] = 0;
+    end
+    dispatch_credit_percent = 0;
+    $display("credit pulses with nothing held: %0d, %0d of them in the cycle before a dispatch; %0d credits in their quad's dispatch cycle",
+             empty_pulses, empty_pulses_before_dispatch, dispatch_cycle_credits);
+    if (empty_pulses_before_dispatch == 0 || dispatch_cycle_credits == 0) begin
+      fail("no credit pulse met the cycle before a dispatch or a dispatch cycle");
+    end
+    check_idle_registers();
+    for (int word = 0; word < 8; word++) begin
+      write_credit_word(word, 32'h02020202, 4'hF);
+    end
 
     // a core returns the wrong region for a quad: the completion is counted in ERR_REGION, and the visit cannot retire
     // until a reset
