@@ -134,6 +134,7 @@ class Core:
         self.costs.append(cost)
         return quad
 
+    # a pulse counts the quad whose disp_valid is in the pulse's own cycle, so dispatch() comes first
     def credit(self):
         if self.held == 0:
             return

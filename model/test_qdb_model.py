@@ -173,6 +173,28 @@ def test_credit_at_zero_held_is_ignored():
     assert not core.can_dispatch()
 
 
+def test_pulse_before_a_dispatch_is_ignored_and_the_backlog_keeps_the_cost():
+    core = Core(limit=1)
+    core.queue.extend([(make_quad(0, 0), 5), (make_quad(1, 0), 7)])
+    core.backlog = 12
+    core.credit()
+    core.dispatch()
+    assert core.held == 1 and core.backlog == 12 and not core.can_dispatch()
+    core.credit()
+    assert core.held == 0 and core.backlog == 7 and core.can_dispatch()
+
+
+def test_pulse_in_the_dispatch_cycle_credits_that_quad():
+    core = Core(limit=1)
+    core.queue.extend([(make_quad(0, 0), 5), (make_quad(1, 0), 7)])
+    core.backlog = 12
+    core.dispatch()
+    core.credit()
+    assert core.held == 0 and core.backlog == 7 and core.can_dispatch()
+    core.credit()
+    assert core.held == 0 and core.backlog == 7
+
+
 def test_backlog_returns_to_zero_after_a_cost_write():
     dispatcher = Dispatcher(limits=[QDEPTH] * NUM_CORES)
     quads = [make_quad(0, 0) for _ in range(12)]
