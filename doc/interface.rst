@@ -148,11 +148,14 @@ Costs are 6-bit values. Backlogs are sums of costs.
 Dispatch and credits
 --------------------
 
-Core c's input buffer holds at most ``CREDIT[c]`` quads. ``held[c]`` is the number of quads dispatched to core c
-minus the credit pulses received from it. A quad is dispatched to core c only when ``held[c] < CREDIT[c]`` and
-fewer than 16 quads of core c are outstanding (dispatched and their completion not yet passed on by the tile).
-A credit pulse while ``held[c]`` = 0 is ignored. A core must return the credit for a quad no later than the
-completion of that quad.
+Core c's input buffer holds at most ``CREDIT[c]`` quads. ``held[c]`` in a cycle is the number of quads dispatched
+to core c in that cycle and before (cycles with ``disp_valid[c]`` = 1), minus the credit pulses from core c taken
+before that cycle. A quad is dispatched to core c only when ``held[c] < CREDIT[c]`` in the cycle before its
+``disp_valid[c]`` and fewer than 16 quads of core c are outstanding (dispatched and their completion not yet
+passed on by the tile). A credit pulse is taken when ``held[c]`` > 0 in the pulse's own cycle and is ignored
+otherwise. A pulse in the cycle of a ``disp_valid[c]`` therefore counts that quad, and a pulse in the cycle before
+it, with nothing else held, is ignored. A core must return the credit for a quad no later than the completion of
+that quad.
 
 ``disp_data`` of core c holds the last quad dispatched to core c between dispatches, and is 0 after the tile
 reset and while the tiles are isolated.

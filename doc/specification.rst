@@ -239,8 +239,11 @@ Dispatch register. Each cycle, for each core, if its queue is not empty, held < 
 head leaves the queue into the dispatch register (``d_valid[k]`` = 1 in the next cycle), held and outstanding
 rise by one, and the head's cost enters the core's cost FIFO.
 
-Credit. ``d_credit`` is registered. In the next cycle, if held > 0, held falls by one, the cost FIFO's head is
-popped and the backlog loses that cost.
+Credit. ``d_credit`` is registered in ``credit`` only if held is greater than ``credit``. Held is the count of the
+core's cost FIFO. In the pulse's cycle it already counts the quad in the dispatch register and still counts the
+quad credited by the pulse in ``credit``, which leaves at the next edge, so held less ``credit`` is the Interface's
+``held[c]`` in that cycle. In the next cycle held falls by one, the cost FIFO's head is popped and the backlog
+loses that cost.
 
 Completion. ``c_valid`` and ``c_data`` are registered and then written to the core's completion FIFO.
 A record is built when the record register is empty or is taken in the same cycle: one core is chosen
