@@ -56,9 +56,7 @@ def region_of(quad):
 def slot_of(region):
     ry = region >> 8
     rx = region & 0xFF
-    high = ((rx >> 4) & 0x7) ^ (ry & 0x7)
-    low = (rx & 0xF) ^ ((ry >> 3) & 0xF)
-    return high << 4 | low
+    return (ry & 1) << 6 | (rx + 47 * (ry >> 1)) % 64
 
 
 def region_quads(ry, rx, rate=0, coverage=0xFFFF):

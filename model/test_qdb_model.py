@@ -1,10 +1,14 @@
 import itertools
+import pathlib
 
 import pytest
 
+import qdb_model
 from qdb_model import (MAX_ISSUE, NUM_CORES, QDEPTH, Core, Dispatcher, EnginePicker, Scoreboard, cost_index, cost_of,
                        cost_words, covered_pixels, make_quad, make_region, quad_last, quad_prim, quad_rate, quad_x, quad_y,
                        region_of, region_quads, reset_cost_table, rotating_pick, run_visits, slot_of)
+from slot_walks import (LEAST_DISTANCE, lattice_distance, lattice_mappings, least_distance, load_mapping, walk_distance)
+from slot_walks import main as slot_walks_main
 
 
 def quad_in(region, index=0, last=False, rate=0, coverage=0xFFFF):
@@ -12,6 +16,8 @@ def quad_in(region, index=0, last=False, rate=0, coverage=0xFFFF):
     rx = region & 0xFF
     return make_quad(rx * 16 + index % 16, ry * 16 + (index // 16) % 16, rate, last, coverage)
 
+
+XOR_FOLD = pathlib.Path(__file__).parent.parent / "tests" / "cases" / "model" / "slot_xor_fold.py"
 
 A = make_region(0, 1)
 B = make_region(0, 2)
@@ -38,17 +44,58 @@ def test_region_id_is_y_then_x():
 
 # slot mapping
 
-def test_row_and_column_of_128_regions_use_distinct_slots():
-    for ry in (0, 1, 7, 8, 200):
-        assert len({slot_of(make_region(ry, rx)) for rx in range(128)}) == 128
-    for rx in (0, 5, 16, 130):
-        assert len({slot_of(make_region(ry, rx)) for ry in range(128)}) == 128
+def test_slot_is_the_row_parity_and_the_column_shifted_by_47_a_row_pair():
+    for ry, rx in itertools.product(range(256), range(0, 256, 7)):
+        shift = ((ry >> 1 & 63) << 5) + ((ry >> 1 & 63) << 4) - (ry >> 1 & 63)
+        assert slot_of(make_region(ry, rx)) == (ry & 1) << 6 | (rx + shift) % 64
 
 
-def test_aligned_16_by_8_window_uses_distinct_slots():
-    for x0, y0 in itertools.product(range(0, 256, 16), range(0, 250, 3)):
-        window = {slot_of(make_region(y0 + dy, x0 + dx)) for dx in range(16) for dy in range(8)}
-        assert len(window) == 128
+def test_row_parity_selects_the_half():
+    for ry, rx in itertools.product(range(256), range(0, 256, 5)):
+        assert slot_of(make_region(ry, rx)) >> 6 == ry & 1
+
+
+def test_64_consecutive_regions_of_a_row_use_distinct_slots():
+    for ry, x0 in itertools.product((0, 1, 7, 200), (0, 1, 0x3b, 192)):
+        assert len({slot_of(make_region(ry, x0 + dx)) for dx in range(64)}) == 64
+        assert slot_of(make_region(ry, x0)) == slot_of(make_region(ry, x0 + 64))
+
+
+def test_column_of_128_regions_uses_distinct_slots():
+    for rx, y0 in itertools.product((0, 5, 16, 130), (0, 3, 128)):
+        assert len({slot_of(make_region(y0 + dy, rx)) for dy in range(128)}) == 128
+
+
+def test_walk_distance_is_the_least_over_rectangles():
+    for dy, dx in itertools.product(range(0, 5), range(-6, 7)):
+        if dy == 0 and dx <= 0:
+            continue
+        least = None
+        for width in range(abs(dx) + 1, 14):
+            for x0 in range(min(0, dx) - width + 1 + abs(dx), min(0, dx) + 1):
+                order = [(x0 + column, row) for row in range(dy + 1) for column in range(width)]
+                distance = order.index((dx, dy)) - order.index((0, 0))
+                least = distance if least is None else min(least, distance)
+        assert least == walk_distance(dy, dx), (dy, dx)
+
+
+def test_raster_walks_keep_regions_of_one_slot_44_visits_apart():
+    distance, first, second = least_distance(slot_of)
+    assert distance == LEAST_DISTANCE == 44
+    assert walk_distance(second[1] - first[1], second[0] - first[0]) == 44
+
+
+def test_no_slot_mapping_linear_in_the_region_does_better():
+    assert max(lattice_distance(a, b, c)[0] for a, b, c in lattice_mappings()) == 44
+    assert lattice_distance(64, 17, 2) == (44, (4, 8))
+
+
+def test_mapping_check_fails_on_the_xor_fold(capsys):
+    case = str(XOR_FOLD)
+    assert least_distance(load_mapping(case))[0] == 1
+    assert slot_walks_main([case]) == 1
+    assert "FAIL: least walk distance 1 below 44" in capsys.readouterr().out
+    assert slot_walks_main([]) == 0
 
 
 def test_neighbours_of_the_review_case_are_apart():
@@ -59,7 +106,8 @@ def test_collision_pairs_used_by_the_bench():
     for ry, rx in itertools.product(range(0, 256, 17), range(0, 256, 13)):
         region = make_region(ry, rx)
         assert slot_of(make_region(ry ^ 0x80, rx)) == slot_of(region)
-        assert slot_of(make_region(ry ^ 0x08, rx ^ 0x01)) == slot_of(region)
+        assert slot_of(make_region(ry + 2, rx + 17)) == slot_of(region)
+        assert slot_of(make_region(ry, rx ^ 0x40)) == slot_of(region)
 
 
 # cost rule
@@ -337,9 +385,28 @@ def test_4x4_row_walk_keeps_distinct_slots():
     assert walk(rows, 6, 25) == 0
 
 
-def test_4x4_row_walk_across_rows_3_and_4_collides():
-    rows = [make_region(ry, rx) for ry in (3, 4) for rx in range(128)]
-    assert walk(rows, 6, 25) > 0
+def raster(x0, width, y0, rows):
+    return [make_region(y0 + dy, x0 + dx) for dy in range(rows) for dx in range(width)]
+
+
+@pytest.mark.parametrize("x0, width, y0, rows", [(0, 32, 8, 4), (0, 32, 3, 4), (0x3b, 16, 0xc8, 8), (7, 5, 10, 12),
+                                                 (0, 64, 24, 3), (0, 128, 3, 2), (100, 1, 0, 130), (0, 256, 9, 1)])
+def test_raster_walk_never_waits_with_43_visits_in_flight(x0, width, y0, rows):
+    assert walk(raster(x0, width, y0, rows), 6, 43) == 0
+
+
+def test_raster_walk_5_wide_waits_with_44_visits_in_flight():
+    assert walk(raster(7, 5, 10, 12), 6, 44) > 0
+
+
+def test_xor_fold_makes_the_4x4_walk_across_rows_wait(monkeypatch):
+    case = str(XOR_FOLD)
+    regions = raster(0, 32, 8, 4)
+    assert walk(regions, 6, 25) == 0
+    old_slot = load_mapping(case)
+    assert old_slot(make_region(8, 16)) == old_slot(make_region(9, 0))
+    monkeypatch.setattr(qdb_model, "slot_of", old_slot)
+    assert walk(regions, 6, 25) > 0
 
 
 def test_fine_raster_walk_never_waits():
