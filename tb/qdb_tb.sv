@@ -148,8 +148,11 @@ module qdb_tb;
     return {quad[23:16], quad[11:4]};
   endfunction
 
+  // {ry[0], (rx + 47 ry[6:1]) mod 64}
   function automatic logic [6:0] slot_of(input logic [15:0] region);
-    return {region[6:4] ^ region[10:8], region[3:0] ^ region[14:11]};
+    int shifted;
+    shifted = int'(region[5:0]) + 47 * int'(region[14:9]);
+    return {region[8], 6'(shifted % 64)};
   endfunction
 
   function automatic logic [15:0] make_region(input int ry, input int rx);
@@ -298,6 +301,10 @@ module qdb_tb;
   int measure_offered;
   int measure_accepted;
   int latency_max;
+  bit release_on;
+  int release_min;
+  int release_max;
+  string walk_misses;
   int settled_sent;
   bit contended;
 
@@ -624,6 +631,7 @@ module qdb_tb;
   // a retire covers the visit of the oldest uncovered quad, which holds every uncovered quad of its region dispatched so far
   function automatic void on_retire(input logic [15:0] region);
     int count;
+    int last_accept;
     while (oldest < accepted_top && (!quad_accepted[oldest] || quad_covered[oldest] || quad_void[oldest])) begin
       oldest++;
     end
@@ -641,6 +649,7 @@ module qdb_tb;
       return;
     end
     count = 0;
+    last_accept = 0;
     for (int seq = oldest; seq < accepted_top; seq++) begin
       if (quad_accepted[seq] && !quad_covered[seq] && !quad_void[seq] && quad_core[seq] >= 0 &&
           region_of(quad_data[seq]) == region) begin
@@ -650,7 +659,16 @@ module qdb_tb;
         end
         quad_covered[seq] = 1;
         count++;
+        if (quad_accept_cycle[seq] > last_accept) begin
+          last_accept = quad_accept_cycle[seq];
+        end
       end
+    end
+    if (release_on && cycle - last_accept < release_min) begin
+      release_min = cycle - last_accept;
+    end
+    if (release_on && cycle - last_accept > release_max) begin
+      release_max = cycle - last_accept;
     end
     if (trace) $display("%0d retire region %h covers %0d quads", cycle, region, count);
     retires++;
@@ -1000,6 +1018,10 @@ module qdb_tb;
     measure_offered = 0;
     measure_accepted = 0;
     latency_max = 0;
+    release_on = 0;
+    release_min = 0;
+    release_max = 0;
+    walk_misses = "";
     settled_sent = 0;
     contended = 0;
     path_on = 0;
@@ -1592,36 +1614,74 @@ module qdb_tb;
     finish_run();
   endtask
 
-  task automatic run_region_rows();
+  // raster walk over a rectangle of regions: rows y0 onwards, each from x0 to x0 + width - 1, a visit of length
+  // quads at each region. With full set, every cycle with rast_valid must take a quad; without, some cycle must not
+  task automatic run_walk(input string name, input int x0, input int width, input int y0, input int rows, input int rate,
+                          input int length, input int credit_delay, input int cmpl_low, input int cmpl_high,
+                          input bit full = 1);
     int quads;
+    wait_drained(20000);
     quads = 0;
-    max_cycles = 9000;
-    start_block();
-    for (int ry = 0; ry < 2; ry++) begin
-      for (int rx = 0; rx < 128; rx++) begin
-        for (int index = 0; index < 16; index++) begin
-          push(region_quad(make_region(ry, rx), index, 6, 0, 16'hFFFF), 6, random_range(380, 420));
+    for (int ry = y0; ry < y0 + rows; ry++) begin
+      for (int rx = x0; rx < x0 + width; rx++) begin
+        for (int index = 0; index < length; index++) begin
+          push(region_quad(make_region(ry, rx), index, rate, 0, 16'hFFFF), credit_delay, random_range(cmpl_low, cmpl_high));
           quads++;
         end
       end
     end
-    measure_from = 256;
-    measure_to = quads - 16;
+    measure_from = accepted;
+    measure_to = accepted + quads;
+    measure_offered = 0;
+    measure_accepted = 0;
+    release_on = 1;
+    release_min = max_cycles;
+    release_max = 0;
     wait_drained(20000);
-    $display("accept rate %0.2f%% over %0d cycles with rast_valid", accept_rate(), measure_offered);
-    if (measure_accepted != measure_offered) begin
-      fail($sformatf("region rows accepted %0d quads in %0d cycles offered", measure_accepted, measure_offered));
+    release_on = 0;
+    $display("walk %s: %0d x %0d regions from (%0d, %0d), %0d quads a visit at rate %0d, credit %0d, completion %0d to %0d: %0d quads in %0d cycles offered, %0.2f%%; release %0d to %0d cycles after the visit's last quad",
+             name, width, rows, x0, y0, length, rate, credit_delay, cmpl_low, cmpl_high, measure_accepted, measure_offered,
+             accept_rate(), release_min, release_max);
+    if ((measure_accepted == measure_offered) != full) begin
+      walk_misses = {walk_misses, " ", name};
     end
+  endtask
+
+  task automatic run_region_rows();
+    max_cycles = 16000;
+    walk_misses = "";
+    start_block();
+    run_walk("rows_128_4x4", 0, 128, 0, 2, 6, 16, 6, 380, 420);
     check_share(70, 130);
+
+    // credit limit 31; a core's round trip is its credit delay, the completion one cycle later
+    for (int word = 0; word < 8; word++) begin
+      write_credit_word(word, 32'h1F1F1F1F, 4'hF);
+    end
+    run_walk("rows_32_4x4", 0, 32, 8, 4, 6, 16, 8, 400, 400);
+    run_walk("rows_32_pairs", 0, 32, 16, 4, 0, 2, 40, 41, 41);
+    run_walk("rows_64_pairs", 0, 64, 24, 4, 0, 2, 40, 41, 41);
+    run_walk("rows_128_pairs", 0, 128, 43, 2, 0, 2, 40, 41, 41);
+    run_walk("rows_16_pairs_4", 8'h3b, 16, 8'hc8, 16, 0, 2, 4, 5, 5);
+    run_walk("rows_16_pairs_16", 8'h3b, 16, 8'hc8, 16, 0, 2, 16, 17, 17);
+    run_walk("rows_16_pairs_40", 8'h3b, 16, 8'hc8, 16, 0, 2, 40, 41, 41);
+
+    // 5 wide: (x, y) and (x + 4, y + 8) share a slot 44 visits apart, so a release 88 cycles after the visit's last
+    // quad is in time and one at 89 is not
+    run_walk("rows_5_pairs_72", 7, 5, 10, 12, 0, 2, 71, 72, 72);
+    run_walk("rows_5_pairs_73", 7, 5, 10, 12, 0, 2, 72, 73, 73, 0);
+    if (walk_misses != "") begin
+      fail({"raster walks off their expected accept rate (100%, or below it past the release limit):", walk_misses});
+    end
     finish_run();
   endtask
 
-  // a pool of regions with slot partners: ry ^ 8 with rx ^ 1, and ry ^ 128
+  // a pool of regions with slot partners: ry + 2 with rx + 17, and ry ^ 128
   function automatic logic [15:0] pool_region(input int index);
     logic [15:0] base;
     base = make_region(3 + index / 3, 2 * (index / 3));
     case (index % 3)
-      1: return make_region(int'(base[15:8]) ^ 8, int'(base[7:0]) ^ 1);
+      1: return make_region(int'(base[15:8]) + 2, int'(base[7:0]) + 17);
       2: return make_region(int'(base[15:8]) ^ 128, int'(base[7:0]));
       default: return base;
     endcase
@@ -2482,7 +2542,7 @@ module qdb_tb;
     credit_delays.delete();
     cmpl_delays.delete();
     for (int index = 0; index < 28; index++) begin
-      quads.push_back(region_quad(make_region(90, 2 * CORES), index, 1, 0, 16'hFFFF));
+      quads.push_back(region_quad(make_region(91, 0), index, 1, 0, 16'hFFFF));
       credit_delays.push_back(1);
       cmpl_delays.push_back(2);
     end
