@@ -1676,6 +1676,48 @@ module qdb_tb;
     finish_run();
   endtask
 
+  // one walk set by plusargs, for measurements beyond the listed runs (+test=walk +width=5 +completion=72 ...)
+  task automatic run_walk_alone();
+    int x0;
+    int width;
+    int y0;
+    int rows;
+    int rate;
+    int length;
+    int credit_delay;
+    int cmpl_delay;
+    int limit;
+    x0 = 0;
+    width = 32;
+    y0 = 8;
+    rows = 4;
+    rate = 6;
+    length = 16;
+    credit_delay = 8;
+    cmpl_delay = 400;
+    limit = 31;
+    void'($value$plusargs("x0=%d", x0));
+    void'($value$plusargs("width=%d", width));
+    void'($value$plusargs("y0=%d", y0));
+    void'($value$plusargs("rows=%d", rows));
+    void'($value$plusargs("rate=%d", rate));
+    void'($value$plusargs("length=%d", length));
+    void'($value$plusargs("credit=%d", credit_delay));
+    void'($value$plusargs("completion=%d", cmpl_delay));
+    void'($value$plusargs("limit=%d", limit));
+    max_cycles = 200000;
+    walk_misses = "";
+    start_block();
+    for (int word = 0; word < 8; word++) begin
+      write_credit_word(word, {4{8'(limit)}}, 4'hF);
+    end
+    run_walk("walk", x0, width, y0, rows, rate, length, credit_delay, cmpl_delay, cmpl_delay);
+    if (walk_misses != "") begin
+      fail("the walk did not take a quad in every offered cycle");
+    end
+    finish_run();
+  endtask
+
   // a pool of regions with slot partners: ry + 2 with rx + 17, and ry ^ 128
   function automatic logic [15:0] pool_region(input int index);
     logic [15:0] base;
@@ -2653,6 +2695,7 @@ module qdb_tb;
       "reset": run_reset();
       "order": run_order();
       "random": run_random();
+      "walk": run_walk_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
