@@ -114,8 +114,7 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - A row of 4x4-rate regions reuses a slot every 16 regions (256 cycles), below a 400-cycle core round
        trip: about 60% accept rate.
      - high
-     - slot = {rx[6:4] ^ ry[2:0], rx[3:0] ^ ry[6:3]}: any row or column of 128 regions, and any x-aligned 16 by 8
-       window, in distinct slots.
+     - Regions of a row in distinct slots; superseded by P-3.
      - bench ``region_rows`` (4x4, 400-cycle cores)
      - bench passes (commit dfc6bcc)
    * - R2-4
@@ -178,15 +177,19 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
      - bench ``region_stress``
      - bench passes (commit dfc6bcc)
    * - P-3
-     - The slot mapping keeps a row of 128 regions distinct but not two consecutive rows: walking rows at 4x4
-       rate, region (4,0) shares a slot with (3,112), 16 visits (256 cycles) back, below a 400-cycle core round
-       trip, so the input waits at each such row change. No mapping of 7 bits keeps every row-major walk of
-       every width distinct.
-     - medium
-     - None yet; the collision is recorded by the model test of rows 3 and 4 at 4x4. The bench's ``region_rows``
-       run walks rows 0 and 1, where the nearest reuse is 112 visits back.
-     - model test ``test_4x4_row_walk_across_rows_3_and_4_collides``
-     - open
+     - The slot {rx[6:4] ^ ry[2:0], rx[3:0] ^ ry[6:3]} keeps a row of 128 regions in distinct slots but not a raster
+       walk over a rectangle: (x, y) and (x - 112, y + 1) share a slot and are adjacent in a walk 113 wide. A walk
+       32 wide over rows 8 to 11 at 4x4, completions 401 cycles after dispatch, puts (16 + a, 8) and (a, 9) in one
+       slot 16 visits apart: 2,048 quads in 2,396 cycles (85.5%). Visits of two quads, completions after 42
+       cycles: 83.7% on rows of 32, 95.3% on rows of 64 and on two rows of 128, 90.9% on rows of 16 from rx 0x3b.
+     - high
+     - slot = {ry[0], (rx + 47 ry[6:1]) mod 64}: two regions of one slot are at least 44 visits apart in every
+       raster walk over a rectangle, the most that any mapping linear in the region gives; no mapping gives more
+       than 64. The Specification derives the release limit T <= 43 q - 13, and the Interface's Throughput
+       paragraph names the walks and the core round trips for which one quad a cycle holds.
+     - bench ``region_rows`` (ten walks, two of them at the release limit); model tests of the mapping,
+       ``model/slot_walks.py``
+     - bench passes (commit of this row); 8 of the 10 walks miss on the XOR fold
    * - P-4
      - Each tile's isolation flop drives its clamps, the clamped ``t_idle`` feeds ``idle``, and ``idle`` feeds the
        next value of the isolation flops: one cycle over 540 um for ``u_tile7`` (placed setup slack -324.7 ps after a

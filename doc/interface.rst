@@ -200,9 +200,27 @@ quad's cost is taken once, when it enters the tile's cost stage, by the tile's t
 Latency. A quad accepted at edge 0 with no contention (every queue on its path empty, credits available) is
 dispatched with ``disp_valid`` high in the cycle after edge 7. The limit is 8.
 
-Throughput. The block accepts one quad a cycle, sustained, for every rate mix, while the cores return credits
-and completions at the rate of dispatch and the ROP takes retires with ``ret_ready`` = 1, for visits of two or
-more quads.
+Throughput. The block accepts one quad a cycle, sustained, for every rate mix, when the quads, the cores and
+the ROP meet all of these conditions:
+
+- The regions come in a raster walk over a rectangle: rows ry = y0, y0 + 1 and so on, each row the same columns
+  rx = x0 to x0 + W - 1 in increasing order, one visit to each region in each row, for any W from 1 to 256, any
+  x0 and any y0. A single row and a single column are such walks.
+- Every visit holds at least q quads, with q >= 2.
+- Every quad's completion comes at most T cycles after its dispatch, counted from the cycle with
+  ``disp_valid[c]`` to the cycle with its ``cmpl_valid[c]``, with T <= 43 q - 13.
+- Every quad's credit pulse comes at most C cycles after its dispatch. With equal costs each core takes one
+  quad in 32 cycles, and then T <= 507 and C <= 32 CREDIT[c] - 3 keep every core below 16 outstanding quads
+  and below its credit limit. The picks balance cost, not count, so with unequal costs a core can take more
+  quads than that and reach these limits at a smaller T or C.
+- ``ret_ready`` is 1.
+
+In such a walk two visits of one slot are at least 44 visits apart, and the block releases a visit T + 15
+cycles after accepting its last quad, so the slot is free before the later visit's first quad is decided
+(Specification, Region scoreboard). Other region orders may stall: rows of differing extent (the rows of a
+triangle), walks column by column or in alternating directions, and revisits of a region can bring two
+regions of one slot closer than 44 visits, and the later quad then waits (Ordering). So can visits of one quad,
+or a longer T. With q = 2 and T = 400 no mapping of regions to 128 slots keeps one quad a cycle.
 
 Registers
 ---------

@@ -22,7 +22,7 @@ Item                           Design              Messages model      Pipeline 
 =============================  ==================  ==================  ==================================
 slots                          128                 2                   2
 regions                        65,536              3                   3
-slot of region 0, 1, 2         XOR fold            0, 0, 1             0, 0, 1
+slot of region 0, 1, 2         row-pair shift      0, 0, 1             0, 0, 1
 quads in a run                 unbounded           4                   3 (4 in the wide run)
 issue count that seals         65,535              2                   2
 cores                          32                  2                   abstract, in the tiles

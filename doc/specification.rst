@@ -61,8 +61,10 @@ Stage 1 computes the region ID {y[11:4], x[11:4]} = {ry, rx}, the slot and the c
 Top: region scoreboard
 ----------------------
 
-Slot. slot = {rx[6:4] ^ ry[2:0], rx[3:0] ^ ry[6:3]}, 7 bits. Any row or any column of 128 regions, and any 16 by
-8 window of regions aligned to 16 in x, maps to distinct slots.
+Slot. slot = {ry[0], (rx[5:0] + 47 k) mod 64} with k = ry[6:1], 7 bits. Rows of even ry use slots 0 to 63 and
+rows of odd ry slots 64 to 127, and each pair of rows shifts the columns by 47. The RTL forms 47 k mod 64 as
+(k << 5) + (k << 4) - k in 6 bits. Any 64 consecutive regions of a row, and any 128 consecutive regions of a
+column, map to distinct slots; regions of one row 64 apart share a slot.
 
 State in flip-flops, per slot:
 
@@ -132,6 +134,89 @@ Edge     Input register  SRAM I read          SRAM I write        Admit stage (d
 Each pair of cycles has one admit read, one free read for the walker and one write, so the input takes one quad a
 cycle. A quad whose slot is free needs no read, so visits of one quad in free slots also leave the walker its
 read cycles.
+
+Slot distance in raster walks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A raster walk visits a rectangle of regions row by row: rows y0, y0 + 1 and so on, each from rx = x0 to
+x0 + W - 1, for any W from 1 to 256. The distance of two regions is the number of visits from the earlier to
+the later. For (x, y) and (x + d, y + dy) with dy >= 1, the least distance over all walks that hold both is:
+
+===========  ======================  ===========
+Offset       Least distance          Width W
+===========  ======================  ===========
+d < 0        dy (1 - d) + d          1 - d
+d >= 0       dy (d + 1) + d          d + 1
+===========  ======================  ===========
+
+For dy = 0 it is abs(d). Two regions share a slot exactly when dy is even and d + 47 dy / 2 is a multiple of
+64. The least distances of such pairs are:
+
+=========  =======  ======  ==================================
+Distance   d        dy      Walk
+=========  =======  ======  ==================================
+44         4        8       W = 5
+49         -47      2       W = 48
+53         17       2       W = 18
+64         64       0       any row of 65 regions or more
+71         -13      6       W = 14
+128        0        128     a column of 129 regions or more
+=========  =======  ======  ==================================
+
+So two regions of one slot are at least 44 visits apart in every raster walk, of any width, alignment and
+start row. ``model/slot_walks.py`` checks this over all 65,536 regions and fails below 44. The model tests also
+run it on the XOR fold {rx[6:4] ^ ry[2:0], rx[3:0] ^ ry[6:3]} as a bad input, where it finds distance 1, at
+(128, 0) and (16, 1) in a walk 113 wide.
+
+No mapping of regions to 128 slots does better than 64. With dy = 1 the distance is 1 for d < 0 and 2d + 1 for
+d >= 0. Take the 65 regions x = c to c + 64 of row y and the 65 regions x = c - 33 to c + 31 of row y + 1. Two of
+them in one row are at most 64 apart, and two in different rows have d < 0 or d <= 31, so at most 63 apart.
+All 130 would need their own slot for a least distance of 65. Among the 255 mappings that are linear in the
+region (the kernel of each is a lattice of index 128 spanned by (a, 0) and (b, c), a c = 128, 0 <= b < a),
+the largest least distance is 44, reached by b = 17 (this mapping) and b = 14, both with a = 64, c = 2
+(``slot_walks.py``).
+
+Release timing
+~~~~~~~~~~~~~~
+
+A quad accepted at edge A is decided at the admit stage in the cycle after edge A + 1. If the retire transfer
+freed its slot at edge F <= A + 1, the quad opens a visit there. Otherwise it waits and ``rast_ready`` falls,
+and each cycle of waiting costs one cycle of input.
+
+The release latency R of a visit is F - L, where L is the edge at which its last quad was accepted. Let T be
+the completion latency at the ports, from the cycle with a quad's ``disp_valid[c]`` to the cycle with its
+``cmpl_valid[c]``. With every quad of the visit dispatched 7 edges after acceptance and completed after T
+cycles, earlier visits released, and ``ret_ready`` at 1, R = T + 15: 8 edges to the end of the dispatch
+cycle, T to the end of the completion cycle and 7 to the retire transfer. The bench's ``region_rows`` walks
+measure R = T + 15 at T = 6, 18, 42, 73 and 401.
+
+In a raster walk whose visits hold at least q quads each, at least 43 visits come between two visits of one
+slot, so the later visit's first quad is accepted at A >= L + 43 q + 1 when the input takes a quad every
+cycle. The input therefore never waits if R <= 43 q + 2, that is T <= 43 q - 13. The limit is exact on the
+5-wide walk, whose regions (x, y) and (x + 4, y + 8) are 44 visits apart:
+
+===  =========  =========  ============================================================================
+q    R limit    T limit    Runs (5 x 12 regions from (7, 10), visits at rate 0)
+===  =========  =========  ============================================================================
+2    88         73         ``region_rows``: T = 73, R = 88, 100%; T = 74, R = 89, 120 quads in 121 cycles
+4    174        159        ``+test=walk``: T = 159, R = 174, 100%; T = 160, R = 175, 240 quads in 241 cycles
+8    346        331        ``+test=walk``: T = 331, R = 346, 100%; T = 332, R = 347, 480 quads in 481 cycles
+===  =========  =========  ============================================================================
+
+The ``+test=walk`` runs take ``+x0=7 +width=5 +y0=10 +rows=12 +rate=0 +length=q +completion=T-1 +credit=T-2``.
+The bench counts its delays from the edge that ends the dispatch cycle, so its completion delay is T - 1 and its
+credit delay C - 1.
+
+The cores bound T and the credit latency C (from the cycle with ``disp_valid[c]`` to the cycle with the credit
+pulse) as well, since a core holds at most 16 quads outstanding and at most CREDIT[c] quads uncredited. With
+equal costs the picks give each core one quad in 32 cycles, and the runs find T + 5 <= 32 x 16 and
+C + 3 <= 32 CREDIT[c]. ``+test=walk`` on 128 x 4 regions at 4x4 (8,192 quads) keeps R = T + 15 at T = 507; at
+T = 508, R grows to T + 30 as quads queue in the cores. On 32 x 4 regions at 4x4 with T = 401, CREDIT 4 keeps
+R = 416 up to C = 125 and CREDIT 2 up to C = 61; one cycle more and R grows.
+
+Visits of two quads with T = 400 cannot keep one quad a cycle with any mapping. A slot is held from the edge
+after its visit's first decision to its release, R + q - 3 = 414 cycles, so 207 visits would be held at once,
+against 128 slots. On raster walks the bound of 64 allows at most T = 63 q - 13 with any mapping, 113 for q = 2.
 
 Top: completion merge
 ---------------------

@@ -126,7 +126,6 @@ Open:
 - The tile's Liberty (write_timing_model) gives scalar constraints at an ideal input slew; the top's SDC
   bounds the slew at 320 ps. Against flat timing its hold values are 4 to 15 ps optimistic (run 24b).
 - The IR map pictures in runs/img are of run 24b and final13 (first floorplan).
-- Review row P-3: consecutive rows of regions can share a slot 16 visits back.
 - Mutants that survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
 
 ## Tools
