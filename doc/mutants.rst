@@ -14,10 +14,14 @@ qdb        ``signoff run signoff/qdb.toml --only                  28 of 30   17 
            (RTL and testbench as at ``8627d9b``)
 qdb_tile   whole sign-off run of final12 (``11cd4ed``)            29 of 30   18 of 20  6, 93, 96
 qdb        whole sign-off run of run 28 (``544ccdf``)             28 of 30   17 of 20  20, 23, 106, 107, 108
+qdb        ``signoff run signoff/qdb.toml --only                  28 of 30   17 of 20  20, 23, 108, 109, 110
+           lock,design,bench,coverage,mutants`` at ``2ca705b``
+           (RTL as at ``33bf668``)
 =========  =====================================================  =========  ========  =========================
 
-Mutant 103 of ``qdb`` was set aside by the check's rule for RAM pins and scan mode, and redrawn. One more
-``qdb_tile`` mutant was reported as equivalent.
+Mutant 103 of ``qdb`` was set aside by the check's rule for RAM pins and scan mode, and redrawn; at ``2ca705b`` the
+same change was drawn as mutant 104 and set aside. The draw at ``2ca705b`` numbers the control mutants two higher
+than run 28 from 106 on. One more ``qdb_tile`` mutant was reported as equivalent.
 
 The testbench catches tile mutants 22 (dispatch register gate stuck on) and 106 (a record built one cycle
 late), since it checks ``disp_data`` between dispatches and models the completion path cycle by cycle, so
@@ -47,16 +51,16 @@ that a late record delays a core held at 16 outstanding (run ``order``).
      - tile 3's input stage gate loses ``!rst_n``
      - The stage registers keep old data over a reset, but every reader uses them only with ``stage_valid``,
        which resets to 0 and rises at an edge that loads them.
-   * - qdb 106
+   * - qdb 106; qdb 108 at ``2ca705b``
      - walker ``entry_valid`` stuck at 1 in the read-slot choice
      - The walker may read a stale slot. The admit stage's word is not disturbed, and the flags of an invalid
        entry are cleared at its refill before release can use them.
-   * - qdb 107, qdb_tile 6
+   * - qdb 107, qdb_tile 6; qdb 109 at ``2ca705b``
      - tile completion ``idle`` term stuck at 1
      - Every completion held in the tile is still counted as outstanding, so ``t_idle`` is 0 through the lane
        term. It differs only when a core returns a completion that it was never sent, which the Interface does
        not allow.
-   * - qdb 108
+   * - qdb 108; qdb 110 at ``2ca705b``
      - merge ``taken_count`` loses its reset
      - Every ``taken_count`` is written at the edge before ``stage_valid`` rises, and read only with it.
    * - qdb_tile 93, 96
