@@ -392,7 +392,11 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        latest 74.3 ps; in the empty build at ``198de9b`` the moved registers came later (``g_clamp[7].u_iso_hold``
        51.6 to 80.5 ps after the mean, flow estimate). With no far move, that build's cleaned database keeps
        its latest port register at 65.7 ps (``u_input`` registers behind a clock-slew buffer, 54 ps before the
-       buffer): the clock-slew buffers and the port-skew limit still conflict (scratch runs)
+       buffer): the clock-slew buffers and the port-skew limit still conflict (scratch runs). Since ``342dfc1``
+       the clock-slew repair (``flow/qdb/clock_slew.tcl``) copies a buffer-driven leaf's buffer (BUFx12 at
+       least) onto the leaf buffer's input net for the slow pins, in place of a buffer stage: on the tile's tree
+       database (placement estimate, threshold 25 ps) 377 pins moved by -8.6 ps on average, where the buffer
+       stage delayed its pins by 16.0 ps; first top layout with it: run 31
    * - P-21
      - The clock-balance feeders stood at their groups' centres and were fed over up to 160 um by the source
        net's buffer: in run 28's tree stage ``clkbuf_feeder_11`` (over ``g_clamp[7].u_iso_hold``) came 77 to 92
@@ -434,3 +438,37 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        after one free round on that database, sign-off's routing check passed, 6 of 6 (timing after the round
        not measured) (runs/qdb-run28.rst). Run 29, the first layout with both: routing and drc pass, 0 markers
        (runs/qdb-run29.rst)
+
+   * - P-24
+     - A credit pulse with nothing held was counted against a quad dispatched at the same edge: the tile registered
+       ``d_credit`` unqualified and judged it a cycle later against a count that already held the new quad. Every
+       CREDIT 1, a stray pulse in the cycle before a dispatch: the pulse popped the new quad's cost, the next quad
+       went out while the core still held the first (2 held against a limit of 1), and the core's backlog read one
+       cost low.
+     - high
+     - ``qdb_core_lane`` registers the pulse as taken only if the core held a quad in the pulse's own cycle (held
+       less the pulse taken in that cycle above 0); the Interface's Dispatch and credits and the Specification's
+       Tile, Credit paragraph say so (commit ``33bf668``).
+     - bench ``axi`` (stray pulses in every cycle with nothing held, limits of 1); model tests
+     - bench passes (commit ``eb7bd24``); on the RTL before ``33bf668`` run ``axi`` fails at cycle 3,878
+       (BACKLOG3 reads 0 while its cores hold cost 31)
+   * - P-25
+     - The drop analysis fed the top's grid from bumps closer than the 50 um pitch: each supply on its own 50 um
+       grid with the ground grid 25 um beside it, 147 pairs of feed points under 50 um apart (VDD 23 um from VSS
+       in the band row, VDD_SE 21 um from VSS in the tile rows, overlapping pads at the east end); 14 VDD, 28
+       VDD_SE and 41 VSS bumps where a 50 um array over the die has 42 sites.
+     - medium
+     - One 50 um array of 14 by 3 sites, supplies alternating with VSS along rows and columns: VDD 7, VDD_SE 14,
+       VSS 21 (``scripts/power_sources.tcl``); the bump check holds the feed points to one array (Structural
+       checks, Bump array).
+     - ``make bump-check`` (CI); sign-off's ir check on the routed top
+     - open until run 31's sign-off: the check fails on the old feed points and passes on the new
+   * - P-26
+     - The project's floorplan, scan, UPF and SLVT checks never judged a delivered top: ``make signoff`` ran none
+       of them, the floorplan and scan checks printed "not checked" and passed without a placed top, and the UPF
+       check skipped the supply pins on the synthesised netlist; the SLVT share was read at placement only.
+     - medium
+     - Each check reads the database of a named stage (final in ``make signoff``) and fails without it;
+       ``make signoff`` runs all four on both levels' final databases (Structural checks).
+     - ``make checks``; the checks' self-test cases (missing database among them)
+     - open until run 31's final databases
