@@ -77,8 +77,8 @@ $(call flow_stage,$(1),cts,place)
 $(call flow_stage,$(1),route,cts)
 $(call flow_stage,$(1),final,route)
 
-# excerpts, a picture and the Vt share of one stage's database: make LEVEL-report STAGE=place
-.PHONY: $(1)-report $(1)-picture $(1)-vt
+# excerpts and a picture of one stage's database: make LEVEL-report STAGE=place
+.PHONY: $(1)-report $(1)-picture
 $(1)-report:
 	flock $(call flow_lock,$(1)) $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$$(STAGE) \
 	  REPORT_STAGE=$$(basename $$(FLOW_DB_$$(STAGE)))
@@ -87,10 +87,6 @@ $(1)-picture:
 	@mkdir -p runs/img
 	flock $(call flow_lock,$(1)) $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_$$(STAGE) \
 	  PICTURE_GROUPS='$(PICTURE_GROUPS_$(1))' PICTURE_STAGE=$$(basename $$(FLOW_DB_$$(STAGE))) PICTURE_OUT=$(CURDIR)/runs/img/$(1)-$$(STAGE).png
-
-$(1)-vt:
-	flock $(call flow_lock,$(1)) $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_share.tcl RUN_LOG_NAME_STEM=vt_$$(STAGE) \
-	  VT_DATABASE=$(CURDIR)/$(call flow_results,$(1))/$$(FLOW_DB_$$(STAGE)) VT_SLVT_MAX_PCT=28
 
 .PHONY: $(1)-early
 $(1)-early: $(call flow_stamps,$(1))/$(EARLY_STAGE_$(1)).done

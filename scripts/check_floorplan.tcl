@@ -2,7 +2,6 @@ set level qdb_tile
 if {[info exists ::env(CHECK_LEVEL)]} {
   set level $::env(CHECK_LEVEL)
 }
-set results build/$level/results/asap7/$level/base
 set config flow/$level/config.mk
 set document doc/floorplan_top.rst
 foreach {variable name} {CHECK_CONFIG config CHECK_DOC document} {
@@ -12,40 +11,26 @@ foreach {variable name} {CHECK_CONFIG config CHECK_DOC document} {
 }
 set settings [list $config flow/$level/floorplan.mk]
 
-set floorplan_database $results/2_floorplan.odb
-if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
-  set floorplan_database $::env(CHECK_FLOORPLAN_DB)
+# one line for the summary report: check, level, database, verdict and the figures gathered
+set figures {}
+proc summary {verdict} {
+  puts "summary: floorplan $::level [file tail $::database] [join [linsert $::figures 0 $verdict] {, }]"
 }
 
-# the newest placed database of the current floorplan; a level whose floorplan was made again after its
-# placement is held to the new floorplan database until it is placed again
-set database ""
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-} else {
-  set floorplan_time 0
-  if {[file exists $floorplan_database]} {
-    set floorplan_time [file mtime $floorplan_database]
-  }
-  set newest 0
-  foreach stage {3_place 4_cts 5_route 6_final} {
-    set candidate $results/$stage.odb
-    if {[file exists $candidate] && [file mtime $candidate] >= $floorplan_time && [file mtime $candidate] > $newest} {
-      set database $candidate
-      set newest [file mtime $candidate]
-    }
-  }
-  if {$database eq "" && $floorplan_time} {
-    puts "check_floorplan: $level has no placed database of its current floorplan"
-    set database $floorplan_database
-  }
+# the database of the stage that make names, and the level's floorplan database
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
+set floorplan_database [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : ""}]
+if {$database eq "" || $floorplan_database eq ""} {
+  puts "check_floorplan: FAIL CHECK_DB and CHECK_FLOORPLAN_DB name the databases (make floorplan-check sets them)"
+  set database none
+  lappend figures "no database named"
+  summary FAIL
+  exit 1
 }
-if {$database eq "" || ![file exists $database]} {
-  if {[info exists ::env(CHECK_OPTIONAL)] && $::env(CHECK_OPTIONAL)} {
-    puts "check_floorplan: $level not checked: no database in $results"
-    exit 0
-  }
-  puts "check_floorplan: FAIL no database of $level in $results"
+if {![file isfile $database]} {
+  puts "check_floorplan: FAIL no database $database"
+  lappend figures "no database $database"
+  summary FAIL
   exit 1
 }
 puts "check_floorplan: $level database $database"
@@ -63,6 +48,12 @@ proc miss {text {kind other}} {
   if {[dict get $::miss_kinds $kind] <= 40} {
     puts "check_floorplan: MISS $text"
   }
+}
+
+# a stage database older than the floorplan database is of an earlier floorplan
+if {[file normalize $database] ne [file normalize $floorplan_database] && [file exists $floorplan_database]
+    && [file mtime $database] < [file mtime $floorplan_database]} {
+  miss "$database is older than $floorplan_database, so of an earlier floorplan" input
 }
 
 proc um {value} {
@@ -195,6 +186,7 @@ set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
 puts [format "check_floorplan: die %.3f x %.3f um" $width $height]
+lappend figures [format "die %.3f x %.3f um" $width $height]
 
 if {$level eq "qdb_tile"} {
   # utilisation: synthesised cells, scan flip-flops included, over the core
@@ -223,6 +215,7 @@ if {$level eq "qdb_tile"} {
     set utilisation [expr {100.0 * $area / $core_area}]
     puts [format "check_floorplan: utilisation at the floorplan %.2f%% (%d cells, %.1f um2 over a core of %.1f um2), target %.0f%% +-1" \
       $utilisation $cells $area $core_area $target]
+    lappend figures [format "utilisation %.2f%% at the floorplan" $utilisation]
     if {abs($utilisation - $target) > 1.0} {
       miss [format "utilisation %.2f%% at the floorplan, target %.0f%% within 1 point" $utilisation $target]
     }
@@ -248,6 +241,7 @@ if {$level eq "qdb_tile"} {
     }
   }
   puts "check_floorplan: signal pins $pins, on the north edge on M3 or M5 $good"
+  lappend figures "signal pins on the north edge on M3 or M5 $good of $pins"
 
   # routing layers M1 to M6
   set top_layer [setting $settings MAX_ROUTING_LAYER]
@@ -256,6 +250,7 @@ if {$level eq "qdb_tile"} {
   }
   layers_up_to M6 {SIGNAL CLOCK RESET SCAN ANALOG TIEOFF POWER GROUND}
   puts "check_floorplan: MAX_ROUTING_LAYER $top_layer"
+  lappend figures "MAX_ROUTING_LAYER $top_layer"
 } else {
   # outline about 5:1
   if {$height <= 0 || $width <= 0} {
@@ -263,6 +258,7 @@ if {$level eq "qdb_tile"} {
   } else {
     set ratio [expr {$width / $height}]
     puts [format "check_floorplan: outline ratio %.2f:1 (%.3f x %.3f um), target 4.5 to 5.5" $ratio $width $height]
+    lappend figures [format "outline ratio %.2f:1" $ratio]
     if {$ratio < 4.5 || $ratio > 5.5} {
       miss [format "outline ratio %.2f:1, outside 4.5 to 5.5" $ratio] outline
     }
@@ -307,6 +303,8 @@ if {$level eq "qdb_tile"} {
   if {[llength $channels]} {
     puts [format "check_floorplan: %d tiles in one row, channels %.3f to %.3f um, at most 10 um" [llength $tiles] \
       [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+    lappend figures [format "%d tiles in one row, channels %.3f to %.3f um" [llength $tiles] \
+      [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
   }
   if {[llength $tiles]} {
     set first [[lindex $tiles 0] getBBox]
@@ -319,6 +317,7 @@ if {$level eq "qdb_tile"} {
       }
     }
     puts [format "check_floorplan: margins west %.3f, east %.3f, south %.3f um, at most 10 um" {*}[dict values $margins]]
+    lappend figures [format "margins west %.3f, east %.3f, south %.3f um" {*}[dict values $margins]]
   }
 
   # each SRAM's orientation as the top's floorplan document states it, on the line that names the instance
@@ -342,6 +341,7 @@ if {$level eq "qdb_tile"} {
   foreach sram $srams {
     set name [string map {\\ ""} [$sram getName]]
     puts "check_floorplan: $name [$sram getOrient]"
+    lappend figures "[lindex [split $name .] 1] [$sram getOrient]"
     set key [lindex [split $name .] 0].[lindex [split $name .] 1]
     if {![dict exists $stated $key]} {
       miss "$document states no orientation for $key"
@@ -463,6 +463,8 @@ if {$level eq "qdb_tile"} {
   puts "check_floorplan: pins by edge: [join [lmap {side count} $on_edges {format "%s %d" $side $count}] {, }]"
   puts "check_floorplan: clock, test and AXI pins [llength $west_pins], on the west edge $west_good"
   puts "check_floorplan: wide-interface pins [llength $wide_pins], on the north edge $north_good"
+  lappend figures "clock, test and AXI pins on the west edge $west_good of [llength $west_pins]" \
+    "wide-interface pins on the north edge $north_good of [llength $wide_pins]"
 
   # pin order west to east
   set previous ""
@@ -481,6 +483,7 @@ if {$level eq "qdb_tile"} {
     set previous $name
   }
   puts "check_floorplan: north pins in the order of $pin_order: $in_order of [llength $order] listed"
+  lappend figures "north pins in the pin order $in_order of [llength $order]"
 
   # routing layers M1 to M7
   set top_layer [setting $settings MAX_ROUTING_LAYER]
@@ -489,6 +492,7 @@ if {$level eq "qdb_tile"} {
   }
   layers_up_to M7 {SIGNAL CLOCK RESET SCAN ANALOG TIEOFF}
   puts "check_floorplan: MAX_ROUTING_LAYER $top_layer"
+  lappend figures "MAX_ROUTING_LAYER $top_layer"
 
   # macro keep-outs
   set halo_x [setting $settings MACRO_ROWS_HALO_X]
@@ -536,6 +540,7 @@ if {$level eq "qdb_tile"} {
       }
     }
     puts "check_floorplan: keep-outs of $halo_x x $halo_y um clear around $kept of [expr {[llength $tiles] + [llength $srams]}] macros"
+    lappend figures "keep-outs clear around $kept of [expr {[llength $tiles] + [llength $srams]}] macros"
   }
 }
 
@@ -546,6 +551,8 @@ dict for {kind count} $miss_kinds {
 }
 if {$misses} {
   puts "check_floorplan: FAIL $misses misses"
+  summary "FAIL $misses misses"
   exit 1
 }
 puts "check_floorplan: PASS"
+summary PASS

@@ -5,27 +5,26 @@ if {[info exists ::env(CHECK_LEVEL)]} {
 set chains [dict get {qdb_tile 8 qdb 6} $level]
 set tile_chains 8
 set tiles 8
-set results build/$level/results/asap7/$level/base
 
-# the newest database with stitched chains
-set database ""
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-} else {
-  set newest 0
-  foreach stage {3_place 4_cts 5_route 6_final} {
-    if {[file exists $results/$stage.odb] && [file mtime $results/$stage.odb] > $newest} {
-      set database $results/$stage.odb
-      set newest [file mtime $database]
-    }
-  }
+# one line for the summary report: check, level, database, verdict and the figures gathered
+set figures {}
+proc summary {verdict} {
+  puts "summary: scan $::level [file tail $::database] [join [linsert $::figures 0 $verdict] {, }]"
 }
-if {$database eq "" || ![file exists $database]} {
-  if {[info exists ::env(CHECK_OPTIONAL)] && $::env(CHECK_OPTIONAL)} {
-    puts "check_scan: $level not checked: no placed database in $results"
-    exit 0
-  }
-  puts "check_scan: FAIL no placed database of $level in $results"
+
+# the database of the stage that make names
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
+if {$database eq ""} {
+  puts "check_scan: FAIL CHECK_DB names the database (make scan-check sets it)"
+  set database none
+  lappend figures "no database named"
+  summary FAIL
+  exit 1
+}
+if {![file isfile $database]} {
+  puts "check_scan: FAIL no database $database"
+  lappend figures "no database $database"
+  summary FAIL
   exit 1
 }
 puts "check_scan: $level database $database"
@@ -208,7 +207,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 if {[llength $lengths] != $chains} {
   miss "[llength $lengths] of $chains chains traced from scan_in to scan_out"
 }
+lappend figures "chains [llength $lengths] of $chains"
 if {[llength $lengths]} {
+  lappend figures "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops a chain"
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   if {$spread > 1} {
     miss "chain lengths differ by $spread, at most 1 allowed"
@@ -307,14 +308,18 @@ if {$level eq "qdb"} {
     }
   }
   puts "check_scan: tile chains passed through the top: $passes of [expr {$tiles * $tile_chains}]"
+  lappend figures "tile chains through the top $passes of [expr {$tiles * $tile_chains}]"
   puts "check_scan: domains: top chains on VDD, tile chains on VDD_SE inside the tiles"
 } else {
   puts "check_scan: domains: every chain inside the tile, on VDD_SE"
 }
 
 puts "check_scan: scan flip-flops $scan_flops, on chains [dict size $on_chain], chains [llength $lengths] of $chains"
+lappend figures "scan flip-flops on chains [dict size $on_chain] of $scan_flops" "SE pins off scan_en $off_enable"
 if {$misses} {
   puts "check_scan: FAIL $misses misses"
+  summary "FAIL $misses misses"
   exit 1
 }
 puts "check_scan: PASS"
+summary PASS

@@ -1,29 +1,32 @@
-set results build/qdb/results/asap7/qdb/base
 set upf_file upf/qdb.upf
 if {[info exists ::env(CHECK_UPF)]} {
   set upf_file $::env(CHECK_UPF)
 }
 
-# newest database of the flow
-set database ""
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-} else {
-  set newest 0
-  foreach stage {1_synth 2_floorplan 3_place 4_cts 5_route 6_final} {
-    if {[file exists $results/$stage.odb] && [file mtime $results/$stage.odb] >= $newest} {
-      set database $results/$stage.odb
-      set newest [file mtime $database]
-    }
-  }
+# one line for the summary report: check, level, database, verdict and the figures gathered
+set figures {}
+proc summary {verdict} {
+  puts "summary: upf qdb [file tail $::database] [join [linsert $::figures 0 $verdict] {, }]"
 }
-if {$database eq "" || ![file exists $database]} {
-  puts "check_upf: FAIL no database of the top ($results)"
+proc fail {text} {
+  puts "check_upf: FAIL $text"
+  lappend ::figures $text
+  summary FAIL
   exit 1
+}
+
+# the top's database of the stage that make names; the synthesised netlist alone has no supply nets yet
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$database eq "" || $stage eq ""} {
+  set database none
+  fail "CHECK_DB and CHECK_STAGE name the database and its stage (make upf-check sets them)"
+}
+if {![file isfile $database]} {
+  fail "no database $database"
 }
 if {![file exists $upf_file]} {
-  puts "check_upf: FAIL no UPF $upf_file"
-  exit 1
+  fail "no UPF $upf_file"
 }
 puts "check_upf: UPF $upf_file"
 puts "check_upf: netlist $database"
@@ -149,8 +152,7 @@ proc set_isolation {name args} {
 }
 
 if {[catch {read_upf -file $upf_file} message]} {
-  puts "check_upf: FAIL the UPF does not read: $message"
-  exit 1
+  fail "the UPF does not read: $message"
 }
 
 # supplies
@@ -191,8 +193,7 @@ if {[llength $tiles] != 8} {
   miss "[llength $tiles] qdb_tile instances, 8 expected"
 }
 if {$top_domain eq "" || $tile_domain eq ""} {
-  puts "check_upf: FAIL the UPF has no domain for the scope or none for the tiles"
-  exit 1
+  fail "the UPF has no domain for the scope or none for the tiles"
 }
 
 # supply sets: tiles on VDD_SE, which has an off state; the top on VDD, which has none
@@ -561,13 +562,20 @@ if {$wrong > 10} {
 
 puts "check_upf: domains [$top_domain getName] on [dict get $supply [$top_domain getName]] ($on_vdd instances), [$tile_domain getName] on [dict get $supply [$tile_domain getName]] ($on_vdd_se instances)"
 puts "check_upf: tile outputs $outputs, clamps AND2 $low, OR2 $high"
+lappend figures "tile outputs $outputs" "clamps AND2 $low, OR2 $high"
 if {$supply_nets} {
   puts "check_upf: supply pins checked on $supply_nets supply nets, $wrong off their domain's supply"
+  lappend figures "supply pins off their domain's supply $wrong on $supply_nets supply nets"
+} elseif {$stage eq "synth"} {
+  puts "check_upf: note: the synthesised netlist has no supply nets, supply pins not checked"
+  lappend figures "supply pins not checked (synthesised netlist)"
 } else {
-  puts "check_upf: note: the netlist has no supply nets yet, supply pins not checked"
+  miss "no supply nets in $database (stage $stage), so no supply pin checked"
 }
 if {$misses} {
   puts "check_upf: FAIL $misses misses"
+  summary "FAIL $misses misses"
   exit 1
 }
 puts "check_upf: PASS"
+summary PASS
