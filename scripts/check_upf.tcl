@@ -245,17 +245,21 @@ proc find_net {name} {
 }
 
 # synthesis keeps one name for the isolation signal clamp[t], often its name in one of the tile's clamp
-# modules, g_clamp[t].u_PORT.clamp
+# modules, g_clamp[t].u_PORT.clamp. Each signal's aliases are found once: the search reads every net
+set ::aliases_of [dict create]
 proc signal_aliases {name} {
-  if {![regexp {^clamp\[(\d+)\]$} [plain $name] -> tile]} {
-    return {}
+  if {[dict exists $::aliases_of $name]} {
+    return [dict get $::aliases_of $name]
   }
   set aliases {}
-  dict for {key net} $::net_by_name {
-    if {[string match "g_clamp\\\[$tile\\\].u_*.clamp" $key]} {
-      lappend aliases $key
+  if {[regexp {^clamp\[(\d+)\]$} [plain $name] -> tile]} {
+    dict for {key net} $::net_by_name {
+      if {[string match "g_clamp\\\[$tile\\\].u_*.clamp" $key]} {
+        lappend aliases $key
+      }
     }
   }
+  dict set ::aliases_of $name $aliases
   return $aliases
 }
 
