@@ -40,10 +40,14 @@ step tile-place make qdb_tile-place
 step tile-early make qdb_tile-early
 step top-synth make qdb-synth VIEWS_STAGE_qdb_tile=place
 step top-early make qdb-early VIEWS_STAGE_qdb_tile=place
-step upf make upf-check
-step scan-chains make scan-check
-step floorplan-targets make floorplan-check
-step check-selftest make check-selftest
+# the checks read the tile's placed database and the top's synthesised netlist: CI builds no layout of the top,
+# so the top's scan and floorplan checks run only in make signoff
+STAGES=(CHECK_STAGE_qdb_tile=place CHECK_STAGE_qdb=synth)
+step upf make upf-check "${STAGES[@]}"
+step scan-chains make scan-check CHECK_LEVELS=qdb_tile "${STAGES[@]}"
+step floorplan-targets make floorplan-check CHECK_LEVELS=qdb_tile "${STAGES[@]}"
+step slvt make vt-check "${STAGES[@]}"
+step check-selftest make check-selftest "${STAGES[@]}"
 
 if ((failed > 0)); then
   echo "ci: failed steps: ${failures[*]}"
