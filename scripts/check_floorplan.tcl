@@ -91,13 +91,19 @@ proc layer_level {name} {
   return [$layer getRoutingLevel]
 }
 
-# no pin, and no wire of the nets given (supply or signal), above the top routing layer
+# no pin, and no wire of the nets given (supply or signal), above the top routing layer: the grid is read from
+# the special wires, the routing from each net's wire
 proc layers_up_to {top types} {
   set limit [layer_level $top]
+  set levels [dict create]
+  set decoder [odb::dbWireDecoder]
+  set routed 0
+  set above 0
   foreach net [$::block getNets] {
     if {[$net getSigType] ni $types} {
       continue
     }
+    set layers {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} {
@@ -105,14 +111,37 @@ proc layers_up_to {top types} {
           if {$via eq "NULL"} {
             set via [$box getBlockVia]
           }
-          set layer [$via getTopLayer]
+          lappend layers [$via getTopLayer]
         } else {
-          set layer [$box getTechLayer]
+          lappend layers [$box getTechLayer]
         }
-        if {[$layer getRoutingLevel] > $limit} {
-          miss "[$net getName] has a wire on [$layer getName], above $top"
-          return
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr routed
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+          lappend layers [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+          lappend layers [[$decoder getVia] getTopLayer]
+        } else {
+          lappend layers [$decoder getLayer]
         }
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      if {$layer eq "NULL"} {
+        continue
+      }
+      if {![dict exists $levels $layer]} {
+        dict set levels $layer [$layer getRoutingLevel]
+      }
+      if {[dict get $levels $layer] > $limit} {
+        miss "[$net getName] has a wire on [$layer getName], above $top" layers
+        incr above
+        break
       }
     }
   }
@@ -120,11 +149,13 @@ proc layers_up_to {top types} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[[$box getTechLayer] getRoutingLevel] > $limit && [$bterm getSigType] in $types} {
-          miss "pin [$bterm getName] on [[$box getTechLayer] getName], above $top"
+          miss "pin [$bterm getName] on [[$box getTechLayer] getName], above $top" layers
         }
       }
     }
   }
+  puts "check_floorplan: nets with a wire above $top $above, routed signal nets read $routed"
+  lappend ::figures "nets with a wire above $top $above of $routed routed"
 }
 
 # edge of a pin

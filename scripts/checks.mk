@@ -76,6 +76,7 @@ $(addprefix vt-check-,$(CHECK_ALL_LEVELS)): vt-check-%:
 $(addsuffix -vt,$(CHECK_ALL_LEVELS)): %-vt: vt-check-%
 
 # each check must fail on its bad input, with the message that names the damage
+comma := ,
 CHECK_SELFTEST := $(CHECK_DIR)/selftest
 check_tile_db = $(call check_db,qdb_tile)
 check_tile_floorplan = $(call flow_results,qdb_tile)/$(FLOW_DB_floorplan)
@@ -96,7 +97,7 @@ endef
 # $(1) database that a case needs
 check_needs = @test -f $(1) || { echo "check-selftest: no database $(1)"; exit 1; }
 
-CHECK_SELFTEST_CASES := upf supplies scan pins layers stale west slvt missing
+CHECK_SELFTEST_CASES := upf supplies scan pins layers wire stale west slvt missing
 .PHONY: $(addprefix check-selftest-,$(CHECK_SELFTEST_CASES))
 check-selftest: $(addprefix check-selftest-,$(CHECK_SELFTEST_CASES))
 	@echo "check-selftest: every check failed on its bad input"
@@ -135,6 +136,13 @@ check-selftest-layers:
 	$(call check_expect,layers,MAX_ROUTING_LAYER M7 in $(CHECK_CASES)/tile_config_m7.mk,CHECK_LEVEL=qdb_tile \
 	  CHECK_CONFIG=$(CHECK_CASES)/tile_config_m7.mk CHECK_DB=$(check_tile_db) CHECK_FLOORPLAN_DB=$(check_tile_floorplan) \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+
+check-selftest-wire:
+	@mkdir -p $(CHECK_SELFTEST)
+	$(call check_needs,$(check_tile_db))
+	DAMAGE_IN=$(check_tile_db) DAMAGE_OUT=$(CHECK_SELFTEST)/wire_m7.odb $(CHECK_OPENROAD) $(CHECK_CASES)/wire_m7.tcl
+	$(call check_expect,wire,d_valid[0] has a wire on M7$(comma) above M6,CHECK_LEVEL=qdb_tile CHECK_DB=$(CHECK_SELFTEST)/wire_m7.odb \
+	  CHECK_FLOORPLAN_DB=$(check_tile_floorplan) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
 # copies of the tile's database and of its floorplan database, the first an hour older, as the layout of an
 # earlier floorplan is
