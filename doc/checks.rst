@@ -1,30 +1,46 @@
 Structural checks
 =================
 
-Sign-off judges timing, layout and function, but not the power intent, the scan chains or the floorplan
-targets. Three OpenROAD Tcl scripts hold the UPF, the netlists, the placed databases and the flow settings to
-those targets. Each reads a database in its own ``openroad -exit -no_init`` session with two threads, prints
-its counts, and ends with ``PASS`` or ``FAIL`` and the number of misses. A check that cannot run (a missing
-database, a UPF line that does not read, a setting that is not found) fails.
+Sign-off judges timing, layout and function, but not the power intent, the scan chains, the floorplan
+targets or the share of SLVT cells. Four OpenROAD Tcl scripts hold the UPF, the netlists, the layouts and the
+flow settings to those targets. Each reads one database in its own ``openroad -exit -no_init`` session with
+two threads, prints its counts, and ends with ``PASS`` or ``FAIL`` and the number of misses. A check that
+cannot run (a missing database, a UPF line that does not read, a setting that is not found) fails.
 
 ==========================  ================================  ===============================================
 Target                      Script                            Inputs
 ==========================  ================================  ===============================================
-``make upf-check``          ``scripts/check_upf.tcl``         ``upf/qdb.upf``, the top's newest database
-``make scan-check``         ``scripts/check_scan.tcl``        each level's newest placed database
-``make floorplan-check``    ``scripts/check_floorplan.tcl``   each level's placed database, its floorplan
-                                                              database and its flow settings
+``make upf-check``          ``scripts/check_upf.tcl``         ``upf/qdb.upf``, the top's database
+``make scan-check``         ``scripts/check_scan.tcl``        each level's database
+``make floorplan-check``    ``scripts/check_floorplan.tcl``   each level's database, its floorplan database
+                                                              and its flow settings
+``make vt-check``           ``scripts/check_vt.tcl``          each level's database
+``make checks``             ``scripts/checks.mk``             all four on both levels
 ``make check-selftest``     ``scripts/checks.mk``             the bad inputs in ``tests/cases/checks/``
 ==========================  ================================  ===============================================
 
-The databases are those of the flow, under ``build/LEVEL/results/asap7/LEVEL/base/``. The newest by time of
-``3_place``, ``4_cts``, ``5_route`` and ``6_final`` is taken as the placed database. The tile must have one.
-The top is checked once it has one, and ``floorplan-check`` holds it to its floorplan database until then.
-``floorplan-check`` takes a placed database only if it is not older than the level's ``2_floorplan``, so a
-level whose floorplan was made again is held to the new floorplan database until it is placed again.
-A level without a database is reported as not checked. ``CHECK_LEVEL=qdb`` asks for the top alone, which
-then fails without a database. ``CHECK_DB``, ``CHECK_FLOORPLAN_DB``, ``CHECK_UPF``, ``CHECK_CONFIG``,
-``CHECK_DOC`` and ``CHECK_PIN_ORDER`` replace an input.
+The databases are those of the flow, under ``build/LEVEL/results/asap7/LEVEL/base/``. Each check reads the
+database of one stage, ``CHECK_STAGE_qdb_tile`` for the tile and ``CHECK_STAGE_qdb`` for the top (``synth``,
+``floorplan``, ``place``, ``cts``, ``route`` or ``final``). Both default to ``CHECK_STAGE``, which is
+``final``. ``CHECK_LEVELS`` names the levels of the scan, floorplan and SLVT checks (both by default). The
+UPF belongs to the top, so ``upf-check`` reads the top alone. A level whose database of that stage is missing
+fails with ``FAIL no database`` and the path. ``make signoff`` runs ``make checks`` on the final databases
+of both levels. CI runs the checks on the tile's placed database and the top's synthesised netlist, and
+leaves out the top's scan and floorplan checks, since it builds no layout of the top.
+
+Each target writes its log and one summary line to ``build/checks/``, named after the target
+(``scan-check-qdb.log``, ``scan-check-qdb.summary``). A group target (``scan-check`` and the others) runs
+every level even after one has failed, prints the summary lines and fails if one check failed.
+``make checks`` also writes them to ``build/checks/summary.txt``. A summary line gives the check, the level,
+the database, the verdict and the figures:
+
+.. code-block:: text
+
+   vt qdb_tile 3_place.odb PASS, SLVT 3.3% of 23166 cells (limit 28%), LVT 22400, SLVT 766, RVT 0
+
+A check that ends without a summary line fails, and so does one that exits 0 without ``PASS`` in it.
+``CHECK_DB``, ``CHECK_FLOORPLAN_DB``, ``CHECK_STAGE``, ``CHECK_UPF``, ``CHECK_CONFIG``, ``CHECK_DOC`` and
+``CHECK_PIN_ORDER`` give the inputs when a script is called directly.
 
 UPF
 ---
@@ -79,8 +95,9 @@ The check holds the UPF and the netlist to each other:
   whose input cone reads exactly the signal's sources, the ``scan_mode`` port and the ``u_power.iso_active``
   register; the polarity is then left to the isolation simulation.
 - No clamp is inside a tile or placed over one, and no clamp serves two outputs.
-- Once the netlist has supply nets, every supply pin is on its domain's supply: ``VDD_SE`` for the tiles'
-  ``VDD``, ``VDD`` for every other instance, and ``VSS`` for every ground pin.
+- Every supply pin is on its domain's supply: ``VDD_SE`` for the tiles' ``VDD``, ``VDD`` for every other
+  instance, and ``VSS`` for every ground pin. A database of any stage after synthesis without supply nets
+  fails.
 
 Run on the top's floorplan database (run of the top's floorplan, before placement):
 
@@ -91,8 +108,8 @@ Run on the top's floorplan database (run of the top's floorplan, before placemen
    check_upf: supply pins checked on 3 supply nets, 0 off their domain's supply
    check_upf: PASS
 
-On the synthesised netlist, which has no supply nets, the same counts are printed and the supply pins are
-not checked, which the check notes.
+On the synthesised netlist (``CHECK_STAGE_qdb=synth``), which has no supply nets, the same counts are printed
+and the supply pins are not checked, which the check notes and the summary line states.
 
 Scan chains
 -----------
@@ -128,7 +145,6 @@ Run on the tile's placed database at QDEPTH 15:
    check_scan: chain 7 scan_in[7] to scan_out[7]: 846 flip-flops, inverting 0
    check_scan: scan flip-flops 6775, on chains 6775, chains 8 of 8
    check_scan: PASS
-   check_scan: qdb not checked: no placed database in build/qdb/results/asap7/qdb/base
 
 Floorplan targets
 -----------------
@@ -140,7 +156,8 @@ Utilisation 58%               tile   ``TILE_UTILISATION`` is 0.58, and the cells
                                      database (synthesised, with their scan flip-flops, without taps)
                                      cover 57% to 59% of the core
 Pins                          tile   every signal pin on the north edge, on M3 or M5
-Layers M1 to M6               tile   ``MAX_ROUTING_LAYER`` is M6; no pin and no wire above M6
+Layers M1 to M6               tile   ``MAX_ROUTING_LAYER`` is M6; no pin and no wire (routing or grid)
+                                     above M6
 Outline about 5:1             top    die width over height from 4.5 to 5.5
 Tiles in a row                top    eight tiles with one y and one height, channels above 0 and at
                                      most 10 um; margins from the tile row to the west, east and south
@@ -153,7 +170,7 @@ West edge                     top    ``core_clk``, ``scan_clk``, ``scan_mode``, 
 North edge                    top    every ``rast_``, ``ret_``, ``disp_`` and ``cmpl_`` port, west to east
                                      in the order of the pin order file (``QDB_PIN_ORDER``), which lists
                                      each of them once and no other port; any other signal pin fails
-Layers M1 to M7               top    ``MAX_ROUTING_LAYER`` is M7; no signal pin or wire above M7
+Layers M1 to M7               top    ``MAX_ROUTING_LAYER`` is M7; no signal pin or signal wire above M7
 Keep-outs                     top    no row, and once placed no cell, within ``MACRO_ROWS_HALO_X`` by
                                      ``MACRO_ROWS_HALO_Y`` of a tile or an SRAM; before placement the
                                      taps are held to it
@@ -161,11 +178,11 @@ Keep-outs                     top    no row, and once placed no cell, within ``M
 
 Settings are read from the level's ``config.mk`` and ``floorplan.mk``, the last assignment winning. The pin
 order file has one ``group port`` pair a line, with comments after ``#``; any other line fails the check. The
-first 40 misses of each kind (outline, west, north, order, input) are printed, and the rest counted.
+first 40 misses of each kind (outline, west, north, order, input) are printed, and the rest counted. A
+database older than the level's floorplan database is of an earlier floorplan, and fails.
 
 Run on the tile at ``TILE_WIDTH`` 78.03 (its final database) and on the top's floorplan database of the 5:1
-floorplan (``make floorplan-check``; the top's placed databases were those of the first full pass, older than
-its floorplan database, so the check took the floorplan database):
+floorplan:
 
 .. code-block:: text
 
@@ -175,7 +192,6 @@ its floorplan database, so the check took the floorplan database):
    check_floorplan: signal pins 473, on the north edge on M3 or M5 473
    check_floorplan: MAX_ROUTING_LAYER M6
    check_floorplan: PASS
-   check_floorplan: qdb has no placed database of its current floorplan
    check_floorplan: qdb database build/qdb/results/asap7/qdb/base/2_floorplan.odb
    check_floorplan: die 690.174 x 141.210 um
    check_floorplan: outline ratio 4.89:1 (690.174 x 141.210 um), target 4.5 to 5.5
@@ -192,44 +208,82 @@ its floorplan database, so the check took the floorplan database):
    check_floorplan: keep-outs of 1.0 x 1.0 um clear around 10 of 10 macros
    check_floorplan: PASS
 
+SLVT share
+----------
+
+The specification allows at most 28% of a level's cells to be SLVT (``CHECK_SLVT_MAX_PCT``). The check counts
+the standard cells of one database by the flavour in the cell name (``_ASAP7_75t_L``, ``_SL``, ``_R``), with
+taps, fillers and decaps left out, and fails when the SLVT share is above the limit or when the database has no
+standard cell. The repairs after placement add and resize cells, so the share that counts is the final
+database's.
+
+Run on the tile's placed database (``CHECK_STAGE_qdb_tile=place``, as in CI):
+
+.. code-block:: text
+
+   check_vt: cells 23166, LVT 22400, SLVT 766, RVT 0, SLVT share 3.3%, limit 28%
+   check_vt: PASS
+
 Bad inputs
 ----------
 
 ``make check-selftest`` runs each check on a bad input and passes only when the check fails with the
-message that names the damage. The damaged databases are copies in ``build/checks/selftest/``.
+message that names the damage. The damaged databases are copies in ``build/checks/selftest/``. The tile's and
+the top's databases are those of ``CHECK_STAGE_qdb_tile`` and ``CHECK_STAGE_qdb``.
 
-======  ==========================================  ============================================================
-Check   Bad input                                   Expected message
-======  ==========================================  ============================================================
-UPF     ``upf_output_left_out.sed``: the UPF        ``u_tile0/tc_valid: covered by 0 isolation strategies``
-        without ``tc_valid`` among the clamped
-        outputs
-Scan    ``cut_chain.tcl``: the tile's placed        ``chain 3: cut after scan_in[3]``
-        database with SI of chain 3's first
-        flip-flop disconnected
-Pins    ``pin_south.tcl``: the tile's placed        ``pin d_valid[0]: on the south edge``
-        database with ``d_valid[0]`` moved to the
-        south edge
-Layers  ``tile_config_m7.mk``: a tile               ``MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk``
-        configuration with MAX_ROUTING_LAYER M7
-West    ``core_clk_north.tcl``: the top's           ``pin core_clk: on the north edge, not on the west edge``
-        synthesised database laid out as the
-        floorplan states it (die and tile row
-        from ``flow/qdb/geometry.tcl``, pins on
-        their edges, the north ones in the pin
-        order), then ``core_clk`` moved to the
-        north edge
-======  ==========================================  ============================================================
+========  ==========================================  ============================================================
+Check     Bad input                                   Expected message
+========  ==========================================  ============================================================
+UPF       ``upf_output_left_out.sed``: the UPF        ``u_tile0/tc_valid: covered by 0 isolation strategies``
+          without ``tc_valid`` among the clamped
+          outputs, on the top's database
+Supplies  the top's synthesised netlist given as its  ``MISS no supply nets in`` the netlist ``(stage final)``
+          final database, so without supply nets
+Scan      ``cut_chain.tcl``: the tile's database      ``chain 3: cut after scan_in[3]``
+          with SI of chain 3's first flip-flop
+          disconnected
+Pins      ``pin_south.tcl``: the tile's database      ``pin d_valid[0]: on the south edge``
+          with ``d_valid[0]`` moved to the south
+          edge
+Layers    ``tile_config_m7.mk``: a tile               ``MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk``
+          configuration with MAX_ROUTING_LAYER M7
+Wire      ``wire_m7.tcl``: the tile's database with   ``d_valid[0] has a wire on M7, above M6``
+          a wire on M7 added to the net of
+          ``d_valid[0]``
+Stale     copies of the tile's database and of its    ``stale.odb is older than`` the floorplan copy
+          floorplan database, the first an hour
+          older
+West      ``core_clk_north.tcl``: the top's           ``pin core_clk: on the north edge, not on the west edge``
+          synthesised database laid out as the
+          floorplan states it (die and tile row from
+          ``flow/qdb/geometry.tcl``, pins on their
+          edges, the north ones in the pin order),
+          then ``core_clk`` moved to the north edge
+SLVT      ``slvt_over.tcl``: the tile's database      ``is over 28%``
+          with cells swapped to their SLVT twins
+          until 40% are SLVT
+Missing   the UPF, scan, floorplan and SLVT checks    ``FAIL no database`` and the path of ``6_final.odb`` in
+          of the top through their make targets on    that folder
+          an empty build folder at stage ``final``
+========  ==========================================  ============================================================
 
-Run:
+Run in CI's stages (the tile's placed database, the top's synthesised netlist):
 
 .. code-block:: text
 
    check-selftest: upf: failed as expected: u_tile0/tc_valid: covered by 0 isolation strategies
+   check-selftest: supplies: failed as expected: MISS no supply nets in build/qdb/results/asap7/qdb/base/1_synth.odb (stage final)
    check-selftest: scan: failed as expected: chain 3: cut after scan_in[3]
    check-selftest: pins: failed as expected: pin d_valid[0]: on the south edge
    check-selftest: layers: failed as expected: MAX_ROUTING_LAYER M7 in tests/cases/checks/tile_config_m7.mk
+   check-selftest: wire: failed as expected: d_valid[0] has a wire on M7, above M6
+   check-selftest: stale: failed as expected: build/checks/selftest/stale.odb is older than build/checks/selftest/stale_floorplan.odb
    check-selftest: west: failed as expected: pin core_clk: on the north edge, not on the west edge
+   check-selftest: slvt: failed as expected: is over 28%
+   check-selftest: missing-upf: failed as expected: FAIL no database build/checks/selftest/empty/qdb/results/asap7/qdb/base/6_final.odb
+   check-selftest: missing-scan: failed as expected: FAIL no database build/checks/selftest/empty/qdb/results/asap7/qdb/base/6_final.odb
+   check-selftest: missing-floorplan: failed as expected: FAIL no database build/checks/selftest/empty/qdb/results/asap7/qdb/base/6_final.odb
+   check-selftest: missing-vt: failed as expected: FAIL no database build/checks/selftest/empty/qdb/results/asap7/qdb/base/6_final.odb
    check-selftest: ir: failed as expected: IR SUM FAIL
    check-selftest: every check failed on its bad input
 
@@ -274,5 +328,8 @@ Not checked
 - The scan check's run shown above is of the tile alone. On the top it was run on a scratch copy of a global
   placement, stitched with the flow's own script (6 chains of 742 and 743 flip-flops, 64 of 64 tile chains
   through the top, PASS), not on the strip floorplan with the tile chains' scan gates.
-- Signal wires above the top routing layer are held only where the database has them, that is after routing.
+- Before routing, only the pins and the power grid are held to the top routing layer. On a routed database each
+  net's routing is read as well (the tile's routed database built at ``33bf668``: 23,618 nets, none above M6,
+  9 s).
+- The top's UPF, scan, floorplan and SLVT checks have not run on a final layout of the top.
 - The isolation behaviour itself is shown by the four-state simulation, not here.

@@ -56,6 +56,9 @@ Tile figures are from run final17 (commit `6a716db`) and its whole sign-off run 
 or from final14 (commit `ee6ca93`, runs/qdb_tile-final14.rst) where marked; top figures from run 28 (commit
 `544ccdf`) and its whole sign-off run (runs/qdb-run28.rst), or from run 25 (runs/qdb-run25.rst) where marked. Each run of either level has a row in
 `runs/runs.csv` (stage reached, WNS, TNS, worst hold, overflow, DRC count, cell area, utilisation, cells).
+The outline, channel, pin edge, isolation, SLVT and scan chain figures are taken from the final layouts of both
+levels: `make signoff` runs the UPF, scan, floorplan and SLVT checks on them and writes one line for each
+check and level to `build/checks/summary.txt`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -63,9 +66,10 @@ or from final14 (commit `ee6ca93`, runs/qdb_tile-final14.rst) where marked; top 
 | Latency, accept to dispatch | at most 8 cycles | 7 cycles | sign-off bench, run test=latency (final14) |
 | Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | CI steps at commit `c29ddd4` (build/ci-reset-test), final14 |
 | Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | sign-off mutants (doc/mutants.rst) |
-| Outline ratio | about 5:1 (check 4.5 to 5.5) | 4.89:1, 690.174 x 141.21 um, 97,459.5 um2 (limit 100,000) | `make floorplan-check`, run 25's floorplan |
-| Channels | at most 10 um | 7.938 um; margins 5.184, 5.184, 5.4 um | `make floorplan-check`, run 25 |
-| Pin edges | clock, test and AXI west; wide interfaces north in order | 244 west, 2,740 north in the pin order file's order | `make floorplan-check`, run 25 |
+| Outline ratio | about 5:1 (check 4.5 to 5.5) | to be filled from run 31 (run 25's floorplan: 4.89:1, 690.174 x 141.21 um, 97,459.5 um2, limit 100,000) | `make signoff`, floorplan check on the final layout |
+| Channels | at most 10 um | to be filled from run 31 (run 25's floorplan: 7.938 um; margins 5.184, 5.184, 5.4 um) | `make signoff`, floorplan check on the final layout |
+| Pin edges | clock, test and AXI west; wide interfaces north in order | to be filled from run 31 (run 25's floorplan: 244 west, 2,740 north in the pin order file's order) | `make signoff`, floorplan check on the final layout |
+| Isolation and supplies | one clamp on VDD for each tile output; each supply pin on its domain's supply | to be filled from run 31 | `make signoff`, UPF check on the top's final layout |
 | Tile die area | at most 7,200 um2 | 7,121 um2 (78.03 x 91.26 um) | final17, sign-off goals |
 | Tile utilisation | 58% at the start | 57.83% at the floorplan (final14); 60.7% routed (sign-off) | final17 |
 | Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised (final14), 23,703 placed | final17 |
@@ -80,8 +84,8 @@ or from final14 (commit `ee6ca93`, runs/qdb_tile-final14.rst) where marked; top 
 | Top port skew | 58.8 ps | open: 77.7 ps at SS, 434 of 3,427 port registers over (rows P-20, P-21) | run 28 |
 | Top setup / hold, clocks, DRC, LVS, IR | sign-off | open: setup -10.7 ps at SS, hold +10.0 ps at FF, clock slew 135.2 ps at TT, 4 router and 1 DRC marker, LVS pass, IR 1.72% | run 28 |
 | Clock insertion from `core_clk` | reported (cap withdrawn) | register mean 705.4 ps at SS, 558.0 ps at TT, 472.3 ps at FF (sign-off's clocks figures) | run 28 |
-| SLVT share | at most 28% | tile 3.4%; top 7.3% at placement | final14, run 25 |
-| Scan chains | 8 a tile, 6 in the top | scan shift on the final netlists: 70 of 70 chains (6 top, 64 tile), 911 shifts | run 28 (runs/qdb-run28-sims.txt) |
+| SLVT share | at most 28% | to be filled from run 31 (at placement: tile 3.4%, final14; top 7.3%, run 25) | `make signoff`, SLVT check on the final layouts |
+| Scan chains | 8 a tile, 6 in the top | to be filled from run 31 (chain check); scan shift on the final netlists: 70 of 70 chains (6 top, 64 tile), 911 shifts | `make signoff`, scan check on the final layouts; run 28 (runs/qdb-run28-sims.txt) |
 | Isolation proof, scan shift, reset X check | pass | ISO, SCAN, XPROP PASS on run 28's final netlists (not signed off); on run 24b and final13 at the first floorplan | runs/qdb-run28-sims.txt, runs/sims-*.log |
 | Protocol models | each visit released once, in order, after its quads; no slot reused while held; no deadlock | no counterexample; messages 103,831 states, pipeline 965,084 states (119.2 s); each planted fault fails | `make model` at `52da49b` (doc/protocol_models.rst) |
 
@@ -100,8 +104,8 @@ Closed:
 - Tile at the strip's outline (final14): SIGNOFF PASS in a whole sign-off run, views for the top one corner a
   session.
 - Top floorplan at the strip (4.89:1), pins by edge, clock mux and scan gates at the west end, clock trunk to
-  the band's centre; floorplan check with the ratio, channels and pin edges in CI, seen to fail on
-  `core_clk` on the north edge.
+  the band's centre; floorplan check with the ratio, channels and pin edges, seen to fail on `core_clk` on
+  the north edge.
 - Hold repair: scan links to 10 ps (the cause of most of the first pass's hold buffers,
   runs/qdb-hold-study.rst); the clock-skew ECO selects its registers by query.
 - Hand-off views (`make handoff`) and IR maps (`make ir-maps`), tried on the first floorplan's build (run 24b,
@@ -116,7 +120,8 @@ Open:
   the clock-balance feeders of `200c9e1` among the causes (row P-21). `155670e` is not yet in a layout. The clock-slew buffers of the skew stage delay their registers by about 10 ps, past the port-skew
   limit where those registers are port registers (row P-20).
 - Sign-off's rtl check passes on run 28 (row P-18 closed).
-- `make signoff` on an empty build and release 1.0: not passed.
+- `make signoff` on an empty build and release 1.0: not passed. The UPF, scan, floorplan and SLVT checks have
+  not yet run on a final layout of the top.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
 - Clock insertion at SS, TT and FF: tile pins measured only on the skew stage's trial on run 25's layout
@@ -139,7 +144,7 @@ Python module (`$PYTHON_EXE`, GDS check of the hand-off), and Python 3 with pyte
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test, which `.ci/run` calls: model test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through placement, early sign-off at both levels, UPF, scan and floorplan checks and their self-test |
+| `make test` | the landing test, which `.ci/run` calls: model test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through placement, early sign-off at both levels, UPF, scan, floorplan and SLVT checks and their self-test (scope below) |
 | `make model`, `make model-faults` | the protocol models in rumur (outside CI), and each planted fault seen to fail |
 | `make qdb_tile-final`, `make qdb-place` | the flow of one level up to a stage (synth, floorplan, place, cts, route, final) |
 | `make qdb_tile-views` | the tile's LEF and Liberty for the top, one corner per session |
@@ -147,14 +152,23 @@ Python module (`$PYTHON_EXE`, GDS check of the hand-off), and Python 3 with pyte
 | `make qdb-hold-placed`, `make qdb-hold-routed` | the top's hold repair one mode and corner a session, and routing again after it (part of `make qdb-final`) |
 | `make qdb-clean-routed` | the top's clean stage after the routed step: corner-spacing patches and routing rounds (part of `make qdb-final`) |
 | `make qdb-skew-routed` | the top's skew stage after the clean stage (`flow/qdb/skew_stage.sh`): clock-slew buffers, private copies on failing input-port paths, port buffers, late port registers or their clock gates moved up the tree where their whole net moves; hold and setup sessions before and after routing with every other net held (part of `make qdb-final`) |
-| `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the netlist simulations, flat timing and the VDD_SE drop sum |
+| `make signoff` | every result from committed files: both levels to GDS, a whole sign-off run of each, the UPF, scan, floorplan and SLVT checks on the final layouts of both levels (`build/checks/summary.txt`), the netlist simulations, flat timing and the VDD_SE drop sum; every step runs, and the target fails if one failed |
 | `make handoff` | the hand-off views of both levels into `build/handoff` with a generated manifest (Integration notes, Views) |
 | `make ir-maps` | pictures of the static drop of each rail from the last whole sign-off runs, into `runs/img` |
 | `make iso-sim`, `scan-sim`, `xprop-sim`, `flat-timing` | the project's netlist simulations and flat timing |
-| `make upf-check`, `scan-check`, `floorplan-check`, `check-selftest` | the project's structural checks |
+| `make upf-check`, `scan-check`, `floorplan-check`, `vt-check`, `checks` | the project's structural checks on the databases of one stage of each level (`CHECK_STAGE_qdb_tile`, `CHECK_STAGE_qdb`, both `final` unless named) and the levels in `CHECK_LEVELS`; `checks` runs all four on both levels; a missing database fails |
+| `make check-selftest` | each structural check on its bad inputs, a missing database among them |
 | `make power-sources` | the bump feed points of the top's drop analysis, from its floorplan, into `signoff/qdb.toml` |
 | `scripts/run_excerpts.sh RUN` | excerpts of the top's last whole sign-off run and its routing log (verdicts, worst paths, congestion, figures) |
 | `ARRIVAL_CORNER=SS ... sta -exit scripts/clock_arrivals.tcl` | the top's tile clock pin arrivals and register mean from the final netlist and sign-off extraction (usage in the file) |
+
+CI builds the tile through placement and the top only to synthesis, to keep the landing test near 20 minutes.
+Its structural checks read the tile's placed database and the top's synthesised netlist. The UPF check there
+leaves out the supply pins, since the netlist has no supply nets yet, and the SLVT check gives the top's share
+at synthesis. The top's scan and floorplan checks are outside CI's scope: the top's chains are stitched and
+its die and pins made only by its own floorplan and placement, which CI does not build. `make signoff` runs
+all four checks on the final layouts of both levels. In CI the floorplan check's self-test lays the top's
+synthesised netlist out as the floorplan states it.
 
 ## Layout
 
