@@ -32,11 +32,18 @@ Each target writes its log and one summary line to ``build/checks/``, named afte
 (``scan-check-qdb.log``, ``scan-check-qdb.summary``). A group target (``scan-check`` and the others) runs
 every level even after one has failed, prints the summary lines and fails if one check failed.
 ``make checks`` also writes them to ``build/checks/summary.txt``. A summary line gives the check, the level,
-the database, the verdict and the figures:
+the database, the verdict and the figures. ``make checks`` on the tile's final database built at ``33bf668``,
+with no layout of the top:
 
 .. code-block:: text
 
-   vt qdb_tile 3_place.odb PASS, SLVT 3.3% of 23166 cells (limit 28%), LVT 22400, SLVT 766, RVT 0
+   upf qdb 6_final.odb FAIL, no database build/qdb/results/asap7/qdb/base/6_final.odb
+   scan qdb_tile 6_final.odb PASS, chains 8 of 8, 846 to 847 flip-flops a chain, scan flip-flops on chains 6775 of 6775, SE pins off scan_en 0
+   scan qdb 6_final.odb FAIL, no database build/qdb/results/asap7/qdb/base/6_final.odb
+   floorplan qdb_tile 6_final.odb PASS, die 78.030 x 90.990 um, utilisation 57.88% at the floorplan, signal pins on the north edge on M3 or M5 473 of 473, nets with a wire above M6 0 of 23694 routed, MAX_ROUTING_LAYER M6
+   floorplan qdb 6_final.odb FAIL, no database build/qdb/results/asap7/qdb/base/6_final.odb
+   vt qdb_tile 6_final.odb PASS, SLVT 3.3% of 23529 cells (limit 28%), LVT 22762, SLVT 767, RVT 0
+   vt qdb 6_final.odb FAIL, no database build/qdb/results/asap7/qdb/base/6_final.odb
 
 A check that ends without a summary line fails, and so does one that exits 0 without ``PASS`` in it.
 ``CHECK_DB``, ``CHECK_FLOORPLAN_DB``, ``CHECK_STAGE``, ``CHECK_UPF``, ``CHECK_CONFIG``, ``CHECK_DOC`` and
