@@ -14,39 +14,31 @@ with OpenROAD-flow-scripts and the project's own hook scripts. The block is a st
 The block is **not signed off at the strip floorplan**, and release 1.0 is not made. Figures below are of
 commit `544ccdf` or later, each with its run.
 
-- Tile: final17, built by `make` from an empty build with the routed hold stage (run 27's tile, commit
-  `6a716db`; the tile's files are unchanged since), gives SIGNOFF PASS in a whole recorded sign-off run: 27
-  passed, setup +6.1 ps at SS, hold +8.8 ps at FF, IR 0.36% (runs/qdb_tile-final17.rst).
-- Top run 28 (`544ccdf`: synthesis maps register arrays to registers; final17's views): whole sign-off run
-  SIGNOFF FAIL, 23 passed (runs/qdb-run28.rst). Passed: rtl (row P-18 closed), equiv, gatesim, lvs, levels,
-  ir 1.72%, mutants and the rest. Failed: slack (setup -10.7 ps at SS on `rst_n` to a retire gate's enable,
-  9 endpoints, row P-19; hold +10.0 ps), clocks (port skew 77.7 ps against 58.8 ps and clock slew 135.2 ps
-  after the skew stage's register moves, row P-20), electrical (2 pins over 320 ps of slew, row P-22),
-  routing and drc (4 corner-spacing markers, 1 M3.S.6 marker, row P-23).
-- Fixes since run 28, each judged in scratch runs, all but `155670e` in run 29: the skew
-  stage reads parasitics again after each change and gives registers short of setup on input-port paths
-  step buffers on their clocks (`215a3b7`); its register moves keep the net above free of long wires, the
-  tree stage's feeders stand beside their sources, and the routed setup session repairs slew on the
-  `scan_en` net and buffers nets left over 290 ps (`200c9e1`); corner patches on M4 and M5 (`90468d7`) and
-  free rounds at the end of the skew stage (`198de9b`); no register move to a far clock net (`155670e`). In
-  run 29 the skew stage's moves made the moved registers later (Design review, row P-20), which `155670e`
-  stops, and the feeders of `200c9e1` failed (row P-21) and were taken back (`07638dd`). Run 30, from the tree
-  stage of run 29's build at `200672b`, is in progress.
-- Run 29 and tile final18, from an empty build folder (`198de9b` for the top's routed stages; runs/qdb-run29.rst):
-  tile SIGNOFF PASS, 27 passed (setup +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc
-  pass with the M4 patches and the skew stage's free round; failed slack (setup -5.3 ps), clocks (port skew
-  97.6 ps, clock slew 348.0 ps at `g_clamp[7].u_iso_hold`) and electrical (466.0 ps at clock leaf inputs behind
-  the feeders of `200c9e1`, row P-21), and record. Neither sign-off run was recorded.
-- Run 27 (`6a716db`): SIGNOFF FAIL, 25 passed; setup -97.8 ps on `rst_n` to `g_clamp[7].u_iso_hold`
-  (runs/qdb-run27.rst).
+- RTL changed at `33bf668`: a credit pulse is taken only if the core held a quad in the pulse's own cycle
+  (Design review, row P-24), and a region's slot is {ry[0], (rx + 47 ry[6:1]) mod 64}, so that two regions of
+  one slot are at least 44 visits apart in any raster walk over a rectangle of regions (row P-3). Bench,
+  coverage and mutants pass on it; the model tests pass.
+- The top's drop analysis takes its feed points from one 50 um bump array (row P-25), and `make signoff` runs
+  the project's UPF, scan, floorplan and SLVT checks on the final databases of both levels (row P-26).
+- Run 31: both levels from an empty build folder in a clean clone at the RTL of `33bf668` (tile at
+  `33bf668`, top from synthesis at `bc08c6c`, whose flow files are those of `773ba6b`), in progress. It is the
+  first layout of the RTL change, of the clock-slew copies of `342dfc1` (row P-20) and of the routed setup
+  margin of 40 ps.
+- Run 29 and tile final18 (RTL before `33bf668`; runs/qdb-run29.rst): tile SIGNOFF PASS, 27 passed (setup
+  +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc pass; failed slack (setup -5.3 ps),
+  clocks (port skew 97.6 ps, clock slew 348.0 ps at `g_clamp[7].u_iso_hold`), electrical (466.0 ps at clock
+  leaf inputs behind the feeders of `200c9e1`, taken back at `07638dd`, row P-21) and record. Neither sign-off
+  run was recorded.
+- Run 28 (`544ccdf`; runs/qdb-run28.rst): SIGNOFF FAIL, 23 passed; setup -10.7 ps at SS on `rst_n` to a retire
+  gate's enable (row P-19), port skew 77.7 ps and clock slew 135.2 ps after the skew stage's register moves
+  (row P-20), 2 pins over 320 ps of slew (row P-22), 4 corner-spacing and 1 DRC marker (row P-23).
+- Tile final17 (`6a716db`, RTL before `33bf668`): SIGNOFF PASS in a whole recorded sign-off run, 27 passed
+  (runs/qdb_tile-final17.rst).
 
-The tile final14 at the strip's outline (78.03 x 91.26 um) and both levels at the first floorplan (tile
-final13, top run 24b, commit `9d10fdd`; 3.96:1, clock and tile scan pins on the north edge, which the
-requirements' Floorplan section does not allow) gave SIGNOFF PASS in whole runs; those figures are kept below
-where the strip has none, and are marked. The pending list holds `strip_signoff`.
+The pending list holds `strip_signoff`.
 
-The RTL was frozen at `8627d9b` and changed once since, at `b88fed1`, for the tile scan chains' gates at the
-west pins (Design review, row R3-1); it is frozen again there. The distribution channel's pin order
+The RTL was frozen at `8627d9b` and changed since at `b88fed1` (the tile scan chains' gates at the west pins,
+row R3-1) and at `33bf668` (rows P-3 and P-24). The distribution channel's pin order
 `flow/qdb/pin_order.txt` last changed at `9304846`, when the clock and scan pins left the north edge
 (requirements, Floorplan).
 
