@@ -15,30 +15,31 @@ The block holds the eight tiles, seven channels and a margin at each end in one 
 - block width = 2 x 5.184 + 8 w + 7 x 7.938 um;
 - block height = 5.4 + h + 44.55 um.
 
-A tile width w of 78.03 um (1,445 sites of 0.054 um) gives a block of 690.174 x 141.21 um, 4.89:1, against
-the requirement of about 5:1.
+A tile width w of 78.03 um (1,445 sites of 0.054 um) gives a block of 690.174 x 140.94 um, 4.90:1, against
+the requirement of about 5:1 (run 31's floorplan).
 
-The height h follows from the synthesised cell area at the starting utilisation of 58%. Each flip-flop is
-counted at the area of its scan twin (SDFH), since the swap to scan flip-flops is made at the floorplan. The
-core keeps a margin of 1.08 um (4 rows) on each side and is rounded up to whole rows of 0.27 um:
+The height h follows from the synthesised cell area at the starting utilisation of 58%, so it moves by whole
+rows when QDEPTH or the RTL changes. Each flip-flop is counted at the area of its scan twin (SDFH), since the
+swap to scan flip-flops is made at the floorplan. The core keeps a margin of 1.08 um (4 rows) on each side
+and is rounded up to whole rows of 0.27 um. At the RTL of ``33bf668`` (run 31):
 
 - core width = 78.03 - 2 x 1.08 = 75.87 um;
-- core height = 3,909.0 / 0.58 / 75.87 = 88.83 um, rounded up to 330 rows = 89.1 um;
-- die height = 89.1 + 2 x 1.08 = 91.26 um.
+- core height = 3,900.6 / 0.58 / 75.87 = 88.64 um (328.3 rows), rounded up to 329 rows = 88.83 um;
+- die height = 88.83 + 2 x 1.08 = 90.99 um.
 
-==============================  ===========================================================
-Figure                          Value at QDEPTH 15
-==============================  ===========================================================
-Synthesised cells               22,895 (6,775 flip-flops)
-Cell area with scan twins       3,909.0 um2
-Core                            75.87 x 89.1 um, 330 rows of 1,405 sites, 6,760.0 um2
-Die                             78.03 x 91.26 um, 7,121.0 um2 (limit 7,200 um2)
-Utilisation at the floorplan    57.83% (floorplan check)
-Cell area at sign-off           4,062.7 um2, 60.1% of the core
-==============================  ===========================================================
+==============================  ================================================================================
+Figure                          Value at QDEPTH 15, RTL of ``33bf668``
+==============================  ================================================================================
+Synthesised cells               22,785 (6,775 flip-flops)
+Cell area with scan twins       3,900.6 um2
+Core                            75.87 x 88.83 um, 329 rows of 1,405 sites, 6,739.5 um2
+Die                             78.03 x 90.99 um, 7,100.0 um2 (limit 7,200 um2)
+Utilisation at the floorplan    57.88%, 22,792 cells of 3,900.9 um2 (run 31's floorplan check)
+Cell area at sign-off           4,062.7 um2, 60.1% of final14's core of 6,760.0 um2 (RTL before ``33bf668``)
+==============================  ================================================================================
 
-``flow/qdb_tile/outline.tcl`` computes the outline in each run from ``TILE_WIDTH``, ``TILE_UTILISATION``
-and ``TILE_MARGIN``, so the height follows QDEPTH and the RTL.
+``flow/qdb_tile/outline.tcl`` computes the outline in each run from the synthesised netlist, ``TILE_WIDTH``,
+``TILE_UTILISATION`` and ``TILE_MARGIN``.
 
 Pin order
 ---------

@@ -1,7 +1,7 @@
 Top floorplan
 =============
 
-The block ``qdb`` is a strip of 690.174 x 141.21 um with the eight hardened tiles ``u_tile0`` to ``u_tile7``
+The block ``qdb`` is a strip of 690.174 x 140.94 um with the eight hardened tiles ``u_tile0`` to ``u_tile7``
 in a row along its south edge and a band of standard cells above them. The band holds the top's logic: the
 input stage, scoreboard, both SRAMs, engine picker, completion merge, release walker, AXI registers, power
 control and the clamps on every tile output. Every wide interface leaves on the north edge. AXI, the clocks,
@@ -19,7 +19,8 @@ every tile's pins sit on the same tracks.
 =========================  ===========================================================================
 Figure                     Value and derivation
 =========================  ===========================================================================
-Tile                       78.03 x 91.26 um (abstract of run final14; Tile floorplan, Outline)
+Tile                       78.03 x 90.99 um (run 31's floorplan; Tile floorplan, Outline), its height set
+                           by the tile's synthesised cell area
 Tile pitch                 85.968 um: 78.03 + 8.0 rounded to a multiple of 0.432 um (199 steps)
 Channel                    85.968 - 78.03 = 7.938 um (limit 10 um)
 West and east margins      5.184 um (12 x 0.432 um)
@@ -27,15 +28,15 @@ South margin               5.4 um (20 rows)
 Band                       44.55 um above the tiles, 165 rows: the upright SRAMs (33.6 um) and a
                            routing channel of 8.79 um under them
 Die width                  2 x 5.184 + 7 x 85.968 + 78.03 = 690.174 um
-Die height                 5.4 + 91.26 + 44.55 = 141.21 um
-Ratio                      690.174 / 141.21 = 4.89 to 1 (requirement about 5:1, check 4.5 to 5.5)
-Die area                   97,459.5 um2 (limit 100,000 um2)
-Core                       5.184 to 684.99 um by 97.74 to 140.13 um: the band, 1.08 um north margin
+Die height                 5.4 + 90.99 + 44.55 = 140.94 um
+Ratio                      690.174 / 140.94 = 4.90 to 1 (requirement about 5:1, check 4.5 to 5.5)
+Die area                   97,273.1 um2 (limit 100,000 um2)
+Core                       5.184 to 684.99 um by 97.47 to 139.86 um: the band, 1.08 um north margin
 Rows                       157 rows of 679.806 um
 =========================  ===========================================================================
 
 The floorplan starts with a core from 5.4 um up, since ``initialize_floorplan`` refuses macros larger than the
-core (IFP-0002). Once the tiles are placed, ``flow/qdb/keepout.tcl`` removes the 342 rows under them and
+core (IFP-0002). Once the tiles are placed, ``flow/qdb/keepout.tcl`` removes the 341 rows under them and
 their halo and puts a blockage there, so the tile row has no rows, taps or rails. After global placement
 ``flow/qdb/band_core.tcl`` sets the core to the band, since the detailed placer indexes rows from the core's
 south edge.
@@ -137,7 +138,7 @@ The west edge carries, north to south:
 #. ``scan_clk`` and ``core_clk``, at the south end, beside the band's first rows where the clock trunk
    starts.
 
-They are spread over the band's height, from 97.66 to 140.71 um, each on an M4 track. A repair buffer on a net
+They are spread over the band's height, from 97.39 to 140.44 um, each on an M4 track. A repair buffer on a net
 from beside the tile row would have no row within reach of the detailed placer. ``flow/qdb/pins.tcl`` stops
 if a port is left without a place.
 
@@ -196,9 +197,9 @@ VDD_SE          14, 7 in each row over the tile row
 VSS             21
 ==============  ===========================================================================================
 
-The rows follow the tile's height. Those above are of the top's floorplan database built at commit 33bf668,
-whose tile is 78.03 x 90.99 um (329 rows for 3,900.6 um2 of cells), so the tile row's middle is at 50.895 um.
-With the 91.26 um tile of the outline table, every row lies 0.135 um higher.
+The rows follow the tile's height: the tile row's middle is at 5.4 + 90.99 / 2 = 50.895 um. Those above are
+of the top's floorplan database built at commit 33bf668, whose tile is 78.03 x 90.99 um as in run 31's
+floorplan (329 rows for 3,900.6 um2 of cells).
 
 By column, VDD_SE would stand in every other column, 100 um apart, and one or two tiles (by the columns'
 parity) would have no VDD_SE bump over them. The alternation in both directions puts a VDD_SE bump in every

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is delivered as one hardened partition ``qdb`` of 690.174 x 141.21 um, with eight hardened tiles
+The block is delivered as one hardened partition ``qdb`` of 690.174 x 140.94 um, with eight hardened tiles
 inside it. The chip places it under the GPU's distribution channel, with its north edge facing the channel and
 its west edge towards the chip's clock, test and register distribution. The behaviour at the ports is given in
 the Interface.
@@ -22,8 +22,8 @@ south       0
 east        0
 ==========  =====  =====  ============  ===========================================================
 
-The west pins lie beside the band, from 97.66 to 140.71 um, with ``core_clk`` and ``scan_clk`` at the south
-end. The north pins sit on their own M5 tracks at y = 141.21 um.
+The west pins lie beside the band, from 97.39 to 140.44 um, with ``core_clk`` and ``scan_clk`` at the south
+end. The north pins sit on their own M5 tracks at y = 140.94 um.
 
 The pin order file ``flow/qdb/pin_order.txt`` (``qdb/pin_order.txt`` in the hand-off) lists the north pins
 west to east, one ``group port`` pair a line, and lists no other port. It holds the distribution channel's

@@ -123,7 +123,7 @@ Results
 
 The final runs used the netlists of run 24b (flow of commit ``5ddcf3e``) and tile final13 (commit
 ``e999efd``), simulated at commit ``33624eb``, with sign-off's parasitics for flat timing. These netlists
-predate the tile chains' scan gates at the west edge and the tile at 78.03 x 91.26 um. No simulation has run
+predate the tile chains' scan gates at the west edge and the tile at 78.03 x 90.99 um. No simulation has run
 on the netlists of the strip floorplan yet.
 
 ==================  ==========================================================  =============================

@@ -5,7 +5,7 @@ The block ``qdb`` holds a top level on the always-on supply VDD and eight copies
 ``qdb_tile`` (``u_tile0`` to ``u_tile7``) on the switched supply VDD_SE. The top accepts quads, tracks region
 visits in a scoreboard, picks a tile for each quad, merges the tiles' completion records and releases visits
 to the ROP. Each tile costs its quads, picks one of its four cores, queues and dispatches the quads, and returns
-completion records. The block is a strip of 690.174 x 141.21 um, the tiles in a row along its south edge
+completion records. The block is a strip of 690.174 x 140.94 um, the tiles in a row along its south edge
 under a band that holds the top. Ports, formats, registers, ordering and isolation as seen from outside are
 given in the Interface.
 
@@ -362,9 +362,10 @@ M6 and the top on M1 to M7; M8 and M9 carry power only.
 ==================  ==========================  ============================================================
 Size                Value                       Derivation
 ==================  ==========================  ============================================================
-Tile core           75.87 x 89.1 um             3,909.0 um2 of cells (scan flip-flops counted) at 58% in
-                                                rows of 75.87 um: 330 rows of 0.27 um
-Tile die            78.03 x 91.26 um            core plus 1.08 um a side; 1,445 sites wide; 7,121.0 um2
+Tile core           75.87 x 88.83 um            3,900.6 um2 of cells (scan flip-flops counted) at 58% in
+                                                rows of 75.87 um: 329 rows of 0.27 um (RTL of 33bf668);
+                                                moves by whole rows with the synthesised area
+Tile die            78.03 x 90.99 um            core plus 1.08 um a side; 1,445 sites wide; 7,100.0 um2
                                                 (limit 7,200 um2)
 Channel             7.938 um                    tile pitch 85.968 um (78.03 + 8.0 rounded to 0.432 um)
                                                 less the tile; limit 10 um
@@ -372,14 +373,16 @@ Margins             5.184 um west and east,     tile row to the die edges
                     5.4 um south
 Band                44.55 um                    157 rows (42.39 um): the upright SRAMs (33.6 um) and a
                                                 routing channel of 8.79 um under them; 1.08 um over the
-                                                tiles' halo and 1.08 um to the north edge
-Block die           690.174 x 141.21 um         2 x 5.184 + 8 x 78.03 + 7 x 7.938 by
-                                                5.4 + 91.26 + 44.55; 97,459.5 um2 (limit 100,000 um2)
-Ratio               4.89:1                      requirement about 5:1
+                                                tiles (their 1 um halo in whole rows) and 1.08 um to the
+                                                north edge
+Block die           690.174 x 140.94 um         2 x 5.184 + 8 x 78.03 + 7 x 7.938 by
+                                                5.4 + 90.99 + 44.55; 97,273.1 um2 (limit 100,000 um2)
+Ratio               4.90:1                      requirement about 5:1
 ==================  ==========================  ============================================================
 
-Tile floorplan and Top floorplan derive these sizes and give the pins, grid and clock tree. The floorplan
-check gives the ratio, channels and margins on the floorplan database (Structural checks).
+The sizes are those of run 31's floorplan. Tile floorplan and Top floorplan derive them and give the pins,
+grid and clock tree. The floorplan check gives the ratio, channels and margins on the floorplan database
+(Structural checks).
 
 Both SRAMs stand upright at the band's centre, under the ``rast_`` and ``ret_`` pins. Each tile's clamps are
 fenced right above the tile, so each dispatch bus runs straight north from its tile pins through its clamps to

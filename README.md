@@ -4,8 +4,8 @@ Turda-QDB is the quad dispatch balancer of a variable-rate-shading GPU: it takes
 sends each to the least-loaded of 32 shader cores, counts their completions and releases screen-region visits
 to the ROP in order. It is one partition in ASAP7 at 850 MHz: a top level `qdb` on VDD with two 128x64 SRAMs,
 and eight copies of the hardened tile `qdb_tile` on the switched rail VDD_SE, built from SystemVerilog to GDS
-with OpenROAD-flow-scripts and the project's own hook scripts. The block is a strip of 690.174 x 141.21 um
-(4.89:1) with the wide interfaces on its north edge and AXI, clock and test pins on its west edge.
+with OpenROAD-flow-scripts and the project's own hook scripts. The block is a strip of 690.174 x 140.94 um
+(4.90:1) with the wide interfaces on its north edge and AXI, clock and test pins on its west edge.
 
 ![the block after the route stage of run 25: tiles along the south edge, the band above them](runs/img/qdb-route.png)
 
