@@ -164,17 +164,17 @@ synthesised netlist out as the floorplan states it.
 
 ## Scripts outside the build and CI
 
-These scripts are kept in the tree; no make target, flow stage or CI step runs them. Each ran at the commit
-named, on the databases of the run given.
+These scripts are kept in the tree; no make target, flow stage or CI step runs them. The commit is the
+script's last change; the run is the one whose record quotes it.
 
-| Script | What it did | Commit, run |
+| Script | What it did | Last changed, run |
 |---|---|---|
 | `runs/qdb-place3-repair.tcl` | trial repair (repair_design, repair_timing) on a placed top | `43b107b`, run place3 |
 | `scripts/hold_boundary.tcl`, `hold_buffers.tcl`, `hold_drift.tcl`, `tile_view_slew.tcl` | hold study: hold through each tile input, where hold buffers went, slack drift, tile view slews | `31c7e77` and `e9d19a4`, runs 24b and final13 (runs/qdb-hold-study.rst) |
 | `scripts/clock_arrivals.tcl` | tile clock pin arrivals and register mean from a final netlist | `e9d19a4`, skew-stage trial on run 25 (Integration notes) |
 | `scripts/run_excerpts.sh` | excerpts of a whole sign-off run and the routing log | `e9d19a4`, run 19b |
 | `flow/qdb/make_pin_order.tcl` | wrote `flow/qdb/pin_order.txt` (frozen) | `9304846` |
-| `flow/qdb/image.tcl` | layout pictures from a database | `2e22ce4` |
+| `flow/qdb/image.tcl` | layout pictures from a database (the flow's pictures now come from `flow/common/picture.tcl`) | `2e22ce4` |
 
 The ECO stages of the flow (hold, clean, skew) are flow stages, run by `make qdb-final`; no metal-only ECO
 script is kept.
