@@ -15,15 +15,15 @@ qdb,timed_endpoints,26228
 qdb,wire_length_um,405609
 qdb_tile,bench_accept_rate_pct,100
 qdb_tile,bench_dispatch_latency_cycles,7
-qdb_tile,cell_area_um2,4066.64
-qdb_tile,core_area_um2,6760.02
-qdb_tile,die_area_um2,7121.02
+qdb_tile,cell_area_um2,4058.11
+qdb_tile,core_area_um2,6739.53
+qdb_tile,die_area_um2,7099.95
 qdb_tile,excepted_endpoints,0
 qdb_tile,exceptions,1
-qdb_tile,hold_slack_ns,0.008806
+qdb_tile,hold_slack_ns,0.004298
 qdb_tile,period_ns,1.176
-qdb_tile,power_mw,1.84075
-qdb_tile,setup_slack_ns,0.006084
-qdb_tile,synth_cells,22895
-qdb_tile,timed_endpoints,28610
-qdb_tile,wire_length_um,139142
+qdb_tile,power_mw,1.84786
+qdb_tile,setup_slack_ns,0.012545
+qdb_tile,synth_cells,22785
+qdb_tile,timed_endpoints,28642
+qdb_tile,wire_length_um,141805
