@@ -248,10 +248,11 @@ Offset   Name           Access  Reset      Fields
 0x44     STATUS         RO      0x3        bit 0 ``iso_active``; bit 1 idle; bit 2 ``ERR_REGION`` non-zero;
                                             bit 3 ``ERR_RATE`` non-zero
 0x48     ERR_REGION     RO, W0  0          bits 15:0: completions of unknown regions, saturating; any
-                                            write clears it
+                                            write clears it; a count at the edge of the clear is dropped
 0x4C     ERR_RATE       RO, W0  0          bits 15:0: accepted quads with rate 7, saturating; any write
-                                            clears it. A rate-7 quad is counted one edge after it leaves
-                                            the input stage for stage 1
+                                            clears it; a count at the edge of the clear is dropped. A
+                                            rate-7 quad is counted one edge after it leaves the input
+                                            stage for stage 1
 0x60     BACKLOG0..7    RO      0          bits 15:0: P[t] of tile t
 -0x7C
 =======  =============  ======  =========  ==============================================================
