@@ -140,14 +140,15 @@ What the models leave out
 Results
 -------
 
-``make model`` at commit 52da49b (2 threads):
+``make model`` at commit 8fd906d (2 threads; rumur 2025.02.02 from Debian's package; the state counts equal
+those at 52da49b, since the models' two slots do not depend on the slot mapping):
 
 =================  ==========  ============  =======  ===========================
 Run                States      Rules fired   Seconds  Result
 =================  ==========  ============  =======  ===========================
-messages           103,831     416,695       3.3      no error
-pipeline           965,084     2,482,080     119.2    no error
-pipeline_wide      8,300,244   25,594,568    182.6    no error (drain not checked)
+messages           103,831     416,695       4.9      no error
+pipeline           965,084     2,482,080     157.5    no error
+pipeline_wide      8,300,244   25,594,568    252.0    no error (drain not checked)
 =================  ==========  ============  =======  ===========================
 
 No counterexample was found on the design, so no bench run was added. The failures met while the models were
@@ -160,7 +161,8 @@ Planted faults
 ``make model-faults`` makes a copy of a model with a sed script from ``tests/cases/model/``, which turns one
 fault switch on, and passes only when the copy fails on the property named in the script's ``# expect:`` line.
 It also feeds a verifier log cut before its summary (``tests/cases/model/cut.log``) to the log parser, which
-must reject it. Results of ``make model-faults`` at commit 52da49b:
+must reject it. Results of ``make model-faults`` at commit 52da49b, and again at 8fd906d with the same
+results:
 
 .. list-table::
    :header-rows: 1

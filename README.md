@@ -79,7 +79,7 @@ check and level to `build/checks/summary.txt`.
 | SLVT share | at most 28% | to be filled from run 31 (at placement: tile 3.4%, final14; top 7.3%, run 25) | `make signoff`, SLVT check on the final layouts |
 | Scan chains | 8 a tile, 6 in the top | to be filled from run 31 (chain check); scan shift on the final netlists: 70 of 70 chains (6 top, 64 tile), 911 shifts | `make signoff`, scan check on the final layouts; run 28 (runs/qdb-run28-sims.txt) |
 | Isolation proof, scan shift, reset X check | pass | ISO, SCAN, XPROP PASS on run 28's final netlists (not signed off); on run 24b and final13 at the first floorplan | runs/qdb-run28-sims.txt, runs/sims-*.log |
-| Protocol models | each visit released once, in order, after its quads; no slot reused while held; no deadlock | no counterexample; messages 103,831 states, pipeline 965,084 states (119.2 s); each planted fault fails | `make model` at `52da49b` (doc/protocol_models.rst) |
+| Protocol models | each visit released once, in order, after its quads; no slot reused while held; no deadlock | no counterexample; messages 103,831 states, pipeline 965,084 states (157.5 s), pipeline_wide 8,300,244 states; each planted fault fails | `make model`, `make model-faults` at `8fd906d` (doc/protocol_models.rst) |
 
 ## Closed and open
 
