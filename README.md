@@ -87,41 +87,47 @@ Closed:
 - Specification, Interface, Design review table (rows R3-1 to R3-3 and the project's own findings), protocol
   models, floorplans, checks, simulations and integration notes (doc/).
 - RTL of both levels at full size, QDEPTH 15; tile scan chains gated by `scan_mode` at the west pins
-  (`b88fed1`, row R3-1).
+  (`b88fed1`, row R3-1); credit pulses judged in their own cycle (`33bf668`, row P-24); the slot mapping for
+  raster walks, with its derived limit in the Specification and the Interface's Throughput paragraph
+  (`33bf668`, row P-3).
 - Protocol models in rumur (`make model`, outside CI): no counterexample on the design; each planted fault
-  fails (`make model-faults`).
-- Testbench of 12 runs in 24.4 s, with the reset run of the Specification's Resets section (each reset alone,
-  in mid-traffic, at its minimum length, together in WAKE and REPLAY, from random states, in each `core_clk`
-  cycle of an AXI write and read): bench, coverage and mutants pass at both levels; CI runs coverage.
-- Tile at the strip's outline (final14): SIGNOFF PASS in a whole sign-off run, views for the top one corner a
-  session.
-- Top floorplan at the strip (4.89:1), pins by edge, clock mux and scan gates at the west end, clock trunk to
-  the band's centre; floorplan check with the ratio, channels and pin edges, seen to fail on `core_clk` on
-  the north edge.
-- Hold repair: scan links to 10 ps (the cause of most of the first pass's hold buffers,
-  runs/qdb-hold-study.rst); the clock-skew ECO selects its registers by query.
+  fails (`make model-faults`), at `8fd906d`.
+- Testbench of 12 runs, with the reset run of the Specification's Resets section, stray credit pulses (run
+  `axi`) and ten raster walks at one quad a cycle (run `region_rows`): bench, coverage and mutants pass at
+  both levels; CI runs coverage.
+- Tile final19 (run 31's tile, RTL of `33bf668`): SIGNOFF PASS in a whole recorded sign-off run, views for the
+  top one corner a session.
+- Top floorplan at the strip (4.90:1 in run 31), pins by edge, clock mux and scan gates at the west end, clock
+  trunk to the band's centre; floorplan check with the ratio, channels and pin edges, seen to fail on
+  `core_clk` on the north edge.
+- Bump feed points on one 50 um array (row P-25), held there by the bump check.
+- Structural checks on a named stage's database, failing without it; `make signoff` runs them on the final
+  databases of both levels (row P-26).
+- Hold repair: scan links to 10 ps (runs/qdb-hold-study.rst); the clock-skew ECO selects its registers by
+  query.
 - Hand-off views (`make handoff`) and IR maps (`make ir-maps`), tried on the first floorplan's build (run 24b,
   final13).
 - One run table, runs/runs.csv.
 
 Open:
-- Top and tile at the strip (pending row `strip_signoff`): not signed off (Status above).
-- Top run 28's misses (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers and
-  gates, port skew and clock slew after the skew stage's moves, slew on two nets, corner-spacing markers on
-  M3 and M4. Run 29 (empty build, `198de9b`): routing and drc pass; slack, clocks and electrical fail,
-  the clock-balance feeders of `200c9e1` among the causes (row P-21). `155670e` is not yet in a layout. The clock-slew buffers of the skew stage delay their registers by about 10 ps, past the port-skew
-  limit where those registers are port registers (row P-20).
-- Sign-off's rtl check passes on run 28 (row P-18 closed).
+- Top at the strip (pending row `strip_signoff`): not signed off (Status above). Run 31's top is the first
+  layout of the RTL of `33bf668`.
+- Top misses of runs 28 and 29 (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers
+  and gates, port skew and clock slew after the skew stage, slew on two nets. Run 31 is the first layout with
+  `155670e`, `07638dd`, the clock-slew copies of `342dfc1` and the setup margin of 40 ps.
 - `make signoff` on an empty build and release 1.0: not passed. The UPF, scan, floorplan and SLVT checks have
-  not yet run on a final layout of the top.
+  not yet run on a final layout of the top; the top's drop with the bump array not yet measured.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
 - Clock insertion at SS, TT and FF: tile pins measured only on the skew stage's trial on run 25's layout
-  (Integration notes); the registers' mean of run 28 is in the targets table. Flat timing at the strip not
-  run. The isolation proof, scan shift and reset X check pass on run 28's final netlists, which are not
-  signed off.
+  (Integration notes). Flat timing at the strip: run 29 missed func SS setup by 20.4 ps on a path out of a
+  tile (runs/qdb-run29-sims.txt).
 - The tile's Liberty (write_timing_model) gives scalar constraints at an ideal input slew; the top's SDC
   bounds the slew at 320 ps. Against flat timing its hold values are 4 to 15 ps optimistic (run 24b).
+- Throughput holds for the walks and round trips that the Interface's Throughput paragraph names; rows of
+  differing extent (a triangle's rows), column or serpentine walks and visits of one quad may stall. The
+  limits on T and C were measured with equal costs only. Among mappings linear in the region, 44 visits is the
+  best least distance; whether another mapping reaches more (the bound is 64) is not known.
 - The IR map pictures in runs/img are of run 24b and final13 (first floorplan).
 - Mutants that survive (doc/mutants.rst): each was read to change nothing that the Interface defines.
 
