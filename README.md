@@ -44,8 +44,8 @@ row R3-1) and at `33bf668` (rows P-3 and P-24). The distribution channel's pin o
 
 ## Targets and results
 
-Tile figures are from run final17 (commit `6a716db`) and its whole sign-off run (runs/qdb_tile-final17.rst),
-or from final14 (commit `ee6ca93`, runs/qdb_tile-final14.rst) where marked; top figures from run 28 (commit
+Tile figures are from run final19 (run 31's tile, RTL and tile flow of commit `33bf668`) and its whole
+recorded sign-off run (runs/qdb_tile-final19.rst); top figures from run 28 (commit
 `544ccdf`) and its whole sign-off run (runs/qdb-run28.rst), or from run 25 (runs/qdb-run25.rst) where marked. Each run of either level has a row in
 `runs/runs.csv` (stage reached, WNS, TNS, worst hold, overflow, DRC count, cell area, utilisation, cells).
 The outline, channel, pin edge, isolation, SLVT and scan chain figures are taken from the final layouts of both
@@ -54,21 +54,21 @@ check and level to `build/checks/summary.txt`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Accept rate, peak workload | 100% | 100.0% | sign-off bench, run test=workload (final14) |
-| Latency, accept to dispatch | at most 8 cycles | 7 cycles | sign-off bench, run test=latency (final14) |
-| Coverage, lines and branches | 90% | qdb 100% and 99.6%; qdb_tile 100% and 100% | CI steps at commit `c29ddd4` (build/ci-reset-test), final14 |
-| Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | sign-off mutants (doc/mutants.rst) |
+| Accept rate, peak workload | 100% | 100.0% (ten raster walks of run `region_rows` at 100%) | sign-off bench of final19 |
+| Latency, accept to dispatch | at most 8 cycles | 7 cycles | sign-off bench of final19, run test=latency |
+| Coverage, lines and branches | 90% | qdb 100% and 99.6% (639 of 639, 281 of 282); qdb_tile 100% and 100% | sign-off coverage at `2ca705b` (qdb), final19 (qdb_tile) |
+| Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | sign-off mutants at `2ca705b` (qdb), final19 (qdb_tile) (doc/mutants.rst) |
 | Outline ratio | about 5:1 (check 4.5 to 5.5) | to be filled from run 31 (run 25's floorplan: 4.89:1, 690.174 x 141.21 um, 97,459.5 um2, limit 100,000) | `make signoff`, floorplan check on the final layout |
 | Channels | at most 10 um | to be filled from run 31 (run 25's floorplan: 7.938 um; margins 5.184, 5.184, 5.4 um) | `make signoff`, floorplan check on the final layout |
 | Pin edges | clock, test and AXI west; wide interfaces north in order | to be filled from run 31 (run 25's floorplan: 244 west, 2,740 north in the pin order file's order) | `make signoff`, floorplan check on the final layout |
 | Isolation and supplies | one clamp on VDD for each tile output; each supply pin on its domain's supply | to be filled from run 31 | `make signoff`, UPF check on the top's final layout |
-| Tile die area | at most 7,200 um2 | 7,121 um2 (78.03 x 91.26 um) | final17, sign-off goals |
-| Tile utilisation | 58% at the start | 57.83% at the floorplan (final14); 60.7% routed (sign-off) | final17 |
-| Tile cells (QDEPTH 15) | about 22,000 | 22,895 synthesised (final14), 23,703 placed | final17 |
-| Tile setup / hold slack | met | +6.1 ps at SS / +8.8 ps at FF | whole sign-off run of final17 (SIGNOFF PASS) |
-| Tile clock slew, port skew | 60 ps, 58.8 ps | 39.9 ps; 27.7 ps at SS | final17 |
-| Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.36% (2.51 mV) | final17 |
-| Tile power, peak workload | (estimate 15 mW) | 1.841 mW | final17 |
+| Tile die area | at most 7,200 um2 | 7,099.9 um2 (78.03 x 90.99 um) | final19, sign-off goals |
+| Tile utilisation | 58% at the start | 57.88% at the floorplan; 60.7% routed (sign-off) | final19 |
+| Tile cells (QDEPTH 15) | about 22,000 | 22,785 synthesised, 23,529 placed | final19 |
+| Tile setup / hold slack | met | +12.5 ps at SS / +4.3 ps at FF | whole sign-off run of final19 (SIGNOFF PASS) |
+| Tile clock slew, port skew | 60 ps, 58.8 ps | 42.8 ps; 22.8 ps at SS | final19 |
+| Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.36% (2.53 mV) | final19 |
+| Tile power, peak workload | (estimate 15 mW) | 1.848 mW | final19 |
 | Top cells | about 18,000 (27,560 at first synthesis) | 27,919 synthesised, 36,957 placed | run 28 |
 | Top placement | setup met before the tree | +7.1 ps at SS, ideal clocks; 0 overflow at the placed global route | run 25 |
 | Top global-route overflow, router | 0, no violation | 0 overflow; 0 violations in the route stage and the routed step's first routing | run 25 |
