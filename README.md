@@ -20,10 +20,11 @@ commit `544ccdf` or later, each with its run.
   coverage and mutants pass on it; the model tests pass.
 - The top's drop analysis takes its feed points from one 50 um bump array (row P-25), and `make signoff` runs
   the project's UPF, scan, floorplan and SLVT checks on the final databases of both levels (row P-26).
-- Run 31: both levels from an empty build folder in a clean clone at the RTL of `33bf668` (tile at
-  `33bf668`, top from synthesis at `bc08c6c`, whose flow files are those of `773ba6b`), in progress. It is the
-  first layout of the RTL change, of the clock-slew copies of `342dfc1` (row P-20) and of the routed setup
-  margin of 40 ps.
+- Run 31: both levels from an empty build folder in a clean clone at the RTL of `33bf668` (runs/qdb-run31.rst).
+  Its tile, final19, gives SIGNOFF PASS in a whole recorded sign-off run, 26 passed: setup +12.5 ps, hold
+  +4.3 ps, die 7,099.9 um2 (runs/qdb_tile-final19.rst). Its top is the first layout of the RTL change, of the
+  clock-slew copies of `342dfc1` (row P-20) and of the routed setup margin of 40 ps; it was in its clean stage
+  at this commit (0 router violations after the routed hold stage, setup +43.7 ps on the flow's extraction).
 - Run 29 and tile final18 (RTL before `33bf668`; runs/qdb-run29.rst): tile SIGNOFF PASS, 27 passed (setup
   +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc pass; failed slack (setup -5.3 ps),
   clocks (port skew 97.6 ps, clock slew 348.0 ps at `g_clamp[7].u_iso_hold`), electrical (466.0 ps at clock
