@@ -38,11 +38,19 @@ Times of day, stage stamps: tile final 02:28; top synthesis 02:33, floorplan 02:
   nets), setup +0.3 to +43.7 ps (44 nets). Between the setup session and the fix round's setup session, across the
   routing again, the worst setup slack fell from +40.7 to +0.3 ps (flow extraction); the setup margin of 40 ps
   kept it above 0.
-- Clean stage (from 05:57): three corner passes (209 corner-spacing markers, 196 patches in the first pass; 15
-  markers after the third), then free rounds; in progress at the last landing.
+- Clean stage (05:57 to 06:45): three corner passes (209 corner-spacing markers and 196 patches in the first
+  pass; 15 markers after the third, all patched before), one free round (2 markers, 115 nets routed again),
+  three corner passes more (13 markers left, all patched before: a patch already stands on each).
+- Skew stage (from 06:45): 2 clock-slew copies (``clkbuf_slew_0``, a copy of
+  ``clkbuf_leaf_26_clk_top_regs_span1``, for 1 pin at 60.4 ps; ``clkbuf_slew_1`` for 2 pins at up to 74.7 ps
+  at SS); 0 private copies, 64 port buffers; mean of the port registers 693.2 ps at SS, latest 60.6 ps after it,
+  241 of 4,875 over 50 ps; ``g_clamp[7].u_iso_hold`` moved onto ``clknet_feeder_17`` (24.1 ps earlier), 23
+  units left (retire gates under ``clknet_3_5_0_clk_top`` 50.9 to 56.9 ps late, whose drivers stand 70 to 82
+  um off); after the move the latest port register reads 56.9 ps (flow estimate; limit 58.8 ps); 0 registers
+  delayed on input-port paths.
 
 Open at the last landing
 ------------------------
 
-The skew stage, the final stage, the top's whole sign-off run, the structural checks on the final databases,
-the netlist simulations, flat timing, the VDD_SE drop sum and the IR maps of run 31 had not run.
+The rest of the skew stage, the final stage, the top's whole sign-off run, the structural checks on the final
+databases, the netlist simulations, flat timing, the VDD_SE drop sum and the IR maps of run 31 had not run.
