@@ -47,10 +47,16 @@ Times of day, stage stamps: tile final 02:28; top synthesis 02:33, floorplan 02:
   241 of 4,875 over 50 ps; ``g_clamp[7].u_iso_hold`` moved onto ``clknet_feeder_17`` (24.1 ps earlier), 23
   units left (retire gates under ``clknet_3_5_0_clk_top`` 50.9 to 56.9 ps late, whose drivers stand 70 to 82
   um off); after the move the latest port register reads 56.9 ps (flow estimate; limit 58.8 ps); 0 registers
-  delayed on input-port paths.
+  delayed on input-port paths. Sessions: func FF hold +4.4 to +10.1 ps, shift FF +10.1 ps, setup +15.1 to
+  +41.3 ps; routing of the changed nets (0 violations after the router's passes), corner passes (87 markers,
+  74 patches; 14 left, all patched before); fix sessions on the routed result: func FF hold +2.4 to +10.1 ps
+  (72 nets), shift FF +10.1 ps (0 nets), setup -3.3 to +37.6 ps (2 nets); routing of the fix sessions' nets
+  in progress at the last landing (07:49).
 
 Open at the last landing
 ------------------------
 
-The rest of the skew stage, the final stage, the top's whole sign-off run, the structural checks on the final
+The end of the skew stage, the final stage, the top's whole sign-off run, the structural checks on the final
 databases, the netlist simulations, flat timing, the VDD_SE drop sum and the IR maps of run 31 had not run.
+The session ended before them; the build folder keeps every stage's database, and ``make qdb-final`` resumes
+from the last finished stage.
