@@ -23,8 +23,9 @@ commit `544ccdf` or later, each with its run.
 - Run 31: both levels from an empty build folder in a clean clone at the RTL of `33bf668` (runs/qdb-run31.rst).
   Its tile, final19, gives SIGNOFF PASS in a whole recorded sign-off run, 26 passed: setup +12.5 ps, hold
   +4.3 ps, die 7,099.9 um2 (runs/qdb_tile-final19.rst). Its top is the first layout of the RTL change, of the
-  clock-slew copies of `342dfc1` (row P-20) and of the routed setup margin of 40 ps; it was in its clean stage
-  at this commit (0 router violations after the routed hold stage, setup +43.7 ps on the flow's extraction).
+  clock-slew copies of `342dfc1` (row P-20) and of the routed setup margin of 40 ps; it was at the end of its
+  skew stage at this commit (flow's extraction: setup +37.6 ps, hold +10.1 ps at FF after the last fix
+  session; latest port register 56.9 ps after the mean, limit 58.8 ps); its final stage and sign-off had not run.
 - Run 29 and tile final18 (RTL before `33bf668`; runs/qdb-run29.rst): tile SIGNOFF PASS, 27 passed (setup
   +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc pass; failed slack (setup -5.3 ps),
   clocks (port skew 97.6 ps, clock slew 348.0 ps at `g_clamp[7].u_iso_hold`), electrical (466.0 ps at clock
