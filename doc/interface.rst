@@ -268,8 +268,9 @@ OR2 (clamp to 1, ``t_idle`` only) cell, enabled while ``STATUS.iso_active`` = 1 
 
 Entry, when software sets ``CTRL.iso_req``:
 
-1. ``rast_ready`` is 0 from the first ``core_clk`` edge after the ``axi_clk`` edge at which CTRL is written, so
-   no quad is accepted after the write response.
+1. ``rast_ready`` is 0 from the first ``core_clk`` edge after the one at which the write sets ``iso_req`` in the
+   core clock domain (a write held through power-back sets it once power-back has ended), so no quad is
+   accepted after the write response.
 2. The open visit closes once the admit stage is empty.
 3. The block waits until its pipeline, its scoreboard and its completion merge are empty and every tile
    reports idle. Retires continue; the ROP must take them.
