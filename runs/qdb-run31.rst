@@ -53,10 +53,41 @@ Times of day, stage stamps: tile final 02:28; top synthesis 02:33, floorplan 02:
   (72 nets), shift FF +10.1 ps (0 nets), setup -3.3 to +37.6 ps (2 nets); routing of the fix sessions' nets
   in progress at the last landing (07:49).
 
-Open at the last landing
-------------------------
+End of the skew stage, final stage (next session)
+-------------------------------------------------
 
-The end of the skew stage, the final stage, the top's whole sign-off run, the structural checks on the final
-databases, the netlist simulations, flat timing, the VDD_SE drop sum and the IR maps of run 31 had not run.
-The session ended before them; the build folder keeps every stage's database, and ``make qdb-final`` resumes
-from the last finished stage.
+- The stop at the end of the previous session came during the first corner pass after the fix sessions'
+  routing. The rest of ``flow/qdb/skew_stage.sh`` ran from its saved ``5_9_skew_fixed.odb`` by its own
+  functions (corner passes, free rounds) in a driver kept outside the repository, and the stage's stamp was
+  touched; ``make qdb-final`` then ran the final stage. The rest of the stage was not rerun from its start.
+- Corner passes: 72 markers, 57 patches; then 15 markers, 0 patches, 1 without a clear patch.
+- Free round 1: 1 marker, 104 nets routed again; the router ended at its 64th iteration with 3 violations
+  (about two hours); corner passes: 52 markers, 38 patches; then 14 markers, all patched before; none left.
+- Final stage: ended 11:19.
+
+Sign-off and checks (11:19 to 12:10)
+------------------------------------
+
+Whole sign-off run of the top with ``--record``: SIGNOFF FAIL, 23 passed; failed routing, ir, drc, slack, clocks
+(runs/qdb-run31-signoff.txt). The record's figures were not kept in runs/signoff.csv.
+
+- slack: setup at SS -63.1 ps, ``rst_n`` to ``g_clamp[7].u_iso_hold/D``, 2 of 10,837 endpoints; hold +10.1 ps.
+  The flow's extraction read +37.6 ps before the fix sessions' routing; this register was the one the skew stage
+  moved 24.1 ps earlier onto ``clknet_feeder_17`` (Design review row P-19: rst_n paths).
+- clocks: port skew of core_clk 78.6 ps at SS (limit 58.8 ps), 146 of 3,424 port registers over, the earliest
+  ``u_picker.predicted[3][10]`` at 619.5 ps against a mean of 698.1 ps; 66.6 ps at TT, 59.6 ps at FF.
+- routing and drc: one net, ``_23455_``, at (405.9, 119.7) um on M4 (end-of-line keep-out, spacing, rect-only;
+  M4.AUX.3, M4.S.2, M4.W.5): a patch shape of the corner passes.
+- ir: VSS 2.566% (limit 2.4%) at ``u_scoreboard.u_sram_retire``; VDD 2.071%; VDD_SE 0.262%, with the bump array.
+- Passed: size, placement, design, structure, grid, crossings, parasitics, electrical, corners, equiv, bench,
+  macros, coverage, power (36.8 mW), gatesim, exceptions, constrained, sdc, lvs, rtl, mutants, levels, goals.
+- Checks on both final databases: UPF, scan, floorplan and SLVT PASS at both levels (outline 4.90:1, channels
+  7.938 um, pins 244 west and 2,740 north in order, 6 top and 8 tile chains, SLVT 5.3% top and 3.3% tile).
+- Netlist simulations: SCAN, CELLS, XPROP (synthesised and final) PASS; ISO FAIL on the final netlists, seed 1:
+  ``ret_valid`` unknown at cycle 1,740, after power-back at cycle 1,251 (ISO passed on run 28's netlists).
+  Cause not found at this landing.
+- Flat timing: every crossing into and out of the tiles met at SS, TT and FF (least: setup +15.7 ps into the
+  tiles at SS, hold +4.4 ps at FF in shift); the flat and top func SS checks fail on the rst_n path (-56.7 and
+  -63.7 ps).
+- ir-sum: tile 0.361% and top to the tile pins 0.262%, sum 0.623% (limit 2.4%): PASS. bump-check: PASS.
+- Not run: IR maps.

@@ -23,9 +23,13 @@ commit `544ccdf` or later, each with its run.
 - Run 31: both levels from an empty build folder in a clean clone at the RTL of `33bf668` (runs/qdb-run31.rst).
   Its tile, final19, gives SIGNOFF PASS in a whole recorded sign-off run, 26 passed: setup +12.5 ps, hold
   +4.3 ps, die 7,099.9 um2 (runs/qdb_tile-final19.rst). Its top is the first layout of the RTL change, of the
-  clock-slew copies of `342dfc1` (row P-20) and of the routed setup margin of 40 ps; it was at the end of its
-  skew stage at this commit (flow's extraction: setup +37.6 ps, hold +10.1 ps at FF after the last fix
-  session; latest port register 56.9 ps after the mean, limit 58.8 ps); its final stage and sign-off had not run.
+  clock-slew copies of `342dfc1` (row P-20) and of the routed setup margin of 40 ps. Its whole sign-off run
+  (runs/qdb-run31-signoff.txt): SIGNOFF FAIL, 23 passed; failed slack (setup -63.1 ps at SS on `rst_n` to
+  `g_clamp[7].u_iso_hold`, row P-19), clocks (port skew 78.6 ps at SS, limit 58.8 ps), routing and drc (one
+  patch shape on net `_23455_`, M4), ir (VSS 2.566%, limit 2.4%, with the bump array; VDD 2.071%). The UPF,
+  scan, floorplan and SLVT checks pass on both final databases; ISO simulation fails on the final netlists
+  (`ret_valid` unknown after power-back), cause not found; flat timing meets every crossing of the tile edge.
+  Not recorded in runs/signoff.csv.
 - Run 29 and tile final18 (RTL before `33bf668`; runs/qdb-run29.rst): tile SIGNOFF PASS, 27 passed (setup
   +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc pass; failed slack (setup -5.3 ps),
   clocks (port skew 97.6 ps, clock slew 348.0 ps at `g_clamp[7].u_iso_hold`), electrical (466.0 ps at clock
@@ -47,8 +51,8 @@ row R3-1) and at `33bf668` (rows P-3 and P-24). The distribution channel's pin o
 ## Targets and results
 
 Tile figures are from run final19 (run 31's tile, RTL and tile flow of commit `33bf668`) and its whole
-recorded sign-off run (runs/qdb_tile-final19.rst); top figures from run 28 (commit
-`544ccdf`) and its whole sign-off run (runs/qdb-run28.rst), or from run 25 (runs/qdb-run25.rst) where marked. Each run of either level has a row in
+recorded sign-off run (runs/qdb_tile-final19.rst); top figures from run 31 (RTL of `33bf668`) where the row names it (runs/qdb-run31-signoff.txt), else from
+run 28 (commit `544ccdf`) and its whole sign-off run (runs/qdb-run28.rst), or from run 25 (runs/qdb-run25.rst) where marked. Each run of either level has a row in
 `runs/runs.csv` (stage reached, WNS, TNS, worst hold, overflow, DRC count, cell area, utilisation, cells).
 The outline, channel, pin edge, isolation, SLVT and scan chain figures are taken from the final layouts of both
 levels: `make signoff` runs the UPF, scan, floorplan and SLVT checks on them and writes one line for each
@@ -60,10 +64,10 @@ check and level to `build/checks/summary.txt`.
 | Latency, accept to dispatch | at most 8 cycles | 7 cycles | sign-off bench of final19, run test=latency |
 | Coverage, lines and branches | 90% | qdb 100% and 99.6% (639 of 639, 281 of 282); qdb_tile 100% and 100% | sign-off coverage at `2ca705b` (qdb), final19 (qdb_tile) |
 | Mutants caught | 26 of 30, 14 of 20 control | qdb 28 and 17; qdb_tile 29 and 18 | sign-off mutants at `2ca705b` (qdb), final19 (qdb_tile) (doc/mutants.rst) |
-| Outline ratio | about 5:1 (check 4.5 to 5.5) | to be filled from run 31 (run 25's floorplan: 4.89:1, 690.174 x 141.21 um, 97,459.5 um2, limit 100,000) | `make signoff`, floorplan check on the final layout |
-| Channels | at most 10 um | to be filled from run 31 (run 25's floorplan: 7.938 um; margins 5.184, 5.184, 5.4 um) | `make signoff`, floorplan check on the final layout |
-| Pin edges | clock, test and AXI west; wide interfaces north in order | to be filled from run 31 (run 25's floorplan: 244 west, 2,740 north in the pin order file's order) | `make signoff`, floorplan check on the final layout |
-| Isolation and supplies | one clamp on VDD for each tile output; each supply pin on its domain's supply | to be filled from run 31 | `make signoff`, UPF check on the top's final layout |
+| Outline ratio | about 5:1 (check 4.5 to 5.5) | 4.90:1, 690.174 x 140.94 um, 97,273.1 um2 (limit 100,000) | floorplan check on run 31's final layout (runs/qdb-run31-signoff.txt) |
+| Channels | at most 10 um | 7.938 um; margins 5.184, 5.184, 5.4 um | floorplan check on run 31's final layout (runs/qdb-run31-signoff.txt) |
+| Pin edges | clock, test and AXI west; wide interfaces north in order | 244 of 244 west, 2,740 of 2,740 north in the pin order | floorplan check on run 31's final layout (runs/qdb-run31-signoff.txt) |
+| Isolation and supplies | one clamp on VDD for each tile output; each supply pin on its domain's supply | 2,448 tile outputs, 2,440 AND2 and 8 OR2 clamps; 0 supply pins off their domain's supply | UPF check on run 31's final top (runs/qdb-run31-signoff.txt) |
 | Tile die area | at most 7,200 um2 | 7,099.9 um2 (78.03 x 90.99 um) | final19, sign-off goals |
 | Tile utilisation | 58% at the start | 57.88% at the floorplan; 60.7% routed (sign-off) | final19 |
 | Tile cells (QDEPTH 15) | about 22,000 | 22,785 synthesised, 23,529 placed | final19 |
@@ -71,16 +75,16 @@ check and level to `build/checks/summary.txt`.
 | Tile clock slew, port skew | 60 ps, 58.8 ps | 42.8 ps; 22.8 ps at SS | final19 |
 | Tile static IR drop | 0.6% share of 2.4% at 1 x | 0.36% (2.53 mV) | final19 |
 | Tile power, peak workload | (estimate 15 mW) | 1.848 mW | final19 |
-| Top cells | about 18,000 (27,560 at first synthesis) | 27,919 synthesised, 36,957 placed | run 28 |
+| Top cells | about 18,000 (27,560 at first synthesis) | 27,891 synthesised (sign-off's count), 38,869 in the final layout | run 31 |
 | Top placement | setup met before the tree | +7.1 ps at SS, ideal clocks; 0 overflow at the placed global route | run 25 |
 | Top global-route overflow, router | 0, no violation | 0 overflow; 0 violations in the route stage and the routed step's first routing | run 25 |
 | Top hold buffers after routing | (none) | 1,347 (run 24: about 6,700), scan links to 10 ps | run 25, runs/qdb-hold-study.rst |
-| Top port skew | 58.8 ps | open: 77.7 ps at SS, 434 of 3,427 port registers over (rows P-20, P-21) | run 28 |
-| Top setup / hold, clocks, DRC, LVS, IR | sign-off | open: setup -10.7 ps at SS, hold +10.0 ps at FF, clock slew 135.2 ps at TT, 4 router and 1 DRC marker, LVS pass, IR 1.72% | run 28 |
+| Top port skew | 58.8 ps | open: 78.6 ps at SS, 146 of 3,424 port registers over; 66.6 ps at TT, 59.6 ps at FF | run 31 |
+| Top setup / hold, clocks, DRC, LVS, IR | sign-off | open: setup -63.1 ps at SS (`rst_n`), hold +10.1 ps, clock slew 41.5 ps at TT, 6 router and 6 DRC markers on one net, LVS pass, IR VSS 2.566% and VDD 2.071% with the bump array | run 31 |
 | Clock insertion from `core_clk` | reported (cap withdrawn) | register mean 705.4 ps at SS, 558.0 ps at TT, 472.3 ps at FF (sign-off's clocks figures) | run 28 |
-| SLVT share | at most 28% | to be filled from run 31 (at placement: tile 3.4%, final14; top 7.3%, run 25) | `make signoff`, SLVT check on the final layouts |
-| Scan chains | 8 a tile, 6 in the top | to be filled from run 31 (chain check); scan shift on the final netlists: 70 of 70 chains (6 top, 64 tile), 911 shifts | `make signoff`, scan check on the final layouts; run 28 (runs/qdb-run28-sims.txt) |
-| Isolation proof, scan shift, reset X check | pass | ISO, SCAN, XPROP PASS on run 28's final netlists (not signed off); on run 24b and final13 at the first floorplan | runs/qdb-run28-sims.txt, runs/sims-*.log |
+| SLVT share | at most 28% | tile 3.3% (767 of 23,529 cells), top 5.3% (2,043 of 38,869) | SLVT check on run 31's final layouts (runs/qdb-run31-signoff.txt) |
+| Scan chains | 8 a tile, 6 in the top | tile 8 of 8 (846 to 847 flip-flops), top 6 of 6 (764 to 765), tile chains through the top 64 of 64; scan shift on the final netlists: 70 of 70 chains (6 top, 64 tile), 911 shifts | scan check on run 31's final layouts; run 28 (runs/qdb-run28-sims.txt) |
+| Isolation proof, scan shift, reset X check | pass | run 31's final netlists: ISO FAIL (seed 1: `ret_valid` unknown at cycle 1,740, after power-back), SCAN and XPROP PASS; run 28's: ISO, SCAN, XPROP PASS | runs/qdb-run31-signoff.txt, runs/qdb-run28-sims.txt |
 | Protocol models | each visit released once, in order, after its quads; no slot reused while held; no deadlock | no counterexample; messages 103,831 states, pipeline 965,084 states (157.5 s), pipeline_wide 8,300,244 states; each planted fault fails | `make model`, `make model-faults` at `8fd906d` (doc/protocol_models.rst) |
 
 ## Closed and open
@@ -112,18 +116,21 @@ Closed:
 - One run table, runs/runs.csv.
 
 Open:
-- Top at the strip (pending row `strip_signoff`): not signed off (Status above). Run 31's top is the first
-  layout of the RTL of `33bf668`.
+- Top at the strip (pending row `strip_signoff`): not signed off. Run 31's top gives SIGNOFF FAIL, 23
+  passed (Status above; runs/qdb-run31-signoff.txt): setup -63.1 ps on `rst_n` to `g_clamp[7].u_iso_hold`,
+  port skew 78.6 ps at SS, one M4 patch shape, VSS drop 2.566% at `u_scoreboard.u_sram_retire` with the bump
+  array (limit 2.4%).
+- ISO simulation on run 31's final netlists fails (`ret_valid` unknown after power-back); cause not found.
 - Top misses of runs 28 and 29 (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers
   and gates, port skew and clock slew after the skew stage, slew on two nets. Run 31 is the first layout with
   `155670e`, `07638dd`, the clock-slew copies of `342dfc1` and the setup margin of 40 ps.
-- `make signoff` on an empty build and release 1.0: not passed. The UPF, scan, floorplan and SLVT checks have
-  not yet run on a final layout of the top; the top's drop with the bump array not yet measured.
+- `make signoff` on an empty build and release 1.0: not passed. The UPF, scan, floorplan and SLVT checks pass
+  on run 31's final databases of both levels.
 - The trunk's segments were routed on M4, not on M6 as row R3-2 asks: the router takes no layer range for
   single nets.
 - Clock insertion at SS, TT and FF: tile pins measured only on the skew stage's trial on run 25's layout
-  (Integration notes). Flat timing at the strip: run 29 missed func SS setup by 20.4 ps on a path out of a
-  tile (runs/qdb-run29-sims.txt).
+  (Integration notes). Flat timing at the strip, run 31: every crossing of the tile edge met (least setup +15.7 ps at
+  SS); func SS setup fails only on the `rst_n` path (-63.7 ps).
 - The tile's Liberty (write_timing_model) gives scalar constraints at an ideal input slew; the top's SDC
   bounds the slew at 320 ps. Against flat timing its hold values are 4 to 15 ps optimistic (run 24b).
 - Throughput holds for the walks and round trips that the Interface's Throughput paragraph names; rows of
