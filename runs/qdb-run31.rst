@@ -85,7 +85,9 @@ Whole sign-off run of the top with ``--record``: SIGNOFF FAIL, 23 passed; failed
   7.938 um, pins 244 west and 2,740 north in order, 6 top and 8 tile chains, SLVT 5.3% top and 3.3% tile).
 - Netlist simulations: SCAN, CELLS, XPROP (synthesised and final) PASS; ISO FAIL on the final netlists, seed 1:
   ``ret_valid`` unknown at cycle 1,740, after power-back at cycle 1,251 (ISO passed on run 28's netlists).
-  Cause not found at this landing.
+  The synthesised netlists of both levels fail the same way at the same cycle (seed 1); the final netlists
+  pass with seed 2 (801 quads, 97 retires in visit order). The cause lies before layout; not found at this
+  landing.
 - Flat timing: every crossing into and out of the tiles met at SS, TT and FF (least: setup +15.7 ps into the
   tiles at SS, hold +4.4 ps at FF in shift); the flat and top func SS checks fail on the rst_n path (-56.7 and
   -63.7 ps).

@@ -120,7 +120,8 @@ Open:
   passed (Status above; runs/qdb-run31-signoff.txt): setup -63.1 ps on `rst_n` to `g_clamp[7].u_iso_hold`,
   port skew 78.6 ps at SS, one M4 patch shape, VSS drop 2.566% at `u_scoreboard.u_sram_retire` with the bump
   array (limit 2.4%).
-- ISO simulation on run 31's final netlists fails (`ret_valid` unknown after power-back); cause not found.
+- ISO simulation on run 31's final netlists fails with seed 1 (`ret_valid` unknown after power-back) and
+  passes with seed 2; the synthesised netlists fail the same way, so the cause lies before layout; not found.
 - Top misses of runs 28 and 29 (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers
   and gates, port skew and clock slew after the skew stage, slew on two nets. Run 31 is the first layout with
   `155670e`, `07638dd`, the clock-slew copies of `342dfc1` and the setup margin of 40 ps.
