@@ -24,4 +24,5 @@ export SKIP_PIN_SWAP = 1
 # after detailed placement
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/post_detail_place.tcl
 export QDB_SUPPLIES = $(LEVEL_DIR)/supplies.tcl
+export QDB_RESET_PATH = $(LEVEL_DIR)/reset_path.tcl
 export TNS_END_PERCENT = 100

@@ -1,3 +1,6 @@
+# the iso_next gates take rst_n from its input buffer's net, ahead of setup repair (reset_path.tcl)
+source $::env(QDB_RESET_PATH)
+
 # setup repair, which the stock place stage lacks; that stage drops SKIP_PIN_SWAP, so the flag is given here
 estimate_parasitics -placement
 puts "QDB setup slack before repair: [sta::format_time [sta::worst_slack_cmd max] 1] ps"
