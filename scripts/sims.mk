@@ -19,9 +19,9 @@ SIM_TILE_CHAINS ?= $(SIM_TILE_RESULTS)/scan_chains.txt
 
 SIM_SEED ?= 1
 
-.PHONY: sims iso-sim scan-sim xprop-sim flat-timing sim-netlists
+.PHONY: sims iso-sim iso-sim-xmem scan-sim xprop-sim flat-timing sim-netlists
 
-sims: iso-sim scan-sim xprop-sim flat-timing
+sims: iso-sim iso-sim-xmem scan-sim xprop-sim flat-timing
 
 # kit models under the netlists' cell names
 $(SIMS)/cells.v: scripts/sim_cells.tcl
@@ -38,15 +38,27 @@ sim-netlists:
 # $(1) log, $(2) verdict word
 sim_verdict = grep -q '^$(2) PASS$$' $(1) && ! grep -q '^$(2) FAIL' $(1)
 
-# isolation proof: both levels' netlists together
-iso-sim: $(SIMS)/cells.v
-	@mkdir -p $(SIMS)/iso
-	tclsh scripts/sim_registers.tcl $(SIM_TOP_NETLIST) qdb dut top_registers $(SIMS)/iso/top_registers.vh $(SIMS)/iso/top_registers.txt
-	$(IVERILOG) -I $(SIMS)/iso -s qdb_iso_tb -o $(SIMS)/iso/iso.vvp tb/iso/qdb_iso_tb.sv $(SIMS)/cells.v \
+# isolation proof: both levels' netlists together. The SRAM words start from a pattern (SIM_SRAM_FILL seeds it),
+# as in silicon; iso-sim-xmem runs the same with the words unknown until written (netlist X pessimism, see
+# README's open list)
+SIM_SRAM_FILL ?= 1
+
+# $(1) folder under $(SIMS), $(2) plusargs
+define iso_run
+	@mkdir -p $(SIMS)/$(1)
+	tclsh scripts/sim_registers.tcl $(SIM_TOP_NETLIST) qdb dut top_registers $(SIMS)/$(1)/top_registers.vh $(SIMS)/$(1)/top_registers.txt
+	$(IVERILOG) -I $(SIMS)/$(1) -s qdb_iso_tb -o $(SIMS)/$(1)/iso.vvp tb/iso/qdb_iso_tb.sv $(SIMS)/cells.v \
 	  $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_SRAM_MODEL)
-	echo "top $(SIM_TOP_NETLIST), tile $(SIM_TILE_NETLIST)" >$(SIMS)/iso/iso.log
-	$(VVP) $(SIMS)/iso/iso.vvp +registers=$(SIMS)/iso/top_registers.txt +seed=$(SIM_SEED) | tee -a $(SIMS)/iso/iso.log
-	$(call sim_verdict,$(SIMS)/iso/iso.log,ISO)
+	echo "top $(SIM_TOP_NETLIST), tile $(SIM_TILE_NETLIST), plusargs $(2)" >$(SIMS)/$(1)/iso.log
+	$(VVP) $(SIMS)/$(1)/iso.vvp +registers=$(SIMS)/$(1)/top_registers.txt +seed=$(SIM_SEED) $(2) | tee -a $(SIMS)/$(1)/iso.log
+	$(call sim_verdict,$(SIMS)/$(1)/iso.log,ISO)
+endef
+
+iso-sim: $(SIMS)/cells.v
+	$(call iso_run,iso,+sram_fill=$(SIM_SRAM_FILL))
+
+iso-sim-xmem: $(SIMS)/cells.v
+	$(call iso_run,iso-xmem,)
 
 # scan shift
 scan-sim: $(SIMS)/cells.v
