@@ -78,11 +78,16 @@ add_pdn_connect -grid tile_row -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -macro -cells qdb_tile -voltage_domains TILES -halo {5.0 1.0 5.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: M5 straps join their east-west M4 pins to M6, and M6 straps every 2.7 um join M7; every 1.08 um,
-# global routing overflowed beside the SRAM pins (run 14)
+# SRAMs: M5 straps join their east-west M4 pins to M6, and M6 and M7 straps every 2.7 um carry them up to
+# the band's M8. M6 straps every 1.08 um overflowed global routing beside the SRAM pins (run 14).
+# The SRAMs' own M7 straps and M5 straps every 1.35 um replace the single band M7 strap of each net that crossed
+# each SRAM. On run 31's placed database, with its sign-off powers and bumps, VSS dropped 2.49% at SRAM R with
+# that strap and 2.11% with these, VDD 1.99% and 1.67% at SRAM I; global routing ended without overflow on both.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.224 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M7 M8}
