@@ -344,9 +344,12 @@ each for at most 800 of the resizer's iterations:
   check corner spacing (convex corners 0.02 um apart on M2 and M3) against held nets, which are special wires
   while it runs, and cannot move a held net to mend a short. ``flow/qdb/eco_corner.tcl`` runs OpenROAD's rule
   check and gives one of each two facing shapes a patch that carries it past the other, where the patch is
-  clear of other nets. ``flow/qdb/eco_free.tcl`` takes the wires off the signal nets at shorts and at markers
-  that no patch mends, and those within 1 um, for ``eco_route.tcl`` to route again with the rest held; then
-  patches again, at most two such rounds;
+  clear of other nets. M2 to M5 take rectangles only, so a patch is made only where it leaves its net's shapes
+  on that layer as one rectangle along the layer's direction, at least the layer's width across. The patched
+  database is then checked again in a session of its own (``flow/qdb/corner_check.tcl``), and a patch with a
+  new marker within 100 nm is taken back, its marker left for the next step. ``flow/qdb/eco_free.tcl`` takes
+  the wires off the signal nets at shorts and at markers that no patch mends, and those within 1 um, for
+  ``eco_route.tcl`` to route again with the rest held; then patches again, at most two such rounds;
 - the clock-skew ECO (``make qdb-skew-routed``, ``flow/qdb/eco_skew.tcl``), which writes ``5_route.odb``. It
   finds the port registers by query, as the fan-in of the outputs and the fan-out of the inputs, and measures
   their clock arrival at SS in func on this database's own extraction. Each one that comes more than

@@ -97,7 +97,7 @@ $(eval $(call qdb_hold,routed,route,5_3_fillcell.odb,5_9_held.odb,5_9))
 # clean round: patch passes until one makes none, then at most QDB_FREE_ROUNDS rounds of routing again around
 # the shorts and unpatched markers, each followed by patch passes
 $(QDB_STAMPS)/clean_routed.sha: $(QDB_STAMPS)/hold_routed.sha FORCE
-	@{ cat $<; sha1sum flow/qdb/eco_corner.tcl flow/qdb/eco_free.tcl flow/qdb/eco_route.tcl flow/qdb/wire_patches.tcl; \
+	@{ cat $<; sha1sum flow/qdb/eco_corner.tcl flow/qdb/corner_check.tcl flow/qdb/eco_free.tcl flow/qdb/eco_route.tcl flow/qdb/wire_patches.tcl; \
 	  echo "corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR) free $(QDB_FREE_ROUNDS) $(QDB_FREE_NEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb clean routed: inputs changed"; fi
 
