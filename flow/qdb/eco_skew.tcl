@@ -1,8 +1,8 @@
 # clock pins over the slew limit get a buffer (clock_slew.tcl), failing input-port paths through shared buffer
-# trees get private copies and output ports a buffer (port_paths.tcl), then late port
-# registers at SS on extracted parasitics move up the clock tree (port_skew.tcl), registers short of setup on
-# input-port paths take step buffers on their clocks (port_delay.tcl); eco_route.tcl routes the
-# changed nets again
+# trees get private copies and output ports a buffer (port_paths.tcl), then late port registers at SS on
+# extracted parasitics move up the clock tree and early ones take step buffers ahead of their clock buffers
+# (port_skew.tcl), registers short of setup on input-port paths take step buffers on their clocks
+# (port_delay.tcl); eco_route.tcl routes the changed nets again
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -10,10 +10,6 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
 # func at SS, extracted parasitics
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(QDB_SDC)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $platform_rc] "\n"] {
@@ -35,6 +31,15 @@ proc skew_parasitics {} {
 }
 skew_parasitics
 
+# constraints after the extraction, so that the port budgets refer to the register nearest the mean on the
+# extracted tree, as sign-off takes it. Read before it, on run 31's cleaned database they took
+# u_scoreboard.u_order.g_entry[49].value[0], whose clock came 4.8 ps before that of the register nearest the
+# mean, and every input-port path read 4.8 ps of setup slack too many
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(QDB_SDC)
+set_propagated_clock [all_clocks]
+
 source $::env(QDB_CLOCK_SLEW)
 source $::env(QDB_PORT_PATHS)
 skew_parasitics
@@ -44,5 +49,5 @@ set ::env(QDB_SKEW_STEP) $::env(TOP_PORT_STEP)
 source $::env(QDB_PORT_SKEW)
 skew_parasitics
 source $::env(QDB_PORT_DELAY)
-utl::info FLW 960 "eco skew: [expr {$slew_buffers + $copies + $buffers + $moved + $delayed}] changes"
+utl::info FLW 960 "eco skew: [expr {$slew_buffers + $copies + $buffers + $moved + $early_buffers + $delayed}] changes"
 write_db $::env(ECO_OUT)

@@ -136,6 +136,9 @@ qdb-clean-routed: $(QDB_STAMPS)/clean_routed.done
 # clock-skew ECO with the clock-slew buffers, input-port path copies and port buffers, hold and setup sessions,
 # then routing again and patch passes; with no change the cleaned database is the route stage's result
 QDB_SKEW_LATE ?= 50
+# port registers more than this many ps before the mean take step buffers ahead of their clock buffers: run 31's
+# sign-off read 146 of 3,424 port registers 58.9 to 78.6 ps early at SS (limit 58.8 ps)
+QDB_SKEW_EARLY ?= 50
 # slack a move leaves, ps, on the setup checks a unit's clock closes and the hold of the paths it launches
 QDB_SKEW_GUARD ?= 10
 # hold sessions after the moves: the guard reads SS only, and a retire gate moved 54.8 ps earlier at SS left a
@@ -157,14 +160,15 @@ QDB_SKEW_STEP ?= 23
 QDB_DELAY_MARGIN ?= 20
 $(QDB_STAMPS)/skew_routed.sha: $(QDB_STAMPS)/clean_routed.sha FORCE
 	@{ cat $<; sha1sum flow/qdb/skew_stage.sh flow/qdb/eco_skew.tcl flow/qdb/clock_slew.tcl flow/qdb/port_paths.tcl flow/qdb/port_skew.tcl flow/qdb/port_delay.tcl flow/qdb/eco.tcl flow/qdb/eco_corner.tcl flow/qdb/eco_route.tcl flow/qdb/eco_free.tcl flow/qdb/qdb.sdc; \
-	  echo "late $(QDB_SKEW_LATE) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) delay $(QDB_DELAY_MARGIN) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) $(QDB_SKEW_HOLD_MARGIN) fix $(QDB_SKEW_FIX_SESSIONS) $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR) free $(QDB_FREE_NEAR)"; } >$@.new
+	  echo "late $(QDB_SKEW_LATE) early $(QDB_SKEW_EARLY) guard $(QDB_SKEW_GUARD) step $(QDB_SKEW_STEP) delay $(QDB_DELAY_MARGIN) slew $(QDB_CLOCK_SLEW_SS) sessions $(QDB_SKEW_SESSIONS) $(QDB_SKEW_HOLD_MARGIN) fix $(QDB_SKEW_FIX_SESSIONS) $(QDB_FIX_MARGIN) corner $(QDB_CORNER_PASSES) $(QDB_CORNER_OVERLAP) $(QDB_CORNER_CLEAR) free $(QDB_FREE_NEAR)"; } >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qdb skew routed: inputs changed"; fi
 
 $(QDB_STAMPS)/skew_routed.done: $(QDB_STAMPS)/skew_routed.sha $(QDB_STAMPS)/clean_routed.done
 	rm -f $@
 	ORFS="$(call orfs,qdb)" LOCK=$(BUILD)/qdb/flow.lock FLOW=$(CURDIR)/flow/qdb RESULTS=$(CURDIR)/$(QDB_RESULTS) \
-	  LOGS=$(CURDIR)/$(BUILD)/qdb/logs/asap7/qdb/base SKEW_LATE=$(QDB_SKEW_LATE) SKEW_GUARD=$(QDB_SKEW_GUARD) \
-	  SKEW_STEP=$(QDB_SKEW_STEP) DELAY_MARGIN=$(QDB_DELAY_MARGIN) CLOCK_SLEW_SS=$(QDB_CLOCK_SLEW_SS) SKEW_SESSIONS='$(QDB_SKEW_SESSIONS)' \
+	  LOGS=$(CURDIR)/$(BUILD)/qdb/logs/asap7/qdb/base SKEW_LATE=$(QDB_SKEW_LATE) SKEW_EARLY=$(QDB_SKEW_EARLY) \
+	  SKEW_GUARD=$(QDB_SKEW_GUARD) SKEW_STEP=$(QDB_SKEW_STEP) DELAY_MARGIN=$(QDB_DELAY_MARGIN) \
+	  CLOCK_SLEW_SS=$(QDB_CLOCK_SLEW_SS) SKEW_SESSIONS='$(QDB_SKEW_SESSIONS)' \
 	  SKEW_HOLD_MARGIN=$(QDB_SKEW_HOLD_MARGIN) SKEW_FIX_SESSIONS='$(QDB_SKEW_FIX_SESSIONS)' FIX_MARGIN=$(QDB_FIX_MARGIN) \
 	  MAX_ITERATIONS=$(QDB_HOLD_MAX_ITERATIONS_routed) SETUP_GUARD=$(QDB_HOLD_SETUP_GUARD) SETUP_MARGIN=$(QDB_SETUP_MARGIN) \
 	  PORT_REPEAT=$(QDB_PORT_REPEAT) PORT_REPEATER=$(QDB_PORT_REPEATER) SCAN_LINK_BUFFER=$(QDB_SCAN_LINK_BUFFER) \

@@ -16,19 +16,26 @@ set delay_mean [lindex [dict values $delay_means] 0]
 set delay_offsets {}
 set delay_latest 0
 set delay_over 0
+set delay_earliest 0
+set delay_early 0
 dict for {pin corners} $delay_pins {
   set name [get_full_name [$pin instance]]
   set offset [expr {[lindex [dict values $corners] 0] - $delay_mean}]
   dict set delay_offsets $name $offset
   if {[dict exists $port_regs $name]} {
     set delay_latest [expr {max($delay_latest, $offset)}]
+    set delay_earliest [expr {min($delay_earliest, $offset)}]
     if {$offset > $late_limit} {
       incr delay_over
     }
+    if {$offset < -$early_limit} {
+      incr delay_early
+    }
   }
 }
-utl::info FLW 956 [format "port delay: after the moves, mean %.1f ps, latest port register %.1f ps after it, %d over %s ps" \
-  [expr {$delay_mean * 1e12}] [expr {$delay_latest * 1e12}] $delay_over $::env(QDB_SKEW_LATE)]
+utl::info FLW 956 [format "port delay: after the moves, mean %.1f ps, latest port register %.1f ps after it, %d over %s ps, earliest %.1f ps before it, %d over %s ps" \
+  [expr {$delay_mean * 1e12}] [expr {$delay_latest * 1e12}] $delay_over $::env(QDB_SKEW_LATE) \
+  [expr {-$delay_earliest * 1e12}] $delay_early $::env(QDB_SKEW_EARLY)]
 
 # worst setup slack, seconds, of the paths a register launches and worst hold slack of the checks it closes
 proc delay_slacks {inst} {

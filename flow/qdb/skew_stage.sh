@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the top's skew stage after the clean stage (flow/qdb/frame.mk passes the settings):
-#   eco_skew.tcl: clock-slew buffers, input-port path copies, port buffers, port-register moves, step buffers on
-#   the clocks of registers short of setup on input-port paths
+#   eco_skew.tcl: clock-slew buffers, input-port path copies, port buffers, late port registers moved up the
+#   tree, step buffers ahead of the clock buffers of early port registers, step buffers on the clocks of
+#   registers short of setup on input-port paths
 #   hold and setup sessions (SKEW_SESSIONS), routing with every other net held, patch passes
 #   then SKEW_FIX_SESSIONS on the routed result, and routing and patch passes again if they changed a net
 #   then up to two free rounds on the markers left
@@ -40,7 +41,7 @@ route() {  # input base output stem; prints the last patch pass's database
 }
 
 run RUN_SCRIPT="$FLOW/eco_skew.tcl" RUN_LOG_NAME_STEM=skew_routed ECO_IN="$RESULTS/5_9_clean.odb" \
-  ECO_OUT="$RESULTS/5_9_skew.odb" QDB_SKEW_LATE="$SKEW_LATE" QDB_SKEW_GUARD="$SKEW_GUARD" \
+  ECO_OUT="$RESULTS/5_9_skew.odb" QDB_SKEW_LATE="$SKEW_LATE" QDB_SKEW_EARLY="$SKEW_EARLY" QDB_SKEW_GUARD="$SKEW_GUARD" \
   QDB_CLOCK_SLEW_SS="$CLOCK_SLEW_SS" TOP_PORT_STEP="$SKEW_STEP" QDB_CLOCK_SLEW="$FLOW/clock_slew.tcl" \
   QDB_PORT_PATHS="$FLOW/port_paths.tcl" QDB_PORT_SKEW="$FLOW/port_skew.tcl" QDB_PORT_DELAY="$FLOW/port_delay.tcl" \
   QDB_DELAY_MARGIN="$DELAY_MARGIN"
