@@ -370,12 +370,18 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        extraction from before the copy (port_skew.tcl: 272.5 ps on the path whose copy's nets, estimated, left
        235.4 ps).
      - high
+       Run 31: sign-off -63.1 ps at SS on ``rst_n`` to ``g_clamp[7].u_iso_hold/D``: from the input buffer at x
+       65.7 um east to the reset tree's inverter at x 221.2 um, back west to the iso_next gates at x 55.4 um,
+       then six repeaters to tile 7; the capture clock 61 ps before the reference register's.
+     - high
      - Skew stage: parasitics read again after each script that changes nets; a register short of setup on an
        input-port path takes up to three step buffers on its clock, within the port-skew limit and its own
-       launch and hold slack (``flow/qdb/port_delay.tcl``, commit ``215a3b7``).
+       launch and hold slack (``flow/qdb/port_delay.tcl``, commit ``215a3b7``). Placement: the iso_next gates
+       take ``rst_n`` from its input buffer's net, through an inverter of their own beside the gate where the
+       tree gave the inverse (``flow/qdb/reset_path.tcl``, commit ``c384321``).
      - sign-off's slack check on the routed top
-     - open: on run 27's cleaned database ``g_clamp[7].u_iso_hold`` takes one step (-171.6 ps after the copy);
-       on run 28's none is needed; no layout built with it yet (runs/qdb-run28.rst)
+     - open: on run 31's placed database (flow estimate, SS, ideal clocks) the path goes from +3.4 to +226.9 ps
+       with the placement fix (commit ``c384321``); run 32 is the first layout with it
    * - P-20
      - The skew stage's port-register moves hung units straight on the net above, or through a step buffer
        beside the unit, so the net above gained a long wire. Run 28: ``g_clamp[7].u_iso_hold``, hung 150 um from
@@ -437,7 +443,13 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        check read no new marker of another kind, and sign-off's routing check read only the two M3 markers;
        after one free round on that database, sign-off's routing check passed, 6 of 6 (timing after the round
        not measured) (runs/qdb-run28.rst). Run 29, the first layout with both: routing and drc pass, 0 markers
-       (runs/qdb-run29.rst)
+       (runs/qdb-run29.rst). Run 31: one patch of the skew stage's free round hung 40 by 34 nm across a
+       horizontal M4 wire of ``_23455_`` at (405.9, 119.7) um (sign-off: Rect Only, M4.AUX.3, M4.W.5, M4.S.2).
+       Since commit ``373b4d0`` a patch is made only where its net's shapes on the layer stay one rectangle
+       along the layer's direction and at least its width, and the patched database is checked again in a
+       session of its own (``flow/qdb/corner_check.tcl``): a patch with a new marker within 100 nm is taken
+       back and its marker goes to the free round. Rerun of that pass on a copy of its input: 36 of 38 patches,
+       0 new markers against 8 (scratch run); run 32 is the first layout with it
 
    * - P-24
      - A credit pulse with nothing held was counted against a quad dispatched at the same edge: the tile registered
@@ -472,3 +484,45 @@ the RTL at that commit (``signoff --only design,bench``), the named runs among t
        ``make signoff`` runs all four on both levels' final databases (Structural checks).
      - ``make checks``; the checks' self-test cases (missing database among them)
      - open until run 31's final databases
+   * - P-27
+     - ISO simulation failed on run 31's synthesised and final netlists with seed 1: ``ret_valid`` unknown at
+       cycle 1,740, after power-back. At cycle 1,735 the completion merge read slot 122's word of SRAM R, never
+       written since power-up, with ``merge_fresh`` 1; the RTL drops the word (``new_count = (merge_fresh ?
+       0 : old_count) + stage_count``) and writes 00010b0f, while the netlist's adder carries the unknown word
+       past the select, and ``u_walker.entry_complete[2]`` went unknown at cycle 1,737. The RTL in the same
+       testbench passes; port values of the RTL and netlist runs are equal up to cycle 1,738.
+     - medium
+     - Testbench: the SRAM model fills its words from a seed (``+sram_fill``), as a powered SRAM holds some
+       value; ``make iso-sim`` runs with the fill, ``make iso-sim-xmem`` without it (runs/qdb-run31-iso.txt,
+       commit ``5a6a8ca``). No RTL change.
+     - ``make iso-sim``; ``make iso-sim-xmem``; sign-off's equiv check (RTL against netlist)
+     - open: with the fill, run 31's synthesised netlists pass with seeds 1, 2 and 3 and its final netlists with
+       seed 1; ``make iso-sim-xmem`` fails on them (netlist X pessimism), a listed miss
+   * - P-28
+     - Run 31's sign-off read VSS 2.566% (limit 2.4%) at ``u_scoreboard.u_sram_retire`` with the 50 um bump
+       array, VDD 2.071%. Cells beside the SRAMs read 9 to 10 mV of VSS drop, the SRAM columns 16.5 to 18.0 mV:
+       most of the drop lay in the SRAMs' hook-up, where one band M7 strap of each net crossed each 8.36 um wide
+       SRAM and the SRAMs' M6 straps carried the current sideways to it.
+     - high
+     - The SRAMs get M7 straps of their own every 2.7 um with M7-M8 vias and M5 straps every 1.35 um
+       (``flow/qdb/pdn.tcl``, commit ``3c66b9d``).
+     - sign-off's ir check on the routed top
+     - open: grid rebuilt on run 31's placed database with its sign-off powers and bumps (scratch analysis,
+       same method): VSS 2.49% to 2.11%, VDD 1.99% to 1.67%; global routing without overflow; run 32 is the
+       first layout with it
+   * - P-29
+     - Run 31's sign-off read a port skew of 78.6 ps at SS (limit 58.8 ps) with 146 of 3,424 port registers
+       early, the earliest ``u_picker.predicted[3][10]`` 78.6 ps before the mean. The early registers are whole
+       leaves under ``clknet_3_1_0_clk_top_regs`` to ``clknet_3_3_0_clk_top_regs``, early from the tree stage;
+       the skew stage moved only late registers.
+     - high
+     - The skew stage brings port registers more than QDB_SKEW_EARLY (50 ps) before the mean later with step
+       buffers ahead of their clock buffer, or a copy of a leaf's buffer for its early loads; the skew stage
+       reads the constraints after the extraction, so that the port budgets refer to the register nearest the
+       mean on the extracted tree (``flow/qdb/port_skew.tcl``, ``flow/qdb/eco_skew.tcl``, commit ``edf2366``).
+     - sign-off's clocks check on the routed top
+     - open: on a copy of run 31's cleaned database (commit ``edf2366``, flow estimate, SS) 254 early registers
+       took 27 step buffers: earliest port register -77.7 to -66.2 ps, latest +60.6 to +55.2 ps; after the
+       routing of the changed nets (flow extraction) -68.6 and +54.1 ps, 8 registers of
+       ``clknet_leaf_52_clk_top_regs_span1`` still over 58.8 ps early (their hold guard); func FF hold
+       before its session -9.5 ps against run 31's +4.4 ps (scratch run); run 32 is the first layout with it
