@@ -7,7 +7,7 @@ and eight copies of the hardened tile `qdb_tile` on the switched rail VDD_SE, bu
 with OpenROAD-flow-scripts and the project's own hook scripts. The block is a strip of 690.174 x 140.94 um
 (4.90:1) with the wide interfaces on its north edge and AXI, clock and test pins on its west edge.
 
-![the block after the route stage of run 25: tiles along the south edge, the band above them](runs/img/qdb-route.png)
+![the block after the route stage of run 32: tiles along the south edge, the band above them](runs/img/qdb-route.png)
 
 ## Status
 
@@ -20,6 +20,20 @@ commit `544ccdf` or later, each with its run.
   coverage and mutants pass on it; the model tests pass.
 - The top's drop analysis takes its feed points from one 50 um bump array (row P-25), and `make signoff` runs
   the project's UPF, scan, floorplan and SLVT checks on the final databases of both levels (row P-26).
+- This round, after run 31 (each change judged on run 31's databases; Design review rows P-19, P-23, P-27 to
+  P-29): the iso_next gates take `rst_n` from its input buffer's net (`c384321`; on run 31's placed database
+  `rst_n` to `g_clamp[7].u_iso_hold` goes from +3.4 to +226.9 ps, flow estimate); the SRAMs get M7 straps of
+  their own and M5 straps every 1.35 um (`3c66b9d`; grid rebuilt on run 31's placed database: VSS 2.49% to
+  2.11%, VDD 1.99% to 1.67%); corner patches only where the wire stays one legal rectangle, and patches with a
+  new marker taken back (`373b4d0`); the skew stage brings early port registers later (`edf2366`; on run 31's
+  cleaned database earliest -77.7 to -66.2 ps); ISO simulation with the SRAM words filled from a seed
+  (`5a6a8ca`): run 31's failure was gate-level X pessimism at an unwritten word of a fresh slot, which the RTL
+  does not use (runs/qdb-run31-iso.txt); with the fill run 31's synthesised and final netlists pass.
+- Run 32: the top with these changes, from synthesis in a clean clone with tile final19's build (runs/qdb-run32.rst): placement +42.7 ps after repair (ideal clocks), 0 overflow,
+  0 router violations; on the routed database (flow extraction) `rst_n` to `g_clamp[7].u_iso_hold` +148.0 ps and
+  no port register over 58.8 ps early; a drop estimate there by sign-off's method (scratch script) reads VSS
+  2.17%, VDD 2.33%. At this landing it is in the routed hold stage: the fix round's routing of the changed nets
+  at the router's 51st iteration with 15 markers. Not signed off.
 - Run 31: both levels from an empty build folder in a clean clone at the RTL of `33bf668` (runs/qdb-run31.rst).
   Its tile, final19, gives SIGNOFF PASS in a whole recorded sign-off run, 26 passed: setup +12.5 ps, hold
   +4.3 ps, die 7,099.9 um2 (runs/qdb_tile-final19.rst). Its top is the first layout of the RTL change, of the
@@ -27,8 +41,9 @@ commit `544ccdf` or later, each with its run.
   (runs/qdb-run31-signoff.txt): SIGNOFF FAIL, 23 passed; failed slack (setup -63.1 ps at SS on `rst_n` to
   `g_clamp[7].u_iso_hold`, row P-19), clocks (port skew 78.6 ps at SS, limit 58.8 ps), routing and drc (one
   patch shape on net `_23455_`, M4), ir (VSS 2.566%, limit 2.4%, with the bump array; VDD 2.071%). The UPF,
-  scan, floorplan and SLVT checks pass on both final databases; ISO simulation fails on the final netlists
-  (`ret_valid` unknown after power-back), cause not found; flat timing meets every crossing of the tile edge.
+  scan, floorplan and SLVT checks pass on both final databases; ISO simulation with the SRAM words unknown
+  fails on the final netlists (`ret_valid` unknown after power-back, netlist X pessimism, row P-27) and passes
+  with them filled; flat timing meets every crossing of the tile edge.
   Not recorded in runs/signoff.csv.
 - Run 29 and tile final18 (RTL before `33bf668`; runs/qdb-run29.rst): tile SIGNOFF PASS, 27 passed (setup
   +6.8 ps, hold +7.8 ps); top SIGNOFF FAIL, 25 passed: routing and drc pass; failed slack (setup -5.3 ps),
@@ -84,7 +99,7 @@ check and level to `build/checks/summary.txt`.
 | Clock insertion from `core_clk` | reported (cap withdrawn) | register mean 705.4 ps at SS, 558.0 ps at TT, 472.3 ps at FF (sign-off's clocks figures) | run 28 |
 | SLVT share | at most 28% | tile 3.3% (767 of 23,529 cells), top 5.3% (2,043 of 38,869) | SLVT check on run 31's final layouts (runs/qdb-run31-signoff.txt) |
 | Scan chains | 8 a tile, 6 in the top | tile 8 of 8 (846 to 847 flip-flops), top 6 of 6 (764 to 765), tile chains through the top 64 of 64; scan shift on the final netlists: 70 of 70 chains (6 top, 64 tile), 911 shifts | scan check on run 31's final layouts; run 28 (runs/qdb-run28-sims.txt) |
-| Isolation proof, scan shift, reset X check | pass | run 31's final netlists: ISO FAIL (seed 1: `ret_valid` unknown at cycle 1,740, after power-back), SCAN and XPROP PASS; run 28's: ISO, SCAN, XPROP PASS | runs/qdb-run31-signoff.txt, runs/qdb-run28-sims.txt |
+| Isolation proof, scan shift, reset X check | pass | run 31's final netlists: ISO PASS with the SRAM words filled (seed 1; synthesised netlists seeds 1 to 3), ISO FAIL with them unknown (seed 1: `ret_valid` unknown at cycle 1,740, netlist X pessimism, row P-27), SCAN and XPROP PASS; run 28's: ISO, SCAN, XPROP PASS | runs/qdb-run31-iso.txt, runs/qdb-run31-signoff.txt, runs/qdb-run28-sims.txt |
 | Protocol models | each visit released once, in order, after its quads; no slot reused while held; no deadlock | no counterexample; messages 103,831 states, pipeline 965,084 states (157.5 s), pipeline_wide 8,300,244 states; each planted fault fails | `make model`, `make model-faults` at `8fd906d` (doc/protocol_models.rst) |
 
 ## Closed and open
@@ -116,12 +131,17 @@ Closed:
 - One run table, runs/runs.csv.
 
 Open:
+- Run 32's top: to be finished from its routed hold stage (`cd /var/cache/rel-c && git pull && make qdb-final
+  NUM_CORES=8`; from synthesis in a clean clone with tile final19's build otherwise), then the whole sign-off run,
+  `make checks`, `make sims`, `make ir-sum bump-check ir-maps`. Its VDD drop estimate, 2.33% against 2.4%, lies at
+  the row ends beside `u_sram_issue`'s west halo, 4.5 um past the band's last M5 strap (scratch probe).
 - Top at the strip (pending row `strip_signoff`): not signed off. Run 31's top gives SIGNOFF FAIL, 23
   passed (Status above; runs/qdb-run31-signoff.txt): setup -63.1 ps on `rst_n` to `g_clamp[7].u_iso_hold`,
   port skew 78.6 ps at SS, one M4 patch shape, VSS drop 2.566% at `u_scoreboard.u_sram_retire` with the bump
   array (limit 2.4%).
-- ISO simulation on run 31's final netlists fails with seed 1 (`ret_valid` unknown after power-back) and
-  passes with seed 2; the synthesised netlists fail the same way, so the cause lies before layout; not found.
+- `make iso-sim-xmem` (ISO simulation with the SRAM words unknown until written) fails on run 31's netlists
+  with seed 1: the netlist's adder carries the unknown word of a fresh slot that the RTL drops (row P-27). A
+  listed miss of `make sims`; `make iso-sim` fills the words and passes.
 - Top misses of runs 28 and 29 (Design review rows P-19 to P-23): setup on `rst_n` paths to the far registers
   and gates, port skew and clock slew after the skew stage, slew on two nets. Run 31 is the first layout with
   `155670e`, `07638dd`, the clock-slew copies of `342dfc1` and the setup margin of 40 ps.
