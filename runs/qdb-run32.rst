@@ -58,10 +58,12 @@ Routed hold stage (19:11 to about 20:45; flow extraction)
   changed nets routed again.
 - The fix round's routing of the changed nets (eco_route.tcl, every other net held): 20 markers after its
   first passes, then the router's stubborn-tile iterations between 14 and 21 markers (M2 and M4:
-  end-of-line keep-out, metal spacing, one short); at its 51st iteration at 21:52 with 15 markers.
+  end-of-line keep-out, metal spacing, one short); the router ended after 1 h 30 min with 15 markers left,
+  and the routed hold stage's stamp came at 22:03. The clean stage's corner passes and free rounds take the
+  markers.
 
-State at the landing (21:55)
-- The routed hold stage is running; clean, skew and final stages not started; no sign-off run.
+State at the landing (22:10)
+- Clean stage running (first corner pass from 22:08); skew and final stages not started; no sign-off run.
 - Resume: ``cd /var/cache/rel-c && git pull && make qdb-final NUM_CORES=8``; the stamps of synthesis to the
-  route stage stand (route 19:10), so make restarts the routed hold stage unless it has ended.
+  routed hold stage stand (hold_routed 22:03), so make restarts the clean stage unless it has ended.
 - Picture of the route stage's database: runs/img/qdb-route.png.

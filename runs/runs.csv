@@ -56,4 +56,4 @@ qdb_tile,final18,2026-12-27,215a3b7,final (sign-off PASS),6.8,,7.8,0,0,4066.7,,
 qdb,run29,2026-12-27,198de9b,final (sign-off FAIL: slack; clocks; electrical; record),-5.3,-6.7,9.7,0,0,4866.1,,37522
 qdb_tile,final19,2026-12-28,33bf668,final (sign-off PASS),12.5,,4.3,0,0,4058.1,60.7,23529
 qdb,run31,2026-12-28,1ad0360,final (sign-off FAIL: routing; ir; drc; slack; clocks),-63.1,-87.6,10.1,0,6,4980.0,,38869
-qdb,run32,2026-12-28,ac7b7b7,route (routed hold stage running),,,,0,0,,,
+qdb,run32,2026-12-28,ac7b7b7,route (clean stage running; 15 router markers after the routed hold stage),,,,0,15,,,

@@ -32,8 +32,8 @@ commit `544ccdf` or later, each with its run.
 - Run 32: the top with these changes, from synthesis in a clean clone with tile final19's build (runs/qdb-run32.rst): placement +42.7 ps after repair (ideal clocks), 0 overflow,
   0 router violations; on the routed database (flow extraction) `rst_n` to `g_clamp[7].u_iso_hold` +148.0 ps and
   no port register over 58.8 ps early; a drop estimate there by sign-off's method (scratch script) reads VSS
-  2.17%, VDD 2.33%. At this landing it is in the routed hold stage: the fix round's routing of the changed nets
-  at the router's 51st iteration with 15 markers. Not signed off.
+  2.17%, VDD 2.33%. The routed hold stage ended with 15 router markers left by the fix round's routing, for the clean
+  stage's passes; at this landing the clean stage runs. Not signed off.
 - Run 31: both levels from an empty build folder in a clean clone at the RTL of `33bf668` (runs/qdb-run31.rst).
   Its tile, final19, gives SIGNOFF PASS in a whole recorded sign-off run, 26 passed: setup +12.5 ps, hold
   +4.3 ps, die 7,099.9 um2 (runs/qdb_tile-final19.rst). Its top is the first layout of the RTL change, of the
@@ -131,7 +131,7 @@ Closed:
 - One run table, runs/runs.csv.
 
 Open:
-- Run 32's top: to be finished from its routed hold stage (`cd /var/cache/rel-c && git pull && make qdb-final
+- Run 32's top: to be finished from its clean stage (`cd /var/cache/rel-c && git pull && make qdb-final
   NUM_CORES=8`; from synthesis in a clean clone with tile final19's build otherwise), then the whole sign-off run,
   `make checks`, `make sims`, `make ir-sum bump-check ir-maps`. Its VDD drop estimate, 2.33% against 2.4%, lies at
   the row ends beside `u_sram_issue`'s west halo, 4.5 um past the band's last M5 strap (scratch probe).
