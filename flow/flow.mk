@@ -95,7 +95,10 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# tile abstract and Liberty views
+# tile abstract and Liberty views. A view written again with the same content keeps its old file and date, so
+# that the top's stages do not rerun when only dates changed (a new checkout); the view is then written again
+# at each make, a minute or so.
+keep_if_same = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 TILE_VIEWS := $(BUILD)/qdb_tile/views
 TILE_VIEW_CORNERS := slow typical fast
 
@@ -105,9 +108,11 @@ qdb_tile-views: $(TILE_VIEWS)/qdb_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS)
 $(TILE_VIEWS)/qdb_tile.lef: $(call flow_stamps,qdb_tile)/$(VIEWS_STAGE_qdb_tile).done flow/qdb_tile/views.tcl
 	@mkdir -p $(@D)
 	flock $(call flow_lock,qdb_tile) $(call orfs,qdb_tile) run RUN_SCRIPT=$(CURDIR)/flow/qdb_tile/views.tcl RUN_LOG_NAME_STEM=views_lef \
-	  VIEW_SOURCE=$(FLOW_DB_$(VIEWS_STAGE_qdb_tile)) VIEW_CORNER=abstract VIEW_OUT=$(CURDIR)/$@
+	  VIEW_SOURCE=$(FLOW_DB_$(VIEWS_STAGE_qdb_tile)) VIEW_CORNER=abstract VIEW_OUT=$(CURDIR)/$@.new
+	$(call keep_if_same,$@)
 
 $(TILE_VIEWS)/qdb_tile_%.lib: $(call flow_stamps,qdb_tile)/$(VIEWS_STAGE_qdb_tile).done flow/qdb_tile/views.tcl flow/qdb_tile/qdb_tile.sdc
 	@mkdir -p $(@D)
 	flock $(call flow_lock,qdb_tile) $(call orfs,qdb_tile) run RUN_SCRIPT=$(CURDIR)/flow/qdb_tile/views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  VIEW_SOURCE=$(FLOW_DB_$(VIEWS_STAGE_qdb_tile)) VIEW_CORNER=$* VIEW_OUT=$(CURDIR)/$@
+	  VIEW_SOURCE=$(FLOW_DB_$(VIEWS_STAGE_qdb_tile)) VIEW_CORNER=$* VIEW_OUT=$(CURDIR)/$@.new
+	$(call keep_if_same,$@)
