@@ -169,11 +169,18 @@ same place and VDD_SE 4 um east of it, so no VDD strap meets a VDD_SE strap end 
 1 um between them, and ``flow/qdb/pdn_join.tcl`` bridges each pair of VSS straps across it, so VSS is one net
 in metal.
 
-The SRAMs' M4 supply pins run east-west. A macro grid over each SRAM joins them upwards, with M5 and M6 straps
-every 2.7 um that meet the band's M7. The band's M8 is every 5.4 um, because the SRAMs' current runs along M8
-to the VSS bumps: with M8 every 10.8 um VSS dropped 2.64% at SRAM R (run 15), and every 5.4 um 1.57%. Both
-figures rest on the feed points of a separate 50 um grid for each rail, not on the bump array below.
-The band's M8 pairs keep 1.0 um between VSS and VDD, M8's wide-metal spacing.
+The SRAMs' M4 supply pins run east-west. A macro grid over each SRAM, with a halo of 1 um, joins them
+upwards: M5 straps every 1.35 um, M6 and M7 straps every 2.7 um (M6-M7 cut pitch 0.078 um), and M7-M8 vias to
+the band's M8. The band's M7 stops at the macro grid's edge. The band's M8 is every 5.4 um, because the SRAMs'
+current runs along M8 to the VSS bumps: with M8 every 10.8 um VSS dropped 2.64% at SRAM R (run 15), and every
+5.4 um 1.57%. Both figures rest on the feed points of a separate 50 um grid for each rail, not on the bump
+array below. The band's M8 pairs keep 1.0 um between VSS and VDD, M8's wide-metal spacing.
+
+The band's M5 pairs stop at the SRAMs' halo too. Where the band's rows would end more than 2.7 um (half the
+pitch) past their last M5 pair, ``flow/qdb/pdn.tcl`` adds one pair there, its VDD strap's outer side 0.76 um
+from the halo: at u_sram_issue's west halo, VSS at x = 333.64 um and VDD at 333.832 um, where the rows ended
+4.98 um past the pair at 329.424 um. East of u_sram_retire the next pair is 0.97 um from the halo, so none is
+added there.
 
 Bumps stand on one array of 50 um pitch, 14 columns by 3 rows. Centred on the die, the array would start at
 x = 20.087 um. It starts on the nearest VDD M9 strap instead, at x = 12.184 um, so that every 16 um pad covers
