@@ -51,40 +51,6 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M5 pairs at the SRAM pair's outer halo edges where the band's rows would end more than half a pitch past
-# the last M5 pair: with none there, the row ends between the last pair and u_sram_issue's west halo (5 um)
-# dropped VDD 2.33% at their clock buffers on run 32's routed database (sign-off's powers of run 31 and bumps),
-# 1.74% with the pair (VSS 2.17% at SRAM R either way).
-set band_x0 [qdb_um [$core xMin]]
-set sram_x0 {}
-set sram_x1 {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    lappend sram_x0 [qdb_um [$box xMin]]
-    lappend sram_x1 [qdb_um [$box xMax]]
-  }
-}
-if {[llength $sram_x0] != 2} {
-  utl::error FLW 958 "pdn: found [llength $sram_x0] SRAMs, not 2"
-}
-# the band's pairs: ground centre at band_x0 + 0.3 + k 5.4, power centre 0.192 um east, 0.12 um wide
-set west_edge [expr {[tcl::mathfunc::min {*}$sram_x0] - 1.0}]
-set east_edge [expr {[tcl::mathfunc::max {*}$sram_x1] + 1.0}]
-set k [expr {floor(($west_edge - $band_x0 - 0.3 - 0.252) / 5.4)}]
-set last_east [expr {$band_x0 + 0.3 + $k * 5.4 + 0.252}]
-if {$west_edge - $last_east > 2.7} {
-  # power strap's east side 0.76 um inside the halo edge
-  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
-    -offset [format %.3f [expr {$west_edge - 0.76 - 0.252 - $band_x0}]]
-}
-set k [expr {ceil(($east_edge - $band_x0 - 0.3 + 0.06) / 5.4)}]
-set first_west [expr {$band_x0 + 0.3 + $k * 5.4 - 0.06}]
-if {$first_west - $east_edge > 2.7} {
-  # ground strap's west side 0.76 um outside the halo edge
-  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
-    -offset [format %.3f [expr {$east_edge + 0.76 + 0.06 - $band_x0}]]
-}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 # M8 straps every 5.4 um, since the SRAMs' current runs along M8 to the VSS bump columns: every 10.8 um, VSS
