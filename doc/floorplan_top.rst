@@ -176,11 +176,9 @@ current runs along M8 to the VSS bumps: with M8 every 10.8 um VSS dropped 2.64% 
 5.4 um 1.57%. Both figures rest on the feed points of a separate 50 um grid for each rail, not on the bump
 array below. The band's M8 pairs keep 1.0 um between VSS and VDD, M8's wide-metal spacing.
 
-The band's M5 pairs stop at the SRAMs' halo too. Where the band's rows would end more than 2.7 um (half the
-pitch) past their last M5 pair, ``flow/qdb/pdn.tcl`` adds one pair there, its VDD strap's outer side 0.76 um
-from the halo: at u_sram_issue's west halo, VSS at x = 333.64 um and VDD at 333.832 um, where the rows ended
-4.98 um past the pair at 329.424 um. East of u_sram_retire the next pair is 0.97 um from the halo, so none is
-added there.
+The band's M5 pairs stop at the SRAMs' halo too. West of u_sram_issue the band's rows end 4.98 um past
+their last M5 pair (329.424 um to the halo at 334.712 um), and VDD drops most there: 2.183% at sign-off on run
+32, at the clock buffers at the rows' end (Design review, row P-30).
 
 Bumps stand on one array of 50 um pitch, 14 columns by 3 rows. Centred on the die, the array would start at
 x = 20.087 um. It starts on the nearest VDD M9 strap instead, at x = 12.184 um, so that every 16 um pad covers
